@@ -94,3 +94,32 @@ cells, the worst cases at the panel pins are:
   assumed under 1 ns.
 
 Both panel checks are met with these figures.
+
+One color bit leaves from the fabric. Ball AD3 (``panel_g[1]``) is also
+the WRITEN configuration pin, and its I/O logic sits in a configuration
+tile that ``ecppack`` cannot set, so ``finish.panel.pads.green1_q`` is an
+ordinary flip-flop on clk_pix and its output is routed to the pad. The
+routed delay from the flop's clock to the pad's input comes from the
+cross-domain report of each placed seed (``clk_pix -> <async>``):
+
+=======  ===========  ===============  ==========
+Seed     Clock to Q   Routing to pad   Total (ns)
+=======  ===========  ===============  ==========
+1        0.40         3.21             3.60
+2        0.40         2.77             3.16
+3        0.40         2.96             3.35
+4        0.40         2.58             2.97
+=======  ===========  ===============  ==========
+
+These are the figures of run 08. Two more figures are assumed: the output
+buffer takes between tOP,min and tOP,max (1.5 to 3.0 ns), as it does behind
+an I/O register, and the global clock reaches the fabric flop within 1.0 ns
+of the I/O cells (tCF). The worst cases at the panel pin for this bit are
+then:
+
+* color setup: color at most ``tCF + 3.60 + 3.0 + tSK + tTR,max = 9.1``
+  ns, PCLK at least 17.8 ns, so 8.7 ns against 5.0 ns.
+* color hold: next color change at least ``30 - tCF + 2.97 + 1.5 - 0.5 +
+  0.3 = 33.3`` ns, PCLK at most 24.0 ns, so 9.3 ns against 5.0 ns.
+
+Both checks are met for ``panel_g[1]`` too.
