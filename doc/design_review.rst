@@ -112,7 +112,10 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        frame, chosen by highest record index.
      - Testbench case with more than 128 active polygons and a late
        low-index polygon that evicts.
-     - partly: the walker unit test covers eviction bit-exact against the model; no top-level script yet
+     - met: the walker unit test covers eviction bit-exact against the model, and the over128 scene at 480 lines
+       through the RTL, in which polygon 0 evicts blade 128 at line 201, matches the model in both frames, with
+       the range-overflow bit and the range first line 201 read back as the model gives them (``make full-frames``
+       at 711315b)
    * - R10
      - One ECP5 I/O cell cannot hold registers on two clocks.
      - high
@@ -146,7 +149,9 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        of its second line.
      - Model and testbench case of exactly this overload, bit-exact, with
        the time-overflow bit and first line matching.
-     - partly: a model unit test and the overload scene show the clamp and the drop from line 253; no top-level run
+     - met: a model unit test shows the clamp, and the overload_r13 scene at 480 lines through the RTL matches the
+       model in both frames, with the time-overflow bit, the time first line 253 and no color cache underflow
+       (``make full-frames`` at 711315b)
    * - S1
      - The ledger charged spans in line order while a pipeline runs the two
        lines of a pair interleaved, so line 2j really ends at 14,400 cycles
