@@ -141,7 +141,8 @@ Opcode  Record     Words  Fields
                           w0[13:10] palette bank, w0[14] alpha test;
                           w1[18:0] base word address
 0x06    MATERIAL   1      w0[0] toon, w0[1] fog, w0[3:2] edge color index,
-                          w0[4] cull back faces, w0[5] cull front faces
+                          w0[4] cull back faces, w0[5] cull front faces,
+                          w0[16:6] polygon ID (u11)
 0x07    TRIANGLE   2      w0[12:0] = i0, w1[12:0] = i1, w1[25:13] = i2
 ======  =========  =====  ===================================================
 
@@ -151,9 +152,18 @@ both run from 8 to 1,024 texels.
 
 LIST_START resets the list state to focal length 400, the identity matrix
 (m00 = m11 = m22 = 4,096, everything else 0), ambient 255 and diffuse 0,
-texture format 0 and material 0. Vertices are numbered from 0 in the order
-they arrive and polygons in the order of their TRIANGLE records. The
-polygon number is the polygon ID.
+texture format 0 and material 0, so the polygon ID is 0 until the first
+MATERIAL record. Vertices are numbered from 0 in the order they arrive and
+polygons in the order of their TRIANGLE records.
+
+Every triangle takes the polygon ID of the MATERIAL record in force when
+its TRIANGLE record arrives. Edge marking and antialiasing act where the ID
+changes between neighbouring pixels, so a closed mesh with one ID is
+outlined only against the background and against other IDs, and the edges
+it shares within itself are not marked. Give each object that you want
+outlined an ID of its own, and note that a part of a mesh that lies in
+front of another part of the same ID is not outlined either. The ID takes
+no part in list order, drops or depth ties, which follow the record order.
 
 The parser marks the list bad and sets the parse-error bit on an unknown
 opcode, a 6,145th vertex, a 2,049th triangle, or a triangle that names a
@@ -322,7 +332,7 @@ Field          Bits   Meaning
 next           13     record index of the next record of the bucket, 0x1FFF
                       at the end
 (pad)          23     zero
-id             11     polygon ID
+id             11     polygon ID, from the material
 toon           1      material
 fog            1      material
 edge_index     2      material

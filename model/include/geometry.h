@@ -47,6 +47,7 @@ struct MaterialState {
     uint32_t edge_index = 0;
     uint32_t cull_back = 0;
     uint32_t cull_front = 0;
+    uint32_t polygon_id = 0;
 };
 
 // State set by VIEW, MATRIX, LIGHT, TEXTURE and MATERIAL

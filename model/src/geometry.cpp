@@ -81,6 +81,7 @@ void apply_state_record(ListState &state, const uint32_t *words)
         state.material.edge_index = (words[0] >> 2) & 3;
         state.material.cull_back = (words[0] >> 4) & 1;
         state.material.cull_front = (words[0] >> 5) & 1;
+        state.material.polygon_id = (words[0] >> 6) & 0x7FF;
         break;
     default:
         break;
@@ -504,7 +505,7 @@ void ListBuilder::run_triangle()
             return;
         }
     }
-    uint32_t id = triangles_++;
+    ++triangles_;
 
     ViewVertex corners[3] = {half_.vertices[index[0]], half_.vertices[index[1]], half_.vertices[index[2]]};
     ViewVertex clipped[4];
@@ -514,7 +515,8 @@ void ListBuilder::run_triangle()
                                   project_vertex(clipped[t + 1], state_.focal),
                                   project_vertex(clipped[t + 2], state_.focal)};
         Record record;
-        if (setup_triangle(screen, state_.texture, state_.material, id, half_.lines, record) == SetupResult::stored)
+        if (setup_triangle(screen, state_.texture, state_.material, state_.material.polygon_id,
+                           half_.lines, record) == SetupResult::stored)
             write_record(record);
     }
 }

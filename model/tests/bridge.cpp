@@ -159,6 +159,7 @@ model::MaterialState material_of(const ref::State &state)
     material.edge_index = state.edge_index;
     material.cull_back = state.cull_back;
     material.cull_front = state.cull_front;
+    material.polygon_id = static_cast<uint32_t>(state.polygon_id);
     return material;
 }
 
@@ -288,10 +289,11 @@ void add_texture(std::vector<uint32_t> &list, int format, int clamp_u, int clamp
     list.push_back(base & 0x7FFFF);
 }
 
-void add_material(std::vector<uint32_t> &list, int toon, int fog, int edge_index, int cull_back, int cull_front)
+void add_material(std::vector<uint32_t> &list, int toon, int fog, int edge_index, int cull_back, int cull_front,
+                  int polygon_id)
 {
     list.push_back((0x06u << 24) | (toon & 1) | ((fog & 1) << 1) | ((edge_index & 3) << 2) | ((cull_back & 1) << 4) |
-                   ((cull_front & 1) << 5));
+                   ((cull_front & 1) << 5) | ((static_cast<uint32_t>(polygon_id) & 0x7FF) << 6));
 }
 
 void add_flat_view(std::vector<uint32_t> &list)

@@ -35,7 +35,8 @@ void add_triangle(std::vector<uint32_t> &list, int i0, int i1, int i2);
 void add_matrix(std::vector<uint32_t> &list, const int m[3][3], const int32_t t[3]);
 void add_texture(std::vector<uint32_t> &list, int format, int clamp_u, int clamp_v, int width_code, int height_code,
                  int bank, int alpha_test, uint32_t base);
-void add_material(std::vector<uint32_t> &list, int toon, int fog, int edge_index, int cull_back, int cull_front);
+void add_material(std::vector<uint32_t> &list, int toon, int fog, int edge_index, int cull_back, int cull_front,
+                  int polygon_id = 0);
 
 // Screen placement: a view matrix that puts object (x, y) at subpixel (6400 + x - 1, 3840 - y + 1)
 void add_flat_view(std::vector<uint32_t> &list);

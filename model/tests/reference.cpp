@@ -133,6 +133,7 @@ void apply_record(State &state, const uint32_t *w)
         state.edge_index = (w[0] >> 2) & 3;
         state.cull_back = (w[0] >> 4) & 1;
         state.cull_front = (w[0] >> 5) & 1;
+        state.polygon_id = (w[0] >> 6) & 0x7FF;
         break;
     default:
         break;
@@ -557,7 +558,7 @@ bool build_list(const std::vector<uint32_t> &words, int lines, List &list)
             for (int k = 0; k < 3; ++k)
                 screen[k] = project(tri[k], state.focal);
             Record record;
-            if (setup(screen, state, triangles, lines, record) == kept) {
+            if (setup(screen, state, state.polygon_id, lines, record) == kept) {
                 list.records.push_back(record);
                 list.triangles_of_record.push_back(triangles);
             }

@@ -29,6 +29,7 @@ struct State {
     int palette_bank = 0, alpha_test = 0;
     int64_t base = 0;
     int toon = 0, fog = 0, edge_index = 0, cull_back = 0, cull_front = 0;
+    int64_t polygon_id = 0;
 };
 
 int record_length(uint32_t opcode);

@@ -168,17 +168,18 @@ Scene feature_scene()
 
     // Floor, 16-bit 64 x 64 wrapped, fogged, its near end clipped
     add_texture(list, 1, 0, 0, 3, 3, 0, 0, 0x1000);
-    add_material(list, 0, 1, 0, 0, 0);
+    add_material(list, 0, 1, 0, 0, 0, 0);
     add_vertex(list, -3000, -800, 40, 0, 0, 0, 127, 0);
     add_vertex(list, 3000, -800, 40, 4096, 0, 0, 127, 0);
     add_vertex(list, 3000, -800, 4000, 4096, 16000, 0, 127, 0);
     add_vertex(list, -3000, -800, 4000, 0, 16000, 0, 127, 0);
     add_triangle(list, 0, 1, 2);
+    add_material(list, 0, 1, 0, 0, 0, 1);
     add_triangle(list, 0, 2, 3);
 
     // 8-bit card with alpha test, u clamped
     add_texture(list, 2, 1, 0, 2, 1, 0, 1, 0x2000);
-    add_material(list, 0, 0, 2, 0, 0);
+    add_material(list, 0, 0, 2, 0, 0, 2);
     add_vertex(list, -1500, -800, 1500, -160, 0, 0, 0, -127);
     add_vertex(list, 0, 1200, 1500, 256, 512, 0, 0, -127);
     add_vertex(list, 1500, -800, 1500, 672, 0, 0, 0, -127);
@@ -186,7 +187,7 @@ Scene feature_scene()
 
     // 4-bit toon polygon in bank 3, v clamped, tilted in depth
     add_texture(list, 3, 0, 1, 1, 2, 3, 0, 0x3000);
-    add_material(list, 1, 1, 1, 0, 0);
+    add_material(list, 1, 1, 1, 0, 0, 3);
     add_vertex(list, -2500, 0, 900, 0, -100, -90, 0, -90);
     add_vertex(list, -500, 1500, 2500, 400, 300, 0, 90, -90);
     add_vertex(list, -300, -500, 1200, 200, 700, 60, -60, -60);
@@ -194,18 +195,20 @@ Scene feature_scene()
 
     // Untextured triangle past the left, right and top edges
     add_texture(list, 0, 0, 0, 0, 0, 0, 0, 0);
-    add_material(list, 0, 1, 3, 0, 0);
+    add_material(list, 0, 1, 3, 0, 0, 4);
     add_vertex(list, -6000, 1000, 2000, 0, 0, 30, 40, -100);
     add_vertex(list, 6000, 1200, 2200, 0, 0, -30, 40, -100);
     add_vertex(list, 0, 2500, 1800, 0, 0, 0, 100, -60);
     add_triangle(list, 10, 12, 11);
+    add_material(list, 0, 1, 3, 0, 0, 5);
     add_triangle(list, 10, 11, 12);
 
     // Culled faces and a triangle behind the near plane
-    add_material(list, 0, 0, 0, 1, 0);
+    add_material(list, 0, 0, 0, 1, 0, 6);
     add_triangle(list, 4, 6, 5);
-    add_material(list, 0, 0, 0, 0, 1);
+    add_material(list, 0, 0, 0, 0, 1, 7);
     add_triangle(list, 4, 5, 6);
+    add_material(list, 0, 0, 0, 0, 1, 8);
     add_vertex(list, 0, 0, 63);
     add_vertex(list, 100, 0, 10);
     add_vertex(list, 0, 100, -50);
@@ -213,13 +216,14 @@ Scene feature_scene()
 
     // Two coplanar triangles of equal depth: the later one wins. The second texture
     // sits at the top of memory and its block rows wrap past word 0x7FFFF.
-    add_material(list, 0, 0, 0, 0, 0);
+    add_material(list, 0, 0, 0, 0, 0, 9);
     add_texture(list, 1, 0, 0, 0, 0, 0, 0, 0x1000);
     add_vertex(list, 800, 300, 1100, 0, 0, 0, 0, -127);
     add_vertex(list, 1800, 400, 1100, 640, 0, 0, 0, -127);
     add_vertex(list, 1200, -400, 1100, 320, 640, 0, 0, -127);
     add_triangle(list, 16, 17, 18);
     add_texture(list, 1, 1, 1, 0, 0, 0, 0, 0x7FFFC);
+    add_material(list, 0, 0, 0, 0, 0, 10);
     add_triangle(list, 16, 17, 18);
     return scene;
 }
@@ -503,8 +507,9 @@ MTEST(group, feature_frame)
     if (!reads.empty())
         CHECK_EQ(reads[0], "00000000");
 
-    // Count what each polygon left on screen. Polygons 4 and 9 are hidden by their equal-depth
-    // successors, 6 and 7 are culled and 8 is behind the near plane.
+    // Count what each polygon left on screen, by the ID that its MATERIAL record gives it.
+    // Polygons 4 and 9 are hidden by their equal-depth successors, 6 and 7 are culled and 8
+    // is behind the near plane.
     std::vector<int> by_id(16, 0);
     for (const auto &line : frame.lines)
         for (const ref::Pixel &p : line)

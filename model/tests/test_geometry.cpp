@@ -325,7 +325,9 @@ MTEST(group, clip_split_records)
     std::vector<uint32_t> list;
     add_flat_view(list);
     list.insert(list.end(), words.begin(), words.end());
+    add_material(list, 0, 0, 0, 0, 0, 5);
     add_triangle(list, 0, 1, 2);
+    add_material(list, 0, 0, 0, 0, 0, 1300);
     add_triangle(list, 0, 1, 2);
 
     ref::List expected;
@@ -341,10 +343,10 @@ MTEST(group, clip_split_records)
     for (size_t r = 0; r < half.records.size() && r < expected.records.size(); ++r)
         compare_record(half.records[r], expected.records[r], "record " + std::to_string(r));
     if (half.records.size() == 4) {
-        CHECK_EQ(half.records[0].id, 0u);
-        CHECK_EQ(half.records[1].id, 0u);
-        CHECK_EQ(half.records[2].id, 1u);
-        CHECK_EQ(half.records[3].id, 1u);
+        CHECK_EQ(half.records[0].id, 5u);
+        CHECK_EQ(half.records[1].id, 5u);
+        CHECK_EQ(half.records[2].id, 1300u);
+        CHECK_EQ(half.records[3].id, 1300u);
     }
     CHECK_EQ(builder.triangles(), 2u);
 }
@@ -712,7 +714,8 @@ MTEST(group, list_builder_buckets)
             } else if (roll == 9) {
                 add_texture(list, random() % 4, random() & 1, random() & 1, random() % 8, random() % 8,
                             random() % 16, random() & 1, random() & 0x7FFFF);
-                add_material(list, random() & 1, random() & 1, random() % 4, random() % 4 == 0, 0);
+                add_material(list, random() & 1, random() & 1, random() % 4, random() % 4 == 0, 0,
+                             random() % 2048);
             }
         }
         ref::List expected;
@@ -841,7 +844,7 @@ MTEST(group, list_builder_errors)
         std::vector<uint32_t> first;
         add_flat_view(first);
         add_texture(first, 2, 1, 1, 3, 3, 7, 1, 0x555);
-        add_material(first, 1, 1, 3, 1, 1);
+        add_material(first, 1, 1, 3, 1, 1, 2047);
         first.push_back((0x03u << 24) | (10u << 8) | 20u);
         first.push_back(0x40004000u);
         first.push_back(0x4000u);
@@ -863,20 +866,23 @@ MTEST(group, list_builder_errors)
         ref::build_list(second, 480, expected);
         CHECK_EQ(builder.half().records.size(), 1u);
         CHECK_EQ(expected.records.size(), 1u);
-        if (builder.half().records.size() == 1 && expected.records.size() == 1)
+        if (builder.half().records.size() == 1 && expected.records.size() == 1) {
             compare_record(builder.half().records[0], expected.records[0], "second list");
+            CHECK_EQ(builder.half().records[0].id, 0u);
+        }
         CHECK_EQ(builder.half().vertices.size(), 3u);
         if (builder.half().vertices.size() == 3)
             CHECK_EQ(builder.half().vertices[0].i, 255);
     }
 
-    // Culled triangles still take a polygon ID
+    // A culled triangle leaves the polygon ID of the material to the next one
     {
         std::vector<uint32_t> list;
         add_flat_view(list);
         add_vertex(list, 0, 0, 0);
         add_vertex(list, 1600, 0, 0);
         add_vertex(list, 0, -1600, 0);
+        add_material(list, 0, 0, 0, 0, 0, 9);
         add_triangle(list, 0, 0, 1);
         add_triangle(list, 0, 1, 2);
         model::ListBuilder builder;
@@ -886,8 +892,72 @@ MTEST(group, list_builder_errors)
         builder.finish();
         CHECK_EQ(builder.half().records.size(), 1u);
         if (!builder.half().records.empty())
-            CHECK_EQ(builder.half().records[0].id, 1u);
+            CHECK_EQ(builder.half().records[0].id, 9u);
+        CHECK_EQ(builder.triangles(), 2u);
     }
+}
+
+MTEST(group, material_polygon_id)
+{
+    // Three triangles under IDs 0 (the list default), 0x2AB and 0x7FF, the last MATERIAL
+    // with every bit above the ID set, which must be ignored
+    std::vector<uint32_t> list;
+    add_flat_view(list);
+    add_vertex(list, -800, 600, 0);
+    add_vertex(list, 800, 600, 0);
+    add_vertex(list, 0, -600, 0);
+    add_triangle(list, 0, 1, 2);
+    add_material(list, 1, 0, 2, 0, 0, 0x2AB);
+    add_triangle(list, 0, 1, 2);
+    list.push_back((0x06u << 24) | 0x00FE0000u | (0x7FFu << 6) | 0x3u);
+    add_triangle(list, 0, 1, 2);
+
+    ref::List expected;
+    CHECK(ref::build_list(list, 480, expected), "reference list builds");
+    model::ListBuilder builder;
+    builder.start(0, 480);
+    for (uint32_t word : list)
+        CHECK_EQ(static_cast<int>(builder.feed(word)), static_cast<int>(model::ParseError::none));
+    CHECK_EQ(static_cast<int>(builder.finish()), static_cast<int>(model::ParseError::none));
+    const model::ListHalf &half = builder.half();
+    CHECK_EQ(half.records.size(), 3u);
+    CHECK_EQ(expected.records.size(), 3u);
+    const uint32_t ids[3] = {0, 0x2AB, 0x7FF};
+    const uint32_t toon[3] = {0, 1, 1};
+    const uint32_t fog[3] = {0, 0, 1};
+    const uint32_t edge[3] = {0, 2, 0};
+    for (size_t r = 0; r < half.records.size() && r < expected.records.size() && r < 3; ++r) {
+        std::string context = "record " + std::to_string(r);
+        compare_record(half.records[r], expected.records[r], context);
+        CHECK_EQ_AT(half.records[r].id, ids[r], context);
+        CHECK_EQ_AT(half.records[r].toon, toon[r], context);
+        CHECK_EQ_AT(half.records[r].fog, fog[r], context);
+        CHECK_EQ_AT(half.records[r].edge_index, edge[r], context);
+
+        // Check the packed field at bits 46:36 and its round trip
+        model::BitVector bits = model::pack_record(half.records[r]);
+        CHECK_EQ_AT(bits.get(36, 11), static_cast<uint64_t>(ids[r]), context + " packed");
+        CHECK_EQ_AT(bits.get(47, 1), static_cast<uint64_t>(toon[r]), context + " packed toon");
+        CHECK_EQ_AT(model::unpack_record(bits).id, ids[r], context + " unpacked");
+        ref::Record linked = expected.records[r];
+        linked.next = half.records[r].next;
+        CHECK_EQ_AT(bits.hex(), ref::pack_record(linked).hex(), context + " against the reference");
+    }
+
+    // Start a new list on the same builder: the ID returns to 0
+    std::vector<uint32_t> again;
+    add_flat_view(again);
+    add_vertex(again, -800, 600, 0);
+    add_vertex(again, 800, 600, 0);
+    add_vertex(again, 0, -600, 0);
+    add_triangle(again, 0, 1, 2);
+    builder.start(1, 480);
+    for (uint32_t word : again)
+        builder.feed(word);
+    CHECK_EQ(static_cast<int>(builder.finish()), static_cast<int>(model::ParseError::none));
+    CHECK_EQ(builder.half().records.size(), 1u);
+    if (!builder.half().records.empty())
+        CHECK_EQ(builder.half().records[0].id, 0u);
 }
 
 } // namespace mtest

@@ -58,7 +58,7 @@ module geometry #(
   logic [15:0] light [0:2];
   logic [14:0] texture_mode;
   logic [18:0] texture_base;
-  logic [5:0]  material;
+  logic [16:0] material;
   logic [12:0] vertex_count;
   logic [11:0] triangle_count;
 
@@ -254,7 +254,7 @@ module geometry #(
           else
             texture_base <= list_word[18:0];
         OP_MATERIAL:
-          material <= list_word[5:0];
+          material <= list_word[16:0];
         default: ;
       endcase
     end
@@ -337,8 +337,7 @@ module geometry #(
       job_fields   <= {texture_base, texture_mode[13:10], texture_mode[9:7],
                        texture_mode[6:4], texture_mode[3], texture_mode[2],
                        texture_mode[1:0], texture_mode[14], material[3:2],
-                       material[1], material[0],
-                       triangle_count[10:0]};
+                       material[1], material[0], material[16:6]};
     end
   end
 

@@ -62,7 +62,7 @@ class Geometry:
         self.texture = dict(format=0, clamp_u=0, clamp_v=0, width_code=0,
                             height_code=0, palette_bank=0, alpha_test=0, base=0)
         self.material = dict(toon=0, fog=0, edge_index=0, cull_back=0,
-                             cull_front=0)
+                             cull_front=0, polygon_id=0)
         self.vertices = []
         self.records = []
         self.head = {}
@@ -142,7 +142,8 @@ class Geometry:
         self.material = dict(toon=w0 & 1, fog=(w0 >> 1) & 1,
                              edge_index=(w0 >> 2) & 3,
                              cull_back=(w0 >> 4) & 1,
-                             cull_front=(w0 >> 5) & 1)
+                             cull_front=(w0 >> 5) & 1,
+                             polygon_id=(w0 >> 6) & 0x7FF)
 
     def vertex(self, w):
         normal = [signed(w[0] >> 16, 8), signed(w[0] >> 8, 8), signed(w[0], 8)]
@@ -165,7 +166,7 @@ class Geometry:
         if any(i >= len(self.vertices) for i in index):
             self.error()
             return
-        polygon_id = self.triangles
+        polygon_id = self.material["polygon_id"]
         self.triangles += 1
         poly = clip([self.vertices[i] for i in index])
         if poly is None:
@@ -357,9 +358,10 @@ class ListWriter:
                   | width_code << 4 | height_code << 7 | palette_bank << 10
                   | alpha_test << 14, base)
 
-    def material(self, toon=0, fog=0, edge_index=0, cull_back=0, cull_front=0):
+    def material(self, toon=0, fog=0, edge_index=0, cull_back=0, cull_front=0,
+                 polygon_id=0):
         self.data(0x06 << 24 | toon | fog << 1 | edge_index << 2
-                  | cull_back << 4 | cull_front << 5)
+                  | cull_back << 4 | cull_front << 5 | polygon_id << 6)
 
     def triangle(self, i0, i1, i2):
         self.data(0x07 << 24 | i0, i1 | i2 << 13)
@@ -549,6 +551,34 @@ def case_extremes(lw):
     lw.end()
 
 
+def case_polygon_id(lw):
+    # Set an ID in a list that is then cut inside a record, so it must not survive
+    lw.start()
+    lw.material(edge_index=1, polygon_id=0x5A5)
+    case_single_body(lw)
+    lw.data(0x04 << 24)
+    lw.end()
+    lw.start()
+    case_single_body(lw)                      # ID 0 after the list start
+    lw.material(toon=1, polygon_id=0x7FF)
+    lw.vertex(-300, 120, 900, u=40, v=8)
+    lw.vertex(-150, 140, 900, u=80, v=8)
+    lw.vertex(-220, -60, 900, u=60, v=90)
+    lw.triangle(3, 4, 5)
+    lw.triangle(0, 1, 2)                      # same ID, later record
+    lw.data(0x06 << 24 | 0xFE << 16 | 0x123 << 6 | 0x2)   # bits 23:17 are ignored
+    lw.triangle(3, 5, 4)
+    lw.vertex(-200, -100, 40)                 # outside the near plane
+    lw.vertex(200, -100, 300, u=0x800)
+    lw.vertex(50, 150, 500, u=0x400, v=0x800)
+    lw.material(fog=1, polygon_id=1)
+    lw.triangle(6, 7, 8)                      # split, both halves ID 1
+    lw.material(cull_back=1, polygon_id=0x400)
+    lw.triangle(0, 2, 1)                      # back face, culled
+    lw.triangle(0, 1, 2)
+    lw.end()
+
+
 def case_random(lw, rng, triangles):
     lw.start()
     count = 0
@@ -570,7 +600,8 @@ def case_random(lw, rng, triangles):
                        rng.randrange(2), rng.randrange(1 << 19))
         if rng.random() < 0.05:
             lw.material(rng.randrange(2), rng.randrange(2), rng.randrange(4),
-                        int(rng.random() < 0.2), int(rng.random() < 0.1))
+                        int(rng.random() < 0.2), int(rng.random() < 0.1),
+                        rng.randrange(2048))
         fresh = 3 if count < 3 or rng.random() < 0.7 else rng.randrange(4)
         fresh = min(fresh, MAX_VERTICES - count)
         kind = rng.random()
@@ -722,6 +753,7 @@ def main():
         run_case(args.outdir, "load", case_load, stream=1),
         run_case(args.outdir, "limits", case_limits, back_half=1),
         run_case(args.outdir, "reset", case_reset, prefix=case_reset_prefix),
+        run_case(args.outdir, "polygon_id", case_polygon_id, back_half=1),
     ]
     with open(os.path.join(args.outdir, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
