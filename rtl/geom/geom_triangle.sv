@@ -559,6 +559,17 @@ module geom_triangle #(
 
   logic [1:0] grad_attr;
   logic [1:0] grad_term;
+  logic [1:0] grad_vertex;
+
+  // Decode the vertex of the u * Q and v * Q slots as a table. A modulo
+  // operator here became a carry chain on the worst clk_ctl path.
+  always_comb begin
+    case (count[2:0])
+      3'd0, 3'd3: grad_vertex = 2'd0;
+      3'd1, 3'd4: grad_vertex = 2'd1;
+      default:    grad_vertex = 2'd2;
+    endcase
+  end
 
   always_comb begin
     grad_term = 2'(count - 5'd6);
@@ -625,11 +636,11 @@ module geom_triangle #(
       T_GRAD: begin
         mul_go = 1'b1;
         if (count < 5'd6) begin
-          mul_a     = $signed({28'b0, big_q[count % 3]});
-          mul_b     = 35'(count < 5'd3 ? s_u[count % 3] : s_v[count % 3]);
+          mul_a     = $signed({28'b0, big_q[grad_vertex]});
+          mul_b     = 35'(count < 5'd3 ? s_u[grad_vertex] : s_v[grad_vertex]);
           mul_shift = 6'd16;
           mul_op    = count < 5'd3 ? OP_UQ : OP_VQ;
-          mul_index = 4'(count % 3);
+          mul_index = {2'b0, grad_vertex};
         end else begin
           // nx = dB*ey2 - dC*ey1, ny = dC*ex1 - dB*ex2
           mul_index = {2'b0, grad_attr};
