@@ -28,9 +28,9 @@ define host_result
 	fi
 endef
 
-.PHONY: unit-host host-synth host-pnr unit-host-mutants
+.PHONY: unit-host unit-host-bad unit-host-bad-top host-synth host-pnr unit-host-mutants
 
-unit-host:
+unit-host: unit-host-bad
 	@mkdir -p $(HOST_DIR)
 	@passed=0; failed=0; \
 	echo "unit-host: lint"; \
@@ -58,6 +58,51 @@ unit-host:
 	echo "unit-host: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Pass only if the testbench rejects every planted bad case of the serial
+# side with the message the case expects
+unit-host-bad:
+	@mkdir -p $(HOST_DIR)/bad
+	@passed=0; failed=0; \
+	for case in tests/cases/host/*.sed; do \
+	  name=$$(basename $$case .sed); dir=$(HOST_DIR)/bad/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  echo "unit-host-bad: $$name"; \
+	  sed -f $$case rtl/host/host_qspi.sv > $$dir/host_qspi.sv; \
+	  if cmp -s $$dir/host_qspi.sv rtl/host/host_qspi.sv; then echo "  the case changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  rtl=$$(echo $(HOST_RTL) | sed "s|rtl/host/host_qspi.sv|$$dir/host_qspi.sv|"); \
+	  if ! $(HOST_VERILATOR) --top-module host_port_tb -Mdir $$dir/obj $(HOST_TB) $$rtl > $$dir/build.log 2>&1; then \
+	    tail -n 20 $$dir/build.log; echo "  the case does not build"; failed=$$((failed + 1)); \
+	  elif scripts/expect_reject.sh $$case $$dir/run.log -- $$dir/obj/Vhost_port_tb +verilator+quiet; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit-host-bad: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
+# The same bad cases in the top-level testbench on the smoke script, outside
+# CI because each case builds the whole design
+HOST_BAD_TOP := $(HOST_DIR)/bad_top
+HOST_BAD_SCRIPT := tests/cases/tb/smoke.hs
+
+unit-host-bad-top: cmodel
+	@mkdir -p $(HOST_BAD_TOP)
+	@passed=0; failed=0; \
+	for case in tests/cases/host/*.sed; do \
+	  name=$$(basename $$case .sed); dir=$(HOST_BAD_TOP)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  echo "unit-host-bad-top: $$name, building"; \
+	  sed -f $$case rtl/host/host_qspi.sv > $$dir/host_qspi.sv; \
+	  rtl=$$(echo $(RTL_FILES) | sed "s|rtl/host/host_qspi.sv|$$dir/host_qspi.sv|"); \
+	  if ! verilator $(TB_VERILATOR_FLAGS) -GLINES=$(LINES) -GLINES_TOTAL=$(LINES_TOTAL) --top-module tb_top \
+	       -Mdir $$dir/obj -o ../tb_top $$rtl $(TB_FILES) > $$dir/build.log 2>&1; then \
+	    tail -n 20 $$dir/build.log; echo "  the case does not build"; failed=$$((failed + 1)); continue; fi; \
+	  echo "unit-host-bad-top: $$name, running $(HOST_BAD_SCRIPT)"; \
+	  $(TB_MODEL) --script $(HOST_BAD_SCRIPT) --out $$dir/expect --lines $(LINES) --lines-total $(LINES_TOTAL) \
+	    > $$dir/model.log 2>&1 || { cat $$dir/model.log; failed=$$((failed + 1)); continue; }; \
+	  if scripts/expect_reject.sh $$case $$dir/sim.log -- $$dir/tb_top +script=$(HOST_BAD_SCRIPT) +expect=$$dir/expect \
+	       +lines=$(LINES) +lines_total=$(LINES_TOTAL); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit-host-bad-top: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
 # Cell counts for the unit alone
 host-synth:
 	@mkdir -p $(HOST_DIR)
@@ -78,7 +123,8 @@ host-pnr: host-synth
 
 # Planted faults: the testbench must fail on every one of them
 HOST_MUTANTS := tex_overrun_commit list_overrun_commit prime_off hold_ignored \
-	no_discard read_early release_early log_outside_list front_local
+	no_discard read_early release_early log_outside_list front_local \
+	irq_clear_wins error_clear_wins range_line_kept
 
 HOST_MUTANT_FILE_tex_overrun_commit  := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_tex_overrun_commit   := s/commit_tex = end_clean_q & ~end_overrun_q;/commit_tex = end_clean_q;/
@@ -98,6 +144,12 @@ HOST_MUTANT_FILE_log_outside_list    := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_log_outside_list     := s/assign log_write_valid   = write_render \& (list_state == LIST_BUILDING);/assign log_write_valid   = write_render;/
 HOST_MUTANT_FILE_front_local         := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_front_local          := s/wire front_valid = swap_seen | front_valid_sync;/wire front_valid = swap_seen | (front_valid_sync \& swap_seen);/
+HOST_MUTANT_FILE_irq_clear_wins      := rtl/host/host_ctl.sv
+HOST_MUTANT_SED_irq_clear_wins       := s/irq_status <= (irq_status \& ~(write_irq \& write_data_q\[0\])) | frame_event;/irq_status <= (irq_status | frame_event) \& ~(write_irq \& write_data_q[0]);/
+HOST_MUTANT_FILE_error_clear_wins    := rtl/host/host_ctl.sv
+HOST_MUTANT_SED_error_clear_wins     := s/error <= error_kept | error_set;/error <= (error | error_set) \& ~(error \& ~error_kept);/
+HOST_MUTANT_FILE_range_line_kept     := rtl/host/host_ctl.sv
+HOST_MUTANT_SED_range_line_kept      := s/if (report_event \&\& range_hit \&\& !error_kept\[4\])/if (report_event \&\& range_hit \&\& !error[4])/
 
 unit-host-mutants:
 	@mkdir -p $(HOST_DIR)/mutants

@@ -66,7 +66,7 @@ module host_qspi (
   reg  [10:0] list_base;
   reg  [7:0]  tex_base;
   reg  [6:0]  slot_base;
-  reg  [31:0] out_word;
+  reg  [27:0] out_word;
 
   // Capture the hold request at the falling edge of CS_N. A hold released
   // in the middle of a transfer keeps the rest of that transfer ignored, and
@@ -298,9 +298,9 @@ module host_qspi (
       slot_base <= slot_commit[6:0];
     end
     if (load_output)
-      out_word <= read_data;
+      out_word <= read_data[27:0];
     else
-      out_word <= {out_word[27:0], 4'd0};
+      out_word <= {out_word[23:0], 4'd0};
   end
 
   // Write the upload RAMs
@@ -345,14 +345,16 @@ module host_qspi (
       read_address <= assembled[15:0];
   end
 
-  // Drive the read word after each falling edge
-  always_ff @(negedge qspi_sclk or posedge frame_rst) begin
+  // Drive each read nibble from the rising edge before the one at which the
+  // host samples it. A launch from the falling edge leaves the host half a
+  // period, which misses its setup at 50 MHz.
+  always_ff @(posedge qspi_sclk or posedge frame_rst) begin : read_launch
     if (frame_rst) begin
       qspi_io_oe  <= 1'b0;
       qspi_io_out <= 4'd0;
     end else begin
-      qspi_io_oe  <= (phase == PH_OUTPUT);
-      qspi_io_out <= out_word[31:28];
+      qspi_io_oe  <= load_output | (phase == PH_OUTPUT && count != 5'd7);
+      qspi_io_out <= load_output ? read_data[31:28] : out_word[27:24];
     end
   end
 

@@ -31,6 +31,18 @@ module host_port_tb;
   real cs_hold   = 5.0;
   real cs_high   = 100.0;
 
+  // Worst-case host timing of the host budget at the pins, in the
+  // testbench's zero-delay time. Host data reaches the engine's flops
+  // host_drive_ns after the falling edge. Read data reaches the host between
+  // read_early_ns and read_late_ns after the engine's clock edge, so the bus
+  // must not change from setup plus read_late_ns before the host's rising
+  // edge to read_early_ns less hold before it.
+  real host_drive_ns = 8.0;
+  real read_early_ns = 5.9;
+  real read_late_ns  = 11.5;
+  real host_setup_ns = 3.0;
+  real host_hold_ns  = 1.0;
+
   initial begin
     if ($value$plusargs("sclk_half_ns=%f", sclk_half))
       $display("host_port_tb: SCLK half period from the command line");
@@ -85,6 +97,49 @@ module host_port_tb;
   always @(posedge qspi_sclk or negedge qspi_sclk)
     if (host_oe && target_oe)
       contention = contention + 1;
+
+  // Count the clk_ctl cycles in which a W1C clear meets a hardware set of
+  // the same bit, and check the bit one cycle later
+  integer    irq_collisions = 0;
+  integer    error_collisions = 0;
+  integer    collisions_lost = 0;
+  reg        irq_collided = 1'b0;
+  reg        error_collided = 1'b0;
+  reg  [8:0] collided_line = 9'd0;
+
+  always @(posedge clk_ctl) begin
+    if (irq_collided && dut.ctl.irq_status !== 1'b1)
+      collisions_lost = collisions_lost + 1;
+    if (error_collided && (dut.ctl.error[4] !== 1'b1 || dut.ctl.range_line_q !== collided_line))
+      collisions_lost = collisions_lost + 1;
+    irq_collided = dut.ctl.write_irq && dut.ctl.write_data_q[0] && dut.ctl.frame_event;
+    error_collided = dut.ctl.write_error && dut.ctl.write_data_q[4] && dut.ctl.report_event &&
+                     dut.ctl.range_hit;
+    collided_line = dut.ctl.range_line;
+    if (irq_collided)
+      irq_collisions = irq_collisions + 1;
+    if (error_collided)
+      error_collisions = error_collisions + 1;
+  end
+
+  // Count the reads that the port drives
+  integer drive_starts = 0;
+
+  always @(posedge target_oe)
+    drive_starts = drive_starts + 1;
+
+  // Time the last change of the bus for the read window check
+  realtime io_changed = 0.0;
+  reg      read_window = 1'b0;
+  integer  read_timing_misses = 0;
+
+  // Wait on the bus in a loop, because Verilator runs an always block with
+  // a bare sensitivity list as logic and never advances its time stamp
+  initial
+    forever begin
+      @(qspi_io);
+      io_changed = $realtime;
+    end
 
   // Geometry model
   reg         geom_stall = 1'b0;
@@ -313,19 +368,33 @@ module host_port_tb;
   endtask
 
   task automatic send_nibble(input [3:0] nibble);
+    #(host_drive_ns);
     host_drive = nibble;
     host_oe = 1'b1;
-    #(sclk_half);
+    #(sclk_half - host_drive_ns);
     qspi_sclk = 1'b1;
     #(sclk_half);
     qspi_sclk = 1'b0;
     nibbles_sent = nibbles_sent + 1;
   endtask
 
+  // Sample where the host's window ends, and fail a read nibble whose bus
+  // changed inside the window
   task automatic receive_nibble(output [3:0] nibble);
+    real lead;
+    real since;
+    lead = read_early_ns - host_hold_ns;
     host_oe = 1'b0;
-    #(sclk_half);
+    #(sclk_half - lead);
     nibble = qspi_io;
+    since = $realtime - io_changed;
+    if (read_window && since < host_setup_ns + read_late_ns - lead) begin
+      read_timing_misses = read_timing_misses + 1;
+      if (read_timing_misses <= 3)
+        $display("  read nibble changed %0.1f ns before the host's rising edge, window %0.1f to %0.1f ns",
+                 since + lead, host_setup_ns + read_late_ns, lead);
+    end
+    #(lead);
     qspi_sclk = 1'b1;
     #(sclk_half);
     qspi_sclk = 1'b0;
@@ -374,10 +443,12 @@ module host_port_tb;
     for (int i = 0; i < 16; i++)
       receive_nibble(nibble);
     data = 32'd0;
+    read_window = 1'b1;
     for (int i = 0; i < 8; i++) begin
       receive_nibble(nibble);
       data = {data[27:0], nibble};
     end
+    read_window = 1'b0;
     deselect();
   endtask
 
@@ -510,6 +581,8 @@ module host_port_tb;
   integer    mem_mark;
   integer    swaps_before;
   integer    entries_before;
+  integer    frames_base;
+  integer    new_counts;
   bit        ok;
 
   initial begin
@@ -867,6 +940,85 @@ module host_port_tb;
     reg_write(REG_IRQ_STATUS, 32'd1);
 
     // ---------------------------------------------------------------------
+    $display("-- W1C clear in the cycle of a frame start");
+    ok = 1'b1;
+    for (int step = 0; step < 24; step++) begin
+      mark = irq_collisions;
+      fork
+        reg_write(REG_IRQ_STATUS, 32'd1);
+        begin
+          #(270.0 + 2.5 * step);
+          frame_start_toggle = ~frame_start_toggle;
+        end
+      join
+      ctl_cycles(5);
+      if (irq_collisions != mark) begin
+        reg_read(REG_IRQ_STATUS, value);
+        if (value !== 32'd1)
+          ok = 1'b0;
+      end
+      reg_write(REG_IRQ_STATUS, 32'd1);
+    end
+    $display("  %0d of 24 offsets met the frame start in one cycle", irq_collisions);
+    check("IRQ_STATUS clear and frame start in one cycle: the set wins", ok && irq_collisions > 0);
+
+    $display("-- W1C clear in the cycle of a frame report");
+    ok = 1'b1;
+    next_range_hit = 1'b1;
+    for (int step = 0; step < 32; step++) begin
+      next_range_line = 9'd300;
+      frame_start_toggle = ~frame_start_toggle;
+      #300;
+      next_range_line = 9'd301 + step[8:0];
+      mark = error_collisions;
+      fork
+        reg_write(REG_ERROR, 32'h010);
+        begin
+          #(230.0 + 2.5 * step);
+          frame_start_toggle = ~frame_start_toggle;
+        end
+      join
+      ctl_cycles(5);
+      if (error_collisions != mark) begin
+        reg_read(REG_ERROR, value);
+        if (value !== 32'h010)
+          ok = 1'b0;
+        reg_read(REG_RANGE_LINE, value);
+        if (value !== 32'd301 + step)
+          ok = 1'b0;
+      end
+      clear_errors();
+    end
+    next_range_hit = 1'b0;
+    $display("  %0d of 32 offsets met the frame report in one cycle", error_collisions);
+    check("ERROR clear and range overflow in one cycle: the set wins and RANGE_LINE reloads",
+          ok && error_collisions > 0);
+    check("no collision lost a set", collisions_lost == 0);
+
+    $display("-- FRAMES read while it counts");
+    reg_read(REG_FRAMES, value);
+    frames_base = value;
+    new_counts = 0;
+    ok = 1'b1;
+    for (int step = 0; step < 24; step++) begin
+      fork
+        reg_read(REG_FRAMES, value);
+        begin
+          #(120.0 + 2.5 * step);
+          frame_start_toggle = ~frame_start_toggle;
+        end
+      join
+      if (value === frames_base + step + 1)
+        new_counts = new_counts + 1;
+      else if (value !== frames_base + step)
+        ok = 1'b0;
+    end
+    $display("  %0d of 24 reads saw the new count", new_counts);
+    check("FRAMES read in its update returns the old or the new count whole",
+          ok && new_counts > 0 && new_counts < 24);
+    reg_write(REG_IRQ_STATUS, 32'd1);
+
+    // ---------------------------------------------------------------------
     $display("-- watchdog with CS_N held low in a burst");
     reg_write(REG_WATCHDOG, 32'd2);
     mark = geom_count;
@@ -994,6 +1146,14 @@ module host_port_tb;
     check("domain soft reset pulses", soft_pulses[1] == 1 && soft_pulses[2] == 1 &&
           soft_pulses[3] == 1 && soft_pulses[4] == 1);
 
+    $display("-- REG_READ at once after a framing reset");
+    reg_write(REG_SOFT_RESET, 32'h10);
+    mark = drive_starts;
+    reg_read(REG_WATCHDOG, value);
+    check("read in the framing reset is not driven", drive_starts == mark && value == 32'd0);
+    wait_ready("read after the framing reset");
+    expect_read("read once RDY is high again", REG_WATCHDOG, 32'd8);
+
     // ---------------------------------------------------------------------
     $display("-- clk_mem reset while building");
     clear_errors();
@@ -1064,6 +1224,7 @@ module host_port_tb;
     sclk_half = 10.0;
 
     check("no bus contention", contention == 0);
+    check("read data meets the host's setup and hold", read_timing_misses == 0);
     $display("host_port_tb: %0d list items, %0d texture writes, %0d log entries applied",
              geom_count, mem_count, applied_entries);
     $display("%0d passed, %0d failed", passed, failed);
