@@ -43,7 +43,11 @@ module qspi_host (
   real cs_setup_ns;
   real cs_hold_ns;
   real cs_high_ns;
-  real io_hold_ns;
+  real host_drive_ns;
+  real read_early_ns;
+  real read_late_ns;
+  real host_setup_ns;
+  real host_hold_ns;
   real reset_pulse_ns;
   real wait_limit_us;
   real poll_us;
@@ -55,7 +59,11 @@ module qspi_host (
     if (!$value$plusargs("cs_setup_ns=%f", cs_setup_ns))       cs_setup_ns = 10.0;
     if (!$value$plusargs("cs_hold_ns=%f", cs_hold_ns))         cs_hold_ns = 10.0;
     if (!$value$plusargs("cs_high_ns=%f", cs_high_ns))         cs_high_ns = 100.0;
-    if (!$value$plusargs("io_hold_ns=%f", io_hold_ns))         io_hold_ns = 2.0;
+    if (!$value$plusargs("host_drive_ns=%f", host_drive_ns))   host_drive_ns = 8.0;
+    if (!$value$plusargs("read_early_ns=%f", read_early_ns))   read_early_ns = 5.9;
+    if (!$value$plusargs("read_late_ns=%f", read_late_ns))     read_late_ns = 11.5;
+    if (!$value$plusargs("host_setup_ns=%f", host_setup_ns))   host_setup_ns = 3.0;
+    if (!$value$plusargs("host_hold_ns=%f", host_hold_ns))     host_hold_ns = 1.0;
     if (!$value$plusargs("reset_pulse_ns=%f", reset_pulse_ns)) reset_pulse_ns = 2000.0;
     if (!$value$plusargs("host_wait_us=%f", wait_limit_us))    wait_limit_us = 40000.0;
     if (!$value$plusargs("poll_us=%f", poll_us))               poll_us = 2.0;
@@ -95,6 +103,16 @@ module qspi_host (
   logic       io_oe;
 
   assign io = io_oe ? io_out : 4'bzzzz;
+
+  // Time the last change of IO for the read window check. Verilator needs
+  // the wait in a loop to advance the time stamp.
+  realtime io_changed = 0.0;
+
+  initial
+    forever begin
+      @(io);
+      io_changed = $realtime;
+    end
 
   initial begin
     sclk = 1'b0;
@@ -136,15 +154,16 @@ module qspi_host (
     end
   endtask
 
-  // Shift one nibble out, changing IO just after the falling edge
+  // Shift one nibble out. IO changes host_drive_ns after the falling edge,
+  // where the host budget's latest data reaches the engine's flops.
   task automatic shift_out(input logic [3:0] nibble);
     real half;
     stall_if_due();
     half = half_period();
-    #(io_hold_ns);
+    #(host_drive_ns);
     io_out = nibble;
     io_oe = 1'b1;
-    #(half - io_hold_ns);
+    #(half - host_drive_ns);
     sclk = 1'b1;
     sclk_edges++;
     #(half_period());
@@ -153,15 +172,26 @@ module qspi_host (
     nibble_count++;
   endtask
 
-  // Clock one nibble in, sampled at the rising edge
-  task automatic shift_in(output logic [3:0] nibble);
+  // Clock one nibble in. Read data reaches the host pins between
+  // read_early_ns and read_late_ns after the engine's clock edge, so a read
+  // nibble must not change from host_setup_ns + read_late_ns before the
+  // rising edge until read_early_ns - host_hold_ns before it. The nibble is
+  // sampled where that window ends.
+  task automatic shift_in(output logic [3:0] nibble, input bit read_nibble);
     real half;
+    real lead;
+    real since;
     stall_if_due();
     half = half_period();
-    #(io_hold_ns);
+    lead = read_early_ns - host_hold_ns;
     io_oe = 1'b0;
-    #(half - io_hold_ns);
+    #(half - lead);
     nibble = io;
+    since = $realtime - io_changed;
+    if (read_nibble && since < host_setup_ns + read_late_ns - lead)
+      fail($sformatf("read data misses the host's setup or hold, nibble changed %0.1f ns before the rising edge (window %0.1f to %0.1f ns)",
+                     since + lead, host_setup_ns + read_late_ns, lead));
+    #(lead);
     sclk = 1'b1;
     sclk_edges++;
     #(half_period());
@@ -234,9 +264,9 @@ module qspi_host (
     shift_value(64'(CMD_REG_READ), 2);
     shift_value(64'(address), 4);
     for (int i = 0; i < 16; i++)
-      shift_in(nibble);
+      shift_in(nibble, 1'b0);
     for (int i = 0; i < 8; i++) begin
-      shift_in(nibble);
+      shift_in(nibble, 1'b1);
       word = {word[27:0], nibble};
     end
     end_transfer();

@@ -139,16 +139,18 @@ module qspi_target #(
     end
   end
 
-  // Drive read data after the falling edges that follow the 16 dummy clocks
-  always @(negedge sclk) begin
+  always @(negedge sclk)
     last_fall_time = $realtime;
+
+  // Drive each read nibble after the rising edge before the one at which the
+  // host samples it, from the 16th dummy clock on
+  always @(posedge sclk) begin
     if (cs_n === 1'b0 && reading) begin
+      #3;
       if (count >= 22 && count < 30) begin
-        #3;
         io_out = read_word[4 * (29 - count) +: 4];
         io_oe = 1'b1;
       end else if (count >= 30) begin
-        #3;
         io_oe = 1'b0;
       end
     end
