@@ -62,6 +62,36 @@ Last SCLK edge to CS_N rising          10 ns     minimum
 The derivation of each limit is in the host port section of the
 specification.
 
+A REG_READ takes 30 SCLK clocks. The engine samples the host's nibbles on
+the rising edges and drives the read word from the rising edge before the
+one at which the host samples each nibble. Clocks are counted from the
+first rising edge after CS_N falls.
+
+===========  ===================================  ==========================
+Clocks       Phase                                IO[3:0]
+===========  ===================================  ==========================
+1 to 2       command 0x0B                         driven by the host
+3 to 6       address, bits 15:12 first            driven by the host
+7 to 22      16 dummy clocks                      released by the host; the
+                                                  engine drives from the
+                                                  rising edge of clock 22
+23 to 30     data, bits 31:28 at clock 23 and     driven by the engine; the
+             bits 3:0 at clock 30                 host samples at each
+                                                  rising edge
+after 30     CS_N may rise                        released by the engine at
+                                                  the rising edge of clock
+                                                  30
+===========  ===================================  ==========================
+
+==============================================  ========  ========
+Read data at the engine pins (assumed)          Min (ns)  Max (ns)
+==============================================  ========  ========
+SCLK rising edge to IO changed                  5.5       10.5
+==============================================  ========  ========
+
+With the host budget of the host and panel interface timing document, read
+data meets the host's setup by 5.5 ns and its hold by 4.9 ns at 50 MHz.
+
 Registers
 ---------
 
@@ -136,6 +166,39 @@ Host texture write and texel reads    the write is issued between reads; the
                                       order is free
 Geometry and walker on the list SRAM  each owns its own half; the order is
                                       free
-Soft reset and a transfer in flight   the transfer is lost; the host port is
-                                      not ready until the reset has ended
+ERROR W1C write and a hardware set    the set wins and the bit stays 1, the
+of the same bit in one clk_ctl cycle  other bits of the write are cleared.
+                                      Bit 4 or 5 counts as cleared, so
+                                      RANGE_LINE or TIME_LINE takes the line
+                                      of the new report
+IRQ_STATUS W1C write and a render     the set wins, bit 0 stays 1 and IRQ_N
+frame start in one clk_ctl cycle      stays low
+FRAMES or SWAPS read while it counts  the whole count from before or after
+                                      the event, never a mix of the two
+RANGE_LINE or TIME_LINE read at a     the whole line from before or after
+frame report                          the report
+SOFT_RESET write with bit 0 or bit 4  the read is cut; the engine stops
+and a REG_READ in flight              driving IO and the host reads
+                                      undefined data
+SOFT_RESET write with bits 1 to 3     the read is served; STATUS bit 4 reads
+only and a REG_READ in flight         0 until the domains leave reset
+SOFT_RESET write with bit 0 or bit 4  the transfer is lost; the host port is
+and any other transfer in flight      not ready until the reset has ended
 ====================================  ========================================
+
+FRAMES, SWAPS, RANGE_LINE and TIME_LINE are kept in clk_ctl. The counters
+step by one on the synchronized frame-start and swap events, and the lines
+are loaded at the synchronized frame report from values that the render
+side holds for a whole frame, so no register changes while its bits cross
+a clock. A read takes its whole word in one clk_ctl cycle, the second after
+the request is seen, and the word is held until the engine has driven it.
+The host cannot tell on which side of an event its read falls. To pair
+ERROR bits 4 and 5 with their lines, read all three between two frame
+interrupts.
+
+SOFT_RESET bit 4 raises the hold request at most five clk_ctl cycles after
+the last SCLK edge of the write. Bit 0 resets clk_ctl through the reset
+controller on clk_osc, several hundred nanoseconds later, and the reset
+also raises the hold. Either can land while the next transfer runs, so
+after a SOFT_RESET write you must wait until RDY has fallen and risen again
+before the next transfer.

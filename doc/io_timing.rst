@@ -14,8 +14,9 @@ The host drives SCLK, CS_N and IO[3:0] in SPI mode 0 at up to 50 MHz
 (T = 20 ns), and changes its data on the falling edge of SCLK. SCLK enters
 the device on the bank 1 primary clock pin (PCLKT1_0) and clocks the
 port's shift registers in the fabric. The engine samples IO[3:0] on the
-rising edge and drives read data from a register clocked on the falling
-edge.
+rising edge. It drives each REG_READ nibble from the rising edge before the
+one at which the host samples it, so read data has a whole period to reach
+the host.
 
 =================================================  ==========  ===========  ==========
 Figure (assumed)                                   Symbol      Min (ns)     Max (ns)
@@ -26,7 +27,7 @@ Host input hold after SCLK rises                   tHH         1.0
 Board trace, each way                              tTR         0.2          0.5
 SCLK pad to shift register clock                   tCK         2.5          4.5
 IO pad to shift register D                         tIN         1.5          4.0
-Falling-edge register to IO pad                    tOUT        3.0          6.0
+Output register to IO pad                          tOUT        3.0          6.0
 Shift register setup and hold                      tSU, tH     0.3          0.3
 =================================================  ==========  ===========  ==========
 
@@ -37,19 +38,30 @@ Host to engine, sampled on the rising edge at ``T``:
 * earliest change: ``3T/2 + tHCO,min + tTR,min + tIN,min = 32.7`` ns
 * hold: ``32.7 - (T + tCK,max + tH) = 32.7 - 24.8 = 7.9`` ns
 
-Engine to host, launched on the falling edge at ``T/2`` and sampled by the
-host on the next rising edge at ``T``:
+Engine to host, launched by the rising edge at 0 and sampled by the host at
+the next rising edge at ``T``. SCLK crosses the board to the engine and the
+data crosses it back, so the trace counts twice:
 
-* latest data: ``T/2 + tCK,max + tOUT,max + tTR = 10 + 4.5 + 6.0 + 0.5 = 21.0`` ns
-* setup at the host: ``20 - 21.0 - tHSU = -4.0`` ns at 50 MHz
+* latest data: ``2 tTR + tCK,max + tOUT,max = 1.0 + 4.5 + 6.0 = 11.5`` ns
+* setup at the host: ``T - 11.5 - tHSU = 20 - 11.5 - 3.0 = 5.5`` ns
+* earliest change of the next nibble: ``T + 2 tTR,min + tCK,min + tOUT,min = 20 + 0.4 + 2.5 + 3.0 = 25.9`` ns
+* hold at the host: ``25.9 - (T + tHH) = 4.9`` ns
 
-The read data path misses at 50 MHz with these figures. It closes with
-4.0 ns of margin below about 38 MHz, so the host must either run REG_READ
-transfers at a lower SCLK rate or sample read data on the falling edge of
-its own clock (hold: ``T/2 + tCK,min + tOUT,min + tTR,min - tHH = 15.2``
-ns against the next falling edge at 30 ns, met). This is listed as a
-known issue. Write traffic, which carries the lists and textures, is met at
-50 MHz.
+Both directions are met at 50 MHz. The read setup holds down to
+``T = 11.5 + 3.0 = 14.5`` ns, and the read hold does not depend on ``T``.
+A launch from the falling edge would put the latest data at
+``T/2 + 11.5 = 21.5`` ns, 4.5 ns past the host's setup at 50 MHz, which is
+why the read nibbles leave on the rising edge.
+
+The testbench host models apply these worst-case figures in the
+testbench's zero-delay time. Host data changes 8.0 ns after the falling
+edge (``tHCO,max + tTR,max + tIN,max - tCK,min``). A read nibble must not
+change on the bus from 14.5 ns (``tHSU`` plus the latest data) to 4.9 ns
+(the earliest change less ``tHH``) before the host's rising edge, and the
+host samples it at the end of that window. ``make -f mk/host.mk
+unit-host-bad`` rebuilds the unit testbench with the falling-edge launch and
+passes only if the window check rejects it, and ``make unit-host-bad-top``
+does the same with the top-level testbench on the smoke script.
 
 The CS_N limits of the interface document (100 ns high between transfers,
 10 ns from CS_N falling to the first SCLK edge) follow from the SCLK-side

@@ -65,10 +65,12 @@ Host protocol
 -------------
 
 The host port is a quad SPI target in mode 0. Data is sampled on the
-rising edge of SCLK and driven after the falling edge. Every phase uses all
-four IO lines, most significant nibble first. A transfer begins when CS_N
-falls and ends when it rises. SCLK may run at any rate up to 50 MHz and may
-stop while CS_N is low.
+rising edge of SCLK. The host drives its nibbles after the falling edge,
+and the engine drives each read nibble from the rising edge before the one
+at which the host samples it. Every phase uses all four IO lines, most
+significant nibble first. A transfer begins when CS_N falls and ends when
+it rises. SCLK may run at any rate up to 50 MHz and may stop while CS_N is
+low.
 
 ==========  ===============  ================================================
 Command     Name             Phases after the command byte (2 clocks)
@@ -90,9 +92,10 @@ burst of more than 64 words or a TEX_DATA burst of more than 32 words is a
 framing error. The transfer is ignored and the parse-error bit is set. A
 framing error during LIST_DATA also marks the back list bad.
 
-The engine drives IO[3:0] only during the data phase of REG_READ. The 16
-dummy clocks carry the request into clk_ctl and the data back, so a read
-works at any SCLK rate up to 50 MHz.
+The engine drives IO[3:0] only from the rising edge of the 16th dummy
+clock of a REG_READ to the rising edge of its last data clock. The 16 dummy
+clocks carry the request into clk_ctl and the data back, so a read works at
+any SCLK rate up to 50 MHz.
 
 A LIST_DATA or TEX_DATA burst is held in its upload FIFO as tentative
 entries until CS_N rises. If the burst fits, it is committed whole. If the

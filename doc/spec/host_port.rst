@@ -54,11 +54,21 @@ words already written and sets the parse bit.
 
 A register read flips ``read_toggle`` with the last address nibble. The
 control side reads the register or the shadow RAM and loads ``read_data``
-within seven ``clk_ctl`` cycles, and the serial side copies that word into
-its shift register on the 16th dummy clock. At 50 MHz the copy is 320 ns
-after the request, against at most 160 ns for the response including the
-synchronizer. The port drives IO after each falling edge of the eight data
-clocks and releases the pins after the last one.
+within seven ``clk_ctl`` cycles, and the serial side copies that word on
+the 16th dummy clock. At 50 MHz the copy is 320 ns after the request,
+against at most 160 ns for the response including the synchronizer. The
+same rising edge drives bits 31:28 onto IO, and each later rising edge
+drives the next nibble, so every nibble is on the pins for a whole period
+before the host samples it. The port releases IO at the rising edge of the
+last data clock, where the host takes bits 3:0. The timing budget is in the
+host section of the host and panel interface timing document.
+
+The register side applies the events of one ``clk_ctl`` cycle together. A
+W1C write that clears a bit of ERROR or IRQ_STATUS in the cycle in which
+the hardware sets it leaves the bit set, and a cleared ERROR bit 4 or 5
+lets the frame report of that cycle load RANGE_LINE or TIME_LINE. FRAMES
+and SWAPS count synchronized events in ``clk_ctl``, so a read returns the
+count before or after an event, whole.
 
 Upload FIFOs
 ~~~~~~~~~~~~
@@ -259,5 +269,14 @@ a cut transfer, restarts and refused starts, the log with its overflow,
 render state writes refused outside a building list, the frame report, the
 watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first
-transfer. ``make -f mk/host.mk unit-host-mutants`` plants nine faults in
-copies of the RTL and fails unless the testbench catches every one.
+transfer. It also sweeps a W1C write of IRQ_STATUS and of ERROR across a
+frame start until the clear and the set meet in one cycle, reads FRAMES
+while it counts, and reads at once after a framing reset.
+
+The testbench host drives and samples with the worst-case delays of the
+host budget and fails any read nibble that changes inside the host's setup
+and hold window. ``make -f mk/host.mk unit-host-bad``, which ``unit-host``
+runs first, rebuilds the testbench with the falling-edge launch of
+``tests/cases/host/read_launch_falling.sed`` and passes only if that copy
+is rejected. ``make -f mk/host.mk unit-host-mutants`` plants twelve faults
+in copies of the RTL and fails unless the testbench catches every one.
