@@ -125,6 +125,11 @@ public:
     RegisterValue read_register(uint32_t address) const;
     void write_register(uint32_t address, uint32_t data);
 
+    // Apply a host write that lands in the clk_ctl cycle of a render frame
+    // start. Its W1C clears go first, so a bit that the frame start or its
+    // report sets stays set.
+    void write_register_at_frame_start(uint32_t address, uint32_t data);
+
     BackState back_state() const { return back_state_; }
     const ListHalf *front_list() const { return front_.get(); }
     const RenderState &displayed() const { return displayed_; }

@@ -375,6 +375,12 @@ void Engine::write_register(uint32_t address, uint32_t data)
     }
 }
 
+void Engine::write_register_at_frame_start(uint32_t address, uint32_t data)
+{
+    write_register(address, data);
+    frame_start();
+}
+
 void Engine::flush_list_dump(const ListHalf &half)
 {
     if (options_.dump_dir.empty())

@@ -663,6 +663,33 @@ MTEST(group, range_overflow_frame)
     }
 }
 
+MTEST(group, w1c_meets_frame_start)
+{
+    // A clear in the cycle of the set leaves IRQ_STATUS set; a clear after it wins
+    model::Engine engine(engine_options("w1c_irq"));
+    execute(engine, "sync\n");
+    engine.write_register_at_frame_start(0x06, 1);
+    CHECK_EQ(read(engine, 0x06, "clear with the frame start"), 1u);
+    execute(engine, "reg_write 6 1\n");
+    CHECK_EQ(read(engine, 0x06, "clear after the frame start"), 0u);
+
+    // List A sets ERROR bit 4 with range line 21 and list B reports line 20 in
+    // every frame it is drawn. A clear in the cycle of B's report lets it load
+    // its line; a clear after the report leaves the bit clear and line 21.
+    model::Engine range(engine_options("w1c_range"));
+    execute(range, "sync\n" + list_script(eviction_list(336)) + "wait_complete\nsync\nframes 1\nsync\n");
+    CHECK_EQ(read(range, 0x02, "list A") & 0x10u, 0x10u);
+    CHECK_EQ(read(range, 0x03, "list A"), 21u);
+    execute(range, list_script(eviction_list(320)) + "wait_complete\nsync\nframes 1\n");
+    CHECK_EQ(read(range, 0x03, "list B drawn, bit still set"), 21u);
+    range.write_register_at_frame_start(0x02, 0x10);
+    CHECK_EQ(read(range, 0x02, "clear with the report") & 0x10u, 0x10u);
+    CHECK_EQ(read(range, 0x03, "clear with the report"), 20u);
+    execute(range, "sync\nreg_write 2 10\n");
+    CHECK_EQ(read(range, 0x02, "clear after the report") & 0x10u, 0u);
+    CHECK_EQ(read(range, 0x03, "clear after the report"), 20u);
+}
+
 MTEST(group, watchdog)
 {
     // The count reaches WATCHDOG (8) at the eighth frame start without a transfer; the
