@@ -271,7 +271,9 @@ watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first
 transfer. It also sweeps a W1C write of IRQ_STATUS and of ERROR across a
 frame start until the clear and the set meet in one cycle, reads FRAMES
-while it counts, and reads at once after a framing reset.
+while it counts, reads at once after a framing reset, and lets a soft
+reset of ``clk_ctl`` land on the read that follows it, 160 ns after the
+pulse as the reset controller would.
 
 The testbench host drives and samples with the worst-case delays of the
 host budget and fails any read nibble that changes inside the host's setup

@@ -310,6 +310,21 @@ module host_port_tb;
       if (soft_reset[i])
         soft_pulses[i] = soft_pulses[i] + 1;
 
+  // Reset clk_ctl on a bit 0 pulse when asked. The reset controller does the
+  // same through clk_osc, 100 to 180 ns after the pulse.
+  reg emulate_ctl_soft = 1'b0;
+
+  always @(posedge clk_ctl)
+    if (soft_reset[0] && emulate_ctl_soft)
+      fork
+        begin
+          #160;
+          ctl_reset = 1'b1;
+          #400;
+          ctl_reset = 1'b0;
+        end
+      join_none
+
   // Results
   integer passed = 0;
   integer failed = 0;
@@ -1153,6 +1168,17 @@ module host_port_tb;
     check("read in the framing reset is not driven", drive_starts == mark && value == 32'd0);
     wait_ready("read after the framing reset");
     expect_read("read once RDY is high again", REG_WATCHDOG, 32'd8);
+
+    $display("-- REG_READ in flight when a soft reset of clk_ctl lands");
+    reg_write(REG_WATCHDOG, 32'd6);
+    emulate_ctl_soft = 1'b1;
+    reg_write(REG_SOFT_RESET, 32'h01);
+    mark = drive_starts;
+    reg_read(REG_WATCHDOG, value);
+    emulate_ctl_soft = 1'b0;
+    check("read cut by the clk_ctl reset is not driven", drive_starts == mark && value == 32'd0);
+    wait_ready("read after the clk_ctl soft reset");
+    expect_read("read once RDY is high again, WATCHDOG reset", REG_WATCHDOG, 32'd8);
 
     // ---------------------------------------------------------------------
     $display("-- clk_mem reset while building");
