@@ -7,7 +7,7 @@ MEM_COMMON  := rtl/common/sync_bit.sv rtl/common/async_fifo.sv
 MEM_CORE    := rtl/mem/mem_slice.sv rtl/mem/mem_pipe.sv rtl/mem/mem_prefetch.sv \
                rtl/mem/mem_texture.sv rtl/mem/mem_list.sv rtl/mem/mem_core.sv
 MEM_RTL     := $(MEM_COMMON) $(MEM_CORE) rtl/mem/mem_pads.sv rtl/mem/memory.sv
-MEM_TB      := tb/unit/mem_tb.sv tb/unit/mem_sram_model.sv tb/unit/mem_board_delay.sv
+MEM_TB      := tb/unit/mem_tb.sv tb/models/nobl_sram.sv tb/unit/mem_board_delay.sv
 MEM_PLACE   := rtl/top/clock_gen.sv rtl/top/reset_ctrl.sv rtl/common/pulse_sync.sv \
                $(MEM_RTL) tb/unit/mem_place_top.sv
 MEM_SEED    ?= 1

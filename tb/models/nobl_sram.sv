@@ -11,6 +11,9 @@ module nobl_sram #(
   parameter real T_CHZ = 2.6,
   parameter real T_S   = 1.2,
   parameter real T_H   = 0.3,
+  // Flag a burst continue or OE_N high at an edge, for a controller that uses neither
+  parameter BURST_CONTINUE = 1,
+  parameter OE_ALWAYS_LOW  = 0,
   parameter NAME       = "sram"
 ) (
   input  wire                 clk,
@@ -39,6 +42,11 @@ module nobl_sram #(
   int reads;
   int writes;
   int violations;
+
+  // Last write, for a scoreboard
+  logic                 wrote = 1'b0;
+  logic [ADDR_BITS-1:0] wrote_addr;
+  logic [WIDTH-1:0]     wrote_data;
 
   // Fill the array from +sram_init=x|zero|pattern
   string init_mode;
@@ -152,6 +160,10 @@ module nobl_sram #(
         violation($sformatf("WE_N or address unknown at a load (WE_N %b, address %h)", s_we_n, s_addr));
       if ($isunknown(oe_n))
         violation("OE_N unknown at the clock edge");
+      else if (OE_ALWAYS_LOW != 0 && oe_n !== 1'b0)
+        violation("OE_N not low");
+      if (BURST_CONTINUE == 0 && s_adv_ld_n === 1'b1)
+        violation("burst continue, which the controller does not use");
     end
 
     // Take the write data of the access loaded two edges ago
@@ -164,7 +176,12 @@ module nobl_sram #(
       if (check && $isunknown(s_data))
         violation($sformatf("write data unknown at address %h: %h", addr_2, s_data));
       mem[addr_2] = s_data;
+      wrote      = 1'b1;
+      wrote_addr = addr_2;
+      wrote_data = s_data;
       writes++;
+    end else begin
+      wrote = 1'b0;
     end
 
     // Drive the read data of the access loaded one edge ago, valid at the next edge

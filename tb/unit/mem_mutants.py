@@ -49,7 +49,7 @@ MUTANTS = [
 COMMON = ["rtl/common/sync_bit.sv", "rtl/common/async_fifo.sv"]
 UNIT = ["mem_slice.sv", "mem_pipe.sv", "mem_prefetch.sv", "mem_pads.sv",
         "mem_texture.sv", "mem_list.sv", "mem_core.sv", "memory.sv"]
-TB = ["tb/unit/mem_tb.sv", "tb/unit/mem_sram_model.sv", "tb/unit/mem_board_delay.sv"]
+TB = ["tb/unit/mem_tb.sv", "tb/models/nobl_sram.sv", "tb/unit/mem_board_delay.sv"]
 
 
 def main():

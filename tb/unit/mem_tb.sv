@@ -181,8 +181,9 @@ module mem_tb;
   logic        tex_clk_pin, tex_ce_n_pin, tex_we_n_pin, tex_adv_ld_n_pin, tex_oe_n_pin;
   logic [63:0] tex_din_pin;
   logic        tex_din_drive;
-  wire  [63:0] tex_sram_out;
-  wire         tex_sram_drive;
+  wire  [63:0] tex_sram_bus;
+  wire  [63:0] tex_sram_out   = tex_sram.dout;
+  wire         tex_sram_drive = tex_sram.driving;
   logic [63:0] tex_bus_at_pad;
   logic        tex_drive_at_pad;
   wire  [63:0] tex_dut_out = dut.texture_pads.data_out;
@@ -198,17 +199,19 @@ module mem_tb;
 
   assign tex_data = tex_drive_at_pad ? tex_bus_at_pad : 64'bz;
 
-  mem_sram_model #(.WIDTH(64), .NAME("texture sram")) tex_sram (
+  assign tex_sram_bus = tex_din_drive ? tex_din_pin : 64'bz;
+
+  nobl_sram #(.WIDTH(64), .BURST_CONTINUE(0), .OE_ALWAYS_LOW(1), .NAME("texture sram")) tex_sram (
     .clk(tex_clk_pin), .addr(tex_addr_pin), .ce_n(tex_ce_n_pin), .we_n(tex_we_n_pin),
-    .adv_ld_n(tex_adv_ld_n_pin), .oe_n(tex_oe_n_pin), .data_in(tex_din_pin), .data_in_drive(tex_din_drive),
-    .data_out(tex_sram_out), .data_drive(tex_sram_drive), .check(sram_check));
+    .adv_ld_n(tex_adv_ld_n_pin), .oe_n(tex_oe_n_pin), .data(tex_sram_bus), .check(sram_check));
 
   logic [18:0] list_addr_pin;
   logic        list_clk_pin, list_ce_n_pin, list_we_n_pin, list_adv_ld_n_pin, list_oe_n_pin;
   logic [35:0] list_din_pin;
   logic        list_din_drive;
-  wire  [35:0] list_sram_out;
-  wire         list_sram_drive;
+  wire  [35:0] list_sram_bus;
+  wire  [35:0] list_sram_out   = list_sram.dout;
+  wire         list_sram_drive = list_sram.driving;
   logic [35:0] list_bus_at_pad;
   logic        list_drive_at_pad;
   wire  [35:0] list_dut_out = dut.list_pads.data_out;
@@ -224,10 +227,11 @@ module mem_tb;
 
   assign list_data = list_drive_at_pad ? list_bus_at_pad : 36'bz;
 
-  mem_sram_model #(.WIDTH(36), .NAME("list sram")) list_sram (
+  assign list_sram_bus = list_din_drive ? list_din_pin : 36'bz;
+
+  nobl_sram #(.WIDTH(36), .BURST_CONTINUE(0), .OE_ALWAYS_LOW(1), .NAME("list sram")) list_sram (
     .clk(list_clk_pin), .addr(list_addr_pin), .ce_n(list_ce_n_pin), .we_n(list_we_n_pin),
-    .adv_ld_n(list_adv_ld_n_pin), .oe_n(list_oe_n_pin), .data_in(list_din_pin), .data_in_drive(list_din_drive),
-    .data_out(list_sram_out), .data_drive(list_sram_drive), .check(sram_check));
+    .adv_ld_n(list_adv_ld_n_pin), .oe_n(list_oe_n_pin), .data(list_sram_bus), .check(sram_check));
 
   // Bus contention at either end of the traces
   int contentions = 0;
