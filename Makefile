@@ -73,7 +73,8 @@ impl-ci: synth
 	@grep -q "Routing complete" $(BUILD)/pnr/ci/nextpnr.log || { echo "impl-ci: routing did not complete"; exit 1; }
 	python3 scripts/check_pad_registers.py $(BUILD)/pnr/ci/placement.csv
 	ecppack --compress $(BUILD)/pnr/ci/pilcomayo.config $(BUILD)/pnr/ci/pilcomayo.bit
-	@echo "impl-ci: 1 passed, 0 failed (pad registers checked, bitstream packed; timing in $(BUILD)/pnr/ci/timing.txt)"
+	$(MAKE) --no-print-directory check-netlist-crossings
+	@echo "impl-ci: 1 passed, 0 failed (pad registers and netlist crossings checked, bitstream packed; timing in $(BUILD)/pnr/ci/timing.txt)"
 
 # Every directed top-level script on short frames under Verilator
 TB_CI_SCRIPTS := $(sort $(wildcard tests/cases/tb/*.hs))
@@ -104,7 +105,8 @@ ci:
 	@echo "ci: 1 passed, 0 failed"
 
 ci-checks:
-	$(MAKE) lint check-docs check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers-bad
+	$(MAKE) lint check-docs check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers-bad \
+	  check-netlist-crossings-bad
 	$(MAKE) cmodel tb-verilator
 	$(MAKE) -j $(JOBS) -k cmodel-test cmodel-test-harness cmodel-smoke unit-cdc unit-host unit-geom \
 	  unit-walker unit-pipe unit-mem unit-post tb-selftest scenes-selftest tb-ci mutants-ci

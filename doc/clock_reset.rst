@@ -5,8 +5,9 @@ A 25 MHz oscillator feeds two PLLs. PLL A makes the memory, control and pixel
 clocks, PLL B makes the render clock, and the host brings its own serial
 clock. The two PLLs share the oscillator but are treated as unrelated, so
 every signal that passes between two clocks goes through one of the crossing
-cells described below. Every domain has its own active-high reset, asserted
-asynchronously and released synchronously in its own clock.
+cells described below, or is one of the listed exceptions. Every domain has
+its own active-high reset, asserted asynchronously and released synchronously
+in its own clock.
 
 Clocks
 ------
@@ -216,21 +217,156 @@ That is why the storage path is bounded by one read period. Small FIFOs map to
 distributed RAM (a 16 by 32 FIFO used 8 ``TRELLIS_DPR16X4``) and deep ones to
 block RAM (a 512 by 64 FIFO used 2 ``DP16KD``).
 
+Crossing list
+-------------
+
+Every path in the synthesized netlist that starts at a register or memory
+on one clock and ends at one on another clock must end in a crossing cell of
+this list or in an exception of the next table. ``make
+check-netlist-crossings`` reads ``pilcomayo.json`` from the synthesis stage,
+finds the clock of every register by tracing its clock net back to a PLL
+output or a pad, and follows every combinational path back from each
+register input. A path is taken by a crossing cell only where it ends in the
+first stage of a ``sync_bit`` (or at any stage's asynchronous reset), or in
+the head register of an ``async_fifo`` fed by that FIFO's own storage.
+``host_toggle_rx`` and ``pulse_sync`` are listed as cells of their own
+although they take their paths through the ``sync_bit`` inside. The check
+finds each cell instance by the ports and registers of the cell's source, so
+a new instance fails the check until it is listed, and a listed instance that
+has gone fails it too.
+
+The Instance column is matched against the hierarchical instance name with
+``*`` as a wildcard, and From and To must be exactly what the check finds.
+From is ``pin`` where only a pad or a PLL lock output drives the cell, and
+for the two-clock cells it is the write or source clock.
+
+============================================  ==============  ===============  ==========  ====================================
+Instance                                      Cell            From             To          Carries
+============================================  ==============  ===============  ==========  ====================================
+``resets.osc_reset_sync``                     sync_bit        pin              clk_osc     RESET_N release
+``resets.lock_sync``                          sync_bit        pin              clk_osc     both PLL locks
+``resets.ctl_base_sync``                      sync_bit        clk_osc          clk_ctl     base reset of the soft-reset sources
+``resets.ctl_reset_sync``                     sync_bit        clk_osc          clk_ctl     ``rst_ctl`` release
+``resets.render_reset_sync``                  sync_bit        clk_osc          clk_render  ``rst_render`` release
+``resets.mem_reset_sync``                     sync_bit        clk_osc          clk_mem     ``rst_mem`` release
+``resets.pix_reset_sync``                     sync_bit        clk_osc          clk_pix     ``rst_pix`` release
+``resets.g_soft[*].soft_sync``                pulse_sync      clk_ctl          clk_osc     ``soft_reset[3:0]`` pulses
+``render_hard_sync``                          sync_bit        pin              clk_render  ``rst_render_hard`` release
+``mem_reset_sync``                            sync_bit        clk_mem          clk_ctl     ``rst_mem`` for the host port
+``any_reset_sync``                            sync_bit        clk_mem,         clk_ctl     any neighbour reset, for RDY
+                                                              clk_pix,
+                                                              clk_render
+``host.ctl.cs_sync``                          sync_bit        pin              clk_ctl     CS_N level
+``host.ctl.transfer_rx``                      host_toggle_rx  qspi_sclk        clk_ctl     ``transfer_toggle``
+``host.ctl.write_rx``                         host_toggle_rx  qspi_sclk        clk_ctl     ``write_toggle``
+``host.ctl.read_rx``                          host_toggle_rx  qspi_sclk        clk_ctl     ``read_toggle``
+``host.ctl.frame_rx``                         host_toggle_rx  clk_pix          clk_ctl     ``frame_start_toggle``
+``host.ctl.report_rx``                        host_toggle_rx  clk_render       clk_ctl     ``frame_report_toggle``
+``host.ctl.swapped_rx``                       host_toggle_rx  clk_render       clk_ctl     ``list_swapped_toggle``
+``host.ctl.front_sync``                       sync_bit        clk_render       clk_ctl     ``front_valid_render``
+``host.qspi.g_list_read[*].list_read_bit``    sync_bit        clk_ctl          qspi_sclk   ``list_read_gray``, one per bit
+``host.qspi.g_tex_read[*].tex_read_bit``      sync_bit        clk_ctl          qspi_sclk   ``tex_read_gray``, one per bit
+``host.log_render.g_pointer[*].tail_bit``     sync_bit        clk_ctl          clk_render  log tail, Gray, one per bit
+``host.log_render.g_pointer[*].head_bit``     sync_bit        clk_ctl          clk_render  log head, one per bit
+``walk.frame_start_synchronizer``             sync_bit        clk_pix          clk_render  ``frame_start_toggle``
+``walk.list_complete_synchronizer``           sync_bit        clk_ctl          clk_render  ``list_complete``
+``finish.g_released[*].released_sync``        sync_bit        clk_pix          clk_render  ``lines_released``, Gray, one per bit
+``finish.panel.hard_reset_sync``              sync_bit        clk_render       clk_pix     ``rst_render_hard``
+``mem.core.ctl_reset_sync``                   sync_bit        clk_ctl          clk_mem     ``rst_ctl``
+``mem.core.render_reset_sync``                sync_bit        clk_render       clk_mem     ``rst_render``
+``mem.core.mem_ctl_sync``                     sync_bit        clk_mem          clk_ctl     ``rst_mem``
+``mem.core.mem_render_sync``                  sync_bit        clk_mem          clk_render  ``rst_mem``
+``mem.core.g_lane[*].request_fifo``           async_fifo      clk_render       clk_mem     texel requests
+``mem.core.g_lane[*].return_fifo``            async_fifo      clk_mem          clk_render  texel returns
+``mem.core.texw_fifo``                        async_fifo      clk_ctl          clk_mem     texture writes
+``mem.core.texw_done_fifo``                   async_fifo      clk_mem          clk_ctl     texture write done
+``mem.core.geom_fifo``                        async_fifo      clk_ctl          clk_mem     geometry list requests
+``mem.core.geom_return_fifo``                 async_fifo      clk_mem          clk_ctl     geometry list returns
+``mem.core.walk_fifo``                        async_fifo      clk_render       clk_mem     walker list requests
+``mem.core.walk_return_fifo``                 async_fifo      clk_mem          clk_render  walker list returns
+============================================  ==============  ===============  ==========  ====================================
+
+The written line count that the panel synchronizes for its underflow check
+(``finish.panel.g_written[*].written_sync``) has no load in the synthesized
+design, so synthesis removes it and it is not listed.
+
+Exceptions
+~~~~~~~~~~
+
+The paths below cross between clocks without a crossing cell. Each is either
+a value that is held still while a synchronized event tells the other side to
+read it, a reset that is asserted asynchronously and released through a
+synchronizer, or a memory with one port on each clock whose two sides never
+meet on one address. The Register column is matched against the names of the
+register at either end of the path. Synthesis leaves some registers without a
+name. Those are named by their source file and line, so an edit that moves
+them makes the check fail until the row is updated.
+
+==========================================  ==========  ==========  ==================================================
+Register                                    From        To          Reason
+==========================================  ==========  ==========  ==================================================
+``*``                                       qspi_cs_n   qspi_sclk   CS_N release: ``hold_at_cs``, the one register on
+                                                                    the CS_N edge, releases the SCLK logic at the
+                                                                    falling edge of CS_N. It is timed against the
+                                                                    host's CS_N-to-SCLK setup time
+``host.ctl.hold``                           clk_ctl     qspi_cs_n   ``hold`` sets ``hold_at_cs`` asynchronously, which
+                                                                    is released only by a CS_N falling edge
+``host.ctl.hold``                           clk_ctl     qspi_sclk   ``hold`` resets the SCLK logic asynchronously, and
+                                                                    its release follows ``hold_at_cs``
+``host.qspi.out_word``                      clk_ctl     qspi_sclk   ``read_data``, quasi-static, copied on the 16th
+                                                                    dummy clock
+``host.qspi.*_base``                        clk_ctl     qspi_sclk   ``list_commit``, ``tex_commit`` and
+                                                                    ``slot_commit``, quasi-static, copied on the
+                                                                    second SCLK edge
+``host.ctl.end_*_q``                        qspi_sclk   clk_ctl     end record, sampled after CS_N is seen high
+``host.ctl.*write_*``                       qspi_sclk   clk_ctl     ``write_address`` and ``write_data``, held 160 ns,
+                                                                    sampled after ``write_toggle``
+``host.ctl.read_address_q``                 qspi_sclk   clk_ctl     ``read_address``, sampled after ``read_toggle``
+``walk.*_line``                             clk_render  clk_ctl     ``range_line`` and ``time_line`` of the frame
+                                                                    report, held for a frame
+``walker.sv:164``                           clk_render  clk_ctl     ``range_hit`` and ``time_hit`` of the frame report,
+                                                                    held for a frame
+``host_log_render.sv:63``                   clk_render  clk_ctl     ``applied_count``, sampled one cycle after the
+                                                                    swap event
+``finish.cache.g_bank[*].lines.memory``     clk_render  clk_pix     color cache, order kept by whole line periods
+``geom.writer.head_table.table_mem``        clk_ctl     clk_render  head table, halves owned by the list protocol
+``host.list_ram.memory``                    qspi_sclk   clk_ctl     list upload FIFO, pointers through
+                                                                    ``list_read_bit`` and ``list_commit``
+``host.tex_ram.memory``                     qspi_sclk   clk_ctl     texture upload FIFO, pointers through
+                                                                    ``tex_read_bit`` and ``tex_commit``
+``host.log_ram.memory``                     clk_ctl     clk_render  pending-write log, pointers through ``tail_bit``
+                                                                    and ``head_bit``
+==========================================  ==========  ==========  ==================================================
+
+The check then compares the list with the netlist both ways and prints the
+crossing cells it found in the same form, so a new or renamed instance shows
+up as one line to add. ``make check-netlist-crossings-bad`` synthesizes a
+small two-clock design from ``tests/cases/crossings`` and four planted
+variants of it (a register that samples another clock directly, a second
+synchronizer that is not listed, a listed FIFO that is gone and a dual-clock
+block RAM outside a FIFO), and passes only if the correct design passes and
+each variant is rejected with its expected message.
+
 What was run
 ------------
 
-=============================  ==================================  ===============================================
-Run                            Result                              Note
-=============================  ==================================  ===============================================
-``make unit-cdc``              55 passed, 0 failed                 lint, then ``async_fifo_tb`` (11 checks) and
-                                                                   ``reset_ctrl_tb`` (16 checks) under Verilator
-                                                                   5.046 and Icarus 13.0
-``make check-clock-plan``      2 PLLs, 0 failures                  every output on its planned frequency
-``make check-clock-plan-bad``  1 passed, 0 failed                  ``pfd_below_minimum.sv`` rejected for its 5 MHz
-                                                                   PFD
-yosys ``synth_ecp5`` of        2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
-``clock_gen``                  the table
-=============================  ==================================  ===============================================
+=====================================  ==================================  ===============================================
+Run                                    Result                              Note
+=====================================  ==================================  ===============================================
+``make unit-cdc``                      55 passed, 0 failed                 lint, then ``async_fifo_tb`` (11 checks) and
+                                                                           ``reset_ctrl_tb`` (16 checks) under Verilator
+                                                                           5.046 and Icarus 13.0
+``make check-clock-plan``              2 PLLs, 0 failures                  every output on its planned frequency
+``make check-clock-plan-bad``          1 passed, 0 failed                  ``pfd_below_minimum.sv`` rejected for its 5 MHz
+                                                                           PFD
+yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
+``clock_gen``                          the table
+``make check-netlist-crossings``       94 crossing cells take 721 paths,   synthesized netlist of the commit that adds the
+                                       557 other paths match 16            check, 6 s
+                                       exceptions, 110 passed, 0 failed
+``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
+                                                                           cases are rejected, 10 s
+=====================================  ==================================  ===============================================
 
 ``async_fifo_tb`` runs a 24-bit FIFO of depth 8 between two clocks whose
 periods drift on separate ramps (ratios from about 1:7 to 7:1 and crossing
@@ -249,9 +385,20 @@ these testbenches, except a change to ``rd_empty`` that is equivalent and the
 Not covered
 -----------
 
-* The routed delays of the crossings are not yet bounded. nextpnr takes no
-  max-delay constraint from the LPF, so a script must read them from the
-  routed report of the full design.
+* The routed delays of the crossings are bounded by
+  ``scripts/check_crossings.py``, which ``flow/pnr.sh`` runs on the routed
+  report of every seed (29 of 29 paths within the faster clock's period in
+  run 08). It sees only the worst path that nextpnr reports for each pair of
+  clocks, not every path of the crossing list, and ``flow/pnr.sh`` records
+  its result without failing the run. nextpnr takes no max-delay constraint
+  from the LPF.
+* The netlist crossing check knows the timing arcs of the cells that
+  ``synth_ecp5`` produces here and fails on any other cell type. It finds a
+  crossing cell instance by the names of its ports and registers in the
+  netlist, and a register that synthesis leaves unnamed is known only by its
+  source line. It checks structure only: that a synchronizer has at least
+  two stages is checked by ``sync_bit`` itself, and that a quasi-static
+  value is really held while it is read rests on the protocol of its row.
 * ``pulse_sync`` has no testbench of its own and is exercised through
   ``reset_ctrl_tb`` only.
 * ``async_fifo_tb`` runs one width and depth.

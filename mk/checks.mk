@@ -4,7 +4,8 @@ BUILD ?= build
 
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers check-pad-registers-bad
+.PHONY: check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers check-pad-registers-bad \
+        check-netlist-crossings check-netlist-crossings-bad
 
 check-clock-plan:
 	@mkdir -p $(CHECKS_DIR)
@@ -69,3 +70,37 @@ check-pad-registers-bad:
 	done; \
 	echo "check-pad-registers-bad: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# Every path between two clocks of the synthesized netlist ends in a crossing
+# cell or a listed exception, and the crossing list matches the netlist
+check-netlist-crossings: synth
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_netlist_crossings.py $(BUILD)/synth/pilcomayo.json > $(CHECKS_DIR)/netlist_crossings.log 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/netlist_crossings.log; exit $$status
+
+# Pass only if the correct case passes and the check rejects every planted case
+# with the message the case expects
+CROSSING_CELL_FILES := rtl/common/sync_bit.sv rtl/common/async_fifo.sv
+
+check-netlist-crossings-bad:
+	@mkdir -p $(CHECKS_DIR)/crossings_bad
+	@passed=0; failed=0; \
+	for case in tests/cases/crossings/base.sv tests/cases/crossings/*.sed; do \
+	  name=$$(basename $$case | sed 's/\.[a-z]*$$//'); design=$(CHECKS_DIR)/crossings_bad/$$name.sv; \
+	  netlist=$(CHECKS_DIR)/crossings_bad/$$name.json; log=$(CHECKS_DIR)/crossings_bad/$$name.log; \
+	  echo "check-netlist-crossings-bad: $$name"; \
+	  if [ $$name = base ]; then cp $$case $$design; else sed -f $$case tests/cases/crossings/base.sv > $$design; fi; \
+	  if [ $$name != base ] && cmp -s $$design tests/cases/crossings/base.sv; then \
+	    echo "  the case changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  if ! yosys -q -l $(CHECKS_DIR)/crossings_bad/$$name.synth.log -p "read_slang --top crossing_case \
+	       $$design $(CROSSING_CELL_FILES)" -p "synth_ecp5 -top crossing_case -nowidelut -json $$netlist" \
+	       > /dev/null 2>&1; then echo "  synthesis failed"; failed=$$((failed + 1)); continue; fi; \
+	  check="python3 scripts/check_netlist_crossings.py $$netlist --doc tests/cases/crossings/list.rst"; \
+	  if [ $$name = base ]; then \
+	    if $$check > $$log 2>&1; then echo "  accepted"; passed=$$((passed + 1)); \
+	    else cat $$log; echo "  the correct case is rejected"; failed=$$((failed + 1)); fi; \
+	  elif scripts/expect_reject.sh $$case $$log -- $$check; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-netlist-crossings-bad: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 1
