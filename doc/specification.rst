@@ -713,9 +713,17 @@ Command                     Action
 ``reset_pin``               pulse host_reset_n
 ``reset_domain D``          REG_WRITE of SOFT_RESET bit D
 ``frames N``                capture N more panel frames, then stop
+``place_before N``,         end the next transfer, with CS_N rising, N
+``place_after N``           clk_ctl cycles (20 ns each) before or after the
+                            next render frame start; the model ignores it
 ==========================  ================================================
 
 A burst waits for RDY high before CS_N falls, except ``force_list_data``.
+For a placed transfer the testbench starts the transfer early and holds
+CS_N low with SCLK stopped until the placed time. The render frame start is
+the clk_pix edge at which the panel position reaches ``v = LINES_TOTAL -
+32``, ``h = 0``. The model takes a placed transfer, like every other, before
+the next frame start.
 The model treats everything between two ``sync`` commands as arriving
 before the next render frame start, so a script must leave each list
 enough time to complete, which ``wait_complete`` before ``sync`` ensures.

@@ -83,6 +83,27 @@ bool parse_script(std::istream &in, std::vector<Command> &commands, std::string 
         if (!(tokens >> name))
             continue;
 
+        // Place a transfer against the render frame start. Only the testbench
+        // acts on it, because the model takes every transfer before the next
+        // frame start anyway.
+        if (name == "place_before" || name == "place_after") {
+            std::string token;
+            uint64_t value;
+            size_t count = 0;
+            while (tokens >> token) {
+                if (!parse_hex(token, value) || value > 0xFFFF) {
+                    error = "line " + std::to_string(line_number) + ": '" + token + "' is not a cycle count";
+                    return false;
+                }
+                ++count;
+            }
+            if (count != 1) {
+                error = "line " + std::to_string(line_number) + ": wrong number of arguments for " + name;
+                return false;
+            }
+            continue;
+        }
+
         auto entry = syntax_table().find(name);
         if (entry == syntax_table().end()) {
             error = "line " + std::to_string(line_number) + ": unknown command '" + name + "'";

@@ -185,9 +185,37 @@ module qspi_host (
     end
   endtask
 
+  // Placement of the next transfer against the render frame start. The
+  // testbench top writes the time and period of the render frame start here.
+  realtime render_frame_start = 0.0;
+  realtime render_frame_period = 0.0;
+  bit      place_armed = 1'b0;
+  real     place_offset_ns;
+  realtime place_target;
+
+  // Start early enough that CS_N can rise exactly at the target
+  task automatic place_start(input int total_nibbles);
+    realtime next_start;
+    realtime lead;
+    if (render_frame_period == 0.0)
+      abort_run("a placed transfer needs two render frame starts seen first");
+    next_start = render_frame_start + render_frame_period;
+    while (next_start + place_offset_ns < $realtime + 2000.0)
+      next_start += render_frame_period;
+    place_target = next_start + place_offset_ns;
+    lead = total_nibbles * sclk_ns * 1.01 + cs_setup_ns + cs_hold_ns + 200.0;
+    if (place_target - lead > $realtime)
+      #(place_target - lead - $realtime);
+  endtask
+
   task automatic begin_transfer(input bit check_ready, input int total_nibbles, input bit data_burst);
     if (check_ready)
       wait_ready();
+    if (place_armed) begin
+      place_start(total_nibbles);
+      if (check_ready)
+        wait_ready();
+    end
     nibble_count = 0;
     if (data_burst && stall_armed) begin
       stall_at = total_nibbles / 2;
@@ -200,6 +228,16 @@ module qspi_host (
 
   task automatic end_transfer();
     #(cs_hold_ns);
+
+    // Hold CS_N low with SCLK stopped until the placed end
+    if (place_armed) begin
+      place_armed = 1'b0;
+      if ($realtime > place_target)
+        abort_run($sformatf("placed transfer ends %0.1f ns after its target", $realtime - place_target));
+      #(place_target - $realtime);
+      report($sformatf("placed transfer ends at %0.3f ns, %0.1f ns from the render frame start at %0.3f ns",
+                       $realtime, place_offset_ns, place_target - place_offset_ns));
+    end
     cs_n = 1'b1;
     io_oe = 1'b0;
     stall_at = -1;
@@ -611,6 +649,11 @@ module qspi_host (
         abort_run($sformatf("%s:%0d: no reset domain %0d", script_name, line, args[0]));
       report($sformatf("line %0d reset_domain %0d", line, args[0]));
       domain_reset(int'(args[0]));
+    end else if (command_word == "place_before" || command_word == "place_after") begin
+      need_args(1, 1, "place_before or place_after");
+      place_offset_ns = 20.0 * real'(args[0]) * (command_word == "place_before" ? -1.0 : 1.0);
+      place_armed = 1'b1;
+      report($sformatf("line %0d next transfer ends %0.1f ns from a render frame start", line, place_offset_ns));
     end else if (command_word == "frames") begin
       need_args(1, 1, "frames");
       report($sformatf("line %0d frames %0d", line, args[0]));

@@ -507,6 +507,30 @@ module tb_top #(
     $display("tb: %0d of %0d lines, time-out %0.1f ms without progress", LINES, LINES_TOTAL, timeout_ms);
   end
 
+  // Swap timing: the render frame start, the walker's sample edge S (the fifth
+  // clk_render edge after it while the walker is idle), the rise of
+  // list_complete and the last list write at the SRAM pins
+  realtime last_list_write = 0.0;
+
+  always @(posedge list_clk_pin) begin
+    #0.01;
+    if (list_sram.wrote)
+      last_list_write = $realtime;
+  end
+
+  always @(dut.frame_start_toggle) begin
+    realtime started;
+    if (host.render_frame_start != 0.0)
+      host.render_frame_period = $realtime - host.render_frame_start;
+    host.render_frame_start = $realtime;
+    started = $realtime;
+    repeat (5) @(posedge clk_render);
+    $display("tb: swap timing: render frame start %0.3f ns, S %0.3f ns", started, $realtime);
+  end
+
+  always @(posedge dut.list_complete)
+    $display("tb: swap timing: list_complete rose %0.3f ns, last list write %0.3f ns", $realtime, last_list_write);
+
   // End the run when nothing has moved for the time-out
   always begin
     #1000;
