@@ -8,5 +8,6 @@ BUILD ?= build
 # window in which list completion meets the walker's frame-start sample
 swap-sweep: cmodel tb-verilator
 	@mkdir -p $(BUILD)/swap
-	python3 scripts/swap_sweep.py --model $(TB_MODEL) --bench $(TB_VERILATOR_BIN) --build $(BUILD)/swap \
-	  --lines $(LINES) --lines-total $(LINES_TOTAL) --jobs $(JOBS)
+	-python3 scripts/swap_sweep.py --model $(TB_MODEL) --bench $(TB_VERILATOR_BIN) --build $(BUILD)/swap \
+	  --lines $(LINES) --lines-total $(LINES_TOTAL) --jobs $(JOBS) | tee $(BUILD)/swap/sweep.txt
+	@python3 scripts/known_misses.py $(BUILD)/swap/sweep.txt

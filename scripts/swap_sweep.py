@@ -16,6 +16,10 @@ CTL_NS = 20.0
 EARLY_NS = 40.0
 LATE_NS = 20.0
 
+# C comes at least three clk_ctl edges after the clk_mem edge that performs the
+# last list write, which the SRAM pins see one board trace (2.8 ns) later
+WRITE_TO_COMPLETE_NS = 2 * CTL_NS - 2.8
+
 
 def build_script(template, mark, offset):
     """Host script with the placement command at one mark, and its model twin
@@ -79,6 +83,38 @@ def expected_frame(timing):
     return allowed
 
 
+def judge(timing, matched):
+    """Verdict on one case from its timing and the model output its frames matched."""
+    allowed = expected_frame(timing)
+    if matched is None:
+        return allowed, "FAIL: the frames match neither the old nor the new list at the swap"
+    if matched not in allowed:
+        return allowed, f"FAIL: drawn in the {matched} frame, the specification allows {'/'.join(sorted(allowed))}"
+    if timing["C"] - timing["write"] < WRITE_TO_COMPLETE_NS:
+        return allowed, (f"FAIL: list_complete rose {timing['C'] - timing['write']:.1f} ns after the last list "
+                         f"write reached the SRAM, less than three clk_ctl edges")
+    return allowed, "pass"
+
+
+def rejudge(folder):
+    """Judge a case again from the logs that an earlier sweep left."""
+    matched = None
+    timing = None
+    for outcome in ("this", "next"):
+        log = folder / f"sim_{outcome}.log"
+        if not log.exists():
+            continue
+        text = log.read_text()
+        timing = timing or swap_timing(text)
+        if matched is None and re.search(r"^\d+ passed, 0 failed", text, re.M):
+            matched = outcome
+    offset = int(folder.name.split("_")[-1][1:]) * (-1 if folder.name.split("_")[-1][0] == "m" else 1)
+    if timing is None:
+        return folder.name, offset, None, set(), matched, "no swap timing in the log"
+    allowed, verdict = judge(timing, matched)
+    return folder.name, offset, timing, allowed, matched, verdict
+
+
 def run_case(args, template, mark, offset):
     name = f"{mark.replace(' ', '_')}_{'m' if offset < 0 else 'p'}{abs(offset):02d}"
     folder = pathlib.Path(args.build) / name
@@ -105,13 +141,7 @@ def run_case(args, template, mark, offset):
             break
     if timing is None:
         return name, offset, None, set(), matched, "no swap timing in the log"
-    allowed = expected_frame(timing)
-    if matched is None:
-        verdict = "FAIL: the frames match neither the old nor the new list at the swap"
-    elif matched not in allowed:
-        verdict = f"FAIL: drawn in the {matched} frame, the specification allows {'/'.join(sorted(allowed))}"
-    else:
-        verdict = "pass"
+    allowed, verdict = judge(timing, matched)
     return name, offset, timing, allowed, matched, verdict
 
 
@@ -125,8 +155,13 @@ def main():
     parser.add_argument("--lines-total", type=int, default=93)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--span", type=int, default=6, help="clk_ctl cycles swept on each side of the window")
+    parser.add_argument("--rejudge", action="store_true", help="judge the cases of an earlier sweep again")
     args = parser.parse_args()
     template = pathlib.Path(args.template).read_text()
+
+    if args.rejudge:
+        folders = sorted(f for f in pathlib.Path(args.build).iterdir() if (f / "placed.hs").exists())
+        return report([rejudge(folder) for folder in folders if not folder.name.endswith(("m400", "p400"))])
 
     # Find where C lands for each mark from one placement far from the window
     cases = []
@@ -147,15 +182,29 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_case, args, template, mark, offset) for mark, offset in cases]
         for future in concurrent.futures.as_completed(futures):
-            result = future.result()
-            name, offset, timing, allowed, matched, verdict = result
-            if timing is not None:
-                print(f"swap_sweep: {name}: C - S {timing['C'] - timing['S']:7.1f} ns, last write - S "
-                      f"{timing['write'] - timing['S']:9.1f} ns, allowed {'/'.join(sorted(allowed))}, "
-                      f"drawn {matched or 'neither'}: {verdict}", flush=True)
-            else:
-                print(f"swap_sweep: {name}: {verdict}", flush=True)
-            results.append(result)
+            results.append(future.result())
+            show(results[-1])
+    return report(results, shown=True)
+
+
+def show(result):
+    name, offset, timing, allowed, matched, verdict = result
+    if timing is not None:
+        print(f"swap_sweep: {name}: C - S {timing['C'] - timing['S']:7.1f} ns, last write - S "
+              f"{timing['write'] - timing['S']:9.1f} ns, allowed {'/'.join(sorted(allowed))}, "
+              f"drawn {matched or 'neither'}: {verdict}", flush=True)
+    else:
+        print(f"swap_sweep: {name}: {verdict}", flush=True)
+
+
+def report(results, shown=False):
+    if not shown:
+        for result in sorted(results, key=lambda r: r[0]):
+            show(result)
+
+    # One verdict line per case, in the form the known-miss list reads
+    for name, offset, timing, allowed, matched, verdict in sorted(results, key=lambda r: r[0]):
+        print(f"swap-sweep: {'pass' if verdict == 'pass' else 'FAIL'} {name}")
 
     failed = [r for r in results if r[5] != "pass"]
     seen = {r[4] for r in results}
