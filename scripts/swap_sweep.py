@@ -16,9 +16,11 @@ CTL_NS = 20.0
 EARLY_NS = 40.0
 LATE_NS = 20.0
 
-# C comes at least three clk_ctl edges after the clk_mem edge that performs the
-# last list write, which the SRAM pins see one board trace (2.8 ns) later
-WRITE_TO_COMPLETE_NS = 2 * CTL_NS - 2.8
+# C comes at least three clk_ctl edges, so more than two periods, after the
+# clk_mem edge that performs the last list write. The SRAM takes that write
+# at its own clock edge, which lags clk_mem by the forwarding phase (5.75 ns)
+# and the board trace (2.8 ns), and that is when the testbench sees it.
+WRITE_TO_COMPLETE_NS = 2 * CTL_NS - 5.75 - 2.8
 
 
 def build_script(template, mark, offset):
