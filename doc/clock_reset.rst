@@ -361,8 +361,8 @@ Run                                    Result                              Note
                                                                            PFD
 yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
 ``clock_gen``                          the table
-``make check-netlist-crossings``       94 crossing cells take 721 paths,   synthesized netlist of the commit that adds the
-                                       557 other paths match 16            check, 6 s
+``make check-netlist-crossings``       94 crossing cells take 721 paths,   netlist synthesized from the RTL of 3ce209e,
+                                       557 other paths match 16            which the check's commit leaves unchanged, 6 s
                                        exceptions, 110 passed, 0 failed
 ``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
                                                                            cases are rejected, 10 s
