@@ -461,7 +461,7 @@ def cell_ports(path, cell):
     text = re.sub(r"\bfunction\b.*?\bendfunction\b", "", text, flags=re.S)
     body = re.search(rf"module\s+{cell}\b(.*?)endmodule", text, re.S)
     if body is None:
-        return None, None
+        return None, None, None
     declared = r"\s+(?:wire|logic|reg)?\s*(?:\[[^]]*\]\s*)?(\w+)"
     inputs = re.findall(r"\binput" + declared, body.group(1))
     outputs = re.findall(r"\boutput" + declared, body.group(1))
