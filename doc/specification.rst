@@ -552,14 +552,91 @@ building    between an accepted LIST_START and LIST_END
 bad         an overrun, framing error, parse error, clk_mem reset or
             watchdog discard hit the list; data is ignored until LIST_START
 draining    LIST_END received, the writer is still storing records
-complete    every record is stored; waits for the render frame start
+complete    every record is stored and every list write has been performed
+            in the list SRAM; waits for the render frame start
 ==========  ==================================================================
 
+A list write counts as performed once the list SRAM controller has given
+the SRAM its address and data, so that every later list read sees it. A
+write that is only queued in the controller does not count, and a list is
+never complete while one of its writes is still queued.
+
 At its frame start the render side swaps when a complete list is waiting.
-The complete half becomes the front, the pending-write log is applied and
-the back half returns to idle. Otherwise the front list is drawn again,
-whole, with the render state it had. A list that is not complete at a frame
-start waits for the next one. A bad list never becomes complete.
+Otherwise the front list is drawn again, whole, with the render state it
+had. A list that is not complete at a frame start waits for the next one. A
+bad list never becomes complete. A swap runs in the steps below.
+
+1. When the list becomes complete, clk_ctl raises ``list_complete``. On the
+   same clk_ctl edge it loads the half the list was built in, the log
+   position of its first pending render state write and the number of
+   pending writes. The three fields hold still while ``list_complete`` is
+   high and until the next list becomes complete.
+2. The walker samples ``list_complete`` through a two-flop synchronizer once
+   per render frame, in its frame-start cycle. It takes the list when
+   ``list_complete`` is high and the half it names is not the front half.
+   It then keeps the half, the log position and the count as the swap in
+   progress.
+3. Post applies the whole pending-write log in order.
+4. The walker changes ``front_half`` and flips ``list_swapped_toggle``. Only
+   then does it flush the pipelines and draw line 0 of the new list.
+5. clk_ctl sees the toggle, returns the back half to idle, moves its log
+   head past the applied writes and copies them into its shadow of the
+   displayed render state. SWAPS counts the swap here.
+
+Because the walker decides once per frame and changes ``front_half`` only
+after the whole log is applied, every frame shows either the whole old list
+with its render state or the whole new list with every write of its log,
+never a mix. A ``list_complete`` that is still high after the swap names
+the new front half, so it is never taken twice.
+
+Swap timing
+~~~~~~~~~~~
+
+The frame in which a list first appears depends only on two edges:
+
+* C, the clk_ctl edge at which ``list_complete`` rises (from that edge on
+  STATUS reads complete);
+* S, the clk_render edge that ends the walker's frame-start cycle, at which
+  the walker samples ``list_complete``.
+
+When the walker is idle at the render frame start, S is the fifth
+clk_render edge after the clk_pix edge that starts the render frame
+(``v = LINES_TOTAL - 32``, ``h = 0``). When the previous frame is still
+being walked, the walker aborts it first and S comes later. The rule below
+is stated against S and holds in both cases.
+
+================================================  ==========================
+Time of C                                         The list is first drawn
+================================================  ==========================
+two or more clk_ctl cycles before S               in the frame that starts
+(``C <= S - 40 ns``)                              at S
+less than one clk_ctl cycle before S, or later    in the next render frame,
+(``C > S - 20 ns``)                               if no reset intervenes
+between one and two clk_ctl cycles before S       in either of those frames;
+                                                  the order is free
+================================================  ==========================
+
+In the free window the first stage of the synchronizer samples
+``list_complete`` two clk_render cycles (22.2 ns) before S. A frame drawn
+in that window still shows either the whole old list or the whole new one.
+The bounds hold for any routed delay of ``list_complete`` up to one
+clk_render period, which is the bound on every crossing path.
+
+C follows the later of two events. The first is the end of the LIST_END
+transfer, whose CS_N rise reaches clk_ctl through a two-flop synchronizer,
+so C comes at least five clk_ctl edges after CS_N rises. The second is the
+performance of the last list write in the list SRAM, which reaches clk_ctl
+as a Gray count of performed writes through a two-flop synchronizer, so C
+comes at least three clk_ctl edges after the clk_mem edge that performs
+it. Between C and S the list is complete in the SRAM, so a list whose last
+writes are still queued at the frame start always waits for the next one.
+
+The host sees the swap in STATUS (idle again, front bit set) and in SWAPS.
+Both change only after step 5, a few clk_ctl cycles after the walker
+changes ``front_half``.
+
+Watchdog
+~~~~~~~~
 
 The watchdog counts render frame starts since the last transfer that ended
 with CS_N rising. When the count reaches WATCHDOG (0 disables it), the back
@@ -756,12 +833,15 @@ Reset                        Clears                                      Neighbo
 ===========================  ==========================================  =======================================  ==========================================
 host_reset_n or PLL lock     everything; render state and front list     RDY low until every domain is released   background from the next frame
                              are cleared after release
-clk_ctl                      registers in clk_ctl, error bits, FRAMES,   walker keeps the front list; a waiting   front list, unchanged
-                             SWAPS, back list state (idle), pending      complete list is discarded; memory
-                             log, upload FIFOs, geometry                 drops queued list and texture writes
+clk_ctl                      registers in clk_ctl, error bits, FRAMES,   walker keeps the front list and a swap   front list, unchanged; a swap in
+                             SWAPS, back list state (idle), pending      in progress; a waiting complete list is  progress is finished
+                             log, upload FIFOs, geometry                 discarded; memory drops queued list and
+                                                                         texture writes; RDY stays low until the
+                                                                         walker reports no swap in progress
 clk_render                   walker, span queues, pipelines, caches,     memory drops pending texel requests;     the frame in progress is undefined; the
-                             post-processing window; render state,       host port sees no swap until the next    next frame is drawn exactly
-                             front half and front list survive           frame start
+                             post-processing window; render state,       host port sees no swap until the next    next frame is drawn exactly, with a
+                             front half, front list and a swap in        frame start                              sampled swap finished
+                             progress survive
 clk_mem                      both SRAM controllers, arbiter, crossing    a building or draining list turns bad    the frame in progress is undefined; the
                              FIFOs                                       and the memory-reset bit is set;         next frame is drawn exactly
                                                                          render aborts its frame
@@ -774,6 +854,19 @@ RESET bit 4) or watchdog
 The model marks a panel frame in which a clk_render, clk_mem or clk_pix
 reset happens as undefined, and the testbench skips its comparison. Every
 later frame must match.
+
+A swap that the walker has sampled always finishes. When a clk_render reset
+hits it before ``front_half`` has changed, at any cycle of the log
+application, the walker keeps the half, the log position and the count.
+At the next render frame start it has post apply the whole log again from
+its first write and then changes ``front_half``. Writes that were already
+applied are simply written again with the same values, because every log
+entry replaces whole fields. That frame therefore shows the new list with
+its whole log, SWAPS counts the swap once, and the log and the back half
+stay reserved for the swap until it has finished. A clk_ctl reset during a
+swap leaves the swap to finish in the same way, and the host port keeps
+RDY low until the walker reports that no swap is in progress, so no new
+list can reuse the half or the log entries of the swap.
 
 .. include:: spec/units.rst
 

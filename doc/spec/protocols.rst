@@ -35,6 +35,35 @@ front_half. clk_ctl sees the new front_half and returns the back list to
 idle. The model holds one palette entry with two colours, one list word per
 list and one write per list word.
 
+The messages of the model are carried in the RTL by the signals below.
+
+=====================  =======================================================
+Message                RTL
+=====================  =======================================================
+list_complete bundle   ``list_complete`` level with ``complete_half``,
+                       ``complete_base`` and ``complete_count``, loaded on the
+                       edge at which the level rises and held until the next
+                       list completes; the walker reads the fields only while
+                       its synchronized level is high
+front_half report      ``list_swapped_toggle``, whose level equals
+                       ``front_half``, with ``swap_idle``, a level that is high
+                       while no swap is sampled or in progress
+write done             ``list_writes_done`` in clk_ctl, high while the count
+                       of performed writes, brought across in Gray code,
+                       equals the count of writes that geometry has handed
+                       to the memory port
+=====================  =======================================================
+
+The walker samples ``list_complete`` once per render frame, at the
+clk_render edge S that ends its frame-start cycle. When ``list_complete``
+rises at clk_ctl edge C, the list is first drawn in the frame that starts at
+S if C is two or more clk_ctl cycles before S, and in the next frame if C is
+less than one clk_ctl cycle before S or later. Between those bounds the
+order is free. Either way the frame shows the whole old list or the whole
+new one with its whole log. The section on lists, swap and watchdog relates
+S to the panel's frame start and C to the LIST_END transfer and the last
+list write.
+
 =====================  ===========================  ===========================
 Message                From, to                     Contents
 =====================  ===========================  ===========================
@@ -103,9 +132,14 @@ The model checked these rules:
 
 When a clk_ctl reset meets a render frame start, the outcome depends on
 timing. If the walker sampled the complete list before the reset reached its
-synchronizer, the list swaps. Otherwise it is discarded. The order is free,
-so a testbench must accept both results or keep the reset away from the
-frame start by more than the synchronizer latency.
+synchronizer, the list swaps, and the swap finishes by rule 8. Otherwise it
+is discarded. The order is free, so a testbench must accept both results or
+keep the reset away from the frame start by more than the synchronizer
+latency. In the RTL the report of rule 10 is ``swap_idle``. After a clk_ctl
+reset the host port keeps its serial side held and RDY low until it has
+seen ``swap_idle`` high for three cycles after its own synchronizer left
+reset, which is later than a stale ``list_complete`` can still reach the
+walker.
 
 The model checks the properties below. Each property is checked in every
 reachable state or at the event named. The liveness properties are checked
@@ -223,6 +257,8 @@ list_ownership.drained_at_handoff        the writer writes a half that the
 list_ownership.swap_with_reads_queued    the render side reads a half that the
                                          writer owns
 list_ownership.render_reset_drops_swap   the displayed palette entry invariant
+list_ownership.complete_without_half     the displayed palette entry invariant
+list_ownership.front_before_log          the displayed palette entry invariant
 list_ownership.port_reset_needs_sclk     the host can always start a list
                                          again (liveness)
 texel_cache.fill_on_arrival              a hit reads a line that holds another
