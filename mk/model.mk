@@ -62,12 +62,12 @@ $(MODEL_OUT)/%.result: $(MODEL_OUT)/%.verifier
 # Run a broken variant that must be caught with a counterexample
 $(MODEL_OUT)/bad/%.result: $(MODEL_OUT)/bad/%.verifier $(MURPHI)/bad/%.patch
 	@echo "model: checking broken variant $* (limit $(MODEL_TIMEOUT) s)"
-	@expect=$$(sed -n 's/^Expect: //p' $(MURPHI)/bad/$*.patch); \
-	test -n "$$expect" || { echo "model: $(MURPHI)/bad/$*.patch has no Expect line"; exit 1; }; \
+	@sed -n 's/^Expect: //p' $(MURPHI)/bad/$*.patch > $(MODEL_OUT)/bad/$*.expect; \
+	test -s $(MODEL_OUT)/bad/$*.expect || { echo "model: $(MURPHI)/bad/$*.patch has no Expect line"; exit 1; }; \
 	status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_OUT)/bad/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "model: $* ran past $(MODEL_TIMEOUT) s"; exit 1; fi; \
-	if [ $$status -eq 0 ] || ! grep -qF "$$expect" $(MODEL_OUT)/bad/$*.log \
-	   || ! grep -q 'fired\.$$' $(MODEL_OUT)/bad/$*.log; then \
-	  echo "model: broken variant $* NOT caught as \"$$expect\" (exit $$status), see $(MODEL_OUT)/bad/$*.log"; exit 1; fi; \
+	expect=$$(grep -oFf $(MODEL_OUT)/bad/$*.expect $(MODEL_OUT)/bad/$*.log | head -n 1); \
+	if [ $$status -eq 0 ] || [ -z "$$expect" ] || ! grep -q 'fired\.$$' $(MODEL_OUT)/bad/$*.log; then \
+	  echo "model: broken variant $* NOT caught as any Expect line of its patch (exit $$status), see $(MODEL_OUT)/bad/$*.log"; exit 1; fi; \
 	counts=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in [0-9]+s' $(MODEL_OUT)/bad/$*.log | tail -n 1 | sed 's/^[[:space:]]*//'); \
 	echo "bad/$*: caught, $$expect, $$counts" | tee $@

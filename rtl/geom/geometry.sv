@@ -22,6 +22,7 @@ module geometry #(
   output logic [35:0]  lsw_wdata,
   input  logic         lsr_valid,
   input  logic [35:0]  lsr_data,
+  input  logic         list_writes_done,
 
   input  logic         clk_render,
   input  logic [8:0]   head_addr,
@@ -160,7 +161,7 @@ module geometry #(
       half                <= 1'b0;
     end else begin
       geom_parse_error <= 1'b0;
-      if (drain_pending && all_idle && !sweeping)
+      if (drain_pending && all_idle && !sweeping && list_writes_done)
         drain_pending <= 1'b0;
       if (take) begin
         case (list_kind)
@@ -421,12 +422,12 @@ module geometry #(
     end
   end
 
-  // Report the drained list
+  // Report the drained list once the memory has performed every write
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl)
       geom_drained <= 1'b0;
     else
-      geom_drained <= drain_pending && all_idle && !sweeping;
+      geom_drained <= drain_pending && all_idle && !sweeping && list_writes_done;
   end
 
 endmodule

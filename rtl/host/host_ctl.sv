@@ -51,6 +51,7 @@ module host_ctl (
   input  wire        time_hit,
   input  wire [8:0]  time_line,
   input  wire        list_swapped_toggle,
+  input  wire        swap_idle,
   input  wire        front_valid_render,
   input  wire        geom_parse_error,
   input  wire        geom_drained,
@@ -60,6 +61,8 @@ module host_ctl (
   output reg         host_irq_n,
   output reg  [4:0]  soft_reset,
   output wire        list_complete,
+  output reg         complete_half,
+  output wire        complete_load,
   output wire        back_half
 );
 
@@ -141,6 +144,12 @@ module host_ctl (
   // The toggle level counts swaps, so it names the front half
   assign back_half = ~swapped_level;
 
+  // Hear the walker report that no swap is sampled or in progress
+  wire swap_idle_sync;
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) swap_idle_synchronizer (
+    .clk(clk_ctl), .rst(rst_ctl), .d(swap_idle), .q(swap_idle_sync));
+
   // Take the front list flag from the walker, which keeps it through a
   // clk_ctl reset
   wire front_valid_sync;
@@ -219,6 +228,7 @@ module host_ctl (
   reg  [7:0] watchdog_count;
   reg  [1:0] hold_age;
   reg        swap_seen;
+  reg        resync;
   reg        ignore_list;
 
   wire [23:0] write_mask    = render_mask(write_address_q);
@@ -364,6 +374,7 @@ module host_ctl (
   assign tex_commit_words  = end_words_q[5:0];
   assign log_discard       = discard_log;
   assign list_complete     = (list_state == LIST_COMPLETE);
+  assign complete_load     = (state_next == LIST_COMPLETE) && (list_state != LIST_COMPLETE);
 
   wire [8:0] error_kept = error & ~(write_error ? write_data_q[8:0] : 9'd0);
 
@@ -383,12 +394,23 @@ module host_ctl (
       hold           <= 1'b1;
       hold_age       <= 2'd0;
       swap_seen      <= 1'b0;
+      resync         <= 1'b1;
+      complete_half  <= 1'b0;
       soft_reset     <= 5'd0;
       host_rdy       <= 1'b0;
       host_irq_n     <= 1'b1;
     end else begin
       list_state  <= state_next;
       ignore_list <= ignore_next;
+
+      // Freeze the half that the complete list names
+      if (complete_load)
+        complete_half <= back_half;
+
+      // Wait out a swap that the walker may have sampled before this reset,
+      // because back_half and the log are unknown until it has finished
+      if (hold_age == 2'd3 && swap_idle_sync)
+        resync <= 1'b0;
 
       // Keep sticky errors, a set wins over a clear
       error <= error_kept | error_set;
@@ -429,7 +451,7 @@ module host_ctl (
       end else if (hold) begin
         if (hold_age != 2'd3)
           hold_age <= hold_age + 2'd1;
-        else if (cs_high)
+        else if (cs_high && !resync)
           hold <= 1'b0;
       end
 

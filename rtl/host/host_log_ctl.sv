@@ -8,12 +8,14 @@ module host_log_ctl (
   input  wire [8:0]  write_address,
   input  wire [23:0] write_data,
   input  wire        discard,
+  input  wire        complete_load,
   input  wire        swap_event,
-  input  wire [9:0]  applied_count,
+  input  wire [10:0] apply_base,
+  input  wire [9:0]  apply_count,
 
   output wire        overflow,
-  output reg  [10:0] tail_gray,
-  output reg  [10:0] head,
+  output reg  [10:0] complete_base,
+  output reg  [9:0]  complete_count,
 
   output wire        ram_we,
   output wire [9:0]  ram_addr,
@@ -26,6 +28,7 @@ module host_log_ctl (
 );
 
   reg [10:0] tail;
+  reg [10:0] head;
   reg [10:0] replay_position;
   reg [10:0] replay_end;
   reg        replay_valid;
@@ -43,26 +46,31 @@ module host_log_ctl (
   assign ram_addr  = accept ? tail[9:0] : replay_position[9:0];
   assign ram_wdata = {write_address, write_data};
 
-  // Take the entries frozen at the swap, never more than are pending
-  wire [10:0] swapped = ({1'b0, applied_count} > pending) ? pending : {1'b0, applied_count};
-
-  wire [10:0] tail_next = tail + {10'd0, accept};
+  wire [10:0] applied_end = apply_base + {1'b0, apply_count};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tail            <= 11'd0;
-      tail_gray       <= 11'd0;
       head            <= 11'd0;
+      complete_base   <= 11'd0;
+      complete_count  <= 10'd0;
       replay_position <= 11'd0;
       replay_end      <= 11'd0;
       replay_valid    <= 1'b0;
       swap_late       <= 1'b0;
       shadow_we       <= 1'b0;
     end else begin
-      tail      <= tail_next;
-      tail_gray <= tail_next ^ (tail_next >> 1);
+      tail <= tail + {10'd0, accept};
 
-      // Sample the frozen count one cycle after the swap event
+      // Freeze the log of the list as it completes
+      if (complete_load) begin
+        complete_base  <= head;
+        complete_count <= pending[9:0];
+      end
+
+      // Take the walker's applied entries one cycle after the swap event.
+      // No list is open then, so head and tail both move past the entries,
+      // which also holds after a clk_ctl reset that lost the pointers.
       swap_late <= swap_event;
 
       replay_valid <= replay_read;
@@ -70,9 +78,10 @@ module host_log_ctl (
         replay_position <= replay_position + 11'd1;
 
       if (swap_late) begin
-        replay_position <= head;
-        replay_end      <= head + swapped;
-        head            <= head + swapped;
+        replay_position <= apply_base;
+        replay_end      <= applied_end;
+        head            <= applied_end;
+        tail            <= applied_end;
       end
 
       if (discard)

@@ -10,7 +10,6 @@ module host_port (
   input  wire        clk_ctl,
   input  wire        rst_ctl,
   input  wire        clk_render,
-  input  wire        rst_render,
   input  wire        rst_mem_ctl,
   input  wire        rst_any_ctl,
 
@@ -32,7 +31,11 @@ module host_port (
   input  wire        mem_texw_lost,
 
   output wire        list_complete,
+  output wire        complete_half,
+  output wire [10:0] complete_base,
+  output wire [9:0]  complete_count,
   input  wire        list_swapped_toggle,
+  input  wire        swap_idle,
   input  wire        front_valid_render,
   output wire        back_half,
 
@@ -43,10 +46,11 @@ module host_port (
   input  wire        time_hit,
   input  wire [8:0]  time_line,
 
+  input  wire [10:0] apply_base,
+  input  wire [9:0]  apply_count,
   output wire [9:0]  log_count,
   input  wire [8:0]  log_raddr,
-  output wire [32:0] log_rdata,
-  input  wire        log_applied_toggle
+  output wire [32:0] log_rdata
 );
 
   // Connect the serial clock side. The hold request is a clk_ctl register
@@ -125,6 +129,7 @@ module host_port (
   wire        log_discard;
   wire        log_overflow;
   wire        swap_event;
+  wire        complete_load;
   wire [8:0]  shadow_raddr;
   wire [23:0] shadow_rdata;
 
@@ -145,10 +150,11 @@ module host_port (
     .shadow_raddr(shadow_raddr), .shadow_rdata(shadow_rdata),
     .frame_start_toggle(frame_start_toggle), .frame_report_toggle(frame_report_toggle),
     .range_hit(range_hit), .range_line(range_line), .time_hit(time_hit), .time_line(time_line),
-    .list_swapped_toggle(list_swapped_toggle), .front_valid_render(front_valid_render),
+    .list_swapped_toggle(list_swapped_toggle), .swap_idle(swap_idle), .front_valid_render(front_valid_render),
     .geom_parse_error(geom_parse_error), .geom_drained(geom_drained), .mem_texw_lost(mem_texw_lost),
     .host_rdy(host_rdy), .host_irq_n(host_irq_n), .soft_reset(soft_reset),
-    .list_complete(list_complete), .back_half(back_half));
+    .list_complete(list_complete), .complete_half(complete_half), .complete_load(complete_load),
+    .back_half(back_half));
 
   host_list_reader list_reader (
     .clk(clk_ctl), .rst(rst_ctl),
@@ -167,9 +173,6 @@ module host_port (
     .texw_valid(texw_valid), .texw_ready(texw_ready), .texw_addr(texw_addr), .texw_data(texw_data));
 
   // Keep the pending-write log and the shadow of the displayed render state
-  wire [10:0] log_tail_gray;
-  wire [10:0] log_head;
-  wire [9:0]  applied_count;
   wire        log_we;
   wire [9:0]  log_addr;
   wire [32:0] log_wdata;
@@ -182,17 +185,15 @@ module host_port (
   host_log_ctl log_ctl (
     .clk(clk_ctl), .rst(rst_ctl),
     .write_valid(log_write_valid), .write_address(log_write_address), .write_data(log_write_data),
-    .discard(log_discard), .swap_event(swap_event), .applied_count(applied_count),
-    .overflow(log_overflow), .tail_gray(log_tail_gray), .head(log_head),
+    .discard(log_discard), .complete_load(complete_load), .swap_event(swap_event),
+    .apply_base(apply_base), .apply_count(apply_count),
+    .overflow(log_overflow), .complete_base(complete_base), .complete_count(complete_count),
     .ram_we(log_we), .ram_addr(log_addr), .ram_wdata(log_wdata), .ram_rdata(log_rdata_ctl),
     .shadow_we(shadow_we), .shadow_waddr(shadow_waddr), .shadow_wdata(shadow_wdata));
 
   host_log_render log_render (
-    .clk(clk_render), .rst(rst_render),
-    .tail_gray(log_tail_gray), .head(log_head),
-    .list_swapped_toggle(list_swapped_toggle), .log_applied_toggle(log_applied_toggle),
-    .log_raddr(log_raddr),
-    .log_count(log_count), .applied_count(applied_count), .ram_raddr(log_raddr_render));
+    .apply_base(apply_base[9:0]), .apply_count(apply_count), .log_raddr(log_raddr),
+    .log_count(log_count), .ram_raddr(log_raddr_render));
 
   host_log_ram log_ram (
     .clk_a(clk_ctl), .we_a(log_we), .addr_a(log_addr), .wdata_a(log_wdata), .rdata_a(log_rdata_ctl),

@@ -47,6 +47,7 @@ module mem_core #(
   input  wire [35:0]    lsw_wdata,
   output wire           lsr_valid,
   output wire [35:0]    lsr_data,
+  output wire           list_writes_done,
 
   input  wire           lwr_valid,
   output wire           lwr_ready,
@@ -276,6 +277,7 @@ module mem_core #(
 
   // List SRAM
   wire [35:0] list_return_data;
+  wire        list_write_performed;
 
   mem_list #(.GEOM_FREE_BITS(GEOM_RETURN_LOG2 + 1), .WALK_FREE_BITS(WALK_RETURN_LOG2 + 1)) list (
     .clk(clk_mem), .rst(rst_mem), .geom_rst(ctl_side_rst), .walk_rst(render_side_rst),
@@ -283,8 +285,54 @@ module mem_core #(
     .geom_wdata(geom_entry[35:0]), .geom_pop(geom_pop), .geom_free(geom_free),
     .walk_valid(walk_valid), .walk_addr(walk_entry), .walk_pop(walk_pop), .walk_free(walk_free),
     .geom_return(geom_return), .walk_return(walk_return), .return_data(list_return_data),
+    .write_performed(list_write_performed),
     .addr_next(list_addr_next), .ce_n_next(list_ce_n_next), .we_n_next(list_we_n_next),
     .wdata_next(list_wdata_next), .tristate_next(list_tristate_next), .rdata(list_rdata));
+
+  // Count performed list writes in Gray code for clk_ctl
+  localparam int WRITE_COUNT_BITS = 6;
+
+  logic [WRITE_COUNT_BITS-1:0] performed_count;
+  logic [WRITE_COUNT_BITS-1:0] performed_next;
+  logic [WRITE_COUNT_BITS-1:0] performed_gray;
+
+  assign performed_next = performed_count + 1'b1;
+
+  always_ff @(posedge clk_mem or posedge ctl_side_rst) begin
+    if (ctl_side_rst) begin
+      performed_count <= '0;
+      performed_gray  <= '0;
+    end else if (list_write_performed) begin
+      performed_count <= performed_next;
+      performed_gray  <= performed_next ^ (performed_next >> 1);
+    end
+  end
+
+  // Compare with the writes handed over in clk_ctl. A clk_mem reset loses
+  // the queued writes, so the handed-over count restarts with the far one.
+  logic [WRITE_COUNT_BITS-1:0] performed_gray_ctl;
+  logic [WRITE_COUNT_BITS-1:0] performed_ctl;
+  logic [WRITE_COUNT_BITS-1:0] handed_count;
+
+  genvar count_bit;
+  generate
+    for (count_bit = 0; count_bit < WRITE_COUNT_BITS; count_bit++) begin : g_performed
+      sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) performed_sync (
+        .clk(clk_ctl), .rst(rst_ctl), .d(performed_gray[count_bit]), .q(performed_gray_ctl[count_bit]));
+      assign performed_ctl[count_bit] = ^performed_gray_ctl[WRITE_COUNT_BITS-1:count_bit];
+    end
+  endgenerate
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl) begin
+    if (rst_ctl)
+      handed_count <= '0;
+    else if (mem_rst_ctl)
+      handed_count <= '0;
+    else if (lsw_valid && lsw_ready && lsw_write)
+      handed_count <= handed_count + 1'b1;
+  end
+
+  assign list_writes_done = handed_count == performed_ctl && !mem_rst_ctl;
 
   // List read data back to each requester
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(GEOM_RETURN_LOG2), .LATE_FREE(1)) geom_return_fifo (

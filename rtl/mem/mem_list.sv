@@ -24,6 +24,7 @@ module mem_list #(
   output logic                      geom_return,
   output logic                      walk_return,
   output logic [35:0]               return_data,
+  output logic                      write_performed,
 
   output logic [18:0]               addr_next,
   output logic                      ce_n_next,
@@ -139,6 +140,9 @@ module mem_list #(
     write_data_stage <= cmd_wdata;
     wdata_next       <= write_data_stage;
   end
+
+  // Count a write as performed once its data goes to the pads
+  assign write_performed = write_stage;
 
   // Track each read until its data leaves the input flops
   logic [4:0]  geom_stage;

@@ -52,6 +52,7 @@ module memory #(
   input  wire [35:0]    lsw_wdata,
   output wire           lsr_valid,
   output wire [35:0]    lsr_data,
+  output wire           list_writes_done,
 
   input  wire           lwr_valid,
   output wire           lwr_ready,
@@ -91,7 +92,7 @@ module memory #(
     .texw_valid(texw_valid), .texw_ready(texw_ready), .texw_addr(texw_addr), .texw_data(texw_data),
     .mem_texw_lost(mem_texw_lost),
     .lsw_valid(lsw_valid), .lsw_ready(lsw_ready), .lsw_write(lsw_write), .lsw_addr(lsw_addr),
-    .lsw_wdata(lsw_wdata), .lsr_valid(lsr_valid), .lsr_data(lsr_data),
+    .lsw_wdata(lsw_wdata), .lsr_valid(lsr_valid), .lsr_data(lsr_data), .list_writes_done(list_writes_done),
     .lwr_valid(lwr_valid), .lwr_ready(lwr_ready), .lwr_addr(lwr_addr),
     .lwd_valid(lwd_valid), .lwd_data(lwd_data),
     .mem_rst_render(mem_rst_render));

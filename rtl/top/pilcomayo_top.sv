@@ -136,6 +136,10 @@ module pilcomayo_top #(
     wire [63:0] texw_data;
     wire        mem_texw_lost;
     wire        list_complete, list_swapped_toggle, back_half;
+    wire        complete_half, swap_idle;
+    wire [10:0] complete_base, apply_base;
+    wire [9:0]  complete_count, apply_count;
+    wire        list_writes_done;
     wire        frame_start_toggle, frame_report_toggle;
     wire        range_hit, time_hit;
     wire [8:0]  range_line, time_line;
@@ -154,7 +158,6 @@ module pilcomayo_top #(
         .clk_ctl             (clk_ctl),
         .rst_ctl             (rst_ctl),
         .clk_render          (clk_render),
-        .rst_render          (rst_render),
         .rst_mem_ctl         (rst_mem_ctl),
         .rst_any_ctl         (rst_any_ctl),
         .front_valid_render  (front_valid),
@@ -173,7 +176,11 @@ module pilcomayo_top #(
         .texw_data           (texw_data),
         .mem_texw_lost       (mem_texw_lost),
         .list_complete       (list_complete),
+        .complete_half       (complete_half),
+        .complete_base       (complete_base),
+        .complete_count      (complete_count),
         .list_swapped_toggle (list_swapped_toggle),
+        .swap_idle           (swap_idle),
         .back_half           (back_half),
         .frame_start_toggle  (frame_start_toggle),
         .frame_report_toggle (frame_report_toggle),
@@ -181,10 +188,11 @@ module pilcomayo_top #(
         .range_line          (range_line),
         .time_hit            (time_hit),
         .time_line           (time_line),
+        .apply_base          (apply_base),
+        .apply_count         (apply_count),
         .log_count           (log_count),
         .log_raddr           (log_raddr),
-        .log_rdata           (log_rdata),
-        .log_applied_toggle  (log_applied_toggle)
+        .log_rdata           (log_rdata)
     );
 
     // Geometry and list writer
@@ -214,6 +222,7 @@ module pilcomayo_top #(
         .lsw_wdata        (lsw_wdata),
         .lsr_valid        (lsr_valid),
         .lsr_data         (lsr_data),
+        .list_writes_done (list_writes_done),
         .clk_render       (clk_render),
         .head_addr        (head_addr),
         .head_half        (head_half),
@@ -241,7 +250,13 @@ module pilcomayo_top #(
         .rst_render_hard     (rst_render_hard),
         .frame_start_toggle  (frame_start_toggle),
         .list_complete       (list_complete),
+        .complete_half       (complete_half),
+        .complete_base       (complete_base),
+        .complete_count      (complete_count),
         .list_swapped_toggle (list_swapped_toggle),
+        .swap_idle           (swap_idle),
+        .apply_base          (apply_base),
+        .apply_count         (apply_count),
         .front_half          (front_half),
         .front_valid         (front_valid),
         .log_apply_toggle    (log_apply_toggle),
@@ -362,6 +377,7 @@ module pilcomayo_top #(
         .lsw_wdata     (lsw_wdata),
         .lsr_valid     (lsr_valid),
         .lsr_data      (lsr_data),
+        .list_writes_done (list_writes_done),
         .lwr_valid     (lwr_valid),
         .lwr_ready     (lwr_ready),
         .lwr_addr      (lwr_addr),

@@ -9,7 +9,13 @@ module walker #(
 
   input  logic           frame_start_toggle,
   input  logic           list_complete,
+  input  logic           complete_half,
+  input  logic [10:0]    complete_base,
+  input  logic [9:0]     complete_count,
   output logic           list_swapped_toggle,
+  output logic           swap_idle,
+  output logic [10:0]    apply_base,
+  output logic [9:0]     apply_count,
   output logic           front_half,
   output logic           front_valid,
   output logic           log_apply_toggle,
@@ -47,7 +53,8 @@ module walker #(
 
   // Synchronize the inputs from other clocks. The toggle detectors run on
   // the hard reset, so a soft reset neither loses an event nor makes one up
-  // from a toggle level that the far side kept.
+  // from a toggle level that the far side kept. list_complete also runs on
+  // the hard reset, so it is valid in the first cycle after a soft reset.
   logic frame_start_sync;
   logic list_complete_sync;
   logic log_applied_sync;
@@ -56,7 +63,7 @@ module walker #(
     .clk(clk), .rst(rst_render_hard), .d(frame_start_toggle), .q(frame_start_sync));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) list_complete_synchronizer (
-    .clk(clk), .rst(rst), .d(list_complete), .q(list_complete_sync));
+    .clk(clk), .rst(rst_render_hard), .d(list_complete), .q(list_complete_sync));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) log_applied_synchronizer (
     .clk(clk), .rst(rst_render_hard), .d(log_applied_toggle), .q(log_applied_sync));
@@ -105,6 +112,8 @@ module walker #(
 
   frame_state_t state;
   logic         swap;
+  logic         swap_pending;
+  logic         swap_new;
   logic         abort;
   logic         clear;
   logic         start;
@@ -153,36 +162,59 @@ module walker #(
     end
   end
 
-  assign swap        = list_complete_sync;
+  // Take a list whose half is not the front, or resume a sampled swap. The
+  // bundle fields hold still while the synchronized level is high.
+  assign swap_new    = list_complete_sync && complete_half != front_half;
+  assign swap        = swap_pending || swap_new;
   assign abort       = frame_taken && running;
   assign clear       = (state == F_FLUSH);
   assign start       = (state == F_GO);
   assign frame_flush = clear;
 
   // Front list, swap and the frame report. These survive a soft reset, so
-  // the neighbours never see a false toggle.
+  // the neighbours never see a false toggle, and a sampled swap is finished
+  // at the next frame start with the whole log applied again.
   always_ff @(posedge clk or posedge rst_render_hard) begin
     if (rst_render_hard) begin
       front_half          <= 1'b0;
       front_valid         <= 1'b0;
       list_swapped_toggle <= 1'b0;
       log_apply_toggle    <= 1'b0;
+      swap_pending        <= 1'b0;
+      swap_idle           <= 1'b1;
+      apply_base          <= 11'd0;
+      apply_count         <= 10'd0;
       frame_report_toggle <= 1'b0;
       range_hit           <= 1'b0;
       range_line          <= 9'd0;
       time_hit            <= 1'b0;
       time_line           <= 9'd0;
-    end else if (state == F_START) begin
-      frame_report_toggle <= !frame_report_toggle;
-      range_hit           <= list_range_hit;
-      range_line          <= list_range_line;
-      time_hit            <= ledger_time_hit;
-      time_line           <= ledger_time_line;
-      if (swap) begin
+    end else begin
+      swap_idle <= !swap_pending && !list_complete_sync;
+
+      // Publish the report and sample the list
+      if (alive && state == F_START) begin
+        frame_report_toggle <= !frame_report_toggle;
+        range_hit           <= list_range_hit;
+        range_line          <= list_range_line;
+        time_hit            <= ledger_time_hit;
+        time_line           <= ledger_time_line;
+        if (swap) begin
+          log_apply_toggle <= !log_apply_toggle;
+          swap_pending     <= 1'b1;
+        end
+        if (swap_new && !swap_pending) begin
+          apply_base  <= complete_base;
+          apply_count <= complete_count;
+        end
+      end
+
+      // Change the front half once the whole log is in
+      if (alive && state == F_LOG && applied_event) begin
         front_half          <= !front_half;
         front_valid         <= 1'b1;
         list_swapped_toggle <= !list_swapped_toggle;
-        log_apply_toggle    <= !log_apply_toggle;
+        swap_pending        <= 1'b0;
       end
     end
   end

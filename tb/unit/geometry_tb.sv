@@ -36,6 +36,8 @@ module geometry_tb;
   logic        head_half = 1'b0;
   logic [13:0] head_data;
 
+  logic list_writes_done;
+
   geometry #(.LINES(LINES)) dut (
     .clk_ctl          (clk_ctl),
     .rst_ctl          (rst_ctl),
@@ -53,6 +55,7 @@ module geometry_tb;
     .lsw_wdata        (lsw_wdata),
     .lsr_valid        (lsr_valid),
     .lsr_data         (lsr_data),
+    .list_writes_done (list_writes_done),
     .clk_render       (clk_render),
     .head_addr        (head_addr),
     .head_half        (head_half),
@@ -107,6 +110,27 @@ module geometry_tb;
   always_ff @(posedge clk_ctl) begin
     cycle <= cycle + 1;
     lsw_ready <= ready_random ? ($urandom_range(0, 3) != 0) : 1'b1;
+  end
+
+  // Perform the accepted writes some cycles later, as the memory unit does
+  int   writes_handed = 0;
+  int   writes_performed = 0;
+  int   early_drains = 0;
+
+  assign list_writes_done = writes_handed == writes_performed;
+
+  always @(posedge clk_ctl) begin
+    if (rst_ctl) begin
+      writes_handed    = 0;
+      writes_performed = 0;
+    end else begin
+      if (writes_performed != writes_handed && $urandom_range(0, 3) == 0)
+        writes_performed++;
+      if (lsw_valid && lsw_ready && lsw_write)
+        writes_handed++;
+      if (geom_drained && writes_performed != writes_handed)
+        early_drains++;
+    end
   end
 
   always @(posedge clk_ctl) begin
@@ -269,6 +293,7 @@ module geometry_tb;
     end
     check(stray_writes == 0, $sformatf("%s %0d writes outside the list", name, stray_writes));
     check(late_writes == 0, $sformatf("%s %0d writes after drained", name, late_writes));
+    check(early_drains == 0, $sformatf("%s drained %0d times with writes not performed", name, early_drains));
     read_heads(back_half);
     for (int y = 0; y < LINES; y++)
       check(head_read[y] == head_expected[y],

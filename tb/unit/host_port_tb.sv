@@ -138,12 +138,15 @@ module host_port_tb;
     texw_ready <= !mem_stall && (($urandom % 3) != 0);
   end
 
-  // Walker and post model: swap at the frame start when a list is complete,
-  // then read the log and flip the applied toggle
+  // Walker and post model: take a complete list of the other half at the
+  // frame start, apply its log, then change the front half
   reg         frame_start_toggle = 1'b0;
   reg         frame_report_toggle = 1'b0;
   reg         list_swapped_toggle = 1'b0;
-  reg         log_applied_toggle = 1'b0;
+  reg         swap_idle = 1'b1;
+  reg         swap_pending = 1'b0;
+  reg  [10:0] apply_base = 11'd0;
+  reg  [9:0]  apply_count = 10'd0;
   reg         range_hit = 1'b0;
   reg  [8:0]  range_line = 9'd0;
   reg         time_hit = 1'b0;
@@ -154,8 +157,12 @@ module host_port_tb;
   reg  [8:0]  next_time_line = 9'd0;
   reg  [8:0]  log_raddr = 9'd0;
   wire [9:0]  log_count;
+  wire [10:0] log_pending = dut.log_ctl.tail - dut.log_ctl.head;
   wire [32:0] log_rdata;
   wire        list_complete;
+  wire        complete_half;
+  wire [10:0] complete_base;
+  wire [9:0]  complete_count;
   wire        back_half;
 
   reg  [23:0] displayed [0:511];
@@ -174,6 +181,7 @@ module host_port_tb;
   reg         walker_front_valid = 1'b0;
 
   always @(posedge clk_render) begin
+    swap_idle     <= !swap_pending && !complete_sync[1];
     frame_sync    <= {frame_sync[0], frame_start_toggle};
     frame_seen    <= frame_sync[1];
     complete_sync <= {complete_sync[0], list_complete};
@@ -187,13 +195,15 @@ module host_port_tb;
         time_hit            <= next_time_hit;
         time_line           <= next_time_line;
         frame_report_toggle <= ~frame_report_toggle;
-        if (complete_sync[1]) begin
-          list_swapped_toggle <= ~list_swapped_toggle;
-          walker_front        <= ~walker_front;
-          walker_front_valid  <= 1'b1;
-          walker_swaps        = walker_swaps + 1;
-          applying            <= 1'b1;
-          apply_first         <= 1'b1;
+        if (!swap_pending && complete_sync[1] && complete_half != walker_front) begin
+          apply_base   <= complete_base;
+          apply_count  <= complete_count;
+          swap_pending <= 1'b1;
+          applying     <= 1'b1;
+          apply_first  <= 1'b1;
+        end else if (swap_pending) begin
+          applying     <= 1'b1;
+          apply_first  <= 1'b1;
         end
       end
       apply_pipe <= {apply_pipe[0], 1'b0};
@@ -208,8 +218,12 @@ module host_port_tb;
           apply_issued <= apply_issued + 10'd1;
           apply_pipe   <= {apply_pipe[0], 1'b1};
         end else if (apply_done == apply_total && apply_pipe == 2'd0) begin
-          applying           <= 1'b0;
-          log_applied_toggle <= ~log_applied_toggle;
+          applying            <= 1'b0;
+          swap_pending        <= 1'b0;
+          list_swapped_toggle <= ~list_swapped_toggle;
+          walker_front        <= ~walker_front;
+          walker_front_valid  <= 1'b1;
+          walker_swaps        = walker_swaps + 1;
         end
         if (apply_pipe[1]) begin
           displayed[log_rdata[32:24]] = log_rdata[23:0];
@@ -228,19 +242,20 @@ module host_port_tb;
   host_port dut (
     .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io),
     .qspi_io_out(target_drive), .qspi_io_oe(target_oe),
-    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .clk_render(clk_render), .rst_render(rst_render),
+    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .clk_render(clk_render),
     .rst_mem_ctl(rst_mem_ctl), .rst_any_ctl(rst_any_ctl),
     .host_rdy(host_rdy), .host_irq_n(host_irq_n), .soft_reset(soft_reset),
     .list_valid(list_valid), .list_ready(list_ready), .list_kind(list_kind), .list_word(list_word),
     .geom_parse_error(geom_parse_error), .geom_drained(geom_drained),
     .texw_valid(texw_valid), .texw_ready(texw_ready), .texw_addr(texw_addr), .texw_data(texw_data),
     .mem_texw_lost(mem_texw_lost),
-    .list_complete(list_complete), .list_swapped_toggle(list_swapped_toggle),
+    .list_complete(list_complete), .complete_half(complete_half), .complete_base(complete_base),
+    .complete_count(complete_count), .list_swapped_toggle(list_swapped_toggle), .swap_idle(swap_idle),
     .front_valid_render(walker_front_valid), .back_half(back_half),
     .frame_start_toggle(frame_start_toggle), .frame_report_toggle(frame_report_toggle),
     .range_hit(range_hit), .range_line(range_line), .time_hit(time_hit), .time_line(time_line),
-    .log_count(log_count), .log_raddr(log_raddr), .log_rdata(log_rdata),
-    .log_applied_toggle(log_applied_toggle));
+    .apply_base(apply_base), .apply_count(apply_count),
+    .log_count(log_count), .log_raddr(log_raddr), .log_rdata(log_rdata));
 
   // Soft reset pulses seen at the port
   integer soft_pulses [0:4];
@@ -544,7 +559,7 @@ module host_port_tb;
     // Refuse render state outside a list
     reg_write(REG_BG_COLOR, 32'h00AB_CDEF);
     expect_read("render state write outside a list sets bit 8", REG_ERROR, 32'h100);
-    check("refused write not logged", log_count == 10'd0);
+    check("refused write not logged", log_pending == 11'd0);
     reg_write(16'h0015, 32'h0000_0077);
     expect_read("unlisted address outside a list ignored quietly", REG_ERROR, 32'h100);
     clear_errors();
@@ -563,7 +578,7 @@ module host_port_tb;
     reg_write(REG_PALETTE + 16'd5, 32'hABCD_1234);
     reg_write(16'h0015, 32'h0000_0077);
     expect_read("render state not displayed before a swap", REG_BG_COLOR, 32'd0);
-    check("log counts three listed registers and one palette entry", log_count == 10'd4);
+    check("log counts three listed registers and one palette entry", log_pending == 11'd4);
     expect_read("no error from render state in a list", REG_ERROR, 32'd0);
 
     fill_burst(32'h1000, 64);
@@ -573,7 +588,7 @@ module host_port_tb;
     expect_status("STATUS draining until geometry has drained", DRAINING, 1'b0);
     reg_write(REG_FOG_COLOR, 32'h00DE_AD00);
     expect_read("render state write after LIST_END is refused", REG_ERROR, 32'h100);
-    check("write after LIST_END not logged", log_count == 10'd4);
+    check("write after LIST_END not logged", log_pending == 11'd4);
     clear_errors();
     auto_drain = 1'b1;
     @(posedge clk_ctl);
@@ -603,7 +618,7 @@ module host_port_tb;
     expect_read("BG_COLOR displayed", REG_BG_COLOR, 32'h0011_2233);
     expect_read("FOG_CTRL masked", REG_FOG_CTRL, 32'h0000_1F01);
     expect_read("palette entry", REG_PALETTE + 16'd5, 32'h0000_1234);
-    check("log empty after the swap", log_count == 10'd0);
+    check("log empty after the swap", log_pending == 11'd0);
     check("IRQ_N low after a frame start", host_irq_n === 1'b0);
     expect_read("IRQ_STATUS set by the frame start", REG_IRQ_STATUS, 32'd1);
     reg_write(REG_IRQ_STATUS, 32'd1);
@@ -834,7 +849,7 @@ module host_port_tb;
     for (int i = 0; i < 513; i++)
       reg_write(REG_PALETTE + i[15:0] % 16'd256, {16'd0, i[15:0]});
     expect_read("log overflow bit", REG_ERROR, 32'h100);
-    check("log holds 512 entries", log_count == 10'd512);
+    check("log holds 512 entries", log_pending == 11'd512);
     finish_list("list after overflow", 32'h73000, 1);
     frame_start();
     #20000;

@@ -21,7 +21,13 @@ module walker_tb;
   // Ports of the walker
   logic          frame_start_toggle = 1'b0;
   logic          list_complete = 1'b0;
+  logic          complete_half = 1'b0;
+  logic [10:0]   complete_base = 11'd0;
+  logic [9:0]    complete_count = 10'd0;
   logic          list_swapped_toggle;
+  logic          swap_idle;
+  logic [10:0]   apply_base;
+  logic [9:0]    apply_count;
   logic          front_half;
   logic          front_valid;
   logic          log_apply_toggle;
@@ -52,7 +58,13 @@ module walker_tb;
     .rst_render_hard     (rst_hard),
     .frame_start_toggle  (frame_start_toggle),
     .list_complete       (list_complete),
+    .complete_half       (complete_half),
+    .complete_base       (complete_base),
+    .complete_count      (complete_count),
     .list_swapped_toggle (list_swapped_toggle),
+    .swap_idle           (swap_idle),
+    .apply_base          (apply_base),
+    .apply_count         (apply_count),
     .front_half          (front_half),
     .front_valid         (front_valid),
     .log_apply_toggle    (log_apply_toggle),
@@ -317,7 +329,10 @@ module walker_tb;
       $display("walker_tb: frame %0d, list %0d into half %0d", f, frame_list[f], frame_half[f]);
       if (frame_list[f] != 0) begin
         load_list(directory, frame_list[f], frame_half[f]);
-        list_complete <= 1'b1;
+        complete_half  <= frame_half[f][0];
+        complete_base  <= 11'(f * 37);
+        complete_count <= 10'(f + 1);
+        list_complete  <= 1'b1;
       end
       swapped_before = list_swapped_toggle;
       report_before = frame_report_toggle;
@@ -345,6 +360,14 @@ module walker_tb;
                           range_hit, range_line, time_hit, time_line));
       end
       if (frame_list[f] != 0) begin
+        check(list_swapped_toggle == swapped_before, "front half kept while the log is applied");
+        check(swap_idle === 1'b0, "swap reported busy while the log is applied");
+        check(apply_base === 11'(f * 37) && apply_count === 10'(f + 1), "log position and count taken");
+        wait_cycles = 0;
+        while (list_swapped_toggle == swapped_before && wait_cycles < 1000) begin
+          @(posedge clk);
+          wait_cycles = wait_cycles + 1;
+        end
         check(list_swapped_toggle != swapped_before, "list swapped");
         check(front_half === frame_half[f][0] && front_valid === 1'b1, "front half after the swap");
         list_complete <= 1'b0;
