@@ -93,7 +93,7 @@ HOST_MUTANT_SED_no_discard           := s/\(discard_pending <= 1.b\)1;/\10;/
 HOST_MUTANT_FILE_read_early          := rtl/host/host_qspi.sv
 HOST_MUTANT_SED_read_early           := s/\(count == 5.d\)15) begin/\114) begin/
 HOST_MUTANT_FILE_release_early       := rtl/host/host_ctl.sv
-HOST_MUTANT_SED_release_early        := s/else if (cs_high)/else/
+HOST_MUTANT_SED_release_early        := s/else if (cs_high \&\& !resync)/else if (!resync)/
 HOST_MUTANT_FILE_log_outside_list    := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_log_outside_list     := s/assign log_write_valid   = write_render \& (list_state == LIST_BUILDING);/assign log_write_valid   = write_render;/
 HOST_MUTANT_FILE_front_local         := rtl/host/host_ctl.sv

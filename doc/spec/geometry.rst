@@ -53,8 +53,9 @@ a pending drain. Work already handed to the vertex and triangle units
 finishes, and its writes land in the back half, whose tables the next list
 start clears. A list start is taken only when every block is idle and the
 last write has left the output register. ``geom_drained`` pulses once after
-a list end, when the parser, every block and the output register are idle
-and the head table clear has finished.
+a list end, when the parser, every block and the output register are idle,
+the head table clear has finished and ``list_writes_done`` from the memory
+unit shows every list write performed in the list SRAM.
 
 Vertex unit
 ~~~~~~~~~~~

@@ -6,8 +6,8 @@ The host port is built from three parts. The serial side runs on
 and records how the transfer would end if CS_N rose now. The control side
 runs on ``clk_ctl`` and holds the registers, the list state machine, the
 watchdog, the read side of both upload FIFOs and the write side of the
-pending-write log. A small part runs on ``clk_render`` and serves the log
-to post-processing. The serial side has no state that outlives a transfer
+pending-write log. The log RAM has a read port on ``clk_render`` that
+serves the log to post-processing at the position the walker names. The serial side has no state that outlives a transfer
 except its event toggles and its record of the last transfer, so every
 decision about committed data is taken in ``clk_ctl``.
 
@@ -21,8 +21,9 @@ Module                        Contents
                               hold request, RDY and IRQ_N (``clk_ctl``)
 ``host_list_reader``          list FIFO read side, list stream items
 ``host_tex_reader``           texture FIFO read side, texture write stream
-``host_log_ctl``              log writes, discards and the shadow replay
-``host_log_render``           log count, freeze and read offset
+``host_log_ctl``              log writes, discards, the log fields of the
+                              list_complete bundle and the shadow replay
+``host_log_render``           read offset of the swap being applied
                               (``clk_render``)
 ``host_toggle_rx``            toggle synchronizer and edge detector
 ============================  ===============================================
@@ -118,21 +119,46 @@ is building and fewer than 512 entries are pending. Otherwise the write is
 refused and sets ERROR bit 8. Unlisted addresses in the render state range
 are ignored. A discard moves the head to the tail.
 
-The render side follows the tail through a Gray synchronizer and the head
-as a quasi-static value, and drives ``log_count`` in ``clk_render``. The
-swap toggle from the walker freezes ``log_count`` in the cycle in which it
-flips, together with the read offset that maps ``log_raddr`` 0 onto the
-head. The count and offset stay frozen until ``log_applied_toggle`` flips.
-Writes that arrive after the freeze belong to the next swap. Because the
-ring holds twice the pending limit, the entries being applied are never
-overwritten by new writes.
+When the back list becomes complete, ``clk_ctl`` freezes the head as
+``complete_base`` and the number of pending entries as ``complete_count``
+on the same edge on which ``list_complete`` rises, together with
+``complete_half``, the back half at that edge. The three fields hold until
+the next list completes. No entry is added while the list is draining or
+complete, so the frozen fields name exactly the writes of that list.
 
-When ``clk_ctl`` sees the swap, it samples the frozen count one cycle
-later, moves the head past the applied entries and replays them into the
-shadow RAM, one entry per cycle in which no host write uses the port. Reads
-of render state return the shadow, masked to the listed bits. A read that
-arrives within about 12 us of a swap with a full log can return the value
-from before the swap.
+The walker copies the fields when it takes the list and keeps them as
+``apply_base`` and ``apply_count`` until its next swap, also through a soft
+render reset. Post reads entry ``i`` of the swap at ``apply_base + i``
+and takes ``apply_count`` entries. Because ``clk_ctl`` moves its head only
+after the swap has been committed, the entries of a swap in progress are
+never overwritten, however often the log is applied again.
+
+When ``clk_ctl`` sees the swap toggle, it takes ``apply_base`` and
+``apply_count`` one cycle later, sets both head and tail to the entry after
+the last applied one, and replays the applied entries into the shadow RAM,
+one entry per cycle in which no host write uses the port. Setting the tail
+as well keeps a list that starts after a ``clk_ctl`` reset clear of the
+entries of a swap that the reset interrupted. Reads of render state return
+the shadow, masked to the listed bits. A read that arrives within about
+12 us of a swap with a full log can return the value from before the swap.
+
+List hand-off
+~~~~~~~~~~~~~
+
+``host_ctl`` raises ``list_complete`` when the list is draining, geometry
+reports it drained and the LIST_END item has been passed on. Geometry
+reports drained only when ``list_writes_done`` from the memory unit shows
+every list write performed in the list SRAM. ``back_half`` is the inverse
+of the synchronized ``list_swapped_toggle`` level, which equals the
+walker's ``front_half``, and a change of that level is the swap
+acknowledge that returns a complete list to idle.
+
+After ``rst_ctl``, the port keeps the hold request raised until the
+synchronized ``swap_idle`` from the walker has been high with the hold
+counter at three. The walker keeps ``swap_idle`` low while a swap is
+sampled or pending and while it still sees ``list_complete`` high, so a
+swap that the walker took before the reset reached it is finished before
+the host can start a list in its half or write its log entries.
 
 Host timing
 ~~~~~~~~~~~
@@ -191,17 +217,19 @@ with ``range_hit``,                                held for a frame
 ``time_line``
 ``list_swapped_toggle``    clk_render  clk_ctl     toggle, ``sync_bit``, edge,  none
                                                    level gives ``back_half``
+``swap_idle``              clk_render  clk_ctl     level, ``sync_bit``          none
+``list_complete``,         clk_ctl     clk_render  level in the walker's        11 ns on the fields
+``complete_half``,                                 ``sync_bit``, the fields
+``complete_base``,                                 quasi-static while it is
+``complete_count``                                 high
+``apply_base``,            clk_render  clk_ctl     quasi-static, sampled one    20 ns
+``apply_count``                                    cycle after the swap event
 ``front_valid_render``     clk_render  clk_ctl     ``sync_bit``, level          none
-log tail                   clk_ctl     clk_render  Gray pointer, ``sync_bit``   20 ns skew
-                                                   per bit
-log head                   clk_ctl     clk_render  quasi-static through         11 ns
-                                                   ``sync_bit`` per bit
-``applied_count``          clk_render  clk_ctl     quasi-static, sampled one    20 ns
-                                                   cycle after the swap event
 list and texture RAM       qspi_sclk   clk_ctl     dual-clock EBR, read only    none
                                                    after the commit
-log RAM                    clk_ctl     clk_render  dual-clock EBR, read only    none
-                                                   after the tail has crossed
+log RAM                    clk_ctl     clk_render  dual-clock EBR, entries      none
+                                                   written before the list
+                                                   completes
 =========================  ==========  ==========  ===========================  ==========================
 
 The receivers for the panel and render toggles ignore edges for three
@@ -227,7 +255,8 @@ raised.
 Reset                  Effect on the host port
 =====================  ======================================================
 ``rst_ctl``            Clears the registers, the list state, both FIFOs, the
-                       log, FRAMES and SWAPS, and raises the hold request.
+                       log pointers, FRAMES and SWAPS, and raises the hold
+                       request until the walker reports ``swap_idle``.
                        The shadow keeps the displayed render state, and
                        STATUS bit 3 keeps the front list, which it takes
                        from the walker's ``front_valid``.
@@ -238,8 +267,8 @@ Watchdog               As bit 4, and a building, draining or bad list turns
                        bad with its log. A complete list is kept.
 ``rst_mem_ctl``        A building or draining list turns bad and ERROR bit 6
                        is set. RDY is low.
-``rst_render``         Releases a frozen log count without applying it. RDY
-                       is low through ``rst_any_ctl``.
+``rst_render``         RDY is low through ``rst_any_ctl``. The log entries of
+                       a pending swap stay in place for the walker.
 clk_pix reset          RDY is low through ``rst_any_ctl``.
 =====================  ======================================================
 

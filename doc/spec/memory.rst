@@ -90,6 +90,18 @@ own request order, and a geometry read after a geometry write to the same
 address returns the new word. The two ports use different halves, so their
 order against each other is free.
 
+The sequencer counts a geometry write as performed in the cycle after it
+issues the write, when its data goes to the pad registers, because every
+later command of either port reaches the SRAM after it. A Gray counter of
+performed writes crosses into clk_ctl, where ``list_writes_done`` is high
+while it equals the count of writes that geometry has handed over
+(``lsw_valid``, ``lsw_ready`` and ``lsw_write`` together). Geometry reports a
+list drained only with ``list_writes_done`` high, so a list never becomes
+complete while one of its writes still waits in the geometry FIFO or the
+head buffer. A clk_ctl reset clears both counts. During a clk_mem reset the
+handed-over count is held at zero and ``list_writes_done`` is low, because
+the queued writes are lost and the list turns bad.
+
 A read is issued only when its return FIFO has room. The sequencer counts the
 reads of each port between issue and return FIFO, registers the free count of
 the FIFO and issues only with three words to spare, because two more reads
@@ -198,6 +210,9 @@ geometry list requests            clk_ctl     clk_mem     ``async_fifo`` 16    t
 geometry list returns             clk_mem     clk_ctl     ``async_fifo`` 16    the same in clk_ctl
 walker list requests              clk_render  clk_mem     ``async_fifo`` 16    the same in clk_mem
 walker list returns               clk_mem     clk_render  ``async_fifo`` 32    the same in clk_render
+performed list writes             clk_mem     clk_ctl     Gray count of six    within one clk_mem period, settling only
+                                                          bits, ``sync_bit``
+                                                          per bit
 ``rst_render``                    clk_render  clk_mem     ``sync_bit``         source to first stage, settling only
 ``rst_ctl``                       clk_ctl     clk_mem     ``sync_bit``         source to first stage, settling only
 ``rst_mem``                       clk_mem     clk_render  ``sync_bit``         source to first stage, settling only

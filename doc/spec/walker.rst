@@ -24,8 +24,8 @@ Ports
 ~~~~~
 
 The line count is the module parameter ``LINES`` (480 by default). Every
-port is in clk_render except ``frame_start_toggle`` (clk_pix) and
-``list_complete`` (clk_ctl).
+port is in clk_render except ``frame_start_toggle`` (clk_pix) and the
+``list_complete`` bundle (clk_ctl).
 
 =========================  ===  ======  ==========================================
 Port                       Dir  Width   Function
@@ -35,7 +35,18 @@ Port                       Dir  Width   Function
 ``rst_render_hard``        in   1       pin and PLL reset of the domain
 ``frame_start_toggle``     in   1       flips at every render frame start
 ``list_complete``          in   1       a complete list waits (clk_ctl level)
-``list_swapped_toggle``    out  1       flips at every swap
+``complete_half``          in   1       half of the complete list (clk_ctl,
+                                        held while ``list_complete`` is high)
+``complete_base``          in   11      log position of its first render state
+                                        write (clk_ctl, held likewise)
+``complete_count``         in   10      number of its log entries, at most 512
+                                        (clk_ctl, held likewise)
+``list_swapped_toggle``    out  1       flips at every swap; its level equals
+                                        ``front_half``
+``swap_idle``              out  1       no swap sampled or in progress and
+                                        ``list_complete`` low
+``apply_base``             out  11      log position of the swap taken last
+``apply_count``            out  10      its number of log entries
 ``front_half``             out  1       half being drawn
 ``front_valid``            out  1       a list has been swapped in
 ``log_apply_toggle``       out  1       flips when the log must be applied
@@ -71,10 +82,15 @@ Frame sequence
 ~~~~~~~~~~~~~~
 
 At a render frame start the walker first publishes the frame report of the
-frame that has just ended and flips ``frame_report_toggle``. It then samples
-``list_complete``. When a complete list waits, it flips ``front_half``, sets
-``front_valid``, flips ``list_swapped_toggle`` and ``log_apply_toggle``, and
-waits for ``log_applied_toggle``. It then pulses ``frame_flush``, which also
+frame that has just ended and flips ``frame_report_toggle``. In the same
+cycle (state ``F_START``) it samples ``list_complete``. It takes the list
+when the synchronized level is high and ``complete_half`` differs from
+``front_half``, and it then copies ``complete_base`` and ``complete_count``
+to ``apply_base`` and ``apply_count`` and marks the swap as pending. With a
+swap pending, taken now or at an earlier frame start, it flips
+``log_apply_toggle`` and waits for ``log_applied_toggle``. Only then does it
+flip ``front_half``, set ``front_valid``, flip ``list_swapped_toggle`` and
+clear the pending swap. It then pulses ``frame_flush``, which also
 empties the span queues, clears setup and ledger, makes every span pipeline
 drop its pair and restarts post, and walks pairs 0 to
 ``LINES / 2 - 1``. While ``front_valid`` is low every bucket reads as empty,
@@ -213,21 +229,35 @@ Signal                   From          To        Method
 ``frame_start_toggle``   clk_pix       walker    toggle, ``sync_bit``, edge
                                                  detect
 ``list_complete``        clk_ctl       walker    level, ``sync_bit``
+``complete_half``,       clk_ctl       walker    quasi-static, read only while
+``complete_base``,                               the synchronized
+``complete_count``                               ``list_complete`` is high
 ``log_applied_toggle``   clk_render    walker    toggle, ``sync_bit``, edge
                          (post)                  detect
 ``list_swapped_toggle``  walker        clk_ctl   toggle, synchronized by the
                                                  host port
 ``front_half``           walker        clk_ctl   quasi-static, changed only
                                                  with ``list_swapped_toggle``
+``swap_idle``            walker        clk_ctl   level, ``sync_bit`` in the
+                                                 host port
+``apply_base``,          walker        clk_ctl   quasi-static, changed only at
+``apply_count``                                  a sample, read one cycle after
+                                                 the swap toggle is seen
 frame report             walker        clk_ctl   quasi-static, changed only
                                                  with ``frame_report_toggle``
 =======================  ============  ========  ==============================
 
 ``rst_render`` clears the sequencer, the record store pointers, setup, the
 ledger and the queues. ``front_half``, ``front_valid``, the three output
-toggles, the published frame report and the two toggle detectors are
-cleared only by ``rst_render_hard``, so a soft reset neither loses a frame
-start nor makes up an event from a toggle level that the far side kept.
+toggles, the pending swap with ``apply_base`` and ``apply_count``,
+``swap_idle``, the published frame report, the ``list_complete``
+synchronizer and the two toggle detectors are cleared only by
+``rst_render_hard``. A soft reset therefore neither loses a frame start nor
+makes up an event from a toggle level that the far side kept, and a swap
+that was pending when it came is finished at the next frame start with the
+whole log applied again. Because the ``list_complete`` synchronizer keeps
+running, the walker can take a frame start in the first cycle after a soft
+reset.
 Note that post must keep ``log_applied_toggle`` through a soft reset in the
 same way.
 

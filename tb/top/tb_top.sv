@@ -490,6 +490,84 @@ module tb_top #(
   endtask
 `endif
 
+`ifndef TB_NETLIST
+  // Reset clk_render at a chosen cycle of one log application, and hold it
+  // until the next render frame start reaches the walker, so that the
+  // walker takes that frame start in the first cycles after the release.
+  // The render frame of the reset is not compared.
+  string render_reset_point = "";
+  int    render_reset_swap = 1;
+  bit    render_reset_armed = 1'b0;
+  bit    render_reset_fired = 1'b0;
+  int    render_frames = 0;
+  int    log_applications = 0;
+  bit    applying_seen = 1'b0;
+
+  initial begin
+    if ($value$plusargs("render_reset_apply=%s", render_reset_point)) begin
+      if (render_reset_point != "first" && render_reset_point != "middle" && render_reset_point != "last")
+        $fatal(1, "tb: +render_reset_apply=%s, expected first, middle or last", render_reset_point);
+      if (!$value$plusargs("render_reset_swap=%d", render_reset_swap))
+        render_reset_swap = 1;
+      render_reset_armed = 1'b1;
+      $display("tb: clk_render reset armed at the %0s cycle of log application %0d",
+               render_reset_point, render_reset_swap);
+    end
+  end
+
+  always @(posedge dut.clk_render) begin
+    bit hit;
+    int frame;
+    int c;
+    if (dut.walk.frame_event === 1'b1 && dut.rst_render_hard === 1'b0)
+      render_frames++;
+    if (dut.finish.state.applying === 1'b1 && !applying_seen)
+      log_applications++;
+    applying_seen = dut.finish.state.applying === 1'b1;
+    hit = 1'b0;
+    if (render_reset_armed && !render_reset_fired && applying_seen && log_applications == render_reset_swap) begin
+      case (render_reset_point)
+        "first":  hit = dut.finish.state.issued == 10'd0;
+        "middle": hit = dut.finish.state.issued == dut.finish.state.apply_count / 2 && dut.finish.state.issued != 10'd0;
+        default:  hit = dut.finish.state.apply_done === 1'b1;
+      endcase
+    end
+    if (hit) begin
+      render_reset_fired = 1'b1;
+      frame = render_frames - 1;
+      c = (frame >= 0 && frame < MAX_FRAMES) ? panel.frame_capture[frame] : -1;
+      if (c >= 0)
+        panel.capture_exact[c] = 1'b0;
+      $display("%t tb: clk_render reset at the %0s cycle of log application %0d (entry %0d of %0d), render frame %0d not compared",
+               $realtime, render_reset_point, log_applications, dut.finish.state.issued,
+               dut.finish.state.apply_count, frame);
+      fork
+        begin
+          #0.1;
+          force dut.rst_render = 1'b1;
+          @(dut.frame_start_toggle);
+          @(posedge dut.clk_render);
+          #0.1;
+          release dut.rst_render;
+          $display("%t tb: clk_render reset released as the render frame start reaches the walker", $realtime);
+        end
+      join_none
+    end
+  end
+
+  function automatic int render_reset_missed();
+    if (render_reset_armed && !render_reset_fired) begin
+      $display("tb: FAIL the clk_render reset of +render_reset_apply=%0s never fired", render_reset_point);
+      return 1;
+    end
+    return 0;
+  endfunction
+`else
+  function automatic int render_reset_missed();
+    return 0;
+  endfunction
+`endif
+
   // Short frames must match the build
   int     lines_arg;
   int     lines_total_arg;
@@ -538,6 +616,7 @@ module tb_top #(
     passed = panel.frames_passed + host.reads_passed;
     skipped = panel.frames_skipped + host.reads_skipped;
     failed = panel.frames_failed + missing + host.reads_failed + host.checks_failed + extra_failures
+           + render_reset_missed()
            + (panel.timing_errors > 0) + (panel.unknown_errors > 0) + (unknown_outputs > 0) + (violations > 0)
            + (underflow_errors > 0) + (contentions > 0) + (capture_errors > 0);
     $display("tb: frames %0d matched, %0d differ, %0d not finished, %0d undefined",
