@@ -624,12 +624,19 @@ clk_render period, which is the bound on every crossing path.
 
 C follows the later of two events. The first is the end of the LIST_END
 transfer, whose CS_N rise reaches clk_ctl through a two-flop synchronizer,
-so C comes at least five clk_ctl edges after CS_N rises. The second is the
-performance of the last list write in the list SRAM, which reaches clk_ctl
-as a Gray count of performed writes through a two-flop synchronizer, so C
-comes at least three clk_ctl edges after the clk_mem edge that performs
-it. Between C and S the list is complete in the SRAM, so a list whose last
-writes are still queued at the frame start always waits for the next one.
+so C is the fifth clk_ctl edge after CS_N rises at the earliest. The second
+is the performance of the last list write in the list SRAM, which reaches
+clk_ctl as a Gray count of performed writes through a two-flop
+synchronizer, so C is the fourth clk_ctl edge after the clk_mem edge that
+performs it at the earliest. A list whose last write is performed after
+the clk_pix edge that starts the render frame therefore completes more than
+40 ns after that edge, which is later than S minus one clk_ctl cycle when
+the walker is idle. Such a list is drawn from the next frame on. When the
+walker must first abort a frame, only the rule against S applies.
+
+The testbench can observe both edges: C as the rise of ``list_complete``
+at the host port output, and S as the end of the walker's ``F_START``
+cycle.
 
 The host sees the swap in STATUS (idle again, front bit set) and in SWAPS.
 Both change only after step 5, a few clk_ctl cycles after the walker

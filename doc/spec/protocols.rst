@@ -245,7 +245,10 @@ Broken variants
 ~~~~~~~~~~~~~~~
 
 Each broken variant is a patch in ``model/murphi/bad/`` whose ``Expect:``
-line names the failure that the checker must report with a trace.
+lines name the failures that the checker may report with a trace. A
+variant passes when the trace reports one of them. A variant gets a second
+line only when the multithreaded search can reach two failures at the same
+depth.
 
 =======================================  =======================================
 Variant                                  Caught as
@@ -257,7 +260,9 @@ list_ownership.drained_at_handoff        the writer writes a half that the
 list_ownership.swap_with_reads_queued    the render side reads a half that the
                                          writer owns
 list_ownership.render_reset_drops_swap   the displayed palette entry invariant
-list_ownership.complete_without_half     the displayed palette entry invariant
+list_ownership.complete_without_half     the displayed palette entry invariant,
+                                         or a swap report with no complete
+                                         list
 list_ownership.front_before_log          the displayed palette entry invariant
 list_ownership.port_reset_needs_sclk     the host can always start a list
                                          again (liveness)
@@ -276,30 +281,41 @@ Results
 
 The figures below are from ``make -f mk/model.mk model`` run on 2026-12-21
 with Rumur v2025.02.02-1, two verifier threads each, on the 15-core
-development machine at a load of about 9. The whole target took 5 min 48 s,
-verifier generation and compilation included. The broken variants stop at
-their first error, and their counts change from run to run with the thread
-interleaving.
+development machine shared with other jobs. The two models passed in a
+first invocation, and the broken variants were checked in a second one,
+after a patch was allowed more than one ``Expect:`` line. The broken
+variants stop at their first error, and both their counts and, for
+``complete_without_half``, the first error found change from run to run
+with the thread interleaving. That variant reaches either of its two
+expected failures at the same depth of the search.
 
-=======================================  ===========  ============  ========
-Run                                      States       Rules fired   Time (s)
-=======================================  ===========  ============  ========
-list_ownership                           8,433,548    60,847,874    84
-texel_cache                              469,968      9,707,078     46
-list_ownership.drained_at_handoff        13,896       67,484        0
-list_ownership.memory_reset_keeps_list   35,434       188,591       0
-list_ownership.overrun_tag_ignored       59,142       301,746       0
-list_ownership.port_reset_needs_sclk     7,687,176    55,829,762    120
-list_ownership.render_reset_drops_swap   322,709      1,667,343     1
-list_ownership.swap_with_reads_queued    50,610       259,215       0
-texel_cache.fill_on_arrival              212,546      1,679,726     7
-texel_cache.hit_under_miss               275          358           0
-texel_cache.host_writes_live_word        105,439      487,515       2
-texel_cache.no_flush                     419,536      6,851,876     30
-texel_cache.tag_at_head                  46,682       141,245       1
-=======================================  ===========  ============  ========
+The list ownership model is the same as in the previous run, so its state
+count is unchanged. The RTL now follows rules 4, 6 and 8 as the model
+states them, and the two new variants show that breaking rule 6 or rule 8
+is caught.
 
-No run needed cutting to stay under five minutes.
+===========================================  ===========  ============  ========
+Run                                          States       Rules fired   Time (s)
+===========================================  ===========  ============  ========
+list_ownership                               8,433,548    60,847,874    95
+texel_cache                                  469,968      9,707,078     54
+list_ownership.complete_without_half         152,199      809,408       1
+list_ownership.drained_at_handoff            14,137       66,671        0
+list_ownership.front_before_log              393,885      2,280,549     3
+list_ownership.memory_reset_keeps_list       33,980       178,137       0
+list_ownership.overrun_tag_ignored           59,543       314,371       0
+list_ownership.port_reset_needs_sclk         7,687,176    55,829,762    196
+list_ownership.render_reset_drops_swap       199,699      1,135,623     1
+list_ownership.swap_with_reads_queued        169,357      1,007,679     1
+texel_cache.fill_on_arrival                  207,940      2,026,199     21
+texel_cache.hit_under_miss                   462          623           1
+texel_cache.host_writes_live_word            30,422       96,398        1
+texel_cache.no_flush                         265,079      3,608,273     57
+texel_cache.tag_at_head                      38,696       126,482       3
+===========================================  ===========  ============  ========
+
+No run needed cutting to stay under five minutes. The longest,
+``port_reset_needs_sclk``, took 196 s of its 300 s limit.
 
 Test cases
 ~~~~~~~~~~
@@ -358,7 +374,17 @@ specification section on host scripts.
 ``list_render_reset_in_log_apply`` (rule 8)
    Complete a list with a palette write and reset clk_render while post
    applies the log. The next frame must show the new list with its palette
-   entry, and STATUS must return to idle.
+   entry, and STATUS must return to idle. The scripts
+   ``reset_render_apply_first``, ``reset_render_apply_middle`` and
+   ``reset_render_apply_last`` apply a log of six entries and have the
+   testbench reset clk_render in the first cycle in which post applies it,
+   in the cycle in which entry 3 is read and in the cycle in which the last
+   entry is written (``+render_reset_apply``). The reset is held until the
+   next render frame start reaches the walker, which therefore takes that
+   frame start straight out of reset. The frame of the reset is not
+   compared, every later frame must match the model, and STATUS, ERROR,
+   SWAPS and two render state registers are read afterwards. The
+   testbench fails when the reset never fires.
 
 ``list_ctl_reset_in_swap`` (rules 9 and 10)
    Reset clk_ctl after the walker has sampled a complete list and before it
