@@ -266,19 +266,22 @@ Results
 
 The figures below come from ``make -f mk/walker.mk walker-timing`` (Yosys
 ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context with the static
-placer at 120 MHz), from ``unit-walker`` and from ``walker-full``.
+placer at 120 MHz), from ``unit-walker`` and from ``walker-full``. The
+first two were run again after the swap moved behind the log application,
+with seed 1, and ``walker-full`` was not, so its figure is from the run
+before that change.
 
 =======================  ===================  ================================
 Item                     Result               Budget or target
 =======================  ===================  ================================
-LUT4 (Yosys)             4,373                about 4,600
+LUT4 (Yosys)             4,502                about 4,600
 CCU2C (Yosys)            1,112                not budgeted
-LUT4 with carry and RAM  6,951 (nextpnr)      not budgeted
-TRELLIS_FF               8,116
+LUT4 with carry and RAM  7,492 (nextpnr)      not budgeted
+TRELLIS_FF               8,168
 DP16KD                   46                   8 plus the queues
 MULT18X18D               9                    12
-Fmax, clk_render         123.4 MHz            120 MHz out of context
-Unit test checks         84,122 passed        no miss
+Fmax, clk_render         123.03 MHz           120 MHz out of context
+Unit test checks         84,230 passed        no miss
 Full-size checks         181,926 passed       no miss
 =======================  ===================  ================================
 
