@@ -78,7 +78,7 @@ host-pnr: host-synth
 
 # Planted faults: the testbench must fail on every one of them
 HOST_MUTANTS := tex_overrun_commit list_overrun_commit prime_off hold_ignored \
-	no_discard read_early release_early log_outside_list front_local
+	no_discard read_early release_early log_outside_list front_local resync_ignored
 
 HOST_MUTANT_FILE_tex_overrun_commit  := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_tex_overrun_commit   := s/commit_tex = end_clean_q & ~end_overrun_q;/commit_tex = end_clean_q;/
@@ -98,6 +98,8 @@ HOST_MUTANT_FILE_log_outside_list    := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_log_outside_list     := s/assign log_write_valid   = write_render \& (list_state == LIST_BUILDING);/assign log_write_valid   = write_render;/
 HOST_MUTANT_FILE_front_local         := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_front_local          := s/wire front_valid = swap_seen | front_valid_sync;/wire front_valid = swap_seen | (front_valid_sync \& swap_seen);/
+HOST_MUTANT_FILE_resync_ignored      := rtl/host/host_ctl.sv
+HOST_MUTANT_SED_resync_ignored       := s/else if (cs_high \&\& !resync)/else if (cs_high)/
 
 unit-host-mutants:
 	@mkdir -p $(HOST_DIR)/mutants

@@ -287,6 +287,9 @@ checks register access, list and texture bursts, overruns, framing errors,
 a cut transfer, restarts and refused starts, the log with its overflow,
 render state writes refused outside a building list, the frame report, the
 watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
-and each domain reset alone in traffic followed by an access in the first
-transfer. ``make -f mk/host.mk unit-host-mutants`` plants nine faults in
-copies of the RTL and fails unless the testbench catches every one.
+each domain reset alone in traffic followed by an access in the first
+transfer, and a clk_ctl reset while the walker applies a swap, after which
+RDY must stay low until the swap has finished and the shadow must hold the
+swap's render state write. ``make -f mk/host.mk unit-host-mutants`` plants
+ten faults in copies of the RTL and fails unless the testbench catches
+every one.

@@ -85,7 +85,7 @@ module host_log_ctl (
       end
 
       if (discard)
-        head <= tail;
+        head <= swap_late ? applied_end : tail;
 
       shadow_we <= replay_valid;
     end

@@ -145,6 +145,7 @@ module host_port_tb;
   reg         list_swapped_toggle = 1'b0;
   reg         swap_idle = 1'b1;
   reg         swap_pending = 1'b0;
+  reg         apply_hold = 1'b0;
   reg  [10:0] apply_base = 11'd0;
   reg  [9:0]  apply_count = 10'd0;
   reg         range_hit = 1'b0;
@@ -207,7 +208,7 @@ module host_port_tb;
         end
       end
       apply_pipe <= {apply_pipe[0], 1'b0};
-      if (applying) begin
+      if (applying && !apply_hold) begin
         if (apply_first) begin
           apply_first  <= 1'b0;
           apply_total  <= log_count;
@@ -981,6 +982,38 @@ module host_port_tb;
     expect_read("FRAMES cleared, no false frame", REG_FRAMES, 32'd0);
     check("back half still the inverse of the walker front", back_half === ~walker_front);
     expect_read("render state survives the clk_ctl reset", REG_FOG_COLOR, 32'h333333);
+
+    $display("-- clk_ctl reset while the walker applies a swap");
+    list_start();
+    reg_write(REG_FOG_COLOR, 32'h445566);
+    finish_list("list of the interrupted swap", 32'h8F100, 2);
+    apply_hold = 1'b1;
+    frame_start();
+    check("walker holds a sampled swap", swap_pending === 1'b1);
+    ctl_reset = 1'b1;
+    #100;
+    ctl_reset = 1'b0;
+    #600;
+    check("RDY low while the walker applies the swap", host_rdy === 1'b0);
+    apply_hold = 1'b0;
+    mark = 0;
+    while (host_rdy !== 1'b1 && mark < 200) begin
+      ctl_cycles(1);
+      mark = mark + 1;
+    end
+    check("RDY once the swap has finished", host_rdy === 1'b1 && swap_pending === 1'b0);
+    check("back half the inverse of the new front", back_half === ~walker_front);
+    expect_status("list of the swap is front, back idle", IDLE, 1'b1);
+    expect_read("shadow holds the write of the interrupted swap", REG_FOG_COLOR, 32'h445566);
+    good_list("list after the interrupted swap", 32'h8F200, 1);
+    frame_start();
+    ctl_cycles(20);
+    expect_status("next list swaps normally", IDLE, 1'b1);
+    list_start();
+    reg_write(REG_FOG_COLOR, 32'h333333);
+    finish_list("list to restore the fog colour", 32'h8F300, 1);
+    frame_start();
+    ctl_cycles(20);
 
     $display("-- clk_ctl reset with SCLK stopped");
     ctl_reset = 1'b1;

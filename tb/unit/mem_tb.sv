@@ -154,6 +154,8 @@ module mem_tb;
   localparam int WALK_RETURN_LOG2 = 5;
 `endif
 
+  wire             list_writes_done;
+
   memory #(.GEOM_RETURN_LOG2(GEOM_RETURN_LOG2), .WALK_RETURN_LOG2(WALK_RETURN_LOG2)) dut (
     .clk_mem(clk_mem), .clk_mem_fwd(clk_mem_fwd), .rst_mem(rst_mem),
     .clk_render(clk_render), .rst_render(rst_render),
@@ -167,7 +169,7 @@ module mem_tb;
     .texw_valid(texw_valid), .texw_ready(texw_ready), .texw_addr(texw_addr), .texw_data(texw_data),
     .mem_texw_lost(mem_texw_lost),
     .lsw_valid(lsw_valid), .lsw_ready(lsw_ready), .lsw_write(lsw_write), .lsw_addr(lsw_addr),
-    .lsw_wdata(lsw_wdata), .lsr_valid(lsr_valid), .lsr_data(lsr_data),
+    .lsw_wdata(lsw_wdata), .lsr_valid(lsr_valid), .lsr_data(lsr_data), .list_writes_done(list_writes_done),
     .lwr_valid(lwr_valid), .lwr_ready(lwr_ready), .lwr_addr(lwr_addr),
     .lwd_valid(lwd_valid), .lwd_data(lwd_data),
     .mem_rst_render(mem_rst_render));
@@ -706,6 +708,22 @@ module mem_tb;
       fail("control port accepted a transfer while clk_mem is in reset");
   end
 
+  // Report list writes done only once the SRAM has taken every one of them.
+  // A level that holds for a whole clk_ctl cycle covers the pad and board
+  // delay of the last write.
+  bit writes_done_check = 1'b1;
+  bit writes_done_last = 1'b0;
+  int writes_done_held = 0;
+
+  always @(negedge clk_ctl) begin
+    if (writes_done_check && !rst_ctl && !rst_mem && writes_done_last && list_writes_done === 1'b1) begin
+      writes_done_held++;
+      if (geom_write_head != geom_write_tail)
+        fail($sformatf("list writes reported done with %0d not yet in the SRAM", geom_write_tail - geom_write_head));
+    end
+    writes_done_last = list_writes_done === 1'b1;
+  end
+
   // Lost texture words are reported after a clk_mem reset
   int lost_pulses = 0;
   always @(posedge clk_ctl)
@@ -751,6 +769,9 @@ module mem_tb;
                      lane_outstanding[0], lane_outstanding[1], lane_outstanding[2], lane_outstanding[3],
                      geom_read_tail - geom_read_head, walk_tail - walk_head, texw_tail - texw_head,
                      geom_write_tail - geom_write_head));
+    repeat (4) @(posedge clk_ctl);
+    if (list_writes_done !== 1'b1 && !rst_ctl && !rst_mem)
+      fail("list writes not reported done after the traffic drained");
   endtask
 
   // Reset one domain at a random point and request in the first cycle after.
@@ -907,6 +928,15 @@ module mem_tb;
     wait_mem(10000);
     drain();
     report("walker saturation", checks_before);
+
+    // Check the list write count only where no reset drops writes
+    checks_before = errors;
+    writes_done_check = 1'b0;
+    $display("mem_tb: list writes reported done in %0d held clk_ctl cycles, each with every write in the SRAM",
+             writes_done_held);
+    if (writes_done_held == 0)
+      fail("list writes were never reported done in traffic");
+    report("list writes done only when performed", checks_before);
 
     for (int round = 0; round < 4; round++) begin
       reset_cycles = round % 2 == 0 ? 1 + round / 2 : 3 + below(30);
