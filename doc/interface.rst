@@ -126,9 +126,22 @@ Two host writes to one render state   applied in arrival order at the swap
 Render state write and a swap         the write belongs to the list under
                                       construction; outside a list it is
                                       refused
-LIST_END and the render frame start   the list swaps at this frame start only
-                                      if it was complete before the render
-                                      side sampled it; otherwise at the next
+LIST_END and the render frame start   the list swaps at this frame start if
+                                      it was complete two or more clk_ctl
+                                      cycles before the walker sampled it,
+                                      and at the next one if less than one
+                                      cycle before; in between the order is
+                                      free, and a frame shows the whole old
+                                      or the whole new list with its log
+Last list write and the render frame  the list is complete only once the
+start                                 write is performed in the list SRAM,
+                                      and the rule above applies
+clk_render reset and the log          the swap finishes at the next frame
+application                           start with the whole log applied
+                                      again; the frame of the reset is
+                                      undefined
+clk_ctl reset and a swap in progress  the swap finishes; RDY stays low until
+                                      it has
 TEX_DATA write and a texel read of    host error; texels of that frame are
 the same word                         undefined
 Two pipelines requesting texel words  the oldest pair is served first

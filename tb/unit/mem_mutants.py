@@ -44,6 +44,9 @@ MUTANTS = [
     ("texel port open while clk_mem is held", "mem_core.sv",
      "assign treq_ready[lane] = slice_ready && !render_port_rst;",
      "assign treq_ready[lane] = slice_ready;"),
+    ("list writes done before they are performed", "mem_core.sv",
+     "assign list_writes_done = handed_count == performed_ctl && !mem_rst_ctl;",
+     "assign list_writes_done = !mem_rst_ctl;"),
 ]
 
 COMMON = ["rtl/common/sync_bit.sv", "rtl/common/async_fifo.sv"]
