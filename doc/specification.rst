@@ -605,21 +605,28 @@ clk_render edge after the clk_pix edge that starts the render frame
 being walked, the walker aborts it first and S comes later. The rule below
 is stated against S and holds in both cases.
 
+Let S be a frame start and S' the next one. When no reset intervenes, the
+list is first drawn as follows.
+
 ================================================  ==========================
 Time of C                                         The list is first drawn
 ================================================  ==========================
 two or more clk_ctl cycles before S               in the frame that starts
 (``C <= S - 40 ns``)                              at S
-less than one clk_ctl cycle before S, or later    in the next render frame,
-(``C > S - 20 ns``)                               if no reset intervenes
-between one and two clk_ctl cycles before S       in either of those frames;
-                                                  the order is free
+less than one clk_ctl cycle before S, or later,   in the frame that starts
+but two or more before S'                         at S'
+(``S - 20 ns < C <= S' - 40 ns``)
+between one and two clk_ctl cycles before S       in the frame that starts
+(``S - 40 ns < C <= S - 20 ns``)                  at S or in the one that
+                                                  starts at S'; the order is
+                                                  free
 ================================================  ==========================
 
-In the free window the first stage of the synchronizer samples
-``list_complete`` two clk_render cycles (22.2 ns) before S. A frame drawn
-in that window still shows either the whole old list or the whole new one.
-The bounds hold for any routed delay of ``list_complete`` up to one
+The order is free in that window because the first stage of the
+synchronizer samples ``list_complete`` two clk_render cycles (22.2 ns)
+before S, and a level that changes near that edge can be taken either way.
+A frame that starts at S still shows either the whole old list or the whole
+new one. The bounds hold for any routed delay of ``list_complete`` up to one
 clk_render period, which is the bound on every crossing path.
 
 C follows the later of two events. The first is the end of the LIST_END

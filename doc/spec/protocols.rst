@@ -56,10 +56,11 @@ write done             ``list_writes_done`` in clk_ctl, high while the count
 
 The walker samples ``list_complete`` once per render frame, at the
 clk_render edge S that ends its frame-start cycle. When ``list_complete``
-rises at clk_ctl edge C, the list is first drawn in the frame that starts at
-S if C is two or more clk_ctl cycles before S, and in the next frame if C is
-less than one clk_ctl cycle before S or later. Between those bounds the
-order is free. Either way the frame shows the whole old list or the whole
+rises at clk_ctl edge C and no reset intervenes, the list is first drawn in
+the frame that starts at S if C is two or more clk_ctl cycles before S
+(``C <= S - 40 ns``), and in the next frame if C is less than one clk_ctl
+cycle before S or later (``C > S - 20 ns``) but two or more cycles before
+the next frame start. Between those bounds the order is free. Either way the frame shows the whole old list or the whole
 new one with its whole log. The section on lists, swap and watchdog relates
 S to the panel's frame start and C to the LIST_END transfer and the last
 list write.
