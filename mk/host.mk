@@ -99,7 +99,7 @@ HOST_MUTANT_SED_log_outside_list     := s/assign log_write_valid   = write_rende
 HOST_MUTANT_FILE_front_local         := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_front_local          := s/wire front_valid = swap_seen | front_valid_sync;/wire front_valid = swap_seen | (front_valid_sync \& swap_seen);/
 HOST_MUTANT_FILE_resync_ignored      := rtl/host/host_ctl.sv
-HOST_MUTANT_SED_resync_ignored       := s/else if (cs_high \&\& !resync)/else if (cs_high)/
+HOST_MUTANT_SED_resync_ignored       := s/if (hold_age == 2.d3 \&\& swap_idle_sync)/if (hold_age[1] || swap_idle_sync)/
 
 unit-host-mutants:
 	@mkdir -p $(HOST_DIR)/mutants
