@@ -48,6 +48,30 @@ then failed: render frame 3 had 6,112 pixels that differed from the model,
 and the reads of the background register and palette entry 3 returned the
 values of the list before.
 
+The unit and directed tests were run on the final RTL of this change.
+
+==========================  ==============================================
+Command                     Result
+==========================  ==============================================
+``make tb-ci JOBS=2``       16 of 16 scripts pass, no listed miss
+``make unit-host``          317 checks passed, 0 failed
+``make unit-walker``        84,230 checks passed, 0 failed
+``make unit-geom``          12,418 checks passed, 0 failed
+``make unit-mem``           60 passed, 0 failed
+``make unit-cdc``           55 passed, 0 failed
+``make unit-mem-mutants``   13 of 13 planted faults caught
+``make unit-host-mutants``  10 of 10 planted faults caught
+``make model``              both models pass, 13 of 13 variants caught
+==========================  ==============================================
+
+The memory table gained the row "list writes done before they are
+performed", which the new ``list_writes_done`` check of ``mem_tb`` catches
+(``list writes reported done with 1 not yet in the SRAM``). The host table
+gained ``resync_ignored``, which lets the hold go after three cycles
+without the walker's ``swap_idle``. In its first form the fault left a
+signal unused, so the mutant did not build under the lint flags and the
+run counted it as missed. It was rewritten to keep both signals in use.
+
 Not run here: the full-device place and route, the crossing bound check
 over routed delays, ``walker-full``, ``full-frames``, coverage, the
 four-state run and the netlist smoke test. The crossing count of run 08
