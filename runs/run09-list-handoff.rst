@@ -32,11 +32,31 @@ path is the texel arbiter's read issue, not the new write count:
     clk_mem 6.62 ns, 1.65 logic + 4.96 routing
       g_lane[0].request_head_buffer.head_data -> texture.issue_read -> texture.cmd_addr
 
-The same netlist routed with seed 2 (``make pnr-mem MEM_SEED=2`` in a
-separate build folder) reaches 170.27 MHz, so the seed 1 figure is
-placement on a path that the change did not touch. Geometry keeps 0.9 MHz
-over its aim, less than the 3.5 MHz of run 07, and its path was not
-examined.
+The memory core was then routed with seeds 2 to 4 (``make pnr-mem
+MEM_SEED=n`` in separate build folders), and so was the memory RTL of the
+commit before the change, to tell the change from placement noise.
+
+======  ==================  ==================
+Seed    Before, clk_mem     After, clk_mem
+======  ==================  ==================
+1       170.85 (run 07)     151.08
+2       174.83              170.27
+3       166.03              162.18
+4       171.12              158.93
+======  ==================  ==================
+
+The aim of 166.7 MHz is met with one seed of four after the change,
+against three of four before, and the mean falls from 170.7 to 160.6 MHz.
+The failing paths stay in the texel arbiter, which the change does not
+touch, and the only new clk_mem logic is a six-bit count of performed
+writes with its Gray register. The loss is therefore placement of the
+arbiter around the new cells rather than a longer path, but it is
+consistent over the seeds and is not resolved here. The make target also
+reports a failure for seed 3, because its pre-route estimate (157.18 MHz)
+is below 160 MHz, although the routed figure passes.
+
+Geometry keeps 0.9 MHz over its aim, less than the 3.5 MHz of run 07, and
+its path was not examined.
 
 The Murphi model of the list ownership protocol and the broken variants
 were run again, with the results in the protocol section of the
