@@ -124,7 +124,7 @@ host-pnr: host-synth
 # Planted faults: the testbench must fail on every one of them
 HOST_MUTANTS := tex_overrun_commit list_overrun_commit prime_off hold_ignored \
 	no_discard read_early release_early log_outside_list front_local \
-	irq_clear_wins error_clear_wins range_line_kept
+	irq_clear_wins error_clear_wins range_line_kept resync_ignored
 
 HOST_MUTANT_FILE_tex_overrun_commit  := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_tex_overrun_commit   := s/commit_tex = end_clean_q & ~end_overrun_q;/commit_tex = end_clean_q;/
@@ -139,7 +139,7 @@ HOST_MUTANT_SED_no_discard           := s/\(discard_pending <= 1.b\)1;/\10;/
 HOST_MUTANT_FILE_read_early          := rtl/host/host_qspi.sv
 HOST_MUTANT_SED_read_early           := s/\(count == 5.d\)15) begin/\114) begin/
 HOST_MUTANT_FILE_release_early       := rtl/host/host_ctl.sv
-HOST_MUTANT_SED_release_early        := s/else if (cs_high)/else/
+HOST_MUTANT_SED_release_early        := s/else if (cs_high \&\& !resync)/else if (!resync)/
 HOST_MUTANT_FILE_log_outside_list    := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_log_outside_list     := s/assign log_write_valid   = write_render \& (list_state == LIST_BUILDING);/assign log_write_valid   = write_render;/
 HOST_MUTANT_FILE_front_local         := rtl/host/host_ctl.sv
@@ -150,6 +150,8 @@ HOST_MUTANT_FILE_error_clear_wins    := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_error_clear_wins     := s/error <= error_kept | error_set;/error <= (error | error_set) \& ~(error \& ~error_kept);/
 HOST_MUTANT_FILE_range_line_kept     := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_range_line_kept      := s/if (report_event \&\& range_hit \&\& !error_kept\[4\])/if (report_event \&\& range_hit \&\& !error[4])/
+HOST_MUTANT_FILE_resync_ignored      := rtl/host/host_ctl.sv
+HOST_MUTANT_SED_resync_ignored       := s/if (hold_age == 2.d3 \&\& swap_idle_sync)/if (hold_age[1] || swap_idle_sync)/
 
 unit-host-mutants:
 	@mkdir -p $(HOST_DIR)/mutants
