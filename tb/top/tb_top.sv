@@ -479,6 +479,45 @@ module tb_top #(
     end
   endgenerate
 
+  // Time each list against the render frame starts, in nominal line periods
+  localparam real LINE_NS = 1056 * 30.0;
+
+  realtime frame_start_time = 0.0;
+  int      frame_starts_seen = 0;
+  realtime list_begin_time = 0.0;
+  real     list_begin_line = 0.0;
+  real     list_end_line = 0.0;
+  real     upload_ms = 0.0;
+  int      list_begin_frame = -1;
+  int      list_end_frame = -1;
+  int      lists_timed = 0;
+  bit      list_complete_last = 1'b0;
+
+  // Poll the frame count, because an event control on it did not wake under Verilator
+  always @(posedge clk_ctl) begin
+    if (frame_starts != frame_starts_seen) begin
+      frame_start_time = $realtime;
+      frame_starts_seen = frame_starts;
+    end
+    if (dut.host.list_begin === 1'b1) begin
+      list_begin_time = $realtime;
+      list_begin_line = ($realtime - frame_start_time) / LINE_NS;
+      list_begin_frame = frame_starts - 1;
+    end
+    if (dut.host.list_end === 1'b1) begin
+      list_end_line = ($realtime - frame_start_time) / LINE_NS;
+      list_end_frame = frame_starts - 1;
+      upload_ms = ($realtime - list_begin_time) * 1.0e-6;
+    end
+    if (dut.host.list_complete === 1'b1 && !list_complete_last) begin
+      $display("%t tb: list %0d: LIST_START at line %.2f of render frame %0d, LIST_END at line %.2f of render frame %0d, upload %.3f ms at SCLK %.2f ns, complete at line %.2f of render frame %0d",
+               $realtime, lists_timed, list_begin_line, list_begin_frame, list_end_line, list_end_frame, upload_ms,
+               host.sclk_ns, ($realtime - frame_start_time) / LINE_NS, frame_starts - 1);
+      lists_timed++;
+    end
+    list_complete_last = dut.host.list_complete === 1'b1;
+  end
+
   task automatic report_render_stats();
     $display("tb: texel caches: %0d lookups, %0d words fetched, %.3f fragments per word",
              texel_lookups, texel_words, texel_words > 0 ? real'(texel_lookups) / real'(texel_words) : 0.0);
