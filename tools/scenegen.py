@@ -5,6 +5,7 @@ import argparse
 import functools
 import math
 import os
+import subprocess
 import sys
 
 FOCAL = 400
@@ -34,7 +35,8 @@ LOG_ENTRIES = 512
 
 SCENES = ["characters", "floor_track", "terrain", "ui_overlay", "max_list", "six_per_pixel",
           "rot45_layers", "twelve_line", "load_p", "over128", "overload_r13", "magnify_minify",
-          "animation"]
+          "animation", "ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
+          "ledger_near_budget", "closed_mesh"]
 
 
 def clamp(value, low, high):
@@ -690,9 +692,11 @@ class DisplayList:
     def texture(self, texture):
         self.words += texture.record()
 
-    def material(self, toon=0, fog=0, edge=0, cull_back=0, cull_front=0):
+    def material(self, toon=0, fog=0, edge=0, cull_back=0, cull_front=0, polygon_id=0):
+        if not 0 <= polygon_id < 1 << 11:
+            raise ValueError("polygon ID %d does not fit 11 bits" % polygon_id)
         self.words.append((OP_MATERIAL << 24) | toon | (fog << 1) | (edge << 2) | (cull_back << 4) |
-                          (cull_front << 5))
+                          (cull_front << 5) | (polygon_id << 6))
 
     def vertex(self, position, uv=(0, 0), normal=(0, 0, 0)):
         if self.vertices >= MAX_VERTICES:
@@ -752,12 +756,15 @@ def frame_sclk(lines_total):
 class HostScript:
     def __init__(self, header, lines_total):
         self.text = list(header)
-        self.budget = frame_sclk(lines_total) // 4
+        self.quarter = frame_sclk(lines_total) // 4
+        self.budget = self.quarter
         self.spent = 0
         self.state_writes = []
 
     def emit(self, line, cost):
         if self.spent + cost > self.budget:
+            if self.budget > self.quarter:
+                raise ValueError("traffic overruns its long window at '%s'" % line.split()[0])
             self.sync()
         self.text.append(line)
         self.spent += cost
@@ -765,6 +772,15 @@ class HostScript:
     def sync(self):
         self.text.append("sync")
         self.spent = 0
+        self.budget = self.quarter
+
+    def long_window(self):
+        # Open a window of up to half a frame with a sync that waits for its frame start. The
+        # window before it must be a short one, so that it ends before that frame start.
+        if self.spent > self.quarter:
+            raise ValueError("a long window must follow a window of at most a quarter frame")
+        self.sync()
+        self.budget = 2 * self.quarter
 
     def reg_write(self, address, values):
         for first in range(0, len(values), REGISTER_BURST):
@@ -937,9 +953,10 @@ def scene_characters(lines, lines_total):
     sun = camera.view_direction((-0.4, 0.8, -0.45))
     display.light(60, 200, sun)
 
+    # Give the floor polygon ID 1 and each fighter an ID of its own
     columns, rows, cell = floor_size
     display.texture(floor)
-    display.material(toon=0, edge=3, cull_back=1)
+    display.material(toon=0, edge=3, cull_back=1, polygon_id=1)
     display.place(camera, grid_mesh(columns, rows, cell, 32), position=floor_origin)
 
     for n, (x, z, yaw) in enumerate(spots):
@@ -947,7 +964,7 @@ def scene_characters(lines, lines_total):
         figure = rotation(yaw=yaw)
         for mesh, texture, part_rotation, offset, hanging in figure_parts((skin, cloth, trousers, face), yaw * 3):
             display.texture(texture)
-            display.material(toon=1, edge=1 + n % 2, cull_back=1)
+            display.material(toon=1, edge=1 + n % 2, cull_back=1, polygon_id=2 + n)
             if hanging:
                 part_rotation = mat_mul(part_rotation, rotation(pitch=math.pi))
             position = add((x, 0, z), mat_vec(figure, offset))
@@ -1258,7 +1275,10 @@ def scene_max_list(lines, lines_total):
             display.triangle(first, first + 1, first + 2)
     if display.vertices != MAX_VERTICES or display.triangles != MAX_TRIANGLES:
         raise ValueError("max_list has %d vertices and %d triangles" % (display.vertices, display.triangles))
-    # Send the list and capture
+    # Send the whole list in one window at full size, so that it uploads within one frame. A short
+    # frame is too short for it, and the list is split across windows.
+    if lines >= 240:
+        host.long_window()
     host.send_list(display)
     scene.static_end()
     return scene
@@ -1607,6 +1627,301 @@ def scene_animation(lines, lines_total):
     return scene
 
 
+# Ledger scenes
+
+def texture_noise16(name, size, first, second, seed):
+    texels = []
+    for v in range(size):
+        row = []
+        for u in range(size):
+            n = fractal_noise(u / 8, v / 8, size // 8, size // 8, seed)
+            row.append(rgb15(*scale_color(mix(first, second, n), 0.85 + 0.3 * unit_random(u, v, seed + 5))))
+        texels.append(row)
+    return Texture(name, 1, size, size, texels)
+
+
+def texture_holes16(name, size, color, seed):
+    texels = []
+    for v in range(size):
+        row = []
+        for u in range(size):
+            n = fractal_noise(u / 8, v / 8, size // 8, size // 8, seed)
+            if n > 0.45:
+                row.append(rgb15(*scale_color(color, 0.6 + 0.8 * (n - 0.45))))
+            else:
+                row.append(rgb15(0, 0, 0, alpha=0))
+        texels.append(row)
+    return Texture(name, 1, size, size, texels, alpha_test=1)
+
+
+def ledger_scene(name, lines, lines_total, purpose):
+    scene = Scene(name, lines, lines_total, purpose)
+    # Set the render state
+    state = RenderState()
+    state.bg = (0, 0, 0)
+    state.write(scene.host)
+    display = DisplayList()
+    display.view(FOCAL)
+    display.light(255, 0, (0, 0, -1))
+    return scene, display
+
+
+def scene_ledger_distinct_words(lines, lines_total):
+    scene, display = ledger_scene(
+        "ledger_distinct_words", lines, lines_total,
+        "four full layers in which every fragment of a pair reads a texel word of its own, 1 fragment per word")
+    textures = [texture_noise16("distinct_%d" % n, 128, (40 + 50 * n, 90, 160), (220, 200 - 40 * n, 90), 100 + n)
+                for n in range(4)]
+    scene.textures(*textures)
+
+    # Step one 2x2 block per pixel and one block row per 64 pixels, so that a span crosses 800 blocks
+    # without coming back to one. Start the odd line of a pair 13 block rows lower, beyond every row
+    # that the even line touched, and give every pair a strip of its own to keep v small.
+    for n, texture in enumerate(textures):
+        z = layer_depth(n)
+        screen_matrix(display, z)
+        display.texture(texture)
+        display.material()
+        for top in range(0, lines, 2):
+            pair = top // 2
+            v0 = (pair * 46 + n * 32) % 128
+
+            def uv(px, py, top=top, v0=v0):
+                return (2.0 * (px + 8) + 16 * n, v0 + 26.0 * (py - top) + (px + 8) / 32.0)
+            display.screen_quad(-8, top, WIDTH + 8, min(lines, top + 2), z, uv)
+    # Send the list and capture
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+def scene_ledger_large_texture(lines, lines_total):
+    scene, display = ledger_scene(
+        "ledger_large_texture", lines, lines_total,
+        "four full layers on one 256x256 16-bit texture, turned and minified 1.5 times, four times the L1 each way")
+    texture = texture_noise16("large", 256, (30, 60, 140), (230, 210, 120), 110)
+    scene.textures(texture)
+
+    # Turn each layer by its own angle so that every span crosses block rows and columns
+    angles = [math.pi / 6, -math.pi / 6, math.pi / 3, -math.pi / 3]
+    for n, angle in enumerate(angles):
+        z = layer_depth(n)
+        screen_matrix(display, z)
+        display.texture(texture)
+        display.material()
+        c, s = 1.5 * math.cos(angle), 1.5 * math.sin(angle)
+
+        def uv(px, py, c=c, s=s, n=n):
+            x, y = px - 400.0, py - 240.0
+            return (512 + 37 * n + c * x + s * y, 512 + 53 * n - s * x + c * y)
+        display.screen_quad(-8, 0, WIDTH + 8, lines, z, uv)
+    # Send the list and capture
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+def short_span_band(lines):
+    first = (lines - 32) // 2
+    return first - first % 2
+
+
+def scene_ledger_short_spans(lines, lines_total):
+    scene, display = ledger_scene(
+        "ledger_short_spans", lines, lines_total,
+        "sixteen pairs in a row that each load 128 new records of one-pixel spans, 2,048 triangles in all")
+    texture = texture_checker16("speck", 32, 4, (250, 220, 80), (80, 200, 250), seed=120)
+    scene.textures(texture)
+    screen_matrix(display, 0)
+    display.texture(texture)
+    display.material()
+
+    # Cover pixel x on both lines of the pair with a sliver whose sample points sit well inside it
+    first = short_span_band(lines)
+    for band in range(MAX_TRIANGLES // ACTIVE_LIMIT):
+        top = first + 2 * band
+        depth = 3000 + 40 * band
+        for n in range(ACTIVE_LIMIT):
+            x = 2 + n * 6 + band % 4
+            corners = [(x + 0.1, top + 0.1), (x + 0.9, top + 0.1), (x + 0.5, top + 1.9)]
+            base = display.vertices
+            for px, py in corners:
+                display.vertex((view_coordinate(int(round(16 * px)), depth, False),
+                                view_coordinate(int(round(16 * py)), depth, True), depth), (px / 2.0, py / 2.0))
+            display.triangle(base, base + 1, base + 2)
+    # Send the whole list in one window at full size
+    if lines >= 240:
+        scene.host.long_window()
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+# Place a screen rectangle at its own view depth under the identity matrix
+def depth_quad(display, left, top, right, bottom, z, uv_at):
+    first = display.vertices
+    for px, py in ((left, top), (right, top), (right, bottom), (left, bottom)):
+        display.vertex((view_coordinate(16 * px, z, False), view_coordinate(16 * py, z, True), z), uv_at(px, py))
+    display.triangle(first, first + 1, first + 2)
+    display.triangle(first, first + 2, first + 3)
+
+
+def scene_ledger_alpha_cards(lines, lines_total):
+    scene, display = ledger_scene(
+        "ledger_alpha_cards", lines, lines_total,
+        "six staggered grids of 128x48 alpha-tested cards at mixed depths, six fragments per pixel on every line")
+    textures = [texture_holes16("cards_%d" % n, 64, color, 130 + n)
+                for n, color in enumerate([(90, 170, 60), (200, 120, 50), (120, 120, 210)])]
+    textures.append(texture_tree16("cards_tree", 64, seed=134))
+    scene.textures(*textures)
+    screen_matrix(display, 0)
+
+    # Offset every grid so that card borders never line up, and clip the cards to the screen so that
+    # each grid covers every pixel once
+    for layer in range(6):
+        offset_x = (layer * 45) % 128
+        offset_y = (layer * 17) % 48
+        display.texture(textures[layer % len(textures)])
+        display.material()
+        for row_top in range(-offset_y, lines, 48):
+            top, bottom = max(0, row_top), min(lines, row_top + 48)
+            for left_edge in range(-8 - offset_x, WIDTH + 8, 128):
+                left, right = max(-8, left_edge), min(WIDTH + 8, left_edge + 128)
+                z = 6000 + int(1500 * unit_random(layer, row_top, left_edge, 7))
+                depth_quad(display, left, top, right, bottom, z,
+                           lambda px, py, x0=left_edge, y0=row_top: (px - x0, 1.25 * (py - y0)))
+    # Send the list and capture
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+# Texels per pixel of the heavy half, found with the model so that the smallest slack of a kept span
+# is a few percent of a line period without a drop
+NEAR_BUDGET_DENSITY = {480: 2.438, 48: 5.38}
+
+
+def scene_ledger_near_budget(lines, lines_total):
+    scene, display = ledger_scene(
+        "ledger_near_budget", lines, lines_total,
+        "a cheap upper half over a lower half charged just enough texel words to use up the lead, no drop")
+    sea = layer_texture("sea", "sky", 1024, 64 if lines >= 240 else 16, 71)
+    scene.textures(sea)
+    half = lines // 2
+    density = NEAR_BUDGET_DENSITY.get(lines, 1.0 + 26.0 * 0.9 / half)
+
+    # Give each cheap line one 270-pixel span
+    z = layer_depth(0)
+    screen_matrix(display, z)
+    display.texture(sea)
+    display.material()
+    display.screen_quad(265, 0, 535, half, z, lambda px, py: (px, py))
+
+    # Charge the heavy lines through four layers of three quads
+    edges = [-8, 267, 534, WIDTH + 8]
+    for n in range(1, 5):
+        z = layer_depth(n)
+        screen_matrix(display, z)
+        display.texture(sea)
+        display.material()
+        for left, right in zip(edges, edges[1:]):
+            display.screen_quad(left, half, right, lines, z,
+                                lambda px, py, left=left: ((px - left) * density + 31 * n, py + 7 * n))
+    # Send the list and capture
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+# Closed mesh with one polygon ID
+
+EDGE_MAGENTA = (255, 0, 255)
+
+
+def torus_mesh(major, minor, around, across, uv_around, uv_across):
+    mesh = Mesh()
+    index = {}
+    for i in range(around + 1):
+        a = 2 * math.pi * i / around
+        for j in range(across + 1):
+            b = 2 * math.pi * j / across
+            normal = (math.cos(a) * math.cos(b), math.sin(b), math.sin(a) * math.cos(b))
+            centre = (major * math.cos(a), 0.0, major * math.sin(a))
+            point = add(centre, tuple(minor * c for c in normal))
+            index[i, j] = mesh.vertex(point, normal, (uv_around * i / around, uv_across * j / across))
+    for i in range(around):
+        for j in range(across):
+            a = 2 * math.pi * (i + 0.5) / around
+            b = 2 * math.pi * (j + 0.5) / across
+            outward = (math.cos(a) * math.cos(b), math.sin(b), math.sin(a) * math.cos(b))
+            corners = index[i, j], index[i + 1, j], index[i + 1, j + 1], index[i, j + 1]
+            mesh.triangle(corners[0], corners[1], corners[2], outward)
+            mesh.triangle(corners[0], corners[2], corners[3], outward)
+    return mesh
+
+
+def closed_mesh_scene(name, lines, lines_total, purpose, split):
+    scene = Scene(name, lines, lines_total, purpose)
+    host = scene.host
+    # Set the render state with edge marking only, in a color no texel can light to
+    state = RenderState()
+    state.bg = (24, 32, 48)
+    state.edge_control = 1
+    state.edge_colors = [(0, 0, 0), EDGE_MAGENTA, EDGE_MAGENTA, (0, 0, 0)]
+    state.write(host)
+    ring = texture_checker16("ring", 32, 8, (90, 170, 90), (40, 110, 60), seed=140)
+    block = texture_bricks16("block", 32, 32, (150, 150, 160), (90, 90, 100), seed=141)
+    scene.textures(ring, block)
+
+    # Build the list
+    display = DisplayList()
+    display.view(FOCAL)
+    # Tilt the camera so that the level line of sight lands mid-frame, and place the objects on it
+    distance = 560.0 if lines >= 240 else 2600.0
+    camera = Camera((0, 0, 0), pitch=band_pitch(lines))
+    forward = (0.0, 0.0, 1.0)
+    display.light(70, 180, camera.view_direction((-0.4, 0.7, -0.6)))
+
+    # Draw the torus with one ID, or with a new ID on every quad for the rejected variant
+    torus = torus_mesh(95, 38, 24, 12, 4, 2)
+    display.texture(ring)
+    torus_place = add(tuple(distance * c for c in forward), (-70, 0, 0))
+    if split:
+        parts = [Mesh() for _ in range(2)]
+        for part in parts:
+            part.vertices = torus.vertices
+        for k, triangle in enumerate(torus.triangles):
+            parts[(k // 2) % 2].triangles.append(triangle)
+        for n, part in enumerate(parts):
+            display.material(edge=1, cull_back=1, polygon_id=1 + 2 * n)
+            display.place(camera, part, rotation(yaw=0.4, pitch=1.0), torus_place)
+    else:
+        display.material(edge=1, cull_back=1, polygon_id=1)
+        display.place(camera, torus, rotation(yaw=0.4, pitch=1.0), torus_place)
+
+    # Put a cube with ID 2 in front of the right side of the torus
+    display.texture(block)
+    display.material(edge=2, cull_back=1, polygon_id=2)
+    cube_place = add(tuple((distance - 150) * c for c in forward), (90, -10, 0))
+    display.place(camera, box_mesh((120, 120, 120), face_texels=(32, 32)), rotation(yaw=0.6, pitch=0.5), cube_place)
+    # Send the list and capture
+    host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+def scene_closed_mesh(lines, lines_total):
+    return closed_mesh_scene("closed_mesh", lines, lines_total,
+                             "a closed torus with polygon ID 1 and a cube with ID 2 in front of it, edges marked",
+                             split=False)
+
+
+def scene_closed_mesh_split(lines, lines_total):
+    return closed_mesh_scene("closed_mesh_split", lines, lines_total,
+                             "the closed_mesh torus with alternate quads on IDs 1 and 3, which the edge check rejects",
+                             split=True)
+
+
 BUILDERS = {
     "characters": scene_characters,
     "floor_track": scene_floor_track,
@@ -1621,6 +1936,13 @@ BUILDERS = {
     "overload_r13": scene_overload_r13,
     "magnify_minify": scene_magnify_minify,
     "animation": scene_animation,
+    "ledger_distinct_words": scene_ledger_distinct_words,
+    "ledger_large_texture": scene_ledger_large_texture,
+    "ledger_short_spans": scene_ledger_short_spans,
+    "ledger_alpha_cards": scene_ledger_alpha_cards,
+    "ledger_near_budget": scene_ledger_near_budget,
+    "closed_mesh": scene_closed_mesh,
+    "closed_mesh_split": scene_closed_mesh_split,
 }
 
 
@@ -1696,6 +2018,8 @@ def check_script(path, lines_total):
     budget = frame_sclk(lines_total) // 4
     spent = 0
     window_start = 0
+    window_waited = False
+    previous_spent = 0
     written = bytearray(TEXTURE_WORDS)
     building = None
     waiting = None
@@ -1713,11 +2037,18 @@ def check_script(path, lines_total):
     def fail(number, text):
         errors.append("%s:%d: %s" % (path, number, text))
 
-    def close_window(number):
-        nonlocal spent, window_start
-        if spent > budget:
+    # Allow half a frame to a window that opens with a sync that waits for its frame start,
+    # follows a short window and closes with another such sync
+    def close_window(number, closing_waits):
+        nonlocal spent, window_start, previous_spent
+        long_allowed = window_waited and previous_spent <= budget and closing_waits
+        if spent > 2 * budget and long_allowed:
+            fail(window_start, "window from here takes %d SCLK cycles, more than half a frame (%d)"
+                 % (spent, 2 * budget))
+        elif spent > budget and not long_allowed:
             fail(window_start, "window from here takes %d SCLK cycles, more than a quarter frame (%d)"
                  % (spent, budget))
+        previous_spent = spent
         spent = 0
         window_start = number
 
@@ -1837,10 +2168,11 @@ def check_script(path, lines_total):
                 fail(number, "wait_complete without a complete list")
         elif name == "sync":
             totals["syncs"] += 1
+            close_window(number, not irq_pending)
+            window_waited = not irq_pending
             if not irq_pending:
                 frame_start()
             irq_pending = False
-            close_window(number)
         elif name == "frames":
             if args[0] == 0:
                 fail(number, "frames 0 captures nothing")
@@ -1857,12 +2189,13 @@ def check_script(path, lines_total):
                     captured = True
             tail = True
             totals["frames"] += args[0]
-            close_window(number)
+            close_window(number, False)
+            window_waited = False
         else:
             fail(number, "%s has no place in a scene script" % name)
         spent += cost + (TRANSFER_GAP if cost else 0)
 
-    close_window(len(text))
+    close_window(len(text), False)
     if building is not None:
         fail(len(text), "the script ends inside a list")
     if totals["frames"] == 0:
@@ -2020,6 +2353,8 @@ LINE_TICKS = 142560
 LATENCY_TICKS = 5000
 
 RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p")
+LEDGER_SCENES = ("ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
+                 "ledger_near_budget")
 FRAGMENTS_PER_WORD = 1.73
 
 
@@ -2046,6 +2381,8 @@ def expectations(name, lines):
         expect["range"] = over128_lines(lines)[2]
     elif name == "overload_r13":
         expect["time"] = ("from", lines // 2)
+    elif name in LEDGER_SCENES and name != "ledger_near_budget":
+        expect["time"] = "any"
     return expect
 
 
@@ -2059,11 +2396,14 @@ def judge(name, result, metrics, lines):
     if result.reads is not None:
         error = result.reads[0]
         wanted = (0x10 if expect["range"] is not None else 0) | (0x20 if expect["time"] is not None else 0)
+        if expect["time"] == "any":
+            error = (error & ~0x20) | (0x20 if metrics["time_line"] is not None else 0)
+            wanted = (wanted & ~0x20) | (0x20 if metrics["time_line"] is not None else 0)
         if error != wanted:
             misses.append("ERROR reads %x, expected %x" % (error, wanted))
     if expect["time"] is None and metrics["time_line"] is not None:
         misses.append("time overflow from line %d" % metrics["time_line"])
-    if expect["time"] is not None:
+    if expect["time"] not in (None, "any"):
         if metrics["time_line"] is None:
             misses.append("no time overflow")
         elif metrics["time_line"] < expect["time"][1]:
@@ -2135,6 +2475,45 @@ def collect(runs, names, out_path, lines, command):
     return 1 if failed else 0
 
 
+# Find the densest heavy half of ledger_near_budget that the model's ledger keeps whole
+def tune_near_budget(model, lines, lines_total, folder):
+    os.makedirs(folder, exist_ok=True)
+    script = os.path.join(folder, "ledger_near_budget.hs")
+    out = os.path.join(folder, "run", "ledger_near_budget")
+
+    def trial(density):
+        NEAR_BUDGET_DENSITY[lines] = density
+        with open(script, "w") as handle:
+            handle.write(scene_ledger_near_budget(lines, lines_total).host.output())
+        os.makedirs(out, exist_ok=True)
+        command = [model, "--script", script, "--out", out, "--dump", os.path.join(out, "dump"), "--stats",
+                   "--lines", str(lines), "--lines-total", str(lines_total)]
+        with open(os.path.join(out, "stats.txt"), "w") as handle:
+            subprocess.run(command, stdout=handle, check=True)
+        result = RunResult("ledger_near_budget", out)
+        dropped = int(result.summary.get("spans_dropped_for_time", "-1"))
+        if dropped < 0 or result.slack is None or result.problems:
+            raise RuntimeError("model run at density %.4f gave no usable ledger" % density)
+        print("tune: density %.4f, %d spans dropped, smallest slack %.3f line periods"
+              % (density, dropped, result.slack / float(LINE_TICKS)))
+        return dropped == 0, result.slack
+
+    low, high = 1.0, 6.0
+    kept, slack = trial(low)
+    if not kept or trial(high)[0]:
+        raise RuntimeError("the search range does not bracket the first drop")
+    while high - low > 0.001:
+        middle = round((low + high) / 2, 4)
+        kept, trial_slack = trial(middle)
+        if kept:
+            low, slack = middle, trial_slack
+        else:
+            high = middle
+    print("tune: NEAR_BUDGET_DENSITY %d: %.4f, smallest slack %.3f line periods"
+          % (lines, low, slack / float(LINE_TICKS)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scene set host scripts")
     parser.add_argument("scenes", nargs="*", help="scene names, or script files with --check")
@@ -2146,6 +2525,7 @@ def main():
     parser.add_argument("--table", metavar="FILE", help="table written by --collect")
     parser.add_argument("--command", default="make scene-stats", help="run named in the table")
     parser.add_argument("--list", action="store_true", help="print the scene names")
+    parser.add_argument("--tune", metavar="MODEL", help="search the ledger_near_budget density with MODEL")
     args = parser.parse_args()
     lines_total = args.lines_total if args.lines_total else args.lines + 45
     if not 2 <= args.lines <= 480 or lines_total - args.lines < 34:
@@ -2154,6 +2534,9 @@ def main():
     if args.list:
         print("\n".join(SCENES))
         return 0
+
+    if args.tune:
+        return tune_near_budget(args.tune, args.lines, lines_total, os.path.join(args.out_dir, "tune"))
 
     if args.check:
         if not args.scenes:
