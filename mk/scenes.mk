@@ -53,9 +53,10 @@ scene-stats-short: scenes
 	python3 $(SCENE_TOOL) $(SCENE_SHORT) --collect $(SCENE_DIR)/short/run --table $(SCENE_DIR)/short/stats.txt \
 	  --command "make scene-stats-short"
 
-# Show that each check fails on a bad input: the script check on the committed bad scripts
-# and on a scene without its window syncs, the table on a run of the wrong scene and on a
-# missing run
+# Show that each check fails on a bad input: the script check on the committed bad scripts,
+# on a scene without its window syncs and on two broken long windows of max_list, the table
+# on a run of the wrong scene and on a missing run, and the full-length table on spoiled
+# testbench logs
 scenes-selftest: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	@rm -rf $(SCENE_DIR)/selftest; mkdir -p $(SCENE_DIR)/selftest/runs $(SCENE_DIR)/selftest/empty
@@ -79,6 +80,21 @@ scenes-selftest: scenes
 	else \
 	  cat $$log; echo "scenes-selftest: FAIL the unsynced scene rejected for another reason"; failed=$$((failed + 1)); \
 	fi; \
+	for case in "pending:more than a quarter frame" "over_half:more than half a frame"; do \
+	  kind=$${case%%:*}; expect=$${case#*:}; long=$(SCENE_DIR)/selftest/max_list_$$kind.hs; \
+	  if [ $$kind = pending ]; then \
+	    awk '$$0 == "sync" && ++syncs == 2 { next } { print }' $(SCENE_DIR)/full/max_list.hs > $$long; \
+	  else \
+	    awk '{ print } /^list_data/ { print }' $(SCENE_DIR)/full/max_list.hs > $$long; \
+	  fi; \
+	  if python3 $(SCENE_TOOL) --check $$long > $$log 2>&1; then \
+	    echo "scenes-selftest: FAIL the long window of $$long passed the check"; failed=$$((failed + 1)); \
+	  elif grep -qF "$$expect" $$log; then \
+	    echo "scenes-selftest: long window rejected ($$expect)"; passed=$$((passed + 1)); \
+	  else \
+	    cat $$log; echo "scenes-selftest: FAIL $$long rejected without '$$expect'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
 	out=$(SCENE_DIR)/selftest/runs/overload_r13; mkdir -p $$out; \
 	$(SCENE_MODEL) --script $(SCENE_DIR)/short/six_per_pixel.hs --out $$out --dump $$out/dump --stats \
 	  $(SCENE_SHORT) > $$out/stats.txt; \
@@ -98,5 +114,37 @@ scenes-selftest: scenes
 	else \
 	  cat $$log; echo "scenes-selftest: FAIL the missing run rejected for another reason"; failed=$$((failed + 1)); \
 	fi; \
+	if python3 scripts/scene_table.py --selftest $(SCENE_DIR)/selftest/table --model $(SCENE_MODEL) > $$log 2>&1; then \
+	  grep "scene-table-selftest" $$log; passed=$$((passed + 1)); \
+	else \
+	  cat $$log; echo "scenes-selftest: FAIL the full-length table accepted a spoiled run"; failed=$$((failed + 1)); \
+	fi; \
 	echo "scenes-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Edge marking on a closed mesh with one polygon ID, in short frames. The
+# split variant gives alternate quads of the torus another ID and must be
+# rejected.
+EDGE_DIR := $(SCENE_DIR)/edge
+
+.PHONY: edge-check
+
+edge-check:
+	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
+	@rm -rf $(EDGE_DIR); mkdir -p $(EDGE_DIR)
+	python3 $(SCENE_TOOL) $(SCENE_SHORT) --out-dir $(EDGE_DIR) closed_mesh closed_mesh_split
+	@set -e; for name in closed_mesh closed_mesh_split; do \
+	  echo "edge-check: model on $$name"; mkdir -p $(EDGE_DIR)/run/$$name; \
+	  $(SCENE_MODEL) --script $(EDGE_DIR)/$$name.hs --out $(EDGE_DIR)/run/$$name --dump $(EDGE_DIR)/run/$$name/dump \
+	    $(SCENE_SHORT) > $(EDGE_DIR)/run/$$name/model.log; \
+	done
+	@results=$(EDGE_DIR)/results.txt; : > $$results; \
+	if python3 scripts/edge_check.py $(EDGE_DIR)/run/closed_mesh --lines 48 --captures 2; then \
+	  echo "edge-check: pass closed_mesh" >> $$results; else echo "edge-check: FAIL closed_mesh" >> $$results; fi; \
+	if python3 scripts/edge_check.py $(EDGE_DIR)/run/closed_mesh_split --lines 48 --captures 2 > $(EDGE_DIR)/split.log; then \
+	  cat $(EDGE_DIR)/split.log; echo "edge-check: FAIL split_rejected" >> $$results; \
+	elif grep -q "inside one object" $(EDGE_DIR)/split.log; then \
+	  echo "edge-check: the split torus is rejected"; echo "edge-check: pass split_rejected" >> $$results; \
+	else \
+	  cat $(EDGE_DIR)/split.log; echo "edge-check: FAIL split_rejected" >> $$results; fi; \
+	cat $$results; python3 scripts/known_misses.py $$results
