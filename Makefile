@@ -84,16 +84,22 @@ tb-ci: cmodel tb-verilator
 	   && echo "tb-ci: pass $$(basename {} .hs)" || echo "tb-ci: FAIL $$(basename {} .hs)"' | tee $(BUILD)/tb/ci.txt
 	@python3 scripts/known_misses.py $(BUILD)/tb/ci.txt
 
-# Full-length frames of the rated-load and overload scenes under Verilator
-FULL_SCENES ?= six_per_pixel load_p overload_r13 over128
+# Full-length frames of every scene under Verilator, four at a time, and
+# their table
+FULL_SCENES ?= $(shell python3 tools/scenegen.py --list)
+FULL_JOBS ?= 4
 full-frames: cmodel scenes
 	@mkdir -p $(BUILD)/tb
 	$(MAKE) --no-print-directory tb-verilator LINES=480 LINES_TOTAL=525
-	@echo $(FULL_SCENES) | tr ' ' '\n' | xargs -P $(JOBS) -I{} sh -c \
+	@rm -rf $(foreach scene,$(FULL_SCENES),$(BUILD)/tb/run/$(scene)-verilator-480)
+	@echo $(FULL_SCENES) | tr ' ' '\n' | xargs -P $(FULL_JOBS) -I{} sh -c \
 	  '$(MAKE) --no-print-directory tb-run SCRIPT=$(BUILD)/scenes/full/{}.hs LINES=480 LINES_TOTAL=525 \
 	     PLUSARGS=+timeout_ms=200 > $(BUILD)/tb/full-{}.log 2>&1 \
-	   && echo "full-frames: pass {}" || echo "full-frames: FAIL {}"' | tee $(BUILD)/tb/full.txt
-	@python3 scripts/known_misses.py $(BUILD)/tb/full.txt
+	   && echo "full-frames: run passed {}" || echo "full-frames: run failed {}"' | tee $(BUILD)/tb/full.txt
+	@rm -f $(BUILD)/tb/full_results.txt
+	-python3 scripts/scene_table.py --runs $(BUILD)/tb/run --scripts $(BUILD)/scenes/full \
+	  --table $(BUILD)/tb/full_table.rst --results $(BUILD)/tb/full_results.txt $(FULL_SCENES)
+	@python3 scripts/known_misses.py $(BUILD)/tb/full_results.txt
 
 # Every full-size result from committed files, outside CI
 full: scene-stats full-frames pnr-seeds check-pad-registers flash release
