@@ -22,8 +22,9 @@ which writes ``$(BUILD)/scenes/full/<scene>.hs`` (``LINES`` 480,
 ``LINES_TOTAL`` 93), runs the script check on both sets and compares the
 committed short scripts in ``tests/cases/scenes/short/`` with freshly
 generated ones. Only the short scripts below 64 KB are committed
-(``magnify_minify``, ``over128`` and ``ui_overlay``). The others carry
-hundreds of kilobytes of texels and are generated at build time.
+(``closed_mesh``, ``magnify_minify``, ``over128`` and ``ui_overlay``). The
+others carry hundreds of kilobytes of texels and are generated at build
+time.
 
 The generator can also be called on its own:
 
@@ -38,6 +39,9 @@ Command                     Action
 ``--collect RUNS``          tabulate the model runs in ``RUNS/<scene>``
                             into the file named by ``--table``
 ``--list``                  print the scene names
+``--tune MODEL``            search the heavy-half density of
+                            ``ledger_near_budget`` with the model binary
+                            MODEL, for ``--lines``
 ==========================  ================================================
 
 The script check parses every display list record and fails on a burst of
@@ -99,7 +103,18 @@ Every transfer, in addition       16 for CS_N high and the RDY check
 
 A window of texture data therefore holds about 12,500 words at full size
 and 2,100 words in short frames. A long list is split across windows, which
-is harmless because a list only swaps once it is complete. If your
+is harmless because a list only swaps once it is complete.
+
+A list of 2,048 triangles and 6,144 vertices takes about 237,000 SCLK
+cycles, more than a quarter frame. To show that such a list uploads within
+one frame, a scene can open a long window of up to half a frame (415,800
+cycles at full size). The window must open with a ``sync`` that waits for
+its frame start, so the window before it must have been a short one, and it
+must close with another such ``sync``. It then starts at its frame start
+and ends half a frame before the next, like a short window that starts
+late. ``max_list`` and ``ledger_short_spans`` send their list in a long
+window at full size. Short frames are too short for it, so there the list
+is split. If your
 testbench runs SCLK below 50 MHz, every window stretches in proportion, and
 at 25 MHz a window still ends within half a frame.
 
@@ -112,35 +127,48 @@ back-face culling where they are closed. The stress scenes (6 to 11) are
 built from camera-facing quads whose edges are placed on exact pixel
 boundaries, so their per-line loads are exact.
 
-==  ==============  =====================================  =========================================
-No  Scene           Stands for                             Stresses
-==  ==============  =====================================  =========================================
-1   characters      four low-poly fighters on a tiled      lighting, toon shading, edge marking and
-                    arena                                  antialiasing, with 16-bit cloth, 8-bit
-                                                           trousers and 4-bit faces magnified
-2   floor_track     a racing game seen from the car        near clipping of the ground and track
-                                                           under the camera, perspective to the
-                                                           horizon, fog, wrapped 16-bit textures,
-                                                           alpha-tested trees
-3   terrain         a flight or strategy game over hills   8-bit palette path, smooth lighting, fog
-4   ui_overlay      a first-person game with its HUD       4-bit palette banks with index 0
-                                                           transparent, alpha test, clamping, glyphs
-                                                           magnified three times
-5   max_list        a particle storm of independent        the list limits, geometry throughput and
-                    shards                                 the largest record count
-6   six_per_pixel   a parallax backdrop of six             rated load at one texel per pixel
-                    full-screen planes
-7   rot45_layers    the same backdrop turned 45 degrees    texel-word charge and L1 reuse along a
-                                                           diagonal
-8   twelve_line     a horizon where many bands meet on     the twelve-per-pixel single-line rating
-                    one line
-9   load_p          a scanline curtain effect              the 32-line averaging of the rating
-10  over128         rain streaks with a late sprite        the 128-polygon active list and eviction
-11  overload_r13    a cheap sky over a heavy sea           time overflow and the 32 lines of cache
-12  magnify_minify  one brick texture near and far         texel cache at both extremes
-13  animation       moving objects with palette cycling    pending-write log, swaps and a
-                                                           double-buffered texture
-==  ==============  =====================================  =========================================
+==  =====================  ===================================  =========================================
+No  Scene                  Stands for                           Stresses
+==  =====================  ===================================  =========================================
+1   characters             four low-poly fighters on a tiled    lighting, toon shading, edge marking and
+                           arena                                antialiasing, with 16-bit cloth, 8-bit
+                                                                trousers and 4-bit faces magnified
+2   floor_track            a racing game seen from the car      near clipping of the ground and track
+                                                                under the camera, perspective to the
+                                                                horizon, fog, wrapped 16-bit textures,
+                                                                alpha-tested trees
+3   terrain                a flight or strategy game over       8-bit palette path, smooth lighting, fog
+                           hills
+4   ui_overlay             a first-person game with its HUD     4-bit palette banks with index 0
+                                                                transparent, alpha test, clamping, glyphs
+                                                                magnified three times
+5   max_list               a particle storm of independent      the list limits, geometry throughput and
+                           shards                               the largest record count
+6   six_per_pixel          a parallax backdrop of six           rated load at one texel per pixel
+                           full-screen planes
+7   rot45_layers           the same backdrop turned 45          texel-word charge and L1 reuse along a
+                           degrees                              diagonal
+8   twelve_line            a horizon where many bands meet on   the twelve-per-pixel single-line rating
+                           one line
+9   load_p                 a scanline curtain effect            the 32-line averaging of the rating
+10  over128                rain streaks with a late sprite      the 128-polygon active list and eviction
+11  overload_r13           a cheap sky over a heavy sea         time overflow and the 32 lines of cache
+12  magnify_minify         one brick texture near and far       texel cache at both extremes
+13  animation              moving objects with palette cycling  pending-write log, swaps and a
+                                                                double-buffered texture
+14  ledger_distinct_words  four layers of noise, each pixel on  one texel word per fragment
+                           a word of its own
+15  ledger_large_texture   four turned layers on one large      a texture four times the L1 each way
+                           texture
+16  ledger_short_spans     sixteen rows of 128 one-pixel        the walker's record loading
+                           slivers
+17  ledger_alpha_cards     six staggered grids of               alpha-tested spans that overlap on every
+                           alpha-tested cards                   line
+18  ledger_near_budget     a cheap sky over a sea tuned to the  the ledger's margin itself
+                           ledger's limit
+19  closed_mesh            a torus and a cube, each with one    edge marking by polygon ID
+                           polygon ID
+==  =====================  ===================================  =========================================
 
 The scenes are designed to the loads below. Fragments are textured
 fragments per pixel of a line.
@@ -192,6 +220,94 @@ cube image into the texture area that the front list does not read, and
 inside each list it rotates the 16 water entries of the palette by five
 places through the pending-write log. The cube images alternate between two
 areas, so no write touches a live word.
+
+Ledger scenes
+-------------
+
+The ledger decides what is dropped for time, and the testbench asserts that
+the color cache never underflows on a line that the ledger has on time.
+Each ledger scene is built to break one assumption of that bound, so a run
+that matches the model with no underflow in an on-time line is the result
+that counts. Drops for time are reported for these scenes but not judged,
+except in ``ledger_near_budget``, which is designed to keep every span.
+
+``ledger_distinct_words`` attacks the assumption that texel fetches keep
+pace with the pixels. Four full layers, back to front, each use a 128 x 128
+16-bit texture of their own (4,096 words, four times the L1). A span steps
+one 2 x 2 block per pixel and one block row every 64 pixels, so its 800
+fragments read 800 different words, and the odd line of each pair starts 13
+block rows below the even one, beyond every row the even line read. Each
+pair has its own strip of two lines to keep ``v`` within 16 bits. The model
+gives exactly 1.000 fragment per word, so every lookup misses. The ledger charges about 815 words per span, 91 % of the
+bus over a line period.
+
+``ledger_large_texture`` attacks the charge's count of blocks crossed and
+the reuse of words between the two lines of a pair. Four full layers share
+one 256 x 256 16-bit texture (16,384 words, while an L1 holds 64 x 64
+texels), turned by 30, -30, 60 and -60 degrees and minified 1.5 times. A
+span crosses rows and columns of blocks, about 1.03 blocks per pixel, and
+its path advances 49 to 84 word addresses per pixel, so the words of one
+span spread over the whole direct-mapped L1 and collide, and the second
+line of a pair finds only part of the first line's words. The model gives
+1.572 fragments per word.
+
+``ledger_short_spans`` attacks the walker's own time, which the ledger does
+not charge. Sixteen consecutive pairs (lines 224 to 255, lines 8 to 39 in
+short frames) each start 128 slivers that cover one pixel on both lines, so
+each pair loads 128 new records, 3,072 list words, and emits 256 one-pixel
+spans. That is 2,048 triangles and 6,144 vertices, sent in one long window.
+The ledger charges each span 17 pipeline cycles and 3 words and keeps
+26.29 line periods of slack.
+
+``ledger_alpha_cards`` attacks the assumption that a pipeline issues one
+fragment per cycle. Six grids of 128 x 48 cards, offset 45 pixels and 17
+lines from one grid to the next and clipped to the screen, cover every
+pixel six times on every line. Every card is alpha tested with holes in
+its texture, and its depth is drawn at random between 6,000 and
+7,500, so overlapping spans on one line pass and fail the depth test in
+mixed order. Alpha-tested fragments take the full depth test at the head of
+the miss FIFO, so spans that overlap at the same ``x`` meet the forwarding
+and stall rules, which the ledger does not charge.
+
+``ledger_near_budget`` attacks the ledger's margin itself. It is
+overload_r13 with the lower half tuned so that the ledger keeps every span
+with the least slack. ``scenegen.py --tune MODEL`` searches the density of
+the heavy half with the model and reports the largest one without a drop:
+2.438 texels per pixel at full size, with a smallest slack of 0.045 line
+periods, and 5.38 in short frames, with 0.085. The density must be searched
+again whenever a charge of the ledger changes, and the table target fails
+the scene if it drops.
+
+Polygon IDs and the closed mesh
+-------------------------------
+
+MATERIAL ``w0[16:6]`` carries the polygon ID (11 bits), which the engine
+stores in every polygon record and which edge marking and antialiasing
+compare. A mesh drawn under one ID is outlined only where it meets the
+background or another ID. characters gives the floor ID 1 and each fighter
+an ID of its own (2 to 5), and closed_mesh draws a closed torus (576
+triangles, seam vertices at equal positions) with ID 1 beside a cube with
+ID 2 that covers part of it. Edge marking is on, antialiasing is off
+because it would blend the edge color, and both objects have the edge color
+255, 0, 255, which no lit texel reaches.
+
+You run the check in short frames with::
+
+    make edge-check
+
+It runs closed_mesh and closed_mesh_split through the model with
+``--dump`` and calls ``scripts/edge_check.py`` on both captures. The script
+reads the frame and the line buffer dump, takes each object from the edge
+color index of its material, and fails when an edge-colored pixel has no
+neighbour ``r`` or ``d`` that is background or another object, when an
+object carries more than one polygon ID, or when no pixel has the edge
+color. closed_mesh must pass. closed_mesh_split gives alternate quads of
+the torus ID 3 and must be rejected for edge pixels inside one object.
+
+The model and the RTL do not take the ID from MATERIAL yet. The ID is still
+the triangle number, so closed_mesh fails with 664 of its 822 edge pixels
+inside one object and 248 IDs on the torus, and it is listed in
+``tests/known_misses.txt`` until the field is merged.
 
 Short frames
 ------------
@@ -245,26 +361,32 @@ time overflow     time-first-line of the captured frames
 range overflow    range-first-line of the captured frames
 ================  ==========================================================
 
-Results of ``make scene-stats`` on the full-size scenes (the commit of the
-run is recorded with the change that adds this table):
+Results of ``make scene-stats`` on the full-size scenes, run on the
+scripts of commit ad8e4ba:
 
-==============  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-Scene           frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  dropped  slack  time overflow  range overflow
-==============  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-characters      2       559      532    1.00        1.00 (276)        0.00         21.939     106     0        26.59  none           none
-floor_track     2       263      253    1.97        2.00 (289)        0.00         29.282     90      0        26.30  none           none
-terrain         2       724      724    1.00        1.00 (239)        0.00         8.654      47      0        26.87  none           none
-ui_overlay      2       403      403    1.52        1.58 (255)        0.00         37.853     55      0        26.35  none           none
-max_list        2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      0        26.82  none           none
-six_per_pixel   2       12       12     6.00        6.00 (0)          6.00         2.655      12      0        24.32  none           none
-rot45_layers    2       12       12     6.00        6.00 (0)          6.00         2.397      12      0        24.32  none           none
-twelve_line     2       28       28     6.00        12.00 (240)       5.00         2.657      24      0        22.86  none           none
-load_p          2       1928     1928   6.00        12.00 (0)         4.00         2.517      24      0        23.15  none           none
-over128         2       153      130    0.93        0.96 (439)        0.00         221.747    151     0        25.84  none           201
-overload_r13    2       26       26     2.41        4.00 (240)        0.34         3.217      24      10824    0.00   253            none
-magnify_minify  2       6        6      0.72        0.72 (256)        0.00         103.668    6       0        27.00  none           none
-animation       3       225      224    1.07        1.09 (239)        0.00         79.256     46      0        26.78  none           none
-==============  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+Scene                  frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  dropped  slack  time overflow  range overflow
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+characters             2       559      532    1.00        1.00 (276)        0.00         21.939     106     0        26.59  none           none
+floor_track            2       263      253    1.97        2.00 (289)        0.00         29.282     90      0        26.30  none           none
+terrain                2       724      724    1.00        1.00 (239)        0.00         8.654      47      0        26.87  none           none
+ui_overlay             2       403      403    1.52        1.58 (255)        0.00         37.853     55      0        26.35  none           none
+max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      0        26.82  none           none
+six_per_pixel          2       12       12     6.00        6.00 (0)          6.00         2.655      12      0        24.32  none           none
+rot45_layers           2       12       12     6.00        6.00 (0)          6.00         2.397      12      0        24.32  none           none
+twelve_line            2       28       28     6.00        12.00 (240)       5.00         2.657      24      0        22.86  none           none
+load_p                 2       1928     1928   6.00        12.00 (0)         4.00         2.517      24      0        23.15  none           none
+over128                2       153      130    0.93        0.96 (439)        0.00         221.747    151     0        25.84  none           201
+overload_r13           2       26       26     2.41        4.00 (240)        0.34         3.217      24      10824    0.00   253            none
+magnify_minify         2       6        6      0.72        0.72 (256)        0.00         103.668    6       0        27.00  none           none
+animation              3       225      224    1.07        1.09 (239)        0.00         79.256     46      0        26.78  none           none
+ledger_distinct_words  2       1920     1920   4.00        4.00 (0)          4.00         1.000      8       0        25.49  none           none
+ledger_large_texture   2       8        8      4.00        4.00 (0)          4.00         1.572      8       0        25.49  none           none
+ledger_short_spans     2       2048     2048   0.16        0.16 (224)        0.00         16.000     128     0        26.29  none           none
+ledger_alpha_cards     2       954      954    6.00        6.00 (0)          6.00         34.783     88      0        23.48  none           none
+ledger_near_budget     2       26       26     4.00        4.00 (240)        0.34         4.334      24      0        0.05   none           none
+closed_mesh            2       281      279    0.38        0.41 (268)        0.00         42.489     41      0        27.15  none           none
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
 
 Every scene meets the expectation that the table target checks:
 
@@ -285,6 +407,8 @@ load_p          6.00 over 32 lines, 12.00 on the busiest line, 4.00 on the
 max_list        2,048 records, 2,048 polygons drawn
 over128         range overflow with first line 201, no time overflow
 overload_r13    time overflow with first line 240 or later, no range overflow
+ledger scenes   no range overflow, and time overflow only where the ledger
+(14 to 17)      drops, which is reported and not judged
 other scenes    no overflow of either kind
 ==============  ============================================================
 
@@ -295,11 +419,56 @@ does not overflow on this scene with either cache, because it charges the
 bus at 90 % and every rated scene keeps at least 22.86 line periods of
 slack.
 
-Edge marking compares polygon IDs, and the polygon ID is the triangle
-number, so with EDGE_CTRL bit 0 set a pixel beside another triangle of the
-same mesh is marked whenever its depth is at least its neighbour's. The
-characters and animation frames show this as dark lines along the floor
-tiles and across the cube faces, not only at silhouettes.
+Until the polygon ID field of MATERIAL is merged, the polygon ID is the
+triangle number, so with EDGE_CTRL bit 0 set a pixel beside another
+triangle of the same mesh is marked whenever its depth is at least its
+neighbour's. The characters and animation frames show this as dark lines
+along the floor tiles and across the cube faces, not only at silhouettes.
+
+Full-length frames
+------------------
+
+You run every scene of the set at 480 lines through the RTL with::
+
+    make full-frames
+
+which builds the model and the Verilator testbench for 480 of 525 lines,
+runs ``make tb-run`` on each full-size script, four at a time
+(``FULL_JOBS``), and then ``scripts/scene_table.py``, which writes the
+table ``$(BUILD)/tb/full_table.rst`` and one result line per scene for the
+list of known misses. ``FULL_SCENES`` narrows the set. A run takes about
+20 minutes of one core. Each static scene captures two frames after its
+list swaps, and the testbench compares them with the model's frames and
+the five status reads with the model's.
+
+==================================  ========================================
+Column                              Meaning
+==================================  ========================================
+Frames matched                      frames the panel monitor matched, of the
+                                    frames the model captured
+Swaps RTL / model                   SWAPS read at the end, and the model's
+                                    count
+Underflows (on time)                color cache underflows, and those in a
+                                    line the ledger has on time
+RTL frag/word                       texel cache lookups per word fetched, all
+                                    pipelines, whole run
+Model frag/word                     the model's fragments per word, all
+                                    rendered frames
+Time overflow, range overflow       first line in the captured frames
+Slack (T)                           smallest slack of a kept span, in line
+                                    periods
+Last list: start / end / complete   line of LIST_START, of LIST_END and of
+line (frame)                        list complete, counted from the render
+                                    frame start, and that frame
+==================================  ========================================
+
+A scene fails when its run crashed, timed out or lacks a report line, when
+a frame or read differs, when no swap was read, when the cache underflowed
+on a line the ledger has on time, or when it misses the expectation of the
+model table above. A rated scene also fails below 1.73 fragments per word
+in the RTL counters. For max_list the table also checks that the script
+carries 2,048 triangles and 6,144 vertices and that the list started, ended
+and completed within one render frame with SCLK at 20 ns (50 MHz).
 
 Checking the checks
 -------------------
@@ -312,6 +481,13 @@ Checking the checks
   ``sync`` after the first removed, which must exceed the window budget;
 * the table on a six_per_pixel run filed as overload_r13, which must miss
   for want of a time overflow;
-* the table on a missing run, which must fail.
+* the table on a missing run, which must fail;
+* the script check on the full-size max_list with the ``sync`` that opens
+  its long window removed, and with every list burst sent twice, which
+  must exceed a quarter and half a frame;
+* the full-length table on a spoiled copy of a testbench log: one cut off
+  before its result line, one that timed out, one without its underflow
+  line, one with underflows on on-time lines and one missing, each of
+  which must fail.
 
 It ends with a line ``N passed, M failed`` and fails on any miss.
