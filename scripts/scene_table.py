@@ -224,6 +224,9 @@ def collect(runs, scripts, names, lines, table_path, results_path, command):
         print("scene-table: reading %s" % name)
         run = SceneRun(name, os.path.join(runs, "%s-verilator-%d" % (name, lines)))
         time_line, range_line = judge(run, lines)
+        for item in run.lists:
+            if not all(0.0 <= item[key] < lines + 45 for key in ("start_line", "end_line", "complete_line")):
+                run.misses.append("list %d is timed beyond the length of a frame" % item["number"])
         if name == MAX_LIST_SCENE:
             check_max_list(run, os.path.join(scripts, name + ".hs"), lines + 45)
         captured = run.model.get("captured_frames", "?")
