@@ -457,9 +457,9 @@ Model frag/word                     the model's fragments per word, all
 Time overflow, range overflow       first line in the captured frames
 Slack (T)                           smallest slack of a kept span, in line
                                     periods
-Last list: start / end / complete   line of LIST_START, of LIST_END and of
-line (frame)                        list complete, counted from the render
-                                    frame start, and that frame
+Last list: start / end / complete,  line of LIST_START, of LIST_END and of
+line (frame)                        list complete, each counted from the
+                                    start of its render frame
 ==================================  ========================================
 
 A scene fails when its run crashed, timed out or lacks a report line, when

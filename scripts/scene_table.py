@@ -203,8 +203,8 @@ def list_cell(run):
     if not run.lists:
         return "none"
     item = run.lists[-1]
-    return "%.1f / %.1f / %.1f (%d)" % (item["start_line"], item["end_line"], item["complete_line"],
-                                        item["complete_frame"])
+    return "%.1f (%d) / %.1f (%d) / %.1f (%d)" % (item["start_line"], item["start_frame"], item["end_line"],
+                                                  item["end_frame"], item["complete_line"], item["complete_frame"])
 
 
 def rst_table(header, rows):
@@ -246,7 +246,7 @@ def collect(runs, scripts, names, lines, table_path, results_path, command):
 
     header = ["Scene", "Frames matched", "Swaps RTL / model", "Underflows (on time)", "RTL frag/word",
               "Model frag/word", "Time overflow", "Range overflow", "Slack (T)", "Last list: start / end / "
-              "complete line (frame)", "Result"]
+              "complete, line (frame)", "Result"]
     text = ["Full-length frames, %d lines, from ``%s``" % (lines, command), ""]
     text += rst_table(header, rows)
     text.append("")
