@@ -1249,6 +1249,7 @@ def scene_max_list(lines, lines_total):
     bands = lines // band
     per_band = [MAX_TRIANGLES // bands + (1 if b < MAX_TRIANGLES % bands else 0) for b in range(bands)]
     screen_matrix(display, 0)
+    number = 0
     for b, count in enumerate(per_band):
         top = b * band
         width = WIDTH / count
@@ -1272,7 +1273,11 @@ def scene_max_list(lines, lines_total):
                 x = view_coordinate(int(round(16 * px)), depth, False)
                 y = view_coordinate(int(round(16 * py)), depth, True)
                 display.vertex((x, y, depth), (u0 + (px - left) * 0.5, (py - top) * 0.5), normal)
+
+            # Give every triangle its own ID so that the drawn count can be taken from the spans
+            display.material(cull_back=1, polygon_id=number)
             display.triangle(first, first + 1, first + 2)
+            number += 1
     if display.vertices != MAX_VERTICES or display.triangles != MAX_TRIANGLES:
         raise ValueError("max_list has %d vertices and %d triangles" % (display.vertices, display.triangles))
     # Send the whole list in one window at full size, so that it uploads within one frame. A short
