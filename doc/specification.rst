@@ -608,79 +608,226 @@ Work ledger
 -----------
 
 The ledger decides deterministically what is dropped for time. The walker
-computes it in pair order, and the model computes the same values. Time is
-counted in ticks of 2/9 ns from the render frame start, so a render cycle
-is 50 ticks, a memory cycle 36 ticks, a pixel clock 135 ticks and a line
-period ``T = 142,560`` ticks.
+computes it pair by pair, and the model computes the same values bit for
+bit. Time is counted in ticks of 2/9 ns from the render frame start, so a
+render cycle is 50 ticks, a memory cycle 36 ticks, a pixel clock 135 ticks
+and a line period ``T = 142,560`` ticks. Every value is an integer, and the
+RTL keeps the times in 32 bits.
 
-====================  ========  =============================================
-Constant              Value     Derivation
-====================  ========  =============================================
-``SPAN_CYCLES``       16        span setup and queue overhead per span
-``BUS_TICKS``         40        one texel word at 90 % of the bus (36 / 0.9)
-``PP_TICKS``          81,600    one post-processing line, 1,632 render cycles
-``LATENCY_TICKS``     5,000     miss latency and pipeline drain, 100 cycles
-====================  ========  =============================================
+The ledger charges three servers. The walker is one sequential server that
+loads records and sets up spans. Each span pipeline is a server that takes
+one pair at a time. The texel bus is charged as interference: a pair is
+delayed by every word that an older pair can still fetch after the pair
+starts, and by nothing else.
+
+Constants
+~~~~~~~~~
+
+=================  ========  ====================================================
+Constant           Value     Derivation
+=================  ========  ====================================================
+``START_TICKS``    80,000    1,600 render cycles from the frame start to the
+                             first fragment that a pipeline can issue
+``PAIR_CYCLES``    96        walker cycles of a pair that no count scales
+``MERGE_CYCLES``   3         walker cycles per entry of the carry and first-line
+                             lists
+``LOAD_CYCLES``    113       walker cycles per bucket record loaded
+``REFUSE_CYCLES``  46        walker cycles per bucket record refused
+``EMIT_CYCLES``    36        walker cycles per entry of the union list
+``QUEUE_ITEMS``    292       items that a span queue holds beside the writer's
+                             spare beat, ``floor((2,048 - 1) / 7)``
+``SPAN_CYCLES``    16        pipeline cycles per span besides its pixels
+``BUS_TICKS``      40        one texel word at 90 % of the bus (36 / 0.9)
+``WINDOW_TICKS``   2,560     64 words at ``BUS_TICKS``
+``PP_TICKS``       81,600    one post-processing line, 1,632 render cycles
+``LATENCY_TICKS``  5,000     last fragment to line buffer, 100 render cycles
+=================  ========  ====================================================
 
 The bus is charged at 90 % because the only other traffic is host texture
 writes. The host link carries at most one 64-bit word per 40 memory cycles,
 and a write with its read-write turnaround takes at most 3 cycles, which is
 7.5 %.
 
-Each emitted span ``s`` is charged its pixel cycles and a bound on the texel
-words it can fetch. The texel path of a span is a straight line in texture
-space, so it crosses at most ``|bx1 - bx0| + |by1 - by0| + 1`` blocks,
-where ``(bx, by)`` are the block coordinates, before wrapping, of the
-texels at ``x_first`` and ``x_end - 1`` computed as in the span pipeline.
-The charge is ``w_s = 0`` for format 0 and that count plus 2 otherwise. The
-2 covers the rounding of the reciprocal.
+Charges
+~~~~~~~
 
-For pair ``j`` on pipeline ``k = j mod 4``, with ``P[k]`` the pipeline's
-free time, ``B`` the bus free time and ``F_j`` the pair's finish time::
+Each emitted span ``s`` has a length ``len_s = x_end - x_first`` and a
+bound ``w_s`` on the texel words it can fetch. The texel path of a span is a
+straight line in texture space, so it crosses at most ``|bx1 - bx0| + |by1
+- by0| + 1`` blocks, where ``(bx, by)`` are the block coordinates, before
+wrapping, of the texels at ``x_first`` and ``x_end - 1`` computed as in the
+span pipeline. ``w_s`` is 0 for format 0 and that count plus 2 otherwise.
+The 2 covers the rounding of the reciprocal. A fragment fetches at most one
+word, so the words that a span can fetch are ``v_s = min(w_s, len_s)``.
 
-    R_j     = (2j + 1 >= 32) ? (2j + 2) * T : 0
-    free_j  = (j >= 4) ? max(F_0, ..., F_(j-4), (2j - 8) * T) + 3 * PP_TICKS : 0
-    start   = max(P[k], R_j, free_j)
-    D_j     = (2j + 31) * T - 2 * PP_TICKS
+The walker's work for pair ``j`` is counted from the active list rules:
 
-``S_j`` is the value of ``start`` before the first span of the pair.
-``R_j`` is the panel's release of the cache slot of line ``2j + 1``, so the
-ledger never counts lead that the color cache cannot hold. ``free_j`` is
-the time at which post-processing has copied the pair that used the same
-line buffers out of the pipeline. Post copies pairs strictly in order, so
-every older pair counts, not only the two that share the lines. ``D_j`` leaves one line period and two
-post-processing lines before the panel reads line ``2j``, because line
-``2j - 1`` waits for line ``2j`` to arrive. Then, for each span of the pair
-in emission order::
+=========  ===============================================================
+Count      Records
+=========  ===============================================================
+``c_j``    active on line ``2j - 1`` with ``y_end > 2j`` (the carry list)
+``f_j``    active on line ``2j`` after step 3 (the first-line list)
+``l_j``    of buckets ``2j`` and ``2j + 1`` that are active on their own
+           line after step 3 (loaded)
+``r_j``    of buckets ``2j`` and ``2j + 1`` that are dropped by step 3 on
+           their own line (refused)
+``u_j``    active on line ``2j`` or on line ``2j + 1`` (the union list)
+=========  ===============================================================
 
-    p_end = start + (len_s + SPAN_CYCLES) * 50
-    b_end = max(B, S_j) + w_s * BUS_TICKS
-    end   = max(p_end, b_end)
+::
+
+    A_j = PAIR_CYCLES + MERGE_CYCLES*(c_j + f_j) + LOAD_CYCLES*l_j
+          + REFUSE_CYCLES*r_j + EMIT_CYCLES*u_j
+
+For pair ``j`` on pipeline ``k = j mod 4`` the ledger keeps ``P[k]``, the
+pipeline's free time, ``W``, the walker's free time, and for every earlier
+pair ``i`` its finish time ``F_i``, its kept span count ``n_i`` and its kept
+words ``V_i``, the sum of ``v_s`` over its kept spans. At the frame start
+every ``P[k]`` and ``W`` are ``START_TICKS``. Values of pairs before pair 0
+are 0. The pair is charged in this order::
+
+    G_j    = max(F_0, ..., F_(j-5))
+    Q_j    = (n_(j-4) + 2*u_j + 2 <= QUEUE_ITEMS) ? G_j : P[k]
+    W      = max(W, Q_j) + 50*A_j
+    R_j    = (2j + 1 >= 32) ? (2j + 2) * T : 0
+    free_j = (j >= 4) ? max(F_0, ..., F_(j-4), (2j - 8) * T) + 3 * PP_TICKS : 0
+    S_j    = max(P[k], R_j, free_j, W)
+    I_j    = WINDOW_TICKS + BUS_TICKS * (sum of V_i over i in {j-1, j-2, j-3}
+                                         with i >= 0 and F_i > S_j)
+    D_j    = (2j + 31) * T - 2 * PP_TICKS
+    start  = S_j + I_j
+
+Then, for each span of the pair in emission order::
+
+    end = start + (len_s + SPAN_CYCLES) * 50
     if end + LATENCY_TICKS > D_j:  drop s and every later span of the pair
-    else:                          start = end, B = b_end
+    else:                          start = end
 
-``P[k]`` becomes the last ``start`` plus ``LATENCY_TICKS`` and ``F_j`` the
-same value. A drop sets the time-overflow bit and, if it was clear, loads
-the time-first-line register with the line of the first dropped span.
+``F_j`` and the new ``P[k]`` are the last ``start`` plus ``LATENCY_TICKS``,
+so a pair without a kept span still finishes at ``S_j + I_j +
+LATENCY_TICKS``. A drop sets the time-overflow bit and, if it was clear,
+loads the time-first-line register with the line of the first dropped span.
+The slack of a kept span is ``D_j - end - LATENCY_TICKS``.
 
-The charge is meant to bound real time because each term bounds the
-resource it models. A pipeline takes one cycle per pixel plus its span
-overhead. The bus serves one word per memory cycle except for host writes.
-The arbiter serves the oldest pair first, so the words of pair ``j`` wait
-only for the words of older pairs, which the single bus server in pair
-order counts from the older pairs' own starts, and for their own
-pipeline's pace, which ``p_end`` counts. Charging a pair's words from the
-pair's start rather than from each span's start keeps the bus work
-conserving across the four pipelines. Charging from each span's start
-serializes the pipelines, because every pair then waits for the last span
-of the pair before it, and the model showed drops from line 20 at six
-fragments per pixel with that rule.
+Bound on real time
+~~~~~~~~~~~~~~~~~~
 
-The argument assumes that a pipeline issues the requests of a span no
-later than the span's ``p_end``. It is not a complete proof, because a
-pipeline that stalls on a full miss FIFO issues its requests later than
-that. The testbench therefore checks the bound directly: it asserts that
-the color cache never underflows while the ledger says a line is on time.
+The claim is that for every pair ``j`` of a frame the walker has committed
+the pair end item of pair ``j`` by ``W`` as charged for ``j``, and pipeline
+``k`` has written the last pixel of every kept span of pair ``j`` into its
+line buffer by ``F_j``. Post then has line ``2j + 1`` in the color cache
+before the panel reads line ``2j``, so the cache never underflows on a pair
+that the ledger accepts. The proof is by induction over the pairs in order,
+and every step below names the mechanism that it rests on. Real times are
+measured from the same render frame start as the ledger.
+
+1. Frame start. The walker sees ``frame_start_toggle`` through a two-stage
+   ``sync_bit`` and an edge detector (4 cycles with the clk_pix phase),
+   publishes the report and samples ``list_complete`` (2 cycles), flips
+   ``log_apply_toggle``, and post applies a log of at most 512 entries
+   within 518 cycles. ``log_applied_toggle`` returns through a two-stage
+   ``sync_bit`` (3 cycles) and the walker pulses ``frame_flush``. The span
+   pipeline then holds its entry until stages 1 to 18 are empty (18 cycles)
+   and clears 1,024 tags. The sum is 1,570 cycles, within ``START_TICKS``,
+   so no pipeline issues and the walker reads no list word before
+   ``START_TICKS``. This step assumes that the walk of the previous frame
+   has ended by the frame start, as it has whenever every pair of that
+   frame finished before its own deadline.
+
+2. Walker. The sequencer of ``walker_list`` spends 3 cycles on every entry
+   that it takes from the held order list (``Q_DECIDE``, ``Q_OLD_WAIT``,
+   ``Q_OLD_TAKE``) in both merge passes. A loaded record issues 24 list
+   reads and waits in ``Q_LINK`` for words 0 and 3, and a refused record
+   issues one read and waits for its link. The list sequencer alternates
+   between the geometry and walker ports and puts a deselect cycle between
+   a read and a write, so the walker port is served at least once in every
+   four memory cycles (2.88 render cycles per word), and a read that finds
+   the request FIFO empty returns within 40 render cycles (crossing, head
+   buffer, one geometry access with its deselect, the seven-cycle read and
+   the crossing back). A loaded record therefore takes at most 3 + 70 + 40
+   cycles and a refused one 3 + 3 + 40. In emission each union entry costs
+   the four order-list states and one record handshake, and setup takes at
+   most 15 cycles per line, so two lines take at most 36 cycles with the
+   ledger (one item per 7 cycles) and the writer (7 beats per span)
+   running behind them. The fixed cycles of a pair (head reads, two
+   drains, end token, the ledger's last decision and the pair end item)
+   are below ``PAIR_CYCLES``. The walker can stall only on a full span
+   queue: ``walker_writer`` takes a span when 8 beats are free. Pair ``j``
+   writes at most ``2*u_j + 1`` items, and pipeline ``k`` has taken every
+   item of a pair when it finishes the pair. Once pipeline ``k`` has
+   finished every pair up to ``j - 8`` (by ``G_j``, by induction) the queue
+   holds at most ``n_(j-4) + 1`` older items, so the writer never waits
+   when the condition of ``Q_j`` holds. Otherwise it waits at most until
+   pipeline ``k`` has finished pair ``j - 4``, which is ``P[k]``. Every
+   stall ends by ``Q_j`` and the work takes at most ``50*A_j`` ticks, so
+   the walker finishes the pair by the charged ``W``.
+
+3. Pipeline start. Pipeline ``k`` takes the first span of pair ``j`` once
+   the queue presents it, which the walker has committed by ``W``, once
+   the pipeline has finished pair ``j - 4`` (by ``P[k]``), and once post
+   has copied pair ``j - 4`` out and pulsed ``pair_release`` (by
+   ``free_j``, see below). The pipeline does not wait for ``R_j``, but an
+   earlier real start only moves real times earlier. So every input of
+   pair ``j`` is in place by ``S_j``.
+
+4. Pixels. Without stalls the pipeline issues one fragment per cycle and
+   loads the next span in the cycle of the last fragment of the current
+   one. The queue read side gathers an item in nine cycles, within
+   ``SPAN_CYCLES``. The entry stalls only for a tag flush (step 1), for a
+   full miss FIFO (``credit``) and for a full request queue
+   (``request_room``). The last two hold only while a requested word has
+   not returned.
+
+5. Texel words. A fragment requests at most one word, so a pipeline
+   requests at most one word per render cycle (50 ticks), while the bus
+   serves one read per memory cycle and loses at most 10 % to host writes
+   (``BUS_TICKS``, 40 ticks). The arbiter grants the lowest pair number and
+   each pipeline's requests in order, so a request of pair ``j`` waits only
+   for words of older pairs, for its own earlier requests and for one grant
+   already made. Without older words a miss returns within 24 render
+   cycles of the request (two request slices, the request crossing and head
+   buffer, one host write with its deselect, the seven-cycle read, the
+   return crossing and two return slices, against the 12 to 13 cycles
+   measured in ``make unit-mem``). It reaches the miss FIFO head within 48
+   cycles of issue, so the 64 credits cover it with 16 cycles to spare,
+   which also absorbs the one host write that can start inside a stall.
+   Hence the entry stalls only while the bus serves an older pair's word,
+   and each such word delays pair ``j`` by at most ``BUS_TICKS``. In
+   addition, at ``S_j`` up to 64 requests of pair ``j`` may already wait,
+   which the bus clears within ``WINDOW_TICKS``.
+
+6. Older words. Every pair up to ``j - 4`` finished by ``free_j - 3 *
+   PP_TICKS`` or by ``P[k]`` (induction), both at most ``S_j``, so none of
+   its words is fetched after ``S_j``. The same holds for a pair ``i`` of
+   ``j - 3`` to ``j - 1`` with ``F_i <= S_j``. Any other older pair fetches
+   at most ``V_i`` words, because dropped spans are rewound out of the
+   queue and each kept span fetches at most ``v_s``. The stall of pair
+   ``j`` after ``S_j`` is therefore at most ``I_j``.
+
+7. Finish. From ``S_j`` the pair needs its pixel cycles and span overheads,
+   which the ``end`` chain counts, plus the stalls of step 5, which ``I_j``
+   counts. After the last fragment issues it reaches the head within 48
+   cycles and leaves H6 seven cycles later, within ``LATENCY_TICKS``. The
+   older words that delay the drain are among those of step 6 and are
+   counted once. So the pair's last pixel is in the line buffer by
+   ``F_j``.
+
+8. Post and deadline. ``free_j`` is the time at which post has copied the
+   pair that used the same line buffers out of the pipeline. Post copies
+   pairs strictly in order and a line takes it ``PP_TICKS``, so every
+   older pair counts, not only the two that share the lines, and the
+   copy of pair ``j - 4`` ends within ``3 * PP_TICKS`` of the later of its
+   finish and the copy of the pairs before. ``D_j`` leaves one line period
+   and two post-processing lines before the panel reads line ``2j``,
+   because line ``2j - 1`` waits for line ``2j`` to arrive. ``R_j`` is the
+   panel's release of the cache slot of line ``2j + 1``, so the ledger
+   never counts lead that the color cache cannot hold.
+
+The proof leaves out frames in which a clk_render, clk_mem or clk_pix reset
+happens, whose pixels are undefined anyway. The two round-trip figures of
+steps 2 and 5 are derived from the memory unit's stages, not measured at
+their worst case. The testbench asserts that the color cache never
+underflows while the ledger says a line is on time.
 
 Host scripts and model output
 -----------------------------
@@ -734,8 +881,22 @@ File                     Contents
 ``ledger.txt``           per pair and span: start, end, deadline, drops
 ``cache.txt``            per frame and pipeline: fragments and words fetched
 ``host_errors.txt``      texture writes into live words
-``summary.txt``          frames, swaps, overflows, fragments per word
+``summary.txt``          frames, swaps, overflows, fragments per word, and
+                         the smallest ledger slack (below)
 =======================  ===================================================
+
+``summary.txt`` holds one ``name value`` pair per line. The ledger's fields
+cover every kept span of every captured exact frame:
+
+===========================  ==============================================
+Field                        Value
+===========================  ==============================================
+``ledger_min_slack_ticks``   smallest ``D_j - end - LATENCY_TICKS`` of a
+                             kept span, in ticks, or ``none``
+``ledger_min_slack_line``    line of that span (the first such span in
+                             frame and emission order), or ``none``
+``ledger_min_slack_frame``   render frame of that span, or ``none``
+===========================  ==============================================
 
 With ``--dump DIR`` it also writes the intermediate results that unit
 testbenches compare against: ``vertices.hex`` (144-bit vertex vectors),
