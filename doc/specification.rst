@@ -618,7 +618,8 @@ The ledger charges three servers. The walker is one sequential server that
 loads records and sets up spans. Each span pipeline is a server that takes
 one pair at a time. The texel bus is charged as interference: a pair is
 delayed by every word that an older pair can still fetch after the pair
-starts, and by nothing else.
+starts, and by nothing else, because the bus serves one pipeline faster
+than the pipeline can ask.
 
 Constants
 ~~~~~~~~~
@@ -639,6 +640,9 @@ Constant           Value     Derivation
 ``SPAN_CYCLES``    16        pipeline cycles per span besides its pixels
 ``BUS_TICKS``      40        one texel word at 90 % of the bus (36 / 0.9)
 ``WINDOW_TICKS``   2,560     64 words at ``BUS_TICKS``
+``FLIGHT_WORDS``   64        words of an older pair in flight at a pair's start
+``START_LIMIT``    2^30      ceiling of a pair's first span start, far above
+                             every deadline
 ``PP_TICKS``       81,600    one post-processing line, 1,632 render cycles
 ``LATENCY_TICKS``  5,000     last fragment to line buffer, 100 render cycles
 =================  ========  ====================================================
@@ -681,31 +685,37 @@ Count      Records
 
 For pair ``j`` on pipeline ``k = j mod 4`` the ledger keeps ``P[k]``, the
 pipeline's free time, ``W``, the walker's free time, and for every earlier
-pair ``i`` its finish time ``F_i``, its kept span count ``n_i`` and its kept
-words ``V_i``, the sum of ``v_s`` over its kept spans. At the frame start
+pair ``i`` its finish time ``F_i``, its kept span count ``n_i`` and three
+late word counts ``V_i[d]`` for ``d = 1, 2, 3`` (below). At the frame start
 every ``P[k]`` and ``W`` are ``START_TICKS``. Values of pairs before pair 0
-are 0. The pair is charged in this order::
+are 0. ``R_j`` and ``free_j`` depend only on earlier pairs::
+
+    R_j    = (2j + 1 >= 32) ? (2j + 2) * T : 0
+    free_j = (j >= 4) ? max(F_0, ..., F_(j-4), (2j - 8) * T) + 3 * PP_TICKS : 0
+    L_j    = max(R_j, free_j)
+
+The pair is charged in this order::
 
     G_j    = max(F_0, ..., F_(j-5))
     Q_j    = (n_(j-4) + 2*u_j + 2 <= QUEUE_ITEMS) ? G_j : P[k]
     W      = max(W, Q_j) + 50*A_j
-    R_j    = (2j + 1 >= 32) ? (2j + 2) * T : 0
-    free_j = (j >= 4) ? max(F_0, ..., F_(j-4), (2j - 8) * T) + 3 * PP_TICKS : 0
-    S_j    = max(P[k], R_j, free_j, W)
-    I_j    = WINDOW_TICKS + BUS_TICKS * (sum of V_i over i in {j-1, j-2, j-3}
-                                         with i >= 0 and F_i > S_j)
+    S_j    = max(P[k], L_j, W)
+    I_j    = WINDOW_TICKS + BUS_TICKS * (sum over d = 1, 2, 3 with j - d >= 0
+                 and F_(j-d) > S_j of (V_(j-d)[d] + FLIGHT_WORDS))
     D_j    = (2j + 31) * T - 2 * PP_TICKS
-    start  = S_j + I_j
+    start  = min(S_j + I_j, START_LIMIT)
 
 Then, for each span of the pair in emission order::
 
     end = start + (len_s + SPAN_CYCLES) * 50
     if end + LATENCY_TICKS > D_j:  drop s and every later span of the pair
-    else:                          start = end
+    else:                          start = end, and for d = 1, 2, 3 add v_s
+                                   to V_j[d] when end > L_(j+d)
 
-``F_j`` and the new ``P[k]`` are the last ``start`` plus ``LATENCY_TICKS``,
-so a pair without a kept span still finishes at ``S_j + I_j +
-LATENCY_TICKS``. A drop sets the time-overflow bit and, if it was clear,
+``L_(j+d)`` is computed with the finish times of pairs up to ``j - 1`` only,
+which are all that it needs. ``F_j`` and the new ``P[k]`` are the last
+``start`` plus ``LATENCY_TICKS``, so a pair without a kept span still
+finishes at ``S_j + I_j + LATENCY_TICKS``. A drop sets the time-overflow bit and, if it was clear,
 loads the time-first-line register with the line of the first dropped span.
 The slack of a kept span is ``D_j - end - LATENCY_TICKS``.
 
@@ -799,14 +809,20 @@ measured from the same render frame start as the ledger.
 6. Older words. Every pair up to ``j - 4`` finished by ``free_j - 3 *
    PP_TICKS`` or by ``P[k]`` (induction), both at most ``S_j``, so none of
    its words is fetched after ``S_j``. The same holds for a pair ``i`` of
-   ``j - 3`` to ``j - 1`` with ``F_i <= S_j``. Any other older pair fetches
-   at most ``V_i`` words, because dropped spans are rewound out of the
-   queue and each kept span fetches at most ``v_s``. The stall of pair
-   ``j`` after ``S_j`` is therefore at most ``I_j``.
+   ``j - 3`` to ``j - 1`` with ``F_i <= S_j``. Dropped spans are rewound out
+   of the queue, so only kept spans fetch, each at most ``v_s`` words. The
+   argument of step 7 applied to pair ``i`` shows that its pipeline has
+   issued every fragment of a kept span by the span's ``end``. A span of
+   pair ``i = j - d`` with ``end <= L_j <= S_j`` therefore fetches after
+   ``S_j`` only the words of fragments still in the miss FIFO, at most
+   ``FLIGHT_WORDS`` for the whole pair, and every other kept span is counted
+   in ``V_i[d]``. The stall of pair ``j`` after ``S_j`` is therefore at most
+   ``I_j``.
 
 7. Finish. From ``S_j`` the pair needs its pixel cycles and span overheads,
    which the ``end`` chain counts, plus the stalls of step 5, which ``I_j``
-   counts. After the last fragment issues it reaches the head within 48
+   counts, so every fragment of a kept span has issued by its ``end``.
+   ``START_LIMIT`` binds only on a pair that can keep no span. After the last fragment issues it reaches the head within 48
    cycles and leaves H6 seven cycles later, within ``LATENCY_TICKS``. The
    older words that delay the drain are among those of step 6 and are
    counted once. So the pair's last pixel is in the line buffer by

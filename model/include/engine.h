@@ -238,6 +238,10 @@ private:
     uint64_t total_spans_ = 0;
     uint64_t total_dropped_ = 0;
     int max_active_ = 0;
+    bool slack_seen_ = false;
+    int64_t min_slack_ = 0;
+    int min_slack_line_ = 0;
+    int min_slack_frame_ = 0;
     std::vector<std::string> warnings_;
     std::vector<std::string> capture_map_;
 };

@@ -84,9 +84,10 @@ FrameResult walk_frame(const ListHalf *list, int lines, std::vector<std::vector<
 
     std::vector<Span> spans;
     for (int j = 0; j < pairs; ++j) {
-        walker.walk_pair(j, spans);
+        WalkCounts counts;
+        walker.walk_pair(j, spans, nullptr, &counts);
         LedgerPair summary;
-        int kept = ledger.charge_pair(j, spans, summary, detail_out ? &(*detail_out)[j] : nullptr);
+        int kept = ledger.charge_pair(j, counts, spans, summary, detail_out ? &(*detail_out)[j] : nullptr);
         result.spans += spans.size();
         result.kept += static_cast<uint64_t>(kept);
         if (pairs_out)
@@ -832,7 +833,8 @@ void Engine::capture_job(Job &job)
             const LedgerPair &p = pairs[j];
             ledger_ << "pair " << p.pair << " pipeline " << p.pipeline << " release " << p.release << " free "
                     << p.free << " start " << p.start << " finish " << p.finish << " deadline " << p.deadline
-                    << " kept " << p.kept << " dropped " << p.dropped << "\n";
+                    << " kept " << p.kept << " dropped " << p.dropped << " walker " << p.walker << " interference "
+                    << p.interference << "\n";
             for (size_t n = 0; n < charged[j].size(); ++n) {
                 const LedgerSpan &s = detail[j][n];
                 ledger_ << "span " << j << ' ' << charged[j][n].y << ' ';
@@ -844,6 +846,22 @@ void Engine::capture_job(Job &job)
             }
         }
     }
+
+    // Smallest slack of a kept span
+    if (exact)
+        for (size_t j = 0; j < pairs.size(); ++j)
+            for (size_t n = 0; n < detail[j].size(); ++n) {
+                const LedgerSpan &s = detail[j][n];
+                if (!s.evaluated || s.dropped)
+                    continue;
+                int64_t slack = pairs[j].deadline - s.end - LATENCY_TICKS;
+                if (!slack_seen_ || slack < min_slack_) {
+                    slack_seen_ = true;
+                    min_slack_ = slack;
+                    min_slack_line_ = static_cast<int>(charged[j][n].y);
+                    min_slack_frame_ = job.frame;
+                }
+            }
 
     // Cache statistics
     for (int k = 0; k < 4; ++k) {
@@ -907,6 +925,15 @@ std::string Engine::summary() const
     out << "max_active " << max_active_ << "\n";
     out << "range_overflow_frames " << range_frames_ << "\n";
     out << "time_overflow_frames " << time_frames_ << "\n";
+    if (slack_seen_) {
+        out << "ledger_min_slack_ticks " << min_slack_ << "\n";
+        out << "ledger_min_slack_line " << min_slack_line_ << "\n";
+        out << "ledger_min_slack_frame " << min_slack_frame_ << "\n";
+    } else {
+        out << "ledger_min_slack_ticks none\n";
+        out << "ledger_min_slack_line none\n";
+        out << "ledger_min_slack_frame none\n";
+    }
     out << "textured_fragments " << total_fragments_ << "\n";
     out << "texel_words " << total_words_ << "\n";
     out << "fragments_per_word " << ratio << "\n";

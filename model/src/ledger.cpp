@@ -25,38 +25,78 @@ int64_t span_texel_words(const Span &span)
     return std::llabs(bx1 - bx0) + std::llabs(by1 - by0) + 1 + 2;
 }
 
+int64_t span_fetch_words(const Span &span)
+{
+    return std::min(span_texel_words(span), static_cast<int64_t>(span.x_end) - span.x_first);
+}
+
+int64_t walk_cycles(const WalkCounts &counts)
+{
+    return PAIR_CYCLES + MERGE_CYCLES * (counts.carry + counts.first_line) + LOAD_CYCLES * counts.loaded +
+           REFUSE_CYCLES * counts.refused + EMIT_CYCLES * counts.union_entries;
+}
+
 void Ledger::begin_frame()
 {
     for (auto &p : pipeline_free_)
-        p = 0;
-    bus_ = 0;
+        p = START_TICKS;
+    walker_free_ = START_TICKS;
     finish_.clear();
+    kept_.clear();
+    late_.clear();
     time_overflow_ = false;
     time_line_ = 0;
 }
 
-int Ledger::charge_pair(int pair, const std::vector<Span> &spans, LedgerPair &summary,
+int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Span> &spans, LedgerPair &summary,
                         std::vector<LedgerSpan> *detail)
 {
     const int64_t T = LINE_TICKS;
     int64_t j = pair;
     int k = pair & 3;
-    auto finish_of = [this](int64_t index) -> int64_t {
-        return (index >= 0 && index < static_cast<int64_t>(finish_.size())) ? finish_[index] : 0;
+    auto earlier = [j](const std::vector<int64_t> &values, int64_t back) -> int64_t {
+        int64_t index = j - back;
+        return (index >= 0 && index < static_cast<int64_t>(values.size())) ? values[index] : 0;
     };
 
+    // Walker, waiting for queue room where the pair may not fit
+    int64_t older = 0;
+    for (int64_t i = 0; i <= j - 5; ++i)
+        older = std::max(older, finish_[i]);
+    int64_t unions = counts.union_entries;
+    int64_t queue = (earlier(kept_, 4) + 2 * unions + 2 <= QUEUE_ITEMS) ? older : pipeline_free_[k];
+    walker_free_ = std::max(walker_free_, queue) + walk_cycles(counts) * RENDER_TICKS;
+
+    // Pipeline start and deadline
     int64_t release = (2 * j + 1 >= 32) ? (2 * j + 2) * T : 0;
     int64_t free = 0;
     if (j >= 4)
-    {
-        int64_t older = 0;
-        for (int64_t i = 0; i <= j - 4; ++i)
-            older = std::max(older, finish_of(i));
-        free = std::max(older, (2 * j - 8) * T) + 3 * PP_TICKS;
-    }
-    int64_t start = std::max(pipeline_free_[k], std::max(release, free));
-    const int64_t pair_start = start;
+        free = std::max(std::max(older, earlier(finish_, 4)), (2 * j - 8) * T) + 3 * PP_TICKS;
+    int64_t start = std::max(std::max(pipeline_free_[k], walker_free_), std::max(release, free));
     int64_t deadline = (2 * j + 31) * T - 2 * PP_TICKS;
+
+    // Words that the three older pairs can still fetch after the start
+    int64_t interference = WINDOW_TICKS;
+    for (int64_t back = 1; back <= 3; ++back) {
+        int64_t index = j - back;
+        if (index >= 0 && finish_[index] > start)
+            interference += BUS_TICKS * (late_[index][back - 1] + FLIGHT_WORDS);
+    }
+
+    // Earliest starts of the next three pairs, past which this pair's words count
+    int64_t later_start[3];
+    for (int64_t ahead = 1; ahead <= 3; ++ahead) {
+        int64_t next = j + ahead;
+        int64_t next_release = (2 * next + 1 >= 32) ? (2 * next + 2) * T : 0;
+        int64_t next_free = 0;
+        if (next >= 4) {
+            int64_t latest = (2 * next - 8) * T;
+            for (int64_t i = 0; i <= next - 4 && i < j; ++i)
+                latest = std::max(latest, finish_[i]);
+            next_free = latest + 3 * PP_TICKS;
+        }
+        later_start[ahead - 1] = std::max(next_release, next_free);
+    }
 
     summary = LedgerPair();
     summary.pair = pair;
@@ -65,21 +105,22 @@ int Ledger::charge_pair(int pair, const std::vector<Span> &spans, LedgerPair &su
     summary.free = free;
     summary.start = start;
     summary.deadline = deadline;
+    summary.walker = walker_free_;
+    summary.interference = interference;
+    start = std::min(start + interference, START_LIMIT);
 
     if (detail)
         detail->assign(spans.size(), LedgerSpan());
 
     int kept = 0;
+    int64_t late[3] = {0, 0, 0};
     for (size_t n = 0; n < spans.size(); ++n) {
         const Span &span = spans[n];
-        int64_t words = span_texel_words(span);
-        int64_t pixel_end = start + (static_cast<int64_t>(span.x_end) - span.x_first + SPAN_CYCLES) * RENDER_TICKS;
-        int64_t bus_end = std::max(bus_, pair_start) + words * BUS_TICKS;
-        int64_t end = std::max(pixel_end, bus_end);
+        int64_t end = start + (static_cast<int64_t>(span.x_end) - span.x_first + SPAN_CYCLES) * RENDER_TICKS;
         if (detail) {
             (*detail)[n].start = start;
             (*detail)[n].end = end;
-            (*detail)[n].words = words;
+            (*detail)[n].words = span_texel_words(span);
             (*detail)[n].evaluated = true;
         }
         if (end + LATENCY_TICKS > deadline) {
@@ -95,14 +136,22 @@ int Ledger::charge_pair(int pair, const std::vector<Span> &spans, LedgerPair &su
             break;
         }
         start = end;
-        bus_ = bus_end;
+        for (int ahead = 0; ahead < 3; ++ahead)
+            if (end > later_start[ahead])
+                late[ahead] += span_fetch_words(span);
         ++kept;
     }
 
     pipeline_free_[k] = start + LATENCY_TICKS;
-    if (static_cast<int64_t>(finish_.size()) <= j)
+    if (static_cast<int64_t>(finish_.size()) <= j) {
         finish_.resize(j + 1, 0);
+        kept_.resize(j + 1, 0);
+        late_.resize(j + 1);
+    }
     finish_[j] = start + LATENCY_TICKS;
+    kept_[j] = kept;
+    for (int ahead = 0; ahead < 3; ++ahead)
+        late_[j][ahead] = late[ahead];
     summary.finish = finish_[j];
     summary.kept = kept;
     summary.dropped = static_cast<int>(spans.size()) - kept;

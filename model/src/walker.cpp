@@ -140,9 +140,12 @@ void Walker::begin_frame(const ListHalf *list, int lines)
     max_active_ = 0;
 }
 
-void Walker::advance_line(int y, std::vector<int32_t> &active_out)
+void Walker::advance_line(int y, std::vector<int32_t> &active_out, int *retained, int *loaded, int *refused)
 {
     active_out.clear();
+    *retained = 0;
+    *loaded = 0;
+    *refused = 0;
     if (!list_ || y >= lines_)
         return;
 
@@ -151,12 +154,16 @@ void Walker::advance_line(int y, std::vector<int32_t> &active_out)
     active_.erase(std::remove_if(active_.begin(), active_.end(),
                                  [&](int32_t r) { return records[r].y_end <= y; }),
                   active_.end());
+    *retained = static_cast<int>(active_.size());
 
     // Merge the bucket in record order
+    std::vector<int32_t> bucket;
     int32_t r = (y < static_cast<int>(list_->head.size())) ? list_->head[y] : -1;
     while (r >= 0) {
-        if (!dropped_[r])
+        if (!dropped_[r]) {
             active_.insert(std::upper_bound(active_.begin(), active_.end(), r), r);
+            bucket.push_back(r);
+        }
         uint32_t next = records[r].next;
         r = (next == RECORD_END) ? -1 : static_cast<int32_t>(next);
     }
@@ -172,10 +179,18 @@ void Walker::advance_line(int y, std::vector<int32_t> &active_out)
             range_line_ = y;
         }
     }
+
+    // Count the bucket records loaded and refused
+    for (int32_t record : bucket) {
+        if (dropped_[record])
+            ++*refused;
+        else
+            ++*loaded;
+    }
     active_out = active_;
 }
 
-void Walker::walk_pair(int pair, std::vector<Span> &spans, std::vector<int32_t> *record_of)
+void Walker::walk_pair(int pair, std::vector<Span> &spans, std::vector<int32_t> *record_of, WalkCounts *counts)
 {
     spans.clear();
     if (record_of)
@@ -183,8 +198,20 @@ void Walker::walk_pair(int pair, std::vector<Span> &spans, std::vector<int32_t> 
     std::vector<int32_t> first;
     std::vector<int32_t> second;
     int y0 = 2 * pair;
-    advance_line(y0, first);
-    advance_line(y0 + 1, second);
+    int carry = 0, first_loaded = 0, first_refused = 0;
+    int kept_on_second = 0, second_loaded = 0, second_refused = 0;
+    advance_line(y0, first, &carry, &first_loaded, &first_refused);
+    advance_line(y0 + 1, second, &kept_on_second, &second_loaded, &second_refused);
+
+    // Count the walker's work as the ledger charges it
+    if (counts) {
+        *counts = WalkCounts();
+        counts->carry = carry;
+        counts->first_line = static_cast<int>(first.size());
+        counts->loaded = first_loaded + second_loaded;
+        counts->refused = first_refused + second_refused;
+        counts->union_entries = static_cast<int>(first.size()) + second_loaded;
+    }
     if (!list_)
         return;
 

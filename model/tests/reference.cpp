@@ -579,20 +579,32 @@ void ActiveList::begin(const List *list, int lines)
     first_line = 0;
 }
 
-void ActiveList::pair(int j, std::vector<Emitted> &out)
+void ActiveList::pair(int j, std::vector<Emitted> &out, Work *work)
 {
     out.clear();
+    Work counted;
     std::vector<int> on_line[2];
     for (int half = 0; half < 2; ++half) {
         int64_t y = 2 * j + half;
         std::vector<int> next;
+        std::vector<int> arriving;
         for (int r : active_)
             if (list_->records[r].y_end > y)
                 next.push_back(r);
+        if (half == 0)
+            counted.carry = static_cast<int64_t>(next.size());
         for (size_t r = 0; list_ && r < list_->records.size(); ++r)
-            if (list_->records[r].y_start == y && !dropped_[r])
+            if (list_->records[r].y_start == y && !dropped_[r]) {
                 next.push_back(static_cast<int>(r));
+                arriving.push_back(static_cast<int>(r));
+            }
         std::sort(next.begin(), next.end());
+        for (int r : arriving) {
+            bool kept = std::find(next.begin(), next.end(), r) - next.begin() < 128;
+            (kept ? counted.loaded : counted.refused) += 1;
+            if (kept && half == 1)
+                counted.united += 1;
+        }
         if (next.size() > 128) {
             for (size_t k = 128; k < next.size(); ++k)
                 dropped_[next[k]] = 1;
@@ -603,7 +615,13 @@ void ActiveList::pair(int j, std::vector<Emitted> &out)
         }
         active_ = next;
         on_line[half] = next;
+        if (half == 0) {
+            counted.first = static_cast<int64_t>(next.size());
+            counted.united += counted.first;
+        }
     }
+    if (work)
+        *work = counted;
     std::vector<int> both = on_line[0];
     both.insert(both.end(), on_line[1].begin(), on_line[1].end());
     std::sort(both.begin(), both.end());
@@ -622,11 +640,26 @@ void ActiveList::pair(int j, std::vector<Emitted> &out)
 
 // Ledger
 
-PairResult Ledger::pair(int j, const std::vector<Charge> &spans)
+int64_t walker_cycles(const Work &work)
+{
+    return 96 + 3 * (work.carry + work.first) + 113 * work.loaded + 46 * work.refused + 36 * work.united;
+}
+
+PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &spans)
 {
     const int64_t T = line_ticks;
     PairResult result;
     int k = j % 4;
+    finish_.resize(j + 1, 0);
+    kept_.resize(j + 1, 0);
+    fetched_.resize(3 * (j + 1), 0);
+    int64_t g = 0;
+    for (int i = 0; i + 5 <= j; ++i)
+        g = std::max(g, finish_[i]);
+    int64_t kept_before = (j >= 4) ? kept_[j - 4] : 0;
+    int64_t wait = (kept_before + 2 * work.united + 2 <= queue_items) ? g : pipeline_[k];
+    walker_ = std::max(walker_, wait) + 50 * walker_cycles(work);
+    result.walker = walker_;
     result.release = (release_rule_ && 2 * j + 1 >= 32) ? (2 * j + 2) * T : 0;
     if (j >= 4) {
         int64_t latest = (2 * j - 8) * T;
@@ -634,39 +667,58 @@ PairResult Ledger::pair(int j, const std::vector<Charge> &spans)
             latest = std::max(latest, finish_[i]);
         result.free = latest + 3 * post_ticks;
     }
-    int64_t start = std::max(pipeline_[k], std::max(result.release, result.free));
-    int64_t pair_start = start;
+    int64_t start = std::max(std::max(pipeline_[k], walker_), std::max(result.release, result.free));
     result.start = start;
+    result.interference = window_ticks;
+    for (int i = std::max(0, j - 3); i < j; ++i)
+        if (finish_[i] > start)
+            result.interference += bus_ticks * (fetched_[i * 3 + (j - i - 1)] + 64);
+    start = std::min(start + result.interference, int64_t(1) << 30);
     result.deadline = (2 * j + 31) * T - 2 * post_ticks;
+
+    // Earliest possible starts of pairs j + 1 to j + 3
+    int64_t soonest[3];
+    for (int d = 1; d <= 3; ++d) {
+        int64_t n = j + d;
+        int64_t release = (release_rule_ && 2 * n + 1 >= 32) ? (2 * n + 2) * T : 0;
+        int64_t free = 0;
+        if (n >= 4) {
+            int64_t latest = (2 * n - 8) * T;
+            for (int64_t i = 0; i <= n - 4 && i < j; ++i)
+                latest = std::max(latest, finish_[i]);
+            free = latest + 3 * post_ticks;
+        }
+        soonest[d - 1] = std::max(release, free);
+    }
     bool dropping = false;
+    int64_t fetched[3] = {0, 0, 0};
     for (const Charge &s : spans) {
         if (dropping) {
             result.span_start.push_back(-1);
             result.span_end.push_back(-1);
             continue;
         }
-        int64_t p_end = start + (s.length + span_cycles) * 50;
-        int64_t b_end = std::max(bus_, pair_start) + s.words * bus_ticks;
-        int64_t end = std::max(p_end, b_end);
+        int64_t end = start + (s.length + span_cycles) * 50;
+        result.span_start.push_back(start);
+        result.span_end.push_back(end);
         if (end + latency_ticks > result.deadline) {
             dropping = true;
             if (!overflow)
                 first_line = s.line;
             overflow = true;
-            result.span_start.push_back(start);
-            result.span_end.push_back(end);
             continue;
         }
-        result.span_start.push_back(start);
-        result.span_end.push_back(end);
         start = end;
-        bus_ = b_end;
+        for (int d = 0; d < 3; ++d)
+            if (end > soonest[d])
+                fetched[d] += std::min(s.words, s.length);
         ++result.kept;
     }
     pipeline_[k] = start + latency_ticks;
-    if (static_cast<int>(finish_.size()) <= j)
-        finish_.resize(j + 1, 0);
     finish_[j] = pipeline_[k];
+    kept_[j] = result.kept;
+    for (int d = 0; d < 3; ++d)
+        fetched_[j * 3 + d] = fetched[d];
     result.finish = pipeline_[k];
     return result;
 }
@@ -933,7 +985,8 @@ void render_frame(const List *list, const RenderState &state, const std::vector<
     Ledger ledger;
     for (int j = 0; j < lines / 2; ++j) {
         std::vector<Emitted> emitted;
-        walker.pair(j, emitted);
+        Work work;
+        walker.pair(j, emitted, &work);
         std::vector<Charge> charges;
         for (const Emitted &item : emitted) {
             Charge c;
@@ -942,7 +995,7 @@ void render_frame(const List *list, const RenderState &state, const std::vector<
             c.words = span_words(item.span);
             charges.push_back(c);
         }
-        PairResult result = ledger.pair(j, charges);
+        PairResult result = ledger.pair(j, work, charges);
         frame.pairs.push_back(result);
         frame.charges.push_back(charges);
         frame.spans += static_cast<int64_t>(emitted.size());

@@ -112,10 +112,15 @@ struct Emitted {
     Span span;
 };
 
+// Walker work of a pair: carry list, first-line list, bucket records loaded and refused, union list
+struct Work {
+    int64_t carry = 0, first = 0, loaded = 0, refused = 0, united = 0;
+};
+
 class ActiveList {
 public:
     void begin(const List *list, int lines);
-    void pair(int j, std::vector<Emitted> &out);
+    void pair(int j, std::vector<Emitted> &out, Work *work = nullptr);
     bool overflow = false;
     int first_line = 0;
 
@@ -132,6 +137,12 @@ const int64_t span_cycles = 16;
 const int64_t bus_ticks = 40;
 const int64_t post_ticks = 81600;
 const int64_t latency_ticks = 5000;
+const int64_t start_ticks = 80000;
+const int64_t window_ticks = 64 * bus_ticks;
+const int64_t queue_items = (2048 - 1) / 7;
+
+// Walker cycles of a pair
+int64_t walker_cycles(const Work &work);
 
 struct Charge {
     int64_t line = 0;
@@ -141,7 +152,7 @@ struct Charge {
 
 // Span times are those of the kept spans and of the first dropped one, -1 after it
 struct PairResult {
-    int64_t release = 0, free = 0, start = 0, finish = 0, deadline = 0;
+    int64_t release = 0, free = 0, start = 0, finish = 0, deadline = 0, walker = 0, interference = 0;
     int kept = 0;
     std::vector<int64_t> span_start, span_end;
 };
@@ -149,15 +160,16 @@ struct PairResult {
 class Ledger {
 public:
     explicit Ledger(bool release_rule = true) : release_rule_(release_rule) {}
-    PairResult pair(int j, const std::vector<Charge> &spans);
+    PairResult pair(int j, const Work &work, const std::vector<Charge> &spans);
     bool overflow = false;
     int64_t first_line = 0;
 
 private:
     bool release_rule_;
-    int64_t pipeline_[4] = {0, 0, 0, 0};
-    int64_t bus_ = 0;
-    std::vector<int64_t> finish_;
+    int64_t pipeline_[4] = {start_ticks, start_ticks, start_ticks, start_ticks};
+    int64_t walker_ = start_ticks;
+    // fetched_[3i + d]: words of pair i's kept spans that end after the earliest start of pair i + d + 1
+    std::vector<int64_t> finish_, kept_, fetched_;
 };
 
 // Span pipeline

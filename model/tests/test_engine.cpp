@@ -267,7 +267,7 @@ std::vector<uint32_t> eviction_list(int late_sy)
 }
 
 // Ledger lines of capture 0: pair J pipeline K release R free F start S finish F deadline D
-// kept N dropped M, then span J LINE START END DEADLINE DROPPED WORDS
+// kept N dropped M walker W interference I, then span J LINE START END DEADLINE DROPPED WORDS
 void ledger_lines(const std::string &dir, std::vector<std::vector<std::string>> &pair_lines,
                   std::vector<std::vector<std::string>> &span_lines)
 {
@@ -557,8 +557,8 @@ MTEST(group, time_overflow_frame)
         const std::vector<std::string> &fields = pair_lines[j];
         const ref::PairResult &expected_pair = frame.pairs[j];
         std::string at = "ledger pair " + std::to_string(j);
-        CHECK_EQ_AT(fields.size(), 18u, at);
-        if (fields.size() != 18)
+        CHECK_EQ_AT(fields.size(), 22u, at);
+        if (fields.size() != 22)
             continue;
         CHECK_EQ_AT(std::stoll(fields[1]), static_cast<int64_t>(j), at);
         CHECK_EQ_AT(std::stoll(fields[3]), static_cast<int64_t>(j % 4), at);
@@ -569,6 +569,8 @@ MTEST(group, time_overflow_frame)
         CHECK_EQ_AT(std::stoll(fields[13]), expected_pair.deadline, at);
         CHECK_EQ_AT(std::stoll(fields[15]), static_cast<int64_t>(expected_pair.kept), at);
         CHECK_EQ_AT(std::stoll(fields[17]), static_cast<int64_t>(frame.charges[j].size()) - expected_pair.kept, at);
+        CHECK_EQ_AT(std::stoll(fields[19]), expected_pair.walker, at);
+        CHECK_EQ_AT(std::stoll(fields[21]), expected_pair.interference, at);
     }
     size_t index = 0;
     for (size_t j = 0; j < frame.pairs.size(); ++j) {

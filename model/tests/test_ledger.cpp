@@ -51,7 +51,7 @@ struct Run {
 
 // Charge a whole frame through the model and the reference, comparing every pair and span
 Run compare_frame(const std::vector<std::vector<ref::Span>> &pairs, const std::string &context,
-                  bool release_rule = true)
+                  bool release_rule = true, const std::vector<ref::Work> *works = nullptr)
 {
     model::Ledger ledger;
     ledger.begin_frame();
@@ -64,10 +64,17 @@ Run compare_frame(const std::vector<std::vector<ref::Span>> &pairs, const std::s
             spans.push_back(to_model(span));
             charges.push_back(ref::Charge{span.y, span.x_end - span.x_first, ref::span_words(span)});
         }
+        ref::Work work = works ? (*works)[j] : ref::Work();
+        model::WalkCounts counts;
+        counts.carry = static_cast<int>(work.carry);
+        counts.first_line = static_cast<int>(work.first);
+        counts.loaded = static_cast<int>(work.loaded);
+        counts.refused = static_cast<int>(work.refused);
+        counts.union_entries = static_cast<int>(work.united);
         model::LedgerPair summary;
         std::vector<model::LedgerSpan> detail;
-        int kept = ledger.charge_pair(static_cast<int>(j), spans, summary, &detail);
-        ref::PairResult expected_pair = expected.pair(static_cast<int>(j), charges);
+        int kept = ledger.charge_pair(static_cast<int>(j), counts, spans, summary, &detail);
+        ref::PairResult expected_pair = expected.pair(static_cast<int>(j), work, charges);
         run.expected.push_back(expected_pair);
         std::string at = context + " pair " + std::to_string(j);
         CHECK_EQ_AT(kept, expected_pair.kept, at);
@@ -78,6 +85,8 @@ Run compare_frame(const std::vector<std::vector<ref::Span>> &pairs, const std::s
         CHECK_EQ_AT(summary.start, expected_pair.start, at);
         CHECK_EQ_AT(summary.finish, expected_pair.finish, at);
         CHECK_EQ_AT(summary.deadline, expected_pair.deadline, at);
+        CHECK_EQ_AT(summary.walker, expected_pair.walker, at);
+        CHECK_EQ_AT(summary.interference, expected_pair.interference, at);
         CHECK_EQ_AT(summary.kept, expected_pair.kept, at);
         CHECK_EQ_AT(summary.dropped, static_cast<int>(spans.size()) - expected_pair.kept, at);
         CHECK_EQ_AT(detail.size(), spans.size(), at);
@@ -105,25 +114,68 @@ Run compare_frame(const std::vector<std::vector<ref::Span>> &pairs, const std::s
 
 MTEST(group, ledger_hand)
 {
-    // Pair 0 on pipeline 0: 100 pixels and 65 words end at 116 * 50 = 5800, 700 untextured
-    // pixels end at 5800 + 716 * 50 = 41600; F_0 = 46600. Pair 1 starts at 0 on pipeline 1.
-    // Empty pairs 2 and 3 still add the latency: F = 5000. Pair 4 waits for the post-processing
-    // copy of pair 0: free_4 = max(F_0, 0) + 3 * 81600 = 291400. D_j = (2j + 31) T - 163200.
+    // Every pair has the walker's fixed 96 cycles (4800 ticks) after START_TICKS = 80000, so
+    // W = 84800, 89600, 94400, 99200, 104000 and pairs 0 to 3 start at W. I_j is 2560 plus
+    // 40 * (words + 64) for each of pairs j - 1 to j - 3 that finishes after S_j, counting the
+    // words of its spans that end after that pair's earliest start (0 here). Pair 0 fetches 65
+    // words, pair 1 40. Pair 0: 100 pixels and 700 untextured pixels from 84800 + 2560 end at
+    // 87360 + 5800 + 35800 = 128960, F_0 = 133960. Pair 1: I_1 = 2560 + 5160, F_1 = 108120.
+    // Pairs 2 and 3 are empty: I_2 = 2560 + 4160 + 5160, I_3 = I_2 + 2560. Pair 4 waits for
+    // the post-processing copy of pair 0: free_4 = 133960 + 3 * 81600 = 378760, and no older
+    // pair is still running then. D_j = (2j + 31) T - 163200.
     std::vector<std::vector<ref::Span>> pairs(5);
     pairs[0] = {sampled_span(0, 1), flat_span(1, 0, 700)};
     pairs[1] = {sampled_span(2, 2)};
     pairs[4] = {sampled_span(8, 3)};
     Run run = compare_frame(pairs, "hand");
-    const int64_t starts[5] = {0, 0, 0, 0, 291400};
-    const int64_t finishes[5] = {46600, 10800, 5000, 5000, 302200};
+    const int64_t starts[5] = {84800, 89600, 94400, 99200, 378760};
+    const int64_t interference[5] = {2560, 7720, 11880, 14440, 2560};
+    const int64_t finishes[5] = {133960, 108120, 111280, 118640, 392120};
     const int64_t deadlines[5] = {4256160, 4541280, 4826400, 5111520, 5396640};
     for (int j = 0; j < 5; ++j) {
         CHECK_EQ_AT(run.expected[j].start, starts[j], "pair " + std::to_string(j));
+        CHECK_EQ_AT(run.expected[j].interference, interference[j], "pair " + std::to_string(j));
         CHECK_EQ_AT(run.expected[j].finish, finishes[j], "pair " + std::to_string(j));
         CHECK_EQ_AT(run.expected[j].deadline, deadlines[j], "pair " + std::to_string(j));
     }
-    CHECK_EQ(run.expected[0].span_end[1], 41600);
-    CHECK_EQ(run.expected[4].free, 291400);
+    CHECK_EQ(run.expected[0].span_end[1], 128960);
+    CHECK_EQ(run.expected[4].free, 378760);
+}
+
+MTEST(group, ledger_walker_and_queue)
+{
+    // A pair with 40 carried, 40 first-line, 100 loaded, 20 refused and 120 union entries costs
+    // 96 + 240 + 11300 + 920 + 4320 = 16876 walker cycles, 843800 ticks after START_TICKS.
+    // Pair 1 then starts behind the walker even though its own work is one span.
+    std::vector<std::vector<ref::Span>> pairs(9);
+    std::vector<ref::Work> works(9);
+    works[0] = ref::Work{40, 40, 100, 20, 120};
+    pairs[0] = {flat_span(0, 0, 800)};
+    pairs[1] = {flat_span(2, 0, 10)};
+    Run run = compare_frame(pairs, "walker", true, &works);
+    CHECK_EQ(run.expected[0].walker, 80000 + 843800);
+    CHECK_EQ(run.expected[0].start, 923800);
+    CHECK_EQ(run.expected[1].walker, 923800 + 4800);
+    CHECK_EQ(run.expected[1].start, 928600);
+
+    // Pair 4 keeps 200 spans, so pair 8 with 46 union entries needs 200 + 92 + 2 = 294 items
+    // and waits for pipeline 0 to finish pair 4. With 45 entries (292 items) it does not.
+    for (int fits = 0; fits < 2; ++fits) {
+        std::vector<std::vector<ref::Span>> queued(9);
+        std::vector<ref::Work> queued_work(9);
+        for (int n = 0; n < 200; ++n)
+            queued[4].push_back(flat_span(8, 0, 1));
+        queued_work[8].united = fits ? 45 : 46;
+        queued[8] = {flat_span(16, 0, 1)};
+        Run walk = compare_frame(queued, fits ? "queue fits" : "queue full", true, &queued_work);
+        int64_t before = walk.expected[7].walker;
+        int64_t cost = 50 * ref::walker_cycles(queued_work[8]);
+        if (fits)
+            CHECK_EQ(walk.expected[8].walker, before + cost);
+        else
+            CHECK_EQ(walk.expected[8].walker, walk.expected[4].finish + cost);
+        CHECK_EQ(walk.expected[4].kept, 200);
+    }
 }
 
 MTEST(group, ledger_release_and_deadline)
@@ -138,15 +190,15 @@ MTEST(group, ledger_release_and_deadline)
     CHECK_EQ(run.expected[16].release, 34 * T);
     CHECK_EQ(run.expected[16].start, 34 * T);
 
-    // One pair of 128 full lines on each line: 256 * 816 * 50 ticks is more than D_0, so pair 0
-    // drops from span 104 on, which is record 52 on line 0
+    // One pair of 128 full lines on each line: 256 * 816 * 50 ticks is more than D_0, so pair 0,
+    // which starts at 84800 + 2560, drops from span 102 on, which is record 51 on line 0
     std::vector<std::vector<ref::Span>> heavy(1);
     for (int r = 0; r < 128; ++r) {
         heavy[0].push_back(flat_span(0, 0, 800));
         heavy[0].push_back(flat_span(1, 0, 800));
     }
     Run overload = compare_frame(heavy, "pair 0 overload");
-    CHECK_EQ(overload.expected[0].kept, 104);
+    CHECK_EQ(overload.expected[0].kept, 102);
     CHECK_EQ(overload.overflow, true);
     CHECK_EQ(overload.first_line, 0);
 }
@@ -159,8 +211,15 @@ MTEST(group, ledger_random)
         int pairs_count = (trial % 4 == 0) ? 24 : 240;
         int load = static_cast<int>(random() % 6);
         std::vector<std::vector<ref::Span>> pairs(pairs_count);
+        std::vector<ref::Work> works(pairs_count);
         for (int j = 0; j < pairs_count; ++j) {
             int spans = static_cast<int>(random() % (1 + load * 12));
+            ref::Work &work = works[j];
+            work.carry = static_cast<int64_t>(random() % (1 + load * 8));
+            work.first = static_cast<int64_t>(random() % (1 + load * 8));
+            work.loaded = static_cast<int64_t>(random() % (1 + load * 2));
+            work.refused = static_cast<int64_t>(random() % 3 == 0 ? random() % 20 : 0);
+            work.united = (spans + 1) / 2 + static_cast<int64_t>(random() % (1 + load * 30));
             for (int k = 0; k < spans; ++k) {
                 int64_t y = 2 * j + static_cast<int64_t>(random() & 1);
                 int64_t x = random() % 800;
@@ -178,7 +237,7 @@ MTEST(group, ledger_random)
                 }
             }
         }
-        Run run = compare_frame(pairs, "frame " + std::to_string(trial));
+        Run run = compare_frame(pairs, "frame " + std::to_string(trial), true, &works);
         overflowing += run.overflow;
     }
     note("frames with a time overflow: " + std::to_string(overflowing) + " of 200");
@@ -188,9 +247,10 @@ MTEST(group, ledger_random)
 MTEST(group, ledger_cache_lead_clamp)
 {
     // Lines 0 to 239 cost a tenth of a line period (269 pixels, 285 * 50 = 14250 ticks), later
-    // lines about three periods of texel bus (two spans of about 5,346 words each). Without the
-    // release term the ledger starts line 240 as soon as the line buffers allow, about eight
-    // periods ahead of the panel'span release of line 208.
+    // lines twelve full textured spans each. A pair then takes 24 * 40800 ticks of its pipeline
+    // and 3 * 24 * 800 words of interference, about 23 periods every 8 periods. Without the
+    // release term the ledger starts line 240 as soon as the line buffers allow, well ahead of
+    // the panel's release of line 208.
     std::vector<std::vector<ref::Span>> pairs(240);
     for (int j = 0; j < 240; ++j) {
         for (int half = 0; half < 2; ++half) {
@@ -198,8 +258,8 @@ MTEST(group, ledger_cache_lead_clamp)
             if (y < 240) {
                 pairs[j].push_back(flat_span(y, 0, 269));
             } else {
-                pairs[j].push_back(heavy_span(y, 5346));
-                pairs[j].push_back(heavy_span(y, 5346));
+                for (int n = 0; n < 12; ++n)
+                    pairs[j].push_back(heavy_span(y, 5346));
             }
         }
     }
@@ -210,7 +270,7 @@ MTEST(group, ledger_cache_lead_clamp)
         std::vector<ref::Charge> charges;
         for (const ref::Span &span : pairs[j])
             charges.push_back(ref::Charge{span.y, span.x_end - span.x_first, ref::span_words(span)});
-        ref::PairResult result = unclamped.pair(j, charges);
+        ref::PairResult result = unclamped.pair(j, ref::Work(), charges);
         if (j == 120)
             unclamped_start = result.start;
     }

@@ -136,10 +136,17 @@ void compare_walk(const std::vector<uint32_t> &list, int lines, const std::strin
     for (int j = 0; j < lines / 2; ++j) {
         std::vector<model::Span> spans;
         std::vector<int32_t> records;
-        walker.walk_pair(j, spans, &records);
+        model::WalkCounts counts;
+        walker.walk_pair(j, spans, &records, &counts);
         std::vector<ref::Emitted> expected;
-        active.pair(j, expected);
+        ref::Work work;
+        active.pair(j, expected, &work);
         std::string at = context + " pair " + std::to_string(j);
+        CHECK_EQ_AT(counts.carry, work.carry, at + " carry list");
+        CHECK_EQ_AT(counts.first_line, work.first, at + " first-line list");
+        CHECK_EQ_AT(counts.loaded, work.loaded, at + " records loaded");
+        CHECK_EQ_AT(counts.refused, work.refused, at + " records refused");
+        CHECK_EQ_AT(counts.union_entries, work.united, at + " union list");
         CHECK_EQ_AT(spans.size(), expected.size(), at);
         CHECK_EQ_AT(records.size(), spans.size(), at);
         for (size_t k = 0; k < spans.size() && k < expected.size(); ++k) {
