@@ -715,19 +715,21 @@ Then, for each span of the pair in emission order::
 ``L_(j+d)`` is computed with the finish times of pairs up to ``j - 1`` only,
 which are all that it needs. ``F_j`` and the new ``P[k]`` are the last
 ``start`` plus ``LATENCY_TICKS``, so a pair without a kept span still
-finishes at ``S_j + I_j + LATENCY_TICKS``. A drop sets the time-overflow bit and, if it was clear,
-loads the time-first-line register with the line of the first dropped span.
+finishes at ``S_j + I_j + LATENCY_TICKS``. A drop sets the time-overflow
+bit and, if it was clear, loads the time-first-line register with the line
+of the first dropped span.
 The slack of a kept span is ``D_j - end - LATENCY_TICKS``.
 
 Bound on real time
 ~~~~~~~~~~~~~~~~~~
 
 The claim is that for every pair ``j`` of a frame the walker has committed
-the pair end item of pair ``j`` by ``W`` as charged for ``j``, and pipeline
-``k`` has written the last pixel of every kept span of pair ``j`` into its
-line buffer by ``F_j``. Post then has line ``2j + 1`` in the color cache
-before the panel reads line ``2j``, so the cache never underflows on a pair
-that the ledger accepts. The proof is by induction over the pairs in order,
+the pair end item of pair ``j`` by ``W`` as charged for ``j``, pipeline
+``k`` has issued every fragment of each kept span by the span's ``end``,
+and it has written the last pixel of the pair into its line buffer by
+``F_j``. Post then writes lines ``2j`` and ``2j + 1`` into the color cache
+before the panel reads them (step 8), so the cache never underflows on a
+pair that the ledger accepts. The proof is by induction over the pairs in order,
 and every step below names the mechanism that it rests on. Real times are
 measured from the same render frame start as the ledger.
 
@@ -739,10 +741,11 @@ measured from the same render frame start as the ledger.
    ``sync_bit`` (3 cycles) and the walker pulses ``frame_flush``. The span
    pipeline then holds its entry until stages 1 to 18 are empty (18 cycles)
    and clears 1,024 tags. The sum is 1,570 cycles, within ``START_TICKS``,
-   so no pipeline issues and the walker reads no list word before
-   ``START_TICKS``. This step assumes that the walk of the previous frame
-   has ended by the frame start, as it has whenever every pair of that
-   frame finished before its own deadline.
+   so by ``START_TICKS`` the walker has started pair 0 and every pipeline
+   can take spans. This step assumes that the walk of the previous frame
+   has ended by the frame start. The ledger does not check that: a frame
+   whose last pairs keep no span is not tested against a deadline, and a
+   late walk of it leaves the next frame outside the claim.
 
 2. Walker. The sequencer of ``walker_list`` spends 3 cycles on every entry
    that it takes from the held order list (``Q_DECIDE``, ``Q_OLD_WAIT``,
@@ -822,11 +825,11 @@ measured from the same render frame start as the ledger.
 7. Finish. From ``S_j`` the pair needs its pixel cycles and span overheads,
    which the ``end`` chain counts, plus the stalls of step 5, which ``I_j``
    counts, so every fragment of a kept span has issued by its ``end``.
-   ``START_LIMIT`` binds only on a pair that can keep no span. After the last fragment issues it reaches the head within 48
-   cycles and leaves H6 seven cycles later, within ``LATENCY_TICKS``. The
-   older words that delay the drain are among those of step 6 and are
-   counted once. So the pair's last pixel is in the line buffer by
-   ``F_j``.
+   ``START_LIMIT`` binds only on a pair that can keep no span. After the
+   last fragment issues it reaches the head within 48 cycles and leaves H6
+   seven cycles later, within ``LATENCY_TICKS``. The older words that delay
+   the drain are among those of step 6 and are counted once. So the pair's
+   last pixel is in the line buffer by ``F_j``.
 
 8. Post and deadline. ``free_j`` is the time at which post has copied the
    pair that used the same line buffers out of the pipeline. Post copies

@@ -90,15 +90,16 @@ Sequence per pair
 
 For pair ``j`` the sequencer runs the steps below in order.
 
-1. A begin item goes to the ledger, which computes the earliest start and
-   the deadline of the pair.
-2. The first-line pass merges the carry list with bucket ``2j`` in record
+1. The first-line pass merges the carry list with bucket ``2j`` in record
    order into the first-line list. Entries past the 128th are evicted, and
    bucket records past it are refused, for which only the link word is read.
-3. The second-line pass merges the first-line list with bucket ``2j + 1``
+2. The second-line pass merges the first-line list with bucket ``2j + 1``
    into the union list. An entry whose last line is ``2j``, or that is
    evicted on line ``2j + 1``, stays in the union list with its second-line
    flag clear, so that it keeps its span on line ``2j``.
+3. A begin item goes to the ledger with the walker's charge of the pair
+   (``walk_cycles``) and the size of the union list. The ledger computes the
+   earliest start, the interference and the deadline of the pair.
 4. Emission reads the union list in record order. Each record is copied
    from the record store into the record buffer and handed to setup with
    its two line flags. Entries active on line ``2j + 1`` with
@@ -146,10 +147,26 @@ Each span enters a 15-stage charge pipeline twice, once for ``x_first``
 and once for ``x_end - 1``. The stages clamp q, u and v, count the leading
 zeros, read the seed table (``RT``), apply the two reciprocal products,
 multiply u and v by ``r`` and shift them down to block coordinates. The
-word count saturates at ``2^22 - 1``. Because ``40 * 2^22`` ticks exceed the
-latest deadline of any pair, the saturation never changes a decision. The
-time keeper then runs the start, deadline and drop rules of the
-specification in 32-bit ticks, one item every seven cycles at most.
+word count saturates at ``2^22 - 1``, which changes nothing because only
+``min(w_s, len_s)`` is used.
+
+The sequencer counts the pair's charge ``A_j`` in ``walk_cycles`` as it
+works: ``PAIR_CYCLES`` at the start of the pair, ``MERGE_CYCLES`` for every
+entry taken from the held order list in either pass, ``LOAD_CYCLES`` or
+``REFUSE_CYCLES`` for every bucket record, and ``EMIT_CYCLES`` per union
+entry when the second pass has drained. The count needs 20 bits, because a
+list has at most 4,096 records.
+
+The time keeper runs the rules of the specification in 32-bit ticks. A
+begin item takes eleven cycles (walker time, pipeline start, the earliest
+starts of the next three pairs, the three overlap tests and the
+interference sum), a span four and an end item one. The ledger therefore
+takes a new item at most every seven cycles, and twelve after a begin item.
+It keeps the finish times of the last four pairs and the latest finish of
+all older ones, the kept span count of the last pair of every pipeline, and
+three late word counts for each of the last three pairs, held as ticks
+(``40 * V_i[d]``). No value can wrap, because every start is capped at
+``START_LIMIT`` and a pair adds at most 2.5 x 10^7 ticks of interference.
 
 Span queues
 ~~~~~~~~~~~
@@ -184,25 +201,31 @@ Cycle budget
 ~~~~~~~~~~~~
 
 A pair has two line periods, 5,702 render cycles. The walker spends them as
-follows:
+follows, and the ledger charges each item at the bound in the last column:
 
-* each merge pass takes three cycles per carried entry and a few to start,
-  because the compares run from the held order-list entry,
-* each record loaded from a bucket takes its 24 list words at the rate the
-  list port grants them, and a refused record one list round trip,
-* setup takes 15 cycles for a non-empty span and 9 for an empty one, and
-  the record buffer is refilled (12 cycles) while setup works,
-* the pair ends with about 40 cycles for the ledger and the pair end item.
+==========================  ==============================================  ======
+Work                        Cycles                                          Charge
+==========================  ==============================================  ======
+entry of a held order list  ``Q_DECIDE``, ``Q_OLD_WAIT``, ``Q_OLD_TAKE``    3
+bucket record loaded        decision, 24 list reads at one per four memory  113
+                            cycles (70), one round trip (40), ``Q_LINK``
+bucket record refused       decision, one list read, one round trip         46
+union entry                 four order-list states and a handshake, setup   36
+                            of two lines at 15 cycles each, the ledger and
+                            the writer behind them
+fixed per pair              two head reads, two drains, begin and end       96
+                            tokens, the last decision, the pair end item
+==========================  ==============================================  ======
 
-With 128 records active on both lines of a pair this comes to about 4,700
-cycles. The overflow case of the unit test (219 spans and 128 active records
-per pair) took 109,887 cycles for its 24 pairs, about 4,580 per pair, until
-the last item had left the queues (``unit-walker``, Verilator, seed 1, with
-the compares of run 04). A line
-on which many records start costs 24 cycles per record on top, so a bucket
-of 128 records takes 3,072 cycles by itself. The walker's own time is not
-part of the ledger, which assumes that spans reach the pipelines as fast as
-they can take them.
+The list rate assumes that the geometry port writes without pause, so that
+the sequencer alternates the ports with a deselect cycle between them.
+Without geometry traffic a loaded record takes 24 cycles, so a bucket of
+128 records takes 3,072 cycles where the ledger charges 14,464. With 128
+records active on both lines of a pair the walker takes about 4,700 cycles.
+The overflow case of the unit test (219 spans and 128 active records per
+pair) took 109,887 cycles for its 24 pairs, about 4,580 per pair, until the
+last item had left the queues (``unit-walker``, Verilator, seed 1, with the
+compares of run 04).
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -268,8 +291,9 @@ pulse and the frame report. The vector sets are:
 * ``tb/unit/walker_ref.py``, which sets up triangles in screen space with
   the rules of the specification and runs eleven frames: no list, a plain
   list, redraws, more than 128 active records with late low-index records
-  that evict, a ledger drop, a frame start in mid-frame, a soft reset in
-  mid-frame and one while the log is applied,
+  that evict, a ledger drop (seventy triangles as wide as the panel on
+  lines 10 to 17, dropped from line 11), a frame start in mid-frame, a soft
+  reset in mid-frame and one while the log is applied,
 * the bit-exact model on the host scripts in ``tests/cases/walker``
   (written by ``tb/unit/walker_scene.py``), whose dumped records are loaded
   into the list SRAM and whose dumped spans are the expected items.

@@ -199,6 +199,8 @@ module walker #(
   logic         token_ready;
   logic [1:0]   token_kind;
   logic [7:0]   pair;
+  logic [19:0]  walk_cycles;
+  logic [8:0]   union_entries;
   logic         ledger_busy;
   logic         pair_end_request;
   logic         pair_end_done;
@@ -232,6 +234,8 @@ module walker #(
     .token_ready      (token_ready),
     .token_kind       (token_kind),
     .pair             (pair),
+    .walk_cycles      (walk_cycles),
+    .union_entries    (union_entries),
     .ledger_busy      (ledger_busy),
     .pair_end_request (pair_end_request),
     .pair_end_done    (pair_end_done),
@@ -285,6 +289,8 @@ module walker #(
     .in_ready       (ledger_ready),
     .in_kind        (token_valid ? token_kind : 2'd0),
     .in_pair        (pair),
+    .in_walk_cycles (walk_cycles),
+    .in_union       (union_entries),
     .in_line        (span_item[8:0]),
     .in_length      (span_item[28:19] - span_item[18:9]),
     .in_format      (span_item[46:45]),

@@ -9,6 +9,8 @@ module walker_ledger (
   output logic        in_ready,
   input  logic [1:0]  in_kind,
   input  logic [7:0]  in_pair,
+  input  logic [19:0] in_walk_cycles,
+  input  logic [8:0]  in_union,
   input  logic [8:0]  in_line,
   input  logic [9:0]  in_length,
   input  logic [1:0]  in_format,
@@ -33,7 +35,13 @@ module walker_ledger (
   localparam logic [31:0] LINE_TICKS    = 32'd142560;
   localparam logic [31:0] PP_TICKS      = 32'd81600;
   localparam logic [31:0] LATENCY_TICKS = 32'd5000;
+  localparam logic [31:0] START_TICKS   = 32'd80000;
+  localparam logic [31:0] WINDOW_TICKS  = 32'd2560;
+  localparam logic [31:0] FLIGHT_TICKS  = 32'd2560;
+  localparam logic [31:0] START_LIMIT   = 32'h4000_0000;
+  localparam int          QUEUE_ITEMS   = 292;
   localparam int          SPACING       = 7;
+  localparam int          BEGIN_SPACING = 12;
   localparam int          DEPTH         = 15;
 
   // Textured flag and the log2 block width and height of a format
@@ -64,8 +72,9 @@ module walker_ledger (
       clamp_uv = whole[23:0];
   endfunction
 
-  // Take one item every few cycles
-  logic [2:0]  gap;
+  // Take one item every few cycles, and a begin item's successor later,
+  // because the time keeper needs eleven cycles for a begin item
+  logic [3:0]  gap;
   logic        second_slot;
   logic [23:0] hold_q;
   logic [23:0] hold_u;
@@ -79,21 +88,21 @@ module walker_ledger (
   logic [23:0] slot_v;
   logic [4:0]  slot_shape;
 
-  assign in_ready = (gap == 3'd0);
+  assign in_ready = (gap == 4'd0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      gap         <= 3'd0;
+      gap         <= 4'd0;
       second_slot <= 1'b0;
     end else if (clear) begin
-      gap         <= 3'd0;
+      gap         <= 4'd0;
       second_slot <= 1'b0;
     end else begin
       second_slot <= in_valid && in_ready;
       if (in_valid && in_ready)
-        gap <= 3'(SPACING - 1);
-      else if (gap != 3'd0)
-        gap <= gap - 3'd1;
+        gap <= (in_kind == KIND_BEGIN) ? 4'(BEGIN_SPACING - 1) : 4'(SPACING - 1);
+      else if (gap != 4'd0)
+        gap <= gap - 4'd1;
     end
   end
 
@@ -118,6 +127,8 @@ module walker_ledger (
   logic [7:0] meta_pair [4];
   logic [8:0] meta_line [4];
   logic [9:0] meta_length [4];
+  logic [19:0] meta_walk [4];
+  logic [8:0] meta_union [4];
   logic [1:0] meta_write;
   logic [1:0] meta_read;
 
@@ -137,6 +148,8 @@ module walker_ledger (
       meta_pair[meta_write]   <= in_pair;
       meta_line[meta_write]   <= in_line;
       meta_length[meta_write] <= in_length;
+      meta_walk[meta_write]   <= in_walk_cycles;
+      meta_union[meta_write]  <= in_union;
     end
   end
 
@@ -379,37 +392,63 @@ module walker_ledger (
 
   // Time keeper
   typedef enum logic [3:0] {
-    T_IDLE, T_BEGIN1, T_BEGIN2, T_BEGIN3, T_BEGIN4, T_SPAN1, T_SPAN2, T_SPAN3, T_SPAN4
+    T_IDLE, T_BEGIN1, T_BEGIN2, T_BEGIN3, T_BEGIN4, T_BEGIN5, T_BEGIN6, T_BEGIN7, T_BEGIN8,
+    T_BEGIN9, T_BEGIN10, T_SPAN1, T_SPAN2, T_SPAN3
   } time_state_t;
 
   time_state_t time_state;
   logic [31:0] pipe_free [4];
+  logic [8:0]  pipe_kept [4];
   logic [31:0] finish_history [5];
-  logic [31:0] bus_free;
+  logic [31:0] late_first [3];
+  logic [31:0] late_second [3];
+  logic [31:0] late_third [3];
+  logic [31:0] late_sum [3];
+  logic [31:0] soonest [3];
+  logic [31:0] next_release [3];
+  logic [31:0] next_free [3];
+  logic [31:0] walk_free;
+  logic [31:0] walk_base;
+  logic [31:0] walk_ticks;
   logic [31:0] start;
-  logic [31:0] pair_start;
   logic [31:0] limit;
   logic [31:0] pair_base;
   logic [1:0]  pipe;
   logic [7:0]  pair;
   logic        pair_dropped;
+  logic [8:0]  pair_kept;
   logic [8:0]  item_line;
+  logic [19:0] item_walk;
+  logic [8:0]  item_union;
   logic [31:0] pixel_ticks;
-  logic [31:0] word_ticks;
-  logic [31:0] later;
-  logic [31:0] pixel_end;
-  logic [31:0] bus_end;
+  logic [9:0]  fetch_words;
+  logic [31:0] fetch_ticks;
   logic [31:0] span_end;
+  logic [2:0]  span_late;
   logic [31:0] release_time;
   logic [31:0] recycle_time;
   logic [31:0] free_time;
+  logic [31:0] queue_time;
+  logic        queue_fits;
+  logic [31:0] older_4;
+  logic [31:0] older_3;
+  logic [31:0] older_2;
+  logic [31:0] older_1;
+  logic [2:0]  overlap;
+  logic [31:0] part_first;
+  logic [31:0] part_second;
+  logic [31:0] part_third;
 
   logic [31:0] length_ticks;
-  logic [31:0] words_ticks;
+  logic [9:0]  length_words;
 
   assign length_ticks = 32'({meta_length[meta_read], 5'd0}) + 32'({meta_length[meta_read], 4'd0})
                       + 32'({meta_length[meta_read], 1'b0}) + 32'd800;
-  assign words_ticks  = 32'({s14_words, 5'd0}) + 32'({s14_words, 3'd0});
+  assign length_words = (s14_words < 22'(meta_length[meta_read])) ? s14_words[9:0] : meta_length[meta_read];
+
+  function automatic logic [31:0] later_of(input logic [31:0] a, input logic [31:0] b);
+    later_of = (a > b) ? a : b;
+  endfunction
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -420,12 +459,19 @@ module walker_ledger (
       time_line      <= 9'd0;
       pair_dropped   <= 1'b0;
       pair_base      <= 32'd0;
-      bus_free       <= 32'd0;
+      walk_free      <= START_TICKS;
       start          <= 32'd0;
-      for (int i = 0; i < 4; i++)
-        pipe_free[i] <= 32'd0;
+      for (int i = 0; i < 4; i++) begin
+        pipe_free[i] <= START_TICKS;
+        pipe_kept[i] <= 9'd0;
+      end
       for (int i = 0; i < 5; i++)
         finish_history[i] <= 32'd0;
+      for (int i = 0; i < 3; i++) begin
+        late_first[i]  <= 32'd0;
+        late_second[i] <= 32'd0;
+        late_third[i]  <= 32'd0;
+      end
     end else if (clear) begin
       time_state     <= T_IDLE;
       decision_valid <= 1'b0;
@@ -433,12 +479,19 @@ module walker_ledger (
       time_line      <= 9'd0;
       pair_dropped   <= 1'b0;
       pair_base      <= 32'd0;
-      bus_free       <= 32'd0;
+      walk_free      <= START_TICKS;
       start          <= 32'd0;
-      for (int i = 0; i < 4; i++)
-        pipe_free[i] <= 32'd0;
+      for (int i = 0; i < 4; i++) begin
+        pipe_free[i] <= START_TICKS;
+        pipe_kept[i] <= 9'd0;
+      end
       for (int i = 0; i < 5; i++)
         finish_history[i] <= 32'd0;
+      for (int i = 0; i < 3; i++) begin
+        late_first[i]  <= 32'd0;
+        late_second[i] <= 32'd0;
+        late_third[i]  <= 32'd0;
+      end
     end else begin
       decision_valid <= 1'b0;
       case (time_state)
@@ -449,24 +502,36 @@ module walker_ledger (
               KIND_BEGIN: begin
                 pair         <= meta_pair[meta_read];
                 pipe         <= meta_pair[meta_read][1:0];
+                item_walk    <= meta_walk[meta_read];
+                item_union   <= meta_union[meta_read];
                 pair_dropped <= 1'b0;
                 time_state   <= T_BEGIN1;
               end
               KIND_END: begin
                 pipe_free[pipe]   <= start + LATENCY_TICKS;
+                pipe_kept[pipe]   <= pair_kept;
                 finish_history[0] <= start + LATENCY_TICKS;
                 for (int i = 1; i < 4; i++)
                   finish_history[i] <= finish_history[i-1];
 
                 // Keep the oldest slot as the latest finish of every older
                 // pair, because post copies pairs out strictly in order
-                finish_history[4] <= (finish_history[3] > finish_history[4]) ? finish_history[3]
-                                                                             : finish_history[4];
-                pair_base <= pair_base + 32'd2 * LINE_TICKS;
+                finish_history[4] <= later_of(finish_history[3], finish_history[4]);
+
+                // Shift the late word counts of the last three pairs
+                late_first[0]  <= late_sum[0];
+                late_second[0] <= late_sum[1];
+                late_third[0]  <= late_sum[2];
+                for (int i = 1; i < 3; i++) begin
+                  late_first[i]  <= late_first[i-1];
+                  late_second[i] <= late_second[i-1];
+                  late_third[i]  <= late_third[i-1];
+                end
+                pair_base   <= pair_base + 32'd2 * LINE_TICKS;
               end
               default: begin
                 pixel_ticks <= length_ticks;
-                word_ticks  <= words_ticks;
+                fetch_words <= length_words;
                 if (pair_dropped) begin
                   decision_valid <= 1'b1;
                   decision_keep  <= 1'b0;
@@ -478,51 +543,95 @@ module walker_ledger (
           end
         end
 
-        // Earliest start of the pair: pipeline free, cache slot released,
-        // line buffers copied out; and its deadline
+        // Earliest start of the pair: walker done, pipeline free, cache slot
+        // released, line buffers copied out; and its deadline
         T_BEGIN1: begin
           release_time <= (pair >= 8'd16) ? pair_base + 32'd2 * LINE_TICKS : 32'd0;
           recycle_time <= pair_base - 32'd8 * LINE_TICKS;
-          later        <= (finish_history[3] > finish_history[4]) ? finish_history[3] : finish_history[4];
+          older_4      <= later_of(finish_history[3], finish_history[4]);
           limit        <= pair_base + 32'd31 * LINE_TICKS - 32'd2 * PP_TICKS - LATENCY_TICKS;
+          walk_ticks   <= 32'({item_walk, 5'd0}) + 32'({item_walk, 4'd0}) + 32'({item_walk, 1'b0});
+          queue_fits   <= 11'(pipe_kept[pipe]) + 11'({item_union, 1'b0}) + 11'd2 <= 11'(QUEUE_ITEMS);
           time_state   <= T_BEGIN2;
         end
         T_BEGIN2: begin
-          free_time  <= (later > recycle_time) ? later : recycle_time;
-          start      <= (release_time > pipe_free[pipe]) ? release_time : pipe_free[pipe];
+          free_time  <= later_of(older_4, recycle_time);
+          start      <= later_of(release_time, pipe_free[pipe]);
+          queue_time <= queue_fits ? finish_history[4] : pipe_free[pipe];
+          older_3    <= later_of(finish_history[2], older_4);
           time_state <= T_BEGIN3;
         end
         T_BEGIN3: begin
           free_time  <= (pair < 8'd4) ? 32'd0 : free_time + 32'd3 * PP_TICKS;
+          walk_base  <= later_of(walk_free, queue_time);
+          older_2    <= later_of(finish_history[1], older_3);
           time_state <= T_BEGIN4;
         end
         T_BEGIN4: begin
-          start      <= (free_time > start) ? free_time : start;
-          pair_start <= (free_time > start) ? free_time : start;
+          walk_free  <= walk_base + walk_ticks;
+          start      <= later_of(start, free_time);
+          older_1    <= later_of(finish_history[0], older_2);
+          time_state <= T_BEGIN5;
+        end
+
+        // Earliest starts of the next three pairs, from the finishes known now
+        T_BEGIN5: begin
+          start        <= later_of(start, walk_free);
+          next_free[0] <= later_of(older_3, pair_base - 32'd6 * LINE_TICKS);
+          next_free[1] <= later_of(older_2, pair_base - 32'd4 * LINE_TICKS);
+          next_free[2] <= later_of(older_1, pair_base - 32'd2 * LINE_TICKS);
+          for (int d = 0; d < 3; d++)
+            next_release[d] <= (9'(pair) + 9'(d + 1) >= 9'd16) ? pair_base + 32'(2 * d + 4) * LINE_TICKS : 32'd0;
+          time_state <= T_BEGIN6;
+        end
+        T_BEGIN6: begin
+          overlap[0] <= finish_history[0] > start;
+          overlap[1] <= finish_history[1] > start;
+          overlap[2] <= finish_history[2] > start;
+          for (int d = 0; d < 3; d++)
+            next_free[d] <= (9'(pair) + 9'(d + 1) >= 9'd4) ? next_free[d] + 32'd3 * PP_TICKS : 32'd0;
+          time_state <= T_BEGIN7;
+        end
+
+        // Words that the three older pairs can still fetch
+        T_BEGIN7: begin
+          part_first  <= overlap[0] ? late_first[0] + FLIGHT_TICKS + WINDOW_TICKS : WINDOW_TICKS;
+          part_second <= overlap[1] ? late_second[1] + FLIGHT_TICKS : 32'd0;
+          part_third  <= overlap[2] ? late_third[2] + FLIGHT_TICKS : 32'd0;
+          for (int d = 0; d < 3; d++)
+            soonest[d] <= later_of(next_release[d], next_free[d]);
+          time_state <= T_BEGIN8;
+        end
+        T_BEGIN8: begin
+          part_first  <= part_first + part_second;
+          time_state  <= T_BEGIN9;
+        end
+        T_BEGIN9: begin
+          part_first  <= part_first + part_third;
+          time_state  <= T_BEGIN10;
+        end
+        T_BEGIN10: begin
+          start      <= (start + part_first > START_LIMIT) ? START_LIMIT : start + part_first;
+          pair_kept  <= 9'd0;
+          for (int d = 0; d < 3; d++)
+            late_sum[d] <= 32'd0;
           time_state <= T_IDLE;
         end
 
-        // Charge one span. Its words queue on the bus behind the older
-        // pairs from the start of its own pair.
+        // Charge one span against its pipeline
         T_SPAN1: begin
-          pixel_end  <= start + pixel_ticks;
-          later      <= (bus_free > pair_start) ? bus_free : pair_start;
-          time_state <= T_SPAN2;
+          span_end    <= start + pixel_ticks;
+          fetch_ticks <= 32'({fetch_words, 5'd0}) + 32'({fetch_words, 3'd0});
+          time_state  <= T_SPAN2;
         end
         T_SPAN2: begin
-          bus_end    <= later + word_ticks;
-          time_state <= T_SPAN3;
-        end
-        T_SPAN3: begin
-          span_end   <= (pixel_end > bus_end) ? pixel_end : bus_end;
-          time_state <= T_SPAN4;
-        end
-        T_SPAN4: begin
           decision_valid <= 1'b1;
-          time_state     <= T_IDLE;
+          for (int d = 0; d < 3; d++)
+            span_late[d] <= span_end > soonest[d];
           if (span_end > limit) begin
             decision_keep <= 1'b0;
             pair_dropped  <= 1'b1;
+            time_state    <= T_IDLE;
             if (!time_hit) begin
               time_hit  <= 1'b1;
               time_line <= item_line;
@@ -530,8 +639,15 @@ module walker_ledger (
           end else begin
             decision_keep <= 1'b1;
             start         <= span_end;
-            bus_free      <= bus_end;
+            pair_kept     <= pair_kept + 9'd1;
+            time_state    <= T_SPAN3;
           end
+        end
+        T_SPAN3: begin
+          for (int d = 0; d < 3; d++)
+            if (span_late[d])
+              late_sum[d] <= late_sum[d] + fetch_ticks;
+          time_state <= T_IDLE;
         end
 
         default: time_state <= T_IDLE;

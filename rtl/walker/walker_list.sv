@@ -34,6 +34,8 @@ module walker_list #(
   input  logic         token_ready,
   output logic [1:0]   token_kind,
   output logic [7:0]   pair,
+  output logic [19:0]  walk_cycles,
+  output logic [8:0]   union_entries,
   input  logic         ledger_busy,
 
   output logic         pair_end_request,
@@ -49,6 +51,12 @@ module walker_list #(
   localparam logic [12:0] RECORD_END   = 13'h1FFF;
   localparam logic [1:0]  KIND_BEGIN   = 2'd1;
   localparam logic [1:0]  KIND_END     = 2'd2;
+
+  // Ledger charges of the walker's own work, in cycles
+  localparam logic [19:0] PAIR_CYCLES   = 20'd96;
+  localparam logic [19:0] MERGE_CYCLES  = 20'd3;
+  localparam logic [19:0] LOAD_CYCLES   = 20'd113;
+  localparam logic [19:0] REFUSE_CYCLES = 20'd46;
 
   // Order lists: carry at 0, first line at 128, pair union at 256
   localparam logic [8:0] CARRY_BASE = 9'd0;
@@ -156,7 +164,7 @@ module walker_list #(
     Q_IDLE, Q_BEGIN, Q_HEAD, Q_HEAD_WAIT, Q_HEAD_TAKE, Q_OLD_WAIT, Q_OLD_TAKE, Q_DECIDE,
     Q_ISSUE, Q_LINK, Q_DRAIN, Q_EMIT_READ, Q_EMIT_WAIT, Q_EMIT_TAKE, Q_EMIT_ENTRY,
     Q_EMIT_FETCH, Q_EMIT_LAST,
-    Q_END_TOKEN, Q_END_LEDGER, Q_PAIR_END, Q_ABORT
+    Q_BEGIN_TOKEN, Q_END_TOKEN, Q_END_LEDGER, Q_PAIR_END, Q_ABORT
   } seq_state_t;
 
   seq_state_t  state;
@@ -434,6 +442,7 @@ module walker_list #(
       head_half        <= 1'b0;
       bucket_valid     <= 1'b0;
       source_valid     <= 1'b0;
+      walk_cycles      <= 20'd0;
     end else if (abort || (port_reset && state != Q_IDLE)) begin
       state            <= Q_ABORT;
       pair_end_request <= 1'b0;
@@ -451,14 +460,13 @@ module walker_list #(
         end
 
         Q_BEGIN: begin
-          if (token_ready) begin
-            second_pass  <= 1'b0;
-            line         <= {pair, 1'b0};
-            source_base  <= CARRY_BASE;
-            source_count <= carry_count;
-            target_base  <= FIRST_BASE;
-            state        <= Q_HEAD;
-          end
+          second_pass  <= 1'b0;
+          line         <= {pair, 1'b0};
+          source_base  <= CARRY_BASE;
+          source_count <= carry_count;
+          target_base  <= FIRST_BASE;
+          walk_cycles  <= PAIR_CYCLES;
+          state        <= Q_HEAD;
         end
 
         // Read the head of the bucket
@@ -483,6 +491,7 @@ module walker_list #(
         // Merge the next entry in record order
         Q_DECIDE: begin
           if (take_old) begin
+            walk_cycles  <= walk_cycles + MERGE_CYCLES;
             source_index <= source_index + 9'd1;
             source_valid <= (source_index + 9'd1 < source_count);
             state        <= Q_OLD_WAIT;
@@ -506,6 +515,7 @@ module walker_list #(
               end
             end
           end else if (bucket_valid) begin
+            walk_cycles <= walk_cycles + (at_limit ? REFUSE_CYCLES : LOAD_CYCLES);
             issue_word  <= 5'd0;
             bucket_load <= !at_limit;
             bucket_slot <= next_slot;
@@ -554,11 +564,19 @@ module walker_list #(
               union_count  <= target_count;
               source_index <= 9'd0;
               carry_count  <= 9'd0;
-              if (target_count == 9'd0)
-                state <= Q_EMIT_LAST;
-              else
-                state <= Q_EMIT_READ;
+              walk_cycles  <= walk_cycles + 20'({target_count, 5'd0}) + 20'({target_count, 2'd0});
+              state        <= Q_BEGIN_TOKEN;
             end
+          end
+        end
+
+        // Open the pair in the ledger once its walker work is known
+        Q_BEGIN_TOKEN: begin
+          if (token_ready) begin
+            if (union_count == 9'd0)
+              state <= Q_EMIT_LAST;
+            else
+              state <= Q_EMIT_READ;
           end
         end
 
@@ -620,8 +638,9 @@ module walker_list #(
 
   assign running = (state != Q_IDLE);
 
-  assign token_valid = (state == Q_BEGIN) || (state == Q_END_TOKEN);
-  assign token_kind  = (state == Q_BEGIN) ? KIND_BEGIN : KIND_END;
+  assign token_valid   = (state == Q_BEGIN_TOKEN) || (state == Q_END_TOKEN);
+  assign token_kind    = (state == Q_BEGIN_TOKEN) ? KIND_BEGIN : KIND_END;
+  assign union_entries = union_count;
 
   // Fetch a record from the store into the buffer
   always_ff @(posedge clk or posedge rst) begin

@@ -20,6 +20,16 @@ RENDER_TICKS = 50
 BUS_TICKS = 40
 PP_TICKS = 81600
 LATENCY_TICKS = 5000
+START_TICKS = 80000
+WINDOW_TICKS = 2560
+FLIGHT_WORDS = 64
+START_LIMIT = 1 << 30
+QUEUE_ITEMS = 292
+PAIR_CYCLES = 96
+MERGE_CYCLES = 3
+LOAD_CYCLES = 113
+REFUSE_CYCLES = 46
+EMIT_CYCLES = 36
 ACTIVE_LIMIT = 128
 RECORD_END = 0x1FFF
 HALF_WORDS = 262144
@@ -196,10 +206,13 @@ class Walker:
 
     def advance(self, y):
         self.active = [r for r in self.active if self.records[r]["y_end"] > y]
+        retained = len(self.active)
+        bucket = []
         r = self.head[y] if y < len(self.head) else None
         while r is not None and r != RECORD_END:
             if r not in self.dropped:
                 self.active.append(r)
+                bucket.append(r)
             r = self.records[r]["next"]
         self.active.sort()
         if len(self.active) > ACTIVE_LIMIT:
@@ -208,11 +221,14 @@ class Walker:
             if not self.range_hit:
                 self.range_hit = True
                 self.range_line = y
-        return list(self.active)
+        loaded = sum(1 for r in bucket if r not in self.dropped)
+        return list(self.active), retained, loaded, len(bucket) - loaded
 
     def pair(self, j):
-        first = self.advance(2 * j)
-        second = self.advance(2 * j + 1)
+        first, carry, first_loaded, first_refused = self.advance(2 * j)
+        second, _, second_loaded, second_refused = self.advance(2 * j + 1)
+        self.work = {"carry": carry, "first": len(first), "loaded": first_loaded + second_loaded,
+                     "refused": first_refused + second_refused, "union": len(first) + second_loaded}
         spans = []
         for r in sorted(set(first) | set(second)):
             for y, members in ((2 * j, first), (2 * j + 1, second)):
@@ -254,40 +270,64 @@ def texel_words(span):
             + abs((tv1 >> height_log2) - (tv0 >> height_log2)) + 3)
 
 
+def walk_cycles(work):
+    return (PAIR_CYCLES + MERGE_CYCLES * (work["carry"] + work["first"]) + LOAD_CYCLES * work["loaded"]
+            + REFUSE_CYCLES * work["refused"] + EMIT_CYCLES * work["union"])
+
+
 class Ledger:
     def __init__(self):
-        self.pipe_free = [0, 0, 0, 0]
-        self.bus = 0
+        self.pipe_free = [START_TICKS] * 4
+        self.walker = START_TICKS
         self.finish = {}
+        self.kept = {}
+        self.late = {}
         self.time_hit = False
         self.time_line = 0
 
-    def charge(self, j, spans):
+    def earliest(self, n, j):
+        # Cache release and line buffer copy of pair n, from the finishes of pairs before j
         t = LINE_TICKS
-        release = (2 * j + 2) * t if 2 * j + 1 >= 32 else 0
+        release = (2 * n + 2) * t if 2 * n + 1 >= 32 else 0
         free = 0
-        if j >= 4:
-            older = max([self.finish.get(i, 0) for i in range(j - 3)] + [0])
-            free = max(older, (2 * j - 8) * t) + 3 * PP_TICKS
-        start = max(self.pipe_free[j % 4], release, free)
-        pair_start = start
+        if n >= 4:
+            older = max([self.finish.get(i, 0) for i in range(min(n - 3, j))] + [0])
+            free = max(older, (2 * n - 8) * t) + 3 * PP_TICKS
+        return max(release, free)
+
+    def charge(self, j, work, spans):
+        t = LINE_TICKS
+        k = j % 4
+        older = max([self.finish.get(i, 0) for i in range(j - 4)] + [0])
+        fits = self.kept.get(j - 4, 0) + 2 * work["union"] + 2 <= QUEUE_ITEMS
+        self.walker = max(self.walker, older if fits else self.pipe_free[k]) + walk_cycles(work) * RENDER_TICKS
+        start = max(self.pipe_free[k], self.earliest(j, j), self.walker)
+        interference = WINDOW_TICKS
+        for d in (1, 2, 3):
+            if j - d >= 0 and self.finish[j - d] > start:
+                interference += BUS_TICKS * (self.late[j - d][d - 1] + FLIGHT_WORDS)
+        start = min(start + interference, START_LIMIT)
+        soonest = [self.earliest(j + d, j) for d in (1, 2, 3)]
         deadline = (2 * j + 31) * t - 2 * PP_TICKS
+        late = [0, 0, 0]
         kept = []
         for span in spans:
-            words = texel_words(span)
-            pixel_end = start + (span["x_end"] - span["x_first"] + SPAN_CYCLES) * RENDER_TICKS
-            bus_end = max(self.bus, pair_start) + words * BUS_TICKS
-            end = max(pixel_end, bus_end)
+            end = start + (span["x_end"] - span["x_first"] + SPAN_CYCLES) * RENDER_TICKS
             if end + LATENCY_TICKS > deadline:
                 if not self.time_hit:
                     self.time_hit = True
                     self.time_line = span["y"]
                 break
             start = end
-            self.bus = bus_end
+            words = min(texel_words(span), span["x_end"] - span["x_first"])
+            for d in range(3):
+                if end > soonest[d]:
+                    late[d] += words
             kept.append(span)
-        self.pipe_free[j % 4] = start + LATENCY_TICKS
+        self.pipe_free[k] = start + LATENCY_TICKS
         self.finish[j] = start + LATENCY_TICKS
+        self.kept[j] = len(kept)
+        self.late[j] = late
         return kept
 
 
@@ -376,16 +416,18 @@ def scene_overflow(rng, lines):
 
 
 def scene_ledger(rng, lines):
-    triangles = [random_triangle(rng, lines, top=rng.randint(0, lines - 10), tall=True) for _ in range(90)]
-    triangles.insert(30, random_triangle(rng, lines, top=12, wide_texture=True))
-    records = build(triangles, lines)
-    # Give one record a near, steep texture, so that its texel bound runs past
-    # the deadline and the rest of its pair is dropped
-    for record in records:
-        if record["y_start"] >= 10 and record["format"] != 0:
-            record.update({"Q_A": 300, "dQdx": 0, "dQdy": 0, "dUdx": (1 << 40) + 12345})
-            break
-    return records
+    triangles = [random_triangle(rng, lines, top=rng.randint(0, lines - 10), tall=True) for _ in range(40)]
+    triangles.insert(20, random_triangle(rng, lines, top=12, wide_texture=True))
+    # Seventy triangles as wide as the panel on lines 10 to 17 give pair 5 more
+    # pixel work than its deadline allows, so the rest of that pair is dropped
+    for _ in range(70):
+        vertices, texture, material = random_triangle(rng, lines, top=10)
+        top = 160 + rng.randint(0, 7)
+        for n, (sx, sy) in enumerate(((-40000, top), (60000, top), (6400, top + 128))):
+            vertices[n]["sx"] = sx
+            vertices[n]["sy"] = sy
+        triangles.append((vertices, texture, material))
+    return build(triangles, lines)
 
 
 SCENES = [("basic", scene_basic), ("overflow", scene_overflow), ("ledger", scene_ledger)]
@@ -414,8 +456,13 @@ def walk_frame(records, head, lines, ledger_on=True):
     queues = [[], [], [], []]
     spans_total = 0
     for j in range(lines // 2):
-        spans = walker.pair(j) if records is not None else []
-        kept = ledger.charge(j, spans) if ledger_on else spans
+        if records is not None:
+            spans = walker.pair(j)
+            work = walker.work
+        else:
+            spans = []
+            work = {"carry": 0, "first": 0, "loaded": 0, "refused": 0, "union": 0}
+        kept = ledger.charge(j, work, spans) if ledger_on else spans
         spans_total += len(kept)
         for span in kept:
             queues[j % 4].append((0, pack(SPAN_FIELDS, span, 451)))
