@@ -264,20 +264,24 @@ placer at 120 MHz), from ``unit-walker`` and from ``walker-full``.
 =======================  ===================  ================================
 Item                     Result               Budget or target
 =======================  ===================  ================================
-LUT4 (Yosys)             4,373                about 4,600
-CCU2C (Yosys)            1,112                not budgeted
-LUT4 with carry and RAM  6,951 (nextpnr)      not budgeted
-TRELLIS_FF               8,116
+LUT4 (Yosys)             5,728                about 4,600
+CCU2C (Yosys)            1,687                not budgeted
+LUT4 with carry and RAM  10,112 (nextpnr)     not budgeted
+TRELLIS_FF               8,960
 DP16KD                   46                   8 plus the queues
 MULT18X18D               9                    12
-Fmax, clk_render         123.4 MHz            120 MHz out of context
-Unit test checks         84,122 passed        no miss
-Full-size checks         181,926 passed       no miss
+Fmax, clk_render         124.95 MHz           120 MHz out of context
+Unit test checks         see below            no miss
+Full-size checks         not rerun            no miss
 =======================  ===================  ================================
 
 The active list takes 14 EBR (record store, order lists and seed table)
 against the 8 of the budget, because the record store must hold the 256
-records of a pair union.
+records of a pair union. The time keeper of the ledger adds about 1,350
+LUT4 and 575 CCU2C over the previous ledger, because every rule of the
+specification has its own 32-bit comparator or adder. A keeper that shares
+one comparator and one adder over more states would be smaller, since a
+pair leaves it thousands of cycles.
 
 Verification
 ~~~~~~~~~~~~
@@ -300,6 +304,12 @@ pulse and the frame report. The vector sets are:
 
 The unit test runs 48-line frames. Every Verilator run is repeated with
 three seeds, and one expected item is corrupted on purpose to show that the
-comparison catches it. ``walker-full`` runs the same sets at 480 lines under
+comparison catches it. The testbench also counts the walker's cycles of
+every completed pair, leaving out the cycles in which the writer waits for
+queue room, and checks them against the ledger's charge ``A_j``. Its list
+SRAM answers within 4 to 12 cycles, so the list reads take less than the
+charge assumes and the check mostly covers the merge, emission and fixed
+cycles. One Verilator run with the charge cut to a quarter must report an
+excess. ``walker-full`` runs the same sets at 480 lines under
 Verilator. There the overflow case (225 spans per pair) took 1,004,826
 cycles for its 240 pairs, 4,187 per pair.

@@ -142,6 +142,27 @@ MTEST(group, ledger_hand)
     CHECK_EQ(run.expected[4].free, 378760);
 }
 
+MTEST(group, ledger_late_words)
+{
+    // Pair 16 starts at R_16 = 34 T = 4847040 with I = 2560. Its 65-word span ends at 4855400,
+    // before pair 17 can start (L_17 = 36 T = 5132160), so only the 40-word span after seven
+    // untextured lines (5141000 + 5800) counts for pair 17: I_17 = 2560 + 40 * (40 + 64). Pair
+    // 18 starts at 38 T, after F_16 = 5151800, and sees no older word.
+    std::vector<std::vector<ref::Span>> pairs(19);
+    pairs[16].push_back(sampled_span(32, 1));
+    for (int n = 0; n < 7; ++n)
+        pairs[16].push_back(flat_span(32 + (n & 1), 0, 800));
+    pairs[16].push_back(sampled_span(33, 2));
+    Run run = compare_frame(pairs, "late words");
+    CHECK_EQ(run.expected[16].start, 34 * T);
+    CHECK_EQ(run.expected[16].span_end[0], 4855400);
+    CHECK_EQ(run.expected[16].span_end[8], 5146800);
+    CHECK_EQ(run.expected[16].finish, 5151800);
+    CHECK_EQ(run.expected[17].start, 36 * T);
+    CHECK_EQ(run.expected[17].interference, 2560 + 40 * (40 + 64));
+    CHECK_EQ(run.expected[18].interference, 2560);
+}
+
 MTEST(group, ledger_walker_and_queue)
 {
     // A pair with 40 carried, 40 first-line, 100 loaded, 20 refused and 120 union entries costs
