@@ -897,7 +897,9 @@ File                     Contents
 ``frame_NNNN.ppm``       the same frame as a binary PPM image
 ``reads.txt``            the expected value of every ``reg_read``, one per
                          line, or ``x`` where the value depends on timing
-``ledger.txt``           per pair and span: start, end, deadline, drops
+``ledger.txt``           per pair and span: start, end, deadline, drops;
+                         per pair also ``W`` and ``I_j`` (``walker`` and
+                         ``interference`` at the end of its line)
 ``cache.txt``            per frame and pipeline: fragments and words fetched
 ``host_errors.txt``      texture writes into live words
 ``summary.txt``          frames, swaps, overflows, fragments per word, and

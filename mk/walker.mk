@@ -109,6 +109,18 @@ unit-walker:
 	    fi;; \
 	  *) echo "unit-walker: no vectors to corrupt"; failed=$$((failed + 1));; \
 	esac; \
+	echo "unit-walker: a walker charge cut to a quarter must be exceeded"; \
+	case "$$sets $$built" in \
+	  *$(WALKER_DIR)/vectors*verilator*) \
+	    $(WALKER_DIR)/tb.obj/Vwalker_tb +verilator+quiet +vectors=$(WALKER_DIR)/vectors +charge_percent=25 \
+	      > $(WALKER_DIR)/vectors_charge.log 2>&1; \
+	    if grep -q 'walker cycles, charged' $(WALKER_DIR)/vectors_charge.log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      echo "unit-walker: the cut charge was not exceeded"; failed=$$((failed + 1)); \
+	    fi;; \
+	  *) echo "unit-walker: no vectors for the charge check"; failed=$$((failed + 1));; \
+	esac; \
 	echo "unit-walker: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

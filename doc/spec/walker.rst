@@ -271,8 +271,10 @@ TRELLIS_FF               8,960
 DP16KD                   46                   8 plus the queues
 MULT18X18D               9                    12
 Fmax, clk_render         124.95 MHz           120 MHz out of context
-Unit test checks         see below            no miss
-Full-size checks         not rerun            no miss
+Unit test checks         96,751 passed        no miss
+Full-size checks         200,245 passed       no miss
+Walker cycles per pair   at most 85.5 % of    within the charge
+                         ``A_j``
 =======================  ===================  ================================
 
 The active list takes 14 EBR (record store, order lists and seed table)
@@ -310,6 +312,5 @@ queue room, and checks them against the ledger's charge ``A_j``. Its list
 SRAM answers within 4 to 12 cycles, so the list reads take less than the
 charge assumes and the check mostly covers the merge, emission and fixed
 cycles. One Verilator run with the charge cut to a quarter must report an
-excess. ``walker-full`` runs the same sets at 480 lines under
-Verilator. There the overflow case (225 spans per pair) took 1,004,826
-cycles for its 240 pairs, 4,187 per pair.
+excess. ``walker-full`` runs the same sets at 480 lines under Verilator. There the
+overflow case took 1,065,685 cycles for its 240 pairs, 4,440 per pair.

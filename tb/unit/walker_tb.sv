@@ -205,6 +205,38 @@ module walker_tb;
     $fclose(file);
   endtask
 
+  // Count the walker's own cycles of every pair against the ledger's charge.
+  // Cycles in which the writer waits for queue room are left out, because
+  // the ledger charges that wait through the pipeline's finish instead.
+  integer pair_cycles = 0;
+  integer pair_charge = 0;
+  integer charged_pairs = 0;
+  integer charge_worst = 0;
+  integer charge_percent = 100;
+
+  // Let a run shrink the charge, to show that the comparison fails
+  initial begin
+    if ($value$plusargs("charge_percent=%d", charge_percent))
+      $display("walker_tb: walker charge taken at %0d %%", charge_percent);
+  end
+
+  always @(posedge clk) begin
+    if (frame_flush || dut.list.pair_end_done) begin
+      if (dut.list.pair_end_done) begin
+        check(pair_cycles <= pair_charge, $sformatf("pair %0d took %0d walker cycles, charged %0d",
+                                                    dut.list.pair, pair_cycles, pair_charge));
+        charged_pairs = charged_pairs + 1;
+        if (pair_charge > 0 && pair_cycles * 1000 / pair_charge > charge_worst)
+          charge_worst = pair_cycles * 1000 / pair_charge;
+      end
+      pair_cycles = 0;
+    end else if (dut.running && dut.writer.room_ok) begin
+      pair_cycles = pair_cycles + 1;
+    end
+    if (dut.list.token_valid && dut.list.token_ready && dut.list.token_kind == 2'd1)
+      pair_charge = dut.list.walk_cycles * charge_percent / 100;
+  end
+
   // Span consumers with random ready, checked item by item. Items of a frame
   // that was cut short can still leave the queues until the flush of the
   // next frame, so counting starts at that flush.
@@ -412,6 +444,8 @@ module walker_tb;
       end
     end
 
+    $display("walker_tb: %0d pairs held against their walker charge, largest share %0d per mille",
+             charged_pairs, charge_worst);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "walker_tb: %0d checks failed", failed);
