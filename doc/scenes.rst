@@ -39,7 +39,7 @@ Command                     Action
 ``--collect RUNS``          tabulate the model runs in ``RUNS/<scene>``
                             into the file named by ``--table``
 ``--list``                  print the scene names
-``--tune MODEL``            search the heavy-half density of
+``--tune MODEL``            search the heavy-half load of
                             ``ledger_near_budget`` with the model binary
                             MODEL, for ``--lines``
 ==========================  ================================================
@@ -202,9 +202,8 @@ over128         polygon 0 is listed first and covers lines 201 to 259. 128
                 exceed the limit and all but one are refused. The
                 range-first-line is 201 (21 in short frames).
 overload_r13    lines 0 to 239 hold one 270-pixel quad, 0.1 line period of
-                pipeline time. Lines 240 to 479 hold four layers of three
-                quads at 6.68 texels per pixel, charged 10,680 texel words per
-                line, which is 3.0 line periods of the texel bus. The ledger
+                pipeline time. Lines 240 to 479 hold 40 full-width layers,
+                about 2.8 line periods of pipeline time per line. The ledger
                 must drop with the time-overflow bit, and no line before 240
                 may be dropped.
 ==============  ============================================================
@@ -269,12 +268,13 @@ mixed order. Alpha-tested fragments take the full depth test at the head of
 the miss FIFO, so spans that overlap at the same ``x`` meet the forwarding
 and stall rules, which the ledger does not charge.
 
-``ledger_near_budget`` attacks the ledger's margin itself. It is
-overload_r13 with the lower half tuned so that the ledger keeps every span
-with the least slack. ``scenegen.py --tune MODEL`` searches the density of
-the heavy half with the model and reports the largest one without a drop:
-2.438 texels per pixel at full size, with a smallest slack of 0.045 line
-periods, and 5.38 in short frames, with 0.085. The density must be searched
+``ledger_near_budget`` attacks the ledger's margin itself. It has the
+cheap upper half of overload_r13 over a lower half of full-width layers,
+the last of them cut to a fraction of the width, so that the ledger keeps
+every span with the least slack. ``scenegen.py --tune MODEL`` searches the
+load of the lower half with the model and reports the largest one without a
+drop: 6.9675 layers at full size, with a smallest slack of 0.099 line
+periods, and 14.7222 in short frames, with 0.003. The load must be searched
 again whenever a charge of the ledger changes, and the table target fails
 the scene if it drops.
 

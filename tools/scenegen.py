@@ -1459,9 +1459,12 @@ def scene_over128(lines, lines_total):
     return scene
 
 
+OVERLOAD_LAYERS = 40
+
+
 def scene_overload_r13(lines, lines_total):
     scene = Scene("overload_r13", lines, lines_total,
-                  "cheap upper half (0.1 line period) over an expensive lower half (3 line periods of texel bus)")
+                  "cheap upper half (0.1 line period) over an expensive lower half (2.8 line periods of pipeline time)")
     host = scene.host
     # Set the render state
     state = RenderState()
@@ -1482,17 +1485,13 @@ def scene_overload_r13(lines, lines_total):
     display.material()
     display.screen_quad(265, 0, 535, half, z, lambda px, py: (px, py))
 
-    # Charge each expensive line about 10,700 texel words, 3.0 line periods of the bus
-    density = 6.68
-    edges = [-8, 267, 534, WIDTH + 8]
-    for n in range(1, 5):
-        z = layer_depth(n)
+    # Give each expensive line 40 full-width layers, about 2.8 line periods of pipeline time
+    for n in range(1, OVERLOAD_LAYERS + 1):
+        z = 7680 - 150 * n
         screen_matrix(display, z)
         display.texture(sea)
         display.material()
-        for left, right in zip(edges, edges[1:]):
-            display.screen_quad(left, half, right, lines, z,
-                                lambda px, py, left=left: ((px - left) * density + 31 * n, py + 7 * n))
+        display.screen_quad(-8, half, WIDTH + 8, lines, z, lambda px, py, n=n: (px + (31 * n) % 200, py + (7 * n) % 64))
     # Send the list and capture
     host.send_list(display)
     scene.static_end()
@@ -1801,19 +1800,19 @@ def scene_ledger_alpha_cards(lines, lines_total):
     return scene
 
 
-# Texels per pixel of the heavy half, found with the model so that the smallest slack of a kept span
-# is a few percent of a line period without a drop
-NEAR_BUDGET_DENSITY = {480: 2.438, 48: 5.38}
+# Full-width layers of the heavy half, found with the model so that the smallest slack of a kept
+# span is a few percent of a line period without a drop; the fraction is the width of the last layer
+NEAR_BUDGET_LAYERS = {480: 6.9675, 48: 14.7222}
 
 
 def scene_ledger_near_budget(lines, lines_total):
     scene, display = ledger_scene(
         "ledger_near_budget", lines, lines_total,
-        "a cheap upper half over a lower half charged just enough texel words to use up the lead, no drop")
+        "a cheap upper half over a lower half with just enough layers to use up the lead, no drop")
     sea = layer_texture("sea", "sky", 1024, 64 if lines >= 240 else 16, 71)
     scene.textures(sea)
     half = lines // 2
-    density = NEAR_BUDGET_DENSITY.get(lines, 1.0 + 26.0 * 0.9 / half)
+    load = NEAR_BUDGET_LAYERS.get(lines, 8.0)
 
     # Give each cheap line one 270-pixel span
     z = layer_depth(0)
@@ -1822,16 +1821,17 @@ def scene_ledger_near_budget(lines, lines_total):
     display.material()
     display.screen_quad(265, 0, 535, half, z, lambda px, py: (px, py))
 
-    # Charge the heavy lines through four layers of three quads
-    edges = [-8, 267, 534, WIDTH + 8]
-    for n in range(1, 5):
-        z = layer_depth(n)
+    # Load the heavy lines with whole layers and one partial layer
+    whole = int(load)
+    widths = [WIDTH + 16] * whole
+    if load - whole > 0.0005:
+        widths.append(int(round((load - whole) * (WIDTH + 16))))
+    for n, width in enumerate(widths, start=1):
+        z = 7680 - 150 * n
         screen_matrix(display, z)
         display.texture(sea)
         display.material()
-        for left, right in zip(edges, edges[1:]):
-            display.screen_quad(left, half, right, lines, z,
-                                lambda px, py, left=left: ((px - left) * density + 31 * n, py + 7 * n))
+        display.screen_quad(-8, half, width - 8, lines, z, lambda px, py, n=n: (px + (31 * n) % 200, py + (7 * n) % 64))
     # Send the list and capture
     scene.host.send_list(display)
     scene.static_end()
@@ -2480,14 +2480,14 @@ def collect(runs, names, out_path, lines, command):
     return 1 if failed else 0
 
 
-# Find the densest heavy half of ledger_near_budget that the model's ledger keeps whole
+# Find the heaviest lower half of ledger_near_budget that the model's ledger keeps whole
 def tune_near_budget(model, lines, lines_total, folder):
     os.makedirs(folder, exist_ok=True)
     script = os.path.join(folder, "ledger_near_budget.hs")
     out = os.path.join(folder, "run", "ledger_near_budget")
 
-    def trial(density):
-        NEAR_BUDGET_DENSITY[lines] = density
+    def trial(load):
+        NEAR_BUDGET_LAYERS[lines] = load
         with open(script, "w") as handle:
             handle.write(scene_ledger_near_budget(lines, lines_total).host.output())
         os.makedirs(out, exist_ok=True)
@@ -2498,12 +2498,12 @@ def tune_near_budget(model, lines, lines_total, folder):
         result = RunResult("ledger_near_budget", out)
         dropped = int(result.summary.get("spans_dropped_for_time", "-1"))
         if dropped < 0 or result.slack is None or result.problems:
-            raise RuntimeError("model run at density %.4f gave no usable ledger" % density)
-        print("tune: density %.4f, %d spans dropped, smallest slack %.3f line periods"
-              % (density, dropped, result.slack / float(LINE_TICKS)))
+            raise RuntimeError("model run with %.4f layers gave no usable ledger" % load)
+        print("tune: %.4f layers, %d spans dropped, smallest slack %.3f line periods"
+              % (load, dropped, result.slack / float(LINE_TICKS)))
         return dropped == 0, result.slack
 
-    low, high = 1.0, 6.0
+    low, high = 1.0, float(OVERLOAD_LAYERS)
     kept, slack = trial(low)
     if not kept or trial(high)[0]:
         raise RuntimeError("the search range does not bracket the first drop")
@@ -2514,7 +2514,7 @@ def tune_near_budget(model, lines, lines_total, folder):
             low, slack = middle, trial_slack
         else:
             high = middle
-    print("tune: NEAR_BUDGET_DENSITY %d: %.4f, smallest slack %.3f line periods"
+    print("tune: NEAR_BUDGET_LAYERS %d: %.4f, smallest slack %.3f line periods"
           % (lines, low, slack / float(LINE_TICKS)))
     return 0
 
@@ -2530,7 +2530,7 @@ def main():
     parser.add_argument("--table", metavar="FILE", help="table written by --collect")
     parser.add_argument("--command", default="make scene-stats", help="run named in the table")
     parser.add_argument("--list", action="store_true", help="print the scene names")
-    parser.add_argument("--tune", metavar="MODEL", help="search the ledger_near_budget density with MODEL")
+    parser.add_argument("--tune", metavar="MODEL", help="search the ledger_near_budget load with MODEL")
     args = parser.parse_args()
     lines_total = args.lines_total if args.lines_total else args.lines + 45
     if not 2 <= args.lines <= 480 or lines_total - args.lines < 34:
