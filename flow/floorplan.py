@@ -1,63 +1,181 @@
-# Floorplan regions, applied before packing
+# Floorplan regions, applied after packing
 
-import json
-import os
+import collections
 
-# Regions in tile coordinates of the LFE5U-85F (columns 0 to 126, rows 0 to
-# 95), each with about a tenth of spare capacity for the stencil upgrade
+# Regions as unions of rectangles (x0, y0, x1, y1) in tile coordinates of
+# the LFE5U-85F. Logic sits in columns 2 to 124 and rows 2 to 93, DP16KD in
+# rows 22, 46, 70 and 82, MULT18X18D in rows 10, 34 and 58.
 regions = {
-    "texture_edge": (1, 1, 24, 94),
-    "list_edge":    (102, 1, 125, 94),
-    "walker":       (86, 28, 125, 94),
-    "host_geometry": (62, 1, 125, 30),
-    "panel_bottom": (25, 72, 101, 94),
+    "texel_edge":    [(2, 2, 7, 93)],
+    "host_geometry": [(8, 2, 124, 18), (100, 19, 120, 39)],
+    "pipe0":         [(8, 19, 52, 45)],
+    "pipe1":         [(53, 19, 99, 45)],
+    "pipe2":         [(8, 46, 52, 57), (8, 58, 34, 58), (8, 59, 52, 69)],
+    "pipe3":         [(53, 46, 99, 69)],
+    "walker":        [(100, 40, 120, 69), (75, 70, 120, 93)],
+    "list_edge":     [(121, 19, 124, 93)],
+    "post_bottom":   [(8, 70, 74, 93), (35, 58, 52, 58)],
 }
 
-# Cells by instance prefix; the first match wins, so the list side of the
-# memory unit is named before the rest of it
+# Regions that must keep a tenth of every resource for the stencil upgrade
+upgrade_regions = {"pipe0", "pipe1", "pipe2", "pipe3", "post_bottom"}
+upgrade_growth = 1.10
+
+# A slice shares its clock, set/reset and enable between two flip-flops, so
+# no region is planned above this fill of its logic sites.
+logic_fill_limit = 0.80
+
+# Cells by instance prefix, first match wins. The request and return
+# register slices of each lane are left free so that the placer can spread
+# them between the crossing FIFO and the pipeline; the reset glue of the top
+# level is left free to sit beside the synchronizer users.
 assignments = [
+    ("mem.core.g_lane[", None),
     ("mem.core.list", "list_edge"),
     ("mem.core.geom_", "list_edge"),
     ("mem.core.walk_", "list_edge"),
     ("mem.list_pads", "list_edge"),
-    ("mem.", "texture_edge"),
+    ("mem.", "texel_edge"),
+    ("pipe[0].", "pipe0"),
+    ("pipe[1].", "pipe1"),
+    ("pipe[2].", "pipe2"),
+    ("pipe[3].", "pipe3"),
     ("walk.", "walker"),
     ("host.", "host_geometry"),
+    ("host_", "host_geometry"),
+    ("qspi_", "host_geometry"),
     ("geom.", "host_geometry"),
-    ("finish.", "panel_bottom"),
+    ("finish.", "post_bottom"),
+    ("resets.", None),
+    ("render_hard_sync.", None),
+    ("mem_reset_sync.", None),
+    ("any_reset_sync.", None),
+    ("$PACKER_", None),
 ]
 
-for name, (x0, y0, x1, y1) in regions.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+# Lane slices inside mem.core.g_lane[] stay free, the rest of each lane is
+# the texel side of the memory unit
+lane_free_parts = (".request_slice.", ".return_slice.")
 
-# Leave pad cells and registers meant for I/O cells to their pins. The
-# register attributes are read from the netlist file, because the Python
-# binding of the cell attributes cannot be iterated.
-fabric_types = {"LUT4", "TRELLIS_FF", "CCU2C", "DP16KD", "MULT18X18D", "TRELLIS_DPR16X4"}
-
-with open(os.environ["NETLIST_JSON"]) as handle:
-    netlist = json.load(handle)
-io_registers = {
-    name
-    for module in netlist["modules"].values()
-    for name, cell in module["cells"].items()
-    if "syn_useioff" in cell.get("attributes", {}) or "ioff_dir" in cell.get("attributes", {})
-}
+fabric_types = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"]
+short_names = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW",
+               "DP16KD": "EBR", "MULT18X18D": "MULT"}
 
 
-def io_register(cell_name):
-    return cell_name in io_registers
-
-
-counts = {name: 0 for name in regions}
-for cell_name, cell in ctx.cells:
-    if cell.type not in fabric_types or io_register(cell_name):
-        continue
+def region_of(name):
     for prefix, region in assignments:
-        if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-            break
+        if name.startswith(prefix):
+            if prefix == "mem.core.g_lane[":
+                return "free" if any(part in name for part in lane_free_parts) else "texel_edge"
+            return region if region is not None else "free"
+    return None
 
-for name, count in counts.items():
-    print(f"floorplan: {count} cells in {name}")
+
+# Collect the sites of every region and check that no site is shared
+sites = {name: collections.Counter() for name in regions}
+owner = {}
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    if bel_type not in fabric_types:
+        continue
+    location = ctx.getBelLocation(bel)
+    for name, rectangles in regions.items():
+        if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
+            if bel in owner:
+                raise RuntimeError(f"floorplan: site {ctx.getBelName(bel)} is in {owner[bel]} and {name}")
+            owner[bel] = name
+            sites[name][bel_type] += 1
+
+# Build each region from its first rectangle and add the sites of the others
+for name, rectangles in regions.items():
+    x0, y0, x1, y1 = rectangles[0]
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+for bel, name in owner.items():
+    location = ctx.getBelLocation(bel)
+    x0, y0, x1, y1 = regions[name][0]
+    if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+        ctx.addBelToRegion(name, bel)
+
+# Assign fabric cells by prefix
+cells = {name: collections.Counter() for name in regions}
+cells["free"] = collections.Counter()
+placed = {}
+unmatched = []
+for cell_name, cell in ctx.cells:
+    if cell.type not in fabric_types:
+        continue
+    region = region_of(cell_name)
+    if region is None:
+        unmatched.append(cell_name)
+        continue
+    placed[cell_name] = region
+
+# Walk the users of a net by hand, because the iterator of the Python
+# binding cannot be used in a for loop
+def users_of(net):
+    iterator = iter(net.users)
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+# Give carry feed cells and top-level glue the region of the cells they
+# drive or are driven by, over nets of low fanout only
+for attempt in range(3):
+    still = []
+    for cell_name in unmatched:
+        votes = collections.Counter()
+        for port_name, port in ctx.cells[cell_name].ports:
+            net = port.net
+            if net is None or len(net.users) > 32:
+                continue
+            ends = [net.driver.cell] + [user.cell for user in users_of(net)]
+            for end in ends:
+                if end is not None and end.name in placed and placed[end.name] != "free":
+                    votes[placed[end.name]] += 1
+        if votes:
+            placed[cell_name] = votes.most_common(1)[0][0]
+        else:
+            still.append(cell_name)
+    by_neighbour = len(unmatched) - len(still)
+    unmatched = still
+    print(f"floorplan: pass {attempt + 1} placed {by_neighbour} cells by their neighbours")
+    if not unmatched or by_neighbour == 0:
+        break
+
+for cell_name, region in placed.items():
+    cells[region][ctx.cells[cell_name].type] += 1
+    if region != "free":
+        ctx.constrainCellToRegion(cell_name, region)
+
+# Report what stays free
+print(f"floorplan: {sum(cells['free'].values())} cells left free on purpose (lane slices, reset glue, constants)")
+if unmatched:
+    print(f"floorplan: WARNING {len(unmatched)} fabric cells match no unit and are placed freely")
+    for cell_name in sorted(unmatched)[:50]:
+        print(f"floorplan: unassigned {cell_name}")
+
+# Print the sizing table and stop on a region that cannot hold its cells
+columns = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW"]
+header = "".join(f"{short_names[t]:>16}" for t in columns)
+print(f"floorplan: {'region':<14}{header}")
+failures = []
+for name in regions:
+    growth = upgrade_growth if name in upgrade_regions else 1.0
+    row = ""
+    for bel_type in columns:
+        used, room = cells[name][bel_type], sites[name][bel_type]
+        limit = room * (logic_fill_limit if bel_type in ("TRELLIS_COMB", "TRELLIS_FF") else 1.0)
+        row += f"{used:>7}/{room:<6}{(100 * used / room if room else 0):>2.0f}%"
+        if used * growth > limit:
+            failures.append(f"{name} {short_names[bel_type]} {used} x {growth:.2f} > {limit:.0f}")
+    print(f"floorplan: {name:<14}{row}")
+
+if failures:
+    for failure in failures:
+        print(f"floorplan: FAIL {failure}")
+    raise RuntimeError(f"floorplan: {len(failures)} region resources too small for their cells")
+print(f"floorplan: {len(regions)} regions, every one within its sites"
+      f" ({upgrade_growth:.2f} x for {', '.join(sorted(upgrade_regions))})")

@@ -7,10 +7,12 @@ out=$2
 seed=$3
 mkdir -p "$out"
 
-# Apply the floorplan regions unless FLOORPLAN=0 asks for a free placement
-prepack=(--pre-pack flow/floorplan.py)
+# Apply the floorplan regions after packing unless FLOORPLAN=0 asks for a
+# free placement. The packer replaces every carry and RAM cell with new
+# cells that would not keep a region given before packing.
+floorplan=(--pre-place flow/floorplan.py)
 if [ "${FLOORPLAN:-1}" = "0" ]; then
-    prepack=()
+    floorplan=()
 fi
 
 # Take extra nextpnr options from PNR_OPTIONS; CI uses them for a faster router
@@ -19,13 +21,13 @@ read -r -a options <<< "${PNR_OPTIONS:-}"
 # Place and route the full device; a missed clock fails the run
 echo "pnr: seed $seed into $out"
 status=0
-PLACEMENT_CSV="$out/placement.csv" NETLIST_JSON="$netlist" \
+PLACEMENT_CSV="$out/placement.csv" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/pilcomayo.lpf \
-    "${prepack[@]}" \
+    "${floorplan[@]}" \
     --post-route flow/dump_placement.py \
-    --placer static \
+    --placer "${PLACER:-static}" \
     "${options[@]}" \
     --seed "$seed" \
     --report "$out/report.json" \
