@@ -11,7 +11,7 @@ RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) \
              $(sort $(filter-out rtl/common/%,$(wildcard rtl/*/*.sv)))
 export RTL_FILES
 
-.PHONY: all lint check-docs synth pnr pnr-seeds bit flash impl-ci tb-ci full-frames ci ci-checks full clean
+.PHONY: all lint check-docs synth pnr pnr-seeds check-floorplan-bad bit flash impl-ci tb-ci full-frames ci ci-checks full clean
 all: ci
 
 include $(sort $(wildcard mk/*.mk))
@@ -47,6 +47,17 @@ pnr-seeds: synth
 	for seed in $(SEEDS); do echo "pnr-seeds: seed $$seed"; cat $(BUILD)/pnr/seed$$seed/timing.txt || status=1; done; \
 	passed=$$(grep -l "check_timing: 7 passed, 0 failed" $(BUILD)/pnr/seed*/timing.txt | wc -l); \
 	echo "pnr-seeds: $$passed of $(words $(SEEDS)) seeds meet every clock and hold"
+
+# Pass only if the floorplan script rejects the first floorplan's regions
+# before placement; this loads and packs the whole netlist, so it runs
+# outside CI
+check-floorplan-bad: synth
+	@mkdir -p $(BUILD)/checks/floorplan_bad
+	@echo "check-floorplan-bad: run01_regions"
+	@FLOORPLAN_REGIONS=tests/cases/floorplan/run01_regions.txt scripts/expect_reject.sh \
+	  tests/cases/floorplan/run01_regions.txt $(BUILD)/checks/floorplan_bad/run01_regions.log -- \
+	  flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(BUILD)/checks/floorplan_bad/pnr 1 \
+	  && echo "check-floorplan-bad: 1 passed, 0 failed" || { echo "check-floorplan-bad: 0 passed, 1 failed"; exit 1; }
 
 bit: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/pilcomayo.config $(BUILD)/pnr/seed$(SEED)/pilcomayo.bit

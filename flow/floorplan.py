@@ -1,6 +1,8 @@
 # Floorplan regions, applied after packing
 
 import collections
+import json
+import os
 
 # Regions as unions of rectangles (x0, y0, x1, y1) in tile coordinates of
 # the LFE5U-85F. Logic sits in columns 2 to 124 and rows 2 to 93, DP16KD in
@@ -17,6 +19,14 @@ regions = {
     "post_bottom":   [(8, 70, 74, 93), (35, 58, 52, 58)],
 }
 
+# Take another region table when FLOORPLAN_REGIONS names one, so that the
+# checks below can be shown rejecting a bad floorplan
+if os.environ.get("FLOORPLAN_REGIONS"):
+    with open(os.environ["FLOORPLAN_REGIONS"]) as handle:
+        text = "".join(line for line in handle if not line.startswith("#"))
+    regions = {name: [tuple(box) for box in boxes] for name, boxes in json.loads(text).items()}
+    print(f"floorplan: regions from {os.environ['FLOORPLAN_REGIONS']}")
+
 # Regions that must keep a tenth of every resource for the stencil upgrade
 upgrade_regions = {"pipe0", "pipe1", "pipe2", "pipe3", "post_bottom"}
 upgrade_growth = 1.10
@@ -28,9 +38,9 @@ logic_fill_limit = 0.80
 # Cells by instance prefix, first match wins. The request and return
 # register slices of each lane are left free so that the placer can spread
 # them between the crossing FIFO and the pipeline; the reset glue of the top
-# level is left free to sit beside the synchronizer users.
+# level is left free to sit beside the users of each synchronizer.
 assignments = [
-    ("mem.core.g_lane[", None),
+    ("mem.core.g_lane[", "texel_edge"),
     ("mem.core.list", "list_edge"),
     ("mem.core.geom_", "list_edge"),
     ("mem.core.walk_", "list_edge"),
@@ -46,69 +56,28 @@ assignments = [
     ("qspi_", "host_geometry"),
     ("geom.", "host_geometry"),
     ("finish.", "post_bottom"),
-    ("resets.", None),
-    ("render_hard_sync.", None),
-    ("mem_reset_sync.", None),
-    ("any_reset_sync.", None),
-    ("$PACKER_", None),
+    ("resets.", "free"),
+    ("render_hard_sync.", "free"),
+    ("mem_reset_sync.", "free"),
+    ("any_reset_sync.", "free"),
+    ("$PACKER_", "free"),
 ]
-
-# Lane slices inside mem.core.g_lane[] stay free, the rest of each lane is
-# the texel side of the memory unit
 lane_free_parts = (".request_slice.", ".return_slice.")
 
-fabric_types = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"]
-short_names = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "TRELLIS_RAMW": "RAMW",
-               "DP16KD": "EBR", "MULT18X18D": "MULT"}
+fabric_types = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW"]
+short_names = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "DP16KD": "EBR",
+               "MULT18X18D": "MULT", "TRELLIS_RAMW": "RAMW"}
+failures = []
 
 
 def region_of(name):
     for prefix, region in assignments:
         if name.startswith(prefix):
-            if prefix == "mem.core.g_lane[":
-                return "free" if any(part in name for part in lane_free_parts) else "texel_edge"
-            return region if region is not None else "free"
+            if prefix == "mem.core.g_lane[" and any(part in name for part in lane_free_parts):
+                return "free"
+            return region
     return None
 
-
-# Collect the sites of every region and check that no site is shared
-sites = {name: collections.Counter() for name in regions}
-owner = {}
-for bel in ctx.getBels():
-    bel_type = ctx.getBelType(bel)
-    if bel_type not in fabric_types:
-        continue
-    location = ctx.getBelLocation(bel)
-    for name, rectangles in regions.items():
-        if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
-            if bel in owner:
-                raise RuntimeError(f"floorplan: site {ctx.getBelName(bel)} is in {owner[bel]} and {name}")
-            owner[bel] = name
-            sites[name][bel_type] += 1
-
-# Build each region from its first rectangle and add the sites of the others
-for name, rectangles in regions.items():
-    x0, y0, x1, y1 = rectangles[0]
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
-for bel, name in owner.items():
-    location = ctx.getBelLocation(bel)
-    x0, y0, x1, y1 = regions[name][0]
-    if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
-        ctx.addBelToRegion(name, bel)
-
-# Assign fabric cells by prefix
-cells = {name: collections.Counter() for name in regions}
-cells["free"] = collections.Counter()
-placed = {}
-unmatched = []
-for cell_name, cell in ctx.cells:
-    if cell.type not in fabric_types:
-        continue
-    region = region_of(cell_name)
-    if region is None:
-        unmatched.append(cell_name)
-        continue
-    placed[cell_name] = region
 
 # Walk the users of a net by hand, because the iterator of the Python
 # binding cannot be used in a for loop
@@ -121,9 +90,40 @@ def users_of(net):
             return
 
 
+# Count the sites of every region and find shared ones
+sites = {name: collections.Counter() for name in regions}
+owner = {}
+shared = collections.Counter()
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    if bel_type not in fabric_types:
+        continue
+    location = ctx.getBelLocation(bel)
+    for name, rectangles in regions.items():
+        if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
+            if bel in owner:
+                shared[(owner[bel], name)] += 1
+            else:
+                owner[bel] = name
+            sites[name][bel_type] += 1
+for (first, second), count in sorted(shared.items()):
+    failures.append(f"{first} and {second} share {count} sites")
+
+# Assign fabric cells by prefix
+placed = {}
+unmatched = []
+for cell_name, cell in ctx.cells:
+    if cell.type not in fabric_types:
+        continue
+    region = region_of(cell_name)
+    if region is None:
+        unmatched.append(cell_name)
+    else:
+        placed[cell_name] = region
+
 # Give carry feed cells and top-level glue the region of the cells they
 # drive or are driven by, over nets of low fanout only
-for attempt in range(3):
+for attempt in range(4):
     still = []
     for cell_name in unmatched:
         votes = collections.Counter()
@@ -131,51 +131,63 @@ for attempt in range(3):
             net = port.net
             if net is None or len(net.users) > 32:
                 continue
-            ends = [net.driver.cell] + [user.cell for user in users_of(net)]
-            for end in ends:
-                if end is not None and end.name in placed and placed[end.name] != "free":
+            for end in [net.driver.cell] + [user.cell for user in users_of(net)]:
+                if end is not None and end.name in placed:
                     votes[placed[end.name]] += 1
         if votes:
             placed[cell_name] = votes.most_common(1)[0][0]
         else:
             still.append(cell_name)
-    by_neighbour = len(unmatched) - len(still)
-    unmatched = still
-    print(f"floorplan: pass {attempt + 1} placed {by_neighbour} cells by their neighbours")
-    if not unmatched or by_neighbour == 0:
+    print(f"floorplan: pass {attempt + 1} assigned {len(unmatched) - len(still)} cells by their neighbours")
+    if len(still) == len(unmatched):
         break
+    unmatched = still
 
+# Count the cells of every region
+cells = collections.defaultdict(collections.Counter)
 for cell_name, region in placed.items():
     cells[region][ctx.cells[cell_name].type] += 1
-    if region != "free":
-        ctx.constrainCellToRegion(cell_name, region)
-
-# Report what stays free
-print(f"floorplan: {sum(cells['free'].values())} cells left free on purpose (lane slices, reset glue, constants)")
+for region in sorted(set(placed.values()) - set(regions) - {"free"}):
+    failures.append(f"{sum(cells[region].values())} cells belong to {region}, which the table lacks")
+print(f"floorplan: {sum(cells['free'].values())} cells free on purpose (lane slices, reset glue, constants)")
 if unmatched:
     print(f"floorplan: WARNING {len(unmatched)} fabric cells match no unit and are placed freely")
     for cell_name in sorted(unmatched)[:50]:
         print(f"floorplan: unassigned {cell_name}")
 
-# Print the sizing table and stop on a region that cannot hold its cells
-columns = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW"]
-header = "".join(f"{short_names[t]:>16}" for t in columns)
+# Print the sizing table
+header = "".join(f"{short_names[bel_type]:>18}" for bel_type in fabric_types)
 print(f"floorplan: {'region':<14}{header}")
-failures = []
 for name in regions:
     growth = upgrade_growth if name in upgrade_regions else 1.0
     row = ""
-    for bel_type in columns:
+    for bel_type in fabric_types:
         used, room = cells[name][bel_type], sites[name][bel_type]
         limit = room * (logic_fill_limit if bel_type in ("TRELLIS_COMB", "TRELLIS_FF") else 1.0)
-        row += f"{used:>7}/{room:<6}{(100 * used / room if room else 0):>2.0f}%"
+        row += f"{used:>8}/{room:<6}{(100 * used / room if room else 0):>3.0f}%"
         if used * growth > limit:
-            failures.append(f"{name} {short_names[bel_type]} {used} x {growth:.2f} > {limit:.0f}")
+            failures.append(f"{name} holds {used} {short_names[bel_type]}, x {growth:.2f} above {limit:.0f}")
     print(f"floorplan: {name:<14}{row}")
 
+# Stop before placement rather than let the legaliser search for sites
+# that do not exist
 if failures:
     for failure in failures:
         print(f"floorplan: FAIL {failure}")
-    raise RuntimeError(f"floorplan: {len(failures)} region resources too small for their cells")
-print(f"floorplan: {len(regions)} regions, every one within its sites"
-      f" ({upgrade_growth:.2f} x for {', '.join(sorted(upgrade_regions))})")
+    raise RuntimeError(f"floorplan: {len(failures)} faults in the region table")
+print(f"floorplan: {len(regions)} disjoint regions within their sites,"
+      f" {upgrade_growth:.2f} x for {', '.join(sorted(upgrade_regions))}")
+
+# Build each region from its first rectangle, add the sites of the others,
+# and constrain the cells
+for name, rectangles in regions.items():
+    x0, y0, x1, y1 = rectangles[0]
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+for bel, name in owner.items():
+    location = ctx.getBelLocation(bel)
+    x0, y0, x1, y1 = regions[name][0]
+    if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+        ctx.addBelToRegion(name, bel)
+for cell_name, region in placed.items():
+    if region != "free":
+        ctx.constrainCellToRegion(cell_name, region)

@@ -35,6 +35,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 
 # Summarize what the run gives, whether or not it met timing
+grep "^floorplan:" "$out/nextpnr.out" || true
 python3 scripts/check_timing.py "$out/nextpnr.log" | tee "$out/timing.txt" || true
 python3 scripts/check_crossings.py "$out/report.json" > "$out/crossings.txt" 2>&1 || true
 tail -1 "$out/crossings.txt"
