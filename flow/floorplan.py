@@ -4,6 +4,8 @@ import collections
 import json
 import os
 
+from nextpnrpy_ecp5 import STRENGTH_USER
+
 # Regions as unions of rectangles (x0, y0, x1, y1) in tile coordinates of
 # the LFE5U-85F. Logic sits in columns 2 to 124 and rows 2 to 93, DP16KD in
 # rows 22, 46, 70 and 82, MULT18X18D in rows 10, 34 and 58.
@@ -191,3 +193,20 @@ for bel, name in owner.items():
 for cell_name, region in placed.items():
     if region != "free":
         ctx.constrainCellToRegion(cell_name, region)
+
+# Fix every EBR and MULT18 of a region on a contiguous run of its sites,
+# centred in the region. The static placer treats placed cells as fixed
+# anchors, so the logic around them is pulled into its region from the
+# first solve; its solver knows nothing of regions otherwise.
+for kind in ("DP16KD", "MULT18X18D"):
+    for name in regions:
+        members = sorted(cell_name for cell_name, region in placed.items()
+                         if region == name and ctx.cells[cell_name].type == kind)
+        if not members:
+            continue
+        free_sites = [bel for bel, region in owner.items() if region == name and ctx.getBelType(bel) == kind]
+        free_sites.sort(key=lambda bel: (ctx.getBelLocation(bel).y, ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).z))
+        start = (len(free_sites) - len(members)) // 2
+        for cell_name, bel in zip(members, free_sites[start:]):
+            ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+        print(f"floorplan: {name} {short_names[kind]} fixed on sites {start + 1} to {start + len(members)} of {len(free_sites)}")
