@@ -145,6 +145,49 @@ for attempt in range(4):
         break
     unmatched = still
 
+# Keep cells that the packer puts into one slice in one region: a LUT and
+# the flip-flop it feeds, the links of a carry chain, the halves of a wide
+# LUT and the parts of a distributed RAM. A group split over two disjoint
+# regions can never be legalised, and the placers then search forever.
+parent = {}
+
+
+def root_of(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
+slice_links = {("F", "DI"), ("OFX", "DI"), ("FCO", "FCI"), ("OFX", "FXA"), ("OFX", "FXB")}
+for net_name, net in ctx.nets:
+    driver = net.driver.cell
+    if driver is None or driver.name not in placed or len(net.users) > 8:
+        continue
+    for user in users_of(net):
+        if user.cell is None or user.cell.name not in placed:
+            continue
+        link = (str(net.driver.port), str(user.port))
+        if link in slice_links or link[0].startswith(("WADO", "WDO")):
+            parent[root_of(user.cell.name)] = root_of(driver.name)
+
+groups = collections.defaultdict(list)
+for cell_name in placed:
+    groups[root_of(cell_name)].append(cell_name)
+split = 0
+moved = 0
+for members in groups.values():
+    votes = collections.Counter(placed[cell_name] for cell_name in members if placed[cell_name] != "free")
+    if len(votes) < 2:
+        continue
+    split += 1
+    region = votes.most_common(1)[0][0]
+    for cell_name in members:
+        if placed[cell_name] not in ("free", region):
+            placed[cell_name] = region
+            moved += 1
+print(f"floorplan: {split} slice groups spanned two regions, {moved} cells moved to the group's region")
+
 # Count the cells of every region
 cells = collections.defaultdict(collections.Counter)
 for cell_name, region in placed.items():
