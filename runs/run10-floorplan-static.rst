@@ -76,5 +76,14 @@ Region too small               post, 51 EBR in 33 sites   none
 Stalled in                     block RAM legalisation     logic legalisation
 =============================  =========================  ===========================
 
+Later finding
+-------------
+
+Runs 12 and 13 showed that the decisive fault was another. The packer puts
+a LUT and the flip-flop it feeds into one slice, and 289 such groups had
+their two cells in two disjoint regions, so no site could hold them and
+the legaliser never finished. Commit 5577abf keeps every such group in one
+region, and with it run 13 legalises in about a minute.
+
 No timing, utilization, crossing or pad register figure exists for this
 run, and there is no placement picture, because placement never finished.
