@@ -159,13 +159,15 @@ resource that is short.
 Placement status
 ----------------
 
-nextpnr 0.11 has not yet placed the design on these regions (runs 10 to
-12). The static placer's solver spreads cells over the whole die without
-regard to regions, and its legaliser then has to move most of them, which
-it did not finish within 27 minutes on any try. HeAP clamps cells into
-their regions' bounding boxes but failed to legalise a walker cell. The
-release runs therefore place freely (``FLOORPLAN=0`` in ``make pnr``), and
-the regions above are the plan that the placement does not yet follow.
+nextpnr 0.11 has not yet completed a placement on these regions. With the
+slice groups kept together (run 13), the static placer legalises every
+cell inside its region in about a minute and HeAP completes its analytical
+placement, but the annealing refinement that both run afterwards stopped
+reporting after its tenth iteration on all five runs, and no run reached
+routing. Runs 10 to 12 record the faults found on the way. The release
+runs therefore place freely (``FLOORPLAN=0`` in ``make pnr``), and the
+regions above are the plan that the placement does not yet follow. The CI
+implementation check places freely as well, to stay within its time.
 
 Where the units sit in the free placement
 -----------------------------------------
