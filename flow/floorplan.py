@@ -37,12 +37,17 @@ upgrade_growth = 1.10
 # no region is planned above this fill of its logic sites.
 logic_fill_limit = 0.80
 
-# Cells by instance prefix, first match wins. The request and return
-# register slices of each lane are left free so that the placer can spread
-# them between the crossing FIFO and the pipeline; the reset glue of the top
-# level is left free to sit beside the users of each synchronizer.
+# Cells by instance prefix, first match wins. No fabric cell is left free:
+# the annealing refinement swaps a free cell with a constrained one without
+# testing the region of the latter, which moves it out of its region. The
+# request slices of a lane sit with its pipeline, so that the long hop
+# starts from a register, and the return slices with the crossing FIFO, so
+# that it starts from a register rather than from block RAM.
 assignments = [
-    ("mem.core.g_lane[", "texel_edge"),
+    ("mem.core.g_lane[0].request_slice.", "pipe0"),
+    ("mem.core.g_lane[1].request_slice.", "pipe1"),
+    ("mem.core.g_lane[2].request_slice.", "pipe2"),
+    ("mem.core.g_lane[3].request_slice.", "pipe3"),
     ("mem.core.list", "list_edge"),
     ("mem.core.geom_", "list_edge"),
     ("mem.core.walk_", "list_edge"),
@@ -58,13 +63,13 @@ assignments = [
     ("qspi_", "host_geometry"),
     ("geom.", "host_geometry"),
     ("finish.", "post_bottom"),
-    ("resets.", "free"),
-    ("render_hard_sync.", "free"),
-    ("mem_reset_sync.", "free"),
-    ("any_reset_sync.", "free"),
-    ("$PACKER_", "free"),
+    ("resets.", "host_geometry"),
+    ("render_hard_sync.", "host_geometry"),
+    ("mem_reset_sync.", "host_geometry"),
+    ("any_reset_sync.", "host_geometry"),
+    ("$PACKER_", "host_geometry"),
 ]
-lane_free_parts = (".request_slice.", ".return_slice.")
+fallback_region = "host_geometry"
 
 fabric_types = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW"]
 short_names = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "DP16KD": "EBR",
@@ -75,8 +80,6 @@ failures = []
 def region_of(name):
     for prefix, region in assignments:
         if name.startswith(prefix):
-            if prefix == "mem.core.g_lane[" and any(part in name for part in lane_free_parts):
-                return "free"
             return region
     return None
 
@@ -144,6 +147,8 @@ for attempt in range(4):
     if len(still) == len(unmatched):
         break
     unmatched = still
+for cell_name in unmatched:
+    placed[cell_name] = fallback_region
 
 # Keep cells that the packer puts into one slice in one region: a LUT and
 # the flip-flop it feeds, the links of a carry chain, the halves of a wide
@@ -194,9 +199,8 @@ for cell_name, region in placed.items():
     cells[region][ctx.cells[cell_name].type] += 1
 for region in sorted(set(placed.values()) - set(regions) - {"free"}):
     failures.append(f"{sum(cells[region].values())} cells belong to {region}, which the table lacks")
-print(f"floorplan: {sum(cells['free'].values())} cells free on purpose (lane slices, reset glue, constants)")
 if unmatched:
-    print(f"floorplan: WARNING {len(unmatched)} fabric cells match no unit and are placed freely")
+    print(f"floorplan: WARNING {len(unmatched)} fabric cells match no unit and go to {fallback_region}")
     for cell_name in sorted(unmatched)[:50]:
         print(f"floorplan: unassigned {cell_name}")
 
