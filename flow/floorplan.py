@@ -42,7 +42,9 @@ logic_fill_limit = 0.80
 # testing the region of the latter, which moves it out of its region. The
 # request slices of a lane sit with its pipeline, so that the long hop
 # starts from a register, and the return slices with the crossing FIFO, so
-# that it starts from a register rather than from block RAM.
+# that it starts from a register rather than from block RAM. The constant
+# drivers stay free, because the packer may pair one with a flip-flop whose
+# D input is tied off in any unit.
 assignments = [
     ("mem.core.g_lane[0].request_slice.", "pipe0"),
     ("mem.core.g_lane[1].request_slice.", "pipe1"),
@@ -67,7 +69,7 @@ assignments = [
     ("render_hard_sync.", "host_geometry"),
     ("mem_reset_sync.", "host_geometry"),
     ("any_reset_sync.", "host_geometry"),
-    ("$PACKER_", "host_geometry"),
+    ("$PACKER_", "free"),
 ]
 fallback_region = "host_geometry"
 
