@@ -35,8 +35,8 @@ synth:
 	  env RTL_FILES="$(RTL_FILES)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 # Place and route one seed; a missed clock fails the run. The floorplan is
-# left out until nextpnr completes a placement on it: its refinement stops
-# progressing after legalisation (run 13).
+# left out because the placement on it misses clk_render and clk_mem by far
+# (run 15).
 pnr: synth
 	flow/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/pilcomayo.json constraints/pilcomayo.lpf \
 	  flow/pnr.sh flow/floorplan.py flow/dump_placement.py -- \

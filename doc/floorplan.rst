@@ -84,16 +84,18 @@ write ports of distributed RAM) and moves every group that spans two
 regions into the region of most of its cells. In this netlist 289 groups
 spanned two regions.
 
-Three groups are left free on purpose:
-
-* the request and return register slices of each lane
-  (``mem.core.g_lane[k].request_slice`` and ``return_slice``), so that the
-  placer can spread them along the route between the crossing FIFO on the
-  left edge and its pipeline,
-* the reset glue of the top level (``resets.``, ``render_hard_sync``,
-  ``mem_reset_sync``, ``any_reset_sync``), so that each synchronizer can sit
-  beside its users,
-* the constant drivers.
+Every fabric cell has a region except the two constant drivers. A
+constant driver is a LUT that the packer may pair with a tied-off
+flip-flop of any unit, so it cannot take one unit's region (run 14). No
+other cell may stay free, because the annealing refinement swaps a free
+cell with a constrained one without testing the region of the latter,
+which can carry that cell out of its region (run 13). The request slices
+of each lane (``mem.core.g_lane[k].request_slice``) are placed with the
+lane's pipeline and the return slices with the crossing FIFO on the texel
+edge, so that the long hop between the two regions starts and ends at a
+register in clk_render. The reset glue of the top level (``resets.``,
+``render_hard_sync``, ``mem_reset_sync``, ``any_reset_sync``) is placed
+with host and geometry.
 
 The script also fixes every block RAM and multiplier of a region on a
 contiguous run of the region's sites, centred in the region, so that the
@@ -159,15 +161,17 @@ resource that is short.
 Placement status
 ----------------
 
-nextpnr 0.11 has not yet completed a placement on these regions. With the
-slice groups kept together (run 13), the static placer legalises every
-cell inside its region in about a minute and HeAP completes its analytical
-placement, but the annealing refinement that both run afterwards stopped
-reporting after its tenth iteration on all five runs, and no run reached
-routing. Runs 10 to 12 record the faults found on the way. The release
-runs therefore place freely (``FLOORPLAN=0`` in ``make pnr``), and the
-regions above are the plan that the placement does not yet follow. The CI
-implementation check places freely as well, to stay within its time.
+nextpnr 0.11 places the whole design on these regions with the static
+placer, on all four seeds of run 15, once every slice group lies in one
+region and every cell but the two constant drivers has a region. Runs 10
+to 14 record the faults found on the way. The placement misses timing by
+far, however: nextpnr's estimate after placement is 56.40 to 61.38 MHz for
+clk_render against 90 MHz and 53.78 to 54.88 MHz for clk_mem against 125
+MHz, where the free placement of run 08 was estimated at 78.71 and 110.49
+MHz and met both after routing. The release runs therefore place freely
+(``FLOORPLAN=0`` in ``make pnr``), and so does the CI implementation
+check, to stay within its time. The regions above are the plan that the
+release placement does not yet follow.
 
 Where the units sit in the free placement
 -----------------------------------------
@@ -192,7 +196,7 @@ List side              96 to 124     41 to 75     69.2 %
 Post                   40 to 71      58 to 90     35.6 %
 =====================  ============  ===========  ================
 
-The lane register slices are left out, as they have no region. The figures
+The lane register slices are not counted. The figures
 come from the placement dump of run 08 against the regions above.
 
 In the free placement the pipelines share the left half, the walker takes
