@@ -105,20 +105,20 @@ Sizing
 ------
 
 The table is the script's own output for the netlist of commit 52de5f9
-(run 13). Each entry is cells against sites in the region. LUT counts the
+(run 15). Each entry is cells against sites in the region. LUT counts the
 packed TRELLIS_COMB cells, which include the carry halves and the
 distributed RAM slices.
 
 ==============  =============  =============  ========  ========  ========
 Region          LUT            FF             EBR       MULT18    RAMW
 ==============  =============  =============  ========  ========  ========
-texel_edge      1,142 / 4,080  1,403 / 4,080  8 / 8     0 / 6     49 / 510
-host_geometry   11,992 /       7,612 /        9 / 10    8 / 60    44 / 2,271
+texel_edge      1,142 / 4,080  1,927 / 4,080  8 / 8     0 / 6     49 / 510
+host_geometry   12,152 /       7,706 /        9 / 10    8 / 60    44 / 2,271
                 18,168         18,168
-pipe0           3,130 / 9,000  4,598 / 9,000  18 / 20   6 / 20    30 / 1,125
-pipe1           3,081 / 9,400  4,554 / 9,400  18 / 20   6 / 20    30 / 1,175
-pipe2           3,005 / 7,920  4,544 / 7,920  18 / 20   6 / 12    30 / 990
-pipe3           3,151 / 8,272  4,573 / 8,272  18 / 20   6 / 20    30 / 1,034
+pipe0           3,164 / 9,000  4,708 / 9,000  18 / 20   6 / 20    30 / 1,125
+pipe1           3,114 / 9,400  4,664 / 9,400  18 / 20   6 / 20    30 / 1,175
+pipe2           3,098 / 7,920  4,661 / 7,920  18 / 20   6 / 12    30 / 990
+pipe3           3,184 / 8,272  4,683 / 8,272  18 / 20   6 / 20    30 / 1,034
 walker          7,300 /        8,080 /        46 / 52   9 / 10    59 / 1,600
                 12,800         12,800
 list_edge       731 / 2,208    687 / 2,208    0 / 0     0 / 0     46 / 276
@@ -140,7 +140,7 @@ The stencil upgrade may grow the span pipelines, their line buffers and
 post by a tenth. For the pipeline and post regions the script applies both
 rules to 1.1 times the cells. Each pipeline region keeps 2 of 20 block RAM
 sites (11 %), at least 6 multiplier sites, and its flip-flops reach at most
-63 % after growth (pipe2, 4,544 x 1.1 of 7,920). post_bottom keeps 7 of 58
+65 % after growth (pipe2, 4,661 x 1.1 of 7,920). post_bottom keeps 7 of 58
 block RAM sites (14 %, 51 x 1.1 = 56.1 needed) and 2 of 8 multiplier sites
 (6 x 1.1 = 6.6 needed). The other regions are sized for their present
 cells. texel_edge uses all 8 of its block RAM sites and host_geometry 9 of
