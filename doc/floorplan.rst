@@ -168,7 +168,9 @@ to 14 record the faults found on the way. The placement misses timing by
 far, however: nextpnr's estimate after placement is 56.40 to 61.38 MHz for
 clk_render against 90 MHz and 53.78 to 54.88 MHz for clk_mem against 125
 MHz, where the free placement of run 08 was estimated at 78.71 and 110.49
-MHz and met both after routing. The release runs therefore place freely
+MHz and met both after routing. Routing on the floorplan was much slower
+than on the free placement and was stopped unfinished, so no routed figure
+exists yet. The release runs therefore place freely
 (``FLOORPLAN=0`` in ``make pnr``), and so does the CI implementation
 check, to stay within its time. The regions above are the plan that the
 release placement does not yet follow.

@@ -57,3 +57,35 @@ clk_mem     125.00      53.78     54.88     54.69     54.32     110.49
 clk_pix     33.33       66.68     77.59     77.59     77.96     100.88
 ==========  ==========  ========  ========  ========  ========  ========
 
+Routing
+-------
+
+Routing with router1 was far slower than on the free placement, where it
+took 534 s in run 08. The runs were stopped to close the day's work with
+the router still at these lines (routed arcs, arcs still to route, and the
+elapsed router time in seconds in the last column):
+
+.. code-block:: text
+
+    seed 1  Info:     130000 |    30892      98590 |  438   561 |    109187|       7.02     425.21|
+    seed 2  Info:     139000 |    34510     103901 |  332   652 |    106622|       5.21     431.96|
+    seed 3  Info:     163000 |    43104     119089 |  305   688 |     98072|       4.68     632.48|
+    seed 4  Info:      44000 |    10236      33763 |  171   829 |    152967|       2.36     498.22|
+
+No routed timing, hold check, crossing bound, pad register check,
+utilization report or placement picture exists for this run, because the
+placement dump and the reports are written after routing. The estimate
+above is the only timing figure of the floorplan.
+
+Likely cause of the miss
+------------------------
+
+The estimate names no path, so the cause is not shown by this run. Two
+reads of the floorplan fit the figures. The memory unit is split across
+the die, with its list side on the right edge and everything else,
+including its clk_mem reset synchronizers, on the left edge, so any
+clk_mem path shared by the two sides crosses about 115 tiles in an 8 ns
+period. In clk_render, the walker on the right feeds the four span
+pipelines and each pipeline reaches its crossing FIFO on the left edge
+through a single long hop, where the free placement could put the lane
+slices halfway.
