@@ -154,7 +154,7 @@ Checking a region table
 
 ``make check-floorplan-bad`` runs the script on the regions of run 01 and
 passes only if the script rejects them before placement. It loads and packs
-the whole netlist, so it runs outside CI and takes about two minutes. The
+the whole netlist, so it runs outside CI and takes under two minutes. The
 rejection lists every shared site, every unit without a region and every
 resource that is short.
 
