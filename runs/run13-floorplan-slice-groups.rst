@@ -52,6 +52,12 @@ Wirelength after legalise    not reached           536,145 to 544,781
                                                    (run 08 free: 382,289)
 ===========================  ====================  =======================
 
+Later finding: the refinement moves a free cell with a constrained one
+without testing the region of the latter, so the 1,420 free cells of this
+run could carry constrained cells out of their regions (run 14). With only
+the two constant drivers free, run 15 refined past the tenth iteration on
+every seed and finished its placement.
+
 The wirelength figures are the static placer's HPWL after legalisation of
 seeds 1 to 4, and run 08's is the same figure from its free placement. No
 timing, utilization, crossing or pad register figure exists, and there is
