@@ -9,8 +9,9 @@ PIPE_SIM   := $(PIPE_DIR)/verilator/span_pipeline_tb
 PIPE_VVP   := $(PIPE_DIR)/icarus/span_pipeline_tb.vvp
 PIPE_SCENE := $(PIPE_DIR)/model/features
 PIPE_FREQ  ?= 120
+PIPE_SEED  ?= 1
 
-.PHONY: unit-pipe lint-pipe synth-pipe pnr-pipe mutants-pipe
+.PHONY: unit-pipe lint-pipe synth-pipe pnr-pipe pnr-pipe-seeds mutants-pipe
 
 lint-pipe:
 	@mkdir -p $(PIPE_DIR)
@@ -82,12 +83,36 @@ synth-pipe:
 	  -p "read_slang $(PIPE_RTL) --top span_pipeline; synth_ecp5 -nowidelut -top span_pipeline -json $(PIPE_DIR)/synth/span_pipeline.json; tee -o $(PIPE_DIR)/synth/stat.txt stat"
 	@grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|PDPW16KD|MULT18X18D)$$' $(PIPE_DIR)/synth/stat.txt
 
-# Out-of-context timing of one instance
+# Out-of-context timing of one instance, one folder per seed
+PIPE_PNR = nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(PIPE_DIR)/synth/span_pipeline.json \
+  --out-of-context --placer static --freq $(PIPE_FREQ)
+
 pnr-pipe: synth-pipe
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(PIPE_DIR)/synth/span_pipeline.json \
-	  --out-of-context --placer static --freq $(PIPE_FREQ) \
-	  --report $(PIPE_DIR)/synth/timing.json > $(PIPE_DIR)/synth/nextpnr.log 2>&1; \
-	status=$$?; grep -E 'Max frequency|Critical path report' $(PIPE_DIR)/synth/nextpnr.log | tail -2; exit $$status
+	@mkdir -p $(PIPE_DIR)/seed$(PIPE_SEED)
+	$(PIPE_PNR) --seed $(PIPE_SEED) --report $(PIPE_DIR)/seed$(PIPE_SEED)/timing.json \
+	  > $(PIPE_DIR)/seed$(PIPE_SEED)/nextpnr.log 2>&1; \
+	status=$$?; grep -E 'Max frequency|Critical path report' $(PIPE_DIR)/seed$(PIPE_SEED)/nextpnr.log | tail -2; exit $$status
+
+# Seeds placed side by side from one synthesis
+PIPE_SEEDS ?= 1 2 3 4
+
+pnr-pipe-seeds: synth-pipe
+	@failed=0; \
+	for seed in $(PIPE_SEEDS); do \
+	  mkdir -p $(PIPE_DIR)/seed$$seed; \
+	  echo "pnr-pipe-seeds: seed $$seed started"; \
+	  ( $(PIPE_PNR) --seed $$seed --report $(PIPE_DIR)/seed$$seed/timing.json \
+	      > $(PIPE_DIR)/seed$$seed/nextpnr.log 2>&1; echo $$? > $(PIPE_DIR)/seed$$seed/status ) & \
+	done; wait; \
+	for seed in $(PIPE_SEEDS); do \
+	  line=$$(grep -E "Max frequency for clock" $(PIPE_DIR)/seed$$seed/nextpnr.log | tail -1); \
+	  if [ "$$(cat $(PIPE_DIR)/seed$$seed/status)" = 0 ] && [ -n "$$line" ]; then \
+	    echo "pnr-pipe-seeds: seed $$seed met: $$line"; \
+	  else \
+	    echo "pnr-pipe-seeds: seed $$seed FAIL: $${line:-no routed figure}"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "pnr-pipe-seeds: $$(( $(words $(PIPE_SEEDS)) - failed )) passed, $$failed failed"
 
 # Mutants built and run side by side
 PIPE_MUTANTS_PARALLEL ?= 1

@@ -55,9 +55,13 @@ module span_pipeline (
   logic         take_span, take_end, generator_free;
 
   logic         issue;
-  logic         active;
+  logic         active, active_next;
   logic [9:0]   x_now, x_last;
-  logic         at_last;
+  logic         at_last, at_last_next;
+
+  // Registered copies of take_span and issue for the generator datapath,
+  // computed a cycle ahead from the next state of the entry control
+  logic         load_span, step;
 
   assign span_ready     = !hold_valid && (state != CLEARING);
   assign generator_free = !active || (issue && at_last);
@@ -66,22 +70,31 @@ module span_pipeline (
 
   // A frame flush empties the span register: whatever it holds, or takes
   // in the flush cycle, belongs to the frame that the flush ends
+  logic hold_valid_next, hold_kind_next;
+
+  always_comb begin
+    hold_valid_next = hold_valid;
+    if (frame_flush)
+      hold_valid_next = 1'b0;
+    else if (span_valid && span_ready)
+      hold_valid_next = 1'b1;
+    else if (take_span || take_end)
+      hold_valid_next = 1'b0;
+  end
+
+  assign hold_kind_next = (span_valid && span_ready) ? span_kind : hold_kind;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       hold_valid <= 1'b0;
-    else if (frame_flush)
-      hold_valid <= 1'b0;
-    else if (span_valid && span_ready)
-      hold_valid <= 1'b1;
-    else if (take_span || take_end)
-      hold_valid <= 1'b0;
+    else
+      hold_valid <= hold_valid_next;
   end
 
   always_ff @(posedge clk) begin
-    if (span_valid && span_ready) begin
-      hold_kind <= span_kind;
+    hold_kind <= hold_kind_next;
+    if (span_valid && span_ready)
       hold_data <= span_data;
-    end
   end
 
   // Span fields
@@ -138,9 +151,9 @@ module span_pipeline (
   logic [18:0] gen_base;
   logic [4:0]  gen_ps;
 
-  logic [6:0]  credit;
+  logic [6:0]  credit, credit_next;
   logic [5:0]  request_fill;
-  logic        request_room;
+  logic        request_room, request_room_next;
   logic        tag_hold;
   logic        fire;
 
@@ -148,34 +161,44 @@ module span_pipeline (
 
   // A frame flush stops the span being generated; the fragments already
   // issued run out through the cache as usual
+  always_comb begin
+    active_next = active;
+    if (frame_flush)
+      active_next = 1'b0;
+    else if (take_span)
+      active_next = (span_x_first < span_x_end);
+    else if (issue && at_last)
+      active_next = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       active <= 1'b0;
-    else if (frame_flush)
-      active <= 1'b0;
-    else if (take_span)
-      active <= (span_x_first < span_x_end);
-    else if (issue && at_last)
-      active <= 1'b0;
+    else
+      active <= active_next;
   end
 
   // Flag the last pixel a cycle ahead, off the entry control path
-  always_ff @(posedge clk) begin
+  always_comb begin
+    at_last_next = at_last;
     if (take_span)
-      at_last <= (span_x_first + 10'd1 == span_x_end);
+      at_last_next = (span_x_first + 10'd1 == span_x_end);
     else if (issue)
-      at_last <= (x_now + 10'd1 == x_last);
+      at_last_next = (x_now + 10'd1 == x_last);
   end
+
+  always_ff @(posedge clk)
+    at_last <= at_last_next;
 
   // Step the accumulators, wrapping at 48 bits
   always_ff @(posedge clk) begin
-    if (take_span) begin
+    if (load_span) begin
       acc_q <= start_q;
       acc_u <= start_u;
       acc_v <= start_v;
       acc_i <= start_i;
       x_now <= span_x_first;
-    end else if (issue) begin
+    end else if (step) begin
       acc_q <= acc_q + {{4{inc_q[43]}}, inc_q};
       acc_u <= acc_u + {{4{inc_u[43]}}, inc_u};
       acc_v <= acc_v + {{4{inc_v[43]}}, inc_v};
@@ -185,7 +208,7 @@ module span_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    if (take_span) begin
+    if (load_span) begin
       inc_q            <= step_q;
       inc_u            <= step_u;
       inc_v            <= step_v;
@@ -210,11 +233,13 @@ module span_pipeline (
   end
 
   // Count fragments between entry and the FIFO head
+  assign credit_next = credit + 7'(issue) - 7'(fire);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       credit <= 7'd0;
     else
-      credit <= credit + 7'(issue) - 7'(fire);
+      credit <= credit_next;
   end
 
   // Front stages: clamps, depth, reciprocal, texel address
@@ -519,6 +544,7 @@ module span_pipeline (
   // fragment already in the front stages.
   logic [5:0] request_fill_next;
   assign request_fill_next = request_fill + 6'(alloc_18) - 6'(request_pop);
+  assign request_room_next = (request_fill_next < 6'(REQ_LIMIT));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -526,7 +552,7 @@ module span_pipeline (
       request_room <= 1'b1;
     end else begin
       request_fill <= request_fill_next;
-      request_room <= (request_fill_next < 6'(REQ_LIMIT));
+      request_room <= request_room_next;
     end
   end
 
@@ -739,40 +765,55 @@ module span_pipeline (
   logic drained;
   assign drained = !active && credit == 7'd0 && !head_busy;
 
+  pair_state_t state_next;
+  logic [10:0] sweep_address_next;
+  logic [7:0]  pair_number_next;
+
+  always_comb begin
+    state_next         = state;
+    sweep_address_next = sweep_address;
+    pair_number_next   = pair_number;
+    if (frame_flush && state != CLEARING) begin
+      state_next         = ABORTING;
+      sweep_address_next = 11'd0;
+    end else begin
+      case (state)
+        CLEARING: begin
+          sweep_address_next = sweep_address + 11'd1;
+          if (sweep_address == 11'd2047)
+            state_next = RUNNING;
+        end
+        RUNNING:
+          if (take_end) begin
+            state_next       = DRAINING;
+            pair_number_next = hold_data[7:0];
+          end
+        DRAINING:
+          if (credit == 7'd0 && !head_busy)
+            state_next = READOUT;
+        READOUT:
+          if (pair_release)
+            state_next = RUNNING;
+        ABORTING:
+          if (drained && dirty)
+            state_next = CLEARING;
+          else if (drained)
+            state_next = RUNNING;
+        default:
+          state_next = CLEARING;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= CLEARING;
       sweep_address <= 11'd0;
       pair_number   <= 8'd0;
-    end else if (frame_flush && state != CLEARING) begin
-      state         <= ABORTING;
-      sweep_address <= 11'd0;
     end else begin
-      case (state)
-        CLEARING: begin
-          sweep_address <= sweep_address + 11'd1;
-          if (sweep_address == 11'd2047)
-            state <= RUNNING;
-        end
-        RUNNING:
-          if (take_end) begin
-            state       <= DRAINING;
-            pair_number <= hold_data[7:0];
-          end
-        DRAINING:
-          if (credit == 7'd0 && !head_busy)
-            state <= READOUT;
-        READOUT:
-          if (pair_release)
-            state <= RUNNING;
-        ABORTING:
-          if (drained && dirty)
-            state <= CLEARING;
-          else if (drained)
-            state <= RUNNING;
-        default:
-          state <= CLEARING;
-      endcase
+      state         <= state_next;
+      sweep_address <= sweep_address_next;
+      pair_number   <= pair_number_next;
     end
   end
 
@@ -780,9 +821,23 @@ module span_pipeline (
 
   // Invalidate every tag once the front stages hold no lookup
   logic       flush_pending, tag_sweep;
+  logic       flush_pending_next, tag_sweep_next;
   logic [9:0] tag_sweep_index;
 
   assign tag_hold = flush_pending || tag_sweep;
+
+  always_comb begin
+    flush_pending_next = flush_pending;
+    tag_sweep_next     = tag_sweep;
+    if (frame_flush && !tag_sweep)
+      flush_pending_next = 1'b1;
+    else if (flush_pending && front_valid == '0 && !alloc_18 && !alloc_19) begin
+      flush_pending_next = 1'b0;
+      tag_sweep_next     = 1'b1;
+    end
+    if (tag_sweep && tag_sweep_index == 10'(CACHE_LINES - 1))
+      tag_sweep_next = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -790,17 +845,31 @@ module span_pipeline (
       tag_sweep       <= 1'b0;
       tag_sweep_index <= 10'd0;
     end else begin
-      if (frame_flush && !tag_sweep)
-        flush_pending <= 1'b1;
-      else if (flush_pending && front_valid == '0 && !alloc_18 && !alloc_19) begin
-        flush_pending <= 1'b0;
-        tag_sweep     <= 1'b1;
-      end
-      if (tag_sweep) begin
+      flush_pending <= flush_pending_next;
+      tag_sweep     <= tag_sweep_next;
+      if (tag_sweep)
         tag_sweep_index <= tag_sweep_index + 10'd1;
-        if (tag_sweep_index == 10'(CACHE_LINES - 1))
-          tag_sweep <= 1'b0;
-      end
+    end
+  end
+
+  // Decide the next cycle's span load and issue from the next state, so
+  // that the accumulators and span fields take their enables straight from
+  // a register. The decision logic is that of take_span and issue, one
+  // cycle earlier.
+  logic issue_next, take_span_next;
+
+  assign issue_next = active_next && !credit_next[6] && request_room_next
+                   && !flush_pending_next && !tag_sweep_next;
+  assign take_span_next = hold_valid_next && !hold_kind_next && (state_next == RUNNING)
+                       && (!active_next || (issue_next && at_last_next));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_span <= 1'b0;
+      step      <= 1'b0;
+    end else begin
+      load_span <= take_span_next;
+      step      <= issue_next;
     end
   end
 
@@ -814,6 +883,8 @@ module span_pipeline (
       $error("span_pipeline: lookup result without its attributes");
     if (!rst && credit > 7'(CREDITS))
       $error("span_pipeline: credit above the miss FIFO depth");
+    if (!rst && (load_span != take_span || step != issue))
+      $error("span_pipeline: registered entry decision differs from take_span or issue");
   end
 `endif
 
