@@ -81,7 +81,6 @@ module mem_core #(
   // render side of the unit is flushed while clk_mem is in reset
   wire render_side_rst = rst_mem | render_rst_mem;
   wire ctl_side_rst    = rst_mem | ctl_rst_mem;
-  wire render_port_rst = rst_render | mem_rst_render;
 
   // Texel request and return paths
   wire [3:0]      head_valid;
@@ -104,6 +103,18 @@ module mem_core #(
       wire        return_full;
       wire        return_empty;
       wire [63:0] return_head;
+
+      // Copy the clk_mem reset into the lane one cycle late, from a register
+      // of the lane's own, so that no net from the synchronizer reaches the
+      // pipeline's side of the die in the same cycle
+      logic mem_reset_copy;
+      wire  render_port_rst = rst_render | mem_reset_copy;
+
+      initial mem_reset_copy = 1'b1;
+
+      (* keep *)
+      always_ff @(posedge clk_render)
+        mem_reset_copy <= mem_rst_render;
 
       // Request slices toward the arbiter at the left edge
       mem_slice #(.WIDTH(27), .STAGES(REQUEST_SLICES)) request_slice (
