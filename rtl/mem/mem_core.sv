@@ -104,17 +104,20 @@ module mem_core #(
       wire        return_empty;
       wire [63:0] return_head;
 
-      // Copy the clk_mem reset into the lane one cycle late, from a register
-      // of the lane's own, so that no net from the synchronizer reaches the
-      // pipeline's side of the die in the same cycle
-      logic mem_reset_copy;
-      wire  render_port_rst = rst_render | mem_reset_copy;
+      // Hold each slice of the lane through a clk_mem reset from a
+      // synchronizer of its own, placed with it, because one synchronizer
+      // for every lane put a reset net across the die
+      wire request_mem_rst;
+      wire return_mem_rst;
 
-      initial mem_reset_copy = 1'b1;
+      sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) request_reset_sync (
+        .clk(clk_render), .rst(rst_mem), .d(1'b0), .q(request_mem_rst));
 
-      (* keep *)
-      always_ff @(posedge clk_render)
-        mem_reset_copy <= mem_rst_render;
+      sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) return_reset_sync (
+        .clk(clk_render), .rst(rst_mem), .d(1'b0), .q(return_mem_rst));
+
+      wire render_port_rst = rst_render | request_mem_rst;
+      wire return_port_rst = rst_render | return_mem_rst;
 
       // Request slices toward the arbiter at the left edge
       mem_slice #(.WIDTH(27), .STAGES(REQUEST_SLICES)) request_slice (
@@ -150,7 +153,7 @@ module mem_core #(
         .rd_empty(return_empty), .rd_count());
 
       mem_pipe #(.WIDTH(64), .STAGES(RETURN_SLICES)) return_slice (
-        .clk(clk_render), .rst(render_port_rst),
+        .clk(clk_render), .rst(return_port_rst),
         .in_valid(!return_empty), .in_data(return_head),
         .out_valid(tret_valid[lane]), .out_data(tret_data[64*lane +: 64]));
 

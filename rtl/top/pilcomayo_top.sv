@@ -268,9 +268,9 @@ module pilcomayo_top #(
     );
 
     // Span pipelines, which a clk_mem reset also clears because their
-    // outstanding texel reads are lost with it. Each pipeline releases the
-    // combined reset through its own synchronizer, so the reset reaches its
-    // logic from a flop placed beside it rather than across the die.
+    // outstanding texel reads are lost with it. Each pipeline takes both
+    // domain resets through its own synchronizer beside it, so no reset net
+    // from a shared synchronizer reaches its logic across the die.
     wire [3:0]      treq_valid, treq_ready, tret_valid;
     wire [4*19-1:0] treq_addr;
     wire [4*8-1:0]  treq_pair;
@@ -287,20 +287,9 @@ module pilcomayo_top #(
         for (lane = 0; lane < 4; lane++) begin : pipe
             wire rst_pipeline;
 
-            // Carry the clk_mem reset to the pipeline through two registers
-            // of its own, two cycles behind the memory unit's synchronizer,
-            // so that no hop of it spans the die
-            reg [1:0] mem_reset_copy;
-
-            initial mem_reset_copy = 2'b11;
-
-            (* keep *)
-            always @(posedge clk_render)
-                mem_reset_copy <= {mem_reset_copy[0], mem_rst_render};
-
             sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) reset_sync (
                 .clk (clk_render),
-                .rst (rst_render | mem_reset_copy[1]),
+                .rst (rst_render | rst_mem),
                 .d   (1'b0),
                 .q   (rst_pipeline)
             );
