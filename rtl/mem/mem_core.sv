@@ -116,12 +116,16 @@ module mem_core #(
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) return_reset_sync (
         .clk(clk_render), .rst(rst_mem), .d(1'b0), .q(return_mem_rst));
 
-      wire render_port_rst = rst_render | request_mem_rst;
-      wire return_port_rst = rst_render | return_mem_rst;
+      // Close the port on the clk_mem reset alone. A render reset holds the
+      // pipeline too, which then raises no request, and keeping rst_render
+      // out of treq_ready keeps that net off the pipeline's entry logic.
+      wire render_port_rst   = request_mem_rst;
+      wire request_slice_rst = rst_render | request_mem_rst;
+      wire return_slice_rst  = rst_render | return_mem_rst;
 
       // Request slices toward the arbiter at the left edge
       mem_slice #(.WIDTH(27), .STAGES(REQUEST_SLICES)) request_slice (
-        .clk(clk_render), .rst(render_port_rst),
+        .clk(clk_render), .rst(request_slice_rst),
         .in_valid(treq_valid[lane]), .in_ready(slice_ready),
         .in_data({treq_pair[8*lane +: 8], treq_addr[19*lane +: 19]}),
         .out_valid(sliced_valid), .out_ready(!request_full), .out_data(sliced_request));
@@ -153,7 +157,7 @@ module mem_core #(
         .rd_empty(return_empty), .rd_count());
 
       mem_pipe #(.WIDTH(64), .STAGES(RETURN_SLICES)) return_slice (
-        .clk(clk_render), .rst(return_port_rst),
+        .clk(clk_render), .rst(return_slice_rst),
         .in_valid(!return_empty), .in_data(return_head),
         .out_valid(tret_valid[lane]), .out_data(tret_data[64*lane +: 64]));
 

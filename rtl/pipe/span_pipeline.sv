@@ -544,7 +544,17 @@ module span_pipeline (
   // fragment already in the front stages.
   logic [5:0] request_fill_next;
   assign request_fill_next = request_fill + 6'(alloc_18) - 6'(request_pop);
-  assign request_room_next = (request_fill_next < 6'(REQ_LIMIT));
+
+  // Compare both outcomes of the handshake ahead of treq_ready, which comes
+  // from the memory unit and then only selects one
+  logic [5:0] fill_if_hold, fill_if_pop;
+  logic       room_if_hold, room_if_pop;
+
+  assign fill_if_hold      = request_fill + 6'(alloc_18);
+  assign fill_if_pop       = fill_if_hold - 6'd1;
+  assign room_if_hold      = (fill_if_hold < 6'(REQ_LIMIT));
+  assign room_if_pop       = (fill_if_pop < 6'(REQ_LIMIT));
+  assign request_room_next = request_pop ? room_if_pop : room_if_hold;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
