@@ -140,6 +140,14 @@ domain reset released                        2 cycles of the domain clock
 measured in ``reset_ctrl_tb``                71
 ===========================================  ============================
 
+The clk_mem reset enters ``clk_render`` through several ``sync_bit``
+cells rather than one, each placed beside the logic it holds: the memory
+unit's ``mem_render_sync`` for the walker's list port, a
+``request_reset_sync`` and a ``return_reset_sync`` for each texel lane, and
+each span pipeline's ``reset_sync``, which also takes ``rst_render``. They
+all assert at once with ``rst_mem`` and release within one ``clk_render``
+cycle of each other, so no reset net crosses the die in one cycle.
+
 Soft resets
 ~~~~~~~~~~~
 

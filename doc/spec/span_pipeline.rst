@@ -64,6 +64,15 @@ The next span is loaded in the cycle that issues the last fragment of the
 current one, so back-to-back spans lose no cycle. A span of one pixel takes
 two cycles, because the span register refills one cycle after it empties.
 
+The accumulators, the pixel counter and the span fields of the generator,
+about 450 flip-flops, do not take their enables from ``take_span`` and
+``issue``. Two registers, ``load_span`` and ``step``, are set one cycle
+ahead from the next state of the entry control (the span register, the pair
+state, ``active``, ``at_last``, ``credit``, ``request_room`` and the tag
+flush) and drive those enables instead. They equal ``take_span`` and
+``issue`` in every cycle, which an assertion in the RTL checks, so the
+entry behaves exactly as described above and adds no cycle.
+
 Texel cache lookup
 ~~~~~~~~~~~~~~~~~~
 
@@ -141,6 +150,16 @@ After a reset the pipeline writes zero to all 2,048 line buffer pixels and
 invalidates all 1,024 tags before it raises ``span_ready``, which takes
 2,048 cycles. Outstanding texel requests are lost with the reset, as the
 memory unit drops them too.
+
+The pipeline's reset comes from its own synchronizer beside it, which takes
+both ``rst_render`` and ``rst_mem``, so either domain reset asserts it at
+once. It ends two ``clk_render`` edges after ``rst_render`` falls, or two
+to three after ``rst_mem`` falls, whichever is later. The memory unit holds
+the pipeline's texel port through a clk_mem reset from synchronizers of its
+own, which release within one cycle of the pipeline's. A pipeline that
+leaves reset first waits on ``treq_ready``, and one that leaves it last
+sends nothing before then, so the order is free. A render reset alone does
+not lower ``treq_ready``, because the pipeline it holds raises no request.
 
 ``frame_flush`` holds the entry until stages 1 to 18 are empty, then clears
 one tag per cycle for 1,024 cycles. The data array is not cleared. A flush
