@@ -91,10 +91,17 @@ module span_pipeline (
       hold_valid <= hold_valid_next;
   end
 
+  // Compare the span ends as the span arrives, off the entry control path
+  logic hold_nonempty, hold_single, hold_double;
+
   always_ff @(posedge clk) begin
     hold_kind <= hold_kind_next;
-    if (span_valid && span_ready)
-      hold_data <= span_data;
+    if (span_valid && span_ready) begin
+      hold_data     <= span_data;
+      hold_nonempty <= (span_data[18:9] < span_data[28:19]);
+      hold_single   <= (span_data[18:9] + 10'd1 == span_data[28:19]);
+      hold_double   <= (span_data[18:9] + 10'd2 == span_data[28:19]);
+    end
   end
 
   // Span fields
@@ -166,7 +173,7 @@ module span_pipeline (
     if (frame_flush)
       active_next = 1'b0;
     else if (take_span)
-      active_next = (span_x_first < span_x_end);
+      active_next = hold_nonempty;
     else if (issue && at_last)
       active_next = 1'b0;
   end
@@ -178,17 +185,27 @@ module span_pipeline (
       active <= active_next;
   end
 
-  // Flag the last pixel a cycle ahead, off the entry control path
+  // Flag the last pixel a cycle ahead, off the entry control path, and the
+  // pixel before it a cycle ahead of that, so that no pixel compare lies
+  // between issue and the registered entry decision
+  logic before_last, before_last_next;
+
   always_comb begin
-    at_last_next = at_last;
-    if (take_span)
-      at_last_next = (span_x_first + 10'd1 == span_x_end);
-    else if (issue)
-      at_last_next = (x_now + 10'd1 == x_last);
+    at_last_next     = at_last;
+    before_last_next = before_last;
+    if (take_span) begin
+      at_last_next     = hold_single;
+      before_last_next = hold_double;
+    end else if (issue) begin
+      at_last_next     = before_last;
+      before_last_next = (x_now + 10'd2 == x_last);
+    end
   end
 
-  always_ff @(posedge clk)
-    at_last <= at_last_next;
+  always_ff @(posedge clk) begin
+    at_last     <= at_last_next;
+    before_last <= before_last_next;
+  end
 
   // Step the accumulators, wrapping at 48 bits
   always_ff @(posedge clk) begin
@@ -895,6 +912,8 @@ module span_pipeline (
       $error("span_pipeline: credit above the miss FIFO depth");
     if (!rst && (load_span != take_span || step != issue))
       $error("span_pipeline: registered entry decision differs from take_span or issue");
+    if (!rst && active && (at_last != (x_now == x_last) || before_last != (x_now + 10'd1 == x_last)))
+      $error("span_pipeline: last pixel flags differ from the pixel count");
   end
 `endif
 
