@@ -217,22 +217,23 @@ collision between its ports.
 Results
 ~~~~~~~
 
-The figures below come from ``make synth-pipe``, ``make pnr-pipe`` (one
-instance out of context, ``--placer static``, 120 MHz target) and the
-Verilator runs of ``make unit-pipe``, whose texel memory answers after 10
-to 60 cycles. The flush figure is from the run on the model's features
-scene, in which the testbench offers the first span right after the flush,
-and the others are from the directed tests.
+The figures below come from ``make synth-pipe``, ``make pnr-pipe-seeds``
+(one instance out of context, ``--placer static``, 120 MHz target, seeds 1
+to 4) at commit fdd71e3 and the Verilator runs of ``make unit-pipe``, whose
+texel memory answers after 10 to 60 cycles. The flush figure is from the
+run on the model's features scene, in which the testbench offers the first
+span right after the flush, and the others are from the directed tests.
 
 =====================================  ======================================
 Figure                                 Value
 =====================================  ======================================
-LUT4 (TRELLIS_COMB after packing)      3,006 (synthesis: 2,142 LUT4, 277
+LUT4 (TRELLIS_COMB after packing)      3,092 (synthesis: 2,172 LUT4, 295
                                        CCU2C, 30 TRELLIS_DPR16X4)
-Flip-flops                             4,497
+Flip-flops                             4,505
 MULT18X18D                             6
 EBR                                    18
-Fmax, clk_render, out of context       141.6 MHz (7.06 ns path)
+Fmax, clk_render, out of context       143.08, 140.86, 142.09 and 139.59 MHz
+                                       with seeds 1 to 4
 Fragment rate, every texel a hit       1.00 per clock (3,200 in 3,200)
 Alpha-tested overlap, textures cached  0 stall cycles for 5,120 fragments
 Alpha-tested overlap, 128 x 128        1,043 stall cycles (miss FIFO full)
@@ -241,12 +242,12 @@ Entry held by the frame flush          1,022 cycles (features scene, one
                                        frame)
 =====================================  ======================================
 
-The critical path runs from the entry control registers through the issue
-and span load decision to the clock enables of the accumulators, with
-1.48 ns of logic and 5.59 ns of routing. The cache is not on it. The same
-run on the 512-line cache reached 132.9 MHz on the same path, with 1.48 ns
-of logic and 6.05 ns of routing, so placement alone moves the figure by
-several MHz.
+Every seed's critical path ends at the ``load_span`` register, from the
+pair state through ``span_ready`` and the span register (seed 1, 1.48 ns
+of logic and 5.51 ns of routing) or from the request count through the
+request room (seed 2, 3.01 ns and 4.09 ns). Before the entry decision was
+registered, the path ran on to the accumulator enables and the unit
+reached 112.83 MHz with nextpnr's default seed.
 
 The ledger starts the first pair of a frame at the render frame start and
 does not charge the tag sweep. A first span that arrives within 1,024
