@@ -99,6 +99,11 @@ fdd71e3     143.49       143.08    140.86    142.09    139.59
 Not checked
 -----------
 
+A first version, which copied ``mem_rst_render`` into each lane and
+pipeline through registers (2a48997), was replaced before it was placed,
+because it let a texel port take a transfer in the first clk_render cycle
+of a clk_mem reset.
+
 Only seed 1 of the whole design was placed. Seeds 2 to 4 were not run
 again, so the reset paths that limited seeds 3 and 4 of run 08 are gone
 only by construction there. The crossing bound of the reset controller's
