@@ -64,6 +64,15 @@ The next span is loaded in the cycle that issues the last fragment of the
 current one, so back-to-back spans lose no cycle. A span of one pixel takes
 two cycles, because the span register refills one cycle after it empties.
 
+The accumulators, the pixel counter and the span fields of the generator,
+about 450 flip-flops, do not take their enables from ``take_span`` and
+``issue``. Two registers, ``load_span`` and ``step``, are set one cycle
+ahead from the next state of the entry control (the span register, the pair
+state, ``active``, ``at_last``, ``credit``, ``request_room`` and the tag
+flush) and drive those enables instead. They equal ``take_span`` and
+``issue`` in every cycle, which an assertion in the RTL checks, so the
+entry behaves exactly as described above and adds no cycle.
+
 Texel cache lookup
 ~~~~~~~~~~~~~~~~~~
 
@@ -142,6 +151,16 @@ invalidates all 1,024 tags before it raises ``span_ready``, which takes
 2,048 cycles. Outstanding texel requests are lost with the reset, as the
 memory unit drops them too.
 
+The pipeline's reset comes from its own synchronizer beside it, which takes
+both ``rst_render`` and ``rst_mem``, so either domain reset asserts it at
+once. It ends two ``clk_render`` edges after ``rst_render`` falls, or two
+to three after ``rst_mem`` falls, whichever is later. The memory unit holds
+the pipeline's texel port through a clk_mem reset from synchronizers of its
+own, which release within one cycle of the pipeline's. A pipeline that
+leaves reset first waits on ``treq_ready``, and one that leaves it last
+sends nothing before then, so the order is free. A render reset alone does
+not lower ``treq_ready``, because the pipeline it holds raises no request.
+
 ``frame_flush`` holds the entry until stages 1 to 18 are empty, then clears
 one tag per cycle for 1,024 cycles. The data array is not cleared. A flush
 at the render frame start normally finds the pipeline idle, so the entry is
@@ -198,22 +217,23 @@ collision between its ports.
 Results
 ~~~~~~~
 
-The figures below come from ``make synth-pipe``, ``make pnr-pipe`` (one
-instance out of context, ``--placer static``, 120 MHz target) and the
-Verilator runs of ``make unit-pipe``, whose texel memory answers after 10
-to 60 cycles. The flush figure is from the run on the model's features
-scene, in which the testbench offers the first span right after the flush,
-and the others are from the directed tests.
+The figures below come from ``make synth-pipe``, ``make pnr-pipe-seeds``
+(one instance out of context, ``--placer static``, 120 MHz target, seeds 1
+to 4) at commit fdd71e3 and the Verilator runs of ``make unit-pipe``, whose
+texel memory answers after 10 to 60 cycles. The flush figure is from the
+run on the model's features scene, in which the testbench offers the first
+span right after the flush, and the others are from the directed tests.
 
 =====================================  ======================================
 Figure                                 Value
 =====================================  ======================================
-LUT4 (TRELLIS_COMB after packing)      3,006 (synthesis: 2,142 LUT4, 277
+LUT4 (TRELLIS_COMB after packing)      3,092 (synthesis: 2,172 LUT4, 295
                                        CCU2C, 30 TRELLIS_DPR16X4)
-Flip-flops                             4,497
+Flip-flops                             4,505
 MULT18X18D                             6
 EBR                                    18
-Fmax, clk_render, out of context       141.6 MHz (7.06 ns path)
+Fmax, clk_render, out of context       143.08, 140.86, 142.09 and 139.59 MHz
+                                       with seeds 1 to 4
 Fragment rate, every texel a hit       1.00 per clock (3,200 in 3,200)
 Alpha-tested overlap, textures cached  0 stall cycles for 5,120 fragments
 Alpha-tested overlap, 128 x 128        1,043 stall cycles (miss FIFO full)
@@ -222,12 +242,12 @@ Entry held by the frame flush          1,022 cycles (features scene, one
                                        frame)
 =====================================  ======================================
 
-The critical path runs from the entry control registers through the issue
-and span load decision to the clock enables of the accumulators, with
-1.48 ns of logic and 5.59 ns of routing. The cache is not on it. The same
-run on the 512-line cache reached 132.9 MHz on the same path, with 1.48 ns
-of logic and 6.05 ns of routing, so placement alone moves the figure by
-several MHz.
+Every seed's critical path ends at the ``load_span`` register, from the
+pair state through ``span_ready`` and the span register (seed 1, 1.48 ns
+of logic and 5.51 ns of routing) or from the request count through the
+request room (seed 2, 3.01 ns and 4.09 ns). Before the entry decision was
+registered, the path ran on to the accumulator enables and the unit
+reached 112.83 MHz with nextpnr's default seed.
 
 The ledger starts the first pair of a frame at the render frame start and
 does not charge the tag sweep. A first span that arrives within 1,024

@@ -283,10 +283,9 @@ module pilcomayo_top #(
     );
 
     // Span pipelines, which a clk_mem reset also clears because their
-    // outstanding texel reads are lost with it. Each pipeline releases the
-    // combined reset through its own synchronizer, so the reset reaches its
-    // logic from a flop placed beside it rather than across the die.
-    wire            rst_pipeline_any = rst_render | mem_rst_render;
+    // outstanding texel reads are lost with it. Each pipeline takes both
+    // domain resets through its own synchronizer beside it, so no reset net
+    // from a shared synchronizer reaches its logic across the die.
     wire [3:0]      treq_valid, treq_ready, tret_valid;
     wire [4*19-1:0] treq_addr;
     wire [4*8-1:0]  treq_pair;
@@ -305,7 +304,7 @@ module pilcomayo_top #(
 
             sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) reset_sync (
                 .clk (clk_render),
-                .rst (rst_pipeline_any),
+                .rst (rst_render | rst_mem),
                 .d   (1'b0),
                 .q   (rst_pipeline)
             );
