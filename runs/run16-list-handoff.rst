@@ -1,4 +1,4 @@
-Run 09: units of the list hand-off out of context
+Run 16: units of the list hand-off out of context
 ==================================================
 
 The swap now waits for the log application, ``list_complete`` carries the
@@ -10,7 +10,7 @@ table says otherwise. The aims are a third above each clock: 66.7 MHz for
 clk_ctl, 120 MHz for clk_render and 166.7 MHz for clk_mem.
 
 =========  ======================  ==========  ===========  ===========  =======
-Unit       Make target             Clock       Run 07 MHz   Run 09 MHz   Aim MHz
+Unit       Make target             Clock       Run 07 MHz   Run 16 MHz   Aim MHz
 =========  ======================  ==========  ===========  ===========  =======
 host_port  ``host-pnr``            clk_ctl     127.53       126.21       66.7
 host_port  ``host-pnr``            qspi_sclk   138.05       146.07       66.7
