@@ -116,7 +116,7 @@ full-frames: cmodel scenes
 	@python3 scripts/known_misses.py $(BUILD)/tb/full_results.txt
 
 # Every full-size result from committed files, outside CI
-full: scene-stats full-frames pnr-seeds check-pad-registers flash release
+full: scene-stats full-frames swap-sweep check-pins check-netlist-crossings pnr-seeds check-pad-registers flash release
 
 # The implementation check, the longest, runs beside all the others
 ci:
