@@ -146,6 +146,31 @@ RANGE_LINE, TIME_LINE) are updated at the render frame start with the
 results of the frame that has just ended, so a read after the frame
 interrupt of frame ``k`` reports frames up to ``k - 1``.
 
+Starting a list
+---------------
+
+You send one list per frame as LIST_START, LIST_DATA bursts with the render
+state writes of the list between them, and LIST_END. Before every
+LIST_START you must poll CREDIT until the list FIFO is empty (1,024 free
+words) and then poll STATUS until the back list reads idle or bad. STATUS
+alone is not enough, because it still reads idle while your own earlier
+LIST_START waits in the FIFO. A LIST_START that arrives while the back list
+is draining or complete is refused and sets ERROR bit 7, and the list data
+and render state writes that follow it are ignored until an accepted
+LIST_START.
+
+The frame interrupt does not free the back half. At the render frame start
+the engine first applies the whole pending-write log of the waiting list,
+and only then does the back list return to idle. With no reset and the
+walker idle at the frame start, STATUS reads idle at most
+``56 + (n + 12) x 11.1 + 100`` ns after the render frame start for a log of
+``n`` entries, which is 6.0 us for a full log of 512 entries. The terms are
+the walker's frame-start cycle, the log application with its two toggle
+crossings, and the crossing of the swap acknowledge into clk_ctl. A frame
+that is still walked at the frame start adds the time to abort it, and
+after a clk_render reset the swap finishes only at the next render frame
+start. Do not replace the poll with a fixed wait.
+
 Where requests meet
 -------------------
 
@@ -166,6 +191,14 @@ LIST_END and the render frame start   the list swaps at this frame start if
 Last list write and the render frame  the list is complete only once the
 start                                 write is performed in the list SRAM,
                                       and the rule above applies
+LIST_START and the swap acknowledge   a LIST_START that the engine decides
+                                      before the clk_ctl cycle in which
+                                      STATUS turns idle is refused (ERROR
+                                      bit 7) and its list is ignored; one
+                                      decided in that cycle or later is
+                                      accepted. The host cannot place its
+                                      start against that cycle, so it polls
+                                      as under "Starting a list"
 clk_render reset and the log          the swap finishes at the next frame
 application                           start with the whole log applied
                                       again; the frame of the reset is

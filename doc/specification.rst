@@ -799,11 +799,15 @@ Command                     Action
 ``reg_write A D...``        REG_WRITE of one or more words from address A
 ``reg_read A``              REG_READ; the testbench compares the value with
                             the model's
-``list_start``              LIST_START
+``list_start``              poll CREDIT until the list FIFO is empty and
+                            STATUS until the back list is neither draining
+                            nor complete, then send LIST_START
 ``list_data W...``          LIST_DATA burst, 1 to 64 words
 ``list_end``                LIST_END
 ``tex_data A W...``         TEX_DATA burst of 64-bit words from word A
-``sync``                    wait for IRQ_N low, then write 1 to IRQ_STATUS
+``sync``                    wait for IRQ_N low, write 1 to IRQ_STATUS, then
+                            poll STATUS until the back list no longer
+                            reads complete
 ``wait_complete``           poll STATUS until the back list is complete
 ``silent N``                send nothing for N render frame starts
 ``force_list_data W...``    LIST_DATA without waiting for RDY, any length
@@ -823,6 +827,11 @@ Command                     Action
 ==========================  ================================================
 
 A burst waits for RDY high before CS_N falls, except ``force_list_data``.
+The polls of ``list_start`` and ``sync`` follow the host rule of the
+interface section "Starting a list", and ``list_start`` sends at once when
+the back list is building, which restarts it. The testbench plusarg
+``+list_start_wait=0`` leaves both polls out, so that a script shows the
+refused LIST_START of a host that does not poll.
 For a placed transfer the testbench starts the transfer early and holds
 CS_N low with SCLK stopped until the placed time. The render frame start is
 the clk_pix edge at which the panel position reaches ``v = LINES_TOTAL -

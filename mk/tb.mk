@@ -27,7 +27,7 @@ endif
 TB_VERILATOR_BIN := $(TB_DIR)/verilator-$(TB_SHAPE)/tb_top
 TB_ICARUS_BIN := $(TB_DIR)/icarus-$(LINES)-$(LINES_TOTAL)/tb_top.vvp
 
-.PHONY: tb-lint tb-verilator tb-icarus tb-run tb-cases tb-four-state tb-selftest tb-coverage
+.PHONY: tb-lint tb-verilator tb-icarus tb-run tb-cases tb-four-state tb-selftest tb-coverage tb-host-poll-bad
 
 # Lint every testbench top, with the waivers of tb/top/lint.vlt
 TB_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps tb/top/lint.vlt
@@ -82,6 +82,16 @@ tb-run: $(TB_MODEL) $(if $(filter icarus,$(SIM)),$(TB_ICARUS_BIN),$(TB_VERILATOR
 # Short four-state run with unknown SRAM contents
 tb-four-state:
 	$(MAKE) --no-print-directory tb-run SIM=icarus SCRIPT=tests/cases/tb/four_state.hs PLUSARGS="+sram_init=x $(PLUSARGS)"
+
+# A host that sends LIST_START without polling must be refused on a long log
+TB_POLL_CASE := tests/cases/tb/list_start_after_sync_full_palette.hs
+
+tb-host-poll-bad: $(TB_MODEL) $(TB_VERILATOR_BIN)
+	@mkdir -p $(TB_DIR)
+	@echo "tb-host-poll-bad: $(TB_POLL_CASE) with +list_start_wait=0"
+	@scripts/expect_reject.sh $(TB_POLL_CASE) $(TB_DIR)/host_poll_bad.log -- \
+	  $(MAKE) --no-print-directory tb-run SCRIPT=$(TB_POLL_CASE) PLUSARGS=+list_start_wait=0 \
+	  && echo "tb-host-poll-bad: rejected as expected" || { echo "tb-host-poll-bad: FAILED"; exit 1; }
 
 # Run every directed script and count the results
 TB_CASES := $(sort $(wildcard tests/cases/tb/*.hs))

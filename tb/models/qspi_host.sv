@@ -23,6 +23,7 @@ module qspi_host (
 
   localparam [15:0] REG_STATUS     = 16'h0001;
   localparam [15:0] REG_IRQ_STATUS = 16'h0006;
+  localparam [15:0] REG_CREDIT     = 16'h0005;
   localparam [15:0] REG_SWAPS      = 16'h0009;
   localparam [15:0] REG_SOFT_RESET = 16'h000B;
 
@@ -34,6 +35,7 @@ module qspi_host (
   localparam [7:0] CMD_TEX_DATA   = 8'h20;
 
   localparam [2:0] LIST_BAD      = 3'd2;
+  localparam [2:0] LIST_DRAINING = 3'd3;
   localparam [2:0] LIST_COMPLETE = 3'd4;
   localparam [2:0] LIST_IDLE     = 3'd0;
 
@@ -52,6 +54,7 @@ module qspi_host (
   real wait_limit_us;
   real poll_us;
   real settle_ns;
+  int  list_start_wait;
 
   task automatic read_plusargs();
     if (!$value$plusargs("sclk_ns=%f", sclk_ns))               sclk_ns = 20.0;
@@ -68,6 +71,7 @@ module qspi_host (
     if (!$value$plusargs("host_wait_us=%f", wait_limit_us))    wait_limit_us = 40000.0;
     if (!$value$plusargs("poll_us=%f", poll_us))               poll_us = 2.0;
     if (!$value$plusargs("settle_ns=%f", settle_ns))           settle_ns = 2000.0;
+    if (!$value$plusargs("list_start_wait=%d", list_start_wait)) list_start_wait = 1;
   endtask
 
   // Results
@@ -511,6 +515,8 @@ module qspi_host (
     reg_write_word(REG_IRQ_STATUS, 32'h1);
 
     // Wait for the swap of a waiting list to reach the register side
+    if (list_start_wait == 0)
+      return;
     start = $realtime;
     reg_read(REG_STATUS, status);
     while (status[2:0] == LIST_COMPLETE) begin
@@ -519,6 +525,31 @@ module qspi_host (
       #(poll_us * 1000.0);
       reg_read(REG_STATUS, status);
     end
+  endtask
+
+  // Wait before LIST_START until the list FIFO is empty and the back list
+  // is no longer draining or complete. A building list is restarted at once.
+  task automatic wait_list_free();
+    logic [31:0] credit;
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    reg_read(REG_CREDIT, credit);
+    while (credit[10:0] != 11'd1024) begin
+      if ($realtime - start > wait_limit_us * 1000.0)
+        abort_run($sformatf("list_start: list FIFO still holds %0d words", 1024 - credit[10:0]));
+      #(poll_us * 1000.0);
+      reg_read(REG_CREDIT, credit);
+    end
+    reg_read(REG_STATUS, status);
+    while (status[2:0] == LIST_DRAINING || status[2:0] == LIST_COMPLETE) begin
+      if ($realtime - start > wait_limit_us * 1000.0)
+        abort_run($sformatf("list_start: back list still in state %0d", status[2:0]));
+      #(poll_us * 1000.0);
+      reg_read(REG_STATUS, status);
+    end
+    if ($realtime - start > 2.0 * poll_us * 1000.0)
+      report($sformatf("list_start waited %0.2f us for the back list", ($realtime - start) / 1000.0));
   endtask
 
   task automatic wait_complete();
@@ -631,6 +662,8 @@ module qspi_host (
     end else if (command_word == "list_start") begin
       need_args(0, 0, "list_start");
       report($sformatf("line %0d list_start", line));
+      if (list_start_wait != 0)
+        wait_list_free();
       command_only(CMD_LIST_START);
     end else if (command_word == "list_data") begin
       need_args(1, MAX_ARGS, "list_data");
