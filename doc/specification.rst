@@ -583,7 +583,10 @@ bad list never becomes complete. A swap runs in the steps below.
    same clk_ctl edge it loads the half the list was built in, the log
    position of its first pending render state write and the number of
    pending writes. The three fields hold still while ``list_complete`` is
-   high and until the next list becomes complete.
+   high and until the next list becomes complete. They have no reset, so a
+   clk_ctl reset that clears ``list_complete`` just after the walker's
+   synchronizer has sampled it high leaves the walker a consistent list to
+   take.
 2. The walker samples ``list_complete`` through a two-flop synchronizer once
    per render frame, in its frame-start cycle. It takes the list when
    ``list_complete`` is high and the half it names is not the front half.

@@ -133,8 +133,12 @@ When the back list becomes complete, ``clk_ctl`` freezes the head as
 ``complete_base`` and the number of pending entries as ``complete_count``
 on the same edge on which ``list_complete`` rises, together with
 ``complete_half``, the back half at that edge. The three fields hold until
-the next list completes. No entry is added while the list is draining or
-complete, so the frozen fields name exactly the writes of that list.
+the next list completes. They are loaded only on that edge and have no
+reset, because the walker can still take the list after ``rst_ctl`` has
+cleared ``list_complete``. Its first synchronizer stage may already hold
+the high level, and the take must then read the fields of that list. No
+entry is added while the list is draining or complete, so the frozen
+fields name exactly the writes of that list.
 
 The walker copies the fields when it takes the list and keeps them as
 ``apply_base`` and ``apply_count`` until its next swap, also through a soft
@@ -300,10 +304,12 @@ watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first
 transfer, and a clk_ctl reset while the walker applies a swap, after which
 RDY must stay low until the swap has finished and the shadow must hold the
-swap's render state write. It also sweeps a W1C write of IRQ_STATUS and of
-ERROR across a frame start until the clear and the set meet in one cycle,
-reads FRAMES while it counts, reads at once after a framing reset, and lets
-a soft reset of ``clk_ctl`` land on the read that follows it, 160 ns after
+swap's render state write, and a clk_ctl reset with a complete list
+waiting, which must leave the three ``list_complete`` fields unchanged.
+It also sweeps a W1C write of IRQ_STATUS and of ERROR across a frame start
+until the clear and the set meet in one cycle, reads FRAMES while it
+counts, reads at once after a framing reset, and lets a soft reset of
+``clk_ctl`` land on the read that follows it, 160 ns after
 the pulse as the reset controller would.
 
 The testbench host drives and samples with the worst-case delays of the

@@ -378,6 +378,13 @@ module host_ctl (
 
   wire [8:0] error_kept = error & ~(write_error ? write_data_q[8:0] : 9'd0);
 
+  // Freeze the half that the complete list names
+  // It has no reset, because the walker can still take a list whose
+  // list_complete it sampled just before a clk_ctl reset.
+  always_ff @(posedge clk_ctl)
+    if (complete_load)
+      complete_half <= back_half;
+
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
       list_state     <= LIST_IDLE;
@@ -395,17 +402,12 @@ module host_ctl (
       hold_age       <= 2'd0;
       swap_seen      <= 1'b0;
       resync         <= 1'b1;
-      complete_half  <= 1'b0;
       soft_reset     <= 5'd0;
       host_rdy       <= 1'b0;
       host_irq_n     <= 1'b1;
     end else begin
       list_state  <= state_next;
       ignore_list <= ignore_next;
-
-      // Freeze the half that the complete list names
-      if (complete_load)
-        complete_half <= back_half;
 
       // Wait out a swap that the walker may have sampled before this reset,
       // because back_half and the log are unknown until it has finished

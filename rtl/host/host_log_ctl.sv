@@ -48,12 +48,18 @@ module host_log_ctl (
 
   wire [10:0] applied_end = apply_base + {1'b0, apply_count};
 
+  // Freeze the log of the list as it completes
+  // No reset, for the same reason as complete_half in host_ctl.
+  always_ff @(posedge clk)
+    if (complete_load) begin
+      complete_base  <= head;
+      complete_count <= pending[9:0];
+    end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tail            <= 11'd0;
       head            <= 11'd0;
-      complete_base   <= 11'd0;
-      complete_count  <= 10'd0;
       replay_position <= 11'd0;
       replay_end      <= 11'd0;
       replay_valid    <= 1'b0;
@@ -61,12 +67,6 @@ module host_log_ctl (
       shadow_we       <= 1'b0;
     end else begin
       tail <= tail + {10'd0, accept};
-
-      // Freeze the log of the list as it completes
-      if (complete_load) begin
-        complete_base  <= head;
-        complete_count <= pending[9:0];
-      end
 
       // Take the walker's applied entries one cycle after the swap event.
       // No list is open then, so head and tail both move past the entries,

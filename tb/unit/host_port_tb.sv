@@ -608,6 +608,9 @@ module host_port_tb;
 
   // Tests
   reg [31:0] value;
+  reg        held_half;
+  reg [10:0] held_base;
+  reg [9:0]  held_count;
   integer    mark;
   integer    mem_mark;
   integer    swaps_before;
@@ -1191,6 +1194,25 @@ module host_port_tb;
     reg_write(REG_WATCHDOG, 32'd6);
     expect_read("first transfer after an idle reset", REG_WATCHDOG, 32'd6);
     reg_write(REG_WATCHDOG, 32'd8);
+
+    $display("-- clk_ctl reset with a complete list waiting");
+    list_start();
+    reg_write(REG_FOG_COLOR, 32'h778899);
+    reg_write(REG_BG_COLOR, 32'h112233);
+    finish_list("list waiting through a reset", 32'h8F400, 1);
+    held_half  = complete_half;
+    held_base  = complete_base;
+    held_count = complete_count;
+    check("waiting list carries its two log entries", held_count == 10'd2);
+    ctl_reset = 1'b1;
+    #100;
+    ctl_reset = 1'b0;
+    #100;
+    check("list_complete cleared by the clk_ctl reset", list_complete === 1'b0);
+    check("complete fields hold through a clk_ctl reset",
+          complete_half === held_half && complete_base === held_base && complete_count === held_count);
+    wait_ready("first transfer after the reset with a waiting list");
+    expect_status("waiting list discarded by the reset", IDLE, 1'b1);
 
     // ---------------------------------------------------------------------
     $display("-- soft resets");
