@@ -825,8 +825,9 @@ Command                     Action
 ``reset_domain D``          REG_WRITE of SOFT_RESET bit D
 ``frames N``                capture N more panel frames, then stop
 ``place_before N``,         end the next transfer, with CS_N rising, N
-``place_after N``           clk_ctl cycles (20 ns each) before or after the
-                            next render frame start; the model ignores it
+``place_after N``           clk_ctl cycles (20 ns each, N up to FFFFF)
+                            before or after the next render frame start;
+                            the model ignores it
 ==========================  ================================================
 
 A burst waits for RDY high before CS_N falls, except ``force_list_data``.
@@ -898,8 +899,14 @@ host port framing (SOFT      SCLK side, upload FIFOs                     a build
 RESET bit 4) or watchdog
 ===========================  ==========================================  =======================================  ==========================================
 
-The model marks a panel frame in which a clk_render, clk_mem or clk_pix
-reset happens as undefined, and the testbench skips its comparison. Every
+The model marks as undefined the panel frame that shows the render frame
+in progress when a clk_render, clk_mem or clk_pix reset happens, and the
+testbench skips its comparison. Because render frame ``k`` starts at ``v =
+LINES_TOTAL - 32`` of panel frame ``k - 1``, a reset in the last 32 lines
+of panel frame ``k - 1`` marks panel frame ``k``. A reset between the last
+visible line and the render frame start finds no render frame in progress
+and marks none. The render frame that a clk_pix reset aborts is never
+shown, because the panel restarts at once with a new render frame. Every
 later frame must match.
 
 A swap that the walker has sampled always finishes. When a clk_render reset

@@ -91,7 +91,7 @@ bool parse_script(std::istream &in, std::vector<Command> &commands, std::string 
             uint64_t value;
             size_t count = 0;
             while (tokens >> token) {
-                if (!parse_hex(token, value) || value > 0xFFFF) {
+                if (!parse_hex(token, value) || value > 0xFFFFF) {
                     error = "line " + std::to_string(line_number) + ": '" + token + "' is not a cycle count";
                     return false;
                 }
