@@ -126,7 +126,7 @@ Address        Name        Type  Contents
 0x000A         WATCHDOG    RW    [7:0] frames, reset value 8, 0 disables
 0x000B         SOFT_RESET  WO    [0] clk_ctl, [1] clk_render, [2] clk_mem,
                                  [3] clk_pix, [4] host port framing and
-                                 upload FIFOs
+                                 uncommitted bursts
 0x0010         BG_COLOR    R     [23:0] background RGB
 0x0011         FOG_COLOR   R     [23:0] fog RGB
 0x0012         FOG_CTRL    R     [0] enable, [12:8] FOG_SHIFT
@@ -139,7 +139,17 @@ Address        Name        Type  Contents
 =============  ==========  ====  ==============================================
 
 Type R is render state: written through the pending-write log, read back as
-displayed. Every render state value is zero after reset.
+displayed once the replay after a swap has ended (see the table below).
+Every render state value is zero after reset.
+
+STATUS bit 5 is 1 while the host port holds its SCLK side in reset. Your
+own reads cannot see it as 1, because the hold ends within 80 ns of CS_N
+rising and a read needs 100 ns of CS_N high before it. Use RDY, and ERROR
+bit 3 after a watchdog expiry, instead.
+
+SOFT_RESET bit 4 and a watchdog expiry lose a burst that has not been
+committed. Bursts that were committed before are kept, delivered and
+counted in CREDIT as usual.
 
 The status registers that change during rendering (ERROR bits 4 and 5,
 RANGE_LINE, TIME_LINE) are updated at the render frame start with the
@@ -199,6 +209,32 @@ LIST_START and the swap acknowledge   a LIST_START that the engine decides
                                       accepted. The host cannot place its
                                       start against that cycle, so it polls
                                       as under "Starting a list"
+LIST_START and a building list        the list restarts and keeps its log,
+                                      so render state written before the
+                                      restart belongs to the new list
+LIST_START and a draining list        refused like a complete list (ERROR
+                                      bit 7)
+LIST_DATA or LIST_END after a         ignored; no error bit is set
+refused LIST_START
+Watchdog expiry and list completion   the list completes and is kept;
+in one clk_ctl cycle                  ERROR bit 3 is set
+clk_mem reset and list completion in  the list completes and ERROR bit 6 is
+one clk_ctl cycle                     not set for it; a reset seen in an
+                                      earlier cycle turns the list bad
+STATUS list state and bit 3 at a      both change in the same clk_ctl
+swap                                  cycle, so a read returns the state
+                                      before or after the swap, never a mix
+Render state read and the replay      within 11.7 us after the swap
+after a swap                          acknowledge a read can return the
+                                      value from before the swap, one of an
+                                      earlier entry of the same log, or the
+                                      displayed value
+clk_ctl reset and a frame start with  the list is discarded when the reset
+a complete list waiting               comes 34 ns or more before the
+                                      walker's sample and swaps when it
+                                      comes less than 22.2 ns before it;
+                                      in between the order is free. RDY
+                                      stays low until a swap has finished
 clk_render reset and the log          the swap finishes at the next frame
 application                           start with the whole log applied
                                       again; the frame of the reset is

@@ -548,8 +548,11 @@ the list is discarded (bad list, watchdog, reset) the log is cleared with
 it. An entry the host did not write therefore keeps its displayed value. A
 render state write outside a list under construction, or beyond 512
 pending entries, is dropped and sets the log-refused bit. Because the log
-is tied to its list, a write never races a frame start. A read of render state returns the
-displayed value.
+is tied to its list, a write never races a frame start. A LIST_START while
+a list is building restarts the list and keeps its log, so render state
+written before the restart belongs to the restarted list. A read of render
+state returns the displayed value once the shadow replay of the last swap
+has ended (see the host port's pending-write log).
 
 Lists, swap and watchdog
 ------------------------
@@ -643,7 +646,11 @@ synchronizer samples ``list_complete`` two clk_render cycles (22.2 ns)
 before S, and a level that changes near that edge can be taken either way.
 A frame that starts at S still shows either the whole old list or the whole
 new one. The bounds hold for any routed delay of ``list_complete`` up to one
-clk_render period, which is the bound on every crossing path.
+clk_render period. The release check of the routed crossings
+(``scripts/check_crossings.py``) bounds the worst routed path of every
+clock pair within the period of the faster clock, and for the pair from
+clk_ctl to clk_render that bound covers the ``list_complete`` level and its
+three fields.
 
 C follows the later of two events. The first is the end of the LIST_END
 transfer, whose CS_N rise reaches clk_ctl through a two-flop synchronizer,
@@ -670,11 +677,12 @@ Watchdog
 
 The watchdog counts render frame starts since the last transfer that ended
 with CS_N rising. When the count reaches WATCHDOG (0 disables it), the back
-list under construction is discarded with its pending-write log, the upload
-FIFOs and host framing are reset, the watchdog bit is set and the count
-restarts. A complete list is not discarded, and the front list is drawn
-again in every frame, so the panel holds the last frame until a new list
-completes.
+list under construction is discarded with its pending-write log, host
+framing is reset, the watchdog bit is set and the count restarts. A burst
+that was not yet committed is lost, and the committed contents of both
+upload FIFOs are kept and delivered. A complete list is not discarded, and
+the front list is drawn again in every frame, so the panel holds the last
+frame until a new list completes.
 
 A reset of clk_mem alone while a list is building or draining marks it bad
 and sets the memory-reset bit, because list or texture words in flight are
@@ -839,8 +847,20 @@ refused LIST_START of a host that does not poll.
 For a placed transfer the testbench starts the transfer early and holds
 CS_N low with SCLK stopped until the placed time. The render frame start is
 the clk_pix edge at which the panel position reaches ``v = LINES_TOTAL -
-32``, ``h = 0``. The model takes a placed transfer, like every other, before
-the next frame start.
+32``, ``h = 0``. The next render frame start is the first one that comes at
+least 2 us after the placement command, and the placement counts from it
+in both directions. The model takes a placed transfer, like every other,
+before the next frame start.
+
+``place_before`` and ``place_after`` are therefore sweep commands. A
+LIST_END placed within a few clk_ctl cycles of the frame start can swap at
+either frame start, so the swap sweep (``scripts/swap_sweep.py``) runs the
+model twice for each placement, once as placed and once with the frame
+start first, and accepts the frame that the rule of "Swap timing" gives for
+the C and S measured in that run. A directed script may place a transfer
+only where the model's order holds, that is, with the placed time before
+the next render frame start, as the ``reset_*_after_frame_start`` scripts
+do with ``place_before`` after a ``sync``.
 The model treats everything between two ``sync`` commands as arriving
 before the next render frame start, so a script must leave each list
 enough time to complete, which ``wait_complete`` before ``sync`` ensures.
@@ -874,7 +894,8 @@ Every domain reset is asserted asynchronously and released synchronously in
 its own clock. A crossing FIFO is held on both sides while either side's
 domain is in reset. No port accepts a transfer while the logic behind it is
 in reset: RDY is low, and a REG_WRITE or REG_READ that arrives while
-clk_ctl is in reset is lost (a read returns zero).
+clk_ctl is in reset is lost. The engine does not drive IO for such a read,
+so the host reads undefined data.
 
 ===========================  ==========================================  =======================================  ==========================================
 Reset                        Clears                                      Neighbours see                           Panel shows
@@ -883,9 +904,11 @@ host_reset_n or PLL lock     everything; render state and front list     RDY low
                              are cleared after release
 clk_ctl                      registers in clk_ctl, error bits, FRAMES,   walker keeps the front list and a swap   front list, unchanged; a swap in
                              SWAPS, back list state (idle), pending      in progress; a waiting complete list is  progress is finished
-                             log, upload FIFOs, geometry                 discarded; memory drops queued list and
-                                                                         texture writes; RDY stays low until the
-                                                                         walker reports no swap in progress
+                             log, upload FIFOs, geometry                 discarded unless the walker has sampled
+                                                                         it (see below); memory drops queued
+                                                                         list and texture writes; RDY stays low
+                                                                         until the walker reports no swap in
+                                                                         progress
 clk_render                   walker, span queues, pipelines, caches,     memory drops pending texel requests;     the frame in progress is undefined; the
                              post-processing window; render state,       host port sees no swap until the next    next frame is drawn exactly, with a
                              front half, front list and a swap in        frame start                              sampled swap finished
@@ -895,7 +918,7 @@ clk_mem                      both SRAM controllers, arbiter, crossing    a build
                                                                          render aborts its frame
 clk_pix                      panel timing, color cache read side         an immediate render frame start; the     the current panel frame is cut short and
                                                                          frame in progress is aborted             a new frame begins
-host port framing (SOFT      SCLK side, upload FIFOs                     a building list turns bad                unchanged
+host port framing (SOFT      SCLK side and an uncommitted burst          a building list turns bad                unchanged
 RESET bit 4) or watchdog
 ===========================  ==========================================  =======================================  ==========================================
 
@@ -921,6 +944,14 @@ stay reserved for the swap until it has finished. A clk_ctl reset during a
 swap leaves the swap to finish in the same way, and the host port keeps
 RDY low until the walker reports that no swap is in progress, so no new
 list can reuse the half or the log entries of the swap.
+
+A clk_ctl reset that meets a frame start with a complete list waiting is
+decided by the walker's synchronizer. When ``rst_ctl`` is asserted 34 ns
+or more before S (two clk_render cycles and the routed delay), the walker
+sees ``list_complete`` low and the list is discarded. When it is asserted
+less than 22.2 ns before S, or later, the first stage has already taken the
+high level, the list swaps with its whole log, and the three fields it
+reads are intact because they have no reset. In between the order is free.
 
 .. include:: spec/units.rst
 

@@ -153,8 +153,11 @@ the last applied one, and replays the applied entries into the shadow RAM,
 one entry per cycle in which no host write uses the port. Setting the tail
 as well keeps a list that starts after a ``clk_ctl`` reset clear of the
 entries of a swap that the reset interrupted. Reads of render state return
-the shadow, masked to the listed bits. A read that arrives within about
-12 us of a swap with a full log can return the value from before the swap.
+the shadow, masked to the listed bits. A host REG_WRITE takes the port for
+at most one cycle in eight, so the replay of 512 entries ends within 585
+cycles (11.7 us) of the swap acknowledge. A read in that time can return
+the value from before the swap, a value of an earlier entry of the same
+log, or the displayed value.
 
 List hand-off
 ~~~~~~~~~~~~~
@@ -232,7 +235,7 @@ with ``range_hit``,                                held for a frame
 ``list_swapped_toggle``    clk_render  clk_ctl     toggle, ``sync_bit``, edge,  none
                                                    level gives ``back_half``
 ``swap_idle``              clk_render  clk_ctl     level, ``sync_bit``          none
-``list_complete``,         clk_ctl     clk_render  level in the walker's        11 ns on the fields
+``list_complete``,         clk_ctl     clk_render  level in the walker's        11.1 ns, level and fields
 ``complete_half``,                                 ``sync_bit``, the fields
 ``complete_base``,                                 quasi-static while it is
 ``complete_count``                                 high
@@ -271,6 +274,8 @@ Reset                  Effect on the host port
 ``rst_ctl``            Clears the registers, the list state, both FIFOs, the
                        log pointers, FRAMES and SWAPS, and raises the hold
                        request until the walker reports ``swap_idle``.
+                       ``complete_half``, ``complete_base`` and
+                       ``complete_count`` keep their values.
                        The shadow keeps the displayed render state, and
                        STATUS bit 3 keeps the front list, which it takes
                        from the walker's ``front_valid``.

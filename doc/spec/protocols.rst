@@ -176,8 +176,9 @@ than one palette entry, log overflow, the texture stream, clk_pix and
 host_reset_n resets, the watchdog count (it may expire at any time) and
 LIST_START refusal, which rule 1 keeps from happening. A LIST_START while a
 list is building or draining is reported as an error, so the model shows
-that a host keeping to rule 1 never sends one. What the engine does with
-such a LIST_START is not settled here.
+that a host keeping to rule 1 never sends one. The engine restarts a
+building list and keeps its log, and it refuses a LIST_START while the
+list is draining, as it does while the list is complete.
 
 Texel cache pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -414,8 +415,10 @@ specification section on host scripts.
 
 ``list_sclk_stopped_watchdog`` (rule 12)
    Stop SCLK in a burst with CS_N low (``stall_sclk``) until the watchdog
-   expires. STATUS must show the SCLK side held. After CS_N rises, the next
-   list must be accepted and drawn exactly.
+   expires. ERROR bit 3 must be set after CS_N rises, and the next list
+   must be accepted and drawn exactly. STATUS bit 5 cannot show the hold
+   to the host, because the request falls within 80 ns of CS_N rising and
+   the read that follows needs at least 100 ns of CS_N high.
 
 ``texel_fill_behind_older_hit`` (texel cache rule 1)
    On one pipeline send a miss on word A of line 1, a hit on word B of line

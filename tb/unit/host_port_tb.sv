@@ -770,6 +770,21 @@ module host_port_tb;
          mem_data[mem_mark + 7] == {32'h7200 ^ 32'hA5A50000, 32'h7202};
     check("two queued bursts keep their own addresses", ok);
 
+    $display("-- framing reset with a committed texture burst queued");
+    mem_mark = mem_count;
+    mem_stall = 1'b1;
+    fill_burst(32'h7300, 4);
+    tex_data("texture burst before bit 4", 24'h00_0200, 4, 1'b0);
+    reg_write(REG_SOFT_RESET, 32'h10);
+    ctl_cycles(10);
+    wait_ready("first transfer after bit 4");
+    expect_read("CREDIT keeps the committed burst through bit 4", REG_CREDIT, {8'd0, 8'd124, 5'd0, 11'd1024});
+    mem_stall = 1'b0;
+    ctl_cycles(200);
+    ok = (mem_count - mem_mark == 4) && mem_addr[mem_mark] == 19'h00200 &&
+         mem_data[mem_mark + 3] == {32'h7300 ^ 32'hA5A50000, 32'h7303};
+    check("committed burst delivered after bit 4", ok);
+
     // ---------------------------------------------------------------------
     $display("-- list FIFO overrun dropped whole");
     clear_errors();
