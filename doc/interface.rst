@@ -235,6 +235,12 @@ a complete list waiting               comes 34 ns or more before the
                                       comes less than 22.2 ns before it;
                                       in between the order is free. RDY
                                       stays low until a swap has finished
+clk_ctl reset and the replay after a  the replay stops and is not resumed,
+swap                                  so reads of the entries not yet
+                                      replayed return values from before
+                                      the swap until a later swap; an
+                                      acknowledge lost in the reset is not
+                                      counted in SWAPS (known weakness)
 clk_render reset and the log          the swap finishes at the next frame
 application                           start with the whole log applied
                                       again; the frame of the reset is

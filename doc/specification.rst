@@ -953,6 +953,16 @@ less than 22.2 ns before S, or later, the first stage has already taken the
 high level, the list swaps with its whole log, and the three fields it
 reads are intact because they have no reset. In between the order is free.
 
+A clk_ctl reset during the shadow replay, which runs for up to 11.7 us
+after clk_ctl sees the swap, stops the replay, and nothing replays the rest
+afterwards. Until a later swap writes them, reads of the render state
+entries that were not yet replayed return their values from before the
+swap, although the display shows the new ones. A swap acknowledge that
+reaches clk_ctl while it is in reset, or in the three cycles after it in
+which the toggle receiver ignores edges, is lost for the host port. That
+swap then runs no replay and is not counted in SWAPS, while the panel
+shows it. Both are known weaknesses of the current design.
+
 .. include:: spec/units.rst
 
 .. include:: spec/protocols.rst

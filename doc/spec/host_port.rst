@@ -275,7 +275,11 @@ Reset                  Effect on the host port
                        log pointers, FRAMES and SWAPS, and raises the hold
                        request until the walker reports ``swap_idle``.
                        ``complete_half``, ``complete_base`` and
-                       ``complete_count`` keep their values.
+                       ``complete_count`` keep their values. A shadow
+                       replay in progress stops and is not resumed, and a
+                       swap acknowledge during the reset or in the three
+                       cycles after it is lost (a known weakness, see the
+                       specification's Resets section).
                        The shadow keeps the displayed render state, and
                        STATUS bit 3 keeps the front list, which it takes
                        from the walker's ``front_valid``.
