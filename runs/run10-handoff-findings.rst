@@ -72,6 +72,7 @@ Command                                             Before                   Aft
 ``make cmodel-test``                                not run                  66 passed, 0 failed
 ``make lint``                                       not run                  passed
 ``make check-docs``                                 not run                  20 passed, 0 failed
+``make -f mk/host.mk unit-host-mutants``           10 of 10 (run 09)        13 caught, 0 missed
 ==================================================  =======================  =======================
 
 The ``before`` column of ``unit-host`` is the new testbench on the RTL
@@ -98,7 +99,7 @@ faulty copy either.
 
 Not run here: ``make model`` (the Murphi model still empties every
 crossing at a reset, so it cannot reach the stale ``list_complete`` of the
-fields fault), the swap sweep, ``unit-host-mutants``, the four-state Icarus
+fields fault), the swap sweep, the four-state Icarus
 run (the three fields are now unknown in four-state simulation until the
 first list completes, gated by ``list_complete`` low), and every place and
 route run, so the routed bound of ``list_complete`` has no new figure.
