@@ -71,8 +71,8 @@ Command                                             Before                   Aft
 ``make tb-ci JOBS=3``                               16 of 16 (run 09)        22 passed, 1 listed miss
 ``make cmodel-test``                                not run                  66 passed, 0 failed
 ``make lint``                                       not run                  passed
-``make check-docs``                                 not run                  20 passed, 0 failed
-``make -f mk/host.mk unit-host-mutants``           10 of 10 (run 09)        13 caught, 0 missed
+``make check-docs``                                 not run                  21 passed, 0 failed
+``make -f mk/host.mk unit-host-mutants``            10 of 10 (run 09)        13 caught, 0 missed
 ==================================================  =======================  =======================
 
 The ``before`` column of ``unit-host`` is the new testbench on the RTL
