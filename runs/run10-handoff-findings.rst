@@ -73,6 +73,7 @@ Command                                             Before                   Aft
 ``make lint``                                       not run                  passed
 ``make check-docs``                                 not run                  21 passed, 0 failed
 ``make -f mk/host.mk unit-host-mutants``            10 of 10 (run 09)        13 caught, 0 missed
+``make tb-four-state``                              not run                  passed, 0 unknown control outputs
 ==================================================  =======================  =======================
 
 The ``before`` column of ``unit-host`` is the new testbench on the RTL
@@ -99,7 +100,8 @@ faulty copy either.
 
 Not run here: ``make model`` (the Murphi model still empties every
 crossing at a reset, so it cannot reach the stale ``list_complete`` of the
-fields fault), the swap sweep, the four-state Icarus
-run (the three fields are now unknown in four-state simulation until the
-first list completes, gated by ``list_complete`` low), and every place and
-route run, so the routed bound of ``list_complete`` has no new figure.
+fields fault), the swap sweep, ``unit-walker`` (the walker was not
+changed), and every place and route run, so the routed bound of
+``list_complete`` has no new figure. In the four-state run the three
+fields are unknown until the first list completes, and the walker ignores
+them while ``list_complete`` is low.
