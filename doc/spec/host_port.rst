@@ -133,8 +133,12 @@ When the back list becomes complete, ``clk_ctl`` freezes the head as
 ``complete_base`` and the number of pending entries as ``complete_count``
 on the same edge on which ``list_complete`` rises, together with
 ``complete_half``, the back half at that edge. The three fields hold until
-the next list completes. No entry is added while the list is draining or
-complete, so the frozen fields name exactly the writes of that list.
+the next list completes. They are loaded only on that edge and have no
+reset, because the walker can still take the list after ``rst_ctl`` has
+cleared ``list_complete``. Its first synchronizer stage may already hold
+the high level, and the take must then read the fields of that list. No
+entry is added while the list is draining or complete, so the frozen
+fields name exactly the writes of that list.
 
 The walker copies the fields when it takes the list and keeps them as
 ``apply_base`` and ``apply_count`` until its next swap, also through a soft
@@ -149,8 +153,11 @@ the last applied one, and replays the applied entries into the shadow RAM,
 one entry per cycle in which no host write uses the port. Setting the tail
 as well keeps a list that starts after a ``clk_ctl`` reset clear of the
 entries of a swap that the reset interrupted. Reads of render state return
-the shadow, masked to the listed bits. A read that arrives within about
-12 us of a swap with a full log can return the value from before the swap.
+the shadow, masked to the listed bits. A host REG_WRITE takes the port for
+at most one cycle in eight, so the replay of 512 entries ends within 585
+cycles (11.7 us) of the swap acknowledge. A read in that time can return
+the value from before the swap, a value of an earlier entry of the same
+log, or the displayed value.
 
 List hand-off
 ~~~~~~~~~~~~~
@@ -228,7 +235,7 @@ with ``range_hit``,                                held for a frame
 ``list_swapped_toggle``    clk_render  clk_ctl     toggle, ``sync_bit``, edge,  none
                                                    level gives ``back_half``
 ``swap_idle``              clk_render  clk_ctl     level, ``sync_bit``          none
-``list_complete``,         clk_ctl     clk_render  level in the walker's        11 ns on the fields
+``list_complete``,         clk_ctl     clk_render  level in the walker's        11.1 ns, level and fields
 ``complete_half``,                                 ``sync_bit``, the fields
 ``complete_base``,                                 quasi-static while it is
 ``complete_count``                                 high
@@ -267,6 +274,12 @@ Reset                  Effect on the host port
 ``rst_ctl``            Clears the registers, the list state, both FIFOs, the
                        log pointers, FRAMES and SWAPS, and raises the hold
                        request until the walker reports ``swap_idle``.
+                       ``complete_half``, ``complete_base`` and
+                       ``complete_count`` keep their values. A shadow
+                       replay in progress stops and is not resumed, and a
+                       swap acknowledge during the reset or in the three
+                       cycles after it is lost (a known weakness, see the
+                       specification's Resets section).
                        The shadow keeps the displayed render state, and
                        STATUS bit 3 keeps the front list, which it takes
                        from the walker's ``front_valid``.
@@ -300,10 +313,12 @@ watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first
 transfer, and a clk_ctl reset while the walker applies a swap, after which
 RDY must stay low until the swap has finished and the shadow must hold the
-swap's render state write. It also sweeps a W1C write of IRQ_STATUS and of
-ERROR across a frame start until the clear and the set meet in one cycle,
-reads FRAMES while it counts, reads at once after a framing reset, and lets
-a soft reset of ``clk_ctl`` land on the read that follows it, 160 ns after
+swap's render state write, and a clk_ctl reset with a complete list
+waiting, which must leave the three ``list_complete`` fields unchanged.
+It also sweeps a W1C write of IRQ_STATUS and of ERROR across a frame start
+until the clear and the set meet in one cycle, reads FRAMES while it
+counts, reads at once after a framing reset, and lets a soft reset of
+``clk_ctl`` land on the read that follows it, 160 ns after
 the pulse as the reset controller would.
 
 The testbench host drives and samples with the worst-case delays of the

@@ -608,6 +608,9 @@ module host_port_tb;
 
   // Tests
   reg [31:0] value;
+  reg        held_half;
+  reg [10:0] held_base;
+  reg [9:0]  held_count;
   integer    mark;
   integer    mem_mark;
   integer    swaps_before;
@@ -766,6 +769,21 @@ module host_port_tb;
          mem_addr[mem_mark + 5] == 19'h7FFFF && mem_addr[mem_mark + 6] == 19'h00000 &&
          mem_data[mem_mark + 7] == {32'h7200 ^ 32'hA5A50000, 32'h7202};
     check("two queued bursts keep their own addresses", ok);
+
+    $display("-- framing reset with a committed texture burst queued");
+    mem_mark = mem_count;
+    mem_stall = 1'b1;
+    fill_burst(32'h7300, 4);
+    tex_data("texture burst before bit 4", 24'h00_0200, 4, 1'b0);
+    reg_write(REG_SOFT_RESET, 32'h10);
+    ctl_cycles(10);
+    wait_ready("first transfer after bit 4");
+    expect_read("CREDIT keeps the committed burst through bit 4", REG_CREDIT, {8'd0, 8'd124, 5'd0, 11'd1024});
+    mem_stall = 1'b0;
+    ctl_cycles(200);
+    ok = (mem_count - mem_mark == 4) && mem_addr[mem_mark] == 19'h00200 &&
+         mem_data[mem_mark + 3] == {32'h7300 ^ 32'hA5A50000, 32'h7303};
+    check("committed burst delivered after bit 4", ok);
 
     // ---------------------------------------------------------------------
     $display("-- list FIFO overrun dropped whole");
@@ -1191,6 +1209,25 @@ module host_port_tb;
     reg_write(REG_WATCHDOG, 32'd6);
     expect_read("first transfer after an idle reset", REG_WATCHDOG, 32'd6);
     reg_write(REG_WATCHDOG, 32'd8);
+
+    $display("-- clk_ctl reset with a complete list waiting");
+    list_start();
+    reg_write(REG_FOG_COLOR, 32'h778899);
+    reg_write(REG_BG_COLOR, 32'h112233);
+    finish_list("list waiting through a reset", 32'h8F400, 1);
+    held_half  = complete_half;
+    held_base  = complete_base;
+    held_count = complete_count;
+    check("waiting list carries its two log entries", held_count == 10'd2);
+    ctl_reset = 1'b1;
+    #100;
+    ctl_reset = 1'b0;
+    #100;
+    check("list_complete cleared by the clk_ctl reset", list_complete === 1'b0);
+    check("complete fields hold through a clk_ctl reset",
+          complete_half === held_half && complete_base === held_base && complete_count === held_count);
+    wait_ready("first transfer after the reset with a waiting list");
+    expect_status("waiting list discarded by the reset", IDLE, 1'b1);
 
     // ---------------------------------------------------------------------
     $display("-- soft resets");
