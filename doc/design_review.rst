@@ -6,8 +6,11 @@ reviewers who had no part in it. They worked concrete cases through it and
 reported only faults they could show. The table keeps each fault, its fix
 and the test or run that covers it. A second reading of the plan against
 the requirements added the cases S1 to S5, and the model's scene set added
-M1, a change of the cache size that the architecture fixed. The status column says whether
-the covering test exists and passes in the current tree.
+M1, a change of the cache size that the architecture fixed. Two later
+changes of the architecture, the list hand-off and the proven work ledger,
+were reviewed the same way from their specification sections and the
+requirements alone, which added H1 to H12 and L1 to L6. The status column
+says whether the covering test exists and passes in the current tree.
 
 Load P, used in several cases, is legal: lines ``4m`` carry 12 fragments
 per pixel and the others 4, so any 32 consecutive lines average 6.
@@ -212,3 +215,86 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        test's fetch counts equal the model's.
      - met in the model; the EBR headroom for the upgrade is now below a
        tenth
+   * - H1
+     - A host that sends LIST_START right after the frame interrupt, with a 256-entry log being applied, is
+       refused (the back list still reads complete for up to 6 us), and its frames differ from the model.
+     - high
+     - The interface states the polls of CREDIT and STATUS before LIST_START with the bound from the frame
+       start to idle; the testbench host polls.
+     - Script list_start_after_sync_full_palette; ``make tb-host-poll-bad`` shows it failing without the
+       polls.
+     - met
+   * - H2
+     - A clk_ctl reset during the shadow replay of a swap leaves up to about 400 shadow entries stale, and
+       a swap acknowledge that flips during the reset is not counted in SWAPS.
+     - medium
+     - None yet: replay state that survives the reset is needed. The outcome is stated as a known weakness.
+     - Script list_ctl_reset_in_replay.
+     - open: listed miss, palette reads return stale values
+   * - H3
+     - complete_half, complete_base and complete_count were cleared by a clk_ctl reset while the walker
+       could still take the list, so a swap could apply no log or a mixed one.
+     - medium
+     - The three fields have no reset and load only on the rise of list_complete.
+     - Host unit check that the fields hold through a clk_ctl reset, seen failing on the previous RTL.
+     - met
+   * - H4
+     - A domain reset in the last 32 lines of a panel frame was said to spoil that panel frame, while it
+       spoils the next, which shows the aborted render frame.
+     - medium
+     - The specification names the panel frame of the render frame in progress, as the model already did.
+     - Scripts reset_render, reset_mem and reset_pix_after_frame_start.
+     - met
+   * - H5
+     - A LIST_END placed a few clk_ctl cycles before the frame start is drawn a frame later than a model
+       that ignores the placement predicts.
+     - medium
+     - place_before and place_after are sweep commands, whose expected frames come from two model runs and
+       the specification's window.
+     - ``make swap-sweep``.
+     - see the swap sweep in the README
+   * - H6
+     - SOFT_RESET bit 4 and the watchdog cleared the upload FIFOs in one section and kept committed bursts
+       in another.
+     - medium
+     - Every section keeps committed FIFO contents, as the RTL and the model do.
+     - Host unit check of CREDIT and of a committed texture burst after bit 4.
+     - met for bit 4; the watchdog variant has no test
+   * - H7
+     - LIST_START while a list is building or draining had contradictory or no outcomes.
+     - medium
+     - A restart keeps the log; LIST_START while draining is refused with bit 7.
+     - Script list_restart_with_log.
+     - partly: the draining refusal has no top-level test
+   * - H8
+     - The swap window assumed a routed delay of the list_complete level that nothing bounded.
+     - low
+     - The routed crossing check bounds the worst path of every clock pair within the faster period, which
+       covers the level.
+     - ``scripts/check_crossings.py`` on every placed seed.
+     - met on the release seeds
+   * - H9
+     - A render state read during the shadow replay can return an intermediate value.
+     - low
+     - Stated in the interface with the replay bound of 585 cycles.
+     - none
+     - documented only
+   * - H10
+     - Outcomes missing for a clk_ctl reset at the sample, the watchdog or a clk_mem reset meeting
+       completion, split STATUS bits, and data after a refused LIST_START.
+     - low
+     - Rows added to the interface from the RTL.
+     - Script list_data_after_refused_start for the last case.
+     - partly: the other cases have no sweep
+   * - H11
+     - A read during a clk_ctl reset was said to return zero, while IO is not driven.
+     - low
+     - Stated as undefined, IO not driven.
+     - none
+     - documented only
+   * - H12
+     - STATUS bit 5 can never be read as 1, yet a test description required it.
+     - low
+     - The test checks ERROR bit 3, and the interface says bit 5 reads 0.
+     - Description of list_sclk_stopped_watchdog.
+     - documented only

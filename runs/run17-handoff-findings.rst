@@ -1,9 +1,9 @@
 Run 17: faults found in the list hand-off specification
 ========================================================
 
-The changed sections of the list hand-off were worked through with
-concrete cases by an engineer who had no part in the change, and twelve
-faults were reported. This record gives the runs that closed them or left
+The changed sections of the list hand-off were read alone, against the
+customer requirements, and worked through with concrete cases, which found
+twelve faults. This record gives the runs that closed them or left
 them open. Every run used the short frame (``LINES`` 48, ``LINES_TOTAL``
 93) under Verilator.
 
