@@ -789,13 +789,14 @@ Count      Records
 
 For pair ``j`` on pipeline ``k = j mod 4`` the ledger keeps ``P[k]``, the
 pipeline's free time, ``W``, the walker's free time, and for every earlier
-pair ``i`` its finish time ``F_i``, its kept span count ``n_i`` and three
-late word counts ``V_i[d]`` for ``d = 1, 2, 3`` (below). At the frame start
-every ``P[k]`` and ``W`` are ``START_TICKS``. Values of pairs before pair 0
-are 0. ``R_j`` and ``free_j`` depend only on earlier pairs::
+pair ``i`` its finish time ``F_i``, its kept span count ``n_i``, three
+late word counts ``V_i[d]`` for ``d = 1, 2, 3`` (below) and the time
+``E'_i`` by which post has finished line ``2i``. At the frame start every
+``P[k]`` and ``W`` are ``START_TICKS``. Values of pairs before pair 0 are 0.
+``R_j`` and ``free_j`` depend only on earlier pairs::
 
     R_j    = (2j + 1 >= 32) ? (2j + 2) * T : 0
-    free_j = (j >= 4) ? max(F_0, ..., F_(j-4), (2j - 8) * T) + 3 * PP_TICKS : 0
+    free_j = (j >= 4) ? E'_(j-4) : 0
     L_j    = max(R_j, free_j)
 
 The pair is charged in this order::
@@ -816,10 +817,16 @@ Then, for each span of the pair in emission order::
     else:                          start = end, and for d = 1, 2, 3 add v_s
                                    to V_j[d] when end > L_(j+d)
 
-``L_(j+d)`` is computed with the finish times of pairs up to ``j - 1`` only,
-which are all that it needs. ``F_j`` and the new ``P[k]`` are the last
-``start`` plus ``LATENCY_TICKS``, so a pair without a kept span still
-finishes at ``S_j + I_j + LATENCY_TICKS``. A drop sets the time-overflow
+``L_(j+d)`` needs ``E'`` of pairs up to ``j - 1`` only. ``F_j`` and the new
+``P[k]`` are the last ``start`` plus ``LATENCY_TICKS``, so a pair without a
+kept span still finishes at ``S_j + I_j + LATENCY_TICKS``. Post's line time
+then follows the pair, with ``gate(y)`` the panel's release of the cache
+slot that line ``y`` reuses::
+
+    gate(y) = (y >= 32) ? (y + 1) * T : 0
+    E_j     = max(E'_(j-1), F_j, gate(2j - 1)) + PP_TICKS
+    E'_j    = max(E_j, gate(2j)) + PP_TICKS
+ A drop sets the time-overflow
 bit and, if it was clear, loads the time-first-line register with the line
 of the first dropped span.
 The slack of a kept span is ``D_j - end - LATENCY_TICKS``.
@@ -913,8 +920,8 @@ measured from the same render frame start as the ledger.
    addition, at ``S_j`` up to 64 requests of pair ``j`` may already wait,
    which the bus clears within ``WINDOW_TICKS``.
 
-6. Older words. Every pair up to ``j - 4`` finished by ``free_j - 3 *
-   PP_TICKS`` or by ``P[k]`` (induction), both at most ``S_j``, so none of
+6. Older words. Every pair up to ``j - 4`` finished by ``free_j``, which
+   is at least every ``F_i`` with ``i <= j - 4``, and by ``S_j``, so none of
    its words is fetched after ``S_j``. The same holds for a pair ``i`` of
    ``j - 3`` to ``j - 1`` with ``F_i <= S_j``. Dropped spans are rewound out
    of the queue, so only kept spans fetch, each at most ``v_s`` words. The
@@ -935,12 +942,18 @@ measured from the same render frame start as the ledger.
    the drain are among those of step 6 and are counted once. So the pair's
    last pixel is in the line buffer by ``F_j``.
 
-8. Post and deadline. ``free_j`` is the time at which post has copied the
-   pair that used the same line buffers out of the pipeline. Post copies
-   pairs strictly in order and a line takes it ``PP_TICKS``, so every
-   older pair counts, not only the two that share the lines, and the
-   copy of pair ``j - 4`` ends within ``3 * PP_TICKS`` of the later of its
-   finish and the copy of the pairs before. ``D_j`` leaves one line period
+8. Post and deadline. Post copies lines strictly in order and processes
+   line ``y`` once line ``y + 1`` is in its window, once line ``y - 1`` is
+   done and once the write pacing allows it. The copy of line ``y + 1``
+   (800 addresses, three cycles of ``pair_done`` and seven of write
+   latency) and the processing of line ``y`` (801 addresses through eleven
+   stages) take about 1,622 cycles in series, within ``PP_TICKS``, so
+   ``E_j`` bounds the end of line ``2j - 1`` and ``E'_j`` that of line
+   ``2j``. The copy of line ``2j + 1`` ends before line ``2j`` is
+   processed, and post pulses ``pair_release`` for pair ``j`` then, so
+   pipeline ``k`` can take pair ``j + 4`` by ``free_(j+4) = E'_j``. The
+   chain through ``E'_(j-1)`` carries post's backlog when several pairs
+   finish close together. ``D_j`` leaves one line period
    and two post-processing lines before the panel reads line ``2j``,
    because line ``2j - 1`` waits for line ``2j`` to arrive. ``R_j`` is the
    panel's release of the cache slot of line ``2j + 1``, so the ledger

@@ -176,13 +176,22 @@ list has at most 4,096 records.
 The time keeper runs the rules of the specification in 32-bit ticks. A
 begin item takes eleven cycles (walker time, pipeline start, the earliest
 starts of the next three pairs, the three overlap tests and the
-interference sum), a span four and an end item one. The ledger therefore
-takes a new item at most every seven cycles, and twelve after a begin item.
-It keeps the finish times of the last four pairs and the latest finish of
-all older ones, the kept span count of the last pair of every pipeline, and
-three late word counts for each of the last three pairs, held as ticks
-(``40 * V_i[d]``). No value can wrap, because every start is capped at
-``START_LIMIT`` and a pair adds at most 2.5 x 10^7 ticks of interference.
+interference sum), a span four and an end item six (finish and post's line
+time for lines ``2j - 1`` and ``2j``). The ledger therefore takes a new
+item at most every seven cycles, and twelve after a begin item. It keeps
+the finish times of the last four pairs and the latest finish of all older
+ones, post's line time ``E'`` of the last four pairs, the kept span count
+of the last pair of every pipeline, and three late word counts for each of
+the last three pairs, held as ticks (``40 * V_i[d]``).
+
+No time can wrap in 32 bits. ``START_LIMIT`` caps only a pair's first span
+start and never binds in practice, because ``S_j + I_j`` stays below 1.7 x
+10^8 ticks. ``W`` and ``S_j`` are not capped. They stay small because
+every record is loaded or refused at most once per frame, so the sum of
+``A_j`` over a frame is at most 240 x (96 + 768 + 9,216) + 113 x 4,096,
+about 2.9 million cycles, and ``W`` stays below 1.5 x 10^8 ticks. A pair
+adds at most 2.5 x 10^7 ticks of interference, and ``E'`` exceeds the
+latest finish by at most 480 post lines.
 
 Span queues
 ~~~~~~~~~~~

@@ -142,6 +142,8 @@ public:
 private:
     int64_t pipeline_free_[4] = {START_TICKS, START_TICKS, START_TICKS, START_TICKS};
     int64_t walker_free_ = START_TICKS;
+    int64_t post_line_ = 0;
+    std::vector<int64_t> post_free_;
     std::vector<int64_t> finish_;
     std::vector<int64_t> kept_;
     std::vector<std::array<int64_t, 3>> late_;

@@ -41,6 +41,8 @@ void Ledger::begin_frame()
     for (auto &p : pipeline_free_)
         p = START_TICKS;
     walker_free_ = START_TICKS;
+    post_line_ = 0;
+    post_free_.clear();
     finish_.clear();
     kept_.clear();
     late_.clear();
@@ -69,9 +71,7 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
 
     // Pipeline start and deadline
     int64_t release = (2 * j + 1 >= 32) ? (2 * j + 2) * T : 0;
-    int64_t free = 0;
-    if (j >= 4)
-        free = std::max(std::max(older, earlier(finish_, 4)), (2 * j - 8) * T) + 3 * PP_TICKS;
+    int64_t free = earlier(post_free_, 4);
     int64_t start = std::max(std::max(pipeline_free_[k], walker_free_), std::max(release, free));
     int64_t deadline = (2 * j + 31) * T - 2 * PP_TICKS;
 
@@ -88,13 +88,7 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
     for (int64_t ahead = 1; ahead <= 3; ++ahead) {
         int64_t next = j + ahead;
         int64_t next_release = (2 * next + 1 >= 32) ? (2 * next + 2) * T : 0;
-        int64_t next_free = 0;
-        if (next >= 4) {
-            int64_t latest = (2 * next - 8) * T;
-            for (int64_t i = 0; i <= next - 4 && i < j; ++i)
-                latest = std::max(latest, finish_[i]);
-            next_free = latest + 3 * PP_TICKS;
-        }
+        int64_t next_free = earlier(post_free_, 4 - ahead);
         later_start[ahead - 1] = std::max(next_release, next_free);
     }
 
@@ -147,8 +141,15 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
         finish_.resize(j + 1, 0);
         kept_.resize(j + 1, 0);
         late_.resize(j + 1);
+        post_free_.resize(j + 1, 0);
     }
     finish_[j] = start + LATENCY_TICKS;
+
+    // Post's line time: line 2j - 1 once line 2j has arrived, then line 2j, which copies 2j + 1
+    auto gate = [T](int64_t line) -> int64_t { return (line >= 32) ? (line + 1) * T : 0; };
+    int64_t odd_done = std::max(std::max(post_line_, finish_[j]), gate(2 * j - 1)) + PP_TICKS;
+    post_line_ = std::max(odd_done, gate(2 * j)) + PP_TICKS;
+    post_free_[j] = post_line_;
     kept_[j] = kept;
     for (int ahead = 0; ahead < 3; ++ahead)
         late_[j][ahead] = late[ahead];

@@ -662,12 +662,9 @@ PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &span
     walker_ = std::max(walker_, wait) + 50 * walker_cycles(work);
     result.walker = walker_;
     result.release = (release_rule_ && 2 * j + 1 >= 32) ? (2 * j + 2) * T : 0;
-    if (j >= 4) {
-        int64_t latest = (2 * j - 8) * T;
-        for (int i = 0; i <= j - 4; ++i)
-            latest = std::max(latest, finish_[i]);
-        result.free = latest + 3 * post_ticks;
-    }
+    post_.resize(j + 1, 0);
+    if (j >= 4)
+        result.free = post_[j - 4];
     int64_t start = std::max(std::max(pipeline_[k], walker_), std::max(result.release, result.free));
     result.start = start;
     result.interference = window_ticks;
@@ -682,13 +679,7 @@ PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &span
     for (int d = 1; d <= 3; ++d) {
         int64_t n = j + d;
         int64_t release = (release_rule_ && 2 * n + 1 >= 32) ? (2 * n + 2) * T : 0;
-        int64_t free = 0;
-        if (n >= 4) {
-            int64_t latest = (2 * n - 8) * T;
-            for (int64_t i = 0; i <= n - 4 && i < j; ++i)
-                latest = std::max(latest, finish_[i]);
-            free = latest + 3 * post_ticks;
-        }
+        int64_t free = (n >= 4) ? post_[n - 4] : 0;
         soonest[d - 1] = std::max(release, free);
     }
     bool dropping = false;
@@ -721,6 +712,14 @@ PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &span
     for (int d = 0; d < 3; ++d)
         fetched_[j * 3 + d] = fetched[d];
     result.finish = pipeline_[k];
+
+    // Post finishes line 2j - 1 after line 2j arrives, then line 2j, one line at a time
+    int64_t previous = (j >= 1) ? post_[j - 1] : 0;
+    int64_t odd_line = 2 * j - 1;
+    int64_t odd_gate = (release_rule_ && odd_line >= 32) ? (odd_line + 1) * T : 0;
+    int64_t even_gate = (release_rule_ && 2 * j >= 32) ? (2 * j + 1) * T : 0;
+    int64_t odd_done = std::max(std::max(previous, result.finish), odd_gate) + post_ticks;
+    post_[j] = std::max(odd_done, even_gate) + post_ticks;
     return result;
 }
 

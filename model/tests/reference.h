@@ -170,7 +170,8 @@ private:
     int64_t pipeline_[4] = {start_ticks, start_ticks, start_ticks, start_ticks};
     int64_t walker_ = start_ticks;
     // fetched_[3i + d]: words of pair i's kept spans that end after the earliest start of pair i + d + 1
-    std::vector<int64_t> finish_, kept_, fetched_;
+    // post_[i]: post has finished line 2i, which frees pair i's line buffers
+    std::vector<int64_t> finish_, kept_, fetched_, post_;
 };
 
 // Span pipeline

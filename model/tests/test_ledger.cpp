@@ -121,16 +121,16 @@ MTEST(group, ledger_hand)
     // words, pair 1 40. Pair 0: 100 pixels and 700 untextured pixels from 84800 + 2560 end at
     // 87360 + 5800 + 35800 = 128960, F_0 = 133960. Pair 1: I_1 = 2560 + 5160, F_1 = 108120.
     // Pairs 2 and 3 are empty: I_2 = 2560 + 4160 + 5160, I_3 = I_2 + 2560. Pair 4 waits for
-    // the post-processing copy of pair 0: free_4 = 133960 + 3 * 81600 = 378760, and no older
-    // pair is still running then. D_j = (2j + 31) T - 163200.
+    // post to finish lines -1 and 0 of pair 0: free_4 = 133960 + 2 * 81600 = 297160, and no
+    // older pair is still running then. D_j = (2j + 31) T - 163200.
     std::vector<std::vector<ref::Span>> pairs(5);
     pairs[0] = {sampled_span(0, 1), flat_span(1, 0, 700)};
     pairs[1] = {sampled_span(2, 2)};
     pairs[4] = {sampled_span(8, 3)};
     Run run = compare_frame(pairs, "hand");
-    const int64_t starts[5] = {84800, 89600, 94400, 99200, 378760};
+    const int64_t starts[5] = {84800, 89600, 94400, 99200, 297160};
     const int64_t interference[5] = {2560, 7720, 11880, 14440, 2560};
-    const int64_t finishes[5] = {133960, 108120, 111280, 118640, 392120};
+    const int64_t finishes[5] = {133960, 108120, 111280, 118640, 310520};
     const int64_t deadlines[5] = {4256160, 4541280, 4826400, 5111520, 5396640};
     for (int j = 0; j < 5; ++j) {
         CHECK_EQ_AT(run.expected[j].start, starts[j], "pair " + std::to_string(j));
@@ -139,7 +139,7 @@ MTEST(group, ledger_hand)
         CHECK_EQ_AT(run.expected[j].deadline, deadlines[j], "pair " + std::to_string(j));
     }
     CHECK_EQ(run.expected[0].span_end[1], 128960);
-    CHECK_EQ(run.expected[4].free, 378760);
+    CHECK_EQ(run.expected[4].free, 297160);
 }
 
 MTEST(group, ledger_late_words)
@@ -161,6 +161,38 @@ MTEST(group, ledger_late_words)
     CHECK_EQ(run.expected[17].start, 36 * T);
     CHECK_EQ(run.expected[17].interference, 2560 + 40 * (40 + 64));
     CHECK_EQ(run.expected[18].interference, 2560);
+}
+
+MTEST(group, ledger_post_backlog)
+{
+    // Pairs 13 to 16 keep 131, 127, 123 and 55 full untextured lines and finish within a few
+    // hundredths of a line period, so post owes lines 25 to 32 at once. Post processes line y
+    // after line y + 1 has arrived and after line y - 1, one line per PP_TICKS, and frees
+    // pair 16 only with line 32. Pair 20, on pipeline 0 behind pair 16, must not start before.
+    std::vector<std::vector<ref::Span>> pairs(21);
+    const int counts[4] = {131, 127, 123, 55};
+    for (int n = 0; n < 4; ++n)
+        for (int k = 0; k < counts[n]; ++k)
+            pairs[13 + n].push_back(flat_span(2 * (13 + n) + (k & 1), 0, 800));
+    for (int k = 0; k < 64; ++k)
+        pairs[20].push_back(flat_span(40 + (k & 1), 0, 800));
+    Run run = compare_frame(pairs, "post backlog");
+    for (int n = 13; n <= 16; ++n) {
+        note("F_" + std::to_string(n) + " = " + std::to_string(run.expected[n].finish));
+        CHECK_EQ_AT(run.expected[n].kept, counts[n - 13], "pair " + std::to_string(n));
+    }
+
+    // Schedule post line by line, with the panel's write pacing
+    int64_t done = 0;
+    for (int64_t y = 0; y <= 32; ++y) {
+        int64_t arrived = run.expected[(y + 1) / 2].finish;
+        int64_t paced = (y >= 32) ? (y + 1) * T : 0;
+        done = std::max(std::max(done, arrived), paced) + ref::post_ticks;
+    }
+    note("post frees pair 16 at " + std::to_string(done) + ", free_20 = " + std::to_string(run.expected[20].free) +
+         ", S_20 = " + std::to_string(run.expected[20].start));
+    CHECK(run.expected[20].free >= done, "free_20 covers post's backlog");
+    CHECK(run.expected[20].start >= done, "pair 20 starts after post frees pair 16");
 }
 
 MTEST(group, ledger_walker_and_queue)

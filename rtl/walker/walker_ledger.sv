@@ -391,15 +391,19 @@ module walker_ledger (
   end
 
   // Time keeper
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     T_IDLE, T_BEGIN1, T_BEGIN2, T_BEGIN3, T_BEGIN4, T_BEGIN5, T_BEGIN6, T_BEGIN7, T_BEGIN8,
-    T_BEGIN9, T_BEGIN10, T_SPAN1, T_SPAN2, T_SPAN3
+    T_BEGIN9, T_BEGIN10, T_SPAN1, T_SPAN2, T_SPAN3, T_END1, T_END2, T_END3, T_END4, T_END5
   } time_state_t;
 
   time_state_t time_state;
   logic [31:0] pipe_free [4];
   logic [8:0]  pipe_kept [4];
   logic [31:0] finish_history [5];
+  logic [31:0] post_history [4];
+  logic [31:0] post_line;
+  logic [31:0] gate_odd;
+  logic [31:0] gate_even;
   logic [31:0] late_first [3];
   logic [31:0] late_second [3];
   logic [31:0] late_third [3];
@@ -426,14 +430,9 @@ module walker_ledger (
   logic [31:0] span_end;
   logic [2:0]  span_late;
   logic [31:0] release_time;
-  logic [31:0] recycle_time;
   logic [31:0] free_time;
   logic [31:0] queue_time;
   logic        queue_fits;
-  logic [31:0] older_4;
-  logic [31:0] older_3;
-  logic [31:0] older_2;
-  logic [31:0] older_1;
   logic [2:0]  overlap;
   logic [31:0] part_first;
   logic [31:0] part_second;
@@ -467,6 +466,8 @@ module walker_ledger (
       end
       for (int i = 0; i < 5; i++)
         finish_history[i] <= 32'd0;
+      for (int i = 0; i < 4; i++)
+        post_history[i] <= 32'd0;
       for (int i = 0; i < 3; i++) begin
         late_first[i]  <= 32'd0;
         late_second[i] <= 32'd0;
@@ -487,6 +488,8 @@ module walker_ledger (
       end
       for (int i = 0; i < 5; i++)
         finish_history[i] <= 32'd0;
+      for (int i = 0; i < 4; i++)
+        post_history[i] <= 32'd0;
       for (int i = 0; i < 3; i++) begin
         late_first[i]  <= 32'd0;
         late_second[i] <= 32'd0;
@@ -514,8 +517,7 @@ module walker_ledger (
                 for (int i = 1; i < 4; i++)
                   finish_history[i] <= finish_history[i-1];
 
-                // Keep the oldest slot as the latest finish of every older
-                // pair, because post copies pairs out strictly in order
+                // Fold pair j - 5 into the oldest slot for the queue wait
                 finish_history[4] <= later_of(finish_history[3], finish_history[4]);
 
                 // Shift the late word counts of the last three pairs
@@ -527,7 +529,10 @@ module walker_ledger (
                   late_second[i] <= late_second[i-1];
                   late_third[i]  <= late_third[i-1];
                 end
-                pair_base   <= pair_base + 32'd2 * LINE_TICKS;
+                gate_odd   <= (pair >= 8'd17) ? pair_base : 32'd0;
+                gate_even  <= (pair >= 8'd16) ? pair_base + LINE_TICKS : 32'd0;
+                pair_base  <= pair_base + 32'd2 * LINE_TICKS;
+                time_state <= T_END1;
               end
               default: begin
                 pixel_ticks <= length_ticks;
@@ -547,39 +552,33 @@ module walker_ledger (
         // released, line buffers copied out; and its deadline
         T_BEGIN1: begin
           release_time <= (pair >= 8'd16) ? pair_base + 32'd2 * LINE_TICKS : 32'd0;
-          recycle_time <= pair_base - 32'd8 * LINE_TICKS;
-          older_4      <= later_of(finish_history[3], finish_history[4]);
+          free_time    <= post_history[3];
           limit        <= pair_base + 32'd31 * LINE_TICKS - 32'd2 * PP_TICKS - LATENCY_TICKS;
           walk_ticks   <= 32'({item_walk, 5'd0}) + 32'({item_walk, 4'd0}) + 32'({item_walk, 1'b0});
           queue_fits   <= 11'(pipe_kept[pipe]) + 11'({item_union, 1'b0}) + 11'd2 <= 11'(QUEUE_ITEMS);
           time_state   <= T_BEGIN2;
         end
         T_BEGIN2: begin
-          free_time  <= later_of(older_4, recycle_time);
           start      <= later_of(release_time, pipe_free[pipe]);
           queue_time <= queue_fits ? finish_history[4] : pipe_free[pipe];
-          older_3    <= later_of(finish_history[2], older_4);
           time_state <= T_BEGIN3;
         end
         T_BEGIN3: begin
-          free_time  <= (pair < 8'd4) ? 32'd0 : free_time + 32'd3 * PP_TICKS;
           walk_base  <= later_of(walk_free, queue_time);
-          older_2    <= later_of(finish_history[1], older_3);
           time_state <= T_BEGIN4;
         end
         T_BEGIN4: begin
           walk_free  <= walk_base + walk_ticks;
           start      <= later_of(start, free_time);
-          older_1    <= later_of(finish_history[0], older_2);
           time_state <= T_BEGIN5;
         end
 
         // Earliest starts of the next three pairs, from the finishes known now
         T_BEGIN5: begin
           start        <= later_of(start, walk_free);
-          next_free[0] <= later_of(older_3, pair_base - 32'd6 * LINE_TICKS);
-          next_free[1] <= later_of(older_2, pair_base - 32'd4 * LINE_TICKS);
-          next_free[2] <= later_of(older_1, pair_base - 32'd2 * LINE_TICKS);
+          next_free[0] <= post_history[2];
+          next_free[1] <= post_history[1];
+          next_free[2] <= post_history[0];
           for (int d = 0; d < 3; d++)
             next_release[d] <= (9'(pair) + 9'(d + 1) >= 9'd16) ? pair_base + 32'(2 * d + 4) * LINE_TICKS : 32'd0;
           time_state <= T_BEGIN6;
@@ -588,8 +587,6 @@ module walker_ledger (
           overlap[0] <= finish_history[0] > start;
           overlap[1] <= finish_history[1] > start;
           overlap[2] <= finish_history[2] > start;
-          for (int d = 0; d < 3; d++)
-            next_free[d] <= (9'(pair) + 9'(d + 1) >= 9'd4) ? next_free[d] + 32'd3 * PP_TICKS : 32'd0;
           time_state <= T_BEGIN7;
         end
 
@@ -647,6 +644,30 @@ module walker_ledger (
           for (int d = 0; d < 3; d++)
             if (span_late[d])
               late_sum[d] <= late_sum[d] + fetch_ticks;
+          time_state <= T_IDLE;
+        end
+
+        // Post's line time: line 2j - 1 once line 2j has arrived, then line 2j
+        T_END1: begin
+          post_line  <= later_of(post_history[0], finish_history[0]);
+          time_state <= T_END2;
+        end
+        T_END2: begin
+          post_line  <= later_of(post_line, gate_odd);
+          time_state <= T_END3;
+        end
+        T_END3: begin
+          post_line  <= post_line + PP_TICKS;
+          time_state <= T_END4;
+        end
+        T_END4: begin
+          post_line  <= later_of(post_line, gate_even);
+          time_state <= T_END5;
+        end
+        T_END5: begin
+          post_history[0] <= post_line + PP_TICKS;
+          for (int i = 1; i < 4; i++)
+            post_history[i] <= post_history[i-1];
           time_state <= T_IDLE;
         end
 

@@ -282,18 +282,15 @@ class Ledger:
         self.finish = {}
         self.kept = {}
         self.late = {}
+        self.post = {}
         self.time_hit = False
         self.time_line = 0
 
-    def earliest(self, n, j):
-        # Cache release and line buffer copy of pair n, from the finishes of pairs before j
+    def earliest(self, n):
+        # Cache release of pair n and post's copy of pair n - 4
         t = LINE_TICKS
         release = (2 * n + 2) * t if 2 * n + 1 >= 32 else 0
-        free = 0
-        if n >= 4:
-            older = max([self.finish.get(i, 0) for i in range(min(n - 3, j))] + [0])
-            free = max(older, (2 * n - 8) * t) + 3 * PP_TICKS
-        return max(release, free)
+        return max(release, self.post.get(n - 4, 0))
 
     def charge(self, j, work, spans):
         t = LINE_TICKS
@@ -301,13 +298,13 @@ class Ledger:
         older = max([self.finish.get(i, 0) for i in range(j - 4)] + [0])
         fits = self.kept.get(j - 4, 0) + 2 * work["union"] + 2 <= QUEUE_ITEMS
         self.walker = max(self.walker, older if fits else self.pipe_free[k]) + walk_cycles(work) * RENDER_TICKS
-        start = max(self.pipe_free[k], self.earliest(j, j), self.walker)
+        start = max(self.pipe_free[k], self.earliest(j), self.walker)
         interference = WINDOW_TICKS
         for d in (1, 2, 3):
             if j - d >= 0 and self.finish[j - d] > start:
                 interference += BUS_TICKS * (self.late[j - d][d - 1] + FLIGHT_WORDS)
         start = min(start + interference, START_LIMIT)
-        soonest = [self.earliest(j + d, j) for d in (1, 2, 3)]
+        soonest = [self.earliest(j + d) for d in (1, 2, 3)]
         deadline = (2 * j + 31) * t - 2 * PP_TICKS
         late = [0, 0, 0]
         kept = []
@@ -328,6 +325,12 @@ class Ledger:
         self.finish[j] = start + LATENCY_TICKS
         self.kept[j] = len(kept)
         self.late[j] = late
+
+        # Step post through lines 2j - 1 and 2j
+        def gate(y):
+            return (y + 1) * t if y >= 32 else 0
+        odd_done = max(self.post.get(j - 1, 0), self.finish[j], gate(2 * j - 1)) + PP_TICKS
+        self.post[j] = max(odd_done, gate(2 * j)) + PP_TICKS
         return kept
 
 
