@@ -614,9 +614,11 @@ The frame in which a list first appears depends only on two edges:
 
 When the walker is idle at the render frame start, S is the fifth
 clk_render edge after the clk_pix edge that starts the render frame
-(``v = LINES_TOTAL - 32``, ``h = 0``). When the previous frame is still
-being walked, the walker aborts it first and S comes later. The rule below
-is stated against S and holds in both cases.
+(``v = LINES_TOTAL - 32``, ``h = 0``). The previous frame can still be
+walked then only after a late pair (see "Bound on real time" under "Work
+ledger"), or when a clk_pix reset starts a render frame in mid-frame. The
+walker then aborts the walk first and S comes later. The rule below is
+stated against S and holds in both cases.
 
 Let S be a frame start and S' the next one. When no reset intervenes, the
 list is first drawn as follows.
@@ -810,7 +812,10 @@ The pair is charged in this order::
     D_j    = (2j + 31) * T - 2 * PP_TICKS
     start  = min(S_j + I_j, START_LIMIT)
 
-Then, for each span of the pair in emission order::
+If ``S_j + LATENCY_TICKS > D_j``, the pair is late: every span of the pair
+is dropped unseen, and line ``2j - 1`` (line 0 for pair 0) is the line hit,
+because post needs line ``2j`` before it can finish line ``2j - 1``.
+Otherwise, for each span of the pair in emission order::
 
     end = start + (len_s + SPAN_CYCLES) * 50
     if end + LATENCY_TICKS > D_j:  drop s and every later span of the pair
@@ -818,18 +823,20 @@ Then, for each span of the pair in emission order::
                                    to V_j[d] when end > L_(j+d)
 
 ``L_(j+d)`` needs ``E'`` of pairs up to ``j - 1`` only. ``F_j`` and the new
-``P[k]`` are the last ``start`` plus ``LATENCY_TICKS``, so a pair without a
-kept span still finishes at ``S_j + I_j + LATENCY_TICKS``. Post's line time
-then follows the pair, with ``gate(y)`` the panel's release of the cache
-slot that line ``y`` reuses::
+``P[k]`` are the last ``start`` plus ``LATENCY_TICKS``. A pair that keeps no
+span issues no fragment and suffers no interference, so it finishes at
+``S_j + LATENCY_TICKS``. Every pair therefore ends with ``F_j <= D_j`` or
+is late. Post's line time then follows the pair, with ``gate(y)`` the
+panel's release of the cache slot that line ``y`` reuses::
 
     gate(y) = (y >= 32) ? (y + 1) * T : 0
     E_j     = max(E'_(j-1), F_j, gate(2j - 1)) + PP_TICKS
     E'_j    = max(E_j, gate(2j)) + PP_TICKS
- A drop sets the time-overflow
-bit and, if it was clear, loads the time-first-line register with the line
-of the first dropped span.
-The slack of a kept span is ``D_j - end - LATENCY_TICKS``.
+
+A drop or a late pair sets the time-overflow bit and, if it was clear,
+loads the time-first-line register with the line of the first dropped span
+or the line hit by the late pair. The slack of a kept span is ``D_j - end -
+LATENCY_TICKS``.
 
 Bound on real time
 ~~~~~~~~~~~~~~~~~~
@@ -853,10 +860,13 @@ measured from the same render frame start as the ledger.
    pipeline then holds its entry until stages 1 to 18 are empty (18 cycles)
    and clears 1,024 tags. The sum is 1,570 cycles, within ``START_TICKS``,
    so by ``START_TICKS`` the walker has started pair 0 and every pipeline
-   can take spans. This step assumes that the walk of the previous frame
-   has ended by the frame start. The ledger does not check that: a frame
-   whose last pairs keep no span is not tested against a deadline, and a
-   late walk of it leaves the next frame outside the claim.
+   can take spans. This step needs the walk of the previous frame to have
+   ended by the frame start. It has when that frame had no late pair,
+   because every pair then has ``W <= S_j <= D_j - LATENCY_TICKS``, and
+   the last one ends by ``D_(LINES/2 - 1)``, about 507.9 ``T`` against the
+   525 ``T`` of a frame. The walker does not cap its own work per pair, so
+   after a late pair the walk can run past the frame start, and the next
+   frame is outside the claim.
 
 2. Walker. The sequencer of ``walker_list`` spends 3 cycles on every entry
    that it takes from the held order list (``Q_DECIDE``, ``Q_OLD_WAIT``,
@@ -960,7 +970,15 @@ measured from the same render frame start as the ledger.
    never counts lead that the color cache cannot hold.
 
 The proof leaves out frames in which a clk_render, clk_mem or clk_pix reset
-happens, whose pixels are undefined anyway. The two round-trip figures of
+happens, whose pixels are undefined anyway. It also does not cover the
+frame that follows a flush in mid-pair, which comes after a late pair or
+when a clk_pix reset starts a render frame. There the flushed pipelines
+sweep 2,048 pixels, which ``START_TICKS`` does not include, and their texel
+requests still carry the old frame's pair numbers, so the arbiter, which
+grants the lowest pair number, can hold them behind the early pairs of the
+new frame. That frame is still
+compared with the model and is not marked undefined, so a late line in it
+is a known weakness of the bound. The two round-trip figures of
 steps 2 and 5 are derived from the memory unit's stages, not measured at
 their worst case. The testbench asserts that the color cache never
 underflows while the ledger says a line is on time.

@@ -101,14 +101,30 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
     summary.deadline = deadline;
     summary.walker = walker_free_;
     summary.interference = interference;
+    int64_t pair_start = start;
     start = std::min(start + interference, START_LIMIT);
 
     if (detail)
         detail->assign(spans.size(), LedgerSpan());
 
+    // Drop the whole pair when even an empty pair would finish late. Line 2j - 1 is then the
+    // first line hit, because post needs line 2j before it can finish it.
+    bool late_pair = pair_start + LATENCY_TICKS > deadline;
+    if (late_pair) {
+        if (!time_overflow_) {
+            time_overflow_ = true;
+            time_line_ = std::max(2 * pair - 1, 0);
+        }
+        if (detail)
+            for (size_t m = 0; m < spans.size(); ++m) {
+                (*detail)[m].dropped = true;
+                (*detail)[m].words = span_texel_words(spans[m]);
+            }
+    }
+
     int kept = 0;
     int64_t late[3] = {0, 0, 0};
-    for (size_t n = 0; n < spans.size(); ++n) {
+    for (size_t n = 0; n < spans.size() && !late_pair; ++n) {
         const Span &span = spans[n];
         int64_t end = start + (static_cast<int64_t>(span.x_end) - span.x_first + SPAN_CYCLES) * RENDER_TICKS;
         if (detail) {
@@ -136,6 +152,9 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
         ++kept;
     }
 
+    // A pair that keeps no span issues no fragment and suffers no interference
+    if (kept == 0)
+        start = pair_start;
     pipeline_free_[k] = start + LATENCY_TICKS;
     if (static_cast<int64_t>(finish_.size()) <= j) {
         finish_.resize(j + 1, 0);

@@ -673,6 +673,11 @@ PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &span
             result.interference += bus_ticks * (fetched_[i * 3 + (j - i - 1)] + 64);
     start = std::min(start + result.interference, int64_t(1) << 30);
     result.deadline = (2 * j + 31) * T - 2 * post_ticks;
+    bool late = result.start + latency_ticks > result.deadline;
+    if (late && !overflow) {
+        overflow = true;
+        first_line = std::max(2 * j - 1, 0);
+    }
 
     // Earliest possible starts of pairs j + 1 to j + 3
     int64_t soonest[3];
@@ -682,7 +687,7 @@ PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &span
         int64_t free = (n >= 4) ? post_[n - 4] : 0;
         soonest[d - 1] = std::max(release, free);
     }
-    bool dropping = false;
+    bool dropping = late;
     int64_t fetched[3] = {0, 0, 0};
     for (const Charge &s : spans) {
         if (dropping) {
@@ -706,6 +711,8 @@ PairResult Ledger::pair(int j, const Work &work, const std::vector<Charge> &span
                 fetched[d] += std::min(s.words, s.length);
         ++result.kept;
     }
+    if (result.kept == 0)
+        start = result.start;
     pipeline_[k] = start + latency_ticks;
     finish_[j] = pipeline_[k];
     kept_[j] = result.kept;

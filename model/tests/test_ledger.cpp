@@ -120,7 +120,8 @@ MTEST(group, ledger_hand)
     // words of its spans that end after that pair's earliest start (0 here). Pair 0 fetches 65
     // words, pair 1 40. Pair 0: 100 pixels and 700 untextured pixels from 84800 + 2560 end at
     // 87360 + 5800 + 35800 = 128960, F_0 = 133960. Pair 1: I_1 = 2560 + 5160, F_1 = 108120.
-    // Pairs 2 and 3 are empty: I_2 = 2560 + 4160 + 5160, I_3 = I_2 + 2560. Pair 4 waits for
+    // Pairs 2 and 3 are empty: I_2 = 2560 + 4160 + 5160, I_3 = I_2 + 2560, and each finishes
+    // LATENCY_TICKS after its start, since it issues no fragment. Pair 4 waits for
     // post to finish lines -1 and 0 of pair 0: free_4 = 133960 + 2 * 81600 = 297160, and no
     // older pair is still running then. D_j = (2j + 31) T - 163200.
     std::vector<std::vector<ref::Span>> pairs(5);
@@ -130,7 +131,7 @@ MTEST(group, ledger_hand)
     Run run = compare_frame(pairs, "hand");
     const int64_t starts[5] = {84800, 89600, 94400, 99200, 297160};
     const int64_t interference[5] = {2560, 7720, 11880, 14440, 2560};
-    const int64_t finishes[5] = {133960, 108120, 111280, 118640, 310520};
+    const int64_t finishes[5] = {133960, 108120, 99400, 104200, 310520};
     const int64_t deadlines[5] = {4256160, 4541280, 4826400, 5111520, 5396640};
     for (int j = 0; j < 5; ++j) {
         CHECK_EQ_AT(run.expected[j].start, starts[j], "pair " + std::to_string(j));
@@ -193,6 +194,72 @@ MTEST(group, ledger_post_backlog)
          ", S_20 = " + std::to_string(run.expected[20].start));
     CHECK(run.expected[20].free >= done, "free_20 covers post's backlog");
     CHECK(run.expected[20].start >= done, "pair 20 starts after post frees pair 16");
+}
+
+MTEST(group, ledger_late_walker)
+{
+    // Six full layers on lines 0 and 1, then a bucket on line 2 with 128 records loaded and
+    // 1,914 refused: A_1 = 96 + 3 * 128 + 113 * 128 + 46 * 1914 + 36 * 128 = 107596 cycles, so
+    // W = S_1 is past D_1 - LATENCY_TICKS. Pair 1 is dropped whole, line 1 is the first line hit
+    // because post cannot finish it without line 2, and F_1 = S_1 + LATENCY_TICKS.
+    std::vector<std::vector<ref::Span>> pairs(3);
+    std::vector<ref::Work> works(3);
+    for (int k = 0; k < 12; ++k)
+        pairs[0].push_back(flat_span(k & 1, 0, 800));
+    works[1] = ref::Work{0, 128, 128, 1914, 128};
+    for (int k = 0; k < 256; ++k)
+        pairs[1].push_back(flat_span(2 + (k & 1), 0, 800));
+    Run run = compare_frame(pairs, "late walker", true, &works);
+    CHECK_EQ(ref::walker_cycles(works[1]), 107596);
+    CHECK_EQ(run.expected[0].kept, 12);
+    CHECK_EQ(run.expected[1].kept, 0);
+    CHECK(run.expected[1].start + 5000 > run.expected[1].deadline, "pair 1 starts too late to finish");
+    CHECK_EQ(run.expected[1].finish, run.expected[1].start + 5000);
+    CHECK_EQ(run.overflow, true);
+    CHECK_EQ(run.first_line, 1);
+    CHECK_EQ(run.expected[2].kept, 0);
+}
+
+MTEST(group, ledger_rated_load_limit)
+{
+    // Find the largest word charge per 800-pixel span that the ledger accepts for six full layers
+    // on every line, and for load P (four layers on every line and eight one-line layers on
+    // lines 4m), with the walker's counts of full-width records
+    auto kept_all = [](int load, int64_t words, int64_t &first_line) {
+        ref::Ledger ledger;
+        for (int j = 0; j < 240; ++j) {
+            bool busy = load == 0 || (j % 2) == 0;
+            int layers = (load == 0) ? 6 : 4;
+            std::vector<ref::Charge> charges;
+            for (int r = 0; r < layers; ++r)
+                for (int half = 0; half < 2; ++half)
+                    charges.push_back(ref::Charge{2 * j + half, 800, words});
+            if (load == 1 && busy)
+                for (int r = 0; r < 8; ++r)
+                    charges.push_back(ref::Charge{2 * j, 800, words});
+            ref::Work work;
+            work.carry = j ? layers : 0;
+            work.first = (load == 1 && busy) ? layers + 8 : layers;
+            work.loaded = (j ? 0 : layers) + ((load == 1 && busy) ? 8 : 0);
+            work.united = work.first;
+            ledger.pair(j, work, charges);
+        }
+        first_line = ledger.first_line;
+        return !ledger.overflow;
+    };
+    const char *names[2] = {"six layers", "load P"};
+    for (int load = 0; load < 2; ++load) {
+        int64_t largest = 0;
+        int64_t first_line = 0;
+        for (int64_t words = 3; words <= 800; ++words)
+            if (kept_all(load, words, first_line))
+                largest = words;
+        kept_all(load, 569, first_line);
+        note(std::string(names[load]) + ": largest accepted charge " + std::to_string(largest) +
+             " words per span, 16-bit texels at 45 degrees (569 words) drop from line " + std::to_string(first_line));
+        CHECK(largest >= 403, "16-bit texels at 0 degrees (403 words) are accepted");
+        CHECK(largest < 569, "16-bit texels at 45 degrees (569 words) are not accepted");
+    }
 }
 
 MTEST(group, ledger_walker_and_queue)

@@ -415,6 +415,7 @@ module walker_ledger (
   logic [31:0] walk_base;
   logic [31:0] walk_ticks;
   logic [31:0] start;
+  logic [31:0] finish;
   logic [31:0] limit;
   logic [31:0] pair_base;
   logic [1:0]  pipe;
@@ -460,6 +461,7 @@ module walker_ledger (
       pair_base      <= 32'd0;
       walk_free      <= START_TICKS;
       start          <= 32'd0;
+      finish         <= 32'd0;
       for (int i = 0; i < 4; i++) begin
         pipe_free[i] <= START_TICKS;
         pipe_kept[i] <= 9'd0;
@@ -482,6 +484,7 @@ module walker_ledger (
       pair_base      <= 32'd0;
       walk_free      <= START_TICKS;
       start          <= 32'd0;
+      finish         <= 32'd0;
       for (int i = 0; i < 4; i++) begin
         pipe_free[i] <= START_TICKS;
         pipe_kept[i] <= 9'd0;
@@ -511,9 +514,9 @@ module walker_ledger (
                 time_state   <= T_BEGIN1;
               end
               KIND_END: begin
-                pipe_free[pipe]   <= start + LATENCY_TICKS;
+                pipe_free[pipe]   <= finish;
                 pipe_kept[pipe]   <= pair_kept;
-                finish_history[0] <= start + LATENCY_TICKS;
+                finish_history[0] <= finish;
                 for (int i = 1; i < 4; i++)
                   finish_history[i] <= finish_history[i-1];
 
@@ -607,8 +610,17 @@ module walker_ledger (
           part_first  <= part_first + part_third;
           time_state  <= T_BEGIN10;
         end
+        // A pair that cannot finish even empty is dropped whole and hits line 2j - 1
         T_BEGIN10: begin
           start      <= (start + part_first > START_LIMIT) ? START_LIMIT : start + part_first;
+          finish     <= start + LATENCY_TICKS;
+          if (start > limit) begin
+            pair_dropped <= 1'b1;
+            if (!time_hit) begin
+              time_hit  <= 1'b1;
+              time_line <= (pair == 8'd0) ? 9'd0 : {pair, 1'b0} - 9'd1;
+            end
+          end
           pair_kept  <= 9'd0;
           for (int d = 0; d < 3; d++)
             late_sum[d] <= 32'd0;
@@ -636,6 +648,7 @@ module walker_ledger (
           end else begin
             decision_keep <= 1'b1;
             start         <= span_end;
+            finish        <= span_end + LATENCY_TICKS;
             pair_kept     <= pair_kept + 9'd1;
             time_state    <= T_SPAN3;
           end

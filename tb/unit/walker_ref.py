@@ -299,6 +299,7 @@ class Ledger:
         fits = self.kept.get(j - 4, 0) + 2 * work["union"] + 2 <= QUEUE_ITEMS
         self.walker = max(self.walker, older if fits else self.pipe_free[k]) + walk_cycles(work) * RENDER_TICKS
         start = max(self.pipe_free[k], self.earliest(j), self.walker)
+        pair_start = start
         interference = WINDOW_TICKS
         for d in (1, 2, 3):
             if j - d >= 0 and self.finish[j - d] > start:
@@ -308,6 +309,11 @@ class Ledger:
         deadline = (2 * j + 31) * t - 2 * PP_TICKS
         late = [0, 0, 0]
         kept = []
+        if pair_start + LATENCY_TICKS > deadline:
+            if not self.time_hit:
+                self.time_hit = True
+                self.time_line = max(2 * j - 1, 0)
+            spans = []
         for span in spans:
             end = start + (span["x_end"] - span["x_first"] + SPAN_CYCLES) * RENDER_TICKS
             if end + LATENCY_TICKS > deadline:
@@ -321,6 +327,8 @@ class Ledger:
                 if end > soonest[d]:
                     late[d] += words
             kept.append(span)
+        if not kept:
+            start = pair_start
         self.pipe_free[k] = start + LATENCY_TICKS
         self.finish[j] = start + LATENCY_TICKS
         self.kept[j] = len(kept)
