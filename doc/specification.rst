@@ -770,6 +770,19 @@ span pipeline. ``w_s`` is 0 for format 0 and that count plus 2 otherwise.
 The 2 covers the rounding of the reciprocal. A fragment fetches at most one
 word, so the words that a span can fetch are ``v_s = min(w_s, len_s)``.
 
+Note that ``w_s`` is not a bound in every case. The pipeline truncates
+``V`` and ``Q`` to ``v`` and ``q`` before the reciprocal multiply, so the
+computed texel path of a span is straight only within that rounding. Where
+the exact path runs close to a block boundary, or where ``q`` is small, the
+computed texel crosses the boundary back and forth, and block rows ``by``
+and ``by + 2`` share L1 lines, so such a span can miss on nearly every
+fragment. ``make cmodel-words`` counts the words that each span fetches
+from a cold L1 in issue order and holds them against ``v_s``. On 20,000
+random perspective spans, 962 exceed it (worst 70 words against 22), and a
+779-pixel span near a block-row boundary fetches 475 words against 7. Only
+``len_s`` is a proven bound for such spans, and the step of the proof that
+uses ``v_s`` (step 6) holds only where ``v_s`` covers the span's words.
+
 The walker's work for pair ``j`` is counted from the active list rules:
 
 =========  ===============================================================

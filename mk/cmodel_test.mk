@@ -19,7 +19,7 @@ MTEST_BAD      := model/tests/bad_expectation.cpp
 
 mtest_objects = $(patsubst model/tests/%.cpp,$(MTEST_BUILD)/obj/%.o,$(1))
 
-.PHONY: cmodel-test cmodel-test-bad cmodel-test-harness
+.PHONY: cmodel-test cmodel-test-bad cmodel-test-harness cmodel-words
 
 $(MTEST_BUILD)/obj/%.o: model/tests/%.cpp $(MTEST_HEADERS)
 	@mkdir -p $(dir $@)
@@ -52,3 +52,18 @@ cmodel-test-harness: $(MTEST_BUILD)/bad_tests
 	@tail -n 1 $(MTEST_BUILD)/bad/log.txt | grep -qx "1 passed, 1 failed" || \
 	  { echo "cmodel-test-harness: unexpected tally"; exit 1; }
 	@echo "cmodel-test-harness: wrong expectation caught"
+
+# Hold the ledger's texel word bound against the cold-cache words of random spans
+WORD_BOUND_BIN := $(MTEST_BUILD)/word_bound
+
+$(WORD_BOUND_BIN): model/tools/word_bound.cpp $(CMODEL_LIB) $(MTEST_HEADERS)
+	@mkdir -p $(dir $@)
+	$(MTEST_CXX) $(MTEST_CXXFLAGS) -Imodel/include $< $(CMODEL_LIB) -o $@
+
+cmodel-words: $(WORD_BOUND_BIN)
+	@echo "cmodel-words: cold-cache words of every span against the ledger's bound"
+	-$(WORD_BOUND_BIN) > $(MTEST_BUILD)/word_bound.txt
+	@cat $(MTEST_BUILD)/word_bound.txt
+	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(MTEST_BUILD)/word_bound.txt || \
+	  { echo "cmodel-words: the check did not run to its end"; exit 1; }
+	@python3 scripts/known_misses.py $(MTEST_BUILD)/word_bound.txt
