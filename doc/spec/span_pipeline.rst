@@ -229,7 +229,9 @@ run on the 512-line cache reached 132.9 MHz on the same path, with 1.48 ns
 of logic and 6.05 ns of routing, so placement alone moves the figure by
 several MHz.
 
-The ledger starts the first pair of a frame at the render frame start and
-does not charge the tag sweep. A first span that arrives within 1,024
-cycles of the flush therefore starts up to 1,024 cycles (0.36 line period)
-later than the ledger assumes.
+The ledger starts every pipeline at ``START_TICKS`` (1,600 cycles) after
+the render frame start, which covers the log apply, the flush and the
+1,024-cycle tag sweep of a frame that starts normally. The 2,048-pixel
+sweep follows only a flush that meets a pair still being drawn, after a
+late pair or a clk_pix reset in mid-frame. It is not covered, and the
+frame that follows is outside the ledger's bound.
