@@ -996,6 +996,29 @@ steps 2 and 5 are derived from the memory unit's stages, not measured at
 their worst case. The testbench asserts that the color cache never
 underflows while the ledger says a line is on time.
 
+Rated load
+~~~~~~~~~~
+
+The ledger does not accept the whole rated load. With every span 800
+pixels wide, it keeps six layers on every line when a span is charged at
+most 496 words (1.61 fragments per charged word), and load P (four layers
+on every line and eight one-line layers on lines ``4m``) at most 481 words
+(1.66). These figures come from the ``ledger_rated_load_limit`` case of
+``make cmodel-test``. The requirement budgets 1.73 fragments per word, or
+462 words per span, so both loads are accepted up to that budget. Six
+layers of 16-bit texels at 0 degrees are accepted with 22.2 line periods of
+slack (six_per_pixel, ``make scene-stats``).
+
+16-bit texels turned 45 degrees are charged about 567 words per span in
+rot45_layers, and both loads then overflow. Over the 11 render frames of
+its run, rot45_layers drops 1,239 of 17,100 spans, from line 171 (``make
+scene-stats``). At 569 words the unit case drops from line 179 for
+six layers and from line 192 for load P. The cause lies in the charge,
+because ``v_s`` credits no reuse between the two spans of a record,
+which are emitted back to back into the same L1, and ``I_j`` charges every
+late word of the three older pairs against each pair. No sound tightening
+that closes this case has been found, so it stays a known miss.
+
 Host scripts and model output
 -----------------------------
 
