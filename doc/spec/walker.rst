@@ -299,23 +299,23 @@ Results
 The figures below come from ``make -f mk/walker.mk walker-timing`` (Yosys
 ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context with the static
 placer at 120 MHz), from ``unit-walker`` and from ``walker-full``. The
-first two were run again after the swap moved behind the log application,
-with seed 1, and ``walker-full`` was not, so its figure is from the run
-before that change.
+first two were run again after the ledger started to carry post's line
+time and to drop late pairs, with seed 1, and ``walker-full`` was not, so
+its figure is from an earlier run.
 
 =======================  ===================  ================================
 Item                     Result               Budget or target
 =======================  ===================  ================================
-LUT4 (Yosys)             5,728                about 4,600
-CCU2C (Yosys)            1,687                not budgeted
-LUT4 with carry and RAM  10,112 (nextpnr)     not budgeted
-TRELLIS_FF               8,960
+LUT4 (Yosys)             5,547                about 4,600
+CCU2C (Yosys)            1,564                not budgeted
+LUT4 with carry and RAM  9,633 (nextpnr)      not budgeted
+TRELLIS_FF               9,076
 DP16KD                   46                   8 plus the queues
 MULT18X18D               9                    12
-Fmax, clk_render         124.95 MHz           120 MHz out of context
-Unit test checks         96,751 passed        no miss
+Fmax, clk_render         120.95 MHz           120 MHz out of context
+Unit test checks         96,891 passed        no miss
 Full-size checks         200,245 passed       no miss
-Walker cycles per pair   at most 85.5 % of    within the charge
+Walker cycles per pair   at most 85.6 % of    within the charge
                          ``A_j``
 =======================  ===================  ================================
 
