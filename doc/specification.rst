@@ -620,9 +620,11 @@ The frame in which a list first appears depends only on two edges:
 
 When the walker is idle at the render frame start, S is the fifth
 clk_render edge after the clk_pix edge that starts the render frame
-(``v = LINES_TOTAL - 32``, ``h = 0``). When the previous frame is still
-being walked, the walker aborts it first and S comes later. The rule below
-is stated against S and holds in both cases.
+(``v = LINES_TOTAL - 32``, ``h = 0``). The previous frame can still be
+walked then only after a late pair (see "Bound on real time" under "Work
+ledger"), or when a clk_pix reset starts a render frame in mid-frame. The
+walker then aborts the walk first and S comes later. The rule below is
+stated against S and holds in both cases.
 
 Let S be a frame start and S' the next one. When no reset intervenes, the
 list is first drawn as follows.
@@ -779,6 +781,19 @@ span pipeline. ``w_s`` is 0 for format 0 and that count plus 2 otherwise.
 The 2 covers the rounding of the reciprocal. A fragment fetches at most one
 word, so the words that a span can fetch are ``v_s = min(w_s, len_s)``.
 
+Note that ``w_s`` is not a bound in every case. The pipeline truncates
+``V`` and ``Q`` to ``v`` and ``q`` before the reciprocal multiply, so the
+computed texel path of a span is straight only within that rounding. Where
+the exact path runs close to a block boundary, or where ``q`` is small, the
+computed texel crosses the boundary back and forth, and block rows ``by``
+and ``by + 2`` share L1 lines, so such a span can miss on nearly every
+fragment. ``make cmodel-words`` counts the words that each span fetches
+from a cold L1 in issue order and holds them against ``v_s``. On 20,000
+random perspective spans, 962 exceed it (worst 70 words against 22), and a
+779-pixel span near a block-row boundary fetches 475 words against 7. Only
+``len_s`` is a proven bound for such spans, and the step of the proof that
+uses ``v_s`` (step 6) holds only where ``v_s`` covers the span's words.
+
 The walker's work for pair ``j`` is counted from the active list rules:
 
 =========  ===============================================================
@@ -800,13 +815,14 @@ Count      Records
 
 For pair ``j`` on pipeline ``k = j mod 4`` the ledger keeps ``P[k]``, the
 pipeline's free time, ``W``, the walker's free time, and for every earlier
-pair ``i`` its finish time ``F_i``, its kept span count ``n_i`` and three
-late word counts ``V_i[d]`` for ``d = 1, 2, 3`` (below). At the frame start
-every ``P[k]`` and ``W`` are ``START_TICKS``. Values of pairs before pair 0
-are 0. ``R_j`` and ``free_j`` depend only on earlier pairs::
+pair ``i`` its finish time ``F_i``, its kept span count ``n_i``, three
+late word counts ``V_i[d]`` for ``d = 1, 2, 3`` (below) and the time
+``E'_i`` by which post has finished line ``2i``. At the frame start every
+``P[k]`` and ``W`` are ``START_TICKS``. Values of pairs before pair 0 are 0.
+``R_j`` and ``free_j`` depend only on earlier pairs::
 
     R_j    = (2j + 1 >= 32) ? (2j + 2) * T : 0
-    free_j = (j >= 4) ? max(F_0, ..., F_(j-4), (2j - 8) * T) + 3 * PP_TICKS : 0
+    free_j = (j >= 4) ? E'_(j-4) : 0
     L_j    = max(R_j, free_j)
 
 The pair is charged in this order::
@@ -820,20 +836,31 @@ The pair is charged in this order::
     D_j    = (2j + 31) * T - 2 * PP_TICKS
     start  = min(S_j + I_j, START_LIMIT)
 
-Then, for each span of the pair in emission order::
+If ``S_j + LATENCY_TICKS > D_j``, the pair is late: every span of the pair
+is dropped unseen, and line ``2j - 1`` (line 0 for pair 0) is the line hit,
+because post needs line ``2j`` before it can finish line ``2j - 1``.
+Otherwise, for each span of the pair in emission order::
 
     end = start + (len_s + SPAN_CYCLES) * 50
     if end + LATENCY_TICKS > D_j:  drop s and every later span of the pair
     else:                          start = end, and for d = 1, 2, 3 add v_s
                                    to V_j[d] when end > L_(j+d)
 
-``L_(j+d)`` is computed with the finish times of pairs up to ``j - 1`` only,
-which are all that it needs. ``F_j`` and the new ``P[k]`` are the last
-``start`` plus ``LATENCY_TICKS``, so a pair without a kept span still
-finishes at ``S_j + I_j + LATENCY_TICKS``. A drop sets the time-overflow
-bit and, if it was clear, loads the time-first-line register with the line
-of the first dropped span.
-The slack of a kept span is ``D_j - end - LATENCY_TICKS``.
+``L_(j+d)`` needs ``E'`` of pairs up to ``j - 1`` only. ``F_j`` and the new
+``P[k]`` are the last ``start`` plus ``LATENCY_TICKS``. A pair that keeps no
+span issues no fragment and suffers no interference, so it finishes at
+``S_j + LATENCY_TICKS``. Every pair therefore ends with ``F_j <= D_j`` or
+is late. Post's line time then follows the pair, with ``gate(y)`` the
+panel's release of the cache slot that line ``y`` reuses::
+
+    gate(y) = (y >= 32) ? (y + 1) * T : 0
+    E_j     = max(E'_(j-1), F_j, gate(2j - 1)) + PP_TICKS
+    E'_j    = max(E_j, gate(2j)) + PP_TICKS
+
+A drop or a late pair sets the time-overflow bit and, if it was clear,
+loads the time-first-line register with the line of the first dropped span
+or the line hit by the late pair. The slack of a kept span is ``D_j - end -
+LATENCY_TICKS``.
 
 Bound on real time
 ~~~~~~~~~~~~~~~~~~
@@ -857,10 +884,13 @@ measured from the same render frame start as the ledger.
    pipeline then holds its entry until stages 1 to 18 are empty (18 cycles)
    and clears 1,024 tags. The sum is 1,570 cycles, within ``START_TICKS``,
    so by ``START_TICKS`` the walker has started pair 0 and every pipeline
-   can take spans. This step assumes that the walk of the previous frame
-   has ended by the frame start. The ledger does not check that: a frame
-   whose last pairs keep no span is not tested against a deadline, and a
-   late walk of it leaves the next frame outside the claim.
+   can take spans. This step needs the walk of the previous frame to have
+   ended by the frame start. It has when that frame had no late pair,
+   because every pair then has ``W <= S_j <= D_j - LATENCY_TICKS``, and
+   the last one ends by ``D_(LINES/2 - 1)``, about 507.9 ``T`` against the
+   525 ``T`` of a frame. The walker does not cap its own work per pair, so
+   after a late pair the walk can run past the frame start, and the next
+   frame is outside the claim.
 
 2. Walker. The sequencer of ``walker_list`` spends 3 cycles on every entry
    that it takes from the held order list (``Q_DECIDE``, ``Q_OLD_WAIT``,
@@ -924,8 +954,8 @@ measured from the same render frame start as the ledger.
    addition, at ``S_j`` up to 64 requests of pair ``j`` may already wait,
    which the bus clears within ``WINDOW_TICKS``.
 
-6. Older words. Every pair up to ``j - 4`` finished by ``free_j - 3 *
-   PP_TICKS`` or by ``P[k]`` (induction), both at most ``S_j``, so none of
+6. Older words. Every pair up to ``j - 4`` finished by ``free_j``, which
+   is at least every ``F_i`` with ``i <= j - 4``, and by ``S_j``, so none of
    its words is fetched after ``S_j``. The same holds for a pair ``i`` of
    ``j - 3`` to ``j - 1`` with ``F_i <= S_j``. Dropped spans are rewound out
    of the queue, so only kept spans fetch, each at most ``v_s`` words. The
@@ -946,22 +976,59 @@ measured from the same render frame start as the ledger.
    the drain are among those of step 6 and are counted once. So the pair's
    last pixel is in the line buffer by ``F_j``.
 
-8. Post and deadline. ``free_j`` is the time at which post has copied the
-   pair that used the same line buffers out of the pipeline. Post copies
-   pairs strictly in order and a line takes it ``PP_TICKS``, so every
-   older pair counts, not only the two that share the lines, and the
-   copy of pair ``j - 4`` ends within ``3 * PP_TICKS`` of the later of its
-   finish and the copy of the pairs before. ``D_j`` leaves one line period
+8. Post and deadline. Post copies lines strictly in order and processes
+   line ``y`` once line ``y + 1`` is in its window, once line ``y - 1`` is
+   done and once the write pacing allows it. The copy of line ``y + 1``
+   (800 addresses, three cycles of ``pair_done`` and seven of write
+   latency) and the processing of line ``y`` (801 addresses through eleven
+   stages) take about 1,622 cycles in series, within ``PP_TICKS``, so
+   ``E_j`` bounds the end of line ``2j - 1`` and ``E'_j`` that of line
+   ``2j``. The copy of line ``2j + 1`` ends before line ``2j`` is
+   processed, and post pulses ``pair_release`` for pair ``j`` then, so
+   pipeline ``k`` can take pair ``j + 4`` by ``free_(j+4) = E'_j``. The
+   chain through ``E'_(j-1)`` carries post's backlog when several pairs
+   finish close together. ``D_j`` leaves one line period
    and two post-processing lines before the panel reads line ``2j``,
    because line ``2j - 1`` waits for line ``2j`` to arrive. ``R_j`` is the
    panel's release of the cache slot of line ``2j + 1``, so the ledger
    never counts lead that the color cache cannot hold.
 
 The proof leaves out frames in which a clk_render, clk_mem or clk_pix reset
-happens, whose pixels are undefined anyway. The two round-trip figures of
+happens, whose pixels are undefined anyway. It also does not cover the
+frame that follows a flush in mid-pair, which comes after a late pair or
+when a clk_pix reset starts a render frame. There the flushed pipelines
+sweep 2,048 pixels, which ``START_TICKS`` does not include, and their texel
+requests still carry the old frame's pair numbers, so the arbiter, which
+grants the lowest pair number, can hold them behind the early pairs of the
+new frame. That frame is still
+compared with the model and is not marked undefined, so a late line in it
+is a known weakness of the bound. The two round-trip figures of
 steps 2 and 5 are derived from the memory unit's stages, not measured at
 their worst case. The testbench asserts that the color cache never
 underflows while the ledger says a line is on time.
+
+Rated load
+~~~~~~~~~~
+
+The ledger does not accept the whole rated load. With every span 800
+pixels wide, it keeps six layers on every line when a span is charged at
+most 496 words (1.61 fragments per charged word), and load P (four layers
+on every line and eight one-line layers on lines ``4m``) at most 481 words
+(1.66). These figures come from the ``ledger_rated_load_limit`` case of
+``make cmodel-test``. The requirement budgets 1.73 fragments per word, or
+462 words per span, so both loads are accepted up to that budget. Six
+layers of 16-bit texels at 0 degrees are accepted with 22.2 line periods of
+slack (six_per_pixel, ``make scene-stats``).
+
+16-bit texels turned 45 degrees are charged about 567 words per span in
+rot45_layers, and both loads then overflow. Over the 11 render frames of
+its run, rot45_layers drops 1,239 of 17,100 spans, from line 171 (``make
+scene-stats``). At 569 words the unit case drops from line 179 for
+six layers and from line 192 for load P. The cause lies in the charge,
+because ``v_s`` credits no reuse between the two spans of a record,
+which are emitted back to back into the same L1, and ``I_j`` charges every
+late word of the three older pairs against each pair. No sound tightening
+that closes this case has been found, so it stays a known miss.
 
 Host scripts and model output
 -----------------------------

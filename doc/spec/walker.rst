@@ -176,13 +176,22 @@ list has at most 4,096 records.
 The time keeper runs the rules of the specification in 32-bit ticks. A
 begin item takes eleven cycles (walker time, pipeline start, the earliest
 starts of the next three pairs, the three overlap tests and the
-interference sum), a span four and an end item one. The ledger therefore
-takes a new item at most every seven cycles, and twelve after a begin item.
-It keeps the finish times of the last four pairs and the latest finish of
-all older ones, the kept span count of the last pair of every pipeline, and
-three late word counts for each of the last three pairs, held as ticks
-(``40 * V_i[d]``). No value can wrap, because every start is capped at
-``START_LIMIT`` and a pair adds at most 2.5 x 10^7 ticks of interference.
+interference sum), a span four and an end item six (finish and post's line
+time for lines ``2j - 1`` and ``2j``). The ledger therefore takes a new
+item at most every seven cycles, and twelve after a begin item. It keeps
+the finish times of the last four pairs and the latest finish of all older
+ones, post's line time ``E'`` of the last four pairs, the kept span count
+of the last pair of every pipeline, and three late word counts for each of
+the last three pairs, held as ticks (``40 * V_i[d]``).
+
+No time can wrap in 32 bits. ``START_LIMIT`` caps only a pair's first span
+start and never binds in practice, because ``S_j + I_j`` stays below 1.7 x
+10^8 ticks. ``W`` and ``S_j`` are not capped. They stay small because
+every record is loaded or refused at most once per frame, so the sum of
+``A_j`` over a frame is at most 240 x (96 + 768 + 9,216) + 113 x 4,096,
+about 2.9 million cycles, and ``W`` stays below 1.5 x 10^8 ticks. A pair
+adds at most 2.5 x 10^7 ticks of interference, and ``E'`` exceeds the
+latest finish by at most 480 post lines.
 
 Span queues
 ~~~~~~~~~~~
@@ -290,23 +299,23 @@ Results
 The figures below come from ``make -f mk/walker.mk walker-timing`` (Yosys
 ``synth_ecp5 -nowidelut``, then nextpnr-ecp5 out of context with the static
 placer at 120 MHz), from ``unit-walker`` and from ``walker-full``. The
-first two were run again after the swap moved behind the log application,
-with seed 1, and ``walker-full`` was not, so its figure is from the run
-before that change.
+first two were run again after the ledger started to carry post's line
+time and to drop late pairs, with seed 1, and ``walker-full`` was not, so
+its figure is from an earlier run.
 
 =======================  ===================  ================================
 Item                     Result               Budget or target
 =======================  ===================  ================================
-LUT4 (Yosys)             5,728                about 4,600
-CCU2C (Yosys)            1,687                not budgeted
-LUT4 with carry and RAM  10,112 (nextpnr)     not budgeted
-TRELLIS_FF               8,960
+LUT4 (Yosys)             5,547                about 4,600
+CCU2C (Yosys)            1,564                not budgeted
+LUT4 with carry and RAM  9,633 (nextpnr)      not budgeted
+TRELLIS_FF               9,076
 DP16KD                   46                   8 plus the queues
 MULT18X18D               9                    12
-Fmax, clk_render         124.95 MHz           120 MHz out of context
-Unit test checks         96,751 passed        no miss
+Fmax, clk_render         120.95 MHz           120 MHz out of context
+Unit test checks         96,891 passed        no miss
 Full-size checks         200,245 passed       no miss
-Walker cycles per pair   at most 85.5 % of    within the charge
+Walker cycles per pair   at most 85.6 % of    within the charge
                          ``A_j``
 =======================  ===================  ================================
 

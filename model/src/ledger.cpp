@@ -41,6 +41,8 @@ void Ledger::begin_frame()
     for (auto &p : pipeline_free_)
         p = START_TICKS;
     walker_free_ = START_TICKS;
+    post_line_ = 0;
+    post_free_.clear();
     finish_.clear();
     kept_.clear();
     late_.clear();
@@ -69,9 +71,7 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
 
     // Pipeline start and deadline
     int64_t release = (2 * j + 1 >= 32) ? (2 * j + 2) * T : 0;
-    int64_t free = 0;
-    if (j >= 4)
-        free = std::max(std::max(older, earlier(finish_, 4)), (2 * j - 8) * T) + 3 * PP_TICKS;
+    int64_t free = earlier(post_free_, 4);
     int64_t start = std::max(std::max(pipeline_free_[k], walker_free_), std::max(release, free));
     int64_t deadline = (2 * j + 31) * T - 2 * PP_TICKS;
 
@@ -88,13 +88,7 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
     for (int64_t ahead = 1; ahead <= 3; ++ahead) {
         int64_t next = j + ahead;
         int64_t next_release = (2 * next + 1 >= 32) ? (2 * next + 2) * T : 0;
-        int64_t next_free = 0;
-        if (next >= 4) {
-            int64_t latest = (2 * next - 8) * T;
-            for (int64_t i = 0; i <= next - 4 && i < j; ++i)
-                latest = std::max(latest, finish_[i]);
-            next_free = latest + 3 * PP_TICKS;
-        }
+        int64_t next_free = earlier(post_free_, 4 - ahead);
         later_start[ahead - 1] = std::max(next_release, next_free);
     }
 
@@ -107,14 +101,30 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
     summary.deadline = deadline;
     summary.walker = walker_free_;
     summary.interference = interference;
+    int64_t pair_start = start;
     start = std::min(start + interference, START_LIMIT);
 
     if (detail)
         detail->assign(spans.size(), LedgerSpan());
 
+    // Drop the whole pair when even an empty pair would finish late. Line 2j - 1 is then the
+    // first line hit, because post needs line 2j before it can finish it.
+    bool late_pair = pair_start + LATENCY_TICKS > deadline;
+    if (late_pair) {
+        if (!time_overflow_) {
+            time_overflow_ = true;
+            time_line_ = std::max(2 * pair - 1, 0);
+        }
+        if (detail)
+            for (size_t m = 0; m < spans.size(); ++m) {
+                (*detail)[m].dropped = true;
+                (*detail)[m].words = span_texel_words(spans[m]);
+            }
+    }
+
     int kept = 0;
     int64_t late[3] = {0, 0, 0};
-    for (size_t n = 0; n < spans.size(); ++n) {
+    for (size_t n = 0; n < spans.size() && !late_pair; ++n) {
         const Span &span = spans[n];
         int64_t end = start + (static_cast<int64_t>(span.x_end) - span.x_first + SPAN_CYCLES) * RENDER_TICKS;
         if (detail) {
@@ -142,13 +152,23 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
         ++kept;
     }
 
+    // A pair that keeps no span issues no fragment and suffers no interference
+    if (kept == 0)
+        start = pair_start;
     pipeline_free_[k] = start + LATENCY_TICKS;
     if (static_cast<int64_t>(finish_.size()) <= j) {
         finish_.resize(j + 1, 0);
         kept_.resize(j + 1, 0);
         late_.resize(j + 1);
+        post_free_.resize(j + 1, 0);
     }
     finish_[j] = start + LATENCY_TICKS;
+
+    // Post's line time: line 2j - 1 once line 2j has arrived, then line 2j, which copies 2j + 1
+    auto gate = [T](int64_t line) -> int64_t { return (line >= 32) ? (line + 1) * T : 0; };
+    int64_t odd_done = std::max(std::max(post_line_, finish_[j]), gate(2 * j - 1)) + PP_TICKS;
+    post_line_ = std::max(odd_done, gate(2 * j)) + PP_TICKS;
+    post_free_[j] = post_line_;
     kept_[j] = kept;
     for (int ahead = 0; ahead < 3; ++ahead)
         late_[j][ahead] = late[ahead];
