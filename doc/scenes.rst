@@ -273,8 +273,8 @@ cheap upper half of overload_r13 over a lower half of full-width layers,
 the last of them cut to a fraction of the width, so that the ledger keeps
 every span with the least slack. ``scenegen.py --tune MODEL`` searches the
 load of the lower half with the model and reports the largest one without a
-drop: 6.9675 layers at full size, with a smallest slack of 0.099 line
-periods, and 14.7222 in short frames, with 0.003. The load must be searched
+drop: 7.1081 layers at full size, with a smallest slack of 0.313 line
+periods, and 15.6839 in short frames, with 0.001. The load must be searched
 again whenever a charge of the ledger changes, and the table target fails
 the scene if it drops.
 

@@ -1802,7 +1802,7 @@ def scene_ledger_alpha_cards(lines, lines_total):
 
 # Full-width layers of the heavy half, found with the model so that the smallest slack of a kept
 # span is a few percent of a line period without a drop; the fraction is the width of the last layer
-NEAR_BUDGET_LAYERS = {480: 6.9675, 48: 14.7222}
+NEAR_BUDGET_LAYERS = {480: 7.1081, 48: 15.6839}
 
 
 def scene_ledger_near_budget(lines, lines_total):
