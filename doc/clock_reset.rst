@@ -274,8 +274,7 @@ Instance                                      Cell            From             T
 ``host.ctl.front_sync``                       sync_bit        clk_render       clk_ctl     ``front_valid_render``
 ``host.qspi.g_list_read[*].list_read_bit``    sync_bit        clk_ctl          qspi_sclk   ``list_read_gray``, one per bit
 ``host.qspi.g_tex_read[*].tex_read_bit``      sync_bit        clk_ctl          qspi_sclk   ``tex_read_gray``, one per bit
-``host.log_render.g_pointer[*].tail_bit``     sync_bit        clk_ctl          clk_render  log tail, Gray, one per bit
-``host.log_render.g_pointer[*].head_bit``     sync_bit        clk_ctl          clk_render  log head, one per bit
+``host.ctl.swap_idle_synchronizer``           sync_bit        clk_render       clk_ctl     ``swap_idle``
 ``walk.frame_start_synchronizer``             sync_bit        clk_pix          clk_render  ``frame_start_toggle``
 ``walk.list_complete_synchronizer``           sync_bit        clk_ctl          clk_render  ``list_complete``
 ``finish.g_released[*].released_sync``        sync_bit        clk_pix          clk_render  ``lines_released``, Gray, one per bit
@@ -284,6 +283,10 @@ Instance                                      Cell            From             T
 ``mem.core.render_reset_sync``                sync_bit        clk_render       clk_mem     ``rst_render``
 ``mem.core.mem_ctl_sync``                     sync_bit        clk_mem          clk_ctl     ``rst_mem``
 ``mem.core.mem_render_sync``                  sync_bit        clk_mem          clk_render  ``rst_mem``
+``mem.core.g_lane[*].request_reset_sync``     sync_bit        clk_mem          clk_render  ``rst_mem`` beside a lane's request slice
+``mem.core.g_lane[*].return_reset_sync``      sync_bit        clk_mem          clk_render  ``rst_mem`` beside a lane's return slice
+``mem.core.g_performed[*].performed_sync``    sync_bit        clk_mem          clk_ctl     performed list writes, Gray, one per bit
+``pipe[*].reset_sync``                        sync_bit        clk_mem          clk_render  ``rst_render`` or ``rst_mem``, beside the pipeline
 ``mem.core.g_lane[*].request_fifo``           async_fifo      clk_render       clk_mem     texel requests
 ``mem.core.g_lane[*].return_fifo``            async_fifo      clk_mem          clk_render  texel returns
 ``mem.core.texw_fifo``                        async_fifo      clk_ctl          clk_mem     texture writes
@@ -332,18 +335,28 @@ Register                                    From        To          Reason
 ``host.ctl.read_address_q``                 qspi_sclk   clk_ctl     ``read_address``, sampled after ``read_toggle``
 ``walk.*_line``                             clk_render  clk_ctl     ``range_line`` and ``time_line`` of the frame
                                                                     report, held for a frame
-``walker.sv:164``                           clk_render  clk_ctl     ``range_hit`` and ``time_hit`` of the frame report,
-                                                                    held for a frame
-``host_log_render.sv:63``                   clk_render  clk_ctl     ``applied_count``, sampled one cycle after the
-                                                                    swap event
+``walker.sv:177``                           clk_render  clk_ctl     ``front_half``, ``apply_base``, ``apply_count`` and
+                                                                    ``range_hit`` and ``time_hit`` of the frame report,
+                                                                    held from one swap or report to the next and read
+                                                                    only after ``list_swapped_toggle``,
+                                                                    ``frame_report_toggle`` or ``front_valid`` crossed
+``host.ctl.complete_half``                  clk_ctl     clk_render  ``complete_half``, no reset, loaded on the rise of
+                                                                    ``list_complete`` and held while it is high
+``host.log_ctl.complete_*``                 clk_ctl     clk_render  ``complete_base`` and ``complete_count``, as
+                                                                    ``complete_half``
+``host.qspi.qspi_io_out``                   clk_ctl     qspi_sclk   ``read_data``, loaded by the read request and held
+                                                                    through the dummy clocks, whose first nibble is
+                                                                    taken on the edge before the first read nibble
 ``finish.cache.g_bank[*].lines.memory``     clk_render  clk_pix     color cache, order kept by whole line periods
 ``geom.writer.head_table.table_mem``        clk_ctl     clk_render  head table, halves owned by the list protocol
 ``host.list_ram.memory``                    qspi_sclk   clk_ctl     list upload FIFO, pointers through
                                                                     ``list_read_bit`` and ``list_commit``
 ``host.tex_ram.memory``                     qspi_sclk   clk_ctl     texture upload FIFO, pointers through
                                                                     ``tex_read_bit`` and ``tex_commit``
-``host.log_ram.memory``                     clk_ctl     clk_render  pending-write log, pointers through ``tail_bit``
-                                                                    and ``head_bit``
+``host.log_ram.memory``                     clk_ctl     clk_render  pending-write log, read in clk_render only between
+                                                                    ``complete_base`` and the end that
+                                                                    ``complete_count`` gives, both frozen before
+                                                                    ``list_complete`` rises
 ==========================================  ==========  ==========  ==================================================
 
 The check then compares the list with the netlist both ways and prints the
@@ -369,9 +382,9 @@ Run                                    Result                              Note
                                                                            PFD
 yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
 ``clock_gen``                          the table
-``make check-netlist-crossings``       94 crossing cells take 721 paths,   netlist synthesized from the RTL of 3ce209e,
-                                       557 other paths match 16            which the check's commit leaves unchanged, 6 s
-                                       exceptions, 110 passed, 0 failed
+``make check-netlist-crossings``       91 crossing cells take 730 paths,   netlist synthesized from the RTL of the release
+                                       817 other paths match 18            commit named in the README, 6 s
+                                       exceptions, 109 passed, 0 failed
 ``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
                                                                            cases are rejected, 10 s
 =====================================  ==================================  ===============================================

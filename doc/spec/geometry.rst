@@ -182,12 +182,12 @@ distributed RAM cells included, and it is 36 over the budget.
 ===============  ========  ========================================
 Resource         Used      Budget
 ===============  ========  ========================================
-LUT4             7,396
-CCU2C            1,288
+LUT4             7,357
+CCU2C            1,278
 TRELLIS_DPR16X4  44
 LUT4 as placed   10,236    10,200 (7,200 geometry, 3,000 writer)
-TRELLIS_FF       6,637
+TRELLIS_FF       6,648
 DP16KD           2         10
 MULT18X18D       8         8
-clk_ctl Fmax     69.5 MHz  66.7 MHz, a third above 50 MHz
+clk_ctl Fmax     67.6 MHz  66.7 MHz, a third above 50 MHz
 ===============  ========  ========================================

@@ -191,9 +191,17 @@ Ports added to the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``mem_rst_render`` (clk_render, level) is high while a clk_mem reset holds the
-texel and walker ports, and for two clk_render cycles after it. Every texel
-and walker read outstanding when it rises is lost, and no return follows for
-it. The render side must treat the rising edge as a frame abort.
+walker port, and for two clk_render cycles after it. Every texel and walker
+read outstanding when a clk_mem reset starts is lost, and no return follows
+for it. The render side must treat the rising edge as a frame abort.
+
+Each texel lane has two synchronizers of its own for ``rst_mem``, one beside
+the request slice and port and one beside the return slice
+(``g_lane[k].request_reset_sync`` and ``g_lane[k].return_reset_sync``), and
+each span pipeline synchronizes ``rst_mem`` itself, so no reset net crosses
+the die in one clk_render cycle. ``treq_ready`` falls only with the lane's
+own clk_mem reset. It stays up through a clk_render reset alone, because the
+pipeline behind it is then in reset too and raises no request.
 
 Crossings
 ~~~~~~~~~
@@ -215,7 +223,9 @@ performed list writes             clk_mem     clk_ctl     Gray count of six    w
                                                           per bit
 ``rst_render``                    clk_render  clk_mem     ``sync_bit``         source to first stage, settling only
 ``rst_ctl``                       clk_ctl     clk_mem     ``sync_bit``         source to first stage, settling only
-``rst_mem``                       clk_mem     clk_render  ``sync_bit``         source to first stage, settling only
+``rst_mem``                       clk_mem     clk_render  ``sync_bit``, one    source to first stage, settling only
+                                                          for the walker port
+                                                          and two per lane
 ``rst_mem``                       clk_mem     clk_ctl     ``sync_bit``         source to first stage, settling only
 ================================  ==========  ==========  ===================  ==========================================
 
