@@ -116,7 +116,15 @@ full-frames: cmodel scenes
 	@python3 scripts/known_misses.py $(BUILD)/tb/full_results.txt
 
 # Every full-size result from committed files, outside CI
-full: scene-stats full-frames swap-sweep check-pins check-netlist-crossings pnr-seeds check-pad-registers flash release
+full: scene-stats full-frames swap-sweep check-pins check-netlist-crossings release implementation
+
+# Place the seeds before anything reads their placement, because the flash
+# image and the pad check would otherwise start seed 1 a second time
+implementation:
+	$(MAKE) --no-print-directory pnr-seeds
+	@status=0; for seed in $(SEEDS); do \
+	  $(MAKE) --no-print-directory check-pad-registers SEED=$$seed || status=1; done; exit $$status
+	$(MAKE) --no-print-directory flash
 
 # The implementation check, the longest, runs beside all the others
 ci:

@@ -153,9 +153,10 @@ $(TB_SELF)/icarus/tb_panel_loopback-%.vvp: $(TB_PANEL_FILES)
 	iverilog -g2012 -o $@ -Ptb_panel_loopback.LINES=$(word 1,$(subst -, ,$*)) \
 	  -Ptb_panel_loopback.LINES_TOTAL=$(word 2,$(subst -, ,$*)) $^
 
-# The loopback with a wrong expected read must find exactly that read
+# The loopback with a wrong expected read must find exactly that read. The
+# loopback target has no registers to poll, so list_start sends no polls here.
 TB_QSPI_ARGS := +script=$(TB_SELF_CASES)/qspi_loopback.hs +transfers=$(TB_SELF_CASES)/qspi_loopback.transfers \
-                +reads_expected=5 +sclk_drift_ppm=3000 +cs_setup_ns=7 +cs_hold_ns=6
+                +reads_expected=5 +sclk_drift_ppm=3000 +cs_setup_ns=7 +cs_hold_ns=6 +list_start_wait=0
 TB_QSPI_GOOD := $(TB_QSPI_ARGS) +reads=$(TB_SELF_CASES)/qspi_loopback.reads
 TB_QSPI_BAD := $(TB_QSPI_ARGS) +reads=$(TB_SELF_CASES)/qspi_loopback_bad.reads +read_failures=1
 
