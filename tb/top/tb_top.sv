@@ -624,6 +624,7 @@ module tb_top #(
     $display("tb: %0d of %0d lines, time-out %0.1f ms without progress", LINES, LINES_TOTAL, timeout_ms);
   end
 
+`ifndef TB_NETLIST
   // Swap timing: the render frame start, the walker's sample edge S (the fifth
   // clk_render edge after it while the walker is idle), the rise of
   // list_complete and the last list write at the SRAM pins
@@ -647,6 +648,7 @@ module tb_top #(
 
   always @(posedge dut.list_complete)
     $display("tb: swap timing: list_complete rose %0.3f ns, last list write %0.3f ns", $realtime, last_list_write);
+`endif
 
   // End the run when nothing has moved for the time-out
   always begin
