@@ -117,21 +117,21 @@ cross-domain report of each placed seed (``clk_pix -> <async>``):
 =======  ===========  ===============  ==========
 Seed     Clock to Q   Routing to pad   Total (ns)
 =======  ===========  ===============  ==========
-1        0.40         3.21             3.60
-2        0.40         2.77             3.16
-3        0.40         2.96             3.35
-4        0.40         2.58             2.97
+1        0.40         4.11             4.50
+2        0.40         3.56             3.96
+3        0.40         3.10             3.50
+4        0.40         2.63             3.02
 =======  ===========  ===============  ==========
 
-These are the figures of run 08. Two more figures are assumed: the output
-buffer takes between tOP,min and tOP,max (1.5 to 3.0 ns), as it does behind
-an I/O register, and the global clock reaches the fabric flop within 1.0 ns
-of the I/O cells (tCF). The worst cases at the panel pin for this bit are
-then:
+These are the figures of run 18, the release run. Two more figures are
+assumed: the output buffer takes between tOP,min and tOP,max (1.5 to 3.0
+ns), as it does behind an I/O register, and the global clock reaches the
+fabric flop within 1.0 ns of the I/O cells (tCF). The worst cases at the
+panel pin for this bit are then:
 
-* color setup: color at most ``tCF + 3.60 + 3.0 + tSK + tTR,max = 9.1``
-  ns, PCLK at least 17.8 ns, so 8.7 ns against 5.0 ns.
-* color hold: next color change at least ``30 - tCF + 2.97 + 1.5 - 0.5 +
+* color setup: color at most ``tCF + 4.50 + 3.0 + tSK + tTR,max = 10.0``
+  ns, PCLK at least 17.8 ns, so 7.8 ns against 5.0 ns.
+* color hold: next color change at least ``30 - tCF + 3.02 + 1.5 - 0.5 +
   0.3 = 33.3`` ns, PCLK at most 24.0 ns, so 9.3 ns against 5.0 ns.
 
 Both checks are met for ``panel_g[1]`` too.
