@@ -408,8 +408,8 @@ Not covered
 
 * The routed delays of the crossings are bounded by
   ``scripts/check_crossings.py``, which ``flow/pnr.sh`` runs on the routed
-  report of every seed (29 of 29 paths within the faster clock's period in
-  run 08). It sees only the worst path that nextpnr reports for each pair of
+  report of every seed (27 of 27 paths within the faster clock's period on
+  every seed of run 18). It sees only the worst path that nextpnr reports for each pair of
   clocks, not every path of the crossing list, and ``flow/pnr.sh`` records
   its result without failing the run. nextpnr takes no max-delay constraint
   from the LPF.

@@ -298,3 +298,49 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - The test checks ERROR bit 3, and the interface says bit 5 reads 0.
      - Description of list_sclk_stopped_watchdog.
      - documented only
+   * - L1
+     - A pair that keeps no span was never checked against its deadline, and the walker's work per pair has
+       no cap: a bucket of 2,042 records makes line 1 late by about 6 line periods while the ledger accepts
+       it.
+     - high
+     - Every pair is checked, and a pair whose start is past its deadline is dropped whole with the time-
+       overflow bit. The cap on the walker's work per pair is not built.
+     - Model test ledger_late_walker, seen failing before the fix.
+     - partly: the check is met, the cap is open (README known issue 2)
+   * - L2
+     - free_j ignored post's backlog when several pairs finish together, so an accepted overload underflows
+       lines 39 to 41 by 395,200 ticks.
+     - high
+     - The ledger carries post's running line time from pair to pair.
+     - Model test ledger_post_backlog against a line-by-line schedule of post, seen failing before the fix.
+     - met
+   * - L3
+     - After a clk_pix reset, requests of the aborted frame keep their old pair numbers and lose every
+       grant, and START_TICKS does not cover the sweep after an aborted frame.
+     - medium
+     - None: the first frame after a clk_pix reset is stated to be outside the bound, and it is still
+       compared.
+     - The reset_pix scripts, which pass.
+     - open (README known issue 2)
+   * - L4
+     - The texel word bound w_s is not a bound: the truncation before the reciprocal moves the computed
+       texel across block rows, and rows by and by + 2 share L1 lines.
+     - medium
+     - None that keeps the rated load: one word per fragment is the only proven bound and overflows it.
+     - ``make cmodel-words``: 962 of 20,000 random spans and a constructed span exceed the bound.
+     - open: listed misses, README known issue 2
+   * - L5
+     - Six layers of 16-bit texels turned 45 degrees, and load P at 45 degrees, are dropped, although the
+       requirement demands six fragments per pixel without overflow.
+     - medium
+     - None found: the interference charge counts every older word. The limit is stated in the
+       specification.
+     - The rot45_layers scene in the model and at full length through the RTL.
+     - open: missed requirement, README known issue 1
+   * - L6
+     - The span pipeline chapter, the walker chapter's wrap argument and the swap timing section disagreed
+       with the proof.
+     - low
+     - The three texts follow the proof.
+     - none
+     - met
