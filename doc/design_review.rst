@@ -33,7 +33,8 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - The arbiter grants the oldest pair first.
      - Full-length Verilator run of load P with no time overflow and the
        ledger assertion on.
-     - met: load P at 480 lines matches the model in both frames with no time overflow and no color cache underflow (``make full-frames``)
+     - met: load P at 480 lines through the RTL matches the model in both frames with no time overflow and
+       no color cache underflow (``make full-frames`` in run 18)
    * - R2
      - With charges known only at each pipeline's tag lookup the ledger is
        either serialized (drops from line 45 at six per pixel) or too
@@ -46,7 +47,10 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - Proof in the specification (work ledger); testbench assertion that
        the color cache never underflows while the ledger says on time;
        model runs of the scene set at rated load.
-     - partly: the argument is in the specification but is not a complete proof; the testbench assertion runs in every top-level script; the model shows no time overflow on the rated-load scenes
+     - partly: the specification gives the charges and a step-by-step argument that names the RTL mechanism
+       of each step, but the texel word bound is not a bound and the walker's work per pair is not capped
+       (L1, L4); the testbench assertion found no underflow on an accepted line in the 19 full-length
+       scenes of run 18; rot45_layers and ledger_alpha_cards overflow at rated load (L5)
    * - R3
      - Lines dealt one by one split the two rows of a 2x2 texel block
        between pipelines, capping reuse at 1.33 to 2.00 fragments per word.
@@ -55,9 +59,9 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        emitted together. No shared L2.
      - Model table of fragments per texel word per scene, at least 1.73 on
        rated-load scenes; RTL counters in a full-length run.
-     - 2.655, 2.397, 2.657 and 2.517 fragments per word on the rated-load scenes with the 1,024-line L1 (case M1);
-       at full length the RTL's lookups and fetched words equal the model's, 2.655 for six layers and 2.517
-       for load P (``make full-frames``)
+     - 2.655, 2.384, 2.657 and 2.517 fragments per word on the rated-load scenes with the 1,024-line L1
+       (case M1); at full length the RTL's lookups and fetched words equal the model's on every scene
+       (``make full-frames`` in run 18)
    * - R4
      - A palette write lands at a render line set by QSPI timing; a texture
        write is seen by one pipeline's L1 and not another's.
@@ -118,7 +122,7 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - met: the walker unit test covers eviction bit-exact against the model, and the over128 scene at 480 lines
        through the RTL, in which polygon 0 evicts blade 128 at line 201, matches the model in both frames, with
        the range-overflow bit and the range first line 201 read back as the model gives them (``make full-frames``
-       at 711315b)
+       in run 18)
    * - R10
      - One ECP5 I/O cell cannot hold registers on two clocks.
      - high
@@ -134,8 +138,8 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - medium
      - Each pipeline's queue holds a whole pair of lines.
      - The load P run of R1, with the maximum queue occupancy reported.
-     - the load P run passes at full length with no underflow; the span queues peak at 2,044 of 2,048
-       beats (292 spans), so they fill rather than starve (``make full-frames``)
+     - met: the span queues peak at 2,044 of 2,048 beats on load P and six_per_pixel, so they fill rather
+       than starve, with no color cache underflow (``make full-frames`` in run 18)
    * - R12
      - PLL B with CLKOP feedback needs a 5 MHz phase detector, below the
        10 MHz minimum.
@@ -152,9 +156,9 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        of its second line.
      - Model and testbench case of exactly this overload, bit-exact, with
        the time-overflow bit and first line matching.
-     - met: a model unit test shows the clamp, and the overload_r13 scene at 480 lines through the RTL matches the
-       model in both frames, with the time-overflow bit, the time first line 253 and no color cache underflow
-       (``make full-frames`` at 711315b)
+     - met: a model unit test shows the clamp, and the overload_r13 scene, now 40 full-width layers below
+       line 240, matches the model at 480 lines through the RTL, with the time-overflow bit, the time first
+       line 243 and no color cache underflow (``make full-frames`` in run 18)
    * - S1
      - The ledger charged spans in line order while a pipeline runs the two
        lines of a pair interleaved, so line 2j really ends at 14,400 cycles
@@ -175,7 +179,7 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        rate, which gives 3,564 words per line; the pair union bound was
        not adopted.
      - The rot45_layers scene in the model, with no time overflow.
-     - met in the model, and its L1 figure is 2.397 after case M1
+     - open: under the proven ledger rot45_layers drops from line 171 (L5), while its L1 figure is 2.384
    * - S3
      - After a watchdog expiry with SCLK stopped, a FIFO reset that waits
        for an acknowledge from the SCLK side never completes.
@@ -213,8 +217,8 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        pipeline, 186 of 208 in the device.
      - The model's scene statistics, 2.397 on that scene; the pipeline unit
        test's fetch counts equal the model's.
-     - met in the model; the EBR headroom for the upgrade is now below a
-       tenth
+     - met in the model (2.384 on rot45_layers, equal in the RTL at full length); the EBR headroom for the
+       upgrade is below a tenth of the device
    * - H1
      - A host that sends LIST_START right after the frame interrupt, with a 256-entry log being applied, is
        refused (the back list still reads complete for up to 6 us), and its frames differ from the model.
