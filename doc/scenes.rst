@@ -361,34 +361,37 @@ time overflow     time-first-line of the captured frames
 range overflow    range-first-line of the captured frames
 ================  ==========================================================
 
-Results of ``make scene-stats`` on the full-size scenes, run on the
-scripts of commit ad8e4ba:
+Results of ``make scene-stats`` on the full-size scenes, from run 18 at
+commit 33a6958. The drawn column counts the polygon IDs that reach a span,
+so it counts objects where the host gives one ID to a mesh:
 
 =====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
 Scene                  frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  dropped  slack  time overflow  range overflow
 =====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-characters             2       559      532    1.00        1.00 (276)        0.00         21.939     106     0        26.59  none           none
-floor_track            2       263      253    1.97        2.00 (289)        0.00         29.282     90      0        26.30  none           none
-terrain                2       724      724    1.00        1.00 (239)        0.00         8.654      47      0        26.87  none           none
-ui_overlay             2       403      403    1.52        1.58 (255)        0.00         37.853     55      0        26.35  none           none
-max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      0        26.82  none           none
-six_per_pixel          2       12       12     6.00        6.00 (0)          6.00         2.655      12      0        24.32  none           none
-rot45_layers           2       12       12     6.00        6.00 (0)          6.00         2.397      12      0        24.32  none           none
-twelve_line            2       28       28     6.00        12.00 (240)       5.00         2.657      24      0        22.86  none           none
-load_p                 2       1928     1928   6.00        12.00 (0)         4.00         2.517      24      0        23.15  none           none
-over128                2       153      130    0.93        0.96 (439)        0.00         221.747    151     0        25.84  none           201
-overload_r13           2       26       26     2.41        4.00 (240)        0.34         3.217      24      10824    0.00   253            none
-magnify_minify         2       6        6      0.72        0.72 (256)        0.00         103.668    6       0        27.00  none           none
-animation              3       225      224    1.07        1.09 (239)        0.00         79.256     46      0        26.78  none           none
-ledger_distinct_words  2       1920     1920   4.00        4.00 (0)          4.00         1.000      8       0        25.49  none           none
-ledger_large_texture   2       8        8      4.00        4.00 (0)          4.00         1.572      8       0        25.49  none           none
-ledger_short_spans     2       2048     2048   0.16        0.16 (224)        0.00         16.000     128     0        26.29  none           none
-ledger_alpha_cards     2       954      954    6.00        6.00 (0)          6.00         34.783     88      0        23.48  none           none
-ledger_near_budget     2       26       26     4.00        4.00 (240)        0.34         4.334      24      0        0.05   none           none
-closed_mesh            2       281      279    0.38        0.41 (268)        0.00         42.489     41      0        27.15  none           none
+characters             2       559      5      1.00        1.00 (276)        0.00         21.939     106     0        26.58  none           none
+floor_track            2       263      1      1.97        2.00 (289)        0.00         29.282     90      0        26.28  none           none
+terrain                2       724      1      1.00        1.00 (239)        0.00         8.654      47      0        26.85  none           none
+ui_overlay             2       403      1      1.52        1.58 (255)        0.00         37.853     55      0        26.34  none           none
+max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      0        24.96  none           none
+six_per_pixel          2       12       1      6.00        6.00 (0)          6.00         2.655      12      0        22.22  none           none
+rot45_layers           2       12       1      6.00        6.00 (0)          5.00         2.384      12      1239     0.00   line 171       none
+twelve_line            2       28       1      6.00        12.00 (240)       5.00         2.657      24      0        21.57  none           none
+load_p                 2       1928     1      6.00        12.00 (0)         4.00         2.517      24      0        21.01  none           none
+over128                2       153      1      0.93        0.96 (439)        0.00         221.747    151     0        25.81  none           line 201
+overload_r13           2       82       1      11.63       40.00 (240)       0.34         2.675      80      47031    0.00   line 243       none
+magnify_minify         2       6        1      0.72        0.72 (256)        0.00         103.668    6       0        27.33  none           none
+animation              3       225      1      1.07        1.09 (239)        0.00         79.256     46      0        26.76  none           none
+ledger_distinct_words  2       1920     1      4.00        4.00 (0)          4.00         1.000      8       0        24.10  none           none
+ledger_large_texture   2       8        1      4.00        4.00 (0)          4.00         1.572      8       0        24.10  none           none
+ledger_short_spans     2       2048     1      0.07        0.16 (224)        0.00         16.000     128     6912     0.24   line 237       none
+ledger_alpha_cards     2       954      1      6.00        6.00 (0)          4.61         33.346     88      8022     0.00   line 189       none
+ledger_near_budget     2       18       1      7.10        7.10 (240)        0.34         2.621      16      0        0.31   none           none
+closed_mesh            2       281      2      0.38        0.41 (268)        0.00         42.489     41      0        27.14  none           none
 =====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
 
-Every scene meets the expectation that the table target checks:
+Every scene but rot45_layers meets the expectation that the table target
+checks. rot45_layers drops from line 171 under the work ledger, which the
+README lists as a missed requirement. The expectations are:
 
 ==============  ============================================================
 Scene           Expectation
