@@ -304,10 +304,9 @@ object carries more than one polygon ID, or when no pixel has the edge
 color. closed_mesh must pass. closed_mesh_split gives alternate quads of
 the torus ID 3 and must be rejected for edge pixels inside one object.
 
-The model and the RTL do not take the ID from MATERIAL yet. The ID is still
-the triangle number, so closed_mesh fails with 664 of its 822 edge pixels
-inside one object and 248 IDs on the torus, and it is listed in
-``tests/known_misses.txt`` until the field is merged.
+``make edge-check`` runs both through the model in short frames, and CI
+runs it. With the ID taken from MATERIAL, closed_mesh passes. When the ID
+was the triangle number, 664 of its 822 edge pixels lay inside one object.
 
 Short frames
 ------------
@@ -417,16 +416,9 @@ other scenes    no overflow of either kind
 
 rot45_layers crosses about 567 texel words per span, more than the earlier
 512-line L1 could hold for the second span of a pair, and gave 1.717
-fragments per texel word with it. The 1,024-line L1 gives 2.397. The ledger
-does not overflow on this scene with either cache, because it charges the
-bus at 90 % and every rated scene keeps at least 22.86 line periods of
-slack.
-
-Until the polygon ID field of MATERIAL is merged, the polygon ID is the
-triangle number, so with EDGE_CTRL bit 0 set a pixel beside another
-triangle of the same mesh is marked whenever its depth is at least its
-neighbour's. The characters and animation frames show this as dark lines
-along the floor tiles and across the cube faces, not only at silhouettes.
+fragments per texel word with it. The 1,024-line L1 gives 2.384. The work
+ledger, which charges every pair the words that older pairs can still fetch,
+drops this scene from line 171, although the bus would carry it.
 
 Full-length frames
 ------------------
