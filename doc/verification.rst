@@ -128,18 +128,25 @@ Results
 ==================  ===========================  =========  ===========================================
 Check               Command                      Commit     Result
 ==================  ===========================  =========  ===========================================
-Four-state run      ``make release-four-state``  52de5f9    passed in 1,467 s: 6 passed, 0 failed, 0
+Four-state run      ``make release-four-state``  33a6958    passed in 1,733 s: 6 passed, 0 failed, 0
                                                             unknown control outputs and 0 unknown
-                                                            panel values after reset
-Coverage            ``make release-coverage``    52de5f9    96.3 % of 3,636 RTL lines hit (3,501), 26
-                                                            of 26 runs passed
-Netlist synthesis   ``make netlist-smoke``,      52de5f9    24,701 LUT4, 40,144 TRELLIS_FF, 186
-                    first step                              DP16KD, 47 MULT18X18D in 4.4 minutes
+                                                            panel values after reset (run 18)
+Coverage            ``make release-coverage``    33a6958    96.5 % of 3,796 RTL lines hit (3,663), 41
+                                                            of 42 runs passed, the failure being the
+                                                            listed miss list_ctl_reset_in_replay
+                                                            (run 18)
+Netlist synthesis   ``make netlist-smoke``,      7340b74    25,782 LUT4, 41,085 TRELLIS_FF, 186
+                    first step                              DP16KD, 47 MULT18X18D
+Netlist smoke run   ``make netlist-smoke``       7340b74    passed: 13 passed, 0 failed, 2 frames and
+                                                            11 reads matched, simulation 2,067 s
 Netlist smoke run   ``make netlist-smoke``       52de5f9    passed: 13 passed, 0 failed, 2 frames and
                                                             11 reads matched, simulation 2,573 s
-Netlist smoke run   ``make netlist-smoke``       0e6105f    passed: 13 passed, 0 failed, 2 frames and
-                                                            11 reads matched, simulation 2,422 s
 ==================  ===========================  =========  ===========================================
+
+In run 18 the netlist smoke test did not build at 33a6958, because the
+testbench's swap timing report named two internal signals that the netlist
+does not have. Commit 7340b74 keeps that report out of the netlist build and
+changes no RTL, and the test was run there from an empty build folder.
 
 The coverage figure counts the lines of the files under ``rtl/`` that
 Verilator instruments, over every directed script and every short scene

@@ -64,4 +64,29 @@ after the seed had finished, so the seed 1 figures above come from its
 the finished run. ``check-pad-registers`` and ``make flash`` were repeated
 on the finished seeds.
 
+The other release checks of the run:
+
+================================  =============================================
+Check                             Result
+================================  =============================================
+``make release-coverage``         96.5 % of 3,796 lines, 41 of 42 runs passed
+                                  (the listed miss list_ctl_reset_in_replay)
+``make release-four-state``       passed in 1,733 s, 0 unknown control outputs
+``make full-frames``              19 scenes, every frame matched, 0 underflows,
+                                  rot45_layers dropped from line 171 (listed)
+``make swap-sweep``               26 passed, 0 failed
+``make check-pins``               187 ports, 0 failures
+``make check-netlist-crossings``  109 passed, 0 failed
+``make check-pad-registers``      149 of 149 SRAM pins on each of the 4 seeds
+``make flash``                    1,449,903-byte bitstream, flash image checked
+``make netlist-smoke``            did not build (see below)
+================================  =============================================
+
+The netlist smoke test did not build, because the testbench's swap timing
+report named two internal signals that the netlist does not have. Commit
+7340b74 keeps that report out of the netlist build, changes no RTL, and the
+test then passed from an empty build folder (2 frames and 11 reads matched,
+2,802 s). The swap sweep's earlier listed misses passed, so they were
+removed from the list.
+
 .. image:: run18-release.png
