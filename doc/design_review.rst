@@ -7,7 +7,7 @@ reported only faults they could show. The table keeps each fault, its fix
 and the test or run that covers it. A second reading of the plan against
 the requirements added the cases S1 to S5, and the model's scene set added
 M1, a change of the cache size that the architecture fixed. Two later
-changes of the architecture, the list hand-off and the proven work ledger,
+changes of the architecture, the list hand-off and the work ledger with its bound on real time,
 were reviewed the same way from their specification sections and the
 requirements alone, which added H1 to H12 and L1 to L6. The status column
 says whether the covering test exists and passes in the current tree.
@@ -179,7 +179,7 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        rate, which gives 3,564 words per line; the pair union bound was
        not adopted.
      - The rot45_layers scene in the model, with no time overflow.
-     - open: under the proven ledger rot45_layers drops from line 171 (L5), while its L1 figure is 2.384
+     - open: under the ledger with interference charges rot45_layers drops from line 171 (L5), while its L1 figure is 2.384
    * - S3
      - After a watchdog expiry with SCLK stopped, a FIFO reset that waits
        for an acknowledge from the SCLK side never completes.
