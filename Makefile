@@ -119,8 +119,10 @@ full-frames: cmodel scenes
 full: scene-stats full-frames swap-sweep check-pins check-netlist-crossings release implementation
 
 # Place the seeds before anything reads their placement, because the flash
-# image and the pad check would otherwise start seed 1 a second time
-implementation:
+# image and the pad check would otherwise start seed 1 a second time. The
+# netlist comes first, from this make, so that the sub-makes find it current
+# rather than synthesize it beside check-netlist-crossings.
+implementation: synth
 	$(MAKE) --no-print-directory pnr-seeds
 	@status=0; for seed in $(SEEDS); do \
 	  $(MAKE) --no-print-directory check-pad-registers SEED=$$seed || status=1; done; exit $$status
