@@ -10,6 +10,7 @@
 #include <vector>
 
 #include "geometry.h"
+#include "ledger_revised.h"
 #include "pipeline.h"
 #include "post.h"
 #include "walker.h"
@@ -22,6 +23,7 @@ struct Options {
     std::string out_dir;
     std::string dump_dir;
     bool stats = false;
+    LedgerKind ledger = LedgerKind::release;
 };
 
 enum class CommandKind {
@@ -95,7 +97,8 @@ struct FrameResult {
 FrameResult walk_frame(const ListHalf *list, int lines, std::vector<std::vector<Span>> *spans_out = nullptr,
                        std::vector<LedgerPair> *pairs_out = nullptr,
                        std::vector<std::vector<LedgerSpan>> *detail_out = nullptr,
-                       std::vector<std::vector<Span>> *charged_out = nullptr);
+                       std::vector<std::vector<Span>> *charged_out = nullptr,
+                       LedgerKind ledger = LedgerKind::release, int lines_total = 525);
 
 // Rendered frame: line-buffer pixels before post-processing and RGB
 struct FrameImage {

@@ -50,6 +50,7 @@ struct WalkCounts {
     int loaded = 0;
     int refused = 0;
     int union_entries = 0;
+    int cut_lines = 0;
 };
 
 // Active list of one render frame, walked pair by pair in order
@@ -108,6 +109,8 @@ int64_t walk_cycles(const WalkCounts &counts);
 struct LedgerSpan {
     int64_t start = 0;
     int64_t end = 0;
+    int64_t finish = 0;
+    int64_t slack = 0;
     int64_t words = 0;
     bool evaluated = false;
     bool dropped = false;
@@ -123,8 +126,13 @@ struct LedgerPair {
     int64_t deadline = 0;
     int64_t walker = 0;
     int64_t interference = 0;
+    int64_t older_deadline = 0;
+    int64_t fragments = 0;
+    int64_t words = 0;
     int kept = 0;
     int dropped = 0;
+    bool late = false;
+    bool walked = true;
 };
 
 class Ledger {

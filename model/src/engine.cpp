@@ -65,13 +65,16 @@ std::shared_ptr<const std::vector<bool>> live_words(const ListHalf &half)
 
 FrameResult walk_frame(const ListHalf *list, int lines, std::vector<std::vector<Span>> *spans_out,
                        std::vector<LedgerPair> *pairs_out, std::vector<std::vector<LedgerSpan>> *detail_out,
-                       std::vector<std::vector<Span>> *charged_out)
+                       std::vector<std::vector<Span>> *charged_out, LedgerKind ledger_kind, int lines_total)
 {
     FrameResult result;
     Walker walker;
     Ledger ledger;
+    revised::Ledger revised_ledger;
+    bool revised = ledger_kind == LedgerKind::revised;
     walker.begin_frame(list, lines);
     ledger.begin_frame();
+    revised_ledger.begin_frame(lines, lines_total);
     int pairs = (lines + 1) / 2;
     if (spans_out)
         spans_out->assign(pairs, std::vector<Span>());
@@ -85,9 +88,19 @@ FrameResult walk_frame(const ListHalf *list, int lines, std::vector<std::vector<
     std::vector<Span> spans;
     for (int j = 0; j < pairs; ++j) {
         WalkCounts counts;
-        walker.walk_pair(j, spans, nullptr, &counts);
         LedgerPair summary;
-        int kept = ledger.charge_pair(j, counts, spans, summary, detail_out ? &(*detail_out)[j] : nullptr);
+        std::vector<LedgerSpan> *detail = detail_out ? &(*detail_out)[j] : nullptr;
+        int kept = 0;
+        if (!revised) {
+            walker.walk_pair(j, spans, nullptr, &counts);
+            kept = ledger.charge_pair(j, counts, spans, summary, detail);
+        } else if (revised_ledger.may_walk(j)) {
+            walker.walk_pair(j, spans, nullptr, &counts);
+            kept = revised_ledger.charge_pair(j, counts, spans, summary, detail);
+        } else {
+            spans.clear();
+            revised_ledger.charge_unwalked(j, summary);
+        }
         result.spans += spans.size();
         result.kept += static_cast<uint64_t>(kept);
         if (pairs_out)
@@ -101,8 +114,8 @@ FrameResult walk_frame(const ListHalf *list, int lines, std::vector<std::vector<
     }
     result.range_overflow = walker.range_overflow();
     result.range_line = walker.range_line();
-    result.time_overflow = ledger.time_overflow();
-    result.time_line = ledger.time_line();
+    result.time_overflow = revised ? revised_ledger.time_overflow() : ledger.time_overflow();
+    result.time_line = revised ? revised_ledger.time_line() : ledger.time_line();
     result.max_active = walker.max_active();
     return result;
 }
@@ -761,7 +774,8 @@ void Engine::frame_start()
     job_->list = front_;
     job_->state = displayed_;
     job_->undefined = undefined_until_swap_;
-    job_->result = walk_frame(front_.get(), options_.lines);
+    job_->result = walk_frame(front_.get(), options_.lines, nullptr, nullptr, nullptr, nullptr, options_.ledger,
+                              options_.lines_total);
 
     const FrameResult &r = job_->result;
     total_spans_ += r.spans;
@@ -784,7 +798,8 @@ void Engine::capture_job(Job &job)
     std::vector<LedgerPair> pairs;
     std::vector<std::vector<LedgerSpan>> detail;
     std::vector<std::vector<Span>> charged;
-    walk_frame(job.list.get(), options_.lines, &spans, &pairs, &detail, &charged);
+    walk_frame(job.list.get(), options_.lines, &spans, &pairs, &detail, &charged, options_.ledger,
+               options_.lines_total);
     FrameImage image;
     std::vector<uint8_t> touched;
     if (!options_.dump_dir.empty())
@@ -839,12 +854,18 @@ void Engine::capture_job(Job &job)
             const LedgerPair &p = pairs[j];
             ledger_ << "pair " << p.pair << " pipeline " << p.pipeline << " release " << p.release << " free "
                     << p.free << " start " << p.start << " finish " << p.finish << " deadline " << p.deadline
-                    << " kept " << p.kept << " dropped " << p.dropped << " walker " << p.walker << " interference "
-                    << p.interference << "\n";
+                    << " kept " << p.kept << " dropped " << p.dropped << " walker " << p.walker;
+            if (options_.ledger == LedgerKind::revised)
+                ledger_ << " older_deadline " << p.older_deadline << " fragments " << p.fragments << " words "
+                        << p.words << " late " << p.late << " walked " << p.walked << "\n";
+            else
+                ledger_ << " interference " << p.interference << "\n";
             for (size_t n = 0; n < charged[j].size(); ++n) {
                 const LedgerSpan &s = detail[j][n];
                 ledger_ << "span " << j << ' ' << charged[j][n].y << ' ';
-                if (s.evaluated)
+                if (s.evaluated && options_.ledger == LedgerKind::revised)
+                    ledger_ << s.start << ' ' << (s.dropped ? std::string("-") : std::to_string(s.finish));
+                else if (s.evaluated)
                     ledger_ << s.start << ' ' << s.end;
                 else
                     ledger_ << "- -";
@@ -860,7 +881,7 @@ void Engine::capture_job(Job &job)
                 const LedgerSpan &s = detail[j][n];
                 if (!s.evaluated || s.dropped)
                     continue;
-                int64_t slack = pairs[j].deadline - s.end - LATENCY_TICKS;
+                int64_t slack = s.slack;
                 if (!slack_seen_ || slack < min_slack_) {
                     slack_seen_ = true;
                     min_slack_ = slack;
@@ -921,6 +942,8 @@ std::string Engine::summary() const
         std::snprintf(ratio, sizeof ratio, "none");
     out << "lines " << options_.lines << "\n";
     out << "lines_total " << options_.lines_total << "\n";
+    if (options_.ledger == LedgerKind::revised)
+        out << "ledger revised\n";
     out << "render_frames " << next_frame_ << "\n";
     out << "captured_frames " << captures_ << "\n";
     out << "exact_frames " << exact_frames_ << "\n";

@@ -130,6 +130,8 @@ int Ledger::charge_pair(int pair, const WalkCounts &counts, const std::vector<Sp
         if (detail) {
             (*detail)[n].start = start;
             (*detail)[n].end = end;
+            (*detail)[n].finish = end + LATENCY_TICKS;
+            (*detail)[n].slack = deadline - end - LATENCY_TICKS;
             (*detail)[n].words = span_texel_words(span);
             (*detail)[n].evaluated = true;
         }

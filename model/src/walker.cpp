@@ -211,6 +211,7 @@ void Walker::walk_pair(int pair, std::vector<Span> &spans, std::vector<int32_t> 
         counts->loaded = first_loaded + second_loaded;
         counts->refused = first_refused + second_refused;
         counts->union_entries = static_cast<int>(first.size()) + second_loaded;
+        counts->cut_lines = (first_refused > 0 ? 1 : 0) + (second_refused > 0 ? 1 : 0);
     }
     if (!list_)
         return;

@@ -11,7 +11,8 @@ namespace {
 
 void usage()
 {
-    std::cerr << "usage: pilcomayo_model --script FILE --out DIR [--dump DIR] [--lines N] [--lines-total N] [--stats]\n";
+    std::cerr << "usage: pilcomayo_model --script FILE --out DIR [--dump DIR] [--lines N] [--lines-total N] [--stats]\n"
+                 "                       [--ledger release|revised]\n";
 }
 
 bool parse_count(const char *text, int &value)
@@ -51,6 +52,16 @@ int main(int argc, char **argv)
             }
         } else if (option == "--stats") {
             options.stats = true;
+        } else if (option == "--ledger" && has_value) {
+            std::string kind = argv[++n];
+            if (kind == "release") {
+                options.ledger = pilcomayo::LedgerKind::release;
+            } else if (kind == "revised") {
+                options.ledger = pilcomayo::LedgerKind::revised;
+            } else {
+                std::cerr << "error: bad --ledger value, release or revised\n";
+                return 2;
+            }
         } else {
             usage();
             return 2;
