@@ -9,6 +9,12 @@ SCENE_SHORT       := --lines 48 --lines-total 93
 SCENE_COMMITTED   := $(wildcard tests/cases/scenes/short/*.hs)
 SCENE_BAD         := $(wildcard tests/cases/scenes/bad/*.hs)
 
+# LEDGER=revised runs the revised work ledger into run-revised and stats-revised.txt
+LEDGER            ?= release
+SCENE_RUN         := $(if $(filter revised,$(LEDGER)),run-revised,run)
+SCENE_LEDGER      := $(if $(filter revised,$(LEDGER)),--ledger revised,)
+SCENE_TABLE       := $(if $(filter revised,$(LEDGER)),stats-revised.txt,stats.txt)
+
 .PHONY: scenes scene-stats scene-stats-short scenes-selftest
 
 # Generate and check both frame sizes, then compare the committed copies
@@ -33,10 +39,10 @@ scenes:
 # full-size frame and which the table does not use.
 define scene_runs
 	@set -e; for script in $(SCENE_DIR)/$(1)/*.hs; do \
-	  name=$$(basename $$script .hs); out=$(SCENE_DIR)/$(1)/run/$$name; \
+	  name=$$(basename $$script .hs); out=$(SCENE_DIR)/$(1)/$(SCENE_RUN)/$$name; \
 	  echo "scene-stats: model on $(1)/$$name"; \
 	  rm -rf $$out; mkdir -p $$out; \
-	  $(SCENE_MODEL) --script $$script --out $$out --dump $$out/dump --stats $(2) > $$out/stats.txt; \
+	  $(SCENE_MODEL) --script $$script --out $$out --dump $$out/dump --stats $(2) $(SCENE_LEDGER) > $$out/stats.txt; \
 	  rm -f $$out/dump/lines.hex; \
 	done
 endef
@@ -44,14 +50,15 @@ endef
 scene-stats: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,full,)
-	python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/run --table $(SCENE_DIR)/stats.txt \
-	  --command "make scene-stats"
+	python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/$(SCENE_RUN) --table $(SCENE_DIR)/$(SCENE_TABLE) \
+	  --command "make scene-stats$(if $(filter revised,$(LEDGER)), LEDGER=revised,)"
 
 scene-stats-short: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,short,$(SCENE_SHORT))
-	python3 $(SCENE_TOOL) $(SCENE_SHORT) --collect $(SCENE_DIR)/short/run --table $(SCENE_DIR)/short/stats.txt \
-	  --command "make scene-stats-short"
+	python3 $(SCENE_TOOL) $(SCENE_SHORT) --collect $(SCENE_DIR)/short/$(SCENE_RUN) \
+	  --table $(SCENE_DIR)/short/$(SCENE_TABLE) \
+	  --command "make scene-stats-short$(if $(filter revised,$(LEDGER)), LEDGER=revised,)"
 
 # Show that each check fails on a bad input: the script check on the committed bad scripts,
 # on a scene without its window syncs and on two broken long windows of max_list, the table

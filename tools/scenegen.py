@@ -2273,9 +2273,17 @@ class RunResult:
             self.problems.append("summary lists %d captures for %s frames" % (len(self.captures),
                                                                                self.summary["captured_frames"]))
 
+        # Take the smallest slack from the summary, which each ledger computes its own way
+        summary_slack = self.summary.get("ledger_min_slack_ticks")
+        if summary_slack not in (None, "none"):
+            try:
+                self.slack = int(summary_slack)
+            except ValueError:
+                self.problems.append("unparsed ledger_min_slack_ticks '%s'" % summary_slack)
         for line in self.lines_of(os.path.join(folder, "ledger.txt")) or []:
             tokens = line.split()
-            if tokens and tokens[0] == "span" and len(tokens) == 8 and tokens[6] == "0":
+            if (summary_slack is None and tokens and tokens[0] == "span" and len(tokens) == 8
+                    and tokens[6] == "0"):
                 slack = int(tokens[5]) - int(tokens[4]) - LATENCY_TICKS
                 self.slack = slack if self.slack is None else min(self.slack, slack)
             if tokens and tokens[0] == "frame":
