@@ -30,7 +30,7 @@ const int64_t WINDOW_TICKS = SLOT_TICKS * WINDOW_SLOTS;
 
 // Fixed latencies of the pipeline and its lane
 const int64_t REQUEST_TICKS = (20 + LANE_SLICES) * RENDER_TICKS + 5 * MEMORY_TICKS;
-const int64_t BUS_SLACK_TICKS = 3 * SLOT_TICKS + 2 * MEMORY_TICKS;
+const int64_t BUS_SLACK_TICKS = 6 * MEMORY_TICKS;
 const int64_t RETURN_TICKS =
     7 * MEMORY_TICKS + (3 + LANE_SLICES + 2) * RENDER_TICKS + BUS_SLACK_TICKS;
 const int64_t HIT_TICKS = 20 * RENDER_TICKS;
