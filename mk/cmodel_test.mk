@@ -19,7 +19,7 @@ MTEST_BAD      := model/tests/bad_expectation.cpp
 
 mtest_objects = $(patsubst model/tests/%.cpp,$(MTEST_BUILD)/obj/%.o,$(1))
 
-.PHONY: cmodel-test cmodel-test-bad cmodel-test-harness cmodel-words
+.PHONY: cmodel-test cmodel-test-bad cmodel-test-harness cmodel-words cmodel-ledger-probe
 
 $(MTEST_BUILD)/obj/%.o: model/tests/%.cpp $(MTEST_HEADERS)
 	@mkdir -p $(dir $@)
@@ -67,3 +67,24 @@ cmodel-words: $(WORD_BOUND_BIN)
 	@grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(MTEST_BUILD)/word_bound.txt || \
 	  { echo "cmodel-words: the check did not run to its end"; exit 1; }
 	@python3 scripts/known_misses.py $(MTEST_BUILD)/word_bound.txt
+
+# Hold the revised ledger against a fragment-level run of four paced pipelines, and show the
+# check failing when the pipelines run ahead of their clocks
+LEDGER_PROBE_BIN := $(MTEST_BUILD)/ledger_probe
+
+$(LEDGER_PROBE_BIN): model/tools/ledger_probe.cpp $(CMODEL_LIB) $(MTEST_HEADERS)
+	@mkdir -p $(dir $@)
+	$(MTEST_CXX) $(MTEST_CXXFLAGS) -Imodel/include $< $(CMODEL_LIB) -o $@
+
+cmodel-ledger-probe: $(LEDGER_PROBE_BIN)
+	@echo "cmodel-ledger-probe: revised ledger against a fragment-level run of paced pipelines"
+	@$(LEDGER_PROBE_BIN) > $(MTEST_BUILD)/ledger_probe.txt; status=$$?; cat $(MTEST_BUILD)/ledger_probe.txt; \
+	grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $(MTEST_BUILD)/ledger_probe.txt || \
+	  { echo "cmodel-ledger-probe: the probe did not run to its end"; exit 1; }; exit $$status
+	@echo "cmodel-ledger-probe: the same runs without pacing must fail"
+	@if $(LEDGER_PROBE_BIN) --no-pacing > $(MTEST_BUILD)/ledger_probe_unpaced.txt; then \
+	  cat $(MTEST_BUILD)/ledger_probe_unpaced.txt; echo "cmodel-ledger-probe: unpaced runs passed"; exit 1; fi
+	@cat $(MTEST_BUILD)/ledger_probe_unpaced.txt
+	@grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $(MTEST_BUILD)/ledger_probe_unpaced.txt || \
+	  { echo "cmodel-ledger-probe: the unpaced probe did not run to its end"; exit 1; }
+	@echo "cmodel-ledger-probe: unpaced runs rejected"

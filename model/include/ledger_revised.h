@@ -18,10 +18,13 @@ namespace revised {
 const int64_t MEMORY_TICKS = 36;
 const int64_t LANE_SLICES = 3;
 
-// Chunks of a span as the tag stage counts them, and the miss FIFO credits
+// Chunks of a span as the tag stage counts them, the miss FIFO credits, and the requests
+// that may wait ungranted while the entry issues: the request queue less the 18 stages ahead
+// of it, the lane's three slices, crossing FIFO and head buffer
 const int64_t CHUNK_FRAGMENTS = 8;
 const int64_t CREDIT_FRAGMENTS = 64;
 const int64_t CREDIT_CHUNKS = CREDIT_FRAGMENTS / CHUNK_FRAGMENTS;
+const int64_t ROOM_WORDS = (32 - 18) + 3 + 16 + 2;
 
 // Texel bus: five read slots of 40 ticks in every window of 200 ticks
 const int64_t SLOT_TICKS = 40;
@@ -40,10 +43,15 @@ const int64_t ITEM_TICKS = 10 * RENDER_TICKS;
 const int64_t DRAIN_TICKS = 8 * RENDER_TICKS;
 const int64_t SKIP_TICKS = 12 * RENDER_TICKS;
 
+// Paced pipelines may still run behind their clocks by the older words of four windows,
+// which can reach the bus up to a chunk and a crossing ahead of their own windows
+const int64_t PACE_SLACK_TICKS = 4 * WINDOW_SLOTS * SLOT_TICKS;
+
 // Worst case of a span that starts with a full miss FIFO and misses on every fragment
 const int64_t BACKLOG_TICKS = CREDIT_FRAGMENTS * SLOT_TICKS;
 const int64_t WORST_TICKS = ITEM_TICKS + BACKLOG_TICKS + REQUEST_TICKS + 2 * SLOT_TICKS + RETURN_TICKS +
-                            (CHUNK_FRAGMENTS - 1) * RENDER_TICKS + CREDIT_TICKS + DRAIN_TICKS + SKIP_TICKS;
+                            (CHUNK_FRAGMENTS - 1) * RENDER_TICKS + CREDIT_TICKS + DRAIN_TICKS + SKIP_TICKS +
+                            PACE_SLACK_TICKS;
 
 // Frame start, which also covers the sweep after a reset or a flush in mid-pair
 const int64_t START_TICKS = 120000;
@@ -54,7 +62,7 @@ const int64_t MERGE_CYCLES = 3;
 const int64_t ENTRY_CYCLES = 4;
 const int64_t WRITE_CYCLES = 7;
 const int64_t LOAD_TICKS = 1383;
-const int64_t SETTLE_TICKS = FIRST_TICKS + SKIP_TICKS + DRAIN_TICKS;
+const int64_t SETTLE_TICKS = FIRST_TICKS + SKIP_TICKS + DRAIN_TICKS + PACE_SLACK_TICKS;
 const int64_t WALK_MAX_TICKS =
     RENDER_TICKS * (PAIR_CYCLES + MERGE_CYCLES * (4 * ACTIVE_LIMIT + 2) + ENTRY_CYCLES * 2 * ACTIVE_LIMIT +
                     WRITE_CYCLES * (2 * ACTIVE_LIMIT + 1)) +
@@ -73,8 +81,9 @@ public:
 
     // Place words of one pair in order, in windows that still have a slot after
     // `arrival` for every word placed there, and none in a window before the pair's
-    // previous word. Returns the end of the last word's window.
-    int64_t place(int64_t arrival, int64_t words, int64_t &previous_window);
+    // previous word. Returns the end of the last word's window; `ends` receives the
+    // window end of every word.
+    int64_t place(int64_t arrival, int64_t words, int64_t &previous_window, std::vector<int64_t> *ends = nullptr);
 
     // Words placed in a window
     int used(int64_t window) const;
@@ -131,6 +140,7 @@ public:
 
 private:
     int64_t queue_bound(int pair) const;
+    int64_t entry_free(int64_t chunk) const;
     void record_drop(int pair, int span, int line);
     void close_span();
 
@@ -170,6 +180,7 @@ private:
     int64_t pair_fragments_ = 0;
     int64_t pair_words_ = 0;
     std::vector<ChunkTimes> chunks_;
+    std::vector<int64_t> word_end_;
     std::vector<int64_t> span_finish_;
     std::vector<int64_t> span_words_;
     std::vector<int64_t> span_first_chunk_;

@@ -43,7 +43,7 @@ int BusTable::used(int64_t window) const
     return (window >= 0 && window < static_cast<int64_t>(used_.size())) ? used_[window] : 0;
 }
 
-int64_t BusTable::place(int64_t arrival, int64_t words, int64_t &previous_window)
+int64_t BusTable::place(int64_t arrival, int64_t words, int64_t &previous_window, std::vector<int64_t> *ends)
 {
     arrival = std::max<int64_t>(arrival, 0);
     int64_t window = std::max(arrival / WINDOW_TICKS, previous_window);
@@ -62,6 +62,8 @@ int64_t BusTable::place(int64_t arrival, int64_t words, int64_t &previous_window
             ++window;
         }
         ++used_[window];
+        if (ends)
+            ends->push_back((window + 1) * WINDOW_TICKS);
     }
     previous_window = window;
     return (window + 1) * WINDOW_TICKS;
@@ -131,6 +133,7 @@ void Ledger::begin_pair(int pair, const WalkCounts &counts, int spans)
     pair_words_ = 0;
     bus_previous_ = 0;
     chunks_.clear();
+    word_end_.clear();
     span_finish_.clear();
     span_words_.clear();
     span_first_chunk_.clear();
@@ -145,7 +148,7 @@ void Ledger::begin_pair(int pair, const WalkCounts &counts, int spans)
     // Walker, after pipeline k has started pair j - 4 and, where both pairs may not fit
     // in the queue, finished it
     int64_t queue = earlier(starts_, 4);
-    for (int64_t i = 0; i <= j - 5; ++i)
+    for (int64_t i = 0; i <= j - 5 && i < static_cast<int64_t>(finish_.size()); ++i)
         queue = std::max(queue, finish_[i]);
     if (earlier(emitted_, 4) + 1 + spans + 1 > QUEUE_ITEMS)
         queue = std::max(queue, pipeline_free_[pipeline_]);
@@ -183,6 +186,18 @@ void Ledger::begin_pair(int pair, const WalkCounts &counts, int spans)
         record_drop(pair, 0, std::max(2 * pair - 1, 0));
 }
 
+int64_t Ledger::entry_free(int64_t chunk) const
+{
+    // Credits of the chunk eight back, and room for the requests still waiting
+    int64_t free = 0;
+    if (chunk >= CREDIT_CHUNKS)
+        free = chunks_[chunk - CREDIT_CHUNKS].departure + CREDIT_TICKS;
+    int64_t waiting = static_cast<int64_t>(word_end_.size()) - ROOM_WORDS;
+    if (waiting > 0)
+        free = std::max(free, word_end_[waiting - 1] + BUS_SLACK_TICKS + RENDER_TICKS);
+    return free;
+}
+
 bool Ledger::offer_span(int line, int64_t length, LedgerSpan *detail)
 {
     close_span();
@@ -198,8 +213,7 @@ bool Ledger::offer_span(int line, int64_t length, LedgerSpan *detail)
     // Start of the span's first chunk: the item, the previous span and the credits
     int64_t start = (index == 0) ? start_ + FIRST_TICKS : std::max(previous_end_, previous_start_ + ITEM_TICKS);
     int64_t chunk = static_cast<int64_t>(chunks_.size());
-    if (chunk >= CREDIT_CHUNKS)
-        start = std::max(start, chunks_[chunk - CREDIT_CHUNKS].departure + CREDIT_TICKS);
+    start = std::max(start, entry_free(chunk));
 
     // Keep the span when it meets the deadline missing on every fragment after the older pairs
     bool keep = std::max(start, older_deadline_) + WORST_TICKS + RENDER_TICKS * length <= deadline_;
@@ -233,13 +247,10 @@ void Ledger::add_chunk(int64_t fragments, int64_t misses)
     chunk.misses = misses;
 
     // Issue after the previous chunk and after the credits of the chunk eight back
-    if (c == span_first_chunk_.back()) {
+    if (c == span_first_chunk_.back())
         chunk.start = span_start_;
-    } else {
-        chunk.start = chunks_[c - 1].issue_end;
-        if (c >= CREDIT_CHUNKS)
-            chunk.start = std::max(chunk.start, chunks_[c - CREDIT_CHUNKS].departure + CREDIT_TICKS);
-    }
+    else
+        chunk.start = std::max(chunks_[c - 1].issue_end, entry_free(c));
     chunk.issue_end = chunk.start + RENDER_TICKS * fragments;
 
     // Words from the last fragment's request, in pair order on the bus
@@ -248,7 +259,7 @@ void Ledger::add_chunk(int64_t fragments, int64_t misses)
         departure = std::max(departure, chunks_[c - 1].departure + RENDER_TICKS * fragments);
     if (misses > 0) {
         int64_t arrival = chunk.issue_end - RENDER_TICKS + REQUEST_TICKS;
-        chunk.bus_end = bus_.place(arrival, misses, bus_previous_);
+        chunk.bus_end = bus_.place(arrival, misses, bus_previous_, &word_end_);
         departure = std::max(departure, chunk.bus_end + RETURN_TICKS + RENDER_TICKS * (fragments - misses) +
                                             (RENDER_TICKS - MEMORY_TICKS) * (misses - 1));
     }
@@ -267,7 +278,7 @@ void Ledger::close_span()
     if (static_cast<int64_t>(chunks_.size()) <= first)
         throw std::logic_error("revised ledger: kept span without chunks");
     const ChunkTimes &last = chunks_.back();
-    span_finish_.back() = last.departure + DRAIN_TICKS;
+    span_finish_.back() = last.departure + DRAIN_TICKS + PACE_SLACK_TICKS;
     previous_start_ = chunks_[first].start;
     previous_end_ = last.issue_end;
 }
@@ -279,11 +290,12 @@ void Ledger::end_pair(LedgerPair &summary, std::vector<LedgerSpan> *detail)
     // Finish: the last pixel and the pair end item, after skipping dropped items
     int64_t finish = start_ + FIRST_TICKS + DRAIN_TICKS;
     if (late_ || !walking_)
-        finish = start_ + SETTLE_TICKS;
+        finish = start_ + FIRST_TICKS + SKIP_TICKS + DRAIN_TICKS;
     if (!chunks_.empty())
         finish = std::max(finish, chunks_.back().departure + DRAIN_TICKS);
     if (dropping_)
         finish = std::max(finish, drop_start_ + SKIP_TICKS + DRAIN_TICKS);
+    finish += PACE_SLACK_TICKS;
     if (!late_ && walking_ && finish > deadline_)
         throw std::logic_error("revised ledger: a kept pair finishes after its deadline");
 

@@ -74,8 +74,8 @@ void empty_pairs(rev::Ledger &ledger, int last)
 // Fragment-level schedule of one pair, as a check on the chunk recurrence. Its latencies are
 // the stage counts of the pipeline and memory chapters with three lane slices each way, typed
 // in here rather than taken from the ledger. Words go to memory cycles that no host write,
-// older word or earlier word holds. Older words take the first (or last) free cycles of their
-// window, host writes three cycles in every 40.
+// older word or earlier word holds. Older words take the first free cycles of their window,
+// host writes three cycles in every 40. The ledger probe runs the four pipelines together.
 const int64_t REFERENCE_REQUEST = 23 * 50 + 5 * 36;
 const int64_t REFERENCE_RETURN = 7 * 36 + 8 * 50;
 const int64_t REFERENCE_HIT = 21 * 50;
@@ -87,7 +87,7 @@ struct Reference {
 };
 
 Reference reference_schedule(int64_t start, const std::vector<SpanWork> &spans, size_t kept,
-                             const std::vector<int> &older_windows, int64_t phase, int64_t host_phase, bool late_older)
+                             const std::vector<int> &older_windows, int64_t phase, int64_t host_phase)
 {
     Reference out;
     const int64_t M = 36;
@@ -101,18 +101,10 @@ Reference reference_schedule(int64_t start, const std::vector<SpanWork> &spans, 
         if ((static_cast<int64_t>(k) + host_phase) % 40 < 3)
             busy[k] = 1;
 
-    // Older words in the first or the last free cycles of their window
+    // Older words in the first free cycles of their window
     for (size_t w = 0; w < older_windows.size(); ++w) {
         int count = older_windows[w];
         int64_t first = (static_cast<int64_t>(w) * rev::WINDOW_TICKS - phase + M - 1) / M;
-        int64_t last = (static_cast<int64_t>(w + 1) * rev::WINDOW_TICKS - phase + M - 1) / M - 1;
-        if (late_older) {
-            for (int64_t k = last; count > 0 && k >= first && k >= 0; --k)
-                if (!busy[k]) {
-                    busy[k] = 1;
-                    --count;
-                }
-        }
         for (int64_t k = std::max<int64_t>(first, 0); count > 0 && k < static_cast<int64_t>(busy.size()); ++k)
             if (!busy[k]) {
                 busy[k] = 1;
@@ -122,6 +114,7 @@ Reference reference_schedule(int64_t start, const std::vector<SpanWork> &spans, 
 
     int64_t previous_issue = 0, previous_departure = 0, previous_grant = -1;
     int64_t previous_span_start = 0;
+    std::vector<int64_t> created, grants;
     for (size_t s = 0; s < kept; ++s) {
         const SpanWork &span = spans[s];
         for (size_t x = 0; x < span.misses.size(); ++x) {
@@ -133,6 +126,20 @@ Reference reference_schedule(int64_t start, const std::vector<SpanWork> &spans, 
                 at = previous_issue + 50;
             if (n >= 64)
                 at = std::max(at, out.departure[n - 64] + 50);
+
+            // Request room: queue of 32 with a miss from each of the 18 stages ahead, lane of 21
+            for (;;) {
+                int64_t made = 0, granted = 0, ahead = 0;
+                for (int64_t time : created)
+                    made += time <= at;
+                for (int64_t time : grants)
+                    granted += time <= at;
+                for (int64_t m = n - 1; m >= 0 && out.issue[m] >= at - 18 * 50; --m)
+                    ahead += out.issue[m] < at;
+                if (32 - std::max<int64_t>(made - granted - 21, 0) >= ahead)
+                    break;
+                at += 50;
+            }
             if (x == 0)
                 previous_span_start = at;
             int64_t departure = std::max(previous_departure + 50, at + REFERENCE_HIT);
@@ -143,6 +150,8 @@ Reference reference_schedule(int64_t start, const std::vector<SpanWork> &spans, 
                     ++k;
                 busy[k] = 1;
                 previous_grant = k;
+                created.push_back(at + 19 * 50);
+                grants.push_back(phase + k * M);
                 departure = std::max(departure, phase + k * M + REFERENCE_RETURN);
             }
             out.issue.push_back(at);
@@ -211,7 +220,8 @@ MTEST(group, revised_constants)
     CHECK_EQ(rev::REQUEST_TICKS, 23 * 50 + 5 * 36);
     CHECK_EQ(rev::RETURN_TICKS, 7 * 36 + 8 * 50 + 6 * 36);
     CHECK_EQ(rev::WINDOW_TICKS, 200);
-    CHECK_EQ(rev::WORST_TICKS, 500 + 2560 + 1330 + 80 + 868 + 350 + 50 + 400 + 600);
+    CHECK_EQ(rev::WORST_TICKS, 500 + 2560 + 1330 + 80 + 868 + 350 + 50 + 400 + 600 + 800);
+    CHECK_EQ(rev::ROOM_WORDS, 35);
     CHECK_EQ(rev::LOAD_TICKS, (24 * 8 * 36 + 4) / 5);
     CHECK_EQ(rev::walk_ticks(model::WalkCounts{10, 20, 5, 0, 25, 1}, 40),
              50 * (96 + 3 * 36 + 4 * 25 + 7 * 41) + 1383 * 5);
@@ -257,8 +267,8 @@ MTEST(group, revised_decision_boundary)
     CHECK(run.summary.finish <= run.summary.deadline, "the kept pair finishes by its deadline");
     CHECK_EQ(ledger.time_line(), 41);
 
-    // Exactly at the boundary: after 99 spans the room is D_20 - a_99 - WORST_TICKS, 74 pixels
-    for (int length = 74; length <= 75; ++length) {
+    // Exactly at the boundary: after 99 spans the room is D_20 - a_99 - WORST_TICKS, 58 pixels
+    for (int length = 58; length <= 59; ++length) {
         rev::Ledger exact;
         exact.begin_frame(480, 525);
         empty_pairs(exact, 20);
@@ -266,8 +276,8 @@ MTEST(group, revised_decision_boundary)
         head.push_back(span_of(41, length));
         PairRun edge = charge(exact, 20, head);
         int64_t room = edge.summary.deadline - (start + 600 + 99 * 40000) - rev::WORST_TICKS;
-        CHECK_EQ_AT(room / 50, 74, "room in pixels");
-        CHECK_EQ_AT(edge.spans[99].dropped, length > 74, "span of " + std::to_string(length));
+        CHECK_EQ_AT(room / 50, 58, "room in pixels");
+        CHECK_EQ_AT(edge.spans[99].dropped, length > 58, "span of " + std::to_string(length));
     }
 
     // Before D_19 the rule waits for the older pairs: a span that starts just before D_19
@@ -379,7 +389,7 @@ MTEST(group, revised_aggregation_sound)
         ++trials;
         Reference expected = reference_schedule(run.summary.start, spans, static_cast<size_t>(run.summary.kept),
                                                 older_windows, static_cast<int64_t>(random() % 36),
-                                                static_cast<int64_t>(random() % 40), trial % 4 == 3);
+                                                static_cast<int64_t>(random() % 40));
 
         // Chunk c covers fragments [first, first + fragments) in issue order
         size_t fragment = 0;
@@ -404,9 +414,10 @@ MTEST(group, revised_aggregation_sound)
 
 MTEST(group, revised_first_line)
 {
-    // Pair 0 carries 48 full layers, so pairs 4 and 5 start late. Pair 4 drops from its span
-    // on line 9 and pair 5 from its span on line 10. The register holds the lowest
-    // (pair, span), line 9, whatever the order in which the pipelines decide.
+    // Pair 0 carries 48 full layers, so pairs 4 and 5 start late. Pair 4's records start on
+    // line 9 and later ones on line 8, so it drops first a span of line 9 and then spans of
+    // line 8. Pair 5 drops from a span of line 10. The register holds the line of the lowest
+    // (pair, span), 9, not the lowest line, whatever the order in which the pipelines decide.
     rev::Ledger ledger;
     ledger.begin_frame(480, 525);
     std::vector<SpanWork> heavy;
@@ -417,7 +428,7 @@ MTEST(group, revised_first_line)
         charge(ledger, j, {});
     std::vector<SpanWork> four, five;
     for (int n = 0; n < 240; ++n) {
-        four.push_back(span_of(9 - (n & 1), 800, 8));
+        four.push_back(span_of(n < 150 ? 9 : 8 + (n & 1), 800, 8));
         five.push_back(span_of(10 + (n & 1), 800, 8));
     }
     PairRun pair4 = charge(ledger, 4, four);
