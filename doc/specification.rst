@@ -724,6 +724,11 @@ lookups.
 Work ledger
 -----------
 
+This section is the ledger that the release RTL implements. Its revision,
+which charges exact miss counts and the texel bus as one server in pair
+order and which the RTL will follow, is the chapter "Revised work ledger".
+It is not yet built, and the model runs it only with ``--ledger revised``.
+
 The ledger decides deterministically what is dropped for time. The walker
 computes it pair by pair, and the model computes the same values bit for
 bit. Time is counted in ticks of 2/9 ns from the render frame start, so a
@@ -1225,6 +1230,8 @@ shows it. Both are known weaknesses of the current design.
 .. include:: spec/span_pipeline.rst
 
 .. include:: spec/memory.rst
+
+.. include:: spec/ledger_revised.rst
 
 .. include:: spec/post.rst
 

@@ -33,6 +33,8 @@ Option               Meaning
 ``--lines-total N``  lines per frame ``LINES_TOTAL``, 525 by default; it must
                      exceed ``LINES`` by at least 34
 ``--stats``          print the summary on standard output
+``--ledger KIND``    ``release`` (the default, as the RTL) or ``revised``, the
+                     ledger of the chapter "Revised work ledger"
 ===================  ========================================================
 
 The exit code is 0 after a complete run, 2 for a bad option, a script
@@ -172,6 +174,13 @@ start):
 A dropped span after the first dropped one of its pair has ``- -`` for its
 start and end. WORDS is the charge ``w_s``.
 
+With ``--ledger revised`` the pair line ends with ``walker W older_deadline
+D_(j-1) fragments N words M late L walked K`` instead of the interference,
+and a span line gives the start of the span's first chunk, its finish (or
+``-`` for the first dropped span) and the misses it counted. ``summary.txt``
+then has the line ``ledger revised``, and its slack is the deadline less
+the span's finish.
+
 Interface vectors
 ~~~~~~~~~~~~~~~~~
 
@@ -208,27 +217,31 @@ Library
 The library ``libpilcomayo_model.a`` has one header per stage in
 ``model/include``, all in namespace ``pilcomayo``.
 
-==============  ============================================================
-Header          Stages
-==============  ============================================================
-``bits.h``      ``floordiv``, ``lzc24``, ``wrap_signed``, ``BitVector``
-                with hex conversion
-``geometry.h``  ``apply_state_record``, ``transform_vertex``,
-                ``clip_triangle``, ``project_vertex``, ``setup_triangle``,
-                ``pack_vertex``/``unpack_vertex``,
-                ``pack_record``/``unpack_record``, ``ListBuilder`` (parser
-                and list writer)
-``walker.h``    ``make_span``, ``Walker::walk_pair``,
-                ``pack_span``/``unpack_span``, ``span_texel_words``,
-                ``Ledger::charge_pair``
-``pipeline.h``  ``reciprocal``, ``reciprocal_table``, ``sample_pixel``,
-                ``texel_address``, ``texel_value``, ``TexelCache``,
-                ``shade_fragment``, ``render_span``,
-                ``pack_pixel``/``unpack_pixel``
-``post.h``      ``RenderState``, ``post_line``
-``engine.h``    ``parse_script``, ``walk_frame``, ``render_frame``,
-                ``Engine`` (host registers, lists, frames), ``run_model``
-==============  ============================================================
+======================  ============================================================
+Header                  Stages
+======================  ============================================================
+``bits.h``              ``floordiv``, ``lzc24``, ``wrap_signed``, ``BitVector``
+                        with hex conversion
+``geometry.h``          ``apply_state_record``, ``transform_vertex``,
+                        ``clip_triangle``, ``project_vertex``, ``setup_triangle``,
+                        ``pack_vertex``/``unpack_vertex``,
+                        ``pack_record``/``unpack_record``, ``ListBuilder`` (parser
+                        and list writer)
+``walker.h``            ``make_span``, ``Walker::walk_pair``,
+                        ``pack_span``/``unpack_span``, ``span_texel_words``,
+                        ``Ledger::charge_pair``
+``ledger_revised.h``    ``revised::Ledger`` (``charge_pair`` and the
+                        step interface ``begin_pair``, ``offer_span``,
+                        ``add_chunk``, ``end_pair``), ``revised::BusTable``,
+                        ``revised::walk_ticks``
+``pipeline.h``          ``reciprocal``, ``reciprocal_table``, ``sample_pixel``,
+                        ``texel_address``, ``texel_value``, ``TexelCache``,
+                        ``shade_fragment``, ``render_span``,
+                        ``pack_pixel``/``unpack_pixel``
+``post.h``              ``RenderState``, ``post_line``
+``engine.h``            ``parse_script``, ``walk_frame``, ``render_frame``,
+                        ``Engine`` (host registers, lists, frames), ``run_model``
+======================  ============================================================
 
 Link with ``-Imodel/include build/lib/libpilcomayo_model.a`` and build
 with ``-std=c++17``.
