@@ -100,47 +100,50 @@ zero and are ignored on write. Render state is written through the
 pending-write log of the specification and takes effect at the next swap.
 W1C bits are cleared by writing 1.
 
-=============  ==========  ====  ==============================================
-Address        Name        Type  Contents
-=============  ==========  ====  ==============================================
-0x0000         ID          RO    0x50494C31
-0x0001         STATUS      RO    [2:0] back list state (0 idle, 1 building,
-                                 2 bad, 3 draining, 4 complete); [3] front
-                                 list valid; [4] clk_ctl, clk_render, clk_mem
-                                 and clk_pix all out of reset; [5] host port
-                                 SCLK side held
-0x0002         ERROR       W1C   [0] list FIFO overrun, [1] texture FIFO
-                                 overrun, [2] parse or framing error,
-                                 [3] watchdog expired, [4] range overflow,
-                                 [5] time overflow, [6] memory reset lost
-                                 data, [7] list start refused, [8] render
-                                 state write refused
-0x0003         RANGE_LINE  RO    [8:0] range-first-line
-0x0004         TIME_LINE   RO    [8:0] time-first-line
-0x0005         CREDIT      RO    [10:0] free list FIFO words, [23:16] free
-                                 texture FIFO words
-0x0006         IRQ_STATUS  W1C   [0] render frame start
-0x0007         IRQ_ENABLE  RW    [0] render frame start, reset value 1
-0x0008         FRAMES      RO    render frame starts since reset, 32 bits
-0x0009         SWAPS       RO    swaps since reset, 32 bits
-0x000A         WATCHDOG    RW    [7:0] frames, reset value 8, 0 disables
-0x000B         SOFT_RESET  WO    [0] clk_ctl, [1] clk_render, [2] clk_mem,
-                                 [3] clk_pix, [4] host port framing and
-                                 uncommitted bursts
-0x0010         BG_COLOR    R     [23:0] background RGB
-0x0011         FOG_COLOR   R     [23:0] fog RGB
-0x0012         FOG_CTRL    R     [0] enable, [12:8] FOG_SHIFT
-0x0013         FOG_START   R     [23:0]
-0x0014         EDGE_CTRL   R     [0] edge marking, [1] antialiasing
-0x0018-0x001B  EDGE_COLOR  R     [23:0] edge color 0 to 3
-0x0020-0x003F  TOON        R     [7:0] toon intensity table, 32 entries
-0x0040-0x005F  FOG_TABLE   R     [7:0] fog density table, 32 entries
-0x0100-0x01FF  PALETTE     R     [15:0] palette entry
-=============  ==========  ====  ==============================================
+=============  ============  ====  ==============================================
+Address        Name          Type  Contents
+=============  ============  ====  ==============================================
+0x0000         ID            RO    0x50494C31
+0x0001         STATUS        RO    [2:0] back list state (0 idle, 1 building,
+                                   2 bad, 3 draining, 4 complete); [3] front
+                                   list valid; [4] clk_ctl, clk_render, clk_mem
+                                   and clk_pix all out of reset; [5] host port
+                                   SCLK side held
+0x0002         ERROR         W1C   [0] list FIFO overrun, [1] texture FIFO
+                                   overrun, [2] parse or framing error,
+                                   [3] watchdog expired, [4] range overflow,
+                                   [5] time overflow, [6] memory reset lost
+                                   data, [7] list start refused, [8] render
+                                   state write refused
+0x0003         RANGE_LINE    RO    [8:0] range-first-line
+0x0004         TIME_LINE     RO    [8:0] time-first-line
+0x0005         CREDIT        RO    [10:0] free list FIFO words, [23:16] free
+                                   texture FIFO words
+0x0006         IRQ_STATUS    W1C   [0] render frame start
+0x0007         IRQ_ENABLE    RW    [0] render frame start, reset value 1
+0x0008         FRAMES        RO    render frame starts since reset, 32 bits
+0x0009         SWAPS         RO    swaps since reset, 32 bits
+0x000A         WATCHDOG      RW    [7:0] frames, reset value 8, 0 disables
+0x000B         SOFT_RESET    WO    [0] clk_ctl, [1] clk_render, [2] clk_mem,
+                                   [3] clk_pix, [4] host port framing and
+                                   uncommitted bursts
+0x0010         BG_COLOR      R     [23:0] background RGB
+0x0011         FOG_COLOR     R     [23:0] fog RGB
+0x0012         FOG_CTRL      R     [0] enable, [12:8] FOG_SHIFT
+0x0013         FOG_START     R     [23:0]
+0x0014         EDGE_CTRL     R     [0] edge marking, [1] antialiasing
+0x0015         SHADOW_LEVEL  R     [21:16] red, [13:8] green, [5:0] blue shade
+                                   of a shadowed pixel in 32nds, values above
+                                   32 act as 32, reset value 0x101010
+0x0018-0x001B  EDGE_COLOR    R     [23:0] edge color 0 to 3
+0x0020-0x003F  TOON          R     [7:0] toon intensity table, 32 entries
+0x0040-0x005F  FOG_TABLE     R     [7:0] fog density table, 32 entries
+0x0100-0x01FF  PALETTE       R     [15:0] palette entry
+=============  ============  ====  ==============================================
 
 Type R is render state: written through the pending-write log, read back as
 displayed once the replay after a swap has ended (see the table below).
-Every render state value is zero after reset.
+Every render state value but SHADOW_LEVEL is zero after reset.
 
 STATUS bit 5 is 1 while the host port holds its SCLK side in reset. Your
 own reads cannot see it as 1, because the hold ends within 80 ns of CS_N
@@ -250,6 +253,16 @@ clk_ctl reset and a swap in progress  the swap finishes; RDY stays low until
 TEX_DATA write and a texel read of    host error; texels of that frame are
 the same word                         undefined
 Two pipelines requesting texel words  the oldest pair is served first
+Shadow polygon and an ordinary        list order decides: a shadow drawn
+polygon on one pixel                  after the surface shades it when it
+                                      passes the depth test (equal depth
+                                      passes), and an ordinary fragment
+                                      that passes after the shadow clears
+                                      the shade. The specification's
+                                      shadow table lists every case
+SHADOW_LEVEL write and a frame in     the write belongs to the list under
+progress                              construction and takes effect at its
+                                      swap, like any render state
 Host texture write and texel reads    the write is issued between reads; the
                                       order is free
 Geometry and walker on the list SRAM  each owns its own half; the order is

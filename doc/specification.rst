@@ -145,7 +145,7 @@ Opcode  Record     Words  Fields
                           w1[18:0] base word address
 0x06    MATERIAL   1      w0[0] toon, w0[1] fog, w0[3:2] edge color index,
                           w0[4] cull back faces, w0[5] cull front faces,
-                          w0[16:6] polygon ID (u11)
+                          w0[16:6] polygon ID (u11), w0[17] shadow
 0x07    TRIANGLE   2      w0[12:0] = i0, w1[12:0] = i1, w1[25:13] = i2
 ======  =========  =====  ===================================================
 
@@ -368,6 +368,7 @@ V_A            24     s24
 dVdx, dVdy     44     s44 each
 I_A            8      u8
 dIdx, dIdy     44     s44 each
+shadow         1      material, at bit 802 (word 22, bit 10)
 =============  =====  ========================================================
 
 List SRAM layout
@@ -433,8 +434,9 @@ pixel::
                     -2^47, 2^47 - 1)
 
 The sum needs 64 bits. The span sent to the pipeline holds ``y``,
-``x_first``, ``x_end``, the polygon ID, the material and texture fields,
-``ps``, and ``P_start`` and ``dPdx`` for the four attributes.
+``x_first``, ``x_end``, the polygon ID, the material and texture fields
+(the shadow flag among them), ``ps``, and ``P_start`` and ``dPdx`` for the
+four attributes.
 
 Span pipeline
 -------------
@@ -491,12 +493,49 @@ Bits       Field    Meaning
 24         fog      material
 26:25      edge     material edge color index
 27         cover    1 for a pixel written by a fragment
-28         stencil  reserved, 0
+28         stencil  set by a shadow fragment, cleared by every write
 52:29      depth
 63:53      id       polygon ID
 =========  =======  ==========================================================
 
 A line buffer starts every line with every pixel zero.
+
+A fragment of a shadow polygon (MATERIAL bit 17) takes the alpha test and
+the depth test like any other fragment, but when it passes both it sets
+only the stencil bit of the stored pixel and leaves every other bit as it
+is. It writes no color, intensity, flag, depth or ID, and it does not set
+``cover``. Every fragment of an ordinary polygon that passes writes the
+whole pixel with ``stencil = 0``. The stencil bit therefore marks a pixel
+whose surface, as it stands when the shadow is drawn, lies at or behind
+the shadow. Shadow polygons are walked, set up, textured, cached and
+charged to the ledger exactly as ordinary ones, and a shadow span that is
+dropped for range or time sets no bit. The cases below follow from these
+rules.
+
+==========================================  ==================================
+Case                                        Outcome
+==========================================  ==================================
+Shadow and surface at equal depth           the shadow passes (``>=``) and the
+                                            surface is shaded
+Shadow listed before the surface it should  the surface fragment clears the
+fall on                                     bit, so the surface is not shaded;
+                                            the host draws shadows after the
+                                            surfaces they fall on
+Later ordinary fragment over a shaded       it clears the bit when it passes
+pixel                                       the depth test; a fragment that
+                                            fails leaves the bit set
+Shadow over an uncovered pixel              the bit is set on the zero pixel,
+                                            which stays uncovered and shows
+                                            BG_COLOR unshaded
+Two shadows over one pixel                  one bit, shaded once
+Shadow fragment that fails the alpha test   no change
+Shadow span dropped for range or time       no change, as the model drops it
+Shadow behind the stored depth              no change
+==========================================  ==================================
+
+Note that a shadow over an uncovered pixel leaves its depth at zero, so a
+second shadow there passes too and an ordinary fragment later clears the
+bit as usual.
 
 The depth test is exactly the sequential test in span order. The RTL may
 reject a fragment early when its depth is below the depth already in the
@@ -516,7 +555,13 @@ line). Every step works per channel on 8-bit values.
 1. Lit color ``L(p)``. A pixel with ``cover = 0`` has the BG_COLOR value.
    Otherwise ``ie = TOON[i >> 3]`` if ``toon`` is set, else ``ie = i``, and
    ``L = (expand(c) * (ie + 1)) >> 8`` for each 5-bit channel ``c``, with
-   ``expand(c) = (c << 3) | (c >> 2)``.
+   ``expand(c) = (c << 3) | (c >> 2)``. When the pixel is covered and its
+   ``stencil`` bit is set, each channel is then shaded as ``L = (L * s) >>
+   5``, with ``s = min(level, 32)`` and ``level`` the channel's field of
+   SHADOW_LEVEL. Every later step uses the shaded ``L``, also as the
+   neighbour ``L(r)`` or ``L(d)`` of antialiasing. Edge marking and
+   antialiasing decide on ``cover``, ``id`` and ``depth`` only, which a
+   shadow does not change.
 2. Edge marking, when EDGE_CONTROL bit 0 is set. A covered pixel ``p`` is an
    edge pixel when a present neighbour ``n`` in ``{r, d}`` has ``cover = 0``
    or another id, and ``p.depth >= n.depth``. Then ``C = EDGE_COLOR[edge]``,
@@ -539,8 +584,10 @@ Render registers and palette
 ----------------------------
 
 BG_COLOR, FOG_COLOR, FOG_CONTROL, FOG_START, EDGE_CONTROL, EDGE_COLOR,
-TOON, FOG_TABLE and the palette are render state, and render state belongs
-to a list. A host write to render state between an accepted LIST_START and
+SHADOW_LEVEL, TOON, FOG_TABLE and the palette are render state, and render
+state belongs to a list. SHADOW_LEVEL is 0x101010 after reset, which shades
+a covered pixel to half of its lit color, and every other render state
+value is zero. A host write to render state between an accepted LIST_START and
 its LIST_END goes into the pending-write log of 512 entries and does not
 change what is displayed. At the swap of that list the log is applied in
 order, before the first line of the new list is drawn, and cleared. When
