@@ -9,7 +9,9 @@ the requirements added the cases S1 to S5, and the model's scene set added
 M1, a change of the cache size that the architecture fixed. Two later
 changes of the architecture, the list hand-off and the work ledger with its bound on real time,
 were reviewed the same way from their specification sections and the
-requirements alone, which added H1 to H12 and L1 to L6. The status column
+requirements alone, which added H1 to H12 and L1 to L6. The shadow-polygon
+upgrade was reviewed in the same way before its RTL was written, and its
+cases U1 to U6 have a table of their own at the end. The status column
 says whether the covering test exists and passes in the current tree.
 
 Load P, used in several cases, is legal: lines ``4m`` carry 12 fragments
@@ -348,3 +350,198 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - The three texts follow the proof.
      - none
      - met
+
+Shadow-polygon upgrade
+----------------------
+
+The upgrade was reviewed from its specification change at commit 7148353
+(MATERIAL bit 17, the shadow field of the polygon record, the stencil rule
+and its table of cases, step 1 of post-processing with SHADOW_LEVEL, and
+register 0x0015 with its two rows of "Where requests meet"), from the field
+upgrade section of the architecture and from the requirements, together
+with the sections that the change touches: the fragment, the depth test and
+its forwarding, the line buffers and their readout, post-processing and the
+post unit, the render registers and the pending-write log, the span vector
+and the work ledger. The review was done by reading and arithmetic, with
+runs of the bit-exact model at commit 7148353 and Yosys synthesis
+(``synth_ecp5 -nowidelut``) of stand-alone shade stages. No RTL of the
+upgrade exists yet, so every case is open.
+
+Depths below are the line buffer's ``depth``, which grows toward the
+viewer, so a fragment whose depth is below the stored one fails the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 22 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - U1
+     - A shadow fragment that leaves the head within three cycles after an
+       ordinary fragment at the same pixel writes back a stale word. Polygon
+       O, whose last line is ``2j``, ends its span at x = 103 with depth 500,
+       and the next record, shadow S, starts its span on the same line at x =
+       103 with depth 600, so with both hitting in the cache S leaves the
+       head one cycle after O. S reads the line buffer in H3, two
+       cycles before O writes in H6, and the forwarding rule gives it only
+       O's depth. S passes and, to leave every other bit as it is, writes the
+       word that it read (zero, cover 0) with the stencil set. O is lost and
+       the pixel shows BG_COLOR, where the model shows O shaded. In the other
+       order, if a shadow write is forwarded with its own depth, which the
+       rule does not exclude, an ordinary fragment at depth 300 that follows
+       S (600) over a stored surface at 100 fails against 600 and keeps the
+       shade, while the sequential test passes it and clears the bit.
+     - high
+     - The forwarding rule must say that a shadow write forwards the depth
+       that it saw, not its own, and the shadow's write must not depend on
+       a stale read. Either the whole 64-bit word of the three writes ahead
+       is forwarded, which by count adds about 120 flip-flops and 190 LUT4
+       against a tenth of the pipeline (450 and 309), or the stencil is kept
+       in a memory of its own with its own write, so a shadow needs no read
+       (one more EBR, 19 of the 20 sites of a pipeline region).
+     - Pipeline unit test with a shadow span that starts on the last pixel
+       of an ordinary span of the same line, one to four cycles behind it,
+       in both orders and with a shadow between two ordinary fragments,
+       bit-exact against the model's line buffer dump. A planted fault that
+       forwards the shadow's own depth must be caught.
+     - open
+   * - U2
+     - A shadow drawn in the plane of the surface that it falls on almost
+       never has that surface's depth, so the equal-depth case does not help
+       the host. A floor of two triangles (y = -200, z from 300 to 3,000) and
+       a shadow quad of two triangles in the same plane (x from -200 to 200,
+       z from 800 to 1,400) were drawn in separate model runs and their
+       dumped depths compared. The quad is below the floor at 3,151 of its 6,751
+       pixels (worst by 315, 4.1 x 10^-4 of the depth) and equal at none, so
+       about half of the shadow is missing in a speckled pattern. 100 small
+       random triangles in the floor's plane are below at 4,902 of 7,006
+       pixels (worst 1.3 x 10^-3 of the depth), and 100 on a slanted plane
+       at 908 of 2,162.
+     - high
+     - Shadow fragments get a depth offset that grows with depth, for
+       example a pass when ``depth + (depth >> k) >= stored`` with ``k`` a
+       render state field, sized from the worst coplanar error that the
+       model finds over a sweep of planes and triangle sizes. Without an
+       offset, the interface must give that error bound and tell the host to
+       move shadows toward the viewer by it. The equal-depth row of the
+       shadow table then describes the offset.
+     - A scene of coplanar shadows on a floor and on a slope, in the model
+       with a count of footprint pixels left unshaded (zero expected), and
+       at full length through the RTL.
+     - open
+   * - U3
+     - The shade of step 1 does not fit post's growth limit as written.
+       Written as a product, ``(L * s) >> 5`` on three channels is mapped by
+       Yosys to three MULT18X18D, which takes post from 6 to 9 multipliers,
+       where a tenth of 6 allows none, and past the 8 multiplier sites of the
+       post_bottom region. Built in logic (``-nodsp``) the stage takes 309
+       LUT4 and 21 CCU2C, or 198 LUT4 and 72 CCU2C as shift and add, which
+       are 351 and 342 packed LUT cells counting a carry cell as two. A tenth
+       of post is 277 (2,777 cells in run 15, RTL unchanged since), before
+       the SHADOW_LEVEL register and the added copy stage are counted.
+     - high
+     - Specify a shade that fits and state its implementation in the post
+       unit section. For example one SHADOW_LEVEL value for all three
+       channels can be folded into the intensity scale ahead of the existing
+       products, ``scale = ((ie + 1) * s) >> 5`` for a shaded pixel, one u9
+       by u6 product in logic (116 LUT4 and 7 CCU2C in the same synthesis).
+       The added copy stage fits, because post's line takes 1,622 of the
+       1,632 cycles of ``PP_TICKS``.
+     - Synthesis and out-of-context place and route of post at the commit
+       before the upgrade and after it, with LUT4, flip-flops, EBR and
+       MULT18 held against 1.1 times the first, in a run record.
+     - open
+   * - U4
+     - SHADOW_LEVEL cannot be read back as reset. Reads of render state come
+       from the host port's copy of the displayed state, a RAM that is zero
+       at configuration and has no reset. After power-up a read of 0x0015
+       returns 0 while post shades by 0x101010. After a list that sets
+       0x080808 and a host_reset_n pulse, post returns to 0x101010 while the
+       read still returns 0x080808. The same stale read after a pin reset
+       holds today for every render state register, for which the
+       specification and the model give zero, and no script reads render
+       state after ``reset_pin``.
+     - medium
+     - The read path must be reset with post. Either the copy is loaded with
+       the reset values after a pin reset (a 512-cycle sweep while RDY is
+       low, 0x101010 at SHADOW_LEVEL) and holds them as its initial content,
+       or SHADOW_LEVEL is served from a register with its reset value.
+     - A directed script that reads 0x0011 and 0x0015 after ``reset_pin``
+       at the start and again after a list that wrote both, against the
+       model.
+     - open
+   * - U5
+     - The span vector does not place the shadow flag. The specification
+       says that the span carries it among the material fields, while the
+       span queue interface, the walker's ``span_data`` port (1,804 bits for
+       four queues) and the dumped ``spans.hex`` still have 451 bits with the
+       kind bit at 451, so the walker and pipeline unit tests, which compare
+       every item, have no expected layout.
+     - low
+     - Append the flag at bit 451, which gives 452 bits, the kind bit at 452
+       and a ``span_data`` of 1,808 bits. Seven 72-bit beats still hold an
+       item (453 of 504 bits), so ``QUEUE_ITEMS`` is unchanged, and the
+       pipeline's attribute queue word grows from 65 to 66 of its 72 bits.
+     - The walker and pipeline unit tests on a scene with shadow polygons,
+       bit-exact against the dumped spans.
+     - open
+   * - U6
+     - Sections that the change touches still describe the release. The post
+       unit lists the render state registers without SHADOW_LEVEL, says that
+       its hard reset clears render state and that the lit color depends only
+       on the pixel, BG_COLOR and TOON, and the reset table of the
+       specification says that render state is cleared after a pin reset.
+       The word shadow already names the host port's copy of the displayed
+       render state and its replay, which now stand beside the shadow
+       polygon in the same section.
+     - low
+     - Add SHADOW_LEVEL and its reset value to the post unit and the reset
+       table, and give the host port's copy another name, for example the
+       displayed-state copy and its replay.
+     - none
+     - open
+
+Confirmed without a fault
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below were worked through and hold as specified.
+
+* The shadow field sits at bit 802, the first bit after ``dIdy`` (758 to
+  801), which is bit 10 of word 22. The walker's record store keeps words 1
+  to 22, so it loads the field with no change of the store.
+* Bit 28 is inside the 64-bit line buffer word, so the line buffers do not
+  grow. The pipeline writes zero to every pixel after post has read it and
+  its sweeps write zero, so no stencil bit outlives its pair, and a pixel
+  that post reads twice returns zero with the bit clear.
+* The two lines of a pair have separate addresses (bit 10), and the
+  forwarding compares line and x, so a shadow on one line never meets a
+  write of the other.
+* A shadow listed before its surface, a later ordinary fragment that passes
+  or fails, a shadow on an uncovered pixel, two shadows, a shadow that fails
+  the alpha test or lies behind the stored depth, and a dropped shadow all
+  follow from the sequential test in span order, apart from the hazard of
+  U1. A shadow comes after its surfaces in list order, and both kinds of
+  drop remove the later records first, so a shadow is never kept while a
+  surface listed before it in the same pair is dropped.
+* A SHADOW_LEVEL write in mid-frame goes through the pending-write log and
+  takes effect at the swap. Post computes the lit color at copy from render
+  state that does not change within a frame, so the shade needs no stencil
+  bit in the window.
+* A shadow changes no ``cover``, ``id`` or ``depth``, so edge marking and
+  antialiasing treat the pixel as before. The border of a shadow inside one
+  ID is neither marked nor smoothed, an edge pixel takes the unshaded
+  EDGE_COLOR, and antialiasing blends the shaded neighbours, all as the
+  rule is written.
+* Fog blends the shaded color, so a shadow fades into FOG_COLOR with its
+  surface.
+* A shadow span is charged to the ledger like any span, and an untextured
+  one (format 0) fetches no word (``w_s = 0``). Its fragments count in the
+  rated load, and the ledger's own shortfall at that load (L5) is
+  unchanged.
+* The span pipeline needs no multiplier for the upgrade, so its MULT18
+  count stays at 6, and the changes of U1 and U5 fit a tenth of its 3,092
+  LUT4, 4,505 flip-flops and 18 EBR.
