@@ -402,7 +402,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        is forwarded, which by count adds about 120 flip-flops and 190 LUT4
        against a tenth of the pipeline (450 and 309), or the stencil is kept
        in a memory of its own with its own write, so a shadow needs no read
-       (one more EBR, 19 of the 20 sites of a pipeline region).
+       (one more EBR, 19 of the 20 sites of a pipeline region). Adopted: the
+       whole word of the three writes ahead is forwarded, and a shadow
+       write forwards the word it wrote, whose depth is the one it saw.
      - Pipeline unit test with a shadow span that starts on the last pixel
        of an ordinary span of the same line, one to four cycles behind it,
        in both orders and with a shadow between two ordinary fragments,
@@ -428,7 +430,10 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        model finds over a sweep of planes and triangle sizes. Without an
        offset, the interface must give that error bound and tell the host to
        move shadows toward the viewer by it. The equal-depth row of the
-       shadow table then describes the offset.
+       shadow table then describes the offset. Adopted: a shadow passes
+       when ``depth + (depth >> k) >= stored``, with ``k`` in SHADOW_LEVEL
+       bits 28:24 and 8 after reset (3.9 x 10^-3 against the 1.3 x 10^-3
+       found).
      - A scene of coplanar shadows on a floor and on a slope, in the model
        with a count of footprint pixels left unshaded (zero expected), and
        at full length through the RTL.
@@ -450,7 +455,11 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        products, ``scale = ((ie + 1) * s) >> 5`` for a shaded pixel, one u9
        by u6 product in logic (116 LUT4 and 7 CCU2C in the same synthesis).
        The added copy stage fits, because post's line takes 1,622 of the
-       1,632 cycles of ``PP_TICKS``.
+       1,632 cycles of ``PP_TICKS``. Adopted instead, keeping the
+       per-channel shade: SHADOW_LEVEL changes only at a swap, so post
+       fills a 256-entry table of ``(L * s) >> 5`` for each channel after
+       the log is applied, by adding ``s`` once per entry, and the copy
+       looks the shaded color up, for one EBR and no multiplier.
      - Synthesis and out-of-context place and route of post at the commit
        before the upgrade and after it, with LUT4, flip-flops, EBR and
        MULT18 held against 1.1 times the first, in a run record.
@@ -470,6 +479,8 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        the reset values after a pin reset (a 512-cycle sweep while RDY is
        low, 0x101010 at SHADOW_LEVEL) and holds them as its initial content,
        or SHADOW_LEVEL is served from a register with its reset value.
+       Adopted: the copy is cleared after a pin reset, and SHADOW_LEVEL is
+       held in it and in post exclusive-ORed with its reset value.
      - A directed script that reads 0x0011 and 0x0015 after ``reset_pin``
        at the start and again after a list that wrote both, against the
        model.
@@ -486,6 +497,7 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        and a ``span_data`` of 1,808 bits. Seven 72-bit beats still hold an
        item (453 of 504 bits), so ``QUEUE_ITEMS`` is unchanged, and the
        pipeline's attribute queue word grows from 65 to 66 of its 72 bits.
+       Adopted as proposed.
      - The walker and pipeline unit tests on a scene with shadow polygons,
        bit-exact against the dumped spans.
      - open

@@ -434,9 +434,9 @@ pixel::
                     -2^47, 2^47 - 1)
 
 The sum needs 64 bits. The span sent to the pipeline holds ``y``,
-``x_first``, ``x_end``, the polygon ID, the material and texture fields
-(the shadow flag among them), ``ps``, and ``P_start`` and ``dPdx`` for the
-four attributes.
+``x_first``, ``x_end``, the polygon ID, the material and texture fields,
+``ps``, and ``P_start`` and ``dPdx`` for the four attributes, in 451 bits,
+and the shadow flag in bit 451.
 
 Span pipeline
 -------------
@@ -500,10 +500,17 @@ Bits       Field    Meaning
 
 A line buffer starts every line with every pixel zero.
 
-A fragment of a shadow polygon (MATERIAL bit 17) takes the alpha test and
-the depth test like any other fragment, but when it passes both it sets
-only the stencil bit of the stored pixel and leaves every other bit as it
-is. It writes no color, intensity, flag, depth or ID, and it does not set
+A fragment of a shadow polygon (MATERIAL bit 17) takes the alpha test like
+any other fragment. Its depth test passes when ``depth + (depth >> k) >=``
+the stored depth, computed in 25 bits, with ``k`` the depth offset field of
+SHADOW_LEVEL. The offset moves the shadow toward the viewer, because a
+shadow drawn in the plane of its surface is interpolated from other
+vertices and does not reproduce the surface's depth. Small triangles drawn
+in the model in the plane of a floor lay up to 1.3 x 10^-3 of the depth
+below it (review table, case U2), and the reset value ``k = 8`` allows 3.9
+x 10^-3. When
+a shadow fragment passes both tests it sets only the stencil bit of the
+stored pixel and leaves every other bit as it is. It writes no color, intensity, flag, depth or ID, and it does not set
 ``cover``. Every fragment of an ordinary polygon that passes writes the
 whole pixel with ``stencil = 0``. The stencil bit therefore marks a pixel
 whose surface, as it stands when the shadow is drawn, lies at or behind
@@ -515,8 +522,8 @@ rules.
 ==========================================  ==================================
 Case                                        Outcome
 ==========================================  ==================================
-Shadow and surface at equal depth           the shadow passes (``>=``) and the
-                                            surface is shaded
+Shadow in the plane of its surface          the shadow passes within its depth
+                                            offset and the surface is shaded
 Shadow listed before the surface it should  the surface fragment clears the
 fall on                                     bit, so the surface is not shaded;
                                             the host draws shadows after the
@@ -530,7 +537,8 @@ Shadow over an uncovered pixel              the bit is set on the zero pixel,
 Two shadows over one pixel                  one bit, shaded once
 Shadow fragment that fails the alpha test   no change
 Shadow span dropped for range or time       no change, as the model drops it
-Shadow behind the stored depth              no change
+Shadow behind the stored depth by more      no change
+than its offset
 ==========================================  ==================================
 
 Note that a shadow over an uncovered pixel leaves its depth at zero, so a
@@ -585,9 +593,9 @@ Render registers and palette
 
 BG_COLOR, FOG_COLOR, FOG_CONTROL, FOG_START, EDGE_CONTROL, EDGE_COLOR,
 SHADOW_LEVEL, TOON, FOG_TABLE and the palette are render state, and render
-state belongs to a list. SHADOW_LEVEL is 0x101010 after reset, which shades
-a covered pixel to half of its lit color, and every other render state
-value is zero. A host write to render state between an accepted LIST_START and
+state belongs to a list. SHADOW_LEVEL is 0x08101010 after reset, which
+shades a covered pixel to half of its lit color with a depth offset of
+``depth >> 8``, and every other render state value is zero. A host write to render state between an accepted LIST_START and
 its LIST_END goes into the pending-write log of 512 entries and does not
 change what is displayed. At the swap of that list the log is applied in
 order, before the first line of the new list is drawn, and cleared. When
