@@ -431,9 +431,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        offset, the interface must give that error bound and tell the host to
        move shadows toward the viewer by it. The equal-depth row of the
        shadow table then describes the offset. Adopted: a shadow passes
-       when ``depth + (depth >> k) >= stored``, with ``k`` in SHADOW_LEVEL
-       bits 28:24 and 8 after reset (3.9 x 10^-3 against the 1.3 x 10^-3
-       found).
+       when ``depth + (depth >> 8) >= stored`` (3.9 x 10^-3 against the 1.3
+       x 10^-3 found). The shift is fixed, because a host-chosen shift needs
+       a barrel shifter in every pipeline.
      - A scene of coplanar shadows on a floor and on a slope, in the model
        with a count of footprint pixels left unshaded (zero expected), and
        at full length through the RTL.

@@ -134,9 +134,7 @@ Address        Name          Type  Contents
 0x0014         EDGE_CTRL     R     [0] edge marking, [1] antialiasing
 0x0015         SHADOW_LEVEL  R     [21:16] red, [13:8] green, [5:0] blue shade
                                    of a shadowed pixel in 32nds, values above
-                                   32 act as 32; [28:24] depth offset shift
-                                   ``k`` of shadow fragments; reset value
-                                   0x08101010
+                                   32 act as 32, reset value 0x101010
 0x0018-0x001B  EDGE_COLOR    R     [23:0] edge color 0 to 3
 0x0020-0x003F  TOON          R     [7:0] toon intensity table, 32 entries
 0x0040-0x005F  FOG_TABLE     R     [7:0] fog density table, 32 entries

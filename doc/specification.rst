@@ -501,14 +501,14 @@ Bits       Field    Meaning
 A line buffer starts every line with every pixel zero.
 
 A fragment of a shadow polygon (MATERIAL bit 17) takes the alpha test like
-any other fragment. Its depth test passes when ``depth + (depth >> k) >=``
-the stored depth, computed in 25 bits, with ``k`` the depth offset field of
-SHADOW_LEVEL. The offset moves the shadow toward the viewer, because a
+any other fragment. Its depth test passes when ``depth + (depth >> 8) >=``
+the stored depth, computed in 25 bits. The offset moves the shadow toward the viewer, because a
 shadow drawn in the plane of its surface is interpolated from other
 vertices and does not reproduce the surface's depth. Small triangles drawn
 in the model in the plane of a floor lay up to 1.3 x 10^-3 of the depth
-below it (review table, case U2), and the reset value ``k = 8`` allows 3.9
-x 10^-3. When
+below it (review table, case U2), and the offset allows 3.9 x 10^-3. The
+offset is fixed, because a shift chosen by the host would need a barrel
+shifter in every pipeline beyond the growth that the upgrade may take. When
 a shadow fragment passes both tests it sets only the stencil bit of the
 stored pixel and leaves every other bit as it is. It writes no color, intensity, flag, depth or ID, and it does not set
 ``cover``. Every fragment of an ordinary polygon that passes writes the
@@ -593,9 +593,9 @@ Render registers and palette
 
 BG_COLOR, FOG_COLOR, FOG_CONTROL, FOG_START, EDGE_CONTROL, EDGE_COLOR,
 SHADOW_LEVEL, TOON, FOG_TABLE and the palette are render state, and render
-state belongs to a list. SHADOW_LEVEL is 0x08101010 after reset, which
-shades a covered pixel to half of its lit color with a depth offset of
-``depth >> 8``, and every other render state value is zero. A host write to render state between an accepted LIST_START and
+state belongs to a list. SHADOW_LEVEL is 0x101010 after reset, which
+shades a covered pixel to half of its lit color, and every other render
+state value is zero. A host write to render state between an accepted LIST_START and
 its LIST_END goes into the pending-write log of 512 entries and does not
 change what is displayed. At the swap of that list the log is applied in
 order, before the first line of the new list is drawn, and cleared. When
