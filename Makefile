@@ -115,8 +115,21 @@ full-frames: cmodel scenes
 	  --table $(BUILD)/tb/full_table.rst --results $(BUILD)/tb/full_results.txt $(FULL_SCENES)
 	@python3 scripts/known_misses.py $(BUILD)/tb/full_results.txt
 
-# Every full-size result from committed files, outside CI
-full: scene-stats full-frames swap-sweep check-pins check-netlist-crossings release implementation
+# Every full-size result from committed files, outside CI. Every stage runs
+# whatever another gave, because a listed miss fails nothing and an unlisted
+# failure must still reach the summary, which fails at the end.
+FULL_STAGES := scene-stats full-frames swap-sweep check-pins check-netlist-crossings release implementation
+full:
+	@mkdir -p $(BUILD)/full
+	@rm -f $(BUILD)/full/*.result
+	-$(MAKE) --no-print-directory -k $(FULL_STAGES:%=full-stage-%)
+	@cat $(FULL_STAGES:%=$(BUILD)/full/%.result) > $(BUILD)/full/summary.txt
+	@cat $(BUILD)/full/summary.txt
+	@python3 scripts/known_misses.py $(BUILD)/full/summary.txt
+
+full-stage-%:
+	@if $(MAKE) --no-print-directory $*; then echo "full: pass $*" > $(BUILD)/full/$*.result; \
+	else echo "full: FAIL $*" > $(BUILD)/full/$*.result; exit 1; fi
 
 # Place the seeds before anything reads their placement, because the flash
 # image and the pad check would otherwise start seed 1 a second time. The

@@ -3,7 +3,7 @@
 BUILD ?= build
 
 HOST_DIR := $(BUILD)/host
-HOST_RTL := rtl/common/sync_bit.sv rtl/host/host_toggle_rx.sv rtl/host/host_ram.sv \
+HOST_RTL := rtl/common/sync_bit.sv rtl/common/gray_encode.sv rtl/common/gray_decode.sv rtl/host/host_toggle_rx.sv rtl/host/host_ram.sv \
 	rtl/host/host_log_ram.sv rtl/host/host_qspi.sv rtl/host/host_list_reader.sv \
 	rtl/host/host_tex_reader.sv rtl/host/host_log_ctl.sv rtl/host/host_log_render.sv \
 	rtl/host/host_ctl.sv rtl/host/host_port.sv

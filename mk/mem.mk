@@ -3,7 +3,7 @@
 BUILD ?= build
 
 MEM_BUILD   := $(BUILD)/mem
-MEM_COMMON  := rtl/common/sync_bit.sv rtl/common/async_fifo.sv
+MEM_COMMON  := rtl/common/sync_bit.sv rtl/common/gray_encode.sv rtl/common/gray_decode.sv rtl/common/async_fifo.sv
 MEM_CORE    := rtl/mem/mem_slice.sv rtl/mem/mem_pipe.sv rtl/mem/mem_prefetch.sv \
                rtl/mem/mem_texture.sv rtl/mem/mem_list.sv rtl/mem/mem_core.sv
 MEM_RTL     := $(MEM_COMMON) $(MEM_CORE) rtl/mem/mem_pads.sv rtl/mem/memory.sv

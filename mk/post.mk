@@ -4,7 +4,7 @@
 BUILD ?= build
 
 POST_BUILD       := $(BUILD)/post
-POST_RTL         := rtl/common/sync_bit.sv rtl/post/post_ram.sv rtl/post/post_state.sv \
+POST_RTL         := rtl/common/sync_bit.sv rtl/common/gray_encode.sv rtl/common/gray_decode.sv rtl/post/post_ram.sv rtl/post/post_state.sv \
                     rtl/post/post_copy.sv rtl/post/post_process.sv rtl/post/post_cache.sv \
                     rtl/post/post_pads.sv rtl/post/post_panel.sv rtl/post/post.sv
 POST_TB          := tb/unit/post_tb.sv

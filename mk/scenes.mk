@@ -44,8 +44,10 @@ endef
 scene-stats: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,full,)
-	python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/run --table $(SCENE_DIR)/stats.txt \
-	  --command "make scene-stats"
+	@status=0; python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/run --table $(SCENE_DIR)/stats.txt \
+	  --results $(SCENE_DIR)/stats_results.txt --command "make scene-stats" || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "scene-stats: collection failed (exit $$status)"; exit 1; fi
+	python3 scripts/known_misses.py $(SCENE_DIR)/stats_results.txt
 
 scene-stats-short: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)

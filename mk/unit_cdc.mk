@@ -3,7 +3,7 @@
 BUILD ?= build
 
 UNIT_CDC_DIR   := $(BUILD)/unit_cdc
-UNIT_CDC_RTL   := rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/async_fifo.sv rtl/top/reset_ctrl.sv
+UNIT_CDC_RTL   := rtl/common/sync_bit.sv rtl/common/pulse_sync.sv rtl/common/gray_encode.sv rtl/common/gray_decode.sv rtl/common/async_fifo.sv rtl/top/reset_ctrl.sv
 UNIT_CDC_TESTS := async_fifo_tb reset_ctrl_tb
 
 # Testbench style warnings only, the design files are linted with -Wall alone

@@ -8,6 +8,9 @@ import os
 import subprocess
 import sys
 
+# Exit status of --collect when a scene misses its expectation, apart from a crash
+SCENES_MISSED = 3
+
 FOCAL = 400
 WIDTH = 800
 TEXTURE_WORDS = 1 << 19
@@ -2436,7 +2439,7 @@ def judge(name, result, metrics, lines):
     return misses
 
 
-def collect(runs, names, out_path, lines, command):
+def collect(runs, names, out_path, lines, command, results_path=None):
     rows = []
     verdicts = []
     for name in names:
@@ -2477,7 +2480,13 @@ def collect(runs, names, out_path, lines, command):
     with open(out_path, "w") as handle:
         handle.write("\n".join(text) + "\n")
     print("scene-stats: %d passed, %d failed, table in %s" % (len(verdicts) - failed, failed, out_path))
-    return 1 if failed else 0
+
+    # Write one verdict line per scene for the listed-miss check
+    if results_path:
+        with open(results_path, "w") as handle:
+            for name, misses in verdicts:
+                handle.write("scene-stats: %s %s\n" % ("FAIL" if misses else "pass", name))
+    return SCENES_MISSED if failed else 0
 
 
 # Find the heaviest lower half of ledger_near_budget that the model's ledger keeps whole
@@ -2529,6 +2538,7 @@ def main():
     parser.add_argument("--collect", metavar="RUNS", help="tabulate model runs found in RUNS/<scene>")
     parser.add_argument("--table", metavar="FILE", help="table written by --collect")
     parser.add_argument("--command", default="make scene-stats", help="run named in the table")
+    parser.add_argument("--results", metavar="FILE", help="verdict lines written by --collect")
     parser.add_argument("--list", action="store_true", help="print the scene names")
     parser.add_argument("--tune", metavar="MODEL", help="search the ledger_near_budget load with MODEL")
     args = parser.parse_args()
@@ -2567,7 +2577,7 @@ def main():
     if args.collect:
         if not args.table:
             parser.error("--collect needs --table")
-        return collect(args.collect, names, args.table, args.lines, args.command)
+        return collect(args.collect, names, args.table, args.lines, args.command, args.results)
 
     os.makedirs(args.out_dir, exist_ok=True)
     for name in names:

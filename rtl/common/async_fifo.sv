@@ -23,19 +23,6 @@ module async_fifo #(
   localparam PTR_BITS = DEPTH_LOG2 + 1;
   localparam [PTR_BITS-1:0] DEPTH = {1'b1, {DEPTH_LOG2{1'b0}}};
 
-  function automatic [PTR_BITS-1:0] to_gray(input [PTR_BITS-1:0] value);
-    to_gray = value ^ (value >> 1);
-  endfunction
-
-  function automatic [PTR_BITS-1:0] from_gray(input [PTR_BITS-1:0] value);
-    integer i;
-    begin
-      from_gray[PTR_BITS-1] = value[PTR_BITS-1];
-      for (i = PTR_BITS - 2; i >= 0; i = i - 1)
-        from_gray[i] = from_gray[i+1] ^ value[i];
-    end
-  endfunction
-
   // Hold both sides while either reset is asserted. The foreign reset is
   // asserted at once and released in the local clock, so both pointers restart
   // from zero together and the side released first sees an empty FIFO.
@@ -58,7 +45,8 @@ module async_fifo #(
   reg  [PTR_BITS-1:0] wr_bin;
   reg  [PTR_BITS-1:0] wr_gray;
   wire [PTR_BITS-1:0] rd_gray_at_wr;
-  wire [PTR_BITS-1:0] rd_bin_at_wr = from_gray(rd_gray_at_wr);
+  wire [PTR_BITS-1:0] rd_bin_at_wr;
+  wire [PTR_BITS-1:0] wr_gray_next;
   wire [PTR_BITS-1:0] wr_used = wr_bin - rd_bin_at_wr;
   wire                wr_accept = wr_en && !wr_full;
   wire [PTR_BITS-1:0] wr_bin_next = wr_bin + {{(PTR_BITS-1){1'b0}}, wr_accept};
@@ -69,9 +57,12 @@ module async_fifo #(
       wr_gray <= {PTR_BITS{1'b0}};
     end else begin
       wr_bin  <= wr_bin_next;
-      wr_gray <= to_gray(wr_bin_next);
+      wr_gray <= wr_gray_next;
     end
   end
+
+  gray_encode #(.WIDTH(PTR_BITS)) wr_encode (.binary(wr_bin_next), .gray(wr_gray_next));
+  gray_decode #(.WIDTH(PTR_BITS)) rd_decode (.gray(rd_gray_at_wr), .binary(rd_bin_at_wr));
 
   always @(posedge wr_clk) begin
     if (wr_accept)
@@ -111,7 +102,8 @@ module async_fifo #(
   reg  [PTR_BITS-1:0] rd_bin;
   reg  [PTR_BITS-1:0] rd_gray;
   wire [PTR_BITS-1:0] wr_gray_at_rd;
-  wire [PTR_BITS-1:0] wr_bin_at_rd = from_gray(wr_gray_at_rd);
+  wire [PTR_BITS-1:0] wr_bin_at_rd;
+  wire [PTR_BITS-1:0] rd_gray_next;
   wire [PTR_BITS-1:0] rd_used = wr_bin_at_rd - rd_bin;
   wire                rd_accept = rd_en && !rd_empty;
   wire [PTR_BITS-1:0] rd_bin_next = rd_bin + {{(PTR_BITS-1){1'b0}}, rd_accept};
@@ -122,9 +114,12 @@ module async_fifo #(
       rd_gray <= {PTR_BITS{1'b0}};
     end else begin
       rd_bin  <= rd_bin_next;
-      rd_gray <= to_gray(rd_bin_next);
+      rd_gray <= rd_gray_next;
     end
   end
+
+  gray_encode #(.WIDTH(PTR_BITS)) rd_encode (.binary(rd_bin_next), .gray(rd_gray_next));
+  gray_decode #(.WIDTH(PTR_BITS)) wr_decode (.gray(wr_gray_at_rd), .binary(wr_bin_at_rd));
 
   // Read ahead at the next pointer on every clock. A word becomes visible only
   // after its pointer has crossed two stages, so the copy taken on that edge is

@@ -58,6 +58,9 @@ module host_list_reader (
                       ~start_pending & ~have_data & end_pending & (read == end_position);
 
   wire [10:0] read_next = read + {10'd0, issue_read | (flushing & (read != flush_end))};
+  wire [10:0] read_gray_next;
+
+  gray_encode #(.WIDTH(11)) read_encode (.binary(read_next), .gray(read_gray_next));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -76,7 +79,7 @@ module host_list_reader (
       list_kind       <= KIND_DATA;
     end else begin
       read      <= read_next;
-      read_gray <= read_next ^ (read_next >> 1);
+      read_gray <= read_gray_next;
       read_busy <= issue_read;
 
       if (commit_valid)

@@ -124,14 +124,8 @@ module host_qspi (
   wire [10:0] list_read;
   wire [7:0]  tex_read;
 
-  generate
-    for (bit_index = 0; bit_index < 11; bit_index = bit_index + 1) begin : g_list_binary
-      assign list_read[bit_index] = ^list_read_sync[10:bit_index];
-    end
-    for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_tex_binary
-      assign tex_read[bit_index] = ^tex_read_sync[7:bit_index];
-    end
-  endgenerate
+  gray_decode #(.WIDTH(11)) list_read_decode (.gray(list_read_sync), .binary(list_read));
+  gray_decode #(.WIDTH(8))  tex_read_decode (.gray(tex_read_sync), .binary(tex_read));
 
 
   wire [63:0] assembled    = {shift, qspi_io_in};

@@ -39,6 +39,9 @@ module host_tex_reader (
   // The read pointer moves when memory takes the word, so the entry stays
   // owned by the reader until then
   wire [7:0] read_next = read + {7'd0, accept};
+  wire [7:0] read_gray_next;
+
+  gray_encode #(.WIDTH(8)) read_encode (.binary(read_next), .gray(read_gray_next));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -51,7 +54,7 @@ module host_tex_reader (
       texw_valid  <= 1'b0;
     end else begin
       read      <= read_next;
-      read_gray <= read_next ^ (read_next >> 1);
+      read_gray <= read_gray_next;
 
       if (commit_valid) begin
         commit      <= commit + {2'd0, commit_words};

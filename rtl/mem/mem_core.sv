@@ -313,8 +313,11 @@ module mem_core #(
   logic [WRITE_COUNT_BITS-1:0] performed_count;
   logic [WRITE_COUNT_BITS-1:0] performed_next;
   logic [WRITE_COUNT_BITS-1:0] performed_gray;
+  logic [WRITE_COUNT_BITS-1:0] performed_gray_next;
 
   assign performed_next = performed_count + 1'b1;
+
+  gray_encode #(.WIDTH(WRITE_COUNT_BITS)) performed_encode (.binary(performed_next), .gray(performed_gray_next));
 
   always_ff @(posedge clk_mem or posedge ctl_side_rst) begin
     if (ctl_side_rst) begin
@@ -322,7 +325,7 @@ module mem_core #(
       performed_gray  <= '0;
     end else if (list_write_performed) begin
       performed_count <= performed_next;
-      performed_gray  <= performed_next ^ (performed_next >> 1);
+      performed_gray  <= performed_gray_next;
     end
   end
 
@@ -337,9 +340,10 @@ module mem_core #(
     for (count_bit = 0; count_bit < WRITE_COUNT_BITS; count_bit++) begin : g_performed
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) performed_sync (
         .clk(clk_ctl), .rst(rst_ctl), .d(performed_gray[count_bit]), .q(performed_gray_ctl[count_bit]));
-      assign performed_ctl[count_bit] = ^performed_gray_ctl[WRITE_COUNT_BITS-1:count_bit];
     end
   endgenerate
+
+  gray_decode #(.WIDTH(WRITE_COUNT_BITS)) performed_decode (.gray(performed_gray_ctl), .binary(performed_ctl));
 
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl)

@@ -111,9 +111,10 @@ module post #(
     for (i = 0; i < 10; i++) begin : g_released
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) released_sync (
         .clk(clk_render), .rst(rst_render), .d(lines_released[i]), .q(released_gray[i]));
-      assign released_sum[i] = ^released_gray[9:i];
     end
   endgenerate
+
+  gray_decode #(.WIDTH(10)) released_decode (.gray(released_gray), .binary(released_sum));
 
   always_ff @(posedge clk_render or posedge rst_render) begin
     if (rst_render)
@@ -224,12 +225,15 @@ module post #(
 
   // Send the written line count to the panel side in Gray code
   logic [9:0] lines_written_gray;
+  logic [9:0] lines_written_gray_next;
+
+  gray_encode #(.WIDTH(10)) written_encode (.binary(lines_written), .gray(lines_written_gray_next));
 
   always_ff @(posedge clk_render or posedge rst_render) begin
     if (rst_render)
       lines_written_gray <= 10'd0;
     else
-      lines_written_gray <= lines_written ^ (lines_written >> 1);
+      lines_written_gray <= lines_written_gray_next;
   end
 
   // Color cache

@@ -96,13 +96,17 @@ module post_panel #(
       released_next = released + 10'd1;
   end
 
+  logic [9:0] released_gray_next;
+
+  gray_encode #(.WIDTH(10)) released_encode (.binary(released_next), .gray(released_gray_next));
+
   always_ff @(posedge clk_pix or posedge rst_timing) begin
     if (rst_timing) begin
       released       <= 10'd0;
       lines_released <= 10'd0;
     end else begin
       released       <= released_next;
-      lines_released <= released_next ^ (released_next >> 1);
+      lines_released <= released_gray_next;
     end
   end
 
@@ -115,9 +119,10 @@ module post_panel #(
     for (i = 0; i < 10; i++) begin : g_written
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) written_sync (
         .clk(clk_pix), .rst(rst_timing), .d(lines_written_gray[i]), .q(written_gray[i]));
-      assign written[i] = ^written_gray[9:i];
     end
   endgenerate
+
+  gray_decode #(.WIDTH(10)) written_decode (.gray(written_gray), .binary(written));
 
   always_ff @(posedge clk_pix or posedge rst_hard) begin
     if (rst_hard) begin
