@@ -11,7 +11,8 @@ changes of the architecture, the list hand-off and the work ledger with its boun
 were reviewed the same way from their specification sections and the
 requirements alone, which added H1 to H12 and L1 to L6. The shadow-polygon
 upgrade was reviewed in the same way before its RTL was written, and its
-cases U1 to U6 have a table of their own at the end. The status column
+cases U1 to U6 have a table of their own at the end, after the cases V1 to
+V4 of the revised time accounting. The status column
 says whether the covering test exists and passes in the current tree.
 
 Load P, used in several cases, is legal: lines ``4m`` carry 12 fragments
@@ -350,6 +351,77 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - The three texts follow the proof.
      - none
      - met
+
+Revised time accounting
+-----------------------
+
+The revision of the work ledger, the walker's rate and the floorplan
+attempt were reviewed from the architecture's sections and the
+requirements by a reviewer who had no part in them, by reading and
+arithmetic. A first draft gave each pipeline a fixed quarter of the texel
+bus, which V1 withdrew. The cases below stand until the revised ledger is
+built, and their status says what covers them in the current tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 28 22 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - Twelve full-width 16-bit layers on lines ``8m`` and ``8m + 1`` and
+       four elsewhere are within the rating, but every heavy pair falls on
+       pipeline 0. With a fixed quarter of the bus its words alone take 12.1
+       line periods per 8, and pair 20 drops, while the real bus, serving
+       the oldest pair first, would finish at 76 % of its capacity.
+     - high
+     - Keep the oldest-pair arbiter and charge the bus as one server: each
+       pipeline's virtual clock, fed with exact miss counts, passes time
+       ``t`` only after the clocks of older pairs in flight have passed it.
+     - The pipeline_aligned scene at full length through the RTL with no
+       drop and the virtual-finish assertion on, and its model run.
+     - open: the arbiter serves the oldest pair first; the virtual clocks
+       are not built
+   * - V2
+     - 2,048 one-line slivers, 128 starting on each of lines 0 to 15: while
+       geometry writes the next list the walker gets one list word in four
+       memory cycles, a 24-word record costs at least 69 render cycles, a
+       pair of 256 record loads takes 6.2 line periods, and lines 12 to 15
+       drop.
+     - high
+     - Pace geometry to one list access in eight memory cycles while the
+       walker needs the port, read records ahead along the bucket links of
+       this pair and the next, and charge loads at the paced rate.
+     - The slivers scene at full length with no drop, and max_list complete
+       within its frame with the completion line reported.
+     - open: the pacing and read-ahead are not built
+   * - V3
+     - Pair 0 carries 48 layers, so pairs 4 and 5 start late. With drops
+       decided at four tag stages, pair 5 can drop a span of line 10 before
+       pair 4 drops one of line 8 or 9, and the register reads 10 where the
+       model reads 8 or 9.
+     - medium
+     - Each pipeline reports its first drop as (pair, span, line), and the
+       register keeps the lowest in the frame.
+     - A directed script of this case that reads TIME_LINE against the
+       model.
+     - open: the release ledger decides drops in the walker in list order,
+       so the case cannot arise in the current RTL
+   * - V4
+     - The ledger charges a fixed miss round trip. If a placement needs one
+       more register slice each way between a pipeline and its lane, the
+       round trip grows by two render cycles, and either the frames of
+       overload scenes change or the bound falls short.
+     - medium
+     - Fix the slice count per direction in the specification and the model
+       at the largest that the floorplan needs, and close timing to it.
+     - The specification's latency table with the slice count, and the
+       virtual-finish assertion in every full-length run.
+     - open
 
 Shadow-polygon upgrade
 ----------------------
