@@ -9,7 +9,8 @@ UNITS_BASELINE := tests/cases/units/baseline.tsv
 # a tenth of growth
 unit-sizes:
 	@mkdir -p $(UNITS_DIR)
-	flow/stage.sh $(UNITS_DIR) $(RTL_FILES) flow/synth_units.tcl flow/ecp5_io_cells.v -- \
+	@echo "unit-sizes: synthesis with the hierarchy kept into $(UNITS_DIR)"
+	@flow/stage.sh $(UNITS_DIR) $(RTL_FILES) flow/synth_units.tcl flow/ecp5_io_cells.v -- \
 	  env RTL_FILES="$(RTL_FILES)" OUT=$(UNITS_DIR) yosys -q -l $(UNITS_DIR)/yosys.log -c flow/synth_units.tcl
 	python3 scripts/unit_sizes.py $(UNITS_DIR)/units.txt --table $(UNITS_DIR)/units.tsv --baseline $(UNITS_BASELINE)
 
