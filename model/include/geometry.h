@@ -48,6 +48,7 @@ struct MaterialState {
     uint32_t cull_back = 0;
     uint32_t cull_front = 0;
     uint32_t polygon_id = 0;
+    uint32_t shadow = 0;
 };
 
 // State set by VIEW, MATRIX, LIGHT, TEXTURE and MATERIAL
@@ -133,6 +134,7 @@ struct Record {
     int64_t dVdx = 0, dVdy = 0;
     uint32_t I_A = 0;
     int64_t dIdx = 0, dIdy = 0;
+    uint32_t shadow = 0;
 };
 
 BitVector pack_record(const Record &record);

@@ -10,7 +10,7 @@
 
 namespace pilcomayo {
 
-const int SPAN_BITS = 451;
+const int SPAN_BITS = 452;
 const int ACTIVE_LIMIT = 128;
 const int PANEL_WIDTH = 800;
 
@@ -35,6 +35,7 @@ struct Span {
     int64_t U_start = 0, dUdx = 0;
     int64_t V_start = 0, dVdx = 0;
     int64_t I_start = 0, dIdx = 0;
+    uint32_t shadow = 0;
 };
 
 BitVector pack_span(const Span &span);

@@ -82,6 +82,7 @@ void apply_state_record(ListState &state, const uint32_t *words)
         state.material.cull_back = (words[0] >> 4) & 1;
         state.material.cull_front = (words[0] >> 5) & 1;
         state.material.polygon_id = (words[0] >> 6) & 0x7FF;
+        state.material.shadow = (words[0] >> 17) & 1;
         break;
     default:
         break;
@@ -256,6 +257,7 @@ BitVector pack_record(const Record &r)
     w.add(8, r.I_A);
     w.add(44, r.dIdx);
     w.add(44, r.dIdy);
+    w.add(1, r.shadow);
     return bits;
 }
 
@@ -302,6 +304,7 @@ Record unpack_record(const BitVector &bits)
     r.I_A = static_cast<uint32_t>(rd.take(8));
     r.dIdx = rd.take_signed(44);
     r.dIdy = rd.take_signed(44);
+    r.shadow = static_cast<uint32_t>(rd.take(1));
     return r;
 }
 
@@ -408,6 +411,7 @@ SetupResult setup_triangle(const ScreenVertex in[3], const TextureState &texture
     record.toon = material.toon;
     record.fog = material.fog;
     record.edge_index = material.edge_index;
+    record.shadow = material.shadow;
     record.alpha_test = texture.alpha_test;
     record.format = texture.format;
     record.clamp_u = texture.clamp_u;

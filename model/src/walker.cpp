@@ -48,6 +48,9 @@ BitVector pack_span(const Span &s)
     w.add(44, s.dVdx);
     w.add(48, s.I_start);
     w.add(44, s.dIdx);
+
+    // Append the shadow flag, so every older field keeps its bit
+    w.add(1, s.shadow);
     return bits;
 }
 
@@ -79,6 +82,7 @@ Span unpack_span(const BitVector &bits)
     s.dVdx = r.take_signed(44);
     s.I_start = r.take_signed(48);
     s.dIdx = r.take_signed(44);
+    s.shadow = static_cast<uint32_t>(r.take(1));
     return s;
 }
 
@@ -105,6 +109,7 @@ bool make_span(const Record &record, int y, Span &span)
     span.toon = record.toon;
     span.fog = record.fog;
     span.edge_index = record.edge_index;
+    span.shadow = record.shadow;
     span.alpha_test = record.alpha_test;
     span.format = record.format;
     span.clamp_u = record.clamp_u;

@@ -290,10 +290,11 @@ void add_texture(std::vector<uint32_t> &list, int format, int clamp_u, int clamp
 }
 
 void add_material(std::vector<uint32_t> &list, int toon, int fog, int edge_index, int cull_back, int cull_front,
-                  int polygon_id)
+                  int polygon_id, int shadow)
 {
     list.push_back((0x06u << 24) | (toon & 1) | ((fog & 1) << 1) | ((edge_index & 3) << 2) | ((cull_back & 1) << 4) |
-                   ((cull_front & 1) << 5) | ((static_cast<uint32_t>(polygon_id) & 0x7FF) << 6));
+                   ((cull_front & 1) << 5) | ((static_cast<uint32_t>(polygon_id) & 0x7FF) << 6) |
+                   ((static_cast<uint32_t>(shadow) & 1) << 17));
 }
 
 void add_flat_view(std::vector<uint32_t> &list)

@@ -36,7 +36,7 @@ void add_matrix(std::vector<uint32_t> &list, const int m[3][3], const int32_t t[
 void add_texture(std::vector<uint32_t> &list, int format, int clamp_u, int clamp_v, int width_code, int height_code,
                  int bank, int alpha_test, uint32_t base);
 void add_material(std::vector<uint32_t> &list, int toon, int fog, int edge_index, int cull_back, int cull_front,
-                  int polygon_id = 0);
+                  int polygon_id = 0, int shadow = 0);
 
 // Screen placement: a view matrix that puts object (x, y) at subpixel (6400 + x - 1, 3840 - y + 1)
 void add_flat_view(std::vector<uint32_t> &list);

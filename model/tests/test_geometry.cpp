@@ -900,7 +900,7 @@ MTEST(group, list_builder_errors)
 MTEST(group, material_polygon_id)
 {
     // Three triangles under IDs 0 (the list default), 0x2AB and 0x7FF, the last MATERIAL
-    // with every bit above the ID set, which must be ignored
+    // with every bit above the shadow flag set, which must be ignored
     std::vector<uint32_t> list;
     add_flat_view(list);
     add_vertex(list, -800, 600, 0);
@@ -909,7 +909,7 @@ MTEST(group, material_polygon_id)
     add_triangle(list, 0, 1, 2);
     add_material(list, 1, 0, 2, 0, 0, 0x2AB);
     add_triangle(list, 0, 1, 2);
-    list.push_back((0x06u << 24) | 0x00FE0000u | (0x7FFu << 6) | 0x3u);
+    list.push_back((0x06u << 24) | 0x00FC0000u | (0x7FFu << 6) | 0x3u);
     add_triangle(list, 0, 1, 2);
 
     ref::List expected;

@@ -334,7 +334,7 @@ MTEST(group, span_packing)
         }
         model::BitVector bits = model::pack_span(to_model(span));
         std::string context = "span " + std::to_string(n);
-        CHECK_EQ_AT(bits.width(), 451, context);
+        CHECK_EQ_AT(bits.width(), 452, context);
         CHECK_EQ_AT(bits.hex(), ref::pack_span(span).hex(), context);
         compare_span(model::unpack_span(bits), span, context + " unpacked");
     }
