@@ -76,6 +76,8 @@ struct LinePixel {
     uint32_t id = 0;
 };
 
+const uint64_t STENCIL_BIT = uint64_t(1) << 28;
+
 uint64_t pack_pixel(const LinePixel &pixel);
 LinePixel unpack_pixel(uint64_t bits);
 
@@ -97,7 +99,8 @@ private:
 };
 
 // One fragment: texel, alpha test, depth test and line-buffer write
-// at x. Returns true when the pixel was written.
+// at x. Returns true when the fragment passed both tests, which for a
+// shadow span sets only the stencil bit of the stored pixel.
 bool shade_fragment(const Span &span, const PixelSample &sample, uint32_t x, const uint64_t *texture,
                     const uint16_t *palette, TexelCache *cache, uint64_t *line);
 

@@ -187,6 +187,12 @@ bool shade_fragment(const Span &span, const PixelSample &sample, uint32_t x, con
     if (sample.depth < stored_depth)
         return false;
 
+    // Mark the stored surface and leave the rest of the pixel alone
+    if (span.shadow) {
+        line[x] = stored | STENCIL_BIT;
+        return true;
+    }
+
     LinePixel pixel;
     pixel.color = texel & 0x7FFF;
     pixel.i = sample.i;
