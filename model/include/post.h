@@ -14,6 +14,7 @@ struct RenderState {
     uint32_t fog_control = 0;
     uint32_t fog_start = 0;
     uint32_t edge_control = 0;
+    uint32_t shadow_level = 0x101010;
     uint32_t edge_color[4] = {0, 0, 0, 0};
     uint32_t toon[32] = {};
     uint32_t fog_table[32] = {};

@@ -10,7 +10,7 @@ namespace pilcomayo {
 
 bool RenderState::valid(uint32_t a)
 {
-    return a <= 0x004 || (a >= 0x008 && a <= 0x00B) || (a >= 0x010 && a <= 0x04F) || (a >= 0x0F0 && a <= 0x1EF);
+    return a <= 0x005 || (a >= 0x008 && a <= 0x00B) || (a >= 0x010 && a <= 0x04F) || (a >= 0x0F0 && a <= 0x1EF);
 }
 
 void RenderState::write(uint32_t a, uint32_t data)
@@ -25,6 +25,8 @@ void RenderState::write(uint32_t a, uint32_t data)
         fog_start = data & 0xFFFFFF;
     else if (a == 0x004)
         edge_control = data & 3;
+    else if (a == 0x005)
+        shadow_level = data & 0x3F3F3F;
     else if (a >= 0x008 && a <= 0x00B)
         edge_color[a - 0x008] = data & 0xFFFFFF;
     else if (a >= 0x010 && a <= 0x02F)
@@ -47,6 +49,8 @@ uint32_t RenderState::read(uint32_t a) const
         return fog_start;
     if (a == 0x004)
         return edge_control;
+    if (a == 0x005)
+        return shadow_level;
     if (a >= 0x008 && a <= 0x00B)
         return edge_color[a - 0x008];
     if (a >= 0x010 && a <= 0x02F)
@@ -80,6 +84,13 @@ Color lit_color(const RenderState &state, uint64_t bits)
     out.c[0] = (expand5(p.color & 31) * (ie + 1)) >> 8;
     out.c[1] = (expand5((p.color >> 5) & 31) * (ie + 1)) >> 8;
     out.c[2] = (expand5((p.color >> 10) & 31) * (ie + 1)) >> 8;
+
+    // Shade a covered pixel under a shadow
+    if (p.stencil) {
+        Color level = split(state.shadow_level & 0x3F3F3F);
+        for (int k = 0; k < 3; ++k)
+            out.c[k] = (out.c[k] * std::min<uint32_t>(level.c[k], 32)) >> 5;
+    }
     return out;
 }
 
