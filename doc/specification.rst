@@ -1181,7 +1181,7 @@ Field                        Value
 With ``--dump DIR`` it also writes the intermediate results that unit
 testbenches compare against: ``vertices.hex`` (144-bit vertex vectors),
 ``records.hex`` (864-bit records with their bucket), ``spans.hex`` (the
-451-bit spans of every pair in emission order) and ``lines.hex`` (the 64-bit
+452-bit spans of every pair in emission order) and ``lines.hex`` (the 64-bit
 line buffer pixels of every line before post-processing).
 Resets
 ------

@@ -185,9 +185,8 @@ File               Fields per line
                    (36)
 ``records.hex``    list number (4), record index (4), bucket ``y_start``
                    (3), 864-bit record with its final link (216)
-``spans.hex``      capture (4), pair (2), ``span_kind`` (1), 451-bit
-                   ``span_data`` (113), in queue order with the pair end
-                   item last
+``spans.hex``      capture (4), pair (2), ``span_kind`` (1), 452-bit span
+                   vector (113), in queue order with the pair end item last
 ``lines.hex``      capture (4), line (3), x (3), 64-bit line-buffer pixel
                    before post-processing (16)
 ``texture.hex``    capture (4), word address (5), texture word (16), for
@@ -201,6 +200,14 @@ Vertices and records are written when the list completes or is abandoned.
 ``spans.hex`` holds the spans that the ledger keeps. With ``texture.hex``
 and ``state.hex`` a unit testbench can replay a captured frame from its
 spans or its line-buffer pixels alone.
+
+The span vector is the 451 bits of the span queue followed by the shadow
+flag at bit 451, and a record carries the flag at bit 802. Both bits were
+zero before shadow polygons existed and the line widths are unchanged, so
+a reader of the older layout sees every list without shadow polygons
+exactly as before. A pair end item has bit 451 clear. In ``lines.hex`` bit
+28 of a pixel is its stencil bit, and ``state.hex`` lists SHADOW_LEVEL at
+render state address 005.
 
 Library
 ~~~~~~~
@@ -229,6 +236,17 @@ Header          Stages
 ``engine.h``    ``parse_script``, ``walk_frame``, ``render_frame``,
                 ``Engine`` (host registers, lists, frames), ``run_model``
 ==============  ============================================================
+
+A test of the shadow rules can work on either side of the line buffer.
+``render_span`` draws into an 800-word line that you pass in, so after the
+spans of a line ``line[x]`` is the line-buffer word of pixel ``x``
+(``STENCIL_BIT`` is bit 28). ``post_line`` turns a line and the line below
+it into RGB with the ``RenderState`` you give it, whose ``shadow_level``
+holds SHADOW_LEVEL. ``render_frame`` keeps both results of a whole frame in
+``FrameImage::line_buffer`` and ``FrameImage::rgb``, and
+``Engine::read_register(0x0015)`` reads SHADOW_LEVEL as the host does. The
+shadow flag is the ``shadow`` field of ``MaterialState``, ``Record`` and
+``Span``.
 
 Link with ``-Imodel/include build/lib/libpilcomayo_model.a`` and build
 with ``-std=c++17``.
