@@ -184,14 +184,19 @@ bool shade_fragment(const Span &span, const PixelSample &sample, uint32_t x, con
 
     uint64_t stored = line[x];
     uint32_t stored_depth = static_cast<uint32_t>((stored >> 29) & 0xFFFFFF);
-    if (sample.depth < stored_depth)
-        return false;
 
-    // Mark the stored surface and leave the rest of the pixel alone
+    // Test a shadow with its depth offset, then mark the stored surface and
+    // leave the rest of the pixel alone
     if (span.shadow) {
+        uint32_t offset_depth = sample.depth + (sample.depth >> 8);
+        if (offset_depth < stored_depth)
+            return false;
         line[x] = stored | STENCIL_BIT;
         return true;
     }
+
+    if (sample.depth < stored_depth)
+        return false;
 
     LinePixel pixel;
     pixel.color = texel & 0x7FFF;
