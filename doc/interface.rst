@@ -255,8 +255,8 @@ the same word                         undefined
 Two pipelines requesting texel words  the oldest pair is served first
 Shadow polygon and an ordinary        list order decides: a shadow drawn
 polygon on one pixel                  after the surface shades it when it
-                                      passes the depth test (equal depth
-                                      passes), and an ordinary fragment
+                                      passes the depth test with its
+                                      offset, and an ordinary fragment
                                       that passes after the shadow clears
                                       the shade. The specification's
                                       shadow table lists every case
