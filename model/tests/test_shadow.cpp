@@ -444,18 +444,43 @@ MTEST(group, alpha_test_fail)
     expect_rgb(rgb, 250, half_rgb, "shadow texel with alpha 1");
 }
 
-MTEST(group, behind_stored_depth)
+MTEST(group, behind_by_more_than_offset)
 {
+    // A shadow passes when depth + (depth >> 8) >= the stored 5000: 4980 + 19 falls one short and
+    // 4981 + 19 reaches it
     Line line;
-    line.draw(surface(100, 300, 5000, 5));
-    line.draw(shadow(100, 200, 4999));
-    line.draw(shadow(200, 300, 5001));
-    line.expect(100, 200, surface_pixel(5000, 5).bits(), "shadow behind the surface");
-    line.expect(200, 300, surface_pixel(5000, 5, 1).bits(), "shadow in front of the surface");
+    line.draw(surface(100, 400, 5000, 5));
+    line.draw(shadow(100, 200, 4980));
+    line.draw(shadow(200, 300, 4981));
+    line.draw(shadow(300, 400, 5001));
+    line.expect(100, 200, surface_pixel(5000, 5).bits(), "shadow behind by more than its offset");
+    line.expect(200, 300, surface_pixel(5000, 5, 1).bits(), "shadow behind by exactly its offset");
+    line.expect(300, 400, surface_pixel(5000, 5, 1).bits(), "shadow in front of the surface");
 
     std::vector<uint32_t> rgb = line.post(level_state(half_level));
-    expect_rgb(rgb, 150, lit_rgb, "shadow behind the surface");
-    expect_rgb(rgb, 250, half_rgb, "shadow in front of the surface");
+    expect_rgb(rgb, 150, lit_rgb, "shadow behind by more than its offset");
+    expect_rgb(rgb, 250, half_rgb, "shadow behind by exactly its offset");
+    expect_rgb(rgb, 350, half_rgb, "shadow in front of the surface");
+}
+
+MTEST(group, offset_in_25_bits)
+{
+    // Compare near the top of the depth range, where the offset carries into bit 24: 0xFFFF00 +
+    // 0xFFFF is 0x100FEFF, which a 24-bit sum would wrap to 0xFEFF
+    Line line;
+    line.draw(surface(100, 300, 0xFFFFFF, 5));
+    line.draw(shadow(100, 200, 0xFFFFFF));
+    line.draw(shadow(200, 300, 0xFFFF00));
+    line.expect(100, 200, surface_pixel(0xFFFFFF, 5, 1).bits(), "shadow at the deepest surface's depth");
+    line.expect(200, 300, surface_pixel(0xFFFFFF, 5, 1).bits(), "shadow 255 behind the deepest surface");
+
+    // Check the far end, where the offset is 0 below depth 256: 255 + 0 stays below a stored 256
+    Line far;
+    far.draw(surface(100, 300, 256, 5));
+    far.draw(shadow(100, 200, 255));
+    far.draw(shadow(200, 300, 256));
+    far.expect(100, 200, surface_pixel(256, 5).bits(), "shadow 1 behind at depth 256");
+    far.expect(200, 300, surface_pixel(256, 5, 1).bits(), "shadow at depth 256");
 }
 
 // Dropped shadow spans
