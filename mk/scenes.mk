@@ -9,11 +9,14 @@ SCENE_SHORT       := --lines 48 --lines-total 93
 SCENE_COMMITTED   := $(wildcard tests/cases/scenes/short/*.hs)
 SCENE_BAD         := $(wildcard tests/cases/scenes/bad/*.hs)
 
-# LEDGER=revised runs the revised work ledger into run-revised and stats-revised.txt
+# LEDGER=revised runs the revised work ledger into run-revised and stats-revised.txt, and
+# reports under its own suite, because the listed misses belong to the release ledger
 LEDGER            ?= release
 SCENE_RUN         := $(if $(filter revised,$(LEDGER)),run-revised,run)
 SCENE_LEDGER      := $(if $(filter revised,$(LEDGER)),--ledger revised,)
 SCENE_TABLE       := $(if $(filter revised,$(LEDGER)),stats-revised.txt,stats.txt)
+SCENE_RESULTS     := $(if $(filter revised,$(LEDGER)),stats-revised_results.txt,stats_results.txt)
+SCENE_SUITE       := $(if $(filter revised,$(LEDGER)),scene-stats-revised,scene-stats)
 
 .PHONY: scenes scene-stats scene-stats-short scenes-selftest
 
@@ -50,8 +53,12 @@ endef
 scene-stats: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,full,)
-	python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/$(SCENE_RUN) --table $(SCENE_DIR)/$(SCENE_TABLE) \
-	  --command "make scene-stats$(if $(filter revised,$(LEDGER)), LEDGER=revised,)"
+	@status=0; python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/$(SCENE_RUN) --table $(SCENE_DIR)/$(SCENE_TABLE) \
+	  --results $(SCENE_DIR)/$(SCENE_RESULTS) \
+	  --command "make scene-stats$(if $(filter revised,$(LEDGER)), LEDGER=revised,)" || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "scene-stats: collection failed (exit $$status)"; exit 1; fi
+	@sed -i 's/^scene-stats:/$(SCENE_SUITE):/' $(SCENE_DIR)/$(SCENE_RESULTS)
+	python3 scripts/known_misses.py $(SCENE_DIR)/$(SCENE_RESULTS)
 
 scene-stats-short: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
