@@ -385,7 +385,9 @@ built, and their status says what covers them in the current tree.
      - The pipeline_aligned scene at full length through the RTL with no
        drop and the virtual-finish assertion on, and its model run.
      - open: the arbiter serves the oldest pair first; the virtual clocks
-       are not built
+       are not built. The revised ledger keeps this load whole in the model
+       (test revised_pipeline_aligned, 2,880 of 2,880 spans); the scene
+       does not exist yet
    * - V2
      - 2,048 one-line slivers, 128 starting on each of lines 0 to 15: while
        geometry writes the next list the walker gets one list word in four
@@ -398,7 +400,9 @@ built, and their status says what covers them in the current tree.
        this pair and the next, and charge loads at the paced rate.
      - The slivers scene at full length with no drop, and max_list complete
        within its frame with the completion line reported.
-     - open: the pacing and read-ahead are not built
+     - open: the pacing and read-ahead are not built; the revised ledger
+       charges loads at the paced rate and keeps ledger_short_spans whole in
+       the model
    * - V3
      - Pair 0 carries 48 layers, so pairs 4 and 5 start late. With drops
        decided at four tag stages, pair 5 can drop a span of line 10 before
@@ -410,7 +414,8 @@ built, and their status says what covers them in the current tree.
      - A directed script of this case that reads TIME_LINE against the
        model.
      - open: the release ledger decides drops in the walker in list order,
-       so the case cannot arise in the current RTL
+       so the case cannot arise in the current RTL; the revised ledger's
+       model keeps the lowest (pair, span) (test revised_first_line)
    * - V4
      - The ledger charges a fixed miss round trip. If a placement needs one
        more register slice each way between a pipeline and its lane, the
@@ -421,7 +426,8 @@ built, and their status says what covers them in the current tree.
        at the largest that the floorplan needs, and close timing to it.
      - The specification's latency table with the slice count, and the
        virtual-finish assertion in every full-length run.
-     - open
+     - partly: the chapter "Revised work ledger" fixes three slices each
+       way; the RTL has two, and the assertion is not built
 
 Shadow-polygon upgrade
 ----------------------
