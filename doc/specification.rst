@@ -506,7 +506,9 @@ the stored depth, computed in 25 bits. The offset moves the shadow toward the vi
 shadow drawn in the plane of its surface is interpolated from other
 vertices and does not reproduce the surface's depth. Small triangles drawn
 in the model in the plane of a floor lay up to 1.3 x 10^-3 of the depth
-below it (review table, case U2), and the offset allows 3.9 x 10^-3. The
+below it (review table, case U2), the decals of the shadow_coplanar scene
+up to 2.04 x 10^-3 on a floor and a slope, and the offset allows 3.9 x
+10^-3. The
 offset is fixed, because a shift chosen by the host would need a barrel
 shifter in every pipeline beyond the growth that the upgrade may take. When
 a shadow fragment passes both tests it sets only the stencil bit of the
