@@ -1113,6 +1113,8 @@ File                     Contents
                          per pair also ``W`` and ``I_j`` (``walker`` and
                          ``interference`` at the end of its line)
 ``cache.txt``            per frame and pipeline: fragments and words fetched
+``load.txt``             per frame and line: textured fragments offered to
+                         the ledger and kept by it
 ``host_errors.txt``      texture writes into live words
 ``summary.txt``          frames, swaps, overflows, fragments per word, and
                          the smallest ledger slack (below)

@@ -131,6 +131,10 @@ File                 Contents
                      the ``pair`` and ``span`` lines
 ``cache.txt``        per captured frame and pipeline: capture, render frame,
                      pipeline, textured fragments, words fetched
+``load.txt``         per captured frame and line: capture, render frame,
+                     line, textured fragments of every span that the
+                     walker emits (offered) and of the spans that the
+                     ledger keeps
 ``host_errors.txt``  per texture word written into a live area: script
                      line, word address, ``front``, ``waiting`` or both
 ``summary.txt``      totals, fragments per texel word, the render frame of

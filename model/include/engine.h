@@ -221,6 +221,7 @@ private:
     std::ofstream frames_file_;
     std::ofstream ledger_;
     std::ofstream cache_;
+    std::ofstream load_;
     std::ofstream host_errors_;
     std::ofstream dump_vertices_;
     std::ofstream dump_records_;

@@ -151,10 +151,12 @@ Engine::Engine(const Options &options) : options_(options), texture_(TEXTURE_WOR
         frames_file_.open(out / "frames.txt");
         ledger_.open(out / "ledger.txt");
         cache_.open(out / "cache.txt");
+        load_.open(out / "load.txt");
         host_errors_.open(out / "host_errors.txt");
-        if (!reads_ || !frames_file_ || !ledger_ || !cache_ || !host_errors_)
+        if (!reads_ || !frames_file_ || !ledger_ || !cache_ || !load_ || !host_errors_)
             output_error_ = true;
         cache_ << "# capture frame pipeline fragments words\n";
+        load_ << "# capture frame line offered kept\n";
         host_errors_ << "# script_line word list\n";
     }
     if (!options_.dump_dir.empty()) {
@@ -194,7 +196,7 @@ bool Engine::run(const std::vector<Command> &commands)
         if (!summary_file)
             output_error_ = true;
     }
-    for (std::ofstream *file : {&reads_, &frames_file_, &ledger_, &cache_, &host_errors_, &dump_vertices_,
+    for (std::ofstream *file : {&reads_, &frames_file_, &ledger_, &cache_, &load_, &host_errors_, &dump_vertices_,
                                 &dump_records_, &dump_spans_, &dump_lines_, &dump_texture_, &dump_state_}) {
         if (file->is_open()) {
             file->flush();
@@ -868,6 +870,22 @@ void Engine::capture_job(Job &job)
                     min_slack_frame_ = job.frame;
                 }
             }
+
+    // Textured fragments per line, before and after the ledger's drops
+    if (load_.is_open()) {
+        std::vector<int64_t> offered(options_.lines, 0);
+        std::vector<int64_t> kept(options_.lines, 0);
+        for (size_t j = 0; j < charged.size(); ++j) {
+            for (const Span &span : charged[j])
+                if (span.format != 0 && span.y < offered.size())
+                    offered[span.y] += static_cast<int64_t>(span.x_end) - span.x_first;
+            for (const Span &span : spans[j])
+                if (span.format != 0 && span.y < kept.size())
+                    kept[span.y] += static_cast<int64_t>(span.x_end) - span.x_first;
+        }
+        for (int y = 0; y < options_.lines; ++y)
+            load_ << name << ' ' << job.frame << ' ' << y << ' ' << offered[y] << ' ' << kept[y] << "\n";
+    }
 
     // Cache statistics
     for (int k = 0; k < 4; ++k) {
