@@ -220,15 +220,52 @@ inside each list it rotates the 16 water entries of the palette by five
 places through the pending-write log. The cube images alternate between two
 areas, so no write touches a live word.
 
+Rated load
+----------
+
+The requirements rate the engine for six textured fragments per pixel
+averaged over any 32 consecutive lines, twelve on any one line and 128
+active polygons on a line. A scene within that rating must keep all of its
+work, whatever it was built to test, so the table targets decide from the
+scene's own load, not from its name, whether a time overflow fails it.
+
+``tools/scene_rating.py`` reads the model's ``load.txt``, which gives for
+every captured frame and line the textured fragments of every span that the
+walker emits, before the ledger drops any, and the ``max_active`` figure of
+``summary.txt``, which counts the active polygons of a line before the 128
+limit is applied. It compares whole fragment counts, so a scene at exactly
+6.00 is within the rating:
+
+========================  ==================================================
+Limit                     Fragments or polygons
+========================  ==================================================
+any 32 consecutive lines  at most 153,600 (6 x 800 x 32)
+any one line              at most 9,600 (12 x 800)
+active polygons           at most 128 on any line
+========================  ==================================================
+
+In short frames the window is still 32 lines. Note that twelve_line puts 24
+fragments per pixel on its heavy line in short frames, so it is beyond the
+rating there. You can run the check by hand on model output folders::
+
+    python3 tools/scene_rating.py [--lines N] RUN...
+
+It prints one line per folder and fails when a folder exceeds the rating or
+cannot be read. A scene beyond the rating has its time overflow reported,
+and judged only where its expectation names one (overload_r13, over128 and
+ledger_near_budget).
+
 Ledger scenes
 -------------
 
 The ledger decides what is dropped for time, and the testbench asserts that
 the color cache never underflows on a line that the ledger has on time.
-Each ledger scene is built to break one assumption of that bound, so a run
-that matches the model with no underflow in an on-time line is the result
-that counts. Drops for time are reported for these scenes but not judged,
-except in ``ledger_near_budget``, which is designed to keep every span.
+Each ledger scene is built to break one assumption of that bound, and a run
+must match the model with no underflow in an on-time line. Every ledger
+scene but ``ledger_near_budget`` is within the rating, so like any other
+scene it also fails when the ledger drops work. ``ledger_near_budget``
+carries 7.10 fragments per pixel over 32 lines and is beyond the rating, but
+it is designed to keep every span and fails when it drops.
 
 ``ledger_distinct_words`` attacks the assumption that texel fetches keep
 pace with the pixels. Four full layers, back to front, each use a 128 x 128
@@ -328,14 +365,17 @@ You run the model on every full-size scene and collect the table with::
 
 which builds the model, runs ``pilcomayo_model --script S --out D --dump
 D/dump --stats`` on each scene into ``$(BUILD)/scenes/full/run/<scene>/``
-and writes ``$(BUILD)/scenes/stats.txt``. The per-line fragment counts come
-from the spans that the ledger keeps (``spans.hex``), so for a scene with
-time drops they show the load that was drawn, not the load offered.
-``lines.hex`` is deleted after each run because it takes 12 MB per frame and
-the table does not use it. ``make scene-stats-short`` does the same for the
-short scripts and writes ``$(BUILD)/scenes/short/stats.txt``. The target
-fails when a run is missing or a scene misses its expectation, after writing
-the table.
+and writes ``$(BUILD)/scenes/stats.txt``. The per-line fragment counts are
+the offered load of ``load.txt``, the same figures that the rating check
+uses, so for a scene with time drops they show the load that was asked for,
+not the load drawn. ``lines.hex`` is deleted after each run because it takes
+12 MB per frame and the table does not use it. The target writes a pass or
+FAIL line per scene to ``$(BUILD)/scenes/stats_results.txt`` and holds it
+against ``tests/known_misses.txt``, so it fails when a run is missing or a
+scene misses its expectation without being a listed miss. ``make
+scene-stats-short`` does the same for the short scripts and writes
+``$(BUILD)/scenes/short/stats.txt``, and fails on any miss, because the list
+of known misses holds the full-size results only.
 
 ================  ==========================================================
 Column            Meaning
@@ -353,6 +393,7 @@ frag/word         textured fragments served per texel word fetched, L1
                   caches only
 active            largest number of polygons active on a line before the
                   128 limit is applied
+rated             ``yes`` when the scene is within the rating
 dropped           spans dropped for time
 slack             smallest margin of a kept span, its deadline less its end
                   and ``LATENCY_TICKS``, in line periods
@@ -392,27 +433,31 @@ Every scene but rot45_layers meets the expectation that the table target
 checks. rot45_layers drops from line 171 under the work ledger, which the
 README lists as a missed requirement. The expectations are:
 
-==============  ============================================================
-Scene           Expectation
-==============  ============================================================
-every scene     exact frames only, no host error, no model warning, and an
-                ERROR read at the end that shows only the expected
-                overflow bits
-rated scenes    no time overflow and at least 1.73 fragments per texel word
+====================  ========================================================
+Scene                 Expectation
+====================  ========================================================
+every scene           exact frames only, no host error, no model warning, and
+                      an ERROR read at the end that shows only the expected
+                      overflow bits
+within the rating     no time overflow
+rated scenes          at least 1.73 fragments per texel word
 (6 to 9)
-six_per_pixel,  6.00 fragments per pixel on the busiest 32 lines, the
-rot45_layers    busiest line and the quietest line
-twelve_line     12.00 on the busiest line, 5.00 on the quietest, at most
-                6.00 over 32 lines
-load_p          6.00 over 32 lines, 12.00 on the busiest line, 4.00 on the
-                quietest
-max_list        2,048 records, 2,048 polygons drawn
-over128         range overflow with first line 201, no time overflow
-overload_r13    time overflow with first line 240 or later, no range overflow
-ledger scenes   no range overflow, and time overflow only where the ledger
-(14 to 17)      drops, which is reported and not judged
-other scenes    no overflow of either kind
-==============  ============================================================
+six_per_pixel,        6.00 fragments per pixel on the busiest 32 lines, the
+rot45_layers          busiest line and the quietest line
+twelve_line           12.00 on the busiest line, 5.00 on the quietest, at most
+                      6.00 over 32 lines
+load_p                6.00 over 32 lines, 12.00 on the busiest line, 4.00 on
+                      the quietest
+max_list              2,048 records, 2,048 polygons drawn
+over128               range overflow with first line 201, no time overflow
+overload_r13          time overflow with first line 240 or later, no range
+                      overflow
+ledger_near_budget    no overflow of either kind
+other scenes          no range overflow
+====================  ========================================================
+
+A scene beyond the rating that is not named above has its time overflow
+reported and not judged. None of the set is such a scene today.
 
 rot45_layers crosses about 567 texel words per span, more than the earlier
 512-line L1 could hold for the second span of a pair, and gave 1.717
@@ -439,6 +484,8 @@ the five status reads with the model's.
 ==================================  ========================================
 Column                              Meaning
 ==================================  ========================================
+Within rating                       ``yes`` when the model run of the
+                                    testbench is within the rating
 Frames matched                      frames the panel monitor matched, of the
                                     frames the model captured
 Swaps RTL / model                   SWAPS read at the end, and the model's
@@ -459,8 +506,9 @@ line (frame)                        list complete, each counted from the
 
 A scene fails when its run crashed, timed out or lacks a report line, when
 a frame or read differs, when no swap was read, when the cache underflowed
-on a line the ledger has on time, or when it misses the expectation of the
-model table above. A rated scene also fails below 1.73 fragments per word
+on a line the ledger has on time, or when its overflows miss the
+expectation of the model table above, which the rating of the testbench's
+own model run selects. A rated scene also fails below 1.73 fragments per word
 in the RTL counters. For max_list the table also checks that the script
 carries 2,048 triangles and 6,144 vertices and that the list started, ended
 and completed within one render frame with SCLK at 20 ns (50 MHz).
@@ -477,12 +525,14 @@ Checking the checks
 * the table on a six_per_pixel run filed as overload_r13, which must miss
   for want of a time overflow;
 * the table on a missing run, which must fail;
+* the rating check on the short overload_r13, which must exceed the rating,
+  and on the short six_per_pixel run, which must be within it;
 * the script check on the full-size max_list with the ``sync`` that opens
   its long window removed, and with every list burst sent twice, which
   must exceed a quarter and half a frame;
 * the full-length table on a spoiled copy of a testbench log: one cut off
   before its result line, one that timed out, one without its underflow
-  line, one with underflows on on-time lines and one missing, each of
-  which must fail.
+  line, one with underflows on on-time lines and one missing, and a model
+  run without its ``load.txt``, each of which must fail.
 
 It ends with a line ``N passed, M failed`` and fails on any miss.

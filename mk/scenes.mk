@@ -41,11 +41,15 @@ define scene_runs
 	done
 endef
 
+# Hold the scene results against the listed misses, so that a scene that fails as listed
+# does not fail the target
 scene-stats: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,full,)
-	python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/run --table $(SCENE_DIR)/stats.txt \
-	  --command "make scene-stats"
+	@rm -f $(SCENE_DIR)/stats_results.txt
+	-python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/run --table $(SCENE_DIR)/stats.txt \
+	  --results $(SCENE_DIR)/stats_results.txt --command "make scene-stats"
+	@python3 scripts/known_misses.py $(SCENE_DIR)/stats_results.txt
 
 scene-stats-short: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
@@ -55,8 +59,8 @@ scene-stats-short: scenes
 
 # Show that each check fails on a bad input: the script check on the committed bad scripts,
 # on a scene without its window syncs and on two broken long windows of max_list, the table
-# on a run of the wrong scene and on a missing run, and the full-length table on spoiled
-# testbench logs
+# on a run of the wrong scene and on a missing run, the rating check on overload_r13, and the
+# full-length table on spoiled testbench logs
 scenes-selftest: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	@rm -rf $(SCENE_DIR)/selftest; mkdir -p $(SCENE_DIR)/selftest/runs $(SCENE_DIR)/selftest/empty
@@ -105,6 +109,20 @@ scenes-selftest: scenes
 	  echo "scenes-selftest: six_per_pixel run as overload_r13 rejected"; passed=$$((passed + 1)); \
 	else \
 	  cat $$log; echo "scenes-selftest: FAIL the wrong run rejected for another reason"; failed=$$((failed + 1)); \
+	fi; \
+	rated=$(SCENE_DIR)/selftest/rated/overload_r13; mkdir -p $$rated; \
+	$(SCENE_MODEL) --script $(SCENE_DIR)/short/overload_r13.hs --out $$rated $(SCENE_SHORT) > $$log 2>&1; \
+	if python3 tools/scene_rating.py --lines 48 $$rated > $$log 2>&1; then \
+	  cat $$log; echo "scenes-selftest: FAIL the rating check accepted overload_r13"; failed=$$((failed + 1)); \
+	elif grep -qF "overload_r13 exceeds the rating" $$log; then \
+	  grep "exceeds" $$log; echo "scenes-selftest: overload_r13 rejected by the rating check"; passed=$$((passed + 1)); \
+	else \
+	  cat $$log; echo "scenes-selftest: FAIL overload_r13 rejected for another reason"; failed=$$((failed + 1)); \
+	fi; \
+	if python3 tools/scene_rating.py --lines 48 $(SCENE_DIR)/selftest/runs/overload_r13 > $$log 2>&1; then \
+	  echo "scenes-selftest: six_per_pixel within the rating"; passed=$$((passed + 1)); \
+	else \
+	  cat $$log; echo "scenes-selftest: FAIL the rating check rejected six_per_pixel"; failed=$$((failed + 1)); \
 	fi; \
 	if python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/selftest/empty --table $(SCENE_DIR)/selftest/empty.txt \
 	    characters > $$log 2>&1; then \

@@ -10,6 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tools"))
 import scenegen  # noqa: E402
+import scene_rating  # noqa: E402
 
 LINE_TICKS = scenegen.LINE_TICKS
 LATENCY_TICKS = scenegen.LATENCY_TICKS
@@ -17,7 +18,6 @@ SCLK_NS_LIMIT = 20.0
 MAX_LIST_SCENE = "max_list"
 
 RATED = scenegen.RATED
-LEDGER = scenegen.LEDGER_SCENES
 
 FRAMES = re.compile(r"tb: frames (\d+) matched, (\d+) differ, (\d+) not finished, (\d+) undefined$")
 UNDERFLOWS = re.compile(r"tb: (\d+) color cache underflows, (\d+) of them in lines the ledger has on time$")
@@ -136,8 +136,9 @@ class SceneRun:
         return min(lines) if lines else None
 
 
-def judge(run, lines):
+def judge(run, lines, rating):
     misses = run.misses
+    misses.extend("rating: " + problem for problem in rating.problems)
     captured = int(run.model.get("captured_frames", "0") or 0)
     if captured < 2:
         misses.append("the model captures %d frames, fewer than 2" % captured)
@@ -163,11 +164,11 @@ def judge(run, lines):
     # Expected overflow of each scene
     time_line = run.overflow("time")
     range_line = run.overflow("range")
-    if run.name == "overload_r13":
-        if time_line is None or time_line < lines // 2:
-            misses.append("time overflow at %s, expected from line %d" % (time_line, lines // 2))
-    elif (run.name not in LEDGER or run.name == "ledger_near_budget") and time_line is not None:
+    expect = scenegen.expectations(run.name, lines, rating.within)
+    if expect["time"] is None and time_line is not None:
         misses.append("time overflow from line %d" % time_line)
+    elif expect["time"] not in (None, "any") and (time_line is None or time_line < expect["time"][1]):
+        misses.append("time overflow at %s, expected from line %d" % (time_line, expect["time"][1]))
     if run.name == "over128":
         expected = scenegen.over128_lines(lines)[2]
         if range_line != expected:
@@ -223,7 +224,9 @@ def collect(runs, scripts, names, lines, table_path, results_path, command):
     for name in names:
         print("scene-table: reading %s" % name)
         run = SceneRun(name, os.path.join(runs, "%s-verilator-%d" % (name, lines)))
-        time_line, range_line = judge(run, lines)
+        rating = scene_rating.Rating(os.path.join(run.folder, "expect"), lines)
+        print("scene-table: %s %s" % (name, rating.describe()))
+        time_line, range_line = judge(run, lines, rating)
         for item in run.lists:
             if not all(0.0 <= item[key] < lines + 45 for key in ("start_line", "end_line", "complete_line")):
                 run.misses.append("list %d is timed beyond the length of a frame" % item["number"])
@@ -236,7 +239,8 @@ def collect(runs, scripts, names, lines, table_path, results_path, command):
         swaps = "?" if run.swaps is None else "%d / %s" % (int(run.swaps[0], 16), run.model.get("swaps", "?"))
         slack = "?" if run.slack is None else "%.3f" % (run.slack / float(LINE_TICKS))
         verdict = "pass" if not run.misses else "FAIL"
-        rows.append([name, "%s of %s" % (matched, captured), swaps, underflows, rtl_ratio,
+        rated = "?" if rating.problems else "yes" if rating.within else "no"
+        rows.append([name, rated, "%s of %s" % (matched, captured), swaps, underflows, rtl_ratio,
                      run.model.get("fragments_per_word", "?"),
                      "none" if time_line is None else "line %d" % time_line,
                      "none" if range_line is None else "line %d" % range_line,
@@ -244,7 +248,7 @@ def collect(runs, scripts, names, lines, table_path, results_path, command):
         verdicts.append((name, list(run.misses)))
         print("scene-table: %s %s" % (name, verdict if not run.misses else "FAIL: " + "; ".join(run.misses)))
 
-    header = ["Scene", "Frames matched", "Swaps RTL / model", "Underflows (on time)", "RTL frag/word",
+    header = ["Scene", "Within rating", "Frames matched", "Swaps RTL / model", "Underflows (on time)", "RTL frag/word",
               "Model frag/word", "Time overflow", "Range overflow", "Slack (T)", "Last list: start / end / "
               "complete, line (frame)", "Result"]
     text = ["Full-length frames, %d lines, from ``%s``" % (lines, command), ""]
@@ -297,7 +301,8 @@ def selftest(model, folder):
              ("no_underflow_line", lambda text: [t for t in text if "underflows" not in t], "no underflow"),
              ("underflow", lambda text: [t.replace("tb: 0 color cache underflows, 0", "tb: 3 color cache "
                                                    "underflows, 2") for t in text], "on time"),
-             ("no_log", "remove", "cannot read")]
+             ("no_log", "remove", "cannot read"),
+             ("no_load", "remove_load", "cannot read the per-line load")]
     failed = 0
     for case, change, expected in cases:
         runs = os.path.join(folder, case)
@@ -308,6 +313,9 @@ def selftest(model, folder):
         if change == "remove":
             os.remove(os.path.join(run_folder, "sim.log"))
             text = None
+        elif change == "remove_load":
+            os.remove(os.path.join(run_folder, "expect", "load.txt"))
+            text = list(log)
         elif change is None:
             text = list(log)
         else:

@@ -8,6 +8,8 @@ import os
 import subprocess
 import sys
 
+import scene_rating
+
 FOCAL = 400
 WIDTH = 800
 TEXTURE_WORDS = 1 << 19
@@ -2301,11 +2303,7 @@ class RunResult:
             if tokens[2] != "0":
                 continue
             capture = int(tokens[0], 16)
-            span = decode_span(tokens[3])
-            entry = self.per_capture.setdefault(capture, {"fragments": {}, "ids": set()})
-            entry["ids"].add(span["id"])
-            if span["format"]:
-                entry["fragments"][span["y"]] = entry["fragments"].get(span["y"], 0) + span["x_end"] - span["x_first"]
+            self.per_capture.setdefault(capture, set()).add(decode_span(tokens[3])["id"])
 
     def status(self, folder):
         reads = self.lines_of(os.path.join(folder, "reads.txt"))
@@ -2318,8 +2316,8 @@ class RunResult:
             self.problems.append("a status read is not exact: %s" % " ".join(reads[-5:]))
             return None
 
-    def metrics(self, lines):
-        best = {"busiest32": 0.0, "busiest_line": 0.0, "line": 0, "least_line": None, "drawn": 0, "records": 0}
+    def metrics(self):
+        best = {"drawn": 0, "records": 0}
         time_lines = []
         range_lines = []
         for capture, frame, exact in self.captures:
@@ -2334,20 +2332,7 @@ class RunResult:
             if ledger.get("range_overflow"):
                 range_lines.append(ledger["range_line"])
             best["records"] = max(best["records"], self.records.get(ledger.get("list", -1), 0))
-            entry = self.per_capture.get(capture, {"fragments": {}, "ids": set()})
-            per_line = [entry["fragments"].get(y, 0) for y in range(lines)]
-            window = min(32, lines)
-            for y0 in range(lines - window + 1):
-                best["busiest32"] = max(best["busiest32"], sum(per_line[y0:y0 + window]) / float(window * WIDTH))
-            least = min(per_line) / float(WIDTH)
-            best["least_line"] = least if best["least_line"] is None else min(best["least_line"], least)
-            for y, count in enumerate(per_line):
-                if count / float(WIDTH) > best["busiest_line"]:
-                    best["busiest_line"] = count / float(WIDTH)
-                    best["line"] = y
-            best["drawn"] = max(best["drawn"], len(entry["ids"]))
-        if best["least_line"] is None:
-            best["least_line"] = 0.0
+            best["drawn"] = max(best["drawn"], len(self.per_capture.get(capture, ())))
         best["time_line"] = min(time_lines) if time_lines else None
         best["range_line"] = min(range_lines) if range_lines else None
         return best
@@ -2358,13 +2343,13 @@ LINE_TICKS = 142560
 LATENCY_TICKS = 5000
 
 RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p")
-LEDGER_SCENES = ("ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
-                 "ledger_near_budget")
 FRAGMENTS_PER_WORD = 1.73
 
 
-def expectations(name, lines):
-    expect = {"time": None, "range": None}
+# A scene within the rating must keep all of its work. Beyond it, a time overflow is judged only
+# where the scene names one.
+def expectations(name, lines, within=True):
+    expect = {"time": None if within else "any", "range": None}
     if name in RATED:
         expect["fragments_per_word"] = FRAGMENTS_PER_WORD
     if name in ("six_per_pixel", "rot45_layers"):
@@ -2386,18 +2371,18 @@ def expectations(name, lines):
         expect["range"] = over128_lines(lines)[2]
     elif name == "overload_r13":
         expect["time"] = ("from", lines // 2)
-    elif name in LEDGER_SCENES and name != "ledger_near_budget":
-        expect["time"] = "any"
+    elif name in ("over128", "ledger_near_budget"):
+        expect["time"] = None
     return expect
 
 
-def judge(name, result, metrics, lines):
-    misses = list(result.problems)
+def judge(name, result, metrics, lines, rating):
+    misses = list(result.problems) + ["rating: " + problem for problem in rating.problems]
     summary = result.summary
     for key in ("host_errors", "warnings", "undefined_frames"):
         if summary.get(key, "0") != "0":
             misses.append("%s is %s" % (key, summary.get(key)))
-    expect = expectations(name, lines)
+    expect = expectations(name, lines, rating.within)
     if result.reads is not None:
         error = result.reads[0]
         wanted = (0x10 if expect["range"] is not None else 0) | (0x20 if expect["time"] is not None else 0)
@@ -2425,40 +2410,49 @@ def judge(name, result, metrics, lines):
         if ratio < expect["fragments_per_word"]:
             misses.append("%s fragments per word, below %.2f" % (summary.get("fragments_per_word"),
                                                                  expect["fragments_per_word"]))
+    offered = {"busiest32": rating.busiest32, "busiest_line": rating.busiest_line,
+               "least_line": rating.quietest_line}
     for key in ("busiest32", "busiest_line", "least_line"):
-        if key in expect:
+        if key in expect and offered[key] is not None:
             low, high = expect[key]
-            if not low - 0.005 <= metrics[key] <= high + 0.005:
-                misses.append("%s is %.3f, outside %.2f to %.2f" % (key, metrics[key], low, high))
+            if not low - 0.005 <= offered[key] <= high + 0.005:
+                misses.append("%s is %.3f, outside %.2f to %.2f" % (key, offered[key], low, high))
     for key in ("records", "drawn"):
         if key in expect and metrics[key] != expect[key]:
             misses.append("%s is %d, expected %d" % (key, metrics[key], expect[key]))
+    if "active" in expect and rating.active != expect["active"]:
+        misses.append("%s polygons active at most, expected %d" % (rating.active, expect["active"]))
     return misses
 
 
-def collect(runs, names, out_path, lines, command):
+def collect(runs, names, out_path, lines, command, results_path=None):
     rows = []
     verdicts = []
     for name in names:
-        result = RunResult(name, os.path.join(runs, name))
-        metrics = result.metrics(lines)
-        misses = judge(name, result, metrics, lines)
+        folder = os.path.join(runs, name)
+        result = RunResult(name, folder)
+        metrics = result.metrics()
+        rating = scene_rating.Rating(folder, lines)
+        misses = judge(name, result, metrics, lines, rating)
         verdicts.append((name, misses))
         summary = result.summary
+        rated = rating.quietest_line is not None
         rows.append([name, summary.get("captured_frames", "?"), str(metrics["records"]), str(metrics["drawn"]),
-                     "%.2f" % metrics["busiest32"], "%.2f (%d)" % (metrics["busiest_line"], metrics["line"]),
-                     "%.2f" % metrics["least_line"],
+                     "%.2f" % rating.busiest32 if rated else "?",
+                     "%.2f (%d)" % (rating.busiest_line, rating.line) if rated else "?",
+                     "%.2f" % rating.quietest_line if rated else "?",
                      summary.get("fragments_per_word", "?"), summary.get("max_active", "?"),
+                     "yes" if rating.within else "no" if rated else "?",
                      summary.get("spans_dropped_for_time", "?"),
                      "-" if result.slack is None else "%.2f" % (result.slack / float(LINE_TICKS)),
                      "none" if metrics["time_line"] is None else "line %d" % metrics["time_line"],
                      "none" if metrics["range_line"] is None else "line %d" % metrics["range_line"],
                      "ok" if not misses else "MISS"])
         print("scene-stats: %s %s" % (name, "ok" if not misses else "MISS: " + "; ".join(misses)))
+        print("scene-stats: %s %s" % (name, rating.describe()))
 
     header = ["scene", "frames", "records", "drawn", "frag/px 32", "frag/px line (y)", "frag/px min", "frag/word",
-              "active",
-              "dropped", "slack", "time overflow", "range overflow", "check"]
+              "active", "rated", "dropped", "slack", "time overflow", "range overflow", "check"]
     widths = [max(len(row[k]) for row in rows + [header]) for k in range(len(header))]
     text = ["Scene set, bit-exact model, %d visible lines" % lines, "run: %s" % command, ""]
     text.append("  ".join(cell.ljust(widths[k]) for k, cell in enumerate(header)).rstrip())
@@ -2476,6 +2470,10 @@ def collect(runs, names, out_path, lines, command):
         os.makedirs(folder, exist_ok=True)
     with open(out_path, "w") as handle:
         handle.write("\n".join(text) + "\n")
+    if results_path:
+        with open(results_path, "w") as handle:
+            for name, misses in verdicts:
+                handle.write("scene-stats: %s %s\n" % ("pass" if not misses else "FAIL", name))
     print("scene-stats: %d passed, %d failed, table in %s" % (len(verdicts) - failed, failed, out_path))
     return 1 if failed else 0
 
@@ -2528,6 +2526,7 @@ def main():
     parser.add_argument("--check", action="store_true", help="check the named script files")
     parser.add_argument("--collect", metavar="RUNS", help="tabulate model runs found in RUNS/<scene>")
     parser.add_argument("--table", metavar="FILE", help="table written by --collect")
+    parser.add_argument("--results", metavar="FILE", help="pass and FAIL lines written by --collect")
     parser.add_argument("--command", default="make scene-stats", help="run named in the table")
     parser.add_argument("--list", action="store_true", help="print the scene names")
     parser.add_argument("--tune", metavar="MODEL", help="search the ledger_near_budget load with MODEL")
@@ -2567,7 +2566,7 @@ def main():
     if args.collect:
         if not args.table:
             parser.error("--collect needs --table")
-        return collect(args.collect, names, args.table, args.lines, args.command)
+        return collect(args.collect, names, args.table, args.lines, args.command, args.results)
 
     os.makedirs(args.out_dir, exist_ok=True)
     for name in names:
