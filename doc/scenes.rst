@@ -123,9 +123,9 @@ Scenes
 
 Every scene lights its objects with LIGHT, sets VIEW to a focal length of
 400, and winds front faces clockwise on the screen. Objects use
-back-face culling where they are closed. The stress scenes (6 to 11) are
-built from camera-facing quads whose edges are placed on exact pixel
-boundaries, so their per-line loads are exact.
+back-face culling where they are closed. The stress scenes (6 to 11, 20 and
+21) are built from camera-facing quads and triangles whose edges are placed
+on exact pixel boundaries, so their per-line loads are exact.
 
 ==  =====================  ===================================  =========================================
 No  Scene                  Stands for                           Stresses
@@ -168,45 +168,62 @@ No  Scene                  Stands for                           Stresses
                            ledger's limit
 19  closed_mesh            a torus and a cube, each with one    edge marking by polygon ID
                            polygon ID
+20  pipeline_aligned       a parallax backdrop whose extra      rated load with every heavy pair on
+                           layers fall on lines 8m and 8m + 1   pipeline 0, which then needs more than
+                                                                its quarter of the texel bus
+21  slivers                a shower of 2,048 thin sparks        record loading with 128 new polygons on
+                           across the top of the screen         each of 16 lines in a row
 ==  =====================  ===================================  =========================================
 
 The scenes are designed to the loads below. Fragments are textured
 fragments per pixel of a line.
 
-==============  ============================================================
-Scene           Designed load
-==============  ============================================================
-six_per_pixel   six layers at view depths 7,680 down to 6,720, every one
-                covering all 800 pixels of every line, so 6.00 fragments per
-                pixel on every line. Each layer has its own 1,024 x 64 16-bit
-                texture (1,024 x 16 in short frames) at 1.0, 0.95, 1.05,
-                1.1, 0.9 and 1.0 texels per pixel. The farthest layer is
-                opaque and the others have alpha holes.
-rot45_layers    the layers of six_per_pixel with the texture coordinates
-                turned 45 degrees, 6.00 fragments per pixel on every line
-twelve_line     five full layers, a sixth that leaves lines 234 to 239 and
-                241 to 246 open, and six one-line strips on line 240. Line
-                240 carries 12, the twelve open lines 5 and every other line
-                6, so every 32-line window averages at most 6.00. In short
-                frames the heavy line is 24.
-load_p          four full layers and eight layers of one-line strips on every
-                line ``4m``, so lines ``4m`` carry 12 and the others 4
-                (1,928 triangles)
-max_list        2,048 triangles, each with its own three vertices (6,144),
-                in bands of 15 lines with 64 triangles each (bands of 2 lines
-                with 85 or 86 in short frames), all stored and drawn
-over128         polygon 0 is listed first and covers lines 201 to 259. 128
-                grass blades cover lines 40 to 439 and 24 more blades start
-                at line 300. At line 201 polygon 0 evicts blade 128, which
-                keeps its span on line 200. At line 300 the later blades
-                exceed the limit and all but one are refused. The
-                range-first-line is 201 (21 in short frames).
-overload_r13    lines 0 to 239 hold one 270-pixel quad, 0.1 line period of
-                pipeline time. Lines 240 to 479 hold 40 full-width layers,
-                about 2.8 line periods of pipeline time per line. The ledger
-                must drop with the time-overflow bit, and no line before 240
-                may be dropped.
-==============  ============================================================
+================  ============================================================
+Scene             Designed load
+================  ============================================================
+six_per_pixel     six layers at view depths 7,680 down to 6,720, every one
+                  covering all 800 pixels of every line, so 6.00 fragments per
+                  pixel on every line. Each layer has its own 1,024 x 64 16-bit
+                  texture (1,024 x 16 in short frames) at 1.0, 0.95, 1.05,
+                  1.1, 0.9 and 1.0 texels per pixel. The farthest layer is
+                  opaque and the others have alpha holes.
+rot45_layers      the layers of six_per_pixel with the texture coordinates
+                  turned 45 degrees, 6.00 fragments per pixel on every line
+twelve_line       five full layers, a sixth that leaves lines 234 to 239 and
+                  241 to 246 open, and six one-line strips on line 240. Line
+                  240 carries 12, the twelve open lines 5 and every other line
+                  6, so every 32-line window averages at most 6.00. In short
+                  frames the heavy line is 24.
+load_p            four full layers and eight layers of one-line strips on every
+                  line ``4m``, so lines ``4m`` carry 12 and the others 4
+                  (1,928 triangles)
+pipeline_aligned  four full layers on every line and eight layers of two-line
+                  strips on lines ``8m`` and ``8m + 1``, so those lines carry
+                  12 and the others 4, and every 32 consecutive lines average
+                  exactly 6.00. The layers use the textures, scales and
+                  offsets of six_per_pixel. Lines are dealt to pipeline
+                  ``(y / 2) mod 4``, so every heavy pair falls on pipeline 0.
+slivers           2,048 one-line triangles, each with its own three vertices
+                  (6,144), 128 starting on each of lines 0 to 15 in a row of
+                  six pixels each (768 fragments, 0.96 per pixel). Each
+                  triangle covers only its own line, so every line from 0 to
+                  15 has exactly 128 active polygons, all of them new. The
+                  list is sent in one long window at full size.
+max_list          2,048 triangles, each with its own three vertices (6,144),
+                  in bands of 15 lines with 64 triangles each (bands of 2 lines
+                  with 85 or 86 in short frames), all stored and drawn
+over128           polygon 0 is listed first and covers lines 201 to 259. 128
+                  grass blades cover lines 40 to 439 and 24 more blades start
+                  at line 300. At line 201 polygon 0 evicts blade 128, which
+                  keeps its span on line 200. At line 300 the later blades
+                  exceed the limit and all but one are refused. The
+                  range-first-line is 201 (21 in short frames).
+overload_r13      lines 0 to 239 hold one 270-pixel quad, 0.1 line period of
+                  pipeline time. Lines 240 to 479 hold 40 full-width layers,
+                  about 2.8 line periods of pipeline time per line. The ledger
+                  must drop with the time-overflow bit, and no line before 240
+                  may be dropped.
+================  ============================================================
 
 The game scenes (characters, floor_track, terrain, ui_overlay,
 magnify_minify and animation) have no designed load. They must draw without
@@ -441,13 +458,14 @@ every scene           exact frames only, no host error, no model warning, and
                       overflow bits
 within the rating     no time overflow
 rated scenes          at least 1.73 fragments per texel word
-(6 to 9)
+(6 to 9 and 20)
 six_per_pixel,        6.00 fragments per pixel on the busiest 32 lines, the
 rot45_layers          busiest line and the quietest line
 twelve_line           12.00 on the busiest line, 5.00 on the quietest, at most
                       6.00 over 32 lines
-load_p                6.00 over 32 lines, 12.00 on the busiest line, 4.00 on
-                      the quietest
+load_p,               6.00 over 32 lines, 12.00 on the busiest line, 4.00 on
+pipeline_aligned      the quietest
+slivers               2,048 records, at most 128 polygons active, reached
 max_list              2,048 records, 2,048 polygons drawn
 over128               range overflow with first line 201, no time overflow
 overload_r13          time overflow with first line 240 or later, no range

@@ -38,7 +38,7 @@ LOG_ENTRIES = 512
 SCENES = ["characters", "floor_track", "terrain", "ui_overlay", "max_list", "six_per_pixel",
           "rot45_layers", "twelve_line", "load_p", "over128", "overload_r13", "magnify_minify",
           "animation", "ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
-          "ledger_near_budget", "closed_mesh"]
+          "ledger_near_budget", "closed_mesh", "pipeline_aligned", "slivers"]
 
 
 def clamp(value, low, high):
@@ -1929,6 +1929,70 @@ def scene_closed_mesh_split(lines, lines_total):
                              split=True)
 
 
+# Scene 20: pipeline_aligned
+
+def aligned_strips(lines):
+    return [(y, min(lines, y + 2)) for y in range(0, lines, 8)]
+
+
+def scene_pipeline_aligned(lines, lines_total):
+    scene, textures, display = layer_scene(
+        "pipeline_aligned", lines, lines_total,
+        "twelve layers on lines 8m and 8m + 1 and four on every other line, every heavy pair on pipeline 0")
+    for n in range(4):
+        full_layer(display, textures[n], n, lines)
+
+    # Put the eight extra layers on pairs 4i, which are all dealt to pipeline 0
+    for n in range(4, 12):
+        full_layer(display, textures[n % 6], n, lines, rows=aligned_strips(lines))
+
+    # Send the list and capture
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+# Scene 21: slivers
+
+SLIVER_LINES = 16
+SLIVER_WIDTH = 5.5
+
+
+def scene_slivers(lines, lines_total):
+    scene, display = ledger_scene(
+        "slivers", lines, lines_total,
+        "2,048 one-line triangles, 128 starting on each of lines 0 to 15, under one fragment per pixel")
+    texture = texture_checker16("sliver", 32, 4, (240, 200, 90), (90, 170, 240), seed=150)
+    scene.textures(texture)
+    screen_matrix(display, 0)
+    display.texture(texture)
+    display.material()
+
+    # Give each triangle its own three vertices. The top edge is twice the sliver width, so that the
+    # pixel centres of its one line see SLIVER_WIDTH pixels, and the apex stays above the next line.
+    # Beyond a view depth of 6,400 a view unit is less than a subpixel, which puts every corner on
+    # its exact subpixel.
+    for line in range(SLIVER_LINES):
+        depth = 12800 + 40 * line
+        for n in range(ACTIVE_LIMIT):
+            left = n * WIDTH // ACTIVE_LIMIT + 0.25
+            corners = [(left, line + 0.0625), (left + 2 * SLIVER_WIDTH, line + 0.0625), (left, line + 0.9375)]
+            base = display.vertices
+            for px, py in corners:
+                display.vertex((view_coordinate(int(round(16 * px)), depth, False),
+                                view_coordinate(int(round(16 * py)), depth, True), depth), (px, py))
+            display.triangle(base, base + 1, base + 2)
+    if display.vertices != MAX_VERTICES or display.triangles != MAX_TRIANGLES:
+        raise ValueError("slivers has %d vertices and %d triangles" % (display.vertices, display.triangles))
+
+    # Send the whole list in one window at full size
+    if lines >= 240:
+        scene.host.long_window()
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
 BUILDERS = {
     "characters": scene_characters,
     "floor_track": scene_floor_track,
@@ -1950,6 +2014,8 @@ BUILDERS = {
     "ledger_near_budget": scene_ledger_near_budget,
     "closed_mesh": scene_closed_mesh,
     "closed_mesh_split": scene_closed_mesh_split,
+    "pipeline_aligned": scene_pipeline_aligned,
+    "slivers": scene_slivers,
 }
 
 
@@ -2342,7 +2408,7 @@ class RunResult:
 LINE_TICKS = 142560
 LATENCY_TICKS = 5000
 
-RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p")
+RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p", "pipeline_aligned")
 FRAGMENTS_PER_WORD = 1.73
 
 
@@ -2360,10 +2426,13 @@ def expectations(name, lines, within=True):
         expect["busiest32"] = (5.5, 6.0)
         expect["busiest_line"] = (12.0, 12.0)
         expect["least_line"] = (5.0, 5.0)
-    elif name == "load_p":
+    elif name in ("load_p", "pipeline_aligned"):
         expect["busiest32"] = (6.0, 6.0)
         expect["busiest_line"] = (12.0, 12.0)
         expect["least_line"] = (4.0, 4.0)
+    elif name == "slivers":
+        expect["records"] = MAX_TRIANGLES
+        expect["active"] = ACTIVE_LIMIT
     elif name == "max_list":
         expect["records"] = MAX_TRIANGLES
         expect["drawn"] = MAX_TRIANGLES
