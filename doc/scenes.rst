@@ -418,37 +418,42 @@ time overflow     time-first-line of the captured frames
 range overflow    range-first-line of the captured frames
 ================  ==========================================================
 
-Results of ``make scene-stats`` on the full-size scenes, from run 18 at
-commit 33a6958. The drawn column counts the polygon IDs that reach a span,
-so it counts objects where the host gives one ID to a mesh:
+Results of ``make scene-stats`` on the full-size scenes at commit 8d97eb1.
+The drawn column counts the polygon IDs that reach a span, so it counts
+objects where the host gives one ID to a mesh:
 
-=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-Scene                  frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  dropped  slack  time overflow  range overflow
-=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-characters             2       559      5      1.00        1.00 (276)        0.00         21.939     106     0        26.58  none           none
-floor_track            2       263      1      1.97        2.00 (289)        0.00         29.282     90      0        26.28  none           none
-terrain                2       724      1      1.00        1.00 (239)        0.00         8.654      47      0        26.85  none           none
-ui_overlay             2       403      1      1.52        1.58 (255)        0.00         37.853     55      0        26.34  none           none
-max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      0        24.96  none           none
-six_per_pixel          2       12       1      6.00        6.00 (0)          6.00         2.655      12      0        22.22  none           none
-rot45_layers           2       12       1      6.00        6.00 (0)          5.00         2.384      12      1239     0.00   line 171       none
-twelve_line            2       28       1      6.00        12.00 (240)       5.00         2.657      24      0        21.57  none           none
-load_p                 2       1928     1      6.00        12.00 (0)         4.00         2.517      24      0        21.01  none           none
-over128                2       153      1      0.93        0.96 (439)        0.00         221.747    151     0        25.81  none           line 201
-overload_r13           2       82       1      11.63       40.00 (240)       0.34         2.675      80      47031    0.00   line 243       none
-magnify_minify         2       6        1      0.72        0.72 (256)        0.00         103.668    6       0        27.33  none           none
-animation              3       225      1      1.07        1.09 (239)        0.00         79.256     46      0        26.76  none           none
-ledger_distinct_words  2       1920     1      4.00        4.00 (0)          4.00         1.000      8       0        24.10  none           none
-ledger_large_texture   2       8        1      4.00        4.00 (0)          4.00         1.572      8       0        24.10  none           none
-ledger_short_spans     2       2048     1      0.07        0.16 (224)        0.00         16.000     128     6912     0.24   line 237       none
-ledger_alpha_cards     2       954      1      6.00        6.00 (0)          4.61         33.346     88      8022     0.00   line 189       none
-ledger_near_budget     2       18       1      7.10        7.10 (240)        0.34         2.621      16      0        0.31   none           none
-closed_mesh            2       281      2      0.38        0.41 (268)        0.00         42.489     41      0        27.14  none           none
-=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =====  =======  =====  =============  ==============
+Scene                  frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  rated  dropped  slack  time overflow  range overflow
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =====  =======  =====  =============  ==============
+characters             2       559      5      1.00        1.00 (276)        0.00         21.939     106     yes    0        26.58  none           none
+floor_track            2       263      1      1.97        2.00 (289)        0.00         29.282     90      yes    0        26.28  none           none
+terrain                2       724      1      1.00        1.00 (239)        0.00         8.654      47      yes    0        26.85  none           none
+ui_overlay             2       403      1      1.52        1.58 (255)        0.00         37.853     55      yes    0        26.34  none           none
+max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      yes    0        24.96  none           none
+six_per_pixel          2       12       1      6.00        6.00 (0)          6.00         2.655      12      yes    0        22.22  none           none
+rot45_layers           2       12       1      6.00        6.00 (0)          6.00         2.384      12      yes    1239     0.00   line 171       none
+twelve_line            2       28       1      6.00        12.00 (240)       5.00         2.657      24      yes    0        21.57  none           none
+load_p                 2       1928     1      6.00        12.00 (0)         4.00         2.517      24      yes    0        21.01  none           none
+over128                2       153      1      0.93        0.96 (439)        0.00         221.747    151     no     0        25.81  none           line 201
+overload_r13           2       82       1      40.00       40.00 (240)       0.34         2.675      80      no     47031    0.00   line 243       none
+magnify_minify         2       6        1      0.72        0.72 (256)        0.00         103.668    6       yes    0        27.33  none           none
+animation              3       225      1      1.07        1.09 (239)        0.00         79.256     46      yes    0        26.76  none           none
+ledger_distinct_words  2       1920     1      4.00        4.00 (0)          4.00         1.000      8       yes    0        24.10  none           none
+ledger_large_texture   2       8        1      4.00        4.00 (0)          4.00         1.572      8       yes    0        24.10  none           none
+ledger_short_spans     2       2048     1      0.16        0.16 (224)        0.00         16.000     128     yes    6912     0.24   line 237       none
+ledger_alpha_cards     2       954      1      6.00        6.00 (0)          6.00         33.346     88      yes    8022     0.00   line 189       none
+ledger_near_budget     2       18       1      7.10        7.10 (240)        0.34         2.621      16      no     0        0.31   none           none
+closed_mesh            2       281      2      0.38        0.41 (268)        0.00         42.489     41      yes    0        27.14  none           none
+pipeline_aligned       2       968      1      6.00        12.00 (0)         4.00         2.725      24      yes    297      0.01   line 297       none
+slivers                2       2048     1      0.48        0.96 (0)          0.00         96.000     128     yes    4608     2.17   line 3         none
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =====  =======  =====  =============  ==============
 
-Every scene but rot45_layers meets the expectation that the table target
-checks. rot45_layers drops from line 171 under the work ledger, which the
-README lists as a missed requirement. The expectations are:
+Every scene of the set but five meets the expectation that the table target
+checks. rot45_layers, ledger_short_spans, ledger_alpha_cards,
+pipeline_aligned and slivers are within the rating and drop work under the
+current ledger, so they are listed misses. The other scenes give the same
+figures as in run 18, apart from the fragment columns, which now count the
+offered load. The expectations are:
 
 ====================  ========================================================
 Scene                 Expectation
@@ -482,6 +487,28 @@ rot45_layers crosses about 567 texel words per span, more than the earlier
 fragments per texel word with it. The 1,024-line L1 gives 2.384. The work
 ledger, which charges every pair the words that older pairs can still fetch,
 drops this scene from line 171, although the bus would carry it.
+
+pipeline_aligned puts 48 spans and 19,200 fragments on every fourth pair,
+all on pipeline 0. The ledger charges such a pair 7.00 line periods of
+fragments and 0.35 to 0.53 of the older pairs' texel words, and pipeline 0
+may start it only when post has copied out its previous pair, 1.15 line
+periods after that pair's finish. That comes to about 8.6 line periods for
+every eight lines, and the lead is used up at line 297. Note that the
+fragments, the copy-out and ``LATENCY_TICKS`` alone take 8.18 line periods
+for every eight lines, so even with no bus charge pipeline 0 falls behind
+the panel by 0.18 line periods every eight lines, 10.8 over 480 lines,
+which the 32-line lead covers.
+
+slivers loads 256 new records in each of its first eight pairs. The ledger
+charges the walker 113 cycles per loaded record and 36 per union entry,
+13.5 line periods per pair, so pair 2 starts at 41.2 line periods against
+its deadline of 33.9 and pairs 2 to 7 are dropped whole. The time-first-line
+is 3, the line that a late pair 2 hits. ledger_short_spans is dropped from
+line 237 for the same charges (6.86 line periods for each pair of 128 new
+records), and ledger_alpha_cards from line 189, where the span queue cannot
+hold a pair of about 170 spans beside the one before it, so each pair waits
+for its pipeline and then carries the walker's charge on top of its
+fragments and texel words.
 
 Full-length frames
 ------------------
@@ -530,6 +557,34 @@ own model run selects. A rated scene also fails below 1.73 fragments per word
 in the RTL counters. For max_list the table also checks that the script
 carries 2,048 triangles and 6,144 vertices and that the list started, ended
 and completed within one render frame with SCLK at 20 ns (50 MHz).
+
+Results of ``make full-frames`` at commit 8d97eb1 with ``FULL_SCENES`` set
+to the two new scenes, the four ledger scenes whose judgement changed with
+the rating and the four rated scenes. The runs took 436 to 1,531 s of one
+core each (in the Verilator summary), four side by side:
+
+=====================  =============  ==============  =================  ====================  =============  ===============  =============  ==============  =========  ===============================================  ======
+Scene                  Within rating  Frames matched  Swaps RTL / model  Underflows (on time)  RTL frag/word  Model frag/word  Time overflow  Range overflow  Slack (T)  Last list: start / end / complete, line (frame)  Result
+=====================  =============  ==============  =================  ====================  =============  ===============  =============  ==============  =========  ===============================================  ======
+ledger_alpha_cards     yes            2 of 2          1 / 1              0 (0)                 33.346         33.346           line 189       none            0.000      42.6 (0) / 107.5 (0) / 115.1 (0)                 FAIL
+pipeline_aligned       yes            2 of 2          1 / 1              0 (0)                 2.725          2.725            line 297       none            0.013      120.6 (7) / 54.9 (8) / 62.5 (8)                  FAIL
+slivers                yes            2 of 2          1 / 1              0 (0)                 96.000         96.000           line 3         none            2.173      0.1 (1) / 150.3 (1) / 155.8 (1)                  FAIL
+ledger_short_spans     yes            2 of 2          1 / 1              0 (0)                 16.000         16.000           line 237       none            0.238      0.1 (1) / 150.3 (1) / 155.8 (1)                  FAIL
+rot45_layers           yes            2 of 2          1 / 1              0 (0)                 2.384          2.384            line 171       none            0.000      120.6 (7) / 121.7 (7) / 122.2 (7)                FAIL
+load_p                 yes            2 of 2          1 / 1              0 (0)                 2.517          2.517            none           none            21.015     120.6 (7) / 127.3 (8) / 134.8 (8)                pass
+six_per_pixel          yes            2 of 2          1 / 1              0 (0)                 2.655          2.655            none           none            22.222     120.6 (7) / 121.7 (7) / 122.2 (7)                pass
+twelve_line            yes            2 of 2          1 / 1              0 (0)                 2.657          2.657            none           none            21.573     120.6 (7) / 122.9 (7) / 123.4 (7)                pass
+ledger_distinct_words  yes            2 of 2          1 / 1              0 (0)                 1.000          1.000            none           none            24.103     41.6 (1) / 11.8 (2) / 17.8 (2)                   pass
+ledger_large_texture   yes            2 of 2          1 / 1              0 (0)                 1.572          1.572            none           none            24.103     41.6 (1) / 42.3 (1) / 42.8 (1)                   pass
+=====================  =============  ==============  =================  ====================  =============  ===============  =============  ==============  =========  ===============================================  ======
+
+Every frame of the ten scenes matches the model, no color cache underflow
+was seen, and the RTL counters give the model's fragments per word in every
+scene. The five scenes that drop work fail and are listed misses with the
+reasons of the model results above. The RTL drops what the model drops,
+and TIME_LINE reads the model's line in each of them. The slivers list of
+2,048 triangles and 6,144 vertices is uploaded in render frame 1 from line
+0.1 to line 150.3 and is complete at line 155.8.
 
 Checking the checks
 -------------------
