@@ -34,32 +34,46 @@ synth:
 	flow/stage.sh $(BUILD)/synth $(RTL_FILES) flow/synth.tcl flow/ecp5_io_cells.v -- \
 	  env RTL_FILES="$(RTL_FILES)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
-# Place and route one seed; a missed clock fails the run. The floorplan is
-# left out because the placement on it misses clk_render and clk_mem by far
-# (run 15).
+# Place and route one seed; a missed clock fails the run. Placement is free
+# by default. FLOORPLAN=lanes places on the lane regions and FLOORPLAN=1 on
+# the regions of every unit, each into a folder of its own. The unit regions
+# miss clk_render and clk_mem by far (run 15).
+FLOORPLAN ?= 0
+PNR_ROOT = $(BUILD)/pnr$(if $(filter-out 0,$(FLOORPLAN)),/floorplan-$(FLOORPLAN))
 pnr: synth
-	flow/stage.sh $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/pilcomayo.json constraints/pilcomayo.lpf \
-	  flow/pnr.sh flow/floorplan.py flow/dump_placement.py -- \
-	  env FLOORPLAN=0 flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(BUILD)/pnr/seed$(SEED) $(SEED)
+	flow/stage.sh $(PNR_ROOT)/seed$(SEED) $(BUILD)/synth/pilcomayo.json constraints/pilcomayo.lpf \
+	  flow/pnr.sh flow/floorplan.py flow/lane_regions.txt flow/dump_placement.py -- \
+	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(PNR_ROOT)/seed$(SEED) $(SEED)
 
 # Run the committed seed and three others side by side
 pnr-seeds: synth
+	@mkdir -p $(PNR_ROOT)
 	@status=0; for seed in $(SEEDS); do \
-	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait; \
-	for seed in $(SEEDS); do echo "pnr-seeds: seed $$seed"; cat $(BUILD)/pnr/seed$$seed/timing.txt || status=1; done; \
-	passed=$$(grep -l "check_timing: 7 passed, 0 failed" $(BUILD)/pnr/seed*/timing.txt | wc -l); \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_ROOT)-seed$$seed.out 2>&1 & done; wait; \
+	for seed in $(SEEDS); do echo "pnr-seeds: seed $$seed"; cat $(PNR_ROOT)/seed$$seed/timing.txt || status=1; done; \
+	passed=$$(grep -l "check_timing: 7 passed, 0 failed" $(PNR_ROOT)/seed*/timing.txt | wc -l); \
 	echo "pnr-seeds: $$passed of $(words $(SEEDS)) seeds meet every clock and hold"
 
 # Pass only if the floorplan script rejects the first floorplan's regions
-# before placement; this loads and packs the whole netlist, so it runs
-# outside CI
+# before placement, and the region check rejects a placement with a cell
+# outside its region. The first case loads and packs the whole netlist, so
+# it runs outside CI.
+FLOORPLAN_CASES := tests/cases/floorplan
 check-floorplan-bad: synth
 	@mkdir -p $(BUILD)/checks/floorplan_bad
-	@echo "check-floorplan-bad: run01_regions"
-	@FLOORPLAN_REGIONS=tests/cases/floorplan/run01_regions.txt scripts/expect_reject.sh \
-	  tests/cases/floorplan/run01_regions.txt $(BUILD)/checks/floorplan_bad/run01_regions.log -- \
-	  flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(BUILD)/checks/floorplan_bad/pnr 1 \
-	  && echo "check-floorplan-bad: 1 passed, 0 failed" || { echo "check-floorplan-bad: 0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; \
+	echo "check-floorplan-bad: run01_regions"; \
+	if FLOORPLAN=1 FLOORPLAN_REGIONS=$(FLOORPLAN_CASES)/run01_regions.txt scripts/expect_reject.sh \
+	  $(FLOORPLAN_CASES)/run01_regions.txt $(BUILD)/checks/floorplan_bad/run01_regions.log -- \
+	  flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(BUILD)/checks/floorplan_bad/pnr 1; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "check-floorplan-bad: outside_region"; \
+	if scripts/expect_reject.sh $(FLOORPLAN_CASES)/outside_region.txt $(BUILD)/checks/floorplan_bad/outside_region.log -- \
+	  python3 scripts/check_regions.py $(FLOORPLAN_CASES)/outside_region_placement.csv \
+	  $(FLOORPLAN_CASES)/outside_region_cells.csv $(FLOORPLAN_CASES)/outside_region.txt; \
+	then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "check-floorplan-bad: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 bit: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/pilcomayo.config $(BUILD)/pnr/seed$(SEED)/pilcomayo.bit

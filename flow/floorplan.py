@@ -1,6 +1,7 @@
 # Floorplan regions, applied after packing
 
 import collections
+import itertools
 import json
 import os
 
@@ -21,16 +22,33 @@ regions = {
     "post_bottom":   [(8, 70, 74, 93), (35, 58, 52, 58)],
 }
 
+
+def read_regions(path):
+    with open(path) as handle:
+        text = "".join(line for line in handle if not line.startswith("#"))
+    print(f"floorplan: regions from {path}")
+    return {name: [tuple(box) for box in boxes] for name, boxes in json.loads(text).items()}
+
+
+# Choose the mode. The lanes mode constrains only the span pipelines and
+# their texel lanes, in regions drawn around the free placement, and leaves
+# every other cell to the placer.
+mode = os.environ.get("FLOORPLAN_MODE", "units")
+if mode not in ("units", "lanes"):
+    raise RuntimeError(f"floorplan: unknown mode {mode}")
+print(f"floorplan: {mode} mode")
+if mode == "lanes":
+    regions = read_regions("flow/lane_regions.txt")
+
 # Take another region table when FLOORPLAN_REGIONS names one, so that the
 # checks below can be shown rejecting a bad floorplan
 if os.environ.get("FLOORPLAN_REGIONS"):
-    with open(os.environ["FLOORPLAN_REGIONS"]) as handle:
-        text = "".join(line for line in handle if not line.startswith("#"))
-    regions = {name: [tuple(box) for box in boxes] for name, boxes in json.loads(text).items()}
-    print(f"floorplan: regions from {os.environ['FLOORPLAN_REGIONS']}")
+    regions = read_regions(os.environ["FLOORPLAN_REGIONS"])
 
 # Regions that must keep a tenth of every resource for the stencil upgrade
 upgrade_regions = {"pipe0", "pipe1", "pipe2", "pipe3", "post_bottom"}
+if mode == "lanes":
+    upgrade_regions = set(regions)
 upgrade_growth = 1.10
 
 # A slice shares its clock, set/reset and enable between two flip-flops, so
@@ -73,6 +91,14 @@ assignments = [
 ]
 fallback_region = "host_geometry"
 
+# Lanes mode: the lane of pipeline k is every cell of its request and return
+# path, slices, crossing FIFOs, head buffer and reset synchronizers. Every
+# other cell is free, so a refinement swap can still carry a constrained cell
+# out of its region, and flow/pnr.sh checks the routed placement for that.
+if mode == "lanes":
+    assignments = [(f"mem.core.g_lane[{k}].", f"lane{k}") for k in range(4)]
+    assignments += [(f"pipe[{k}].", f"pipe{k}") for k in range(4)]
+
 fabric_types = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_RAMW"]
 short_names = {"TRELLIS_COMB": "LUT", "TRELLIS_FF": "FF", "DP16KD": "EBR",
                "MULT18X18D": "MULT", "TRELLIS_RAMW": "RAMW"}
@@ -97,8 +123,11 @@ def users_of(net):
             return
 
 
-# Count the sites of every region and find shared ones
+# Count the sites of every region and find shared ones. The lane regions
+# are drawn around the free placement, where the pipelines overlap, so only
+# the unit regions must be disjoint.
 sites = {name: collections.Counter() for name in regions}
+holders = {}
 owner = {}
 shared = collections.Counter()
 for bel in ctx.getBels():
@@ -106,15 +135,19 @@ for bel in ctx.getBels():
     if bel_type not in fabric_types:
         continue
     location = ctx.getBelLocation(bel)
-    for name, rectangles in regions.items():
-        if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
-            if bel in owner:
-                shared[(owner[bel], name)] += 1
-            else:
-                owner[bel] = name
-            sites[name][bel_type] += 1
+    names = tuple(name for name, rectangles in regions.items()
+                  if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles))
+    if not names:
+        continue
+    holders[bel] = names
+    owner[bel] = names[0]
+    for name in names:
+        sites[name][bel_type] += 1
+    for name in names[1:]:
+        shared[(names[0], name)] += 1
 for (first, second), count in sorted(shared.items()):
-    failures.append(f"{first} and {second} share {count} sites")
+    if mode == "units":
+        failures.append(f"{first} and {second} share {count} sites")
 
 # Assign fabric cells by prefix
 placed = {}
@@ -123,14 +156,16 @@ for cell_name, cell in ctx.cells:
     if cell.type not in fabric_types:
         continue
     region = region_of(cell_name)
-    if region is None:
+    if region is None and mode == "lanes":
+        placed[cell_name] = "free"
+    elif region is None:
         unmatched.append(cell_name)
     else:
         placed[cell_name] = region
 
 # Give carry feed cells and top-level glue the region of the cells they
 # drive or are driven by, over nets of low fanout only
-for attempt in range(4):
+for attempt in range(4 if unmatched else 0):
     still = []
     for cell_name in unmatched:
         votes = collections.Counter()
@@ -183,17 +218,26 @@ for cell_name in placed:
     groups[root_of(cell_name)].append(cell_name)
 split = 0
 moved = 0
+joined = 0
 for members in groups.values():
     votes = collections.Counter(placed[cell_name] for cell_name in members if placed[cell_name] != "free")
-    if len(votes) < 2:
+    if not votes:
         continue
-    split += 1
     region = votes.most_common(1)[0][0]
+    split += len(votes) > 1
     for cell_name in members:
         if placed[cell_name] not in ("free", region):
             placed[cell_name] = region
             moved += 1
+        elif placed[cell_name] == "free" and mode == "lanes":
+            placed[cell_name] = region
+            joined += 1
 print(f"floorplan: {split} slice groups spanned two regions, {moved} cells moved to the group's region")
+
+# A free cell packed with a constrained one joins its region, because the
+# legaliser places such a group as a whole
+if mode == "lanes":
+    print(f"floorplan: {joined} free cells joined the region of their slice group")
 
 # Count the cells of every region
 cells = collections.defaultdict(collections.Counter)
@@ -220,25 +264,67 @@ for name in regions:
             failures.append(f"{name} holds {used} {short_names[bel_type]}, x {growth:.2f} above {limit:.0f}")
     print(f"floorplan: {name:<14}{row}")
 
+# Overlapping regions must also hold the cells of every set of them, grown
+# by a tenth, in the sites of its union, so that one region's spare is not
+# counted again by its neighbour. Report the tightest set of each resource.
+if mode == "lanes":
+    layers = collections.Counter((names, ctx.getBelType(bel)) for bel, names in holders.items())
+    for bel_type in fabric_types:
+        fill = logic_fill_limit if bel_type in ("TRELLIS_COMB", "TRELLIS_FF") else 1.0
+        tightest = (0.0, None, 0, 0)
+        for size in range(1, len(regions) + 1):
+            for group in itertools.combinations(regions, size):
+                used = sum(cells[name][bel_type] for name in group)
+                room = sum(count for (names, kind), count in layers.items()
+                           if kind == bel_type and set(names) & set(group))
+                if not used:
+                    continue
+                need = used * upgrade_growth / (room * fill) if room else float("inf")
+                tightest = max(tightest, (need, group, used, room))
+                if size > 1 and need > 1:
+                    failures.append(f"{'+'.join(group)} hold {used} {short_names[bel_type]},"
+                                    f" x {upgrade_growth:.2f} above {room * fill:.0f}")
+        need, group, used, room = tightest
+        if group:
+            print(f"floorplan: tightest {short_names[bel_type]} {'+'.join(group)}: {used} of {room} sites,"
+                  f" {100 * need:.0f} % of the limit after growth")
+
 # Stop before placement rather than let the legaliser search for sites
 # that do not exist
 if failures:
     for failure in failures:
         print(f"floorplan: FAIL {failure}")
     raise RuntimeError(f"floorplan: {len(failures)} faults in the region table")
-print(f"floorplan: {len(regions)} disjoint regions within their sites,"
-      f" {upgrade_growth:.2f} x for {', '.join(sorted(upgrade_regions))}")
+if mode == "units":
+    print(f"floorplan: {len(regions)} disjoint regions within their sites,"
+          f" {upgrade_growth:.2f} x for {', '.join(sorted(upgrade_regions))}")
+else:
+    print(f"floorplan: {len(regions)} regions, every set of them within its sites at {upgrade_growth:.2f} x")
+free_count = sum(1 for region in placed.values() if region == "free")
+print(f"floorplan: {len(placed) - free_count} fabric cells constrained, {free_count} free")
+
+# Write the regions and the region of every constrained cell for the check
+# after routing
+if os.environ.get("FLOORPLAN_OUT"):
+    with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_regions.txt"), "w") as handle:
+        json.dump(regions, handle, indent=1)
+    with open(os.path.join(os.environ["FLOORPLAN_OUT"], "floorplan_cells.csv"), "w") as handle:
+        handle.write("cell,region\n")
+        for cell_name, region in sorted(placed.items()):
+            if region != "free":
+                handle.write(f"{cell_name},{region}\n")
 
 # Build each region from its first rectangle, add the sites of the others,
 # and constrain the cells
 for name, rectangles in regions.items():
     x0, y0, x1, y1 = rectangles[0]
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-for bel, name in owner.items():
+for bel, names in holders.items():
     location = ctx.getBelLocation(bel)
-    x0, y0, x1, y1 = regions[name][0]
-    if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
-        ctx.addBelToRegion(name, bel)
+    for name in names:
+        x0, y0, x1, y1 = regions[name][0]
+        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+            ctx.addBelToRegion(name, bel)
 for cell_name, region in placed.items():
     if region != "free":
         ctx.constrainCellToRegion(cell_name, region)
@@ -247,7 +333,7 @@ for cell_name, region in placed.items():
 # centred in the region. The static placer treats placed cells as fixed
 # anchors, so the logic around them is pulled into its region from the
 # first solve; its solver knows nothing of regions otherwise.
-for kind in ("DP16KD", "MULT18X18D"):
+for kind in ("DP16KD", "MULT18X18D") if mode == "units" else ():
     for name in regions:
         members = sorted(cell_name for cell_name, region in placed.items()
                          if region == name and ctx.cells[cell_name].type == kind)

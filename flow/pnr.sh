@@ -7,13 +7,16 @@ out=$2
 seed=$3
 mkdir -p "$out"
 
-# Apply the floorplan regions after packing unless FLOORPLAN=0 asks for a
-# free placement. The packer replaces every carry and RAM cell with new
-# cells that would not keep a region given before packing.
+# Apply the floorplan regions after packing, because the packer replaces
+# every carry and RAM cell with new cells that would not keep a region given
+# before it. FLOORPLAN=0 places freely, FLOORPLAN=lanes constrains only the
+# span pipelines and their texel lanes, and any other value every unit.
 floorplan=(--pre-place flow/floorplan.py)
-if [ "${FLOORPLAN:-1}" = "0" ]; then
-    floorplan=()
-fi
+case "${FLOORPLAN:-1}" in
+    0) floorplan=() ;;
+    lanes) export FLOORPLAN_MODE=lanes ;;
+    *) export FLOORPLAN_MODE=units ;;
+esac
 
 # Take extra nextpnr options from PNR_OPTIONS; CI uses them for a faster router
 read -r -a options <<< "${PNR_OPTIONS:-}"
@@ -21,7 +24,8 @@ read -r -a options <<< "${PNR_OPTIONS:-}"
 # Place and route the full device; a missed clock fails the run
 echo "pnr: seed $seed into $out"
 status=0
-PLACEMENT_CSV="$out/placement.csv" \
+rm -f "$out/floorplan_cells.csv" "$out/floorplan_regions.txt"
+PLACEMENT_CSV="$out/placement.csv" FLOORPLAN_OUT="$out" \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$netlist" \
     --lpf constraints/pilcomayo.lpf \
@@ -41,5 +45,11 @@ python3 scripts/check_crossings.py "$out/report.json" > "$out/crossings.txt" 2>&
 tail -1 "$out/crossings.txt"
 if [ -f "$out/placement.csv" ]; then
     python3 scripts/placement_png.py "$out/placement.csv" "$out/placement.png"
+fi
+
+# Check that every constrained cell stayed in its region
+if [ -f "$out/floorplan_cells.csv" ]; then
+    python3 scripts/check_regions.py "$out/placement.csv" "$out/floorplan_cells.csv" \
+        "$out/floorplan_regions.txt" | tee "$out/regions.txt" || true
 fi
 exit $status
