@@ -42,7 +42,7 @@ FLOORPLAN ?= 0
 PNR_ROOT = $(BUILD)/pnr$(if $(filter-out 0,$(FLOORPLAN)),/floorplan-$(FLOORPLAN))
 pnr: synth
 	flow/stage.sh $(PNR_ROOT)/seed$(SEED) $(BUILD)/synth/pilcomayo.json constraints/pilcomayo.lpf \
-	  flow/pnr.sh flow/floorplan.py flow/lane_regions.txt flow/dump_placement.py -- \
+	  flow/pnr.sh flow/floorplan.py flow/lane_regions.txt flow/lane_anchors.csv flow/dump_placement.py -- \
 	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(PNR_ROOT)/seed$(SEED) $(SEED)
 
 # Run the committed seed and three others side by side

@@ -1,6 +1,7 @@
 # Floorplan regions, applied after packing
 
 import collections
+import csv
 import itertools
 import json
 import os
@@ -345,3 +346,51 @@ for kind in ("DP16KD", "MULT18X18D") if mode == "units" else ():
         for cell_name, bel in zip(members, free_sites[start:]):
             ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
         print(f"floorplan: {name} {short_names[kind]} fixed on sites {start + 1} to {start + len(members)} of {len(free_sites)}")
+
+# Lanes mode: fix every EBR and MULT18 of a region on the site that the free
+# placement gave it, or on the nearest free site of its region where that
+# site lies outside. The refinement swaps a free cell with a constrained one
+# without testing the region of the latter, and an EBR or MULT18 carried
+# onto a row outside its region is then searched for, without end, in a
+# window at the region's edge that holds no site of its type (run 19).
+if mode == "lanes":
+    with open("flow/lane_anchors.csv") as handle:
+        anchors = {row["cell"]: (int(row["x"]), int(row["y"]))
+                   for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+    hard_types = ("DP16KD", "MULT18X18D")
+    site_at = {}
+    for bel in holders:
+        location = ctx.getBelLocation(bel)
+        if ctx.getBelType(bel) in hard_types:
+            site_at[(ctx.getBelType(bel), location.x, location.y)] = bel
+    hard_cells = sorted(cell_name for cell_name, region in placed.items()
+                        if region != "free" and ctx.cells[cell_name].type in hard_types)
+
+    # Take the free placement's site where it lies in the cell's own region
+    taken = set()
+    later = []
+    for cell_name in hard_cells:
+        kind = ctx.cells[cell_name].type
+        bel = site_at.get((kind, *anchors.get(cell_name, (-1, -1))))
+        if bel is None or placed[cell_name] not in holders[bel] or bel in taken or not ctx.checkBelAvail(bel):
+            later.append(cell_name)
+            continue
+        ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+        taken.add(bel)
+
+    # Put the others on the nearest free site of their region
+    for cell_name in later:
+        kind = ctx.cells[cell_name].type
+        x0, y0, x1, y1 = regions[placed[cell_name]][0]
+        x, y = anchors.get(cell_name, ((x0 + x1) // 2, (y0 + y1) // 2))
+        choices = [bel for bel, names in holders.items()
+                   if placed[cell_name] in names and ctx.getBelType(bel) == kind
+                   and bel not in taken and ctx.checkBelAvail(bel)]
+        if not choices:
+            raise RuntimeError(f"floorplan: no free {short_names[kind]} site in {placed[cell_name]} for {cell_name}")
+        bel = min(choices, key=lambda bel: (abs(ctx.getBelLocation(bel).x - x) + abs(ctx.getBelLocation(bel).y - y),
+                                            ctx.getBelLocation(bel).y, ctx.getBelLocation(bel).x))
+        ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+        taken.add(bel)
+    print(f"floorplan: {len(hard_cells) - len(later)} EBR and MULT18 fixed on their free-placement sites,"
+          f" {len(later)} on the nearest free site of their region")
