@@ -1,22 +1,40 @@
 Floorplan
 =========
 
-The floorplan follows the sides that the pins give each interface. The
-texel side of the memory unit, with the arbiter and the four per-pipeline
-crossing FIFOs, runs down the left edge beside the texture data banks 6 and
-7. The list side of the memory unit runs down the right edge beside banks 2
-and 3, with the edge walker inside it. The host port and geometry take the
-top strip and the upper right corner under bank 1. Post, with the color
-cache and the panel timing, sits along the bottom above banks 4 and 8. The
-four span pipelines fill the middle in a two by two grid, each in a region
-of its own, and reach the texel bus on the left through the lane register
-slices in clk_render.
+The pins fix the side of each interface. The texel side of the memory unit
+sits against the left edge beside the texture data banks 6 and 7 and the
+address bank 0, the list side against the right edge beside banks 2 and 3,
+and post, with the color cache and the panel timing, along the bottom above
+banks 4 and 8. The release is placed freely (run 18), and the table of unit
+positions below records where the placer puts everything else.
+
+The candidate floorplan of the release constrains only the four span
+pipelines and their texel lanes, each to a region drawn around its place
+in that free placement, and leaves every other cell to the placer. It meets
+every clock with no hold violation on seeds 1 and 2 (run 19). ``make pnr``
+still places freely until the candidate is made the default. The six
+earlier attempts gave every unit a disjoint region and did not close (runs
+10 to 15). Those unit regions are described at the end.
 
 The regions are written in ``flow/floorplan.py``, which nextpnr runs after
-packing (``--pre-place``). You get them with ``flow/pnr.sh`` by default, or
-with ``FLOORPLAN=1`` from the make targets. The script is given after
-packing because the packer replaces every carry and distributed RAM cell
-with new cells, which would not keep a region given before it.
+packing (``--pre-place``). The script is given after packing because the
+packer replaces every carry and distributed RAM cell with new cells, which
+would not keep a region given before it. You choose the floorplan with the
+``FLOORPLAN`` variable of the make targets and of ``flow/pnr.sh``:
+
+=============  =============================  =====================================
+FLOORPLAN      Placement                      Folder of ``make pnr``
+=============  =============================  =====================================
+0              free, default of ``make pnr``  ``build/pnr/seed<N>``
+lanes          lane regions, the candidate    ``build/pnr/floorplan-lanes/seed<N>``
+1              unit regions, default of       ``build/pnr/floorplan-1/seed<N>``
+               ``flow/pnr.sh``
+=============  =============================  =====================================
+
+For example, ``make pnr-seeds SEEDS="1 2" FLOORPLAN=lanes`` places seeds 1
+and 2 on the candidate side by side. After routing, ``flow/pnr.sh`` checks
+that every constrained cell lies in its region and writes the result to
+``regions.txt`` in the output folder (``scripts/check_regions.py``).
 
 Device grid
 -----------
@@ -40,11 +58,182 @@ the shape of the regions. Post needs two block RAM rows and a multiplier
 row, the walker needs most of the right end of three block RAM rows, and
 each pipeline needs 20 sites of one row.
 
-Regions
--------
+Where the units sit in the free placement
+-----------------------------------------
 
-Each region is a union of rectangles given as (x0, y0, x1, y1), both
-corners included. The regions share no site, which the script checks.
+The table gives the middle 80 % of each unit's logic, block RAM and
+multiplier cells in the free placement of run 18 (seed 1), as the 10th to
+90th percentile of the column and the row. ``scripts/unit_positions.py``
+prints it from the placement dump of a run.
+
+==========================  ============  ===========
+Unit (instance prefix)      Columns       Rows
+==========================  ============  ===========
+Texel side                  2 to 26       6 to 77
+(``mem.core.texture.``)
+Lane 0                      20 to 32      6 to 40
+Lane 1                      17 to 33      2 to 57
+Lane 2                      13 to 23      9 to 79
+Lane 3                      9 to 31       6 to 54
+List side                   100 to 123    37 to 74
+(``mem.core.list``)
+Rest of the memory unit     9 to 110      27 to 74
+Pipeline 0                  28 to 69      26 to 73
+Pipeline 1                  20 to 68      7 to 35
+Pipeline 2                  7 to 34       45 to 75
+Pipeline 3                  8 to 47       15 to 45
+Host port                   43 to 74      29 to 50
+Geometry                    90 to 121     36 to 88
+Walker                      62 to 97      7 to 57
+Post                        35 to 74      53 to 83
+==========================  ============  ===========
+
+The four pipelines share the left half and overlap one another. The walker
+takes the upper right and geometry the right edge below it, and the host
+port sits in the middle rather than under its pins in the top right. The
+texel side follows the texture pins down the left edge and into the top
+left corner beside the address bank. Each lane has its request side in
+that corner next to the texture controller and its return side further
+down the left quarter.
+
+Lane regions
+------------
+
+Each of the eight regions is one rectangle (x0, y0, x1, y1), both corners
+included, read from ``flow/lane_regions.txt``. The regions overlap one
+another.
+
+======  =================  ========================================================
+Region  Rectangle          Contents (instance prefix)
+======  =================  ========================================================
+pipe0   (19, 20, 77, 77)   ``pipe[0].``
+pipe1   (13, 2, 79, 43)    ``pipe[1].``
+pipe2   (2, 39, 39, 80)    ``pipe[2].``
+pipe3   (2, 9, 64, 50)     ``pipe[3].``
+lane0   (16, 3, 37, 45)    ``mem.core.g_lane[0].``: request slices, request FIFO,
+                           clk_mem head buffer, return FIFO, return slices and the
+                           lane's two reset synchronizers
+lane1   (13, 2, 43, 68)    ``mem.core.g_lane[1].``
+lane2   (10, 5, 28, 83)    ``mem.core.g_lane[2].``
+lane3   (5, 2, 44, 83)     ``mem.core.g_lane[3].``
+======  =================  ========================================================
+
+A region is the 5th to 95th percentile of its unit's columns and rows in
+the free placement of run 18 (seed 1), widened by three tiles on every side
+and clipped to the logic area. The percentiles leave out the few cells that
+the free placer put far from the rest of their unit (pipeline 1 has a block
+RAM in column 116), which would otherwise stretch a region across the die.
+You redraw the regions and the fixed block RAM and multiplier sites from a
+placement dump with::
+
+    python3 scripts/unit_positions.py build/pnr/seed1/placement.csv --margin 3 \
+        --write flow/lane_regions.txt --anchors flow/lane_anchors.csv \
+        --source "the free placement of run 18, seed 1"
+
+Each lane has two request slices (``mem_slice`` skid stages) and two return
+slices (``mem_pipe`` stages) between its pipeline and its crossing FIFOs,
+the defaults of ``REQUEST_SLICES`` and ``RETURN_SLICES``, which the top
+level does not override. The work ledger charges their latency, and the
+floorplan keeps that count. The arbiter, the texture controller, the list
+side and every unit other than the pipelines are free.
+
+A free cell that the packer puts into one slice with a constrained cell
+joins the region of that cell (876 cells in this netlist), and a slice
+group with cells of two regions goes to the region of most of them (62
+groups), because the legaliser places a group as a whole.
+
+Sizing
+~~~~~~
+
+The table is the script's own output for the netlist of run 19. Each entry
+is cells against sites in the region.
+
+======  ===============  ===============  =======  =======  ===========
+Region  LUT              FF               EBR      MULT18   RAMW
+======  ===============  ===============  =======  =======  ===========
+pipe0   3,121 / 25,016   4,576 / 25,016   18 / 75  6 / 48   30 / 3,127
+pipe1   3,080 / 20,904   4,544 / 20,904   18 / 29  6 / 60   30 / 2,613
+pipe2   3,092 / 11,856   4,548 / 11,856   18 / 32  6 / 16   30 / 1,482
+pipe3   3,071 / 19,152   4,528 / 19,152   18 / 56  6 / 56   30 / 2,394
+lane0   201 / 7,040      409 / 7,040      2 / 10   0 / 20   7 / 880
+lane1   247 / 15,376     437 / 15,376     2 / 28   0 / 42   7 / 1,922
+lane2   245 / 10,944     439 / 10,944     2 / 36   0 / 24   7 / 1,368
+lane3   257 / 24,000     459 / 24,000     2 / 72   0 / 54   7 / 3,000
+======  ===============  ===============  =======  =======  ===========
+
+Every region keeps a tenth of spare capacity for the stencil upgrade.
+Because the regions share sites, a site cannot count as spare in two of
+them, so the script checks every set of regions and not only each region.
+It stops before placement unless, for every set, 1.1 times the cells of
+the set fit in the sites of the union of its regions, with LUTs and
+flip-flops within 80 % of the logic sites. Every cell can then be given a
+site of its own region with a tenth to spare. The tightest sets, with 1.1
+times their cells as a share of the limit (the sites, or 80 % of the logic
+sites), are:
+
+============================  =========  ================  =====
+Set                           Resource   Cells / sites     Share
+============================  =========  ================  =====
+pipe0 to pipe3, lane0, lane1  EBR        76 / 97           86 %
+all eight                     FF         19,940 / 44,688   61 %
+pipe2                         MULT18     6 / 16            41 %
+============================  =========  ================  =====
+
+The free units may use sites inside the regions, so the spare is not held
+empty. The placer can move free cells out when the pipelines grow.
+
+Fixed block RAM and multiplier sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script fixes the 104 block RAMs and multipliers of the regions before
+placement. ``flow/lane_anchors.csv`` lists the site that run 18 gave each
+of them. 83 keep that site. The other 21 lay outside their unit's region in
+run 18 and are fixed on the nearest free site of their region, and a block
+RAM or multiplier that a later netlist adds goes to the free site of its
+region nearest the region's centre.
+
+Without the fixed sites the refinement stalled on seed 1 (run 19). Its
+swap tests the region of the cell that it moves but not that of the cell
+it displaces, so a free cell can push a constrained one out of its region.
+A block RAM or multiplier pushed onto a row outside its region is then
+searched for, without end, in a window at the region's edge that holds no
+site of its type.
+
+Placement status
+~~~~~~~~~~~~~~~~
+
+The lane regions meet every clock with no hold violation on seeds 1 and 2
+(run 19), so they are the candidate floorplan of the release. The margins
+are smaller than in the free placement of run 18:
+
+==========  ==========  ========  ========  ========  ========
+Clock       Target MHz  Lanes 1   Lanes 2   Free 1    Free 2
+==========  ==========  ========  ========  ========  ========
+clk_render  90.00       97.87     95.54     112.18    104.50
+clk_mem     125.00      139.94    145.73    134.95    147.34
+clk_ctl     50.00       51.99     67.06     64.46     60.83
+==========  ==========  ========  ========  ========  ========
+
+The worst clk_render paths lie in post, which loses block RAM sites of row
+70 to the pipeline regions and spreads further than in the free placement.
+Open points:
+
+* the check after routing finds 11 and 18 of the 33,506 constrained cells
+  outside their regions on seeds 1 and 2, most one or two tiles beyond the
+  edge and the farthest 15 tiles, because the annealing swap moves logic
+  cells out as it moves block RAMs, and no repair step exists,
+* the last stage of ``resets.mem_reset_sync``, which drives rst_mem, is
+  named under lane 0 in the netlist, so it is placed in lane 0's region,
+* seeds 3 and 4 and the stencil upgrade have not been placed on the lane
+  regions.
+
+Unit regions
+------------
+
+The six earlier attempts (runs 10 to 15) gave every unit a region of its
+own, which you still get with ``FLOORPLAN=1``. Each region is a union of
+rectangles given as (x0, y0, x1, y1), both corners included. The regions
+share no site, which the script checks.
 
 ==============  ==========================================  ===================================================
 Region          Rectangles                                  Contents (instance prefix)
@@ -102,7 +291,7 @@ contiguous run of the region's sites, centred in the region, so that the
 static placer's solver, which does not see regions, is drawn towards them.
 
 Sizing
-------
+~~~~~~
 
 The table is the script's own output for the netlist of commit 52de5f9
 (run 15). Each entry is cells against sites in the region. LUT counts the
@@ -134,7 +323,7 @@ The script holds two rules and stops before placement when either fails:
   enable.
 
 Room for the upgrade
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The stencil upgrade may grow the span pipelines, their line buffers and
 post by a tenth. For the pipeline and post regions the script applies both
@@ -149,17 +338,8 @@ cells. texel_edge uses all 8 of its block RAM sites and host_geometry 9 of
 Every one of the 208 DP16KD sites belongs to a region, and 22 are free: 8
 in the pipelines, 7 in post, 6 in the walker and 1 in host_geometry.
 
-Checking a region table
------------------------
-
-``make check-floorplan-bad`` runs the script on the regions of run 01 and
-passes only if the script rejects them before placement. It loads and packs
-the whole netlist, so it runs outside CI and takes under two minutes. The
-rejection lists every shared site, every unit without a region and every
-resource that is short.
-
 Placement status
-----------------
+~~~~~~~~~~~~~~~~
 
 nextpnr 0.11 places the whole design on these regions with the static
 placer, on all four seeds of run 15, once every slice group lies in one
@@ -172,36 +352,17 @@ MHz and met both after routing. Routing on the floorplan was much slower
 than on the free placement and was stopped unfinished, so no routed figure
 exists yet. The release runs therefore place freely
 (``FLOORPLAN=0`` in ``make pnr``), and so does the CI implementation
-check, to stay within its time. The regions above are the plan that the
-release placement does not yet follow.
+check, to stay within its time. The unit regions stay in the script for
+reference.
 
-Where the units sit in the free placement
------------------------------------------
+Checking a region table
+-----------------------
 
-The table gives the middle 80 % of each unit's logic, block RAM and
-multiplier cells in the free placement of run 08 (seed 1), as the 10th to
-90th percentile of the column and the row, and the share of those cells
-that lies outside the unit's region above.
-
-=====================  ============  ===========  ================
-Unit                   Columns       Rows         Outside region
-=====================  ============  ===========  ================
-Texel side and lanes   5 to 21       15 to 57     75.4 %
-Host port              63 to 79      32 to 65     99.0 %
-Geometry               73 to 117     55 to 89     100.0 %
-Pipeline 0             19 to 64      24 to 43     36.4 %
-Pipeline 1             21 to 68      9 to 37      85.0 %
-Pipeline 2             9 to 56       42 to 66     41.7 %
-Pipeline 3             20 to 63      45 to 77     78.9 %
-Walker                 66 to 105     9 to 45      95.1 %
-List side              96 to 124     41 to 75     69.2 %
-Post                   40 to 71      58 to 90     35.6 %
-=====================  ============  ===========  ================
-
-The lane register slices are not counted. The figures
-come from the placement dump of run 08 against the regions above.
-
-In the free placement the pipelines share the left half, the walker takes
-the upper right, and geometry and the host port sit in the lower right
-rather than under the host pins. The pins hold the texel side to the left
-edge and post to the bottom.
+``make check-floorplan-bad`` runs two cases and passes only if both are
+rejected. The script must reject the regions of run 01 before placement,
+listing every shared site, every unit without a region and every resource
+that is short. ``scripts/check_regions.py`` must reject a small placement
+in which one flip-flop of pipe0 lies two tiles outside its region
+(``tests/cases/floorplan/outside_region.txt``). The first case loads and
+packs the whole netlist, so the target runs outside CI and takes under two
+minutes.
