@@ -14,7 +14,7 @@ MEM_SEED    ?= 1
 MEM_DELAY   ?= 54
 
 # Timing targets a third above each clock
-MEM_FREQ_MEM    ?= 160
+MEM_FREQ_MEM    ?= 166.67
 MEM_FREQ_RENDER ?= 120
 MEM_FREQ_CTL    ?= 67
 
@@ -25,7 +25,7 @@ MEM_YOSYS_LIB = read_verilog -lib +/ecp5/cells_sim.v; \
 
 MEM_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal
 
-.PHONY: unit-mem lint-mem synth-mem pnr-mem place-mem place-mem-bad unit-mem-mutants
+.PHONY: unit-mem lint-mem synth-mem pnr-mem pnr-mem-seeds place-mem place-mem-bad unit-mem-mutants
 
 lint-mem:
 	@echo "lint-mem: verilator on $(words $(MEM_RTL)) files"
@@ -96,15 +96,33 @@ $(MEM_BUILD)/mem_core.json: $(MEM_COMMON) $(MEM_CORE)
 	    -p "read_slang -DSYNTHESIS --top mem_core $(MEM_COMMON) $(MEM_CORE)" \
 	    -p "synth_ecp5 -top mem_core -nowidelut -json $@"
 
+# Each seed keeps its own log and report, so seeds can run side by side in
+# one build folder. Only the figures after routing are judged, because the
+# placer's estimate comes first in the log and is often lower.
+MEM_CORE_PNR := $(MEM_BUILD)/core_pnr_seed$(MEM_SEED)
+
 pnr-mem: $(MEM_BUILD)/mem_core.json
+	rm -f $(MEM_CORE_PNR).log $(MEM_CORE_PNR).fmax
 	printf 'ctx.addClock("clk_mem", %s)\nctx.addClock("clk_render", %s)\nctx.addClock("clk_ctl", %s)\n' \
-	    $(MEM_FREQ_MEM) $(MEM_FREQ_RENDER) $(MEM_FREQ_CTL) > $(MEM_BUILD)/core_clocks.py
+	    $(MEM_FREQ_MEM) $(MEM_FREQ_RENDER) $(MEM_FREQ_CTL) > $(MEM_CORE_PNR)_clocks.py
 	-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --out-of-context --placer static \
-	    --seed $(MEM_SEED) --pre-pack $(MEM_BUILD)/core_clocks.py \
-	    --report $(MEM_BUILD)/core_report.json --log $(MEM_BUILD)/core_pnr.log > /dev/null 2>&1
-	@grep -q 'Max frequency' $(MEM_BUILD)/core_pnr.log || { echo "pnr-mem: no timing report"; exit 1; }
-	@grep 'Max frequency' $(MEM_BUILD)/core_pnr.log | tail -n 3
-	@! grep -q 'FAIL at' $(MEM_BUILD)/core_pnr.log || { echo "pnr-mem: a clock misses its target"; exit 1; }
+	    --seed $(MEM_SEED) --pre-pack $(MEM_CORE_PNR)_clocks.py \
+	    --report $(MEM_CORE_PNR).json --log $(MEM_CORE_PNR).log > /dev/null 2>&1
+	@sed -n '/Routing complete/,$$p' $(MEM_CORE_PNR).log | grep 'Max frequency' > $(MEM_CORE_PNR).fmax || true
+	@test "$$(wc -l < $(MEM_CORE_PNR).fmax)" -eq 3 || { echo "pnr-mem: no routed timing report for seed $(MEM_SEED)"; exit 1; }
+	@echo "pnr-mem: seed $(MEM_SEED) after routing"; cat $(MEM_CORE_PNR).fmax
+	@! grep -q 'FAIL at' $(MEM_CORE_PNR).fmax || { echo "pnr-mem: a clock misses its target"; exit 1; }
+
+# Route the seeds side by side from one netlist, one core each
+pnr-mem-seeds: $(MEM_BUILD)/mem_core.json
+	@for seed in $(SEEDS); do \
+	  ( $(MAKE) --no-print-directory pnr-mem MEM_SEED=$$seed > $(MEM_BUILD)/core_pnr_seed$$seed.out 2>&1; \
+	    echo $$? > $(MEM_BUILD)/core_pnr_seed$$seed.status ) & done; wait
+	@met=0; for seed in $(SEEDS); do \
+	  tail -n 5 $(MEM_BUILD)/core_pnr_seed$$seed.out; \
+	  test "$$(cat $(MEM_BUILD)/core_pnr_seed$$seed.status)" = 0 && met=$$((met + 1)); done; \
+	echo "pnr-mem-seeds: $$met of $(words $(SEEDS)) seeds meet every clock"; \
+	test $$met -eq $(words $(SEEDS))
 
 # Pads on the project pins, and a check that every pad register is in its I/O logic
 $(MEM_BUILD)/place/mem_place.json: $(MEM_PLACE)
