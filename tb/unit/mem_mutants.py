@@ -49,7 +49,8 @@ MUTANTS = [
      "assign list_writes_done = !mem_rst_ctl;"),
 ]
 
-COMMON = ["rtl/common/sync_bit.sv", "rtl/common/async_fifo.sv"]
+COMMON = ["rtl/common/sync_bit.sv", "rtl/common/gray_encode.sv", "rtl/common/gray_decode.sv",
+          "rtl/common/async_fifo.sv"]
 UNIT = ["mem_slice.sv", "mem_pipe.sv", "mem_prefetch.sv", "mem_pads.sv",
         "mem_texture.sv", "mem_list.sv", "mem_core.sv", "memory.sv"]
 TB = ["tb/unit/mem_tb.sv", "tb/models/nobl_sram.sv", "tb/unit/mem_board_delay.sv"]
