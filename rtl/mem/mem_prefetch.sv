@@ -35,9 +35,14 @@ module mem_prefetch #(
     end
   end
 
+  // Clear a head that has no entry to take, rather than load whatever the
+  // FIFO offers, so that it never holds an unknown value. The texel arbiter
+  // subtracts the pair numbers of every head, valid or not, and in
+  // four-state simulation one unknown bit there makes the whole grant
+  // unknown.
   always_ff @(posedge clk) begin
     if (!head_valid || pop)
-      head_data <= second_valid ? second_data : fifo_data;
+      head_data <= second_valid ? second_data : fifo_read ? fifo_data : '0;
     if (!second_valid)
       second_data <= fifo_data;
   end

@@ -30,52 +30,75 @@ module mem_texture #(
   input  logic [63:0]     rdata
 );
 
-  // Pick the lowest pair number among the heads, ties to the lower pipeline
-  logic [3:0] winner;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      winner[i] = head_valid[i];
-      for (int j = 0; j < 4; j++) begin
-        if (j < i && head_valid[j] && head_pair[8*j +: 8] <= head_pair[8*i +: 8])
-          winner[i] = 1'b0;
-        if (j > i && head_valid[j] && head_pair[8*j +: 8] < head_pair[8*i +: 8])
-          winner[i] = 1'b0;
-      end
-    end
-  end
-
   // Start host writes at least WRITE_SPACING cycles apart, the rate of the
   // host link. A burst drained from the upload FIFO then takes no more of the
   // bus in any window than the work ledger leaves for host writes.
   localparam int SPACING_BITS = $clog2(WRITE_SPACING + 1);
 
   logic [SPACING_BITS-1:0] write_wait;
+  logic                    write_spaced;
   logic                    write_due;
   logic                    issue_write;
 
-  assign write_due = write_valid && write_wait == '0;
-
+  // Keep the end of the wait in a flop of its own, so that no count compare
+  // sits in front of the grant
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      write_wait <= '0;
-    else if (issue_write)
-      write_wait <= SPACING_BITS'(WRITE_SPACING - 1);
-    else if (write_wait != '0)
-      write_wait <= write_wait - 1'b1;
+    if (rst) begin
+      write_wait   <= '0;
+      write_spaced <= 1'b1;
+    end else if (issue_write) begin
+      write_wait   <= SPACING_BITS'(WRITE_SPACING - 1);
+      write_spaced <= WRITE_SPACING < 2;
+    end else if (write_wait != '0) begin
+      write_wait   <= write_wait - 1'b1;
+      write_spaced <= write_wait == SPACING_BITS'(1);
+    end
   end
+
+  assign write_due = write_valid && write_spaced;
 
   // Issue a due host write first. A deselect cycle separates reads from
   // writes in both directions, because the SRAM and the I/O cells would
   // otherwise drive the bus together for 2 to 5 ns.
   logic cmd_read;
   logic cmd_write;
+  logic read_slot;
   logic issue_read;
+  logic [3:0] winner;
 
+  assign read_slot   = !write_due && !cmd_write;
   assign issue_write = write_due && !cmd_read;
-  assign issue_read  = !write_due && (|head_valid) && !cmd_write;
-  assign head_pop    = issue_read ? winner : 4'b0000;
+  assign issue_read  = read_slot && (|head_valid);
+  assign head_pop    = read_slot ? winner : 4'b0000;
   assign write_pop   = issue_write;
+
+  // Order every two heads: the lower pair first, the lower lane on a tie,
+  // and a head that is not valid last. Lane i goes first exactly when
+  // {valid i, pair j} - {valid j, pair i} does not borrow. Every operand bit
+  // comes straight from a flop and the valid bit rides in the carry chain,
+  // so the grant needs a single LUT behind the chain.
+  logic [15:0] ahead;
+
+  for (genvar i = 0; i < 4; i++) begin : g_order
+    assign ahead[5*i] = 1'b1;
+
+    for (genvar j = i + 1; j < 4; j++) begin : g_pair
+      // Only the borrow of the subtraction is used
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [9:0] difference = {1'b0, head_valid[i], head_pair[8*j +: 8]}
+                              - {1'b0, head_valid[j], head_pair[8*i +: 8]};
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire       first      = !difference[9];
+
+      assign ahead[4*i+j] = first;
+      assign ahead[4*j+i] = !first;
+    end
+  end
+
+  // Grant the head that goes before every other
+  for (genvar i = 0; i < 4; i++) begin : g_winner
+    assign winner[i] = head_valid[i] && &ahead[4*i +: 4];
+  end
 
   logic [18:0] read_addr;
 
