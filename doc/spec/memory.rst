@@ -43,6 +43,28 @@ head of its head buffer, and grants the one with the lowest pair number. Ties
 go to the lower pipeline number. The arbiter grants one read in every cycle in
 which a read waits and no host write is pending.
 
+The grant is made in the cycle in which the heads are compared, from the head
+buffer flops, so the arbiter adds no cycle to a request. That cycle holds
+three steps:
+
+=========  ====================================================================
+Step       Logic
+=========  ====================================================================
+order      one subtraction per two lanes i < j, ``{valid i, pair j} - {valid j,
+           pair i}``, whose borrow puts lane j first. A head that is not valid
+           goes last, and the valid bit rides at the top of the carry chain.
+grant      one LUT per lane: the head is valid and goes before the other three
+command    the pop to the head buffer, and the granted address or the host
+           write address into ``cmd_addr``
+=========  ====================================================================
+
+Every operand of the subtractions comes straight from a flop. The end of the
+host write spacing is kept in a flop of its own (``write_spaced``), so the
+spacing count is not in front of the grant either. A head buffer that has no
+entry to take clears its head, because the subtraction reads the pair number
+of every head, valid or not, and one unknown bit would make the grant unknown
+in four-state simulation.
+
 A host texture write has priority over reads, but host writes start at
 least 40 clk_mem cycles apart, the rate at which the host link delivers
 texture words. The SRAM and the I/O cells would drive the data bus together
@@ -284,3 +306,39 @@ Parameter             Default  Meaning
 
 The top level passes ``MEM_FWD_PHASE_STEPS`` = 18 (4.5 ns) to ``clock_gen``
 for the phase that the SRAM interface timing budget chooses.
+
+Results
+~~~~~~~
+
+``make pnr-mem-seeds`` synthesizes ``mem_core`` and routes it out of context
+with ``nextpnr-ecp5 --placer static`` on seeds 1 to 4, with the aims a third
+above each clock: 166.67 MHz for clk_mem, 120 MHz for clk_render and 67 MHz
+for clk_ctl. Only the figures after routing are judged. ``make pnr-mem
+MEM_SEED=n`` routes one seed. The table gives clk_mem in MHz (run 22).
+
+======  ================  ================  ================
+Seed    33a6958           6309ca3           8b414df
+======  ================  ================  ================
+1       161.71            173.91            175.04
+2       161.50            174.37            175.62
+3       177.37            170.91            178.83
+4       160.80            174.70            182.48
+======  ================  ================  ================
+
+Commit 33a6958 is the release RTL, routed with its own ``make pnr-mem
+MEM_SEED=n`` against the 160 MHz target of that time, and 6309ca3 with the
+same command and ``MEM_FREQ_MEM=166.67``. Commit 6309ca3 has the same arbiter,
+and its RTL differs only in sharing the Gray-code encoder and decoder of the
+crossing FIFOs. The arbiter's path from the head pair through the comparator
+and the grant to ``cmd_addr`` was the worst clk_mem path on seeds 1, 2 and 4
+of 33a6958 (6.19 ns on seed 1) and on seeds 1 and 2 of 6309ca3 (5.75 ns). On
+8b414df, which has the arbiter above, the worst path of every seed is in the
+pointer logic of a crossing FIFO, and clk_render reaches 175.01, 170.33,
+169.55 and 162.44 MHz and clk_ctl 166.58, 170.91, 168.83 and 181.88 MHz.
+
+On 8b414df ``make unit-mem`` passes under Verilator, Verilator with
+four-word list return FIFOs and Icarus (20 of 20 cases each), with the
+shortest texel round trip at 12 clk_render cycles under Icarus and 13 under
+Verilator as before, and ``make unit-mem-mutants`` catches 13 of 13 planted
+faults.
+
