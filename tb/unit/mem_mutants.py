@@ -9,16 +9,16 @@ import sys
 
 MUTANTS = [
     ("arbiter by pipeline number only", "mem_texture.sv",
-     [("head_valid[j] && head_pair[8*j +: 8] <= head_pair[8*i +: 8]", "head_valid[j]"),
-      ("j > i && head_valid[j] && head_pair[8*j +: 8] < head_pair[8*i +: 8]", "1'b0")]),
+     [("{1'b0, head_valid[i], head_pair[8*j +: 8]}", "{1'b0, head_valid[i], 8'd0}"),
+      ("{1'b0, head_valid[j], head_pair[8*i +: 8]}", "{1'b0, head_valid[j], 8'd0}")]),
     ("arbiter serves the highest pair", "mem_texture.sv",
-     "head_pair[8*j +: 8] <= head_pair[8*i +: 8]",
-     "head_pair[8*j +: 8] >= head_pair[8*i +: 8]"),
+     [("{1'b0, head_valid[i], head_pair[8*j +: 8]}", "{1'b0, head_valid[i], head_pair[8*i +: 8]}"),
+      ("{1'b0, head_valid[j], head_pair[8*i +: 8]}", "{1'b0, head_valid[j], head_pair[8*j +: 8]}")]),
     ("texture write right after a read", "mem_texture.sv",
      "assign issue_write = write_due && !cmd_read;",
      "assign issue_write = write_due;"),
     ("host writes without spacing", "mem_texture.sv",
-     "assign write_due = write_valid && write_wait == '0;",
+     "assign write_due = write_valid && write_spaced;",
      "assign write_due = write_valid;"),
     ("list read right after a write", "mem_list.sv",
      "assign turnaround = pick_write ? cmd_read : cmd_write;",
@@ -49,7 +49,8 @@ MUTANTS = [
      "assign list_writes_done = !mem_rst_ctl;"),
 ]
 
-COMMON = ["rtl/common/sync_bit.sv", "rtl/common/async_fifo.sv"]
+COMMON = ["rtl/common/sync_bit.sv", "rtl/common/gray_encode.sv", "rtl/common/gray_decode.sv",
+          "rtl/common/async_fifo.sv"]
 UNIT = ["mem_slice.sv", "mem_pipe.sv", "mem_prefetch.sv", "mem_pads.sv",
         "mem_texture.sv", "mem_list.sv", "mem_core.sv", "memory.sv"]
 TB = ["tb/unit/mem_tb.sv", "tb/models/nobl_sram.sv", "tb/unit/mem_board_delay.sv"]
