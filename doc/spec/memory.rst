@@ -314,7 +314,7 @@ Results
 with ``nextpnr-ecp5 --placer static`` on seeds 1 to 4, with the aims a third
 above each clock: 166.67 MHz for clk_mem, 120 MHz for clk_render and 67 MHz
 for clk_ctl. Only the figures after routing are judged. ``make pnr-mem
-MEM_SEED=n`` routes one seed. The table gives clk_mem in MHz (run 22).
+MEM_SEED=n`` routes one seed. The table gives clk_mem in MHz (run 23).
 
 ======  ================  ================  ================
 Seed    33a6958           6309ca3           8b414df

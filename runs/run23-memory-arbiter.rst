@@ -1,4 +1,4 @@
-Run 22: texel arbiter out of context
+Run 23: texel arbiter out of context
 ====================================
 
 The memory unit alone missed its clk_mem aim of 166.7 MHz, a third above
