@@ -535,9 +535,12 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        The added copy stage fits, because post's line takes 1,622 of the
        1,632 cycles of ``PP_TICKS``. Adopted instead, keeping the
        per-channel shade: SHADOW_LEVEL changes only at a swap, so post
-       fills a 256-entry table of ``(L * s) >> 5`` for each channel after
-       the log is applied, by adding ``s`` once per entry, and the copy
-       looks the shaded color up, for one EBR and no multiplier.
+       fills two 16-entry tables per channel after the log is applied,
+       ``n * s`` and ``(n * s) >> 4``, by adding ``s`` once per entry, and
+       the copy forms ``(L * s) >> 5`` exactly from the two entries of
+       ``L >> 4`` and ``L & 15``, in distributed RAM with no EBR and no
+       multiplier. A 256-entry table in one EBR was dropped because the copy
+       needs three reads per cycle.
      - Synthesis and out-of-context place and route of post at the commit
        before the upgrade and after it, with LUT4, flip-flops, EBR and
        MULT18 held against 1.1 times the first, in a run record.
