@@ -37,7 +37,9 @@ waits until the vertex unit is idle, the last word of a VERTEX waits for a
 free vertex unit, and the last word of a TRIANGLE waits until the triangle
 unit can take a job and every earlier vertex write has entered the output
 register. The triangle job carries a copy of the focal length, texture and
-material, so later state records can be parsed while it is worked on.
+material, so later state records can be parsed while it is worked on. The
+shadow flag of the material (bit 17) goes with the job and is written to
+bit 802 of the record, the first bit after ``dIdy``.
 
 Because the list SRAM port keeps request order, a vertex read that follows
 the vertex write in the output register returns the new vector. The unit

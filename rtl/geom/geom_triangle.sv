@@ -17,6 +17,7 @@ module geom_triangle #(
   input  logic          job_cull_back,
   input  logic          job_cull_front,
   input  logic [48:0]   job_fields,
+  input  logic          job_shadow,
 
   // Vertex reads
   output logic          rd_valid,
@@ -74,6 +75,7 @@ module geom_triangle #(
   logic [15:0]  fetch_focal;
   logic         fetch_cull_back, fetch_cull_front;
   logic [48:0]  fetch_fields;
+  logic         fetch_shadow;
   logic [3:0]   issued, received;
   logic [35:0]  fetch_word [0:11];
   logic         handoff;
@@ -120,6 +122,7 @@ module geom_triangle #(
       fetch_cull_back  <= job_cull_back;
       fetch_cull_front <= job_cull_front;
       fetch_fields     <= job_fields;
+      fetch_shadow     <= job_shadow;
     end
     if (fetch_state == F_FETCH && lsr_valid)
       fetch_word[received] <= lsr_data;
@@ -142,6 +145,7 @@ module geom_triangle #(
   logic [15:0] focal;
   logic        cull_back, cull_front;
   logic [48:0] fields;
+  logic        shadow;
   logic [35:0] vertex_word [0:11];
   logic [2:0]  in_front;
 
@@ -154,6 +158,7 @@ module geom_triangle #(
       cull_back  <= fetch_cull_back;
       cull_front <= fetch_cull_front;
       fields     <= fetch_fields;
+      shadow     <= fetch_shadow;
       for (int k = 0; k < 12; k++)
         vertex_word[k] <= fetch_word[k];
     end
@@ -1001,7 +1006,7 @@ module geom_triangle #(
   assign rec_valid  = state == T_EMIT;
   assign rec_bucket = y_start;
   assign rec_body   = {
-    62'b0,
+    61'b0, shadow,
     gradient[7], gradient[6], s_i[0],
     gradient[5], gradient[4], big_v[0],
     gradient[3], gradient[2], big_u[0],

@@ -59,7 +59,7 @@ module geometry #(
   logic [15:0] light [0:2];
   logic [14:0] texture_mode;
   logic [18:0] texture_base;
-  logic [16:0] material;
+  logic [17:0] material;
   logic [12:0] vertex_count;
   logic [11:0] triangle_count;
 
@@ -255,7 +255,7 @@ module geometry #(
           else
             texture_base <= list_word[18:0];
         OP_MATERIAL:
-          material <= list_word[16:0];
+          material <= list_word[17:0];
         default: ;
       endcase
     end
@@ -315,6 +315,7 @@ module geometry #(
   logic [15:0] job_focal;
   logic        job_half;
   logic [1:0]  job_cull;
+  logic        job_shadow;
   logic [48:0] job_fields;
 
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
@@ -335,6 +336,7 @@ module geometry #(
       job_focal    <= focal;
       job_half     <= half;
       job_cull     <= material[5:4];
+      job_shadow   <= material[17];
       job_fields   <= {texture_base, texture_mode[13:10], texture_mode[9:7],
                        texture_mode[6:4], texture_mode[3], texture_mode[2],
                        texture_mode[1:0], texture_mode[14], material[3:2],
@@ -355,6 +357,7 @@ module geometry #(
     .job_cull_back  (job_cull[0]),
     .job_cull_front (job_cull[1]),
     .job_fields     (job_fields),
+    .job_shadow     (job_shadow),
     .rd_valid       (rd_valid),
     .rd_ready       (rd_ready),
     .rd_addr        (rd_addr),

@@ -62,7 +62,7 @@ class Geometry:
         self.texture = dict(format=0, clamp_u=0, clamp_v=0, width_code=0,
                             height_code=0, palette_bank=0, alpha_test=0, base=0)
         self.material = dict(toon=0, fog=0, edge_index=0, cull_back=0,
-                             cull_front=0, polygon_id=0)
+                             cull_front=0, polygon_id=0, shadow=0)
         self.vertices = []
         self.records = []
         self.head = {}
@@ -143,7 +143,8 @@ class Geometry:
                              edge_index=(w0 >> 2) & 3,
                              cull_back=(w0 >> 4) & 1,
                              cull_front=(w0 >> 5) & 1,
-                             polygon_id=(w0 >> 6) & 0x7FF)
+                             polygon_id=(w0 >> 6) & 0x7FF,
+                             shadow=(w0 >> 17) & 1)
 
     def vertex(self, w):
         normal = [signed(w[0] >> 16, 8), signed(w[0] >> 8, 8), signed(w[0], 8)]
@@ -181,7 +182,7 @@ class Geometry:
                 continue
             rec.update(self.texture)
             rec.update({k: self.material[k]
-                        for k in ("toon", "fog", "edge_index")})
+                        for k in ("toon", "fog", "edge_index", "shadow")})
             rec["id"] = polygon_id
             rec["next"] = 0x1FFF
             index = len(self.records)
@@ -297,13 +298,13 @@ RECORD_FIELDS = [
     ("Q_A", 24), ("dQdx", 44), ("dQdy", 44),
     ("U_A", 24), ("dUdx", 44), ("dUdy", 44),
     ("V_A", 24), ("dVdx", 44), ("dVdy", 44),
-    ("I_A", 8), ("dIdx", 44), ("dIdy", 44),
+    ("I_A", 8), ("dIdx", 44), ("dIdy", 44), ("shadow", 1),
 ]
 
 
 def record_vector(rec):
     vector, width = pack([(rec.get(name, 0), bits) for name, bits in RECORD_FIELDS])
-    assert width == 802
+    assert width == 803
     return vector
 
 
@@ -359,9 +360,9 @@ class ListWriter:
                   | alpha_test << 14, base)
 
     def material(self, toon=0, fog=0, edge_index=0, cull_back=0, cull_front=0,
-                 polygon_id=0):
+                 polygon_id=0, shadow=0):
         self.data(0x06 << 24 | toon | fog << 1 | edge_index << 2
-                  | cull_back << 4 | cull_front << 5 | polygon_id << 6)
+                  | cull_back << 4 | cull_front << 5 | polygon_id << 6 | shadow << 17)
 
     def triangle(self, i0, i1, i2):
         self.data(0x07 << 24 | i0, i1 | i2 << 13)
@@ -566,13 +567,13 @@ def case_polygon_id(lw):
     lw.vertex(-220, -60, 900, u=60, v=90)
     lw.triangle(3, 4, 5)
     lw.triangle(0, 1, 2)                      # same ID, later record
-    lw.data(0x06 << 24 | 0xFE << 16 | 0x123 << 6 | 0x2)   # bits 23:17 are ignored
+    lw.data(0x06 << 24 | 0xFE << 16 | 0x123 << 6 | 0x2)   # shadow, bits 23:18 are ignored
     lw.triangle(3, 5, 4)
     lw.vertex(-200, -100, 40)                 # outside the near plane
     lw.vertex(200, -100, 300, u=0x800)
     lw.vertex(50, 150, 500, u=0x400, v=0x800)
-    lw.material(fog=1, polygon_id=1)
-    lw.triangle(6, 7, 8)                      # split, both halves ID 1
+    lw.material(fog=1, polygon_id=1, shadow=1)
+    lw.triangle(6, 7, 8)                      # split, both halves ID 1 and shadows
     lw.material(cull_back=1, polygon_id=0x400)
     lw.triangle(0, 2, 1)                      # back face, culled
     lw.triangle(0, 1, 2)
@@ -601,7 +602,7 @@ def case_random(lw, rng, triangles):
         if rng.random() < 0.05:
             lw.material(rng.randrange(2), rng.randrange(2), rng.randrange(4),
                         int(rng.random() < 0.2), int(rng.random() < 0.1),
-                        rng.randrange(2048))
+                        rng.randrange(2048), int(rng.random() < 0.3))
         fresh = 3 if count < 3 or rng.random() < 0.7 else rng.randrange(4)
         fresh = min(fresh, MAX_VERTICES - count)
         kind = rng.random()
