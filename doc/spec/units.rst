@@ -74,14 +74,15 @@ Render state log (host_port to post)
 
 Span queues (walker to span_pipeline k, clk_render)
    ``span_valid``, ``span_ready``, ``span_kind`` (0 span, 1 pair end),
-   ``span_data[450:0]``. A pair end item carries the pair number in bits
+   ``span_data[451:0]``. A pair end item carries the pair number in bits
    7:0 and is sent for every pair, including a pair with no spans. The span
    vector packs, from bit 0: ``y`` 9, ``x_first`` 10, ``x_end`` 10, ``id``
    11, ``toon`` 1, ``fog`` 1, ``edge_index`` 2, ``alpha_test`` 1, ``format``
    2, ``clamp_u`` 1, ``clamp_v`` 1, ``width_code`` 3, ``height_code`` 3,
    ``palette_bank`` 4, ``base`` 19, ``ps`` 5, then ``Q_start`` 48, ``dQdx``
    44, ``U_start`` 48, ``dUdx`` 44, ``V_start`` 48, ``dVdx`` 44,
-   ``I_start`` 48, ``dIdx`` 44, 451 bits in all.
+   ``I_start`` 48, ``dIdx`` 44, then the shadow flag, 452 bits in all. A
+   pair end item has bit 451 clear.
 
 Texel requests (span_pipeline k to memory, clk_render)
    ``treq_valid``, ``treq_ready``, ``treq_addr[18:0]``, ``treq_pair[7:0]``,

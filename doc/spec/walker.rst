@@ -66,7 +66,7 @@ Port                       Dir  Width   Function
 ``span_valid``             out  4       one per queue
 ``span_ready``             in   4       one per queue
 ``span_kind``              out  4       0 span, 1 pair end
-``span_data``              out  1,804   queue ``k`` on bits ``451k + 450:451k``
+``span_data``              out  1,808   queue ``k`` on bits ``452k + 451:452k``
 ``frame_report_toggle``    out  1       flips when the report below changes
 ``range_hit``              out  1       range overflow in the frame just ended
 ``range_line``             out  9       its first line
@@ -151,6 +151,10 @@ Step    Product                             Use
                                             wrap) for the ledger
 ======  ==================================  ==================================
 
+The span takes the header fields of the record as they are, and the shadow
+flag from bit 802 of the record (bit 10 of word 22, which the record store
+keeps) into bit 451.
+
 The edge X is formed from the record value and the product instead of being
 accumulated line by line. Both give exactly ``X(y)``, and no per-record
 state has to be written back. The products are exact in 63 bits, and the
@@ -196,8 +200,8 @@ latest finish by at most 480 post lines.
 Span queues
 ~~~~~~~~~~~
 
-A queue item is seven 72-bit beats: the 451-bit span vector, then the kind
-bit at bit 451. A pair can need 256 spans and its pair end item, which is
+A queue item is seven 72-bit beats: the 452-bit span vector, then the kind
+bit at bit 452, so an item uses 453 of its 504 bits. A pair can need 256 spans and its pair end item, which is
 1,799 beats, so each queue holds 2,048 beats (292 items) in four by two
 DP16KD of 512 x 36 bits. The read side gathers the seven beats of the next
 committed item into a register and presents it, which takes nine cycles per

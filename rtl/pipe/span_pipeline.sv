@@ -7,7 +7,7 @@ module span_pipeline (
   input  logic         span_valid,
   output logic         span_ready,
   input  logic         span_kind,
-  input  logic [450:0] span_data,
+  input  logic [451:0] span_data,
 
   output logic         treq_valid,
   input  logic         treq_ready,
@@ -51,7 +51,7 @@ module span_pipeline (
   pair_state_t state;
 
   logic         hold_valid, hold_kind;
-  logic [450:0] hold_data;
+  logic [451:0] hold_data;
   logic         take_span, take_end, generator_free;
 
   logic         issue;
@@ -108,7 +108,7 @@ module span_pipeline (
   logic [8:0]  span_y;
   logic [9:0]  span_x_first, span_x_end;
   logic [10:0] span_id;
-  logic        span_toon, span_fog, span_alpha;
+  logic        span_toon, span_fog, span_alpha, span_shadow;
   logic [1:0]  span_edge, span_format;
   logic        span_clamp_u, span_clamp_v;
   logic [2:0]  span_width_code, span_height_code;
@@ -142,6 +142,7 @@ module span_pipeline (
   assign step_v            = hold_data[358:315];
   assign start_i           = hold_data[406:359];
   assign step_i            = hold_data[450:407];
+  assign span_shadow       = hold_data[451];
 
   // Fragment generator
 
@@ -150,7 +151,7 @@ module span_pipeline (
   logic        gen_line;
   logic [7:0]  gen_pair;
   logic [10:0] gen_id;
-  logic        gen_toon, gen_fog, gen_alpha;
+  logic        gen_toon, gen_fog, gen_alpha, gen_shadow;
   logic [1:0]  gen_edge, gen_format;
   logic        gen_clamp_u, gen_clamp_v;
   logic [2:0]  gen_width_code, gen_height_code;
@@ -237,6 +238,7 @@ module span_pipeline (
       gen_toon         <= span_toon;
       gen_fog          <= span_fog;
       gen_alpha        <= span_alpha;
+      gen_shadow       <= span_shadow;
       gen_edge         <= span_edge;
       gen_format       <= span_format;
       gen_clamp_u      <= span_clamp_u;
@@ -277,7 +279,7 @@ module span_pipeline (
   logic [9:0]  x_1;
   logic        line_1;
   logic [10:0] id_1;
-  logic        toon_1, fog_1, alpha_1;
+  logic        toon_1, fog_1, alpha_1, shadow_1;
   logic [1:0]  edge_1, format_1;
   logic [3:0]  palette_bank_1;
   logic [36:0] texture_1;
@@ -318,6 +320,7 @@ module span_pipeline (
     toon_1         <= gen_toon;
     fog_1          <= gen_fog;
     alpha_1        <= gen_alpha;
+    shadow_1       <= gen_shadow;
     edge_1         <= gen_edge;
     format_1       <= gen_format;
     palette_bank_1 <= gen_palette_bank;
@@ -331,7 +334,7 @@ module span_pipeline (
   logic        line_2;
   logic [7:0]  i_2;
   logic [10:0] id_2;
-  logic        toon_2, fog_2, alpha_2;
+  logic        toon_2, fog_2, alpha_2, shadow_2;
   logic [1:0]  edge_2, format_2;
   logic [3:0]  palette_bank_2;
 
@@ -344,14 +347,16 @@ module span_pipeline (
     toon_2         <= toon_1;
     fog_2          <= fog_1;
     alpha_2        <= alpha_1;
+    shadow_2       <= shadow_1;
     edge_2         <= edge_1;
     format_2       <= format_1;
     palette_bank_2 <= palette_bank_1;
   end
 
   // Attribute word: x 9:0, line 10, depth 34:11, i 42:35, id 53:43, toon 54,
-  // fog 55, edge 57:56, alpha test 58, format 60:59, palette bank 64:61
-  localparam int ATTR_WIDTH = 65;
+  // fog 55, edge 57:56, alpha test 58, format 60:59, palette bank 64:61,
+  // shadow 65
+  localparam int ATTR_WIDTH = 66;
 
   typedef logic [ATTR_WIDTH-1:0] attr_t;
 
@@ -375,8 +380,8 @@ module span_pipeline (
   pipe_fifo #(.WIDTH(ATTR_WIDTH), .DEPTH_LOG2(6)) attr_fifo (
     .clk(clk), .rst(rst),
     .push(front_valid[2]),
-    .push_data({palette_bank_2, format_2, alpha_2, edge_2, fog_2, toon_2, id_2,
-                i_2, depth_2, line_2, x_2}),
+    .push_data({shadow_2, palette_bank_2, format_2, alpha_2, edge_2, fog_2, toon_2,
+                id_2, i_2, depth_2, line_2, x_2}),
     .pop(fire),
     .head_valid(attr_valid),
     .head_data(attr_head));

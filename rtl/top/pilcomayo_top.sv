@@ -236,7 +236,7 @@ module pilcomayo_top #(
     wire         lwd_valid;
     wire [35:0]  lwd_data;
     wire [3:0]   span_valid, span_ready, span_kind;
-    wire [4*451-1:0] span_data;
+    wire [4*452-1:0] span_data;
     wire         frame_flush;
 
     // The walker reads the head table of its front half by head_half itself
@@ -315,7 +315,7 @@ module pilcomayo_top #(
                 .span_valid   (span_valid[lane]),
                 .span_ready   (span_ready[lane]),
                 .span_kind    (span_kind[lane]),
-                .span_data    (span_data[451*lane +: 451]),
+                .span_data    (span_data[452*lane +: 452]),
                 .treq_valid   (treq_valid[lane]),
                 .treq_ready   (treq_ready[lane]),
                 .treq_addr    (treq_addr[19*lane +: 19]),

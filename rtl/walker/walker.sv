@@ -36,7 +36,7 @@ module walker #(
   output logic [3:0]     span_valid,
   input  logic [3:0]     span_ready,
   output logic [3:0]     span_kind,
-  output logic [1803:0]  span_data,
+  output logic [1807:0]  span_data,
 
   output logic           frame_report_toggle,
   output logic           range_hit,
@@ -222,7 +222,7 @@ module walker #(
   // Pair sequencer and active list
   logic         rec_valid;
   logic         rec_ready;
-  logic [765:0] rec_bits;
+  logic [766:0] rec_bits;
   logic         rec_first;
   logic         rec_second;
   logic [8:0]   rec_line;
@@ -279,7 +279,7 @@ module walker #(
   // Span setup
   logic         span_full;
   logic         span_take;
-  logic [450:0] span_item;
+  logic [451:0] span_item;
   logic [47:0]  q_last;
   logic [47:0]  u_last;
   logic [47:0]  v_last;
@@ -382,7 +382,7 @@ module walker #(
         .span_valid   (span_valid[k]),
         .span_ready   (span_ready[k]),
         .span_kind    (span_kind[k]),
-        .span_data    (span_data[451*k +: 451])
+        .span_data    (span_data[452*k +: 452])
       );
     end
   endgenerate

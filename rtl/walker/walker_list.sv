@@ -24,7 +24,7 @@ module walker_list #(
 
   output logic         rec_valid,
   input  logic         rec_ready,
-  output logic [765:0] rec_bits,
+  output logic [766:0] rec_bits,
   output logic         rec_first,
   output logic         rec_second,
   output logic [8:0]   rec_line,
@@ -693,7 +693,7 @@ module walker_list #(
   end
 
   assign rec_valid = buffer_full;
-  assign rec_bits  = buffer[765:0];
+  assign rec_bits  = buffer[766:0];
   assign rec_line  = {pair, 1'b0};
 
 endmodule

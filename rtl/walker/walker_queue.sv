@@ -14,7 +14,7 @@ module walker_queue (
   output logic         span_valid,
   input  logic         span_ready,
   output logic         span_kind,
-  output logic [450:0] span_data
+  output logic [451:0] span_data
 );
 
   localparam int BEATS = 7;
@@ -111,7 +111,7 @@ module walker_queue (
   end
 
   assign span_valid = item_valid;
-  assign span_kind  = item[451];
-  assign span_data  = item[450:0];
+  assign span_kind  = item[452];
+  assign span_data  = item[451:0];
 
 endmodule

@@ -7,14 +7,14 @@ module walker_setup (
 
   input  logic         rec_valid,
   output logic         rec_ready,
-  input  logic [765:0] rec_bits,
+  input  logic [766:0] rec_bits,
   input  logic         rec_first,
   input  logic         rec_second,
   input  logic [8:0]   rec_line,
 
   output logic         span_full,
   input  logic         span_take,
-  output logic [450:0] span_data,
+  output logic [451:0] span_data,
   output logic [47:0]  q_end,
   output logic [47:0]  u_end,
   output logic [47:0]  v_end,
@@ -41,13 +41,14 @@ module walker_setup (
   logic signed [35:0] cb_x_bc;
   logic signed [35:0] cb_step_bc;
   logic [53:0]        cb_header;
+  logic               cb_shadow;
   logic [43:0]        cb_ddx [4];
   logic [43:0]        cb_ddy [4];
   logic [24:0]        cb_base [4];
 
   // The record register also carries y_end, which only the list needs
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [765:0] cb;
+  logic [766:0] cb;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign cb_header    = cb[53:0];
@@ -74,6 +75,7 @@ module walker_setup (
   assign cb_base[3]   = {17'd0, cb[677:670]};
   assign cb_ddx[3]    = cb[721:678];
   assign cb_ddy[3]    = cb[765:722];
+  assign cb_shadow    = cb[766];
 
   // Issue sequencer
   typedef enum logic [1:0] {S_IDLE, S_LINE} issue_state_t;
@@ -380,6 +382,7 @@ module walker_setup (
   logic [9:0]  span_x_first;
   logic [9:0]  span_x_end;
   logic [53:0] span_header;
+  logic        span_shadow;
   logic [43:0] span_ddx [4];
   logic [47:0] span_start [4];
   logic [47:0] span_end [3];
@@ -390,6 +393,7 @@ module walker_setup (
       span_x_first <= x_first;
       span_x_end   <= x_end;
       span_header  <= cb_header;
+      span_shadow  <= cb_shadow;
       for (int k = 0; k < 4; k++)
         span_ddx[k] <= cb_ddx[k];
     end
@@ -410,7 +414,7 @@ module walker_setup (
       span_full <= 1'b0;
   end
 
-  assign span_data = {span_ddx[3], span_start[3], span_ddx[2], span_start[2],
+  assign span_data = {span_shadow, span_ddx[3], span_start[3], span_ddx[2], span_start[2],
                       span_ddx[1], span_start[1], span_ddx[0], span_start[0],
                       span_header, span_x_end, span_x_first, span_y};
   assign q_end = span_end[0];

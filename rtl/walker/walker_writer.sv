@@ -7,7 +7,7 @@ module walker_writer (
   input  logic [1:0]   queue,
 
   input  logic         span_load,
-  input  logic [450:0] span_item,
+  input  logic [451:0] span_item,
   output logic         span_room,
 
   input  logic         pair_end_request,
@@ -60,9 +60,9 @@ module walker_writer (
 
   always_ff @(posedge clk) begin
     if (load_span)
-      shifter <= {52'd0, 1'b0, span_item};
+      shifter <= {51'd0, 1'b0, span_item};
     else if (load_end)
-      shifter <= {52'd0, 1'b1, 443'd0, pair_number};
+      shifter <= {51'd0, 1'b1, 444'd0, pair_number};
     else
       shifter <= {72'd0, shifter[503:72]};
   end

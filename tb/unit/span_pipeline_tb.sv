@@ -13,7 +13,7 @@ module span_pipeline_tb;
   logic         span_valid = 1'b0;
   logic         span_ready;
   logic         span_kind = 1'b0;
-  logic [450:0] span_data = '0;
+  logic [451:0] span_data = '0;
   logic         treq_valid;
   logic         treq_ready = 1'b0;
   logic [18:0]  treq_addr;
@@ -153,7 +153,7 @@ module span_pipeline_tb;
   endtask
 
   // Apply one span to the expected line buffers, as the specification reads
-  task automatic reference_span(input logic [450:0] d, input int version);
+  task automatic reference_span(input logic [451:0] d, input int version);
     int          line, x_first, x_end, format, ps, s, k;
     longint      width, height;
     logic [47:0] acc_q, acc_u, acc_v, acc_i;
@@ -237,7 +237,7 @@ module span_pipeline_tb;
 
   // Items and pairs
 
-  logic [450:0] item_data [0:MAX_ITEMS-1];
+  logic [451:0] item_data [0:MAX_ITEMS-1];
   logic         item_kind [0:MAX_ITEMS-1];
   int           item_count = 0;
 
@@ -259,7 +259,7 @@ module span_pipeline_tb;
 
   task automatic end_pair();
     item_kind[item_count] = 1'b1;
-    item_data[item_count] = 451'(building_pair & 255);
+    item_data[item_count] = 452'(building_pair & 255);
     pair_last[pair_count] = item_count;
     item_count++;
     pair_count++;
@@ -296,7 +296,7 @@ module span_pipeline_tb;
     logic [8:0] y;
     y = 9'((building_pair << 1) | sp.line);
     item_kind[item_count] = 1'b0;
-    item_data[item_count] = {sp.di, sp.i0, sp.dv, sp.v0, sp.du, sp.u0, sp.dq, sp.q0,
+    item_data[item_count] = {1'b0, sp.di, sp.i0, sp.dv, sp.v0, sp.du, sp.u0, sp.dq, sp.q0,
                              5'(sp.ps), 19'(sp.base), 4'(sp.bank), 3'(sp.height_code),
                              3'(sp.width_code), sp.clamp_v, sp.clamp_u, 2'(sp.format),
                              sp.alpha, 2'(sp.edge_index), sp.fog, sp.toon, 11'(sp.id),
@@ -841,7 +841,7 @@ module span_pipeline_tb;
     logic [15:0]  span_capture, texture_capture, state_capture;
     logic [7:0]   span_pair;
     logic [3:0]   span_kind_read;
-    logic [450:0] span_bits;
+    logic [451:0] span_bits;
     logic [19:0]  texture_address;
     logic [63:0]  texture_value;
     logic [11:0]  state_address;

@@ -44,7 +44,7 @@ RECORD_FIELDS = [
     ("x_long", 36), ("step_long", 36), ("x_ab", 36), ("step_ab", 36),
     ("x_bc", 36), ("step_bc", 36), ("Q_A", 24), ("dQdx", 44), ("dQdy", 44),
     ("U_A", 24), ("dUdx", 44), ("dUdy", 44), ("V_A", 24), ("dVdx", 44),
-    ("dVdy", 44), ("I_A", 8), ("dIdx", 44), ("dIdy", 44),
+    ("dVdy", 44), ("I_A", 8), ("dIdx", 44), ("dIdy", 44), ("shadow", 1),
 ]
 
 SIGNED_FIELDS = {"xA", "yA", "x_long", "step_long", "x_ab", "step_ab", "x_bc",
@@ -57,11 +57,11 @@ SPAN_FIELDS = [
     ("clamp_u", 1), ("clamp_v", 1), ("width_code", 3), ("height_code", 3),
     ("palette_bank", 4), ("base", 19), ("ps", 5), ("Q_start", 48),
     ("dQdx", 44), ("U_start", 48), ("dUdx", 44), ("V_start", 48),
-    ("dVdx", 44), ("I_start", 48), ("dIdx", 44),
+    ("dVdx", 44), ("I_start", 48), ("dIdx", 44), ("shadow", 1),
 ]
 
 HEADER = ["id", "toon", "fog", "edge_index", "alpha_test", "format", "clamp_u",
-          "clamp_v", "width_code", "height_code", "palette_bank", "base", "ps"]
+          "clamp_v", "width_code", "height_code", "palette_bank", "base", "ps", "shadow"]
 
 
 def clamp(value, low, high):
@@ -403,6 +403,9 @@ def random_triangle(rng, lines, top=None, tall=False, thin=False, wide_texture=F
 def build(triangles, lines):
     records = []
     for polygon_id, (vertices, texture, material) in enumerate(triangles):
+        # Make every third polygon a shadow. The flag takes no random draw, so
+        # the scenes keep their shapes.
+        material = dict(material, shadow=int(polygon_id % 3 == 2))
         record = setup_triangle([dict(v) for v in vertices], texture, material, polygon_id & 0x7FF, lines)
         if record is not None:
             records.append(record)
@@ -476,7 +479,7 @@ def walk_frame(records, head, lines, ledger_on=True):
         kept = ledger.charge(j, work, spans) if ledger_on else spans
         spans_total += len(kept)
         for span in kept:
-            queues[j % 4].append((0, pack(SPAN_FIELDS, span, 451)))
+            queues[j % 4].append((0, pack(SPAN_FIELDS, span, 452)))
         queues[j % 4].append((1, j))
     report = (int(walker.range_hit), walker.range_line, int(ledger.time_hit), ledger.time_line)
     return queues, report, spans_total

@@ -45,7 +45,7 @@ module walker_tb;
   logic [3:0]    span_valid;
   logic [3:0]    span_ready;
   logic [3:0]    span_kind;
-  logic [1803:0] span_data;
+  logic [1807:0] span_data;
   logic          frame_report_toggle;
   logic          range_hit;
   logic [8:0]    range_line;
@@ -161,7 +161,7 @@ module walker_tb;
   endtask
 
   // Expected queue items
-  logic [451:0] expected [4][0:ITEMS_MAX-1];
+  logic [452:0] expected [4][0:ITEMS_MAX-1];
   integer       expected_count [4];
   integer       frame_first [FRAMES_MAX][4];
   integer       frame_items [FRAMES_MAX][4];
@@ -178,7 +178,7 @@ module walker_tb;
     integer fields;
     integer value [14];
     logic         kind;
-    logic [450:0] data;
+    logic [451:0] data;
     for (int k = 0; k < 4; k++) begin
       expected_count[k] = 0;
       file = $fopen($sformatf("%s/queue%0d.hex", directory, k), "r");
@@ -275,9 +275,9 @@ module walker_tb;
           if (received[k] >= frame_items[current_frame][k]) begin
             check(1'b0, $sformatf("queue %0d gave an item beyond frame %0d", k, current_frame));
           end else begin
-            if ({span_kind[k], span_data[451*k +: 451]} !== expected[k][frame_first[current_frame][k] + received[k]]) begin
+            if ({span_kind[k], span_data[452*k +: 452]} !== expected[k][frame_first[current_frame][k] + received[k]]) begin
               check(1'b0, $sformatf("queue %0d item %0d of frame %0d", k, received[k], current_frame));
-              $display("walker_tb:   got      %h %h", span_kind[k], span_data[451*k +: 451]);
+              $display("walker_tb:   got      %h %h", span_kind[k], span_data[452*k +: 452]);
               $display("walker_tb:   expected %h", expected[k][frame_first[current_frame][k] + received[k]]);
             end else begin
               passed = passed + 1;
