@@ -24,7 +24,7 @@ Stage      Work
 2          ``depth = q >> ps``, first half of the normalization of ``q``
 3          second half of the normalization, ``s = lzc24(q)``; the fragment
            attributes (x, line, depth, i, id, material, format, palette
-           bank) go into the attribute queue
+           bank, shadow flag) go into the attribute queue
 4 to 5     read ``RT[k]`` from the seed table
 6 to 9     ``m * r0``, ``e``, ``r0 * e``, clamp of ``r``
 10 to 12   ``u * r`` and ``v * r`` from two 18 x 18 partial products each
@@ -39,8 +39,8 @@ Stage      Work
 H0         the head leaves the FIFO: a miss writes its fill into the data
            array, a hit reads the data array
 H1 to H2   texel word, texel select, palette address
-H3 to H4   palette and line buffer reads
-H5         alpha test and depth test
+H3 to H4   palette and line buffer reads, depth reach of a shadow
+H5         alpha test, depth test and the word to write
 H6         line buffer write
 =========  ==================================================================
 
@@ -117,11 +117,30 @@ Depth test and forwarding
 
 The line buffer is read in H3 and written in H6, and fragments leave the
 head back to back, so a write lands three cycles after the read of the
-next fragment. The rule is forwarding, not stalling. In H5 a fragment
-compares its depth with the depth written by the newest of the three
-fragments ahead of it that wrote the same pixel (same line and x), and with
-the line buffer read only if none did. A fragment that failed the alpha or
+next fragment. The rule is forwarding, not stalling. In H5 a fragment takes
+as its stored word the whole 64-bit word written by the newest of the three
+fragments ahead of it that wrote the same pixel (same line and x), and the
+line buffer read only if none did. A fragment that failed the alpha or
 depth test writes nothing and is not forwarded.
+
+An ordinary fragment passes when its depth is at least the depth of the
+stored word, and it writes its own pixel with the stencil bit (bit 28)
+clear. A shadow fragment passes when its reach, ``depth + (depth >> 8)``
+formed in 25 bits in H4, is at least that depth. It writes the stored word
+back with the stencil bit set, so the word that it forwards carries the
+depth, cover and ID that it saw and not its own.
+
+Both halves of the rule are needed. If only the depth were forwarded, a
+shadow one to three cycles behind an ordinary fragment at the same pixel
+would write back the stale word that it read in H3, and the ordinary
+fragment would be lost. If a shadow forwarded its own depth, an ordinary
+fragment right behind it would be tested against the shadow instead of the
+surface and keep the shade that the sequential test clears.
+
+The write word register is forced to zero in every cycle that follows one
+with no fragment in H5. The readout and sweep clears only happen when no
+fragment is in flight, so they write that register unmasked, and an
+assertion in the RTL checks that a clear never writes a nonzero word.
 
 Alpha-tested fragments take the same path. The optional reject-only depth
 test at the entry is not built, so the full test and the write happen only
@@ -198,7 +217,7 @@ Line buffers           2048 x 64   DP16KD                           8
 L1 data array          1024 x 64   DP16KD                           4
 L1 tag array           1024 x 10   DP16KD                           1
 Seed table ``RT``      512 x 18    DP16KD, initialized              1
-Attribute queue        64 x 65     PDPW16KD, 7 bits spare           2
+Attribute queue        64 x 66     PDPW16KD, 6 bits spare           2
 Return queue           64 x 64     PDPW16KD                         2
 Lookup queue           64 x 15     distributed RAM                  0
 Request queue          32 x 27     distributed RAM                  0

@@ -372,6 +372,10 @@ module span_pipeline (
   function automatic logic [1:0] attr_format(input attr_t a);
     return a[60:59];
   endfunction
+
+  function automatic logic attr_shadow(input attr_t a);
+    return a[65];
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic  attr_valid;
@@ -667,70 +671,103 @@ module span_pipeline (
     pal_addr  <= (format_h2 == 2'd3) ? {bank_h2, nibble} : byte_index;
   end
 
-  // H4: line buffer and palette reads in flight
+  // H4: line buffer and palette reads in flight, depth reach
   attr_t       attr_h4;
   logic [15:0] direct_h4;
+  logic [15:0] offset_h4;
+  logic [24:0] reach_h5;
 
   always_ff @(posedge clk) begin
     attr_h4   <= attr_h3;
     direct_h4 <= direct_h3;
   end
 
-  // H5: texel color, alpha test and depth test
+  // A shadow passes up to depth >> 8 behind the stored depth, in 25 bits.
+  // Clear the offset of an ordinary fragment through the register's reset
+  // rather than a gate in front of the adder.
+  always_ff @(posedge clk) begin
+    if (!attr_shadow(attr_h3))
+      offset_h4 <= 16'd0;
+    else
+      offset_h4 <= attr_h3[34:19];
+  end
+
+  always_ff @(posedge clk)
+    reach_h5 <= 25'(attr_depth(attr_h4)) + 25'(offset_h4);
+
+  // H5: texel color, alpha test, depth test and the word to write
+  localparam int STENCIL = 28;
+
   attr_t       attr_h5;
   logic [15:0] direct_h5, palette_h5;
   logic [63:0] line_read;
-  logic [23:0] stored_h5;
+  logic [63:0] stored_h5;
   logic        match1_h5, match2_h5, match3_h5;
 
   logic        write_h6, write_h7;
   logic [10:0] address_h6, address_h7;
-  logic [23:0] depth_h6, depth_h7, depth_h8;
-  logic [63:0] pixel_h6;
+  logic [63:0] pixel_h6, pixel_h7, pixel_h8;
 
   always_ff @(posedge clk) begin
     attr_h5    <= attr_h4;
     direct_h5  <= direct_h4;
     palette_h5 <= pal_data;
-    stored_h5  <= line_read[52:29];
+    stored_h5  <= line_read;
     match1_h5  <= head_valid[5] && (attr_address(attr_h4) == attr_address(attr_h5));
     match2_h5  <= write_h6 && (attr_address(attr_h4) == address_h6);
     match3_h5  <= write_h7 && (attr_address(attr_h4) == address_h7);
   end
 
   // A write lands three cycles after the read of the next fragment, so the
-  // newest of the three writes ahead to the same pixel replaces the read.
+  // newest of the three writes ahead to the same pixel replaces the whole
+  // word read. A shadow writes back the word it saw with the stencil set,
+  // and that word is what it forwards.
   logic [15:0] texel_h5;
-  logic [23:0] depth_seen;
+  logic [63:0] word_seen;
+  logic [63:0] pixel_h5;
   logic        alpha_kill;
   logic        palette_h5_used;
+  logic        shadow_h5;
 
   assign palette_h5_used = attr_h5[60];
+  assign shadow_h5  = attr_shadow(attr_h5);
   assign texel_h5   = palette_h5_used ? palette_h5 : direct_h5;
   assign alpha_kill = attr_h5[58] && !texel_h5[15];
-  assign depth_seen = (match1_h5 && write_h6) ? depth_h6
-                    : match2_h5               ? depth_h7
-                    : match3_h5               ? depth_h8
+  assign word_seen  = (match1_h5 && write_h6) ? pixel_h6
+                    : match2_h5               ? pixel_h7
+                    : match3_h5               ? pixel_h8
                     : stored_h5;
+
+  always_comb begin
+    pixel_h5 = {attr_h5[53:43], attr_depth(attr_h5), 1'b0, 1'b1, attr_h5[57:54],
+                attr_h5[42:35], texel_h5[14:0]};
+    if (shadow_h5) begin
+      pixel_h5          = word_seen;
+      pixel_h5[STENCIL] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       write_h6 <= 1'b0;
       write_h7 <= 1'b0;
     end else begin
-      write_h6 <= head_valid[5] && !alpha_kill && (attr_depth(attr_h5) >= depth_seen);
+      write_h6 <= head_valid[5] && !alpha_kill && (reach_h5 >= {1'b0, word_seen[52:29]});
       write_h7 <= write_h6;
     end
   end
 
+  // Hold the write word at zero while no fragment is in H5, so that the
+  // readout and sweep clears can write it unmasked
   always_ff @(posedge clk) begin
+    if (!head_valid[5])
+      pixel_h6 <= 64'd0;
+    else
+      pixel_h6 <= pixel_h5;
     address_h6 <= attr_address(attr_h5);
-    depth_h6   <= attr_depth(attr_h5);
-    pixel_h6   <= {attr_h5[53:43], attr_depth(attr_h5), 1'b0, 1'b1,
-                   attr_h5[57:54], attr_h5[42:35], texel_h5[14:0]};
     address_h7 <= address_h6;
-    depth_h7   <= depth_h6;
-    depth_h8   <= depth_h7;
+    pixel_h7   <= pixel_h6;
+    pixel_h8   <= pixel_h7;
   end
 
   // Line buffers: two lines of 1,024 pixels
@@ -748,7 +785,7 @@ module span_pipeline (
   assign line_read_address  = (state == READOUT) ? lb_addr : attr_address(attr_h3);
   assign line_write         = write_h6 || clear_pending || (state == CLEARING);
   assign line_write_address = write_h6 ? address_h6 : clear_pending ? clear_address : sweep_address;
-  assign line_write_data    = write_h6 ? pixel_h6 : 64'd0;
+  assign line_write_data    = pixel_h6;
 
   always_ff @(posedge clk) begin
     if (line_write)
@@ -919,6 +956,8 @@ module span_pipeline (
       $error("span_pipeline: registered entry decision differs from take_span or issue");
     if (!rst && active && (at_last != (x_now == x_last) || before_last != (x_now + 10'd1 == x_last)))
       $error("span_pipeline: last pixel flags differ from the pixel count");
+    if (!rst && line_write && !write_h6 && line_write_data != 64'd0)
+      $error("span_pipeline: line buffer clear writes a nonzero word");
   end
 `endif
 

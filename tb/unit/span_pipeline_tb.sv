@@ -158,12 +158,11 @@ module span_pipeline_tb;
     longint      width, height;
     logic [47:0] acc_q, acc_u, acc_v, acc_i;
     logic [47:0] step_q, step_u, step_v, step_i;
-    longint      q, u, v, i, depth, m, r0, e, r, u16, v16, tu, tv;
+    longint      q, u, v, i, depth, reach, stored, m, r0, e, r, u16, v16, tu, tv;
     longint      block_w, block_h, stride, address;
     logic [63:0] word;
     logic [15:0] texel;
     logic [7:0]  index;
-    logic [63:0] pixel;
     line    = int'(d[0]);
     x_first = int'(d[18:9]);
     x_end   = int'(d[28:19]);
@@ -223,9 +222,15 @@ module span_pipeline_tb;
         end
       endcase
 
-      if (!(d[44] && !texel[15]) && depth >= longint'(expected[{line[0], 10'(x)}][52:29])) begin
-        pixel = {d[39:29], 24'(depth), 1'b0, 1'b1, d[43:42], d[41], d[40], 8'(i), texel[14:0]};
-        expected[{line[0], 10'(x)}] = pixel;
+      // Shadows reach depth >> 8 behind the stored depth and mark the pixel
+      stored = longint'(expected[{line[0], 10'(x)}][52:29]);
+      reach  = d[451] ? depth + (depth >>> 8) : depth;
+      if (!(d[44] && !texel[15]) && reach >= stored) begin
+        if (d[451])
+          expected[{line[0], 10'(x)}][28] = 1'b1;
+        else
+          expected[{line[0], 10'(x)}] = {d[39:29], 24'(depth), 1'b0, 1'b1, d[43:42], d[41], d[40],
+                                         8'(i), texel[14:0]};
       end
 
       acc_q = acc_q + step_q;
@@ -272,6 +277,7 @@ module span_pipeline_tb;
     bit          toon, fog;
     int          edge_index;
     bit          alpha;
+    bit          shadow;
     int          format;
     bit          clamp_u, clamp_v;
     int          width_code, height_code;
@@ -285,7 +291,7 @@ module span_pipeline_tb;
   function automatic span_t blank_span();
     span_t sp;
     sp.line = 0; sp.x_first = 0; sp.x_end = 1; sp.id = 1; sp.toon = 0; sp.fog = 0;
-    sp.edge_index = 0; sp.alpha = 0; sp.format = 0; sp.clamp_u = 0; sp.clamp_v = 0;
+    sp.edge_index = 0; sp.alpha = 0; sp.shadow = 0; sp.format = 0; sp.clamp_u = 0; sp.clamp_v = 0;
     sp.width_code = 3; sp.height_code = 3; sp.bank = 0; sp.base = 0; sp.ps = 0;
     sp.q0 = 48'h0040_0000_0000; sp.u0 = '0; sp.v0 = '0; sp.i0 = 48'h0080_0000;
     sp.dq = '0; sp.du = '0; sp.dv = '0; sp.di = '0;
@@ -296,7 +302,7 @@ module span_pipeline_tb;
     logic [8:0] y;
     y = 9'((building_pair << 1) | sp.line);
     item_kind[item_count] = 1'b0;
-    item_data[item_count] = {1'b0, sp.di, sp.i0, sp.dv, sp.v0, sp.du, sp.u0, sp.dq, sp.q0,
+    item_data[item_count] = {sp.shadow, sp.di, sp.i0, sp.dv, sp.v0, sp.du, sp.u0, sp.dq, sp.q0,
                              5'(sp.ps), 19'(sp.base), 4'(sp.bank), 3'(sp.height_code),
                              3'(sp.width_code), sp.clamp_v, sp.clamp_u, 2'(sp.format),
                              sp.alpha, 2'(sp.edge_index), sp.fog, sp.toon, 11'(sp.id),
@@ -338,9 +344,10 @@ module span_pipeline_tb;
     span_valid = 1'b0;
   endtask
 
-  // Texel memory: in-order returns after 10 to 60 cycles
+  // Texel memory: in-order returns after 10 (or +latency) to 60 cycles
 
   int ready_percent = 80;
+  int latency_min = 10;
   logic [18:0] pending_address [0:255];
   longint      pending_due [0:255];
   int          pending_head = 0, pending_tail = 0;
@@ -362,7 +369,7 @@ module span_pipeline_tb;
       treq_ready = (mem_range(0, 99) < ready_percent);
       if (treq_valid && treq_ready) begin
         pending_address[pending_tail[7:0]] = treq_addr;
-        pending_due[pending_tail[7:0]]     = cycle + longint'(mem_range(10, 60));
+        pending_due[pending_tail[7:0]]     = cycle + longint'(mem_range(latency_min, 60));
         if (pending_due[pending_tail[7:0]] <= last_due)
           pending_due[pending_tail[7:0]] = last_due + 1;
         last_due = pending_due[pending_tail[7:0]];
@@ -520,6 +527,63 @@ module span_pipeline_tb;
     end
   end
 
+  // Fragments that leave the head within four cycles of an earlier one at
+  // the same pixel, by kind (0 ordinary, 1 shadow) and distance, and shadows
+  // that leave between two ordinary fragments of one window
+  int         window_count [2][2][1:4];
+  int         window_between = 0;
+  longint     last_leave [0:2047];
+  bit         last_shadow [0:2047];
+  bit         between_open [0:2047];
+
+  initial begin
+    for (int n = 0; n < 2048; n++)
+      last_leave[n] = -100;
+    for (int a = 0; a < 2; a++)
+      for (int b = 0; b < 2; b++)
+        for (int d = 1; d <= 4; d++)
+          window_count[a][b][d] = 0;
+  end
+
+  always @(negedge clk) begin
+    logic [10:0] address;
+    bit          shadow;
+    longint      distance;
+    if (!rst && dut.fire) begin
+      address  = dut.attr_head[10:0];
+      shadow   = dut.attr_head[65];
+      distance = cycle - last_leave[address];
+      if (distance >= 1 && distance <= 4) begin
+        window_count[last_shadow[address]][shadow][int'(distance)]++;
+        if (between_open[address] && !shadow && distance <= 3)
+          window_between++;
+        between_open[address] = shadow && !last_shadow[address] && distance <= 3;
+      end else begin
+        between_open[address] = 1'b0;
+      end
+      last_leave[address]  = cycle;
+      last_shadow[address] = shadow;
+    end
+  end
+
+  task automatic report_window();
+    $display("  same pixel within four cycles, ordinary then shadow at 1 to 4: %0d %0d %0d %0d",
+             window_count[0][1][1], window_count[0][1][2], window_count[0][1][3], window_count[0][1][4]);
+    $display("  same pixel within four cycles, shadow then ordinary at 1 to 4: %0d %0d %0d %0d",
+             window_count[1][0][1], window_count[1][0][2], window_count[1][0][3], window_count[1][0][4]);
+    $display("  shadow between two ordinary fragments inside the window: %0d", window_between);
+  endtask
+
+  // Fail unless every distance of both orders and a shadow between two
+  // ordinary fragments went through the head
+  task automatic check_window();
+    for (int d = 1; d <= 4; d++) begin
+      check(window_count[0][1][d] > 0, $sformatf("no shadow left the head %0d cycles after an ordinary fragment", d));
+      check(window_count[1][0][d] > 0, $sformatf("no ordinary fragment left the head %0d cycles after a shadow", d));
+    end
+    check(window_between > 0, "no shadow left the head between two ordinary fragments");
+  endtask
+
   task automatic report_stats(input string name);
     $display("  %s: %0d fragments in %0d active cycles (%0d from first to last), stalls: miss FIFO full %0d, request queue %0d, flush %0d",
              name, stat_issued, stat_active, stat_last - stat_first + 1, stat_full,
@@ -625,6 +689,7 @@ module span_pipeline_tb;
       sp.x_first = 100 + (n % 5 == 4 ? 1 : 0);
       sp.x_end = sp.x_first + 1 + (n % 3 == 2 ? 1 : 0);
       sp.id = 200 + n;
+      sp.shadow = (n % 4 == 3);
       sp.format = (n % 4 == 1) ? 1 : 0;
       sp.width_code = 0;
       sp.height_code = 0;
@@ -673,6 +738,10 @@ module span_pipeline_tb;
         sp.x_first = 100 + 5 * g + ((letter == 4) ? 0 : letter);
         sp.x_end = sp.x_first + 1;
         sp.id = 1000 + 16 * g + n;
+        // Put every shadow in front, so that it passes and forwards the word it saw
+        sp.shadow = (g % 2 == 1) && (n % 3 == 1);
+        if (sp.shadow)
+          level = 10;
         sp.q0 = 48'(longint'('h100000 + 'h10000 * level) << 16);
         sp.i0 = 48'(longint'(n) << 16);
         add_span(sp);
@@ -741,6 +810,7 @@ module span_pipeline_tb;
       if (rand_range(0, 3) == 0)
         sp.x_end = sp.x_first + 1;
       sp.id = rand_range(0, 2047);
+      sp.shadow = (sp.id % 5 == 0);
       sp.toon = 1'(rand_range(0, 1));
       sp.fog = 1'(rand_range(0, 1));
       sp.edge_index = rand_range(0, 3);
@@ -1306,11 +1376,18 @@ module span_pipeline_tb;
       ready_percent = 80;
       if (!$value$plusargs("pipeline=%d", pipeline_filter))
         pipeline_filter = -1;
+      if ($value$plusargs("gap=%d", gap_percent) | $value$plusargs("ready=%d", ready_percent)
+          | $value$plusargs("latency=%d", latency_min))
+        $display("entry gaps %0d %%, treq ready %0d %%, texel latency %0d to 60 cycles", gap_percent,
+                 ready_percent, latency_min);
       $display("model dump %s", dump_dir);
       run_dump(dump_dir);
     end else begin
       run_directed();
     end
+    report_window();
+    if (!dump_mode || $test$plusargs("window"))
+      check_window();
 
     $display("%0d words fetched", words_fetched);
     $display("%0d passed, %0d failed", passed, failed);
