@@ -8,6 +8,8 @@ PIPE_TB    := tb/unit/span_pipeline_tb.sv
 PIPE_SIM   := $(PIPE_DIR)/verilator/span_pipeline_tb
 PIPE_VVP   := $(PIPE_DIR)/icarus/span_pipeline_tb.vvp
 PIPE_SCENE := $(PIPE_DIR)/model/features
+PIPE_SHADOW := $(PIPE_DIR)/model/shadow_window
+PIPE_LINES := $(PIPE_DIR)/pipe_model_lines
 PIPE_FREQ  ?= 120
 PIPE_SEED  ?= 1
 
@@ -34,9 +36,24 @@ $(PIPE_SCENE).dump/spans.hex: $(CMODEL_BIN) model/tools/make_scene.py
 	$(CMODEL_BIN) --script $(PIPE_SCENE).hs --out $(PIPE_SCENE).out --dump $(PIPE_SCENE).dump \
 	  --lines 48 --lines-total 93
 
+# Shadow and ordinary fragments of one pixel inside the forwarding window,
+# drawn by the model from the same spans
+$(PIPE_LINES): tb/unit/pipe_model_lines.cpp $(CMODEL_LIB) $(CMODEL_HEADERS)
+	@mkdir -p $(PIPE_DIR)
+	$(CXX) $(CMODEL_CXXFLAGS) -Imodel/include $< $(CMODEL_LIB) -o $@
+
+$(PIPE_SHADOW)/lines.hex: $(PIPE_LINES) tb/unit/pipe_shadow_spans.py
+	python3 tb/unit/pipe_shadow_spans.py --out $(PIPE_SHADOW)
+	$(PIPE_LINES) $(PIPE_SHADOW)
+
+# The shadow run queues each group behind a cold miss that returns after 30
+# cycles or more, with no entry gaps and no treq stall, and fails unless
+# every distance of both orders went through the head
+PIPE_WINDOW := +gap=0 +ready=100 +latency=30 +window
+
 # Every run must print its own summary line, and a run without one fails.
 # Icarus carries on after $error, so an error line fails the run too.
-unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex
+unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex $(PIPE_SHADOW)/lines.hex
 	@passed=0; failed=0; \
 	echo "unit-pipe: lint"; \
 	if verilator --lint-only -Wall --top-module span_pipeline $(PIPE_RTL) > $(PIPE_DIR)/lint.log 2>&1; then \
@@ -45,7 +62,7 @@ unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex
 	  cat $(PIPE_DIR)/lint.log; failed=$$((failed + 1)); \
 	fi; \
 	for run in directed.verilator directed.icarus model.verilator model.icarus \
-	           pipeline0 pipeline1 pipeline2 pipeline3; do \
+	           shadow.verilator shadow.icarus pipeline0 pipeline1 pipeline2 pipeline3; do \
 	  log=$(PIPE_DIR)/$$run.log; \
 	  echo "unit-pipe: $$run"; \
 	  case $$run in \
@@ -53,11 +70,13 @@ unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex
 	    directed.icarus) vvp -n $(PIPE_VVP) > $$log 2>&1 ;; \
 	    model.verilator) $(PIPE_SIM) +verilator+quiet +dump=$(PIPE_SCENE).dump > $$log 2>&1 ;; \
 	    model.icarus) vvp -n $(PIPE_VVP) +dump=$(PIPE_SCENE).dump > $$log 2>&1 ;; \
+	    shadow.verilator) $(PIPE_SIM) +verilator+quiet +dump=$(PIPE_SHADOW) $(PIPE_WINDOW) > $$log 2>&1 ;; \
+	    shadow.icarus) vvp -n $(PIPE_VVP) +dump=$(PIPE_SHADOW) $(PIPE_WINDOW) > $$log 2>&1 ;; \
 	    pipeline*) $(PIPE_SIM) +verilator+quiet +dump=$(PIPE_SCENE).dump +pipeline=$${run#pipeline} \
 	                 +cache=$(PIPE_SCENE).out/cache.txt > $$log 2>&1 ;; \
 	  esac; \
 	  status=$$?; \
-	  grep -E '^  [a-z].*(stalls|FAIL|model fetches)' $$log; \
+	  grep -E '^  [a-z].*(stalls|FAIL|model fetches|within four cycles|inside the window)' $$log; \
 	  if grep -qE '^(ERROR|%Error)' $$log; then \
 	    grep -E '^(ERROR|%Error)' $$log | head -5; echo "unit-pipe: $$run raised a design check"; \
 	    failed=$$((failed + 1)); \
