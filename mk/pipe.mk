@@ -9,6 +9,7 @@ PIPE_SIM   := $(PIPE_DIR)/verilator/span_pipeline_tb
 PIPE_VVP   := $(PIPE_DIR)/icarus/span_pipeline_tb.vvp
 PIPE_SCENE := $(PIPE_DIR)/model/features
 PIPE_SHADOW := $(PIPE_DIR)/model/shadow_window
+PIPE_SHADOW_SCENE := $(PIPE_DIR)/model/walker_basic
 PIPE_LINES := $(PIPE_DIR)/pipe_model_lines
 PIPE_FREQ  ?= 120
 PIPE_SEED  ?= 1
@@ -36,6 +37,13 @@ $(PIPE_SCENE).dump/spans.hex: $(CMODEL_BIN) model/tools/make_scene.py
 	$(CMODEL_BIN) --script $(PIPE_SCENE).hs --out $(PIPE_SCENE).out --dump $(PIPE_SCENE).dump \
 	  --lines 48 --lines-total 93
 
+# Model run of the walker's basic case, in which every third material is a
+# shadow
+$(PIPE_SHADOW_SCENE).dump/spans.hex: $(CMODEL_BIN) tests/cases/walker/basic.hs
+	@mkdir -p $(PIPE_DIR)/model
+	$(CMODEL_BIN) --script tests/cases/walker/basic.hs --out $(PIPE_SHADOW_SCENE).out \
+	  --dump $(PIPE_SHADOW_SCENE).dump --lines 48 --lines-total 93
+
 # Shadow and ordinary fragments of one pixel inside the forwarding window,
 # drawn by the model from the same spans
 $(PIPE_LINES): tb/unit/pipe_model_lines.cpp $(CMODEL_LIB) $(CMODEL_HEADERS)
@@ -53,7 +61,8 @@ PIPE_WINDOW := +gap=0 +ready=100 +latency=30 +window
 
 # Every run must print its own summary line, and a run without one fails.
 # Icarus carries on after $error, so an error line fails the run too.
-unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex $(PIPE_SHADOW)/lines.hex
+unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex $(PIPE_SHADOW)/lines.hex \
+           $(PIPE_SHADOW_SCENE).dump/spans.hex
 	@passed=0; failed=0; \
 	echo "unit-pipe: lint"; \
 	if verilator --lint-only -Wall --top-module span_pipeline $(PIPE_RTL) > $(PIPE_DIR)/lint.log 2>&1; then \
@@ -62,7 +71,7 @@ unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex $(PIPE_SHADOW)/l
 	  cat $(PIPE_DIR)/lint.log; failed=$$((failed + 1)); \
 	fi; \
 	for run in directed.verilator directed.icarus model.verilator model.icarus \
-	           shadow.verilator shadow.icarus pipeline0 pipeline1 pipeline2 pipeline3; do \
+	           shadow.verilator shadow.icarus scene.verilator pipeline0 pipeline1 pipeline2 pipeline3; do \
 	  log=$(PIPE_DIR)/$$run.log; \
 	  echo "unit-pipe: $$run"; \
 	  case $$run in \
@@ -72,6 +81,7 @@ unit-pipe: $(PIPE_SIM) $(PIPE_VVP) $(PIPE_SCENE).dump/spans.hex $(PIPE_SHADOW)/l
 	    model.icarus) vvp -n $(PIPE_VVP) +dump=$(PIPE_SCENE).dump > $$log 2>&1 ;; \
 	    shadow.verilator) $(PIPE_SIM) +verilator+quiet +dump=$(PIPE_SHADOW) $(PIPE_WINDOW) > $$log 2>&1 ;; \
 	    shadow.icarus) vvp -n $(PIPE_VVP) +dump=$(PIPE_SHADOW) $(PIPE_WINDOW) > $$log 2>&1 ;; \
+	    scene.verilator) $(PIPE_SIM) +verilator+quiet +dump=$(PIPE_SHADOW_SCENE).dump > $$log 2>&1 ;; \
 	    pipeline*) $(PIPE_SIM) +verilator+quiet +dump=$(PIPE_SCENE).dump +pipeline=$${run#pipeline} \
 	                 +cache=$(PIPE_SCENE).out/cache.txt > $$log 2>&1 ;; \
 	  esac; \

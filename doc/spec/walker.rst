@@ -341,14 +341,16 @@ item of every queue is compared in order, together with the swap, the flush
 pulse and the frame report. The vector sets are:
 
 * ``tb/unit/walker_ref.py``, which sets up triangles in screen space with
-  the rules of the specification and runs eleven frames: no list, a plain
+  the rules of the specification, every third of them a shadow, and runs
+  eleven frames: no list, a plain
   list, redraws, more than 128 active records with late low-index records
   that evict, a ledger drop (seventy triangles as wide as the panel on
   lines 10 to 17, dropped from line 11), a frame start in mid-frame, a soft
   reset in mid-frame and one while the log is applied,
 * the bit-exact model on the host scripts in ``tests/cases/walker``
-  (written by ``tb/unit/walker_scene.py``), whose dumped records are loaded
-  into the list SRAM and whose dumped spans are the expected items.
+  (written by ``tb/unit/walker_scene.py``, every third material a shadow),
+  whose dumped records are loaded into the list SRAM and whose dumped spans
+  are the expected items.
 
 The unit test runs 48-line frames. Every Verilator run is repeated with
 three seeds, and one expected item is corrupted on purpose to show that the

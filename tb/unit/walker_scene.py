@@ -32,6 +32,7 @@ class ListWords:
     def __init__(self):
         self.words = []
         self.vertices = 0
+        self.materials = 0
 
     def light(self, ambient, diffuse):
         self.words += [0x03000000 | (ambient << 8) | diffuse, 0, s16(-16384)]
@@ -40,8 +41,11 @@ class ListWords:
         self.words += [0x05000000 | fmt | (clamp_u << 2) | (clamp_v << 3) | (width_code << 4)
                        | (height_code << 7) | (bank << 10) | (alpha << 14), base]
 
+    # Every third material is a shadow, which takes no random draw
     def material(self, toon, fog, edge):
-        self.words.append(0x06000000 | toon | (fog << 1) | (edge << 2))
+        shadow = int(self.materials % 3 == 2)
+        self.materials += 1
+        self.words.append(0x06000000 | toon | (fog << 1) | (edge << 2) | (shadow << 17))
 
     def vertex(self, px, py, z, u, v, normal):
         nx, ny, nz = (n & 0xFF for n in normal)
