@@ -437,7 +437,8 @@ post unit, the render registers and the pending-write log, the span vector
 and the work ledger. The review was done by reading and arithmetic, with
 runs of the bit-exact model at commit 7148353 and Yosys synthesis
 (``synth_ecp5 -nowidelut``) of stand-alone shade stages. No RTL of the
-upgrade exists yet, so every case is open.
+upgrade existed at the review. A case stays open until its covering test
+passes.
 
 Depths below are the line buffer's ``depth``, which grows toward the
 viewer, so a fragment whose depth is below the stored one fails the test.
@@ -482,7 +483,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        in both orders and with a shadow between two ordinary fragments,
        bit-exact against the model's line buffer dump. A planted fault that
        forwards the shadow's own depth must be caught.
-     - open
+     - met: the shadow window run of the pipeline unit test sees every
+       distance of both orders and passes bit-exact; faults that forward
+       only the depth or the shadow's own depth were caught (run 21)
    * - U2
      - A shadow drawn in the plane of the surface that it falls on almost
        never has that surface's depth, so the equal-depth case does not help
@@ -572,7 +575,8 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        Adopted as proposed.
      - The walker and pipeline unit tests on a scene with shadow polygons,
        bit-exact against the dumped spans.
-     - open
+     - met: the walker cases make every third material a shadow, and the
+       pipeline unit test replays the walker's basic case
    * - U6
      - Sections that the change touches still describe the release. The post
        unit lists the render state registers without SHADOW_LEVEL, says that

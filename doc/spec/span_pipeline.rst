@@ -233,40 +233,93 @@ and the line buffers, and a queue never reads an entry in the cycle it is
 written. The design therefore does not depend on how a DP16KD resolves a
 collision between its ports.
 
+Shadow window test
+~~~~~~~~~~~~~~~~~~
+
+The hazards of the forwarding rule are tested by spans that put shadow and
+ordinary fragments of one pixel at every distance inside the window.
+``make unit-pipe`` writes them with ``tb/unit/pipe_shadow_spans.py``, draws
+them into ``lines.hex`` with the model library (``tb/unit/pipe_model_lines``)
+and replays them under Verilator and Icarus, comparing every pixel of both
+pairs with the model. Each group of spans queues behind a one-pixel span
+that misses the texel cache. The run gives the texel memory at least 30
+cycles and the entry no gaps, so the group leaves the head back to back, and
+a filler span on the other line sets the distance between the two fragments
+of the case. The groups are:
+
+* a shadow span that starts on the last pixel of an ordinary span, 1 to 4
+  cycles behind it, over an empty pixel and over an older surface;
+* an ordinary span that starts on the last pixel of a shadow span, 1 to 4
+  cycles behind it, over an older surface;
+* a shadow between two ordinary fragments, 1 to 3 cycles from each, with
+  the second ordinary fragment passing or failing;
+* shadows inside and beyond the depth offset, and one whose reach needs bit
+  24, right behind an ordinary fragment;
+* two shadows on one pixel with an ordinary fragment behind them, and a
+  shadow on an uncovered pixel.
+
+The testbench counts the fragments that leave the head within four cycles
+of another at the same pixel. The run fails unless every distance of both
+orders and a shadow between two ordinary fragments went through the head,
+and the directed run makes the same check on its forwarding groups, in
+which every other group has shadows. One more Verilator run replays the
+model's dump of the walker's basic case, in which every third material is
+a shadow, so shadow spans are also checked as the model's walker emits them.
+
 Results
 ~~~~~~~
 
 The figures below come from ``make synth-pipe``, ``make pnr-pipe-seeds``
 (one instance out of context, ``--placer static``, 120 MHz target, seeds 1
-to 4) at commit fdd71e3 and the Verilator runs of ``make unit-pipe``, whose
-texel memory answers after 10 to 60 cycles. The flush figure is from the
+to 4), ``make unit-sizes`` (the pipelines in the synthesized design, held
+against the baseline of the upgrade) and the Verilator runs of ``make
+unit-pipe``, whose texel memory answers after 10 to 60 cycles. The release
+column is commit fdd71e3, with the unit sizes of c6770d3 (run 20). The
+stencil column is commit aca3b33 (run 21), placed two seeds at a time with
+``PIPE_SEEDS="1 2"`` and ``PIPE_SEEDS="3 4"``, and its unit test ran at
+d4ec6e8, whose RTL is the same. The flush figure is from the
 run on the model's features scene, in which the testbench offers the first
 span right after the flush, and the others are from the directed tests.
 
-=====================================  ======================================
-Figure                                 Value
-=====================================  ======================================
-LUT4 (TRELLIS_COMB after packing)      3,092 (synthesis: 2,172 LUT4, 295
-                                       CCU2C, 30 TRELLIS_DPR16X4)
-Flip-flops                             4,505
-MULT18X18D                             6
-EBR                                    18
-Fmax, clk_render, out of context       143.08, 140.86, 142.09 and 139.59 MHz
-                                       with seeds 1 to 4
-Fragment rate, every texel a hit       1.00 per clock (3,200 in 3,200)
-Alpha-tested overlap, textures cached  0 stall cycles for 5,120 fragments
-Alpha-tested overlap, 128 x 128        1,043 stall cycles (miss FIFO full)
-textures                               for 5,120 fragments
-Entry held by the frame flush          1,022 cycles (features scene, one
-                                       frame)
-=====================================  ======================================
+=====================================  =====================  =====================
+Figure                                 Release                Stencil
+=====================================  =====================  =====================
+LUT4 (TRELLIS_COMB after packing)      3,092                  3,262
+Synthesis LUT4, CCU2C, DPR16X4         2,172, 295, 30         2,312, 308, 30
+Flip-flops                             4,505                  4,554
+MULT18X18D                             6                      6
+EBR                                    18                     18
+In the design: LUT4 with carry and     2,844 and 2,859        3,016 (+6.0 %) and
+distributed RAM cells as two each,                            3,014 (+5.4 %)
+pipeline 0 and pipelines 1 to 3
+In the design: flip-flops              4,564                  4,613 (+1.1 %)
+Fmax, clk_render, out of context,      143.08, 140.86,        134.73, 144.45,
+seeds 1 to 4 (MHz)                     142.09, 139.59         135.61, 150.31
+Fragment rate, every texel a hit       1.00 per clock         1.00 per clock
+                                       (3,200 in 3,200)       (3,200 in 3,200)
+Alpha-tested overlap, textures cached  0 stall cycles for     0 stall cycles for
+                                       5,120 fragments        5,120 fragments
+Alpha-tested overlap, 128 x 128        1,043 stall cycles     1,043 stall cycles
+textures                               (miss FIFO full) for   (miss FIFO full) for
+                                       5,120 fragments        5,120 fragments
+Entry held by the frame flush          1,022 cycles           1,022 cycles
+                                       (features scene)       (features scene)
+=====================================  =====================  =====================
 
-Every seed's critical path ends at the ``load_span`` register, from the
-pair state through ``span_ready`` and the span register (seed 1, 1.48 ns
-of logic and 5.51 ns of routing) or from the request count through the
-request room (seed 2, 3.01 ns and 4.09 ns). Before the entry decision was
-registered, the path ran on to the accumulator enables and the unit
-reached 112.83 MHz with nextpnr's default seed.
+The growth limit of a tenth allows 3,128 and 3,145 LUT4, 5,020
+flip-flops, one EBR and no MULT18. The growth is the stencil write, the
+whole-word forwarding and the reach adder (13 CCU2C). With only the depth forwarded,
+the same synthesis takes 65 LUT4 fewer. Holding the write word at zero
+instead of gating the write data with ``write_h6`` saves 126 flip-flops and
+14 LUT4 in the same synthesis.
+
+Every seed's critical path still ends at the ``load_span`` register, from
+the pair state through ``span_ready`` (seed 1, 1.08 ns of logic and 5.95 ns
+of routing) or from the request count through the request room (seeds 2 to
+4, 2.59 to 2.61 ns of logic and 3.67 to 4.39 ns of routing). No seed's
+critical path passes through the stencil logic of H4 and H5. Before the
+entry decision was registered, the path ran on to the accumulator enables
+and the unit reached 112.83 MHz with nextpnr's default seed.
 
 The ledger starts every pipeline at ``START_TICKS`` (1,600 cycles) after
 the render frame start, which covers the log apply, the flush and the
