@@ -11,11 +11,11 @@ import sys
 
 MUTANTS = [
     ("depth test strict", "span_pipeline.sv",
-     "(attr_depth(attr_h5) >= depth_seen)", "(attr_depth(attr_h5) > depth_seen)"),
+     "(reach_h5 >= {1'b0, word_seen[52:29]})", "(reach_h5 > {1'b0, word_seen[52:29]})"),
     ("no depth forward from one ahead", "span_pipeline.sv",
-     "(match1_h5 && write_h6) ? depth_h6", "1'b0 ? depth_h6"),
+     "(match1_h5 && write_h6) ? pixel_h6", "1'b0 ? pixel_h6"),
     ("no depth forward from three ahead", "span_pipeline.sv",
-     "match3_h5               ? depth_h8", "1'b0                    ? depth_h8"),
+     "match3_h5               ? pixel_h8", "1'b0                    ? pixel_h8"),
     ("no tag forward from one ahead", "span_pipeline.sv",
      "(same_line_17[1] && alloc_18) ? same_tag_17[1]", "1'b0 ? same_tag_17[1]"),
     ("no tag forward from two ahead", "span_pipeline.sv",
@@ -71,6 +71,12 @@ MUTANTS = [
     ("registered span load ignores the last pixel", "span_pipeline.sv",
      "&& (!active_next || (issue_next && at_last_next));",
      "&& (!active_next || issue_next);"),
+    ("shadow without its depth offset", "span_pipeline.sv",
+     "offset_h4 <= attr_h3[34:19];", "offset_h4 <= 16'd0;"),
+    ("shadow writes its own fields", "span_pipeline.sv",
+     "pixel_h5          = word_seen;", "pixel_h5[52:29]   = attr_depth(attr_h5);"),
+    ("ordinary write keeps the stencil", "span_pipeline.sv",
+     "attr_depth(attr_h5), 1'b0, 1'b1,", "attr_depth(attr_h5), word_seen[28], 1'b1,"),
 ]
 
 

@@ -861,6 +861,44 @@ module span_pipeline_tb;
     end_pair();
   endtask
 
+  // Shadows one step inside and one step beyond their reach of depth >> 8
+  // behind a surface, over the whole depth range
+  task automatic build_shadow_offset(input int number);
+    span_t  sp;
+    longint surface, passing, failing;
+    longint surfaces [0:5];
+    surfaces[0] = 5000; surfaces[1] = 256; surfaces[2] = 'h123456;
+    surfaces[3] = 'h800000; surfaces[4] = 'hFFFF00; surfaces[5] = 'hFFFFFF;
+    begin_pair(number);
+    for (int n = 0; n < 6; n++) begin
+      surface = surfaces[n];
+      passing = surface;
+      while (passing > 0 && (passing - 1) + ((passing - 1) >>> 8) >= surface)
+        passing--;
+      failing = passing - 1;
+      for (int line = 0; line < 2; line++) begin
+        sp = blank_span();
+        sp.line = line;
+        sp.x_first = 40 * n + 10;
+        sp.x_end = sp.x_first + 4;
+        sp.id = 700 + n;
+        sp = flat_span(sp, surface, 0, 0, 0, 0);
+        add_span(sp);
+      end
+      for (int line = 0; line < 2; line++) begin
+        sp = blank_span();
+        sp.line = line;
+        sp.shadow = 1'b1;
+        sp.x_first = 40 * n + 10 + 2 * line;
+        sp.x_end = sp.x_first + 2;
+        sp.id = 710 + n;
+        sp = flat_span(sp, (line == 0) ? passing : failing, 0, 0, 0, 0);
+        add_span(sp);
+      end
+    end
+    end_pair();
+  endtask
+
   task automatic build_rate(input int number, input int copies);
     span_t sp;
     begin_pair(number);
@@ -1349,6 +1387,11 @@ module span_pipeline_tb;
 
     $display("test 16: frame flush during the line buffer clear after a reset");
     flush_in_reset_clear(80);
+
+    $display("test 17: shadows at the limit of their depth offset");
+    first = pair_count;
+    build_shadow_offset(84);
+    run_pairs(first, pair_count - 1);
   endtask
 
   // Main sequence
