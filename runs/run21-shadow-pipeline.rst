@@ -5,8 +5,9 @@ Commit aca3b33, the first with the stencil rule in the span pipelines.
 Yosys 0.69 and nextpnr-ecp5 0.11.1, the commands of the span pipeline
 chapter: ``make unit-sizes``, ``make synth-pipe``, ``make pnr-pipe-seeds``
 with ``PIPE_SEEDS="1 2"`` and then ``PIPE_SEEDS="3 4"`` (two placements at a
-time on a shared machine), and ``make unit-pipe`` at commit d4ec6e8 (same
+time on a shared machine), and ``make unit-pipe`` at commit 7767e89 (same
 RTL), after the model's shadow support was merged.
+``tb/unit/pipe_mutants.py --only`` ran the planted-fault rows named below.
 
 The first version built the shadow's reach with a gate in front of the
 adder, and it took 3,037 LUT4 in the design for pipeline 0 (+6.8 %). The
@@ -14,7 +15,7 @@ offset of an ordinary fragment is now cleared through the reset of its
 register, a stage earlier, which gave back 15 LUT4 out of context for 16
 flip-flops. A pre-merge of the two older forwarded words in H4, which
 would put a multiplexer behind the line buffer's read data, saved only 9
-LUT4 and was not kept.
+LUT4 out of context and was not kept.
 
 ::
 
@@ -39,7 +40,14 @@ LUT4 and was not kept.
       22 passed, 0 failed
     unit-pipe: scene.verilator
       243 passed, 0 failed
-    unit-pipe: 1202 passed, 0 failed
+    unit-pipe: 1210 passed, 0 failed
+
+    mutant  0 depth test strict: caught (223 passed, 43 failed; ...)
+    mutant  1 no depth forward from one ahead: caught (265 passed, 1 failed; ...)
+    mutant  2 no depth forward from three ahead: caught (265 passed, 1 failed; ...)
+    mutant 27 shadow without its depth offset: caught (269 passed, 1 failed; ...)
+    mutant 28 shadow writes its own fields: caught (228 passed, 38 failed; ...)
+    mutant 29 ordinary write keeps the stencil: caught (236 passed, 30 failed; ...)
 
 =================================  ==========================  ==========================
 Figure                             c6770d3 (run 20) or         aca3b33
@@ -67,6 +75,16 @@ shadow one cycle behind an ordinary fragment wrote back the stale word,
 directed run in 4 pixels of its forwarding groups. Forwarding a shadow's
 own depth failed the shadow window run in 10 pixels of each pair and the
 directed run in 16.
+
+The planted-fault table of ``tb/unit/pipe_mutants.py`` had three rows on
+lines that the stencil rewrote (the depth test and the forwarding from one
+and from three ahead). Their anchors now follow the new lines, and three
+rows were added for the stencil: a shadow without its offset, a shadow that
+writes its own fields and an ordinary write that keeps the stencil bit. The
+offset row survived the directed run at first, because no directed shadow
+lay inside its offset, so the directed run gained test 17 (shadows one step
+inside and one step beyond the offset) and the row was then caught. The
+other 24 rows were not rerun.
 
 Not checked here: the whole device was not placed and routed, so the
 upgrade's closure in the full design and in the floorplan is open, and

@@ -262,7 +262,9 @@ The testbench counts the fragments that leave the head within four cycles
 of another at the same pixel. The run fails unless every distance of both
 orders and a shadow between two ordinary fragments went through the head,
 and the directed run makes the same check on its forwarding groups, in
-which every other group has shadows. One more Verilator run replays the
+which every other group has shadows. Its test 17 puts shadows one step
+inside and one step beyond their offset behind surfaces from 256 to
+``2^24 - 1``. One more Verilator run replays the
 model's dump of the walker's basic case, in which every third material is
 a shadow, so shadow spans are also checked as the model's walker emits them.
 
@@ -277,7 +279,7 @@ unit-pipe``, whose texel memory answers after 10 to 60 cycles. The release
 column is commit fdd71e3, with the unit sizes of c6770d3 (run 20). The
 stencil column is commit aca3b33 (run 21), placed two seeds at a time with
 ``PIPE_SEEDS="1 2"`` and ``PIPE_SEEDS="3 4"``, and its unit test ran at
-d4ec6e8, whose RTL is the same. The flush figure is from the
+7767e89, whose RTL is the same. The flush figure is from the
 run on the model's features scene, in which the testbench offers the first
 span right after the flush, and the others are from the directed tests.
 
