@@ -123,9 +123,9 @@ Scenes
 
 Every scene lights its objects with LIGHT, sets VIEW to a focal length of
 400, and winds front faces clockwise on the screen. Objects use
-back-face culling where they are closed. The stress scenes (6 to 11) are
-built from camera-facing quads whose edges are placed on exact pixel
-boundaries, so their per-line loads are exact.
+back-face culling where they are closed. The stress scenes (6 to 11, 20 and
+21) are built from camera-facing quads and triangles whose edges are placed
+on exact pixel boundaries, so their per-line loads are exact.
 
 ==  =====================  ===================================  =========================================
 No  Scene                  Stands for                           Stresses
@@ -168,45 +168,62 @@ No  Scene                  Stands for                           Stresses
                            ledger's limit
 19  closed_mesh            a torus and a cube, each with one    edge marking by polygon ID
                            polygon ID
+20  pipeline_aligned       a parallax backdrop whose extra      rated load with every heavy pair on
+                           layers fall on lines 8m and 8m + 1   pipeline 0, which then needs more than
+                                                                its quarter of the texel bus
+21  slivers                a shower of 2,048 thin sparks        record loading with 128 new polygons on
+                           across the top of the screen         each of 16 lines in a row
 ==  =====================  ===================================  =========================================
 
 The scenes are designed to the loads below. Fragments are textured
 fragments per pixel of a line.
 
-==============  ============================================================
-Scene           Designed load
-==============  ============================================================
-six_per_pixel   six layers at view depths 7,680 down to 6,720, every one
-                covering all 800 pixels of every line, so 6.00 fragments per
-                pixel on every line. Each layer has its own 1,024 x 64 16-bit
-                texture (1,024 x 16 in short frames) at 1.0, 0.95, 1.05,
-                1.1, 0.9 and 1.0 texels per pixel. The farthest layer is
-                opaque and the others have alpha holes.
-rot45_layers    the layers of six_per_pixel with the texture coordinates
-                turned 45 degrees, 6.00 fragments per pixel on every line
-twelve_line     five full layers, a sixth that leaves lines 234 to 239 and
-                241 to 246 open, and six one-line strips on line 240. Line
-                240 carries 12, the twelve open lines 5 and every other line
-                6, so every 32-line window averages at most 6.00. In short
-                frames the heavy line is 24.
-load_p          four full layers and eight layers of one-line strips on every
-                line ``4m``, so lines ``4m`` carry 12 and the others 4
-                (1,928 triangles)
-max_list        2,048 triangles, each with its own three vertices (6,144),
-                in bands of 15 lines with 64 triangles each (bands of 2 lines
-                with 85 or 86 in short frames), all stored and drawn
-over128         polygon 0 is listed first and covers lines 201 to 259. 128
-                grass blades cover lines 40 to 439 and 24 more blades start
-                at line 300. At line 201 polygon 0 evicts blade 128, which
-                keeps its span on line 200. At line 300 the later blades
-                exceed the limit and all but one are refused. The
-                range-first-line is 201 (21 in short frames).
-overload_r13    lines 0 to 239 hold one 270-pixel quad, 0.1 line period of
-                pipeline time. Lines 240 to 479 hold 40 full-width layers,
-                about 2.8 line periods of pipeline time per line. The ledger
-                must drop with the time-overflow bit, and no line before 240
-                may be dropped.
-==============  ============================================================
+================  ============================================================
+Scene             Designed load
+================  ============================================================
+six_per_pixel     six layers at view depths 7,680 down to 6,720, every one
+                  covering all 800 pixels of every line, so 6.00 fragments per
+                  pixel on every line. Each layer has its own 1,024 x 64 16-bit
+                  texture (1,024 x 16 in short frames) at 1.0, 0.95, 1.05,
+                  1.1, 0.9 and 1.0 texels per pixel. The farthest layer is
+                  opaque and the others have alpha holes.
+rot45_layers      the layers of six_per_pixel with the texture coordinates
+                  turned 45 degrees, 6.00 fragments per pixel on every line
+twelve_line       five full layers, a sixth that leaves lines 234 to 239 and
+                  241 to 246 open, and six one-line strips on line 240. Line
+                  240 carries 12, the twelve open lines 5 and every other line
+                  6, so every 32-line window averages at most 6.00. In short
+                  frames the heavy line is 24.
+load_p            four full layers and eight layers of one-line strips on every
+                  line ``4m``, so lines ``4m`` carry 12 and the others 4
+                  (1,928 triangles)
+pipeline_aligned  four full layers on every line and eight layers of two-line
+                  strips on lines ``8m`` and ``8m + 1``, so those lines carry
+                  12 and the others 4, and every 32 consecutive lines average
+                  exactly 6.00. The layers use the textures, scales and
+                  offsets of six_per_pixel. Lines are dealt to pipeline
+                  ``(y / 2) mod 4``, so every heavy pair falls on pipeline 0.
+slivers           2,048 one-line triangles, each with its own three vertices
+                  (6,144), 128 starting on each of lines 0 to 15 in a row of
+                  six pixels each (768 fragments, 0.96 per pixel). Each
+                  triangle covers only its own line, so every line from 0 to
+                  15 has exactly 128 active polygons, all of them new. The
+                  list is sent in one long window at full size.
+max_list          2,048 triangles, each with its own three vertices (6,144),
+                  in bands of 15 lines with 64 triangles each (bands of 2 lines
+                  with 85 or 86 in short frames), all stored and drawn
+over128           polygon 0 is listed first and covers lines 201 to 259. 128
+                  grass blades cover lines 40 to 439 and 24 more blades start
+                  at line 300. At line 201 polygon 0 evicts blade 128, which
+                  keeps its span on line 200. At line 300 the later blades
+                  exceed the limit and all but one are refused. The
+                  range-first-line is 201 (21 in short frames).
+overload_r13      lines 0 to 239 hold one 270-pixel quad, 0.1 line period of
+                  pipeline time. Lines 240 to 479 hold 40 full-width layers,
+                  about 2.8 line periods of pipeline time per line. The ledger
+                  must drop with the time-overflow bit, and no line before 240
+                  may be dropped.
+================  ============================================================
 
 The game scenes (characters, floor_track, terrain, ui_overlay,
 magnify_minify and animation) have no designed load. They must draw without
@@ -220,15 +237,52 @@ inside each list it rotates the 16 water entries of the palette by five
 places through the pending-write log. The cube images alternate between two
 areas, so no write touches a live word.
 
+Rated load
+----------
+
+The requirements rate the engine for six textured fragments per pixel
+averaged over any 32 consecutive lines, twelve on any one line and 128
+active polygons on a line. A scene within that rating must keep all of its
+work, whatever it was built to test, so the table targets decide from the
+scene's own load, not from its name, whether a time overflow fails it.
+
+``tools/scene_rating.py`` reads the model's ``load.txt``, which gives for
+every captured frame and line the textured fragments of every span that the
+walker emits, before the ledger drops any, and the ``max_active`` figure of
+``summary.txt``, which counts the active polygons of a line before the 128
+limit is applied. It compares whole fragment counts, so a scene at exactly
+6.00 is within the rating:
+
+========================  ==================================================
+Limit                     Fragments or polygons
+========================  ==================================================
+any 32 consecutive lines  at most 153,600 (6 x 800 x 32)
+any one line              at most 9,600 (12 x 800)
+active polygons           at most 128 on any line
+========================  ==================================================
+
+In short frames the window is still 32 lines. Note that twelve_line puts 24
+fragments per pixel on its heavy line in short frames, so it is beyond the
+rating there. You can run the check by hand on model output folders::
+
+    python3 tools/scene_rating.py [--lines N] RUN...
+
+It prints one line per folder and fails when a folder exceeds the rating or
+cannot be read. A scene beyond the rating has its time overflow reported,
+and judged only where its expectation names one (overload_r13, over128 and
+ledger_near_budget).
+
 Ledger scenes
 -------------
 
 The ledger decides what is dropped for time, and the testbench asserts that
 the color cache never underflows on a line that the ledger has on time.
-Each ledger scene is built to break one assumption of that bound, so a run
-that matches the model with no underflow in an on-time line is the result
-that counts. Drops for time are reported for these scenes but not judged,
-except in ``ledger_near_budget``, which is designed to keep every span.
+Each ledger scene is built to break one assumption of that bound, and a run
+must match the model with no underflow in an on-time line. Every ledger
+scene but ``ledger_near_budget`` is within the rating, so like any other
+scene it also fails when the ledger drops work. ``ledger_near_budget``
+carries 7.10 fragments per pixel over 32 lines and is beyond the rating, but
+it is designed to keep every span and fails when it drops.
 
 ``ledger_distinct_words`` attacks the assumption that texel fetches keep
 pace with the pixels. Four full layers, back to front, each use a 128 x 128
@@ -328,14 +382,17 @@ You run the model on every full-size scene and collect the table with::
 
 which builds the model, runs ``pilcomayo_model --script S --out D --dump
 D/dump --stats`` on each scene into ``$(BUILD)/scenes/full/run/<scene>/``
-and writes ``$(BUILD)/scenes/stats.txt``. The per-line fragment counts come
-from the spans that the ledger keeps (``spans.hex``), so for a scene with
-time drops they show the load that was drawn, not the load offered.
-``lines.hex`` is deleted after each run because it takes 12 MB per frame and
-the table does not use it. ``make scene-stats-short`` does the same for the
-short scripts and writes ``$(BUILD)/scenes/short/stats.txt``. The target
-fails when a run is missing or a scene misses its expectation, after writing
-the table.
+and writes ``$(BUILD)/scenes/stats.txt``. The per-line fragment counts are
+the offered load of ``load.txt``, the same figures that the rating check
+uses, so for a scene with time drops they show the load that was asked for,
+not the load drawn. ``lines.hex`` is deleted after each run because it takes
+12 MB per frame and the table does not use it. The target writes a pass or
+FAIL line per scene to ``$(BUILD)/scenes/stats_results.txt`` and holds it
+against ``tests/known_misses.txt``, so it fails when a run is missing or a
+scene misses its expectation without being a listed miss. ``make
+scene-stats-short`` does the same for the short scripts and writes
+``$(BUILD)/scenes/short/stats.txt``, and fails on any miss, because the list
+of known misses holds the full-size results only.
 
 ================  ==========================================================
 Column            Meaning
@@ -353,6 +410,7 @@ frag/word         textured fragments served per texel word fetched, L1
                   caches only
 active            largest number of polygons active on a line before the
                   128 limit is applied
+rated             ``yes`` when the scene is within the rating
 dropped           spans dropped for time
 slack             smallest margin of a kept span, its deadline less its end
                   and ``LATENCY_TICKS``, in line periods
@@ -360,65 +418,97 @@ time overflow     time-first-line of the captured frames
 range overflow    range-first-line of the captured frames
 ================  ==========================================================
 
-Results of ``make scene-stats`` on the full-size scenes, from run 18 at
-commit 33a6958. The drawn column counts the polygon IDs that reach a span,
-so it counts objects where the host gives one ID to a mesh:
+Results of ``make scene-stats`` on the full-size scenes at commit 8d97eb1.
+The drawn column counts the polygon IDs that reach a span, so it counts
+objects where the host gives one ID to a mesh:
 
-=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-Scene                  frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  dropped  slack  time overflow  range overflow
-=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
-characters             2       559      5      1.00        1.00 (276)        0.00         21.939     106     0        26.58  none           none
-floor_track            2       263      1      1.97        2.00 (289)        0.00         29.282     90      0        26.28  none           none
-terrain                2       724      1      1.00        1.00 (239)        0.00         8.654      47      0        26.85  none           none
-ui_overlay             2       403      1      1.52        1.58 (255)        0.00         37.853     55      0        26.34  none           none
-max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      0        24.96  none           none
-six_per_pixel          2       12       1      6.00        6.00 (0)          6.00         2.655      12      0        22.22  none           none
-rot45_layers           2       12       1      6.00        6.00 (0)          5.00         2.384      12      1239     0.00   line 171       none
-twelve_line            2       28       1      6.00        12.00 (240)       5.00         2.657      24      0        21.57  none           none
-load_p                 2       1928     1      6.00        12.00 (0)         4.00         2.517      24      0        21.01  none           none
-over128                2       153      1      0.93        0.96 (439)        0.00         221.747    151     0        25.81  none           line 201
-overload_r13           2       82       1      11.63       40.00 (240)       0.34         2.675      80      47031    0.00   line 243       none
-magnify_minify         2       6        1      0.72        0.72 (256)        0.00         103.668    6       0        27.33  none           none
-animation              3       225      1      1.07        1.09 (239)        0.00         79.256     46      0        26.76  none           none
-ledger_distinct_words  2       1920     1      4.00        4.00 (0)          4.00         1.000      8       0        24.10  none           none
-ledger_large_texture   2       8        1      4.00        4.00 (0)          4.00         1.572      8       0        24.10  none           none
-ledger_short_spans     2       2048     1      0.07        0.16 (224)        0.00         16.000     128     6912     0.24   line 237       none
-ledger_alpha_cards     2       954      1      6.00        6.00 (0)          4.61         33.346     88      8022     0.00   line 189       none
-ledger_near_budget     2       18       1      7.10        7.10 (240)        0.34         2.621      16      0        0.31   none           none
-closed_mesh            2       281      2      0.38        0.41 (268)        0.00         42.489     41      0        27.14  none           none
-=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =====  =======  =====  =============  ==============
+Scene                  frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  rated  dropped  slack  time overflow  range overflow
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =====  =======  =====  =============  ==============
+characters             2       559      5      1.00        1.00 (276)        0.00         21.939     106     yes    0        26.58  none           none
+floor_track            2       263      1      1.97        2.00 (289)        0.00         29.282     90      yes    0        26.28  none           none
+terrain                2       724      1      1.00        1.00 (239)        0.00         8.654      47      yes    0        26.85  none           none
+ui_overlay             2       403      1      1.52        1.58 (255)        0.00         37.853     55      yes    0        26.34  none           none
+max_list               2       2048     2048   0.41        0.53 (195)        0.27         300.473    64      yes    0        24.96  none           none
+six_per_pixel          2       12       1      6.00        6.00 (0)          6.00         2.655      12      yes    0        22.22  none           none
+rot45_layers           2       12       1      6.00        6.00 (0)          6.00         2.384      12      yes    1239     0.00   line 171       none
+twelve_line            2       28       1      6.00        12.00 (240)       5.00         2.657      24      yes    0        21.57  none           none
+load_p                 2       1928     1      6.00        12.00 (0)         4.00         2.517      24      yes    0        21.01  none           none
+over128                2       153      1      0.93        0.96 (439)        0.00         221.747    151     no     0        25.81  none           line 201
+overload_r13           2       82       1      40.00       40.00 (240)       0.34         2.675      80      no     47031    0.00   line 243       none
+magnify_minify         2       6        1      0.72        0.72 (256)        0.00         103.668    6       yes    0        27.33  none           none
+animation              3       225      1      1.07        1.09 (239)        0.00         79.256     46      yes    0        26.76  none           none
+ledger_distinct_words  2       1920     1      4.00        4.00 (0)          4.00         1.000      8       yes    0        24.10  none           none
+ledger_large_texture   2       8        1      4.00        4.00 (0)          4.00         1.572      8       yes    0        24.10  none           none
+ledger_short_spans     2       2048     1      0.16        0.16 (224)        0.00         16.000     128     yes    6912     0.24   line 237       none
+ledger_alpha_cards     2       954      1      6.00        6.00 (0)          6.00         33.346     88      yes    8022     0.00   line 189       none
+ledger_near_budget     2       18       1      7.10        7.10 (240)        0.34         2.621      16      no     0        0.31   none           none
+closed_mesh            2       281      2      0.38        0.41 (268)        0.00         42.489     41      yes    0        27.14  none           none
+pipeline_aligned       2       968      1      6.00        12.00 (0)         4.00         2.725      24      yes    297      0.01   line 297       none
+slivers                2       2048     1      0.48        0.96 (0)          0.00         96.000     128     yes    4608     2.17   line 3         none
+=====================  ======  =======  =====  ==========  ================  ===========  =========  ======  =====  =======  =====  =============  ==============
 
-Every scene but rot45_layers meets the expectation that the table target
-checks. rot45_layers drops from line 171 under the work ledger, which the
-README lists as a missed requirement. The expectations are:
+Every scene of the set but five meets the expectation that the table target
+checks. rot45_layers, ledger_short_spans, ledger_alpha_cards,
+pipeline_aligned and slivers are within the rating and drop work under the
+current ledger, so they are listed misses. The other scenes give the same
+figures as in run 18, apart from the fragment columns, which now count the
+offered load. The expectations are:
 
-==============  ============================================================
-Scene           Expectation
-==============  ============================================================
-every scene     exact frames only, no host error, no model warning, and an
-                ERROR read at the end that shows only the expected
-                overflow bits
-rated scenes    no time overflow and at least 1.73 fragments per texel word
-(6 to 9)
-six_per_pixel,  6.00 fragments per pixel on the busiest 32 lines, the
-rot45_layers    busiest line and the quietest line
-twelve_line     12.00 on the busiest line, 5.00 on the quietest, at most
-                6.00 over 32 lines
-load_p          6.00 over 32 lines, 12.00 on the busiest line, 4.00 on the
-                quietest
-max_list        2,048 records, 2,048 polygons drawn
-over128         range overflow with first line 201, no time overflow
-overload_r13    time overflow with first line 240 or later, no range overflow
-ledger scenes   no range overflow, and time overflow only where the ledger
-(14 to 17)      drops, which is reported and not judged
-other scenes    no overflow of either kind
-==============  ============================================================
+====================  ========================================================
+Scene                 Expectation
+====================  ========================================================
+every scene           exact frames only, no host error, no model warning, and
+                      an ERROR read at the end that shows only the expected
+                      overflow bits
+within the rating     no time overflow
+rated scenes          at least 1.73 fragments per texel word
+(6 to 9 and 20)
+six_per_pixel,        6.00 fragments per pixel on the busiest 32 lines, the
+rot45_layers          busiest line and the quietest line
+twelve_line           12.00 on the busiest line, 5.00 on the quietest, at most
+                      6.00 over 32 lines
+load_p,               6.00 over 32 lines, 12.00 on the busiest line, 4.00 on
+pipeline_aligned      the quietest
+slivers               2,048 records, at most 128 polygons active, reached
+max_list              2,048 records, 2,048 polygons drawn
+over128               range overflow with first line 201, no time overflow
+overload_r13          time overflow with first line 240 or later, no range
+                      overflow
+ledger_near_budget    no overflow of either kind
+other scenes          no range overflow
+====================  ========================================================
+
+A scene beyond the rating that is not named above has its time overflow
+reported and not judged. None of the set is such a scene today.
 
 rot45_layers crosses about 567 texel words per span, more than the earlier
 512-line L1 could hold for the second span of a pair, and gave 1.717
 fragments per texel word with it. The 1,024-line L1 gives 2.384. The work
 ledger, which charges every pair the words that older pairs can still fetch,
 drops this scene from line 171, although the bus would carry it.
+
+pipeline_aligned puts 48 spans and 19,200 fragments on every fourth pair,
+all on pipeline 0. The ledger charges such a pair 7.00 line periods of
+fragments and 0.35 to 0.53 of the older pairs' texel words, and pipeline 0
+may start it only when post has copied out its previous pair, 1.15 line
+periods after that pair's finish. That comes to about 8.6 line periods for
+every eight lines, and the lead is used up at line 297. Note that the
+fragments, the copy-out and ``LATENCY_TICKS`` alone take 8.18 line periods
+for every eight lines, so even with no bus charge pipeline 0 falls behind
+the panel by 0.18 line periods every eight lines, 10.8 over 480 lines,
+which the 32-line lead covers.
+
+slivers loads 256 new records in each of its first eight pairs. The ledger
+charges the walker 113 cycles per loaded record and 36 per union entry,
+13.5 line periods per pair, so pair 2 starts at 41.2 line periods against
+its deadline of 33.9 and pairs 2 to 7 are dropped whole. The time-first-line
+is 3, the line that a late pair 2 hits. ledger_short_spans is dropped from
+line 237 for the same charges (6.86 line periods for each pair of 128 new
+records), and ledger_alpha_cards from line 189, where the span queue cannot
+hold a pair of about 170 spans beside the one before it, so each pair waits
+for its pipeline and then carries the walker's charge on top of its
+fragments and texel words.
 
 Full-length frames
 ------------------
@@ -439,6 +529,8 @@ the five status reads with the model's.
 ==================================  ========================================
 Column                              Meaning
 ==================================  ========================================
+Within rating                       ``yes`` when the model run of the
+                                    testbench is within the rating
 Frames matched                      frames the panel monitor matched, of the
                                     frames the model captured
 Swaps RTL / model                   SWAPS read at the end, and the model's
@@ -459,11 +551,40 @@ line (frame)                        list complete, each counted from the
 
 A scene fails when its run crashed, timed out or lacks a report line, when
 a frame or read differs, when no swap was read, when the cache underflowed
-on a line the ledger has on time, or when it misses the expectation of the
-model table above. A rated scene also fails below 1.73 fragments per word
+on a line the ledger has on time, or when its overflows miss the
+expectation of the model table above, which the rating of the testbench's
+own model run selects. A rated scene also fails below 1.73 fragments per word
 in the RTL counters. For max_list the table also checks that the script
 carries 2,048 triangles and 6,144 vertices and that the list started, ended
 and completed within one render frame with SCLK at 20 ns (50 MHz).
+
+Results of ``make full-frames`` at commit 8d97eb1 with ``FULL_SCENES`` set
+to the two new scenes, the four ledger scenes whose judgement changed with
+the rating and the four rated scenes. The runs took 436 to 1,531 s of one
+core each (in the Verilator summary), four side by side:
+
+=====================  =============  ==============  =================  ====================  =============  ===============  =============  ==============  =========  ===============================================  ======
+Scene                  Within rating  Frames matched  Swaps RTL / model  Underflows (on time)  RTL frag/word  Model frag/word  Time overflow  Range overflow  Slack (T)  Last list: start / end / complete, line (frame)  Result
+=====================  =============  ==============  =================  ====================  =============  ===============  =============  ==============  =========  ===============================================  ======
+ledger_alpha_cards     yes            2 of 2          1 / 1              0 (0)                 33.346         33.346           line 189       none            0.000      42.6 (0) / 107.5 (0) / 115.1 (0)                 FAIL
+pipeline_aligned       yes            2 of 2          1 / 1              0 (0)                 2.725          2.725            line 297       none            0.013      120.6 (7) / 54.9 (8) / 62.5 (8)                  FAIL
+slivers                yes            2 of 2          1 / 1              0 (0)                 96.000         96.000           line 3         none            2.173      0.1 (1) / 150.3 (1) / 155.8 (1)                  FAIL
+ledger_short_spans     yes            2 of 2          1 / 1              0 (0)                 16.000         16.000           line 237       none            0.238      0.1 (1) / 150.3 (1) / 155.8 (1)                  FAIL
+rot45_layers           yes            2 of 2          1 / 1              0 (0)                 2.384          2.384            line 171       none            0.000      120.6 (7) / 121.7 (7) / 122.2 (7)                FAIL
+load_p                 yes            2 of 2          1 / 1              0 (0)                 2.517          2.517            none           none            21.015     120.6 (7) / 127.3 (8) / 134.8 (8)                pass
+six_per_pixel          yes            2 of 2          1 / 1              0 (0)                 2.655          2.655            none           none            22.222     120.6 (7) / 121.7 (7) / 122.2 (7)                pass
+twelve_line            yes            2 of 2          1 / 1              0 (0)                 2.657          2.657            none           none            21.573     120.6 (7) / 122.9 (7) / 123.4 (7)                pass
+ledger_distinct_words  yes            2 of 2          1 / 1              0 (0)                 1.000          1.000            none           none            24.103     41.6 (1) / 11.8 (2) / 17.8 (2)                   pass
+ledger_large_texture   yes            2 of 2          1 / 1              0 (0)                 1.572          1.572            none           none            24.103     41.6 (1) / 42.3 (1) / 42.8 (1)                   pass
+=====================  =============  ==============  =================  ====================  =============  ===============  =============  ==============  =========  ===============================================  ======
+
+Every frame of the ten scenes matches the model, no color cache underflow
+was seen, and the RTL counters give the model's fragments per word in every
+scene. The five scenes that drop work fail and are listed misses with the
+reasons of the model results above. The RTL drops what the model drops,
+and TIME_LINE reads the model's line in each of them. The slivers list of
+2,048 triangles and 6,144 vertices is uploaded in render frame 1 from line
+0.1 to line 150.3 and is complete at line 155.8.
 
 Checking the checks
 -------------------
@@ -477,12 +598,14 @@ Checking the checks
 * the table on a six_per_pixel run filed as overload_r13, which must miss
   for want of a time overflow;
 * the table on a missing run, which must fail;
+* the rating check on the short overload_r13, which must exceed the rating,
+  and on the short six_per_pixel run, which must be within it;
 * the script check on the full-size max_list with the ``sync`` that opens
   its long window removed, and with every list burst sent twice, which
   must exceed a quarter and half a frame;
 * the full-length table on a spoiled copy of a testbench log: one cut off
   before its result line, one that timed out, one without its underflow
-  line, one with underflows on on-time lines and one missing, each of
-  which must fail.
+  line, one with underflows on on-time lines and one missing, and a model
+  run without its ``load.txt``, each of which must fail.
 
 It ends with a line ``N passed, M failed`` and fails on any miss.

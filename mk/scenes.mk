@@ -9,6 +9,15 @@ SCENE_SHORT       := --lines 48 --lines-total 93
 SCENE_COMMITTED   := $(wildcard tests/cases/scenes/short/*.hs)
 SCENE_BAD         := $(wildcard tests/cases/scenes/bad/*.hs)
 
+# LEDGER=revised runs the revised work ledger into run-revised and stats-revised.txt, and
+# reports under its own suite, because the listed misses belong to the release ledger
+LEDGER            ?= release
+SCENE_RUN         := $(if $(filter revised,$(LEDGER)),run-revised,run)
+SCENE_LEDGER      := $(if $(filter revised,$(LEDGER)),--ledger revised,)
+SCENE_TABLE       := $(if $(filter revised,$(LEDGER)),stats-revised.txt,stats.txt)
+SCENE_RESULTS     := $(if $(filter revised,$(LEDGER)),stats-revised_results.txt,stats_results.txt)
+SCENE_SUITE       := $(if $(filter revised,$(LEDGER)),scene-stats-revised,scene-stats)
+
 .PHONY: scenes scene-stats scene-stats-short scenes-selftest
 
 # Generate and check both frame sizes, then compare the committed copies
@@ -33,32 +42,37 @@ scenes:
 # full-size frame and which the table does not use.
 define scene_runs
 	@set -e; for script in $(SCENE_DIR)/$(1)/*.hs; do \
-	  name=$$(basename $$script .hs); out=$(SCENE_DIR)/$(1)/run/$$name; \
+	  name=$$(basename $$script .hs); out=$(SCENE_DIR)/$(1)/$(SCENE_RUN)/$$name; \
 	  echo "scene-stats: model on $(1)/$$name"; \
 	  rm -rf $$out; mkdir -p $$out; \
-	  $(SCENE_MODEL) --script $$script --out $$out --dump $$out/dump --stats $(2) > $$out/stats.txt; \
+	  $(SCENE_MODEL) --script $$script --out $$out --dump $$out/dump --stats $(2) $(SCENE_LEDGER) > $$out/stats.txt; \
 	  rm -f $$out/dump/lines.hex; \
 	done
 endef
 
+# Hold the scene results against the listed misses, so that a scene that fails as listed
+# does not fail the target
 scene-stats: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,full,)
-	@status=0; python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/run --table $(SCENE_DIR)/stats.txt \
-	  --results $(SCENE_DIR)/stats_results.txt --command "make scene-stats" || status=$$?; \
+	@status=0; python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/full/$(SCENE_RUN) --table $(SCENE_DIR)/$(SCENE_TABLE) \
+	  --results $(SCENE_DIR)/$(SCENE_RESULTS) \
+	  --command "make scene-stats$(if $(filter revised,$(LEDGER)), LEDGER=revised,)" || status=$$?; \
 	if [ $$status -ne 0 ] && [ $$status -ne 3 ]; then echo "scene-stats: collection failed (exit $$status)"; exit 1; fi
-	python3 scripts/known_misses.py $(SCENE_DIR)/stats_results.txt
+	@sed -i 's/^scene-stats:/$(SCENE_SUITE):/' $(SCENE_DIR)/$(SCENE_RESULTS)
+	python3 scripts/known_misses.py $(SCENE_DIR)/$(SCENE_RESULTS)
 
 scene-stats-short: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	$(call scene_runs,short,$(SCENE_SHORT))
-	python3 $(SCENE_TOOL) $(SCENE_SHORT) --collect $(SCENE_DIR)/short/run --table $(SCENE_DIR)/short/stats.txt \
-	  --command "make scene-stats-short"
+	python3 $(SCENE_TOOL) $(SCENE_SHORT) --collect $(SCENE_DIR)/short/$(SCENE_RUN) \
+	  --table $(SCENE_DIR)/short/$(SCENE_TABLE) \
+	  --command "make scene-stats-short$(if $(filter revised,$(LEDGER)), LEDGER=revised,)"
 
 # Show that each check fails on a bad input: the script check on the committed bad scripts,
 # on a scene without its window syncs and on two broken long windows of max_list, the table
-# on a run of the wrong scene and on a missing run, and the full-length table on spoiled
-# testbench logs
+# on a run of the wrong scene and on a missing run, the rating check on overload_r13, and the
+# full-length table on spoiled testbench logs
 scenes-selftest: scenes
 	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
 	@rm -rf $(SCENE_DIR)/selftest; mkdir -p $(SCENE_DIR)/selftest/runs $(SCENE_DIR)/selftest/empty
@@ -107,6 +121,20 @@ scenes-selftest: scenes
 	  echo "scenes-selftest: six_per_pixel run as overload_r13 rejected"; passed=$$((passed + 1)); \
 	else \
 	  cat $$log; echo "scenes-selftest: FAIL the wrong run rejected for another reason"; failed=$$((failed + 1)); \
+	fi; \
+	rated=$(SCENE_DIR)/selftest/rated/overload_r13; mkdir -p $$rated; \
+	$(SCENE_MODEL) --script $(SCENE_DIR)/short/overload_r13.hs --out $$rated $(SCENE_SHORT) > $$log 2>&1; \
+	if python3 tools/scene_rating.py --lines 48 $$rated > $$log 2>&1; then \
+	  cat $$log; echo "scenes-selftest: FAIL the rating check accepted overload_r13"; failed=$$((failed + 1)); \
+	elif grep -qF "overload_r13 exceeds the rating" $$log; then \
+	  grep "exceeds" $$log; echo "scenes-selftest: overload_r13 rejected by the rating check"; passed=$$((passed + 1)); \
+	else \
+	  cat $$log; echo "scenes-selftest: FAIL overload_r13 rejected for another reason"; failed=$$((failed + 1)); \
+	fi; \
+	if python3 tools/scene_rating.py --lines 48 $(SCENE_DIR)/selftest/runs/overload_r13 > $$log 2>&1; then \
+	  echo "scenes-selftest: six_per_pixel within the rating"; passed=$$((passed + 1)); \
+	else \
+	  cat $$log; echo "scenes-selftest: FAIL the rating check rejected six_per_pixel"; failed=$$((failed + 1)); \
 	fi; \
 	if python3 $(SCENE_TOOL) --collect $(SCENE_DIR)/selftest/empty --table $(SCENE_DIR)/selftest/empty.txt \
 	    characters > $$log 2>&1; then \

@@ -8,6 +8,8 @@ import os
 import subprocess
 import sys
 
+import scene_rating
+
 # Exit status of --collect when a scene misses its expectation, apart from a crash
 SCENES_MISSED = 3
 
@@ -39,7 +41,7 @@ LOG_ENTRIES = 512
 SCENES = ["characters", "floor_track", "terrain", "ui_overlay", "max_list", "six_per_pixel",
           "rot45_layers", "twelve_line", "load_p", "over128", "overload_r13", "magnify_minify",
           "animation", "ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
-          "ledger_near_budget", "closed_mesh"]
+          "ledger_near_budget", "closed_mesh", "pipeline_aligned", "slivers"]
 
 
 def clamp(value, low, high):
@@ -1930,6 +1932,70 @@ def scene_closed_mesh_split(lines, lines_total):
                              split=True)
 
 
+# Scene 20: pipeline_aligned
+
+def aligned_strips(lines):
+    return [(y, min(lines, y + 2)) for y in range(0, lines, 8)]
+
+
+def scene_pipeline_aligned(lines, lines_total):
+    scene, textures, display = layer_scene(
+        "pipeline_aligned", lines, lines_total,
+        "twelve layers on lines 8m and 8m + 1 and four on every other line, every heavy pair on pipeline 0")
+    for n in range(4):
+        full_layer(display, textures[n], n, lines)
+
+    # Put the eight extra layers on pairs 4i, which are all dealt to pipeline 0
+    for n in range(4, 12):
+        full_layer(display, textures[n % 6], n, lines, rows=aligned_strips(lines))
+
+    # Send the list and capture
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+# Scene 21: slivers
+
+SLIVER_LINES = 16
+SLIVER_WIDTH = 5.5
+
+
+def scene_slivers(lines, lines_total):
+    scene, display = ledger_scene(
+        "slivers", lines, lines_total,
+        "2,048 one-line triangles, 128 starting on each of lines 0 to 15, under one fragment per pixel")
+    texture = texture_checker16("sliver", 32, 4, (240, 200, 90), (90, 170, 240), seed=150)
+    scene.textures(texture)
+    screen_matrix(display, 0)
+    display.texture(texture)
+    display.material()
+
+    # Give each triangle its own three vertices. The top edge is twice the sliver width, so that the
+    # pixel centres of its one line see SLIVER_WIDTH pixels, and the apex stays above the next line.
+    # Beyond a view depth of 6,400 a view unit is less than a subpixel, which puts every corner on
+    # its exact subpixel.
+    for line in range(SLIVER_LINES):
+        depth = 12800 + 40 * line
+        for n in range(ACTIVE_LIMIT):
+            left = n * WIDTH // ACTIVE_LIMIT + 0.25
+            corners = [(left, line + 0.0625), (left + 2 * SLIVER_WIDTH, line + 0.0625), (left, line + 0.9375)]
+            base = display.vertices
+            for px, py in corners:
+                display.vertex((view_coordinate(int(round(16 * px)), depth, False),
+                                view_coordinate(int(round(16 * py)), depth, True), depth), (px, py))
+            display.triangle(base, base + 1, base + 2)
+    if display.vertices != MAX_VERTICES or display.triangles != MAX_TRIANGLES:
+        raise ValueError("slivers has %d vertices and %d triangles" % (display.vertices, display.triangles))
+
+    # Send the whole list in one window at full size
+    if lines >= 240:
+        scene.host.long_window()
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
 BUILDERS = {
     "characters": scene_characters,
     "floor_track": scene_floor_track,
@@ -1951,6 +2017,8 @@ BUILDERS = {
     "ledger_near_budget": scene_ledger_near_budget,
     "closed_mesh": scene_closed_mesh,
     "closed_mesh_split": scene_closed_mesh_split,
+    "pipeline_aligned": scene_pipeline_aligned,
+    "slivers": scene_slivers,
 }
 
 
@@ -2276,9 +2344,17 @@ class RunResult:
             self.problems.append("summary lists %d captures for %s frames" % (len(self.captures),
                                                                                self.summary["captured_frames"]))
 
+        # Take the smallest slack from the summary, which each ledger computes its own way
+        summary_slack = self.summary.get("ledger_min_slack_ticks")
+        if summary_slack not in (None, "none"):
+            try:
+                self.slack = int(summary_slack)
+            except ValueError:
+                self.problems.append("unparsed ledger_min_slack_ticks '%s'" % summary_slack)
         for line in self.lines_of(os.path.join(folder, "ledger.txt")) or []:
             tokens = line.split()
-            if tokens and tokens[0] == "span" and len(tokens) == 8 and tokens[6] == "0":
+            if (summary_slack is None and tokens and tokens[0] == "span" and len(tokens) == 8
+                    and tokens[6] == "0"):
                 slack = int(tokens[5]) - int(tokens[4]) - LATENCY_TICKS
                 self.slack = slack if self.slack is None else min(self.slack, slack)
             if tokens and tokens[0] == "frame":
@@ -2304,11 +2380,7 @@ class RunResult:
             if tokens[2] != "0":
                 continue
             capture = int(tokens[0], 16)
-            span = decode_span(tokens[3])
-            entry = self.per_capture.setdefault(capture, {"fragments": {}, "ids": set()})
-            entry["ids"].add(span["id"])
-            if span["format"]:
-                entry["fragments"][span["y"]] = entry["fragments"].get(span["y"], 0) + span["x_end"] - span["x_first"]
+            self.per_capture.setdefault(capture, set()).add(decode_span(tokens[3])["id"])
 
     def status(self, folder):
         reads = self.lines_of(os.path.join(folder, "reads.txt"))
@@ -2321,8 +2393,8 @@ class RunResult:
             self.problems.append("a status read is not exact: %s" % " ".join(reads[-5:]))
             return None
 
-    def metrics(self, lines):
-        best = {"busiest32": 0.0, "busiest_line": 0.0, "line": 0, "least_line": None, "drawn": 0, "records": 0}
+    def metrics(self):
+        best = {"drawn": 0, "records": 0}
         time_lines = []
         range_lines = []
         for capture, frame, exact in self.captures:
@@ -2337,20 +2409,7 @@ class RunResult:
             if ledger.get("range_overflow"):
                 range_lines.append(ledger["range_line"])
             best["records"] = max(best["records"], self.records.get(ledger.get("list", -1), 0))
-            entry = self.per_capture.get(capture, {"fragments": {}, "ids": set()})
-            per_line = [entry["fragments"].get(y, 0) for y in range(lines)]
-            window = min(32, lines)
-            for y0 in range(lines - window + 1):
-                best["busiest32"] = max(best["busiest32"], sum(per_line[y0:y0 + window]) / float(window * WIDTH))
-            least = min(per_line) / float(WIDTH)
-            best["least_line"] = least if best["least_line"] is None else min(best["least_line"], least)
-            for y, count in enumerate(per_line):
-                if count / float(WIDTH) > best["busiest_line"]:
-                    best["busiest_line"] = count / float(WIDTH)
-                    best["line"] = y
-            best["drawn"] = max(best["drawn"], len(entry["ids"]))
-        if best["least_line"] is None:
-            best["least_line"] = 0.0
+            best["drawn"] = max(best["drawn"], len(self.per_capture.get(capture, ())))
         best["time_line"] = min(time_lines) if time_lines else None
         best["range_line"] = min(range_lines) if range_lines else None
         return best
@@ -2360,14 +2419,14 @@ class RunResult:
 LINE_TICKS = 142560
 LATENCY_TICKS = 5000
 
-RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p")
-LEDGER_SCENES = ("ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
-                 "ledger_near_budget")
+RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p", "pipeline_aligned")
 FRAGMENTS_PER_WORD = 1.73
 
 
-def expectations(name, lines):
-    expect = {"time": None, "range": None}
+# A scene within the rating must keep all of its work. Beyond it, a time overflow is judged only
+# where the scene names one.
+def expectations(name, lines, within=True):
+    expect = {"time": None if within else "any", "range": None}
     if name in RATED:
         expect["fragments_per_word"] = FRAGMENTS_PER_WORD
     if name in ("six_per_pixel", "rot45_layers"):
@@ -2378,10 +2437,13 @@ def expectations(name, lines):
         expect["busiest32"] = (5.5, 6.0)
         expect["busiest_line"] = (12.0, 12.0)
         expect["least_line"] = (5.0, 5.0)
-    elif name == "load_p":
+    elif name in ("load_p", "pipeline_aligned"):
         expect["busiest32"] = (6.0, 6.0)
         expect["busiest_line"] = (12.0, 12.0)
         expect["least_line"] = (4.0, 4.0)
+    elif name == "slivers":
+        expect["records"] = MAX_TRIANGLES
+        expect["active"] = ACTIVE_LIMIT
     elif name == "max_list":
         expect["records"] = MAX_TRIANGLES
         expect["drawn"] = MAX_TRIANGLES
@@ -2389,18 +2451,18 @@ def expectations(name, lines):
         expect["range"] = over128_lines(lines)[2]
     elif name == "overload_r13":
         expect["time"] = ("from", lines // 2)
-    elif name in LEDGER_SCENES and name != "ledger_near_budget":
-        expect["time"] = "any"
+    elif name in ("over128", "ledger_near_budget"):
+        expect["time"] = None
     return expect
 
 
-def judge(name, result, metrics, lines):
-    misses = list(result.problems)
+def judge(name, result, metrics, lines, rating):
+    misses = list(result.problems) + ["rating: " + problem for problem in rating.problems]
     summary = result.summary
     for key in ("host_errors", "warnings", "undefined_frames"):
         if summary.get(key, "0") != "0":
             misses.append("%s is %s" % (key, summary.get(key)))
-    expect = expectations(name, lines)
+    expect = expectations(name, lines, rating.within)
     if result.reads is not None:
         error = result.reads[0]
         wanted = (0x10 if expect["range"] is not None else 0) | (0x20 if expect["time"] is not None else 0)
@@ -2428,14 +2490,18 @@ def judge(name, result, metrics, lines):
         if ratio < expect["fragments_per_word"]:
             misses.append("%s fragments per word, below %.2f" % (summary.get("fragments_per_word"),
                                                                  expect["fragments_per_word"]))
+    offered = {"busiest32": rating.busiest32, "busiest_line": rating.busiest_line,
+               "least_line": rating.quietest_line}
     for key in ("busiest32", "busiest_line", "least_line"):
-        if key in expect:
+        if key in expect and offered[key] is not None:
             low, high = expect[key]
-            if not low - 0.005 <= metrics[key] <= high + 0.005:
-                misses.append("%s is %.3f, outside %.2f to %.2f" % (key, metrics[key], low, high))
+            if not low - 0.005 <= offered[key] <= high + 0.005:
+                misses.append("%s is %.3f, outside %.2f to %.2f" % (key, offered[key], low, high))
     for key in ("records", "drawn"):
         if key in expect and metrics[key] != expect[key]:
             misses.append("%s is %d, expected %d" % (key, metrics[key], expect[key]))
+    if "active" in expect and rating.active != expect["active"]:
+        misses.append("%s polygons active at most, expected %d" % (rating.active, expect["active"]))
     return misses
 
 
@@ -2443,25 +2509,30 @@ def collect(runs, names, out_path, lines, command, results_path=None):
     rows = []
     verdicts = []
     for name in names:
-        result = RunResult(name, os.path.join(runs, name))
-        metrics = result.metrics(lines)
-        misses = judge(name, result, metrics, lines)
+        folder = os.path.join(runs, name)
+        result = RunResult(name, folder)
+        metrics = result.metrics()
+        rating = scene_rating.Rating(folder, lines)
+        misses = judge(name, result, metrics, lines, rating)
         verdicts.append((name, misses))
         summary = result.summary
+        rated = rating.quietest_line is not None
         rows.append([name, summary.get("captured_frames", "?"), str(metrics["records"]), str(metrics["drawn"]),
-                     "%.2f" % metrics["busiest32"], "%.2f (%d)" % (metrics["busiest_line"], metrics["line"]),
-                     "%.2f" % metrics["least_line"],
+                     "%.2f" % rating.busiest32 if rated else "?",
+                     "%.2f (%d)" % (rating.busiest_line, rating.line) if rated else "?",
+                     "%.2f" % rating.quietest_line if rated else "?",
                      summary.get("fragments_per_word", "?"), summary.get("max_active", "?"),
+                     "yes" if rating.within else "no" if rated else "?",
                      summary.get("spans_dropped_for_time", "?"),
                      "-" if result.slack is None else "%.2f" % (result.slack / float(LINE_TICKS)),
                      "none" if metrics["time_line"] is None else "line %d" % metrics["time_line"],
                      "none" if metrics["range_line"] is None else "line %d" % metrics["range_line"],
                      "ok" if not misses else "MISS"])
         print("scene-stats: %s %s" % (name, "ok" if not misses else "MISS: " + "; ".join(misses)))
+        print("scene-stats: %s %s" % (name, rating.describe()))
 
     header = ["scene", "frames", "records", "drawn", "frag/px 32", "frag/px line (y)", "frag/px min", "frag/word",
-              "active",
-              "dropped", "slack", "time overflow", "range overflow", "check"]
+              "active", "rated", "dropped", "slack", "time overflow", "range overflow", "check"]
     widths = [max(len(row[k]) for row in rows + [header]) for k in range(len(header))]
     text = ["Scene set, bit-exact model, %d visible lines" % lines, "run: %s" % command, ""]
     text.append("  ".join(cell.ljust(widths[k]) for k, cell in enumerate(header)).rstrip())
