@@ -13,7 +13,7 @@ module span_pipeline_tb;
   logic         span_valid = 1'b0;
   logic         span_ready;
   logic         span_kind = 1'b0;
-  logic [450:0] span_data = '0;
+  logic [451:0] span_data = '0;
   logic         treq_valid;
   logic         treq_ready = 1'b0;
   logic [18:0]  treq_addr;
@@ -153,17 +153,16 @@ module span_pipeline_tb;
   endtask
 
   // Apply one span to the expected line buffers, as the specification reads
-  task automatic reference_span(input logic [450:0] d, input int version);
+  task automatic reference_span(input logic [451:0] d, input int version);
     int          line, x_first, x_end, format, ps, s, k;
     longint      width, height;
     logic [47:0] acc_q, acc_u, acc_v, acc_i;
     logic [47:0] step_q, step_u, step_v, step_i;
-    longint      q, u, v, i, depth, m, r0, e, r, u16, v16, tu, tv;
+    longint      q, u, v, i, depth, reach, stored, m, r0, e, r, u16, v16, tu, tv;
     longint      block_w, block_h, stride, address;
     logic [63:0] word;
     logic [15:0] texel;
     logic [7:0]  index;
-    logic [63:0] pixel;
     line    = int'(d[0]);
     x_first = int'(d[18:9]);
     x_end   = int'(d[28:19]);
@@ -223,9 +222,15 @@ module span_pipeline_tb;
         end
       endcase
 
-      if (!(d[44] && !texel[15]) && depth >= longint'(expected[{line[0], 10'(x)}][52:29])) begin
-        pixel = {d[39:29], 24'(depth), 1'b0, 1'b1, d[43:42], d[41], d[40], 8'(i), texel[14:0]};
-        expected[{line[0], 10'(x)}] = pixel;
+      // Shadows reach depth >> 8 behind the stored depth and mark the pixel
+      stored = longint'(expected[{line[0], 10'(x)}][52:29]);
+      reach  = d[451] ? depth + (depth >>> 8) : depth;
+      if (!(d[44] && !texel[15]) && reach >= stored) begin
+        if (d[451])
+          expected[{line[0], 10'(x)}][28] = 1'b1;
+        else
+          expected[{line[0], 10'(x)}] = {d[39:29], 24'(depth), 1'b0, 1'b1, d[43:42], d[41], d[40],
+                                         8'(i), texel[14:0]};
       end
 
       acc_q = acc_q + step_q;
@@ -237,7 +242,7 @@ module span_pipeline_tb;
 
   // Items and pairs
 
-  logic [450:0] item_data [0:MAX_ITEMS-1];
+  logic [451:0] item_data [0:MAX_ITEMS-1];
   logic         item_kind [0:MAX_ITEMS-1];
   int           item_count = 0;
 
@@ -259,7 +264,7 @@ module span_pipeline_tb;
 
   task automatic end_pair();
     item_kind[item_count] = 1'b1;
-    item_data[item_count] = 451'(building_pair & 255);
+    item_data[item_count] = 452'(building_pair & 255);
     pair_last[pair_count] = item_count;
     item_count++;
     pair_count++;
@@ -272,6 +277,7 @@ module span_pipeline_tb;
     bit          toon, fog;
     int          edge_index;
     bit          alpha;
+    bit          shadow;
     int          format;
     bit          clamp_u, clamp_v;
     int          width_code, height_code;
@@ -285,7 +291,7 @@ module span_pipeline_tb;
   function automatic span_t blank_span();
     span_t sp;
     sp.line = 0; sp.x_first = 0; sp.x_end = 1; sp.id = 1; sp.toon = 0; sp.fog = 0;
-    sp.edge_index = 0; sp.alpha = 0; sp.format = 0; sp.clamp_u = 0; sp.clamp_v = 0;
+    sp.edge_index = 0; sp.alpha = 0; sp.shadow = 0; sp.format = 0; sp.clamp_u = 0; sp.clamp_v = 0;
     sp.width_code = 3; sp.height_code = 3; sp.bank = 0; sp.base = 0; sp.ps = 0;
     sp.q0 = 48'h0040_0000_0000; sp.u0 = '0; sp.v0 = '0; sp.i0 = 48'h0080_0000;
     sp.dq = '0; sp.du = '0; sp.dv = '0; sp.di = '0;
@@ -296,7 +302,7 @@ module span_pipeline_tb;
     logic [8:0] y;
     y = 9'((building_pair << 1) | sp.line);
     item_kind[item_count] = 1'b0;
-    item_data[item_count] = {sp.di, sp.i0, sp.dv, sp.v0, sp.du, sp.u0, sp.dq, sp.q0,
+    item_data[item_count] = {sp.shadow, sp.di, sp.i0, sp.dv, sp.v0, sp.du, sp.u0, sp.dq, sp.q0,
                              5'(sp.ps), 19'(sp.base), 4'(sp.bank), 3'(sp.height_code),
                              3'(sp.width_code), sp.clamp_v, sp.clamp_u, 2'(sp.format),
                              sp.alpha, 2'(sp.edge_index), sp.fog, sp.toon, 11'(sp.id),
@@ -338,9 +344,10 @@ module span_pipeline_tb;
     span_valid = 1'b0;
   endtask
 
-  // Texel memory: in-order returns after 10 to 60 cycles
+  // Texel memory: in-order returns after 10 (or +latency) to 60 cycles
 
   int ready_percent = 80;
+  int latency_min = 10;
   logic [18:0] pending_address [0:255];
   longint      pending_due [0:255];
   int          pending_head = 0, pending_tail = 0;
@@ -362,7 +369,7 @@ module span_pipeline_tb;
       treq_ready = (mem_range(0, 99) < ready_percent);
       if (treq_valid && treq_ready) begin
         pending_address[pending_tail[7:0]] = treq_addr;
-        pending_due[pending_tail[7:0]]     = cycle + longint'(mem_range(10, 60));
+        pending_due[pending_tail[7:0]]     = cycle + longint'(mem_range(latency_min, 60));
         if (pending_due[pending_tail[7:0]] <= last_due)
           pending_due[pending_tail[7:0]] = last_due + 1;
         last_due = pending_due[pending_tail[7:0]];
@@ -520,6 +527,63 @@ module span_pipeline_tb;
     end
   end
 
+  // Fragments that leave the head within four cycles of an earlier one at
+  // the same pixel, by kind (0 ordinary, 1 shadow) and distance, and shadows
+  // that leave between two ordinary fragments of one window
+  int         window_count [2][2][1:4];
+  int         window_between = 0;
+  longint     last_leave [0:2047];
+  bit         last_shadow [0:2047];
+  bit         between_open [0:2047];
+
+  initial begin
+    for (int n = 0; n < 2048; n++)
+      last_leave[n] = -100;
+    for (int a = 0; a < 2; a++)
+      for (int b = 0; b < 2; b++)
+        for (int d = 1; d <= 4; d++)
+          window_count[a][b][d] = 0;
+  end
+
+  always @(negedge clk) begin
+    logic [10:0] address;
+    bit          shadow;
+    longint      distance;
+    if (!rst && dut.fire) begin
+      address  = dut.attr_head[10:0];
+      shadow   = dut.attr_head[65];
+      distance = cycle - last_leave[address];
+      if (distance >= 1 && distance <= 4) begin
+        window_count[last_shadow[address]][shadow][int'(distance)]++;
+        if (between_open[address] && !shadow && distance <= 3)
+          window_between++;
+        between_open[address] = shadow && !last_shadow[address] && distance <= 3;
+      end else begin
+        between_open[address] = 1'b0;
+      end
+      last_leave[address]  = cycle;
+      last_shadow[address] = shadow;
+    end
+  end
+
+  task automatic report_window();
+    $display("  same pixel within four cycles, ordinary then shadow at 1 to 4: %0d %0d %0d %0d",
+             window_count[0][1][1], window_count[0][1][2], window_count[0][1][3], window_count[0][1][4]);
+    $display("  same pixel within four cycles, shadow then ordinary at 1 to 4: %0d %0d %0d %0d",
+             window_count[1][0][1], window_count[1][0][2], window_count[1][0][3], window_count[1][0][4]);
+    $display("  shadow between two ordinary fragments inside the window: %0d", window_between);
+  endtask
+
+  // Fail unless every distance of both orders and a shadow between two
+  // ordinary fragments went through the head
+  task automatic check_window();
+    for (int d = 1; d <= 4; d++) begin
+      check(window_count[0][1][d] > 0, $sformatf("no shadow left the head %0d cycles after an ordinary fragment", d));
+      check(window_count[1][0][d] > 0, $sformatf("no ordinary fragment left the head %0d cycles after a shadow", d));
+    end
+    check(window_between > 0, "no shadow left the head between two ordinary fragments");
+  endtask
+
   task automatic report_stats(input string name);
     $display("  %s: %0d fragments in %0d active cycles (%0d from first to last), stalls: miss FIFO full %0d, request queue %0d, flush %0d",
              name, stat_issued, stat_active, stat_last - stat_first + 1, stat_full,
@@ -625,6 +689,7 @@ module span_pipeline_tb;
       sp.x_first = 100 + (n % 5 == 4 ? 1 : 0);
       sp.x_end = sp.x_first + 1 + (n % 3 == 2 ? 1 : 0);
       sp.id = 200 + n;
+      sp.shadow = (n % 4 == 3);
       sp.format = (n % 4 == 1) ? 1 : 0;
       sp.width_code = 0;
       sp.height_code = 0;
@@ -673,6 +738,10 @@ module span_pipeline_tb;
         sp.x_first = 100 + 5 * g + ((letter == 4) ? 0 : letter);
         sp.x_end = sp.x_first + 1;
         sp.id = 1000 + 16 * g + n;
+        // Put every shadow in front, so that it passes and forwards the word it saw
+        sp.shadow = (g % 2 == 1) && (n % 3 == 1);
+        if (sp.shadow)
+          level = 10;
         sp.q0 = 48'(longint'('h100000 + 'h10000 * level) << 16);
         sp.i0 = 48'(longint'(n) << 16);
         add_span(sp);
@@ -741,6 +810,7 @@ module span_pipeline_tb;
       if (rand_range(0, 3) == 0)
         sp.x_end = sp.x_first + 1;
       sp.id = rand_range(0, 2047);
+      sp.shadow = (sp.id % 5 == 0);
       sp.toon = 1'(rand_range(0, 1));
       sp.fog = 1'(rand_range(0, 1));
       sp.edge_index = rand_range(0, 3);
@@ -787,6 +857,44 @@ module span_pipeline_tb;
         sp.di = 44'(longint'(rand_range(-30000, 30000)) << 4);
       end
       add_span(sp);
+    end
+    end_pair();
+  endtask
+
+  // Shadows one step inside and one step beyond their reach of depth >> 8
+  // behind a surface, over the whole depth range
+  task automatic build_shadow_offset(input int number);
+    span_t  sp;
+    longint surface, passing, failing;
+    longint surfaces [0:5];
+    surfaces[0] = 5000; surfaces[1] = 256; surfaces[2] = 'h123456;
+    surfaces[3] = 'h800000; surfaces[4] = 'hFFFF00; surfaces[5] = 'hFFFFFF;
+    begin_pair(number);
+    for (int n = 0; n < 6; n++) begin
+      surface = surfaces[n];
+      passing = surface;
+      while (passing > 0 && (passing - 1) + ((passing - 1) >>> 8) >= surface)
+        passing--;
+      failing = passing - 1;
+      for (int line = 0; line < 2; line++) begin
+        sp = blank_span();
+        sp.line = line;
+        sp.x_first = 40 * n + 10;
+        sp.x_end = sp.x_first + 4;
+        sp.id = 700 + n;
+        sp = flat_span(sp, surface, 0, 0, 0, 0);
+        add_span(sp);
+      end
+      for (int line = 0; line < 2; line++) begin
+        sp = blank_span();
+        sp.line = line;
+        sp.shadow = 1'b1;
+        sp.x_first = 40 * n + 10 + 2 * line;
+        sp.x_end = sp.x_first + 2;
+        sp.id = 710 + n;
+        sp = flat_span(sp, (line == 0) ? passing : failing, 0, 0, 0, 0);
+        add_span(sp);
+      end
     end
     end_pair();
   endtask
@@ -841,7 +949,7 @@ module span_pipeline_tb;
     logic [15:0]  span_capture, texture_capture, state_capture;
     logic [7:0]   span_pair;
     logic [3:0]   span_kind_read;
-    logic [450:0] span_bits;
+    logic [451:0] span_bits;
     logic [19:0]  texture_address;
     logic [63:0]  texture_value;
     logic [11:0]  state_address;
@@ -1279,6 +1387,11 @@ module span_pipeline_tb;
 
     $display("test 16: frame flush during the line buffer clear after a reset");
     flush_in_reset_clear(80);
+
+    $display("test 17: shadows at the limit of their depth offset");
+    first = pair_count;
+    build_shadow_offset(84);
+    run_pairs(first, pair_count - 1);
   endtask
 
   // Main sequence
@@ -1306,11 +1419,18 @@ module span_pipeline_tb;
       ready_percent = 80;
       if (!$value$plusargs("pipeline=%d", pipeline_filter))
         pipeline_filter = -1;
+      if ($value$plusargs("gap=%d", gap_percent) | $value$plusargs("ready=%d", ready_percent)
+          | $value$plusargs("latency=%d", latency_min))
+        $display("entry gaps %0d %%, treq ready %0d %%, texel latency %0d to 60 cycles", gap_percent,
+                 ready_percent, latency_min);
       $display("model dump %s", dump_dir);
       run_dump(dump_dir);
     end else begin
       run_directed();
     end
+    report_window();
+    if (!dump_mode || $test$plusargs("window"))
+      check_window();
 
     $display("%0d words fetched", words_fetched);
     $display("%0d passed, %0d failed", passed, failed);
