@@ -13,14 +13,16 @@ POST_SEED        ?= 1
 POST_LINES       := 48
 POST_LINES_TOTAL := 93
 
-# Model cases: two hand-written scripts and two generated scenes
-POST_SCRIPTS     := tests/cases/model/white_triangle.hs tests/cases/model/palette_swap.hs
+# Model cases: three hand-written scripts and two generated scenes
+POST_SCRIPTS     := tests/cases/model/white_triangle.hs tests/cases/model/palette_swap.hs \
+                    tests/cases/model/shadow_shade.hs
 POST_SCENES      := features load
-POST_CASES       := white_triangle palette_swap $(POST_SCENES)
+POST_CASES       := white_triangle palette_swap shadow_shade $(POST_SCENES)
 
 # Out-of-context clock targets, a third above clk_render and clk_pix
 POST_RENDER_FREQ ?= 120
 POST_PIX_FREQ    ?= 45
+POST_PNR_SEED    ?= 1
 
 POST_VERILATOR := verilator --binary --timing -O2 -CFLAGS -O2 --build-jobs 2 --timescale 1ns/1ps \
                   -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY
@@ -87,7 +89,7 @@ pnr-post: $(POST_BUILD)/ooc/post.json
 	printf 'ctx.addClock("clk_render", %s)\nctx.addClock("clk_pix", %s)\n' \
 	    $(POST_RENDER_FREQ) $(POST_PIX_FREQ) > $(POST_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --out-of-context \
-	    --placer static --freq $(POST_RENDER_FREQ) --pre-pack $(POST_BUILD)/ooc/clocks.py \
+	    --placer static --seed $(POST_PNR_SEED) --freq $(POST_RENDER_FREQ) --pre-pack $(POST_BUILD)/ooc/clocks.py \
 	    --report $(POST_BUILD)/ooc/report.json --log $(POST_BUILD)/ooc/pnr.log
 	@grep "Max frequency" $(POST_BUILD)/ooc/pnr.log
 

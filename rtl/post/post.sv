@@ -57,6 +57,8 @@ module post #(
   logic [4*24-1:0] edge_colors;
   logic [32*8-1:0] toon_table;
   logic [32*8-1:0] fog_table;
+  logic [23:0]     shade_lit;
+  logic [23:0]     shade_color;
 
   post_state state (
     .clk                (clk_render),
@@ -77,7 +79,9 @@ module post #(
     .antialias_enable   (antialias_enable),
     .edge_colors        (edge_colors),
     .toon_table         (toon_table),
-    .fog_table          (fog_table)
+    .fog_table          (fog_table),
+    .shade_lit          (shade_lit),
+    .shade_color        (shade_color)
   );
 
   // Restart on the walker's frame flush, in the same cycle as the span
@@ -144,6 +148,8 @@ module post #(
     .lines_started  (lines_started),
     .bg_color       (bg_color),
     .toon_table     (toon_table),
+    .shade_lit      (shade_lit),
+    .shade_color    (shade_color),
     .window_write   (window_write),
     .window_slot    (window_slot),
     .window_address (window_write_address),

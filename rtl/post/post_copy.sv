@@ -17,6 +17,8 @@ module post_copy #(
   input  wire  [8:0]       lines_started,
   input  wire  [23:0]      bg_color,
   input  wire  [32*8-1:0]  toon_table,
+  output wire  [23:0]      shade_lit,
+  input  wire  [23:0]      shade_color,
 
   output logic             window_write,
   output logic             window_slot,
@@ -299,11 +301,14 @@ module post_copy #(
     end
   end
 
-  // Pick the intensity and expand the channels
+  // Pick the intensity and expand the channels. An uncovered pixel gets a
+  // scale of zero, so that its lit value is zero and the background can be
+  // ORed in after the shade.
   logic [7:0]  intensity;
   logic [8:0]  scale;
   logic [7:0]  expand_r, expand_g, expand_b;
   logic [38:0] keep;
+  logic        shaded;
   logic [9:0]  scale_x;
   logic        scale_last;
   logic        scale_slot;
@@ -312,11 +317,12 @@ module post_copy #(
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      scale      <= {1'b0, intensity} + 9'd1;
+      scale      <= pixel[27] ? {1'b0, intensity} + 9'd1 : 9'd0;
       expand_r   <= {pixel[4:0], pixel[4:2]};
       expand_g   <= {pixel[9:5], pixel[9:7]};
       expand_b   <= {pixel[14:10], pixel[14:12]};
       keep       <= {pixel[63:53], pixel[52:29], pixel[27], pixel[26:25], pixel[24]};
+      shaded     <= pixel[27] && pixel[28];
       scale_x    <= pixel_x;
       scale_last <= pixel_last;
       scale_slot <= pixel_slot;
@@ -326,27 +332,33 @@ module post_copy #(
   // Light each channel
   logic [16:0] lit_r, lit_g, lit_b;
   logic [38:0] lit_keep;
+  logic        lit_shaded;
+  logic [23:0] lit_background;
   logic [9:0]  lit_x;
   logic        lit_last;
   logic        lit_slot;
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
-      lit_r    <= expand_r * scale;
-      lit_g    <= expand_g * scale;
-      lit_b    <= expand_b * scale;
-      lit_keep <= keep;
-      lit_x    <= scale_x;
-      lit_last <= scale_last;
-      lit_slot <= scale_slot;
+      lit_r      <= expand_r * scale;
+      lit_g      <= expand_g * scale;
+      lit_b      <= expand_b * scale;
+      lit_keep   <= keep;
+      lit_shaded <= shaded;
+      lit_background <= keep[3] ? 24'd0 : bg_color;
+      lit_x      <= scale_x;
+      lit_last   <= scale_last;
+      lit_slot   <= scale_slot;
     end
   end
 
-  // Write the window word: id, depth, cover, edge, fog and the lit color
+  // Shade a covered pixel under a shadow, then write the window word: id,
+  // depth, cover, edge, fog and the lit color
   logic        window_last;
   logic [23:0] lit_color;
 
-  assign lit_color = lit_keep[3] ? {lit_r[15:8], lit_g[15:8], lit_b[15:8]} : bg_color;
+  assign shade_lit = {lit_r[15:8], lit_g[15:8], lit_b[15:8]};
+  assign lit_color = (lit_shaded ? shade_color : shade_lit) | lit_background;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -373,6 +385,6 @@ module post_copy #(
     end
   end
 
-  wire unused_ok = &{1'b0, lit_r[16], lit_r[7:0], lit_g[16], lit_g[7:0], lit_b[16], lit_b[7:0], pixel[28]};
+  wire unused_ok = &{1'b0, lit_r[16], lit_r[7:0], lit_g[16], lit_g[7:0], lit_b[16], lit_b[7:0]};
 
 endmodule

@@ -22,8 +22,15 @@ module post_state (
   output logic              antialias_enable,
   output logic [4*24-1:0]   edge_colors,
   output logic [32*8-1:0]   toon_table,
-  output logic [32*8-1:0]   fog_table
+  output logic [32*8-1:0]   fog_table,
+
+  input  wire  [23:0]       shade_lit,
+  output wire  [23:0]       shade_color
 );
+
+  // Hold SHADOW_LEVEL exclusive-ORed with its reset value, so that the reset
+  // to zero gives 0x101010
+  localparam logic [17:0] SHADOW_RESET = {6'd16, 6'd16, 6'd16};
 
   // Clear the palettes after a hard reset
   logic       sweeping;
@@ -109,6 +116,7 @@ module post_state (
   // Decode the entry
   logic [8:0]  entry_address;
   logic [23:0] entry_data;
+  logic [17:0] shadow_level;
 
   assign entry_address = entry[32:24];
   assign entry_data    = entry[23:0];
@@ -123,6 +131,7 @@ module post_state (
       edge_enable      <= 1'b0;
       antialias_enable <= 1'b0;
       edge_colors      <= '0;
+      shadow_level     <= '0;
       toon_table       <= '0;
       fog_table        <= '0;
     end else if (entry_valid) begin
@@ -138,6 +147,7 @@ module post_state (
           edge_enable      <= entry_data[0];
           antialias_enable <= entry_data[1];
         end
+        9'h005: shadow_level <= {entry_data[21:16], entry_data[13:8], entry_data[5:0]} ^ SHADOW_RESET;
         9'h008: edge_colors[23:0]  <= entry_data;
         9'h009: edge_colors[47:24] <= entry_data;
         9'h00A: edge_colors[71:48] <= entry_data;
@@ -151,6 +161,85 @@ module post_state (
       endcase
     end
   end
+
+  // Refill the shade tables after every log apply and after the hard reset.
+  // SHADOW_LEVEL changes only in an apply, so the tables then match it until
+  // the next one. The fill runs on the hard reset alone, because a soft
+  // render reset keeps the level.
+  logic            fill_start;
+  logic            filling;
+  logic [3:0]      fill_index;
+  logic [2:0][8:0] fill_sum;
+  logic [2:0][5:0] shade;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [5:0] level;
+      level    = shadow_level[6*k +: 6] ^ SHADOW_RESET[6*k +: 6];
+      shade[k] = level[5] ? 6'd32 : level;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst_hard) begin
+    if (rst_hard) begin
+      fill_start <= 1'b1;
+      filling    <= 1'b0;
+    end else begin
+      fill_start <= apply_done;
+      if (fill_start)
+        filling <= 1'b1;
+      else if (fill_index == 4'd15)
+        filling <= 1'b0;
+    end
+  end
+
+  // Restart the count with a synchronous clear, which the flip-flops take
+  // without logic
+  always_ff @(posedge clk) begin
+    if (fill_start) begin
+      fill_index <= 4'd0;
+      fill_sum   <= '0;
+    end else if (filling) begin
+      fill_index <= fill_index + 4'd1;
+      for (int k = 0; k < 3; k++)
+        fill_sum[k] <= fill_sum[k] + {3'd0, shade[k]};
+    end
+  end
+
+  // Shade each channel from two 16-entry tables, high[n] = n * s and
+  // low[n] = (n * s) >> 4, so that (L * s) >> 5 = (high[L >> 4] + low[L & 15])
+  // >> 1. The copy needs three lookups a cycle, more than the two ports of a
+  // block RAM, so the tables are distributed RAM.
+  genvar channel;
+  generate
+    for (channel = 0; channel < 3; channel++) begin : g_shade
+      logic [8:0] high [0:15];
+      logic [4:0] low  [0:15];
+      logic [7:0] lit;
+      logic [8:0] sum;
+
+      // Start from zero, as after configuration
+      initial begin
+        for (int n = 0; n < 16; n++) begin
+          high[n] = '0;
+          low[n]  = '0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (filling) begin
+          high[fill_index] <= fill_sum[channel];
+          low[fill_index]  <= fill_sum[channel][8:4];
+        end
+      end
+
+      assign lit = shade_lit[8*channel +: 8];
+      assign sum = high[lit[7:4]] + {4'd0, low[lit[3:0]]};
+      assign shade_color[8*channel +: 8] = sum[8:1];
+
+      wire unused_ok = sum[0];
+    end
+  endgenerate
 
   // Write the palette copies from the sweep or the log
   logic        palette_write;

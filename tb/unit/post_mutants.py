@@ -46,7 +46,7 @@ MUTANTS = [
     ("restart keeps the copy position", "post_copy.sv",
      "busy      <= 1'b0;\n      copy_line <= 9'd0;", "busy      <= 1'b0;\n      copy_line <= copy_line;"),
     ("background replaced by the unlit color", "post_copy.sv",
-     "assign lit_color = lit_keep[3] ?", "assign lit_color = 1'b1 ?"),
+     "lit_background <= keep[3] ?", "lit_background <= 1'b1 ?"),
     ("toon index off by one bit", "post_copy.sv",
      "toon_table[8*pixel[22:18] +: 8]", "toon_table[8*pixel[21:17] +: 8]"),
     ("fog table entries rotated", "post_state.sv",
@@ -90,8 +90,8 @@ def failures(log):
 
 def build(root, work, rtl, jobs):
     testbench = root / "tb/unit/post_tb.sv"
-    common = root / "rtl/common/sync_bit.sv"
-    sources = [str(testbench), str(common)] + sorted(str(p) for p in rtl.glob("*.sv"))
+    common = [root / "rtl/common" / name for name in ("sync_bit.sv", "gray_encode.sv", "gray_decode.sv")]
+    sources = [str(testbench)] + [str(p) for p in common] + sorted(str(p) for p in rtl.glob("*.sv"))
     return run(["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1ps",
                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-INITIALDLY",
                 "--top-module", "post_tb", "-Mdir", str(work / "obj"), "-o", "sim",

@@ -133,6 +133,7 @@ module post_tb;
   logic [23:0] st_bg, st_fog_color, st_fog_start;
   logic [12:0] st_fog_control;
   logic [1:0]  st_edge_control;
+  logic [23:0] st_shadow_level;
   logic [23:0] st_edge_color [0:3];
   logic [7:0]  st_toon [0:31];
   logic [7:0]  st_fog_table [0:31];
@@ -144,6 +145,7 @@ module post_tb;
     st_fog_start = '0;
     st_fog_control = '0;
     st_edge_control = '0;
+    st_shadow_level = 24'h101010;
     for (int n = 0; n < 4; n++)
       st_edge_color[n] = '0;
     for (int n = 0; n < 32; n++) begin
@@ -165,6 +167,8 @@ module post_tb;
       st_fog_start = data;
     else if (address == 'h004)
       st_edge_control = data[1:0];
+    else if (address == 'h005)
+      st_shadow_level = data & 24'h3F3F3F;
     else if (address >= 'h008 && address <= 'h00B)
       st_edge_color[address - 'h008] = data;
     else if (address >= 'h010 && address <= 'h02F)
@@ -234,6 +238,10 @@ module post_tb;
     return {c, c[4:2]};
   endfunction
 
+  function automatic int shade_of(input logic [5:0] level);
+    return (level > 6'd32) ? 32 : int'(level);
+  endfunction
+
   function automatic logic [23:0] lit(input logic [63:0] p);
     int ie;
     logic [7:0] red, green, blue;
@@ -243,6 +251,11 @@ module post_tb;
     red   = 8'((int'(expand5(p[4:0])) * (ie + 1)) >> 8);
     green = 8'((int'(expand5(p[9:5])) * (ie + 1)) >> 8);
     blue  = 8'((int'(expand5(p[14:10])) * (ie + 1)) >> 8);
+    if (p[28]) begin
+      red   = 8'((int'(red) * shade_of(st_shadow_level[21:16])) >> 5);
+      green = 8'((int'(green) * shade_of(st_shadow_level[13:8])) >> 5);
+      blue  = 8'((int'(blue) * shade_of(st_shadow_level[5:0])) >> 5);
+    end
     return {red, green, blue};
   endfunction
 
@@ -317,7 +330,7 @@ module post_tb;
   // an id and compare on depth.
   task automatic make_lines(input int slot, input int kind);
     int x, run, id, depth, slope, color, edge_index, last_depth;
-    bit covered, toon, fog;
+    bit covered, toon, fog, stencil;
     logic [63:0] above;
     for (int i = 0; i < PIXELS; i++)
       frame_pixels[slot*PIXELS + i] = 64'd0;
@@ -346,9 +359,11 @@ module post_tb;
           toon       = random_below(2);
           fog        = random_below(2);
           edge_index = random_below(4);
+          stencil    = (random_below(3) == 0);
           for (int n = 0; n < run && x < WIDTH; n++) begin
             frame_pixels[slot*PIXELS + y*WIDTH + x] =
-                make_pixel(covered, id, depth + n*slope, color, random_below(256), toon, fog, edge_index);
+                make_pixel(covered, id, depth + n*slope, color, random_below(256), toon, fog, edge_index)
+                | {35'd0, stencil, 28'd0};
             last_depth = depth + n*slope;
             x++;
           end
@@ -387,17 +402,57 @@ module post_tb;
     frame_pixels[last + 799] = make_pixel(1, 3, 5, 'h7FFF, 255, 0, 0, 1);
   endtask
 
-  // Values worked out by hand from the specification for state A
+  // Shaded pixels on lines 2 and 3: under fog, as an edge, under
+  // antialiasing and as an antialiasing neighbour, and a stencil bit on an
+  // uncovered pixel
+  function automatic logic [63:0] with_stencil(input logic [63:0] p);
+    return p | 64'h1000_0000;
+  endfunction
+
+  task automatic place_shade_cases(input int slot);
+    int base2, base3;
+    base2 = slot*PIXELS + 2*WIDTH;
+    base3 = slot*PIXELS + 3*WIDTH;
+    for (int x = 0; x < 16; x++) begin
+      frame_pixels[base2 + x] = 64'd0;
+      frame_pixels[base3 + x] = 64'd0;
+    end
+    for (int x = 0; x < 2; x++) begin
+      frame_pixels[base2 + x] = with_stencil(make_pixel(1, 20, 'h3F0000, 'h7FFF, 255, 0, 1, 0));
+      frame_pixels[base3 + x] = with_stencil(make_pixel(1, 20, 'h3F0000, 'h7FFF, 255, 0, 1, 0));
+    end
+    frame_pixels[base2 + 2] = with_stencil(make_pixel(1, 21, 'h300000, 'h168A, 'h9F, 0, 0, 1));
+    frame_pixels[base3 + 2] = with_stencil(make_pixel(1, 21, 'h300000, 'h168A, 'h9F, 0, 0, 1));
+    frame_pixels[base2 + 3] = make_pixel(1, 22, 'h200000, 'h7FFF, 255, 0, 0, 0);
+    frame_pixels[base2 + 5] = with_stencil(make_pixel(1, 23, 'h100000, 'h7FFF, 200, 0, 0, 2));
+    frame_pixels[base3 + 5] = with_stencil(make_pixel(1, 23, 'h100000, 'h7FFF, 200, 0, 0, 2));
+    frame_pixels[base2 + 6] = make_pixel(1, 24, 'h380000, 'h03E0, 255, 0, 0, 0);
+    frame_pixels[base3 + 6] = make_pixel(1, 24, 'h380000, 'h03E0, 255, 0, 0, 0);
+    frame_pixels[base2 + 7] = with_stencil(make_pixel(1, 25, 'h3A0000, 'h7C1F, 180, 1, 1, 3));
+    frame_pixels[base3 + 7] = with_stencil(make_pixel(1, 25, 'h3A0000, 'h7C1F, 180, 1, 1, 3));
+    frame_pixels[base2 + 8] = with_stencil(64'd0);
+    frame_pixels[base2 + 9] = make_pixel(1, 26, 'h100, 'h0000, 0, 0, 0, 0);
+  endtask
+
+  // Values worked out by hand from the specification, for state A and for
+  // the shade cases in state D
   int          anchor_count = 0;
-  int          anchor_y [0:15];
-  int          anchor_x [0:15];
-  logic [23:0] anchor_rgb [0:15];
+  int          anchor_y [0:31];
+  int          anchor_x [0:31];
+  logic [23:0] anchor_rgb [0:31];
+  bit          anchor_shade [0:31];
 
   task automatic add_anchor(input int y, input int x, input logic [23:0] rgb);
     anchor_y[anchor_count] = y;
     anchor_x[anchor_count] = x;
     anchor_rgb[anchor_count] = rgb;
+    anchor_shade[anchor_count] = 1'b0;
     anchor_count++;
+  endtask
+
+  task automatic add_shade_anchor(input int x, input logic [23:0] rgb);
+    add_anchor(2, x, rgb);
+    anchor_shade[anchor_count - 1] = 1'b1;
   endtask
 
   initial begin
@@ -414,6 +469,13 @@ module post_tb;
     add_anchor(0, 13, 24'hC70C10);         // edge right, antialiased
     add_anchor(LINES-1, 798, 24'h3F3FFF);  // last line, edge right
     add_anchor(LINES-1, 799, 24'hFFFFFF);  // last pixel, no neighbours
+    add_shade_anchor(0, 24'h498CE7);       // shaded 39 127 247, fog index 4
+    add_shade_anchor(1, 24'hB73A3A);       // edge right, antialiased with a shaded neighbour, fog
+    add_shade_anchor(2, 24'h3FFF3F);       // shaded edge pixel takes the edge color
+    add_shade_anchor(4, 24'h1F3D60);       // background antialiased with a shaded neighbour
+    add_shade_anchor(5, 24'h178A90);       // shaded 31 100 193, antialiased
+    add_shade_anchor(6, 24'h02BF0D);       // antialiased with a shaded neighbour, no edge
+    add_shade_anchor(8, 24'h182430);       // stencil on an uncovered pixel, unshaded background
   end
 
   // ---------------------------------------------------------------------
@@ -422,8 +484,11 @@ module post_tb;
   typedef struct packed {
     int kind;            // 0 empty, 1 and 2 random, 3 model capture
     int capture;         // model capture for kind 3
-    int apply;           // 0 none, 1 state A, 2 state B, 3 full palette twice, 4 empty log, 5 model state
+    int apply;           // 0 none, 1 state A, 2 state B, 3 full palette twice, 4 empty log, 5 model state,
+                         // 6 three entries, 7 state C, 8 state D
     bit anchors;
+    int shade_cases;     // 0 none, 1 placed, 2 placed and checked against the worked values
+    bit fill_reset;      // soft render reset while the shade tables fill after the log
     bit check;
     bit expect_underflow;
     int underflow_exact;  // exact count of underflows, or -1
@@ -453,6 +518,8 @@ module post_tb;
     p.capture = 0;
     p.apply = apply;
     p.anchors = 1'b0;
+    p.shade_cases = 0;
+    p.fill_reset = 1'b0;
     p.check = 1'b1;
     p.expect_underflow = 1'b0;
     p.underflow_exact = -1;
@@ -943,9 +1010,10 @@ module post_tb;
                 $display("%t FAIL frame %0d pixel x %0d y %0d: %06h, expected %06h", $realtime, frame, h, v,
                          rgb, expected[(frame % SLOTS)*PIXELS + v*WIDTH + h]);
             end
-            if (entry.anchors) begin
+            if (entry.anchors || entry.shade_cases == 2) begin
               for (int a = 0; a < anchor_count; a++)
-                if (anchor_y[a] == v && anchor_x[a] == h)
+                if (anchor_y[a] == v && anchor_x[a] == h
+                    && (anchor_shade[a] ? entry.shade_cases == 2 : entry.anchors))
                   check(rgb === anchor_rgb[a], $sformatf("frame %0d anchor x %0d y %0d: %06h, worked %06h",
                                                          frame, h, v, rgb, anchor_rgb[a]));
             end
@@ -1004,7 +1072,8 @@ module post_tb;
     for (int n = 0; n < 256; n++)
       log_add('h0F0 + n, 24'(next_random()));
     // Addresses that hold no render state
-    log_add('h005, 24'h123456);
+    log_add('h006, 24'h123456);
+    log_add('h007, 24'h3F3F3F);
     log_add('h00C, 24'h654321);
     log_add('h050, 24'h0F0F0F);
     log_add('h0EF, 24'hFFFFFF);
@@ -1021,6 +1090,18 @@ module post_tb;
     log_add('h040, 24'h000040);
     log_add('h1EF, 24'h00BEEF);
     log_add('h0F0, 24'h00CAFE);
+    log_add('h005, 24'h3F3F3F);
+    log_add('h005, 24'hC0C0C0);
+  endtask
+
+  task automatic log_state_c();
+    log_add('h004, 24'h000003);
+    log_add('h005, 24'hFFE1E0);
+  endtask
+
+  task automatic log_state_d();
+    log_state_a();
+    log_add('h005, 24'hC5D01F);
   endtask
 
   task automatic log_palette_twice();
@@ -1042,6 +1123,8 @@ module post_tb;
       2: log_state_b();
       3: log_palette_twice();
       5: log_capture(capture);
+      7: log_state_c();
+      8: log_state_d();
       6: begin
         log_add('h000, 24'h112233);
         log_add('h0F5, 24'h004321);
@@ -1153,6 +1236,13 @@ module post_tb;
     if (p.apply != 0 && p.apply_after_reset == 0) begin
       prepare_log(p.apply, p.capture);
       apply_log(1'b0);
+      if (p.fill_reset) begin
+        $display("%t soft reset of clk_render while the shade tables fill", $realtime);
+        rst_render <= 1'b1;
+        repeat (4) @(posedge clk_render);
+        check(dut.state.filling === 1'b1, $sformatf("frame %0d: soft render reset inside the table fill", f));
+        rst_render <= 1'b0;
+      end
     end
     if (p.kind == 3) begin
       for (int i = 0; i < PIXELS; i++)
@@ -1164,6 +1254,8 @@ module post_tb;
       make_lines(slot, p.kind);
       if (p.anchors)
         place_anchors(slot);
+      if (p.shade_cases != 0)
+        place_shade_cases(slot);
       compute_expected(slot);
     end
 
@@ -1230,11 +1322,18 @@ module post_tb;
   task automatic build_spec_program(input bit short_run);
     frame_plan_t p;
     program_add(plain(0, 0));                              // background after reset
-    p = plain(1, 1); p.anchors = 1'b1; program_add(p);     // state A with anchors
+    p = plain(1, 1); p.anchors = 1'b1; p.shade_cases = 1;
+    program_add(p);                                        // state A with anchors, shades at the reset level
+    p = plain(1, 8); p.anchors = 1'b1; p.shade_cases = 2;
+    program_add(p);                                        // state D, a shade of its own per channel
     if (!short_run) begin
-      program_add(plain(2, 2));                            // partial log, repeated address
+      program_add(plain(2, 2));                            // partial log, repeated address, shade 0
       p = plain(1, 3); p.max_delay = 200; program_add(p);  // 512-entry log, fast pipelines
       program_add(plain(2, 4));                            // empty log
+      p = plain(1, 7); p.shade_cases = 1; program_add(p);  // state C, shades of 32 and above
+      p = plain(2, 8); p.shade_cases = 1; p.fill_reset = 1'b1;
+      program_add(p);                                      // soft render reset during the table fill
+      p = plain(1, 0); p.shade_cases = 1; program_add(p);  // no log, the tables keep state D
       p = plain(1, 0); p.check = 1'b0; p.expect_underflow = 1'b1;
       p.late_pair = 9; p.late_lines = 60; program_add(p);  // late pair
       program_add(plain(2, 0));
