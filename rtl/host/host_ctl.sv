@@ -88,6 +88,8 @@ module host_ctl (
       render_mask = 24'h001F01;
     else if (address == 16'h0014)
       render_mask = 24'h000003;
+    else if (address == 16'h0015)
+      render_mask = 24'h3F3F3F;
     else if (address >= 16'h0020 && address <= 16'h005F)
       render_mask = 24'h0000FF;
     else if (address >= 16'h0100 && address <= 16'h01FF)
@@ -484,7 +486,7 @@ module host_ctl (
       16'h0008: read_value = frames;
       16'h0009: read_value = swaps;
       16'h000A: read_value = {24'd0, watchdog};
-      default:  read_value = {8'd0, shadow_rdata & read_mask};
+      default:  read_value = {8'd0, (shadow_rdata ^ (read_address_q == 16'h0015 ? 24'h101010 : 24'd0)) & read_mask};
     endcase
   end
 

@@ -199,8 +199,11 @@ module host_port (
     .clk_a(clk_ctl), .we_a(log_we), .addr_a(log_addr), .wdata_a(log_wdata), .rdata_a(log_rdata_ctl),
     .clk_b(clk_render), .addr_b(log_raddr_render), .rdata_b(log_rdata));
 
+  // Store SHADOW_LEVEL exclusive-ORed with its reset value, so that the
+  // zero RAM of configuration reads back 0x101010
   host_ram #(.WIDTH(24), .ADDR_BITS(9), .ZERO_INIT(1)) shadow_ram (
-    .wr_clk(clk_ctl), .we(shadow_we), .waddr(shadow_waddr), .wdata(shadow_wdata),
+    .wr_clk(clk_ctl), .we(shadow_we), .waddr(shadow_waddr),
+    .wdata(shadow_wdata ^ (shadow_waddr == 9'h005 ? 24'h101010 : 24'd0)),
     .rd_clk(clk_ctl), .raddr(shadow_raddr), .rdata(shadow_rdata));
 
 endmodule

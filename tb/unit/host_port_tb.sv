@@ -646,13 +646,14 @@ module host_port_tb;
     reg_write(REG_IRQ_ENABLE, 32'd1);
     reg_write(REG_ID, 32'h12345678);
     expect_read("ID ignores writes", REG_ID, 32'h50494C31);
-    expect_read("unlisted register reads zero", 16'h0015, 32'd0);
+    expect_read("unlisted register reads zero", 16'h0016, 32'd0);
+    expect_read("SHADOW_LEVEL reset value from the zero copy", 16'h0015, 32'h0010_1010);
 
     // Refuse render state outside a list
     reg_write(REG_BG_COLOR, 32'h00AB_CDEF);
     expect_read("render state write outside a list sets bit 8", REG_ERROR, 32'h100);
     check("refused write not logged", log_pending == 11'd0);
-    reg_write(16'h0015, 32'h0000_0077);
+    reg_write(16'h0016, 32'h0000_0077);
     expect_read("unlisted address outside a list ignored quietly", REG_ERROR, 32'h100);
     clear_errors();
 
@@ -668,9 +669,11 @@ module host_port_tb;
     burst[2] = 32'hFFFF_FFFF;
     reg_write_words(REG_BG_COLOR, 3);
     reg_write(REG_PALETTE + 16'd5, 32'hABCD_1234);
-    reg_write(16'h0015, 32'h0000_0077);
+    reg_write(16'h0016, 32'h0000_0077);
+    reg_write(16'h0015, 32'hFFE5_C0A1);
     expect_read("render state not displayed before a swap", REG_BG_COLOR, 32'd0);
-    check("log counts three listed registers and one palette entry", log_pending == 11'd4);
+    expect_read("SHADOW_LEVEL not displayed before a swap", 16'h0015, 32'h0010_1010);
+    check("log counts three listed registers, one palette entry and SHADOW_LEVEL", log_pending == 11'd5);
     expect_read("no error from render state in a list", REG_ERROR, 32'd0);
 
     fill_burst(32'h1000, 64);
@@ -680,7 +683,7 @@ module host_port_tb;
     expect_status("STATUS draining until geometry has drained", DRAINING, 1'b0);
     reg_write(REG_FOG_COLOR, 32'h00DE_AD00);
     expect_read("render state write after LIST_END is refused", REG_ERROR, 32'h100);
-    check("write after LIST_END not logged", log_pending == 11'd4);
+    check("write after LIST_END not logged", log_pending == 11'd5);
     clear_errors();
     auto_drain = 1'b1;
     @(posedge clk_ctl);
@@ -705,10 +708,11 @@ module host_port_tb;
     expect_read("FRAMES", REG_FRAMES, 32'd1);
     check("back half follows the swap", back_half === 1'b0);
     check("log applied by post", displayed[0] == 24'h112233 && displayed[1] == 24'h445566 &&
-          displayed[2] == 24'h001F01 && displayed[9'h0F5] == 24'h001234);
-    check("post applied four entries", applied_entries == 4);
+          displayed[2] == 24'h001F01 && displayed[9'h0F5] == 24'h001234 && displayed[5] == 24'h250021);
+    check("post applied five entries", applied_entries == 5);
     expect_read("BG_COLOR displayed", REG_BG_COLOR, 32'h0011_2233);
     expect_read("FOG_CTRL masked", REG_FOG_CTRL, 32'h0000_1F01);
+    expect_read("SHADOW_LEVEL displayed and masked", 16'h0015, 32'h0025_0021);
     expect_read("palette entry", REG_PALETTE + 16'd5, 32'h0000_1234);
     check("log empty after the swap", log_pending == 11'd0);
     check("IRQ_N low after a frame start", host_irq_n === 1'b0);
