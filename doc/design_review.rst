@@ -535,7 +535,11 @@ viewer, so a fragment whose depth is below the stored one fails the test.
      - Synthesis and out-of-context place and route of post at the commit
        before the upgrade and after it, with LUT4, flip-flops, EBR and
        MULT18 held against 1.1 times the first, in a run record.
-     - open
+     - built with two 16-entry tables per channel in distributed RAM
+       instead, because the copy needs three lookups a cycle and a block
+       RAM has two ports; post-processing 2,163 LUT4, 2,643 flip-flops, 12
+       EBR and 6 MULT18 against 2,052, 2,561, 12 and 6, and 137.74 MHz out
+       of context (run 22)
    * - U4
      - SHADOW_LEVEL cannot be read back as reset. Reads of render state come
        from the host port's copy of the displayed state, a RAM that is zero
@@ -556,7 +560,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
      - A directed script that reads 0x0011 and 0x0015 after ``reset_pin``
        at the start and again after a list that wrote both, against the
        model.
-     - open
+     - open: SHADOW_LEVEL is held exclusive-ORed in the copy and in post,
+       and reads 0x101010 after configuration (shadow_level_read, host unit
+       test); the copy is not cleared after a pin reset
    * - U5
      - The span vector does not place the shadow flag. The specification
        says that the span carries it among the material fields, while the
@@ -587,7 +593,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        table, and give the host port's copy another name, for example the
        displayed-state copy and its replay.
      - none
-     - open
+     - open: the post unit lists SHADOW_LEVEL with its reset value; the
+       reset table of the specification and the name of the host port's
+       copy are unchanged
 
 Confirmed without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~~

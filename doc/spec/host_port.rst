@@ -159,6 +159,18 @@ cycles (11.7 us) of the swap acknowledge. A read in that time can return
 the value from before the swap, a value of an earlier entry of the same
 log, or the displayed value.
 
+SHADOW_LEVEL (0x0015) is the one render state register whose reset value
+is not zero. The shadow RAM is zero at configuration and has no reset, so
+the register is stored there exclusive-ORed with 0x101010. The replay
+writes ``value ^ 0x101010`` at entry 0x005, and a read of 0x0015 returns
+the stored word exclusive-ORed with 0x101010 again, masked to 0x3F3F3F.
+Until a swap writes the register, a read therefore returns 0x101010. The
+log carries the plain value, and post keeps its own register
+exclusive-ORed in the same way. The shadow is not cleared by a pin reset,
+which holds for every render state register, so after a pin reset a read
+returns the value displayed before it until a swap writes the register,
+while post has returned to the reset values (review table, case U4).
+
 List hand-off
 ~~~~~~~~~~~~~
 
@@ -308,7 +320,9 @@ Verification
 the QSPI pins, models geometry, texture memory, the walker and post, and
 checks register access, list and texture bursts, overruns, framing errors,
 a cut transfer, restarts and refused starts, the log with its overflow,
-render state writes refused outside a building list, the frame report, the
+render state writes refused outside a building list, SHADOW_LEVEL read at
+its reset value before any swap and masked as displayed after one, the
+frame report, the
 watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first
 transfer, and a clk_ctl reset while the walker applies a swap, after which

@@ -15,8 +15,9 @@ The window has two slots of 1,024 words, and line ``y`` uses slot ``y mod
 2``. Each slot is a RAM of 63-bit words with one write and one read port,
 built from four DP16KD blocks in 1024 x 18 mode, so the window takes eight
 blocks. The lit color ``L(p)`` is computed once, as the pixel is copied,
-because it depends only on the pixel and on BG_COLOR and TOON, which do not
-change within a frame.
+because it depends only on the pixel and on BG_COLOR, TOON and
+SHADOW_LEVEL, which do not change within a frame. The window holds it
+already shaded (see Shade below).
 
 =======  ================================================
 Bits     Field
@@ -29,8 +30,56 @@ Bits     Field
 62:52    id
 =======  ================================================
 
-The stencil bit is not kept. Nine bits of each 72-bit word are spare for the
-stencil upgrade.
+The stencil bit is not kept, because the shade is applied before the
+window. Nine bits of each 72-bit word are spare.
+
+Shade
+~~~~~
+
+A covered pixel with its stencil bit set is shaded as it is copied, after
+its lit color is formed and before it is written into the window, so edge
+marking, antialiasing and fog all see the shaded ``L``. Each channel takes
+``s = min(level, 32)`` from its field of SHADOW_LEVEL and looks ``(L * s)
+>> 5`` up in two tables of 16 entries, one for each nibble of ``L``::
+
+    high[n] = n * s
+    low[n]  = (n * s) >> 4
+    (L * s) >> 5 = (high[L >> 4] + low[L & 15]) >> 1
+
+The lookup is exact, because ``16 * (L >> 4) * s`` has no bits below bit
+4, so ``(L * s) >> 4`` equals the sum. The copy makes three lookups per
+cycle, one per channel at its own ``L``, which is more than the two ports
+of a block RAM, so the tables are distributed RAM. Each channel has a 9-bit
+high table in three TRELLIS_DPR16X4 cells, a 5-bit low table in two, and a
+9-bit adder. No multiplier is used.
+
+An uncovered pixel shows BG_COLOR unshaded, also when its stencil bit is
+set. The copy gives it a scale of zero, so its lit value is zero, and ORs
+BG_COLOR in after the shade.
+
+SHADOW_LEVEL changes only when a log is applied and at the hard reset, so
+post refills the tables after each. In the cycle after
+``log_applied_toggle`` flips, or after ``rst_render_hard`` is released, the
+fill clears its sums. In the 16 cycles that follow it writes entry ``n`` of
+all six tables, from 0 to 15, and adds ``s`` to each channel's sum once per
+entry. The tables
+therefore match SHADOW_LEVEL 17 clk_render cycles after
+``log_applied_toggle`` flips. Every apply refills them, whether or not its
+log writes SHADOW_LEVEL, so a frame without such a write keeps tables of
+the displayed value.
+
+The fill always ends before the copy meets a covered pixel of the new
+frame. After ``log_applied_toggle`` flips, the walker needs three cycles
+to see it before it pulses ``frame_flush``, and every span pipeline then
+holds its entry until stages 1 to 18 are empty and clears its 1,024 tags
+before it issues a fragment (see the span pipeline's Reset and frame
+flush). A covered pixel of the new frame therefore reaches the copy at
+least 1,027 cycles after the flip, against 17 for the fill. A pair without
+fragments can be shown sooner, but all of its pixels are uncovered and use
+no table. A line of the ending frame that the copy still reads during the
+fill is late already, because the frame start comes after the panel has
+read the last visible line. The fill and the tables run on ``rst_render_hard`` alone, like
+the render state, so a soft render reset during the fill does not stop it.
 
 Copy order
 ~~~~~~~~~~
@@ -123,8 +172,10 @@ line that it calls on time at least one line period ahead.
 Render state
 ~~~~~~~~~~~~
 
-BG_COLOR, FOG_COLOR, FOG_CONTROL, FOG_START, EDGE_CONTROL, EDGE_COLOR, TOON and
-FOG_TABLE are registers. The palette has four copies of 256 x 16 bits, one
+BG_COLOR, FOG_COLOR, FOG_CONTROL, FOG_START, EDGE_CONTROL, SHADOW_LEVEL,
+EDGE_COLOR, TOON and FOG_TABLE are registers. The hard reset clears them to
+zero. SHADOW_LEVEL keeps its three 6-bit fields exclusive-ORed with 16, so
+that zero stands for its reset value of 0x101010. The palette has four copies of 256 x 16 bits, one
 DP16KD block each, and ``pal_data`` follows ``pal_addr`` by one cycle. After a
 hard reset post clears the four copies in 256 cycles, and an apply request
 waits until they are clear.
@@ -166,13 +217,15 @@ Resets
 ==========================  ================================================  =================================================
 Reset                       Clears                                            Keeps
 ==========================  ================================================  =================================================
-``rst_render_hard``         render state, palettes (cleared in 256 cycles     nothing
-                            after the release),
-                            ``log_applied_toggle``; in clk_pix, through a
+``rst_render_hard``         render state (SHADOW_LEVEL to 0x101010),          nothing
+                            palettes (cleared in 256 cycles after the
+                            release), shade tables (refilled in 17 cycles
+                            after the release), ``log_applied_toggle``; in
+                            clk_pix, through a
                             ``sync_bit``, ``frame_start_toggle`` and the
                             underflow record
-``rst_render``              window, copy, processing, written line count,     render state, palettes, the log apply in
-                            released line synchronizers                       progress
+``rst_render``              window, copy, processing, written line count,     render state, palettes, shade tables and
+                            released line synchronizers                       their fill, the log apply in progress
 ``rst_pix``                 panel timing, cache read address, released line   ``frame_start_toggle``, ``underflow_toggle``,
                             count, written line synchronizers, panel outputs  ``underflow_seen``
 ==========================  ================================================  =================================================
@@ -201,3 +254,46 @@ color cache                clk_render    clk_pix       dual-clock DP16KD; write 
 
 Log reads (``log_raddr``, ``log_rdata``, ``log_count``) and the toggles to and
 from the walker are all in clk_render and need no synchronizer.
+
+Memories
+~~~~~~~~
+
+==================  ==============================  ===================  =====
+Memory              Size                            Mapping              EBR
+==================  ==============================  ===================  =====
+Window              2 slots of 1024 x 63            DP16KD, 1024 x 18    8
+Palette copies      4 of 256 x 16                   DP16KD               4
+Shade tables        3 of 16 x 9 and 3 of 16 x 5     15 TRELLIS_DPR16X4   0
+Color cache         13 banks of 2048 x 24           DP16KD, 2048 x 9     39
+Total                                                                    51
+==================  ==============================  ===================  =====
+
+Post-processing, which is post without the color cache and the panel
+timing, therefore has 12 EBR.
+
+Results
+~~~~~~~
+
+The figures below are from run 22. The sizes come from ``make unit-sizes``
+and are held against the baseline of the commit before the stencil upgrade
+(see the upgrade chapter, Growth limit). LUT4 counts a CCU2C and a
+TRELLIS_DPR16X4 as two each. The timing comes from ``make -f mk/post.mk
+pnr-post`` (out of context, ``--placer static``, seed 1, clk_render at 120
+MHz and clk_pix at 45 MHz), which the baseline was routed with too.
+
+=================================  ===========  ===========  ============
+Figure                             Baseline     Upgrade      Limit or aim
+=================================  ===========  ===========  ============
+LUT4 (LUT4 + 2 CCU2C + 2 DPR16X4)  2,052        2,163        2,257.2
+LUT4 cells                         1,660        1,687
+CCU2C                              196          223
+TRELLIS_DPR16X4                    0            15
+Flip-flops                         2,561        2,643        2,817.1
+EBR                                12           12           13.2
+MULT18X18D                         6            6            6.6
+Fmax clk_render, seed 1            139.53 MHz   137.74 MHz   120 MHz
+Fmax clk_pix, seed 1               118.60 MHz   116.27 MHz   45 MHz
+=================================  ===========  ===========  ============
+
+Both critical paths on clk_render run from the processing's line position
+into its line start control, and the shade is not on them.
