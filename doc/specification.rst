@@ -506,7 +506,9 @@ the stored depth, computed in 25 bits. The offset moves the shadow toward the vi
 shadow drawn in the plane of its surface is interpolated from other
 vertices and does not reproduce the surface's depth. Small triangles drawn
 in the model in the plane of a floor lay up to 1.3 x 10^-3 of the depth
-below it (review table, case U2), and the offset allows 3.9 x 10^-3. The
+below it (review table, case U2), the decals of the shadow_coplanar scene
+up to 2.04 x 10^-3 on a floor and a slope, and the offset allows 3.9 x
+10^-3. The
 offset is fixed, because a shift chosen by the host would need a barrel
 shifter in every pipeline beyond the growth that the upgrade may take. When
 a shadow fragment passes both tests it sets only the stencil bit of the
@@ -778,6 +780,11 @@ lookups.
 
 Work ledger
 -----------
+
+This section is the ledger that the release RTL implements. Its revision,
+which charges exact miss counts and the texel bus as one server in pair
+order and which the RTL will follow, is the chapter "Revised work ledger".
+It is not yet built, and the model runs it only with ``--ledger revised``.
 
 The ledger decides deterministically what is dropped for time. The walker
 computes it pair by pair, and the model computes the same values bit for
@@ -1168,6 +1175,8 @@ File                     Contents
                          per pair also ``W`` and ``I_j`` (``walker`` and
                          ``interference`` at the end of its line)
 ``cache.txt``            per frame and pipeline: fragments and words fetched
+``load.txt``             per frame and line: textured fragments offered to
+                         the ledger and kept by it
 ``host_errors.txt``      texture writes into live words
 ``summary.txt``          frames, swaps, overflows, fragments per word, and
                          the smallest ledger slack (below)
@@ -1280,6 +1289,8 @@ shows it. Both are known weaknesses of the current design.
 .. include:: spec/span_pipeline.rst
 
 .. include:: spec/memory.rst
+
+.. include:: spec/ledger_revised.rst
 
 .. include:: spec/post.rst
 
