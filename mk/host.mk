@@ -124,7 +124,8 @@ host-pnr: host-synth
 # Planted faults: the testbench must fail on every one of them
 HOST_MUTANTS := tex_overrun_commit list_overrun_commit prime_off hold_ignored \
 	no_discard read_early release_early log_outside_list front_local \
-	irq_clear_wins error_clear_wins range_line_kept resync_ignored
+	irq_clear_wins error_clear_wins range_line_kept resync_ignored \
+	replay_on_ctl_reset acknowledge_on_ctl_reset
 
 HOST_MUTANT_FILE_tex_overrun_commit  := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_tex_overrun_commit   := s/commit_tex = end_clean_q & ~end_overrun_q;/commit_tex = end_clean_q;/
@@ -151,7 +152,11 @@ HOST_MUTANT_SED_error_clear_wins     := s/error <= error_kept | error_set;/error
 HOST_MUTANT_FILE_range_line_kept     := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_range_line_kept      := s/if (report_event \&\& range_hit \&\& !error_kept\[4\])/if (report_event \&\& range_hit \&\& !error[4])/
 HOST_MUTANT_FILE_resync_ignored      := rtl/host/host_ctl.sv
-HOST_MUTANT_SED_resync_ignored       := s/if (hold_age == 2.d3 \&\& swap_idle_sync)/if (hold_age[1] || swap_idle_sync)/
+HOST_MUTANT_SED_resync_ignored       := s/if (hold_age == 2.d3 \&\& swap_idle_sync \&\& !replay_busy)/if (hold_age[1] || swap_idle_sync)/
+HOST_MUTANT_FILE_replay_on_ctl_reset := rtl/host/host_log_ctl.sv
+HOST_MUTANT_SED_replay_on_ctl_reset  := s/always_ff @(posedge clk or posedge rst_hard) begin/always_ff @(posedge clk or posedge rst) begin/;s/if (rst_hard) begin/if (rst) begin/
+HOST_MUTANT_FILE_acknowledge_on_ctl_reset := rtl/host/host_ctl.sv
+HOST_MUTANT_SED_acknowledge_on_ctl_reset  := s/.clk(clk_ctl), .rst(rst_ctl_hard), .toggle(list_swapped_toggle),/.clk(clk_ctl), .rst(rst_ctl), .toggle(list_swapped_toggle),/
 
 unit-host-mutants:
 	@mkdir -p $(HOST_DIR)/mutants

@@ -3,6 +3,7 @@
 module host_ctl (
   input  wire        clk_ctl,
   input  wire        rst_ctl,
+  input  wire        rst_ctl_hard,
   input  wire        rst_mem_ctl,
   input  wire        rst_any_ctl,
   input  wire        qspi_cs_n,
@@ -40,6 +41,7 @@ module host_ctl (
   output wire        log_discard,
   input  wire        log_overflow,
   output wire        swap_event,
+  input  wire        replay_busy,
 
   output wire [8:0]  shadow_raddr,
   input  wire [23:0] shadow_rdata,
@@ -137,9 +139,30 @@ module host_ctl (
     .clk(clk_ctl), .rst(rst_ctl), .toggle(frame_report_toggle),
     .level(report_level_unused), .event_pulse(report_event));
 
-  host_toggle_rx #(.SYNC(1), .PRIME(1)) swapped_rx (
-    .clk(clk_ctl), .rst(rst_ctl), .toggle(list_swapped_toggle),
-    .level(swapped_level), .event_pulse(swap_event));
+  // Take the swap acknowledge on the pin reset alone. An acknowledge that
+  // arrives while clk_ctl is in reset is kept and taken once the reset has
+  // ended, so SWAPS counts every swap exactly once.
+  wire swap_arrived;
+  reg  ctl_running;
+  reg  swap_owed;
+
+  host_toggle_rx #(.SYNC(1), .PRIME(0)) swapped_rx (
+    .clk(clk_ctl), .rst(rst_ctl_hard), .toggle(list_swapped_toggle),
+    .level(swapped_level), .event_pulse(swap_arrived));
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl)
+    if (rst_ctl)
+      ctl_running <= 1'b0;
+    else
+      ctl_running <= 1'b1;
+
+  always_ff @(posedge clk_ctl or posedge rst_ctl_hard)
+    if (rst_ctl_hard)
+      swap_owed <= 1'b0;
+    else
+      swap_owed <= (swap_owed | swap_arrived) & ~ctl_running;
+
+  assign swap_event = ctl_running & (swap_arrived | swap_owed);
 
   // The toggle level counts swaps, so it names the front half
   assign back_half = ~swapped_level;
@@ -151,10 +174,12 @@ module host_ctl (
     .clk(clk_ctl), .rst(rst_ctl), .d(swap_idle), .q(swap_idle_sync));
 
   // Take the front list flag from the walker, which keeps it through a
-  // clk_ctl reset
+  // clk_ctl reset. Its four stages make it arrive at least one cycle after
+  // the swap acknowledge, even when the two synchronizers resolve a cycle
+  // apart, so STATUS never shows it before the back list turns idle.
   wire front_valid_sync;
 
-  sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) front_sync (
+  sync_bit #(.STAGES(4), .RESET_VALUE(1'b0)) front_sync (
     .clk(clk_ctl), .rst(rst_ctl), .d(front_valid_render), .q(front_valid_sync));
 
   // End a transfer when CS_N is seen high after its first SCLK edge
@@ -410,8 +435,9 @@ module host_ctl (
       ignore_list <= ignore_next;
 
       // Wait out a swap that the walker may have sampled before this reset,
-      // because back_half and the log are unknown until it has finished
-      if (hold_age == 2'd3 && swap_idle_sync)
+      // because back_half and the log are unknown until it has finished,
+      // and the shadow replay, so that the first read returns displayed state
+      if (hold_age == 2'd3 && swap_idle_sync && !replay_busy)
         resync <= 1'b0;
 
       // Keep sticky errors, a set wins over a clear

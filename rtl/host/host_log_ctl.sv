@@ -3,6 +3,7 @@
 module host_log_ctl (
   input  wire        clk,
   input  wire        rst,
+  input  wire        rst_hard,
 
   input  wire        write_valid,
   input  wire [8:0]  write_address,
@@ -14,6 +15,7 @@ module host_log_ctl (
   input  wire [9:0]  apply_count,
 
   output wire        overflow,
+  output wire        replay_busy,
   output reg  [10:0] complete_base,
   output reg  [9:0]  complete_count,
 
@@ -56,23 +58,38 @@ module host_log_ctl (
       complete_count <= pending[9:0];
     end
 
+  // Move the log pointers, which a clk_ctl reset clears
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      tail            <= 11'd0;
-      head            <= 11'd0;
-      replay_position <= 11'd0;
-      replay_end      <= 11'd0;
-      replay_valid    <= 1'b0;
-      swap_late       <= 1'b0;
-      shadow_we       <= 1'b0;
+      tail <= 11'd0;
+      head <= 11'd0;
     end else begin
       tail <= tail + {10'd0, accept};
 
       // Take the walker's applied entries one cycle after the swap event.
       // No list is open then, so head and tail both move past the entries,
       // which also holds after a clk_ctl reset that lost the pointers.
-      swap_late <= swap_event;
+      if (swap_late) begin
+        head <= applied_end;
+        tail <= applied_end;
+      end
 
+      if (discard)
+        head <= swap_late ? applied_end : tail;
+    end
+  end
+
+  // Replay the applied entries into the shadow. The replay runs on the pin
+  // reset alone, so a clk_ctl reset neither stops it nor loses its place.
+  always_ff @(posedge clk or posedge rst_hard) begin
+    if (rst_hard) begin
+      replay_position <= 11'd0;
+      replay_end      <= 11'd0;
+      replay_valid    <= 1'b0;
+      swap_late       <= 1'b0;
+      shadow_we       <= 1'b0;
+    end else begin
+      swap_late    <= swap_event;
       replay_valid <= replay_read;
       if (replay_read)
         replay_position <= replay_position + 11'd1;
@@ -80,16 +97,14 @@ module host_log_ctl (
       if (swap_late) begin
         replay_position <= apply_base;
         replay_end      <= applied_end;
-        head            <= applied_end;
-        tail            <= applied_end;
       end
-
-      if (discard)
-        head <= swap_late ? applied_end : tail;
 
       shadow_we <= replay_valid;
     end
   end
+
+  assign replay_busy = swap_event | swap_late | (replay_position != replay_end) |
+                       replay_valid | shadow_we;
 
   always_ff @(posedge clk) begin
     shadow_waddr <= ram_rdata[32:24];

@@ -9,6 +9,7 @@ module host_port (
 
   input  wire        clk_ctl,
   input  wire        rst_ctl,
+  input  wire        rst_ctl_hard,
   input  wire        clk_render,
   input  wire        rst_mem_ctl,
   input  wire        rst_any_ctl,
@@ -129,12 +130,14 @@ module host_port (
   wire        log_discard;
   wire        log_overflow;
   wire        swap_event;
+  wire        replay_busy;
   wire        complete_load;
   wire [8:0]  shadow_raddr;
   wire [23:0] shadow_rdata;
 
   host_ctl ctl (
-    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .rst_mem_ctl(rst_mem_ctl), .rst_any_ctl(rst_any_ctl),
+    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .rst_ctl_hard(rst_ctl_hard), .rst_mem_ctl(rst_mem_ctl),
+    .rst_any_ctl(rst_any_ctl),
     .qspi_cs_n(qspi_cs_n), .hold(hold),
     .transfer_toggle(transfer_toggle), .end_command(end_command), .end_clean(end_clean),
     .end_words(end_words), .end_overrun(end_overrun),
@@ -146,7 +149,7 @@ module host_port (
     .tex_commit_valid(tex_commit_valid), .tex_commit_words(tex_commit_words), .tex_free(tex_free),
     .log_write_valid(log_write_valid), .log_write_address(log_write_address),
     .log_write_data(log_write_data), .log_discard(log_discard), .log_overflow(log_overflow),
-    .swap_event(swap_event),
+    .swap_event(swap_event), .replay_busy(replay_busy),
     .shadow_raddr(shadow_raddr), .shadow_rdata(shadow_rdata),
     .frame_start_toggle(frame_start_toggle), .frame_report_toggle(frame_report_toggle),
     .range_hit(range_hit), .range_line(range_line), .time_hit(time_hit), .time_line(time_line),
@@ -183,11 +186,12 @@ module host_port (
   wire [23:0] shadow_wdata;
 
   host_log_ctl log_ctl (
-    .clk(clk_ctl), .rst(rst_ctl),
+    .clk(clk_ctl), .rst(rst_ctl), .rst_hard(rst_ctl_hard),
     .write_valid(log_write_valid), .write_address(log_write_address), .write_data(log_write_data),
     .discard(log_discard), .complete_load(complete_load), .swap_event(swap_event),
     .apply_base(apply_base), .apply_count(apply_count),
-    .overflow(log_overflow), .complete_base(complete_base), .complete_count(complete_count),
+    .overflow(log_overflow), .replay_busy(replay_busy),
+    .complete_base(complete_base), .complete_count(complete_count),
     .ram_we(log_we), .ram_addr(log_addr), .ram_wdata(log_wdata), .ram_rdata(log_rdata_ctl),
     .shadow_we(shadow_we), .shadow_waddr(shadow_waddr), .shadow_wdata(shadow_wdata));
 

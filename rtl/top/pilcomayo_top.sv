@@ -93,6 +93,16 @@ module pilcomayo_top #(
         .q   (rst_render_hard)
     );
 
+    // Keep the swap acknowledge and the shadow replay through a soft reset of clk_ctl
+    wire rst_ctl_hard;
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_hard_sync (
+        .clk (clk_ctl),
+        .rst (hard_reset),
+        .d   (1'b0),
+        .q   (rst_ctl_hard)
+    );
+
     // Bring neighbour resets into clk_ctl
     wire rst_mem_ctl, rst_any_ctl;
 
@@ -157,6 +167,7 @@ module pilcomayo_top #(
         .qspi_io_oe          (qspi_io_oe),
         .clk_ctl             (clk_ctl),
         .rst_ctl             (rst_ctl),
+        .rst_ctl_hard        (rst_ctl_hard),
         .clk_render          (clk_render),
         .rst_mem_ctl         (rst_mem_ctl),
         .rst_any_ctl         (rst_any_ctl),

@@ -52,11 +52,13 @@ module host_port_tb;
 
   // Domain resets. Each is asserted at once and released on its own clock.
   // They rise after time zero so that every asynchronous reset sees an edge.
+  reg hard_reset   = 1'b0;
   reg ctl_reset    = 1'b0;
   reg render_reset = 1'b0;
   reg mem_reset    = 1'b0;
   reg pix_reset    = 1'b0;
 
+  reg rst_ctl_hard = 1'b0;
   reg rst_ctl     = 1'b0;
   reg rst_render  = 1'b0;
   reg rst_mem_ctl = 1'b0;
@@ -64,11 +66,15 @@ module host_port_tb;
 
   initial begin
     #1;
+    hard_reset   = 1'b1;
     ctl_reset    = 1'b1;
     render_reset = 1'b1;
     mem_reset    = 1'b1;
     pix_reset    = 1'b1;
   end
+
+  always @(posedge clk_ctl or posedge hard_reset)
+    if (hard_reset) rst_ctl_hard <= 1'b1; else rst_ctl_hard <= 1'b0;
 
   always @(posedge clk_ctl or posedge ctl_reset)
     if (ctl_reset) rst_ctl <= 1'b1; else rst_ctl <= 1'b0;
@@ -298,7 +304,7 @@ module host_port_tb;
   host_port dut (
     .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io),
     .qspi_io_out(target_drive), .qspi_io_oe(target_oe),
-    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .clk_render(clk_render),
+    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .rst_ctl_hard(rst_ctl_hard), .clk_render(clk_render),
     .rst_mem_ctl(rst_mem_ctl), .rst_any_ctl(rst_any_ctl),
     .host_rdy(host_rdy), .host_irq_n(host_irq_n), .soft_reset(soft_reset),
     .list_valid(list_valid), .list_ready(list_ready), .list_kind(list_kind), .list_word(list_word),
@@ -312,6 +318,22 @@ module host_port_tb;
     .range_hit(range_hit), .range_line(range_line), .time_hit(time_hit), .time_line(time_line),
     .apply_base(apply_base), .apply_count(apply_count),
     .log_count(log_count), .log_raddr(log_raddr), .log_rdata(log_rdata));
+
+  // Time the swap acknowledge against the end of the last clk_ctl reset, in
+  // clk_ctl cycles, negative while the reset is still asserted
+  integer ctl_cycles_since_reset = 0;
+  integer arrival_after_reset = 0;
+
+  always @(posedge clk_ctl) begin
+    if (rst_ctl)
+      ctl_cycles_since_reset = -1000;
+    else if (ctl_cycles_since_reset < 0)
+      ctl_cycles_since_reset = 0;
+    else
+      ctl_cycles_since_reset = ctl_cycles_since_reset + 1;
+    if (dut.ctl.swap_arrived === 1'b1)
+      arrival_after_reset = rst_ctl ? -1 : ctl_cycles_since_reset;
+  end
 
   // Soft reset pulses seen at the port
   integer soft_pulses [0:4];
@@ -565,6 +587,7 @@ module host_port_tb;
 
   task automatic release_all();
     #1;
+    hard_reset = 1'b0;
     ctl_reset = 1'b0;
     render_reset = 1'b0;
     mem_reset = 1'b0;
@@ -604,6 +627,49 @@ module host_port_tb;
   task automatic good_list(input string name, input [31:0] seed, input integer count);
     list_start();
     finish_list(name, seed, count);
+  endtask
+
+  // Reset clk_ctl for about as long as the reset controller holds it
+  task automatic pulse_ctl_reset();
+    ctl_reset = 1'b1;
+    #1300;
+    ctl_reset = 1'b0;
+  endtask
+
+  // Wait for RDY and fail if the shadow replay is still running then
+  task automatic wait_ready_after_replay(input string name);
+    wait_ready(name);
+    check({name, ": RDY only once the replay has ended"}, dut.log_ctl.replay_busy === 1'b0);
+  endtask
+
+  // Swap a list whose log writes palette entries 0 to 255 twice, the second
+  // time with the value seed + entry, and reset clk_ctl when the shadow
+  // replay reaches the given entry of the 512
+  task automatic replay_reset(input string name, input integer entry, input [15:0] seed);
+    list_start();
+    for (int half = 0; half < 4; half++) begin
+      for (int i = 0; i < 128; i++)
+        burst[i] = {16'd0, (half < 2 ? 16'h4000 : seed) + 16'(128 * (half % 2) + i)};
+      reg_write_words(REG_PALETTE + 16'(128 * (half % 2)), 128);
+    end
+    finish_list({name, ": list"}, 32'h8F500, 1);
+    fork
+      frame_start();
+      begin
+        wait (dut.log_ctl.swap_late === 1'b1);
+        @(posedge clk_ctl);
+        while (dut.log_ctl.replay_position - dut.log_ctl.apply_base != entry[10:0])
+          @(posedge clk_ctl);
+        #1;
+        $display("  clk_ctl reset at entry %0d of the replay", entry);
+        pulse_ctl_reset();
+      end
+    join
+    wait_ready_after_replay(name);
+    expect_read({name, ": palette 0 displayed"}, REG_PALETTE, {16'd0, seed});
+    expect_read({name, ": palette 127 displayed"}, REG_PALETTE + 16'd127, {16'd0, seed + 16'd127});
+    expect_read({name, ": palette 255 displayed"}, REG_PALETTE + 16'd255, {16'd0, seed + 16'd255});
+    expect_read({name, ": SWAPS cleared after a swap acknowledged before the reset"}, REG_SWAPS, 32'd0);
   endtask
 
   // Tests
@@ -1228,6 +1294,34 @@ module host_port_tb;
           complete_half === held_half && complete_base === held_base && complete_count === held_count);
     wait_ready("first transfer after the reset with a waiting list");
     expect_status("waiting list discarded by the reset", IDLE, 1'b1);
+
+    $display("-- clk_ctl reset during the shadow replay");
+    replay_reset("reset at the first replay entry", 0, 16'h1000);
+    replay_reset("reset at the middle replay entry", 256, 16'h2000);
+    replay_reset("reset at the last replay entry", 511, 16'h3000);
+
+    $display("-- clk_ctl reset as the swap acknowledge arrives");
+    for (int lead = 0; lead < 10; lead++) begin
+      list_start();
+      reg_write(REG_FOG_COLOR, {24'h00D0E0, 8'(lead)});
+      finish_list("list acknowledged near the reset", 32'h8F700 + lead, 1);
+      apply_hold = 1'b1;
+      frame_start();
+      ctl_reset = 1'b1;
+      #600;
+      @(posedge clk_ctl);
+      apply_hold = 1'b0;
+      ctl_cycles(lead);
+      ctl_reset = 1'b0;
+      wait_ready_after_replay("acknowledge near the reset");
+      $display("  walker released %0d cycles before the reset ends, acknowledge arrived %0d cycles after it",
+               lead, arrival_after_reset);
+      expect_read($sformatf("SWAPS counts the swap, walker released %0d cycles before the reset ends", lead),
+                  REG_SWAPS, 32'd1);
+      expect_read($sformatf("shadow holds the swap, walker released %0d cycles before the reset ends", lead),
+                  REG_FOG_COLOR, {24'h00D0E0, 8'(lead)});
+      expect_status("list of the swap is front, back idle", IDLE, 1'b1);
+    end
 
     // ---------------------------------------------------------------------
     $display("-- soft resets");
