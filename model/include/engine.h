@@ -27,6 +27,8 @@ struct Options {
 enum class CommandKind {
     reg_write,
     reg_read,
+    reg_read_replay,
+    force_reg_read,
     list_start,
     list_data,
     list_end,
@@ -212,6 +214,14 @@ private:
     // Render state and its pending-write log
     RenderState displayed_;
     std::vector<std::pair<uint32_t, uint32_t>> log_;
+
+    // Render state before the last swap and that swap's log, which a read
+    // during the shadow replay can return
+    RenderState before_swap_;
+    std::vector<std::pair<uint32_t, uint32_t>> swap_log_;
+
+    // A SOFT_RESET write of clk_ctl that the host has not waited out
+    bool ctl_reset_unseen_ = false;
 
     std::vector<uint64_t> texture_;
     bool undefined_until_swap_ = false;

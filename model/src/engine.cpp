@@ -2,6 +2,7 @@
 
 #include "engine.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <filesystem>
@@ -209,12 +210,54 @@ void Engine::execute(const Command &command)
 {
     command_line_ = command.line;
     const std::vector<uint64_t> &args = command.args;
+
+    // Only a read that does not wait for RDY can meet a clk_ctl reset that a
+    // plain register write started
+    bool reset_unseen = ctl_reset_unseen_;
+    ctl_reset_unseen_ = false;
+
     switch (command.kind) {
     case CommandKind::reg_write:
-        for (size_t n = 1; n < args.size(); ++n)
-            write_register(static_cast<uint32_t>((args[0] + n - 1) & 0xFFFF), static_cast<uint32_t>(args[n]));
+        for (size_t n = 1; n < args.size(); ++n) {
+            uint32_t address = static_cast<uint32_t>((args[0] + n - 1) & 0xFFFF);
+            write_register(address, static_cast<uint32_t>(args[n]));
+            if (address == 0x000B && (args[n] & 1))
+                ctl_reset_unseen_ = true;
+        }
         transfer_end();
         break;
+    case CommandKind::reg_read_replay: {
+        // Give every value that the shadow can hold during the replay: the
+        // one before the swap, then the value after each entry of its log
+        uint32_t address = static_cast<uint32_t>(args[0]);
+        if (address < 0x0010 || address > 0x01FF || !RenderState::valid(address - 0x0010))
+            throw ScriptError("line " + std::to_string(command.line) + ": reg_read_replay of " +
+                              hex_digits(address, 4) + ", which is not render state");
+        std::vector<uint32_t> values;
+        RenderState state = before_swap_;
+        values.push_back(state.read(address - 0x0010));
+        for (const auto &entry : swap_log_) {
+            if (entry.first != address - 0x0010)
+                continue;
+            state.write(entry.first, entry.second);
+            uint32_t value = state.read(address - 0x0010);
+            if (std::find(values.begin(), values.end(), value) == values.end())
+                values.push_back(value);
+        }
+        for (size_t n = 0; n < values.size(); ++n)
+            reads_ << (n == 0 ? "" : "/") << hex_digits(values[n], 8);
+        reads_ << "\n";
+        transfer_end();
+        break;
+    }
+    case CommandKind::force_reg_read:
+        if (reset_unseen) {
+            reads_ << "z\n";
+            transfer_end();
+            ctl_reset_unseen_ = true;
+            break;
+        }
+        [[fallthrough]];
     case CommandKind::reg_read: {
         RegisterValue value = read_register(static_cast<uint32_t>(args[0]));
         if (value.known)
@@ -600,6 +643,8 @@ void Engine::pin_reset()
     waiting_live_.reset();
     log_.clear();
     displayed_ = RenderState();
+    before_swap_ = RenderState();
+    swap_log_.clear();
     undefined_until_swap_ = false;
     job_.reset();
     frame_start();
@@ -738,6 +783,8 @@ void Engine::frame_start()
         front_live_ = waiting_live_;
         waiting_.reset();
         waiting_live_.reset();
+        before_swap_ = displayed_;
+        swap_log_ = log_;
         for (const auto &entry : log_)
             displayed_.write(entry.first, entry.second);
         log_.clear();

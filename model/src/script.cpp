@@ -22,6 +22,8 @@ const std::map<std::string, Syntax> &syntax_table()
     static const std::map<std::string, Syntax> table = {
         {"reg_write", {CommandKind::reg_write, 2, 1u << 20}},
         {"reg_read", {CommandKind::reg_read, 1, 1}},
+        {"reg_read_replay", {CommandKind::reg_read_replay, 1, 1}},
+        {"force_reg_read", {CommandKind::force_reg_read, 1, 1}},
         {"list_start", {CommandKind::list_start, 0, 0}},
         {"list_data", {CommandKind::list_data, 1, 1u << 20}},
         {"list_end", {CommandKind::list_end, 0, 0}},
@@ -58,7 +60,9 @@ uint64_t argument_limit(CommandKind kind, size_t index)
 {
     switch (kind) {
     case CommandKind::reg_write: return index == 0 ? 0xFFFF : 0xFFFFFFFFull;
-    case CommandKind::reg_read: return 0xFFFF;
+    case CommandKind::reg_read:
+    case CommandKind::reg_read_replay:
+    case CommandKind::force_reg_read: return 0xFFFF;
     case CommandKind::list_data:
     case CommandKind::force_list_data: return 0xFFFFFFFFull;
     case CommandKind::tex_data: return index == 0 ? 0xFFFFFF : ~0ull;

@@ -9,6 +9,8 @@ module qspi_host (
   output logic        reset_n,
   input  wire  [31:0] frame_starts,
   input  wire  [31:0] captures_finished,
+  input  wire         engine_drive,
+  input  wire         engine_drive_seen,
   output logic        ready_seen,
   output logic        restart_expected,
   output logic        done,
@@ -20,6 +22,7 @@ module qspi_host (
 
   localparam MAX_ARGS  = 4096;
   localparam MAX_READS = 65536;
+  localparam MAX_ALTERNATIVES = 65536;
 
   localparam [15:0] REG_STATUS     = 16'h0001;
   localparam [15:0] REG_IRQ_STATUS = 16'h0006;
@@ -219,6 +222,13 @@ module qspi_host (
     end
   endtask
 
+  // Note whether the engine drives IO during the current transfer
+  bit engine_drove = 1'b0;
+
+  always @(posedge engine_drive)
+    if (cs_n === 1'b0)
+      engine_drove = 1'b1;
+
   // Placement of the next transfer against the render frame start. The
   // testbench top writes the time and period of the render frame start here.
   realtime render_frame_start = 0.0;
@@ -256,6 +266,7 @@ module qspi_host (
       stall_armed = 1'b0;
     end
     cs_n = 1'b0;
+    engine_drove = engine_drive === 1'b1;
     #(cs_setup_ns);
     transfers++;
   endtask
@@ -301,8 +312,13 @@ module qspi_host (
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] word);
+    reg_read_ready(address, 1'b1, word);
+  endtask
+
+  // A STATUS read that the engine drove never shows bit 5 or an unlisted bit
+  task automatic reg_read_ready(input logic [15:0] address, input bit check_ready, output logic [31:0] word);
     logic [3:0] nibble;
-    begin_transfer(1'b1, 30, 1'b0);
+    begin_transfer(check_ready, 30, 1'b0);
     shift_value(64'(CMD_REG_READ), 2);
     shift_value(64'(address), 4);
     for (int i = 0; i < 16; i++)
@@ -312,6 +328,8 @@ module qspi_host (
       word = {word[27:0], nibble};
     end
     end_transfer();
+    if (address == REG_STATUS && engine_drove && word[31:5] !== 27'd0)
+      fail($sformatf("STATUS read %h shows bit 5 or an unlisted bit", word));
   endtask
 
   task automatic command_only(input logic [7:0] command);
@@ -347,11 +365,40 @@ module qspi_host (
     end_transfer();
   endtask
 
-  // Expected read values
+  // Expected read values. A read is compared (1), not compared (0), must
+  // not be driven (2), or may return any of its alternatives (3).
   logic [31:0] read_value [0:MAX_READS-1];
-  bit          read_known [0:MAX_READS-1];
+  int          read_known [0:MAX_READS-1];
+  int          read_first [0:MAX_READS-1];
+  int          read_count [0:MAX_READS-1];
+  logic [31:0] alternative [0:MAX_ALTERNATIVES-1];
+  int          alternatives = 0;
   int          read_total = 0;
   int          read_index = 0;
+
+  // Split a token of words joined by slashes into the alternatives
+  task automatic load_alternatives(input string file, input string token);
+    int          start;
+    logic [32:0] parsed;
+    read_first[read_total] = alternatives;
+    read_count[read_total] = 0;
+    start = 0;
+    for (int i = 0; i <= token.len(); i++) begin
+      if (i == token.len() || token[i] == "/") begin
+        parsed = parse_hex(token.substr(start, i - 1));
+        if (!parsed[32])
+          abort_run($sformatf("%s: cannot read '%s' as hex words joined by slashes", file, token));
+        if (alternatives == MAX_ALTERNATIVES)
+          abort_run($sformatf("more than %0d alternatives in %s", MAX_ALTERNATIVES, file));
+        alternative[alternatives] = parsed[31:0];
+        alternatives++;
+        read_count[read_total]++;
+        start = i + 1;
+      end
+    end
+    read_known[read_total] = 3;
+    read_value[read_total] = alternative[read_first[read_total] + read_count[read_total] - 1];
+  endtask
 
   task automatic load_reads(input string file);
     int    fd;
@@ -364,13 +411,18 @@ module qspi_host (
       if (read_total == MAX_READS)
         abort_run($sformatf("more than %0d expected reads in %s", MAX_READS, file));
       if (token == "x" || token == "X") begin
-        read_known[read_total] = 1'b0;
+        read_known[read_total] = 0;
         read_value[read_total] = '0;
+      end else if (token == "z" || token == "Z") begin
+        read_known[read_total] = 2;
+        read_value[read_total] = '0;
+      end else if (has_slash(token)) begin
+        load_alternatives(file, token);
       end else begin
         parsed = parse_hex(token);
         if (!parsed[32])
           abort_run($sformatf("%s: cannot read '%s' as a hex word", file, token));
-        read_known[read_total] = 1'b1;
+        read_known[read_total] = 1;
         read_value[read_total] = parsed[31:0];
       end
       read_total++;
@@ -378,6 +430,13 @@ module qspi_host (
     $fclose(fd);
     $display("host: %0d expected reads from %s", read_total, file);
   endtask
+
+  function automatic bit has_slash(input string text);
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == "/")
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Return the value with bit 32 set when the text is a hex word
   function automatic logic [32:0] parse_hex(input string text);
@@ -408,9 +467,33 @@ module qspi_host (
     if (read_index >= read_total) begin
       reads_failed++;
       report($sformatf("FAIL read %0d of %h has no expected value", read_index, address));
-    end else if (!read_known[read_index]) begin
+    end else if (read_known[read_index] == 0) begin
       reads_skipped++;
       report($sformatf("read %0d of %h = %h, not compared", read_index, address, word));
+    end else if (read_known[read_index] == 2) begin
+      if (engine_drove || !engine_drive_seen) begin
+        reads_failed++;
+        report($sformatf("FAIL read %0d of %h: expected no drive, %s", read_index, address,
+                         engine_drive_seen ? "the engine drove IO" : "the testbench cannot see the engine's drive"));
+      end else begin
+        reads_passed++;
+        report($sformatf("read %0d of %h not driven, as expected", read_index, address));
+      end
+    end else if (read_known[read_index] == 3) begin
+      int match;
+      match = -1;
+      for (int i = 0; i < read_count[read_index]; i++)
+        if (match < 0 && word === alternative[read_first[read_index] + i])
+          match = i;
+      if (match < 0) begin
+        reads_failed++;
+        report($sformatf("FAIL read %0d of %h: got %h, none of the %0d allowed values", read_index, address, word,
+                         read_count[read_index]));
+      end else begin
+        reads_passed++;
+        report($sformatf("read %0d of %h = %h ok, allowed value %0d of %0d", read_index, address, word, match + 1,
+                         read_count[read_index]));
+      end
     end else if (word !== read_value[read_index]) begin
       reads_failed++;
       report($sformatf("FAIL read %0d of %h: expected %h, got %h", read_index, address, read_value[read_index], word));
@@ -508,6 +591,7 @@ module qspi_host (
   task automatic sync_frame();
     bit          seen;
     logic [31:0] status;
+    logic        front;
     realtime     start;
     wait_irq(wait_limit_us, seen);
     if (!seen)
@@ -519,11 +603,16 @@ module qspi_host (
       return;
     start = $realtime;
     reg_read(REG_STATUS, status);
+    front = status[3];
     while (status[2:0] == LIST_COMPLETE) begin
       if ($realtime - start > wait_limit_us * 1000.0)
         abort_run("sync: the complete list never swapped");
       #(poll_us * 1000.0);
       reg_read(REG_STATUS, status);
+
+      // The list state and the front bit change in one cycle at a swap
+      if ((status[2:0] == LIST_IDLE && status[3] !== 1'b1) || (status[2:0] == LIST_COMPLETE && status[3] !== front))
+        fail($sformatf("sync: STATUS %h mixes the list state and the front bit of a swap", status));
     end
   endtask
 
@@ -655,9 +744,14 @@ module qspi_host (
       need_args(2, MAX_ARGS, "reg_write");
       report($sformatf("line %0d reg_write %h, %0d words", line, args[0][15:0], arg_count - 1));
       reg_write(args[0][15:0], 1, arg_count - 1);
-    end else if (command_word == "reg_read") begin
+    end else if (command_word == "reg_read" || command_word == "reg_read_replay") begin
       need_args(1, 1, "reg_read");
       reg_read(args[0][15:0], value);
+      check_read(args[0][15:0], value);
+    end else if (command_word == "force_reg_read") begin
+      need_args(1, 1, "force_reg_read");
+      report($sformatf("line %0d force_reg_read %h without RDY", line, args[0][15:0]));
+      reg_read_ready(args[0][15:0], 1'b0, value);
       check_read(args[0][15:0], value);
     end else if (command_word == "list_start") begin
       need_args(0, 0, "list_start");

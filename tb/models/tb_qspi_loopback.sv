@@ -23,6 +23,7 @@ module tb_qspi_loopback;
   qspi_host host (
     .sclk(sclk), .cs_n(cs_n), .io(io), .rdy(rdy), .irq_n(irq_n), .reset_n(reset_n),
     .frame_starts(frame_starts), .captures_finished(frame_starts - 1),
+    .engine_drive(1'b0), .engine_drive_seen(1'b0),
     .ready_seen(ready_seen), .restart_expected(restart_expected),
     .done(done), .aborted(aborted));
 

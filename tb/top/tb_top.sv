@@ -175,9 +175,20 @@ module tb_top #(
   int  frame_starts;
   int  captures_finished;
 
+  // The netlist keeps no name for the port's output enable, so a read that
+  // must not be driven cannot be checked there
+`ifndef TB_NETLIST
+  wire engine_drive = dut.qspi_io_oe;
+  wire engine_drive_seen = 1'b1;
+`else
+  wire engine_drive = 1'b0;
+  wire engine_drive_seen = 1'b0;
+`endif
+
   qspi_host host (
     .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io), .rdy(host_rdy), .irq_n(host_irq_n),
     .reset_n(host_reset_n), .frame_starts(frame_starts), .captures_finished(captures_finished),
+    .engine_drive(engine_drive), .engine_drive_seen(engine_drive_seen),
     .ready_seen(ready_seen), .restart_expected(restart_expected),
     .done(host_done), .aborted(host_aborted));
 
@@ -601,8 +612,262 @@ module tb_top #(
     end
     return 0;
   endfunction
+
+  // Reset clk_ctl at a chosen point of one swap, for as long as the reset
+  // controller holds a soft reset, and release it on a clk_ctl edge. Until
+  // RDY rises again the walker must have finished the swap and the shadow
+  // replay must have ended.
+  localparam real CTL_RESET_NS = 1280.0;
+
+  // Icarus cannot compare an empty string with a literal, so the points and
+  // meetings are kept as codes once the plusargs are read
+  localparam int AT_SAMPLE = 1, AT_ACKNOWLEDGE = 2, AT_REPLAY_FIRST = 3, AT_REPLAY_MIDDLE = 4, AT_REPLAY_LAST = 5;
+
+  string ctl_reset_point = "";
+  int    ctl_reset_at = 0;
+  int    ctl_reset_swap = 1;
+  bit    ctl_reset_armed = 1'b0;
+  bit    ctl_reset_fired = 1'b0;
+  bit    ctl_reset_watch = 1'b0;
+  int    ctl_reset_early_ready = 0;
+  int    replays = 0;
+  int    walker_swaps = 0;
+  int    walker_takes = 0;
+
+  initial begin
+    if ($value$plusargs("ctl_reset_at=%s", ctl_reset_point)) begin
+      if (ctl_reset_point == "sample")             ctl_reset_at = AT_SAMPLE;
+      else if (ctl_reset_point == "acknowledge")   ctl_reset_at = AT_ACKNOWLEDGE;
+      else if (ctl_reset_point == "replay_first")  ctl_reset_at = AT_REPLAY_FIRST;
+      else if (ctl_reset_point == "replay_middle") ctl_reset_at = AT_REPLAY_MIDDLE;
+      else if (ctl_reset_point == "replay_last")   ctl_reset_at = AT_REPLAY_LAST;
+      else
+        $fatal(1, "tb: +ctl_reset_at=%s, expected sample, acknowledge, replay_first, replay_middle or replay_last",
+               ctl_reset_point);
+      if (!$value$plusargs("ctl_reset_swap=%d", ctl_reset_swap))
+        ctl_reset_swap = 1;
+      ctl_reset_armed = 1'b1;
+      $display("tb: clk_ctl reset armed at %0s of swap %0d", ctl_reset_point, ctl_reset_swap);
+    end
+  end
+
+  task automatic force_ctl_reset(input string where);
+    ctl_reset_fired = 1'b1;
+    $display("%t tb: clk_ctl reset at %0s", $realtime, where);
+    fork
+      begin
+        #0.1;
+        force dut.rst_ctl = 1'b1;
+        ctl_reset_watch = 1'b1;
+        #(CTL_RESET_NS);
+        @(posedge clk_ctl);
+        #0.1;
+        release dut.rst_ctl;
+      end
+    join_none
+  endtask
+
+  // Take the list one clk_render cycle before S, or see the swap toggle flip
+  always @(posedge dut.clk_render) begin
+    if (dut.walk.alive === 1'b1 && dut.walk.frame_taken === 1'b1 && dut.walk.running === 1'b0 &&
+        dut.walk.list_complete_sync === 1'b1 && dut.walk.complete_half !== dut.walk.front_half) begin
+      walker_takes++;
+      if (ctl_reset_armed && !ctl_reset_fired && ctl_reset_at == AT_SAMPLE && walker_takes == ctl_reset_swap)
+        force_ctl_reset($sformatf("the walker's sample of swap %0d, one clk_render cycle before S", walker_takes));
+    end
+  end
+
+  always @(dut.list_swapped_toggle) begin
+    if (ready_seen)
+      walker_swaps++;
+    if (ctl_reset_armed && !ctl_reset_fired && ctl_reset_at == AT_ACKNOWLEDGE && walker_swaps == ctl_reset_swap)
+      force_ctl_reset($sformatf("the swap acknowledge of swap %0d, as the walker flips its toggle", walker_swaps));
+  end
+
+  // Entry and length of the shadow replay
+  function automatic int replay_entry();
+    logic [10:0] offset;
+    offset = dut.host.log_ctl.replay_position - dut.host.log_ctl.apply_base;
+    return int'(offset);
+  endfunction
+
+  function automatic int replay_length();
+    logic [10:0] length;
+    length = dut.host.log_ctl.replay_end - dut.host.log_ctl.apply_base;
+    return int'(length);
+  endfunction
+
+  // Count the shadow replays and find the entry of the current one
+  always @(posedge clk_ctl) begin
+    int entry;
+    int count;
+    bit hit;
+    entry = replay_entry();
+    count = replay_length();
+    if (dut.host.log_ctl.swap_late === 1'b1)
+      replays++;
+    hit = 1'b0;
+    if (ctl_reset_armed && !ctl_reset_fired && replays == ctl_reset_swap && dut.host.log_ctl.replay_busy === 1'b1 &&
+        dut.host.log_ctl.swap_late === 1'b0 && count > 0) begin
+      case (ctl_reset_at)
+        AT_REPLAY_FIRST:  hit = entry == 0;
+        AT_REPLAY_MIDDLE: hit = entry == count / 2;
+        AT_REPLAY_LAST:   hit = entry == count - 1;
+        default:          hit = 1'b0;
+      endcase
+    end
+    if (hit)
+      force_ctl_reset($sformatf("entry %0d of %0d of shadow replay %0d", entry, count, replays));
+
+    // RDY must wait for the walker and the replay after the reset
+    if (ctl_reset_watch && host_rdy === 1'b1) begin
+      if (dut.walk.swap_pending !== 1'b0 || dut.host.log_ctl.replay_busy !== 1'b0) begin
+        ctl_reset_early_ready++;
+        $display("%t tb: FAIL RDY high after the clk_ctl reset while the %0s", $realtime,
+                 dut.walk.swap_pending !== 1'b0 ? "walker still applies the swap" : "shadow replay runs");
+      end
+      ctl_reset_watch = 1'b0;
+    end
+  end
+
+  // Report every clk_ctl reset and watchdog expiry
+  always @(posedge dut.rst_ctl)
+    if (ready_seen && dut.list_complete === 1'b1)
+      $display("%t tb: clk_ctl reset asserted with a complete list waiting", $realtime);
+    else if (ready_seen)
+      $display("%t tb: clk_ctl reset asserted", $realtime);
+
+  always @(negedge dut.rst_ctl)
+    if (ready_seen)
+      $display("%t tb: clk_ctl reset released", $realtime);
+
+  always @(posedge clk_ctl)
+    if (dut.host.ctl.watchdog_expire === 1'b1 && dut.rst_ctl === 1'b0)
+      $display("%t tb: watchdog expiry", $realtime);
+
+  always @(posedge dut.rst_mem_ctl)
+    if (ready_seen)
+      $display("%t tb: clk_mem reset reaches clk_ctl", $realtime);
+
+  always @(posedge clk_ctl)
+    if (dut.host.ctl.swap_event === 1'b1 && dut.rst_ctl === 1'b0)
+      $display("%t tb: swap acknowledge taken in clk_ctl", $realtime);
+
+  // Report a render state read taken during a shadow replay
+  always @(posedge clk_ctl)
+    if (dut.host.ctl.read_stage2 === 1'b1 && dut.host.ctl.read_address_q >= 16'h0010 &&
+        dut.host.log_ctl.replay_busy === 1'b1)
+      $display("%t tb: REG_READ of %h taken during the shadow replay, at entry %0d of %0d", $realtime,
+               dut.host.ctl.read_address_q, replay_entry(), replay_length());
+
+  // Report a clk_ctl reset that reaches the port during a shadow replay
+  always @(posedge dut.rst_ctl)
+    if (dut.host.log_ctl.replay_busy === 1'b1)
+      $display("%t tb: clk_ctl reset during the shadow replay, at entry %0d of %0d", $realtime,
+               replay_entry(), replay_length());
+
+  function automatic int ctl_reset_missed();
+    if (ctl_reset_armed && !ctl_reset_fired) begin
+      $display("tb: FAIL the clk_ctl reset of +ctl_reset_at=%0s never fired", ctl_reset_point);
+      return 1;
+    end
+    return ctl_reset_early_ready > 0 ? 1 : 0;
+  endfunction
+
+  // Requests that a script makes meet in one clk_ctl cycle, or in one state.
+  // +meeting=NAME fails the run unless the meeting was seen at least once.
+  localparam int MEET_WATCHDOG_TEXTURE = 1, MEET_START_REFUSED = 2, MEET_WATCHDOG_COMPLETE = 3,
+                 MEET_MEM_RESET_COMPLETE = 4, MEET_STATUS_SWAP = 5;
+
+  string meeting = "";
+  int    meeting_code = 0;
+  int    meetings = 0;
+  int    refused_complete = 0;
+  bit    mem_reset_seen = 1'b1;
+  bit    swap_seen_late = 1'b0;
+
+  initial begin
+    if ($value$plusargs("meeting=%s", meeting)) begin
+      if (meeting == "watchdog_texture")            meeting_code = MEET_WATCHDOG_TEXTURE;
+      else if (meeting == "start_refused_draining") meeting_code = MEET_START_REFUSED;
+      else if (meeting == "watchdog_complete")      meeting_code = MEET_WATCHDOG_COMPLETE;
+      else if (meeting == "mem_reset_complete")     meeting_code = MEET_MEM_RESET_COMPLETE;
+      else if (meeting == "status_swap")            meeting_code = MEET_STATUS_SWAP;
+      else
+        $fatal(1, "tb: +meeting=%s is not a meeting the testbench knows", meeting);
+      $display("tb: waiting for the meeting %0s", meeting);
+    end
+  end
+
+  always @(posedge clk_ctl)
+    if (meeting_code == MEET_STATUS_SWAP && dut.host.ctl.read_stage2 === 1'b1 && dut.host.ctl.read_address_q == 16'h0001)
+      $display("%t tb: STATUS read taken", $realtime);
+
+  task automatic meeting_seen(input string what);
+    meetings++;
+    $display("%t tb: meeting %0s: %0s", $realtime, meeting, what);
+  endtask
+
+  always @(posedge clk_ctl) begin
+    if (dut.rst_ctl === 1'b0) begin
+      case (meeting_code)
+        MEET_WATCHDOG_TEXTURE:
+          if (dut.host.ctl.watchdog_expire === 1'b1 && dut.host.tex_reader.free !== 8'd128)
+            meeting_seen($sformatf("watchdog expiry with %0d committed texture words queued",
+                                   128 - int'(dut.host.tex_reader.free)));
+        MEET_START_REFUSED:
+          if (dut.host.ctl.error_set[7] === 1'b1) begin
+            if (dut.host.ctl.state_next == 3'd3) begin
+              meeting_seen("LIST_START refused with the back list draining");
+            end else begin
+              refused_complete++;
+              $display("%t tb: FAIL LIST_START refused with the back list complete, not draining", $realtime);
+            end
+          end
+        MEET_WATCHDOG_COMPLETE:
+          if (dut.host.ctl.watchdog_expire === 1'b1 && dut.host.ctl.complete_load === 1'b1)
+            meeting_seen("watchdog expiry and list completion in one clk_ctl cycle");
+        MEET_MEM_RESET_COMPLETE:
+          if (dut.rst_mem_ctl === 1'b1 && !mem_reset_seen && dut.host.ctl.complete_load === 1'b1)
+            meeting_seen("first clk_ctl cycle of a clk_mem reset and list completion in one cycle");
+        MEET_STATUS_SWAP:
+          if (dut.host.ctl.read_stage2 === 1'b1 && dut.host.ctl.read_address_q == 16'h0001 &&
+              (dut.host.ctl.swap_event === 1'b1 || swap_seen_late))
+            meeting_seen($sformatf("STATUS read taken in the %0s cycle of a swap",
+                                   dut.host.ctl.swap_event === 1'b1 ? "first" : "second"));
+        default: ;
+      endcase
+    end
+    mem_reset_seen = dut.rst_mem_ctl === 1'b1;
+    swap_seen_late = dut.host.ctl.swap_event === 1'b1;
+  end
+
+  function automatic int meeting_missed();
+    if (meeting_code == MEET_WATCHDOG_TEXTURE || meeting_code == MEET_WATCHDOG_COMPLETE ||
+        meeting_code == MEET_MEM_RESET_COMPLETE || meeting_code == MEET_STATUS_SWAP) begin
+      if (meetings == 0) begin
+        $display("tb: FAIL the meeting %0s of +meeting was never seen", meeting);
+        return 1;
+      end
+    end else if (meeting_code == MEET_START_REFUSED) begin
+      if (meetings == 0) begin
+        $display("tb: FAIL no LIST_START was refused, +meeting=%0s", meeting);
+        return 1;
+      end
+      return refused_complete > 0 ? 1 : 0;
+    end
+    return 0;
+  endfunction
 `else
   function automatic int render_reset_missed();
+    return 0;
+  endfunction
+
+  function automatic int ctl_reset_missed();
+    return 0;
+  endfunction
+
+  function automatic int meeting_missed();
     return 0;
   endfunction
 `endif
@@ -636,10 +901,14 @@ module tb_top #(
       last_list_write = $realtime;
   end
 
+  // Take the nominal frame period until two frame starts have been seen, so
+  // that a transfer can be placed against the second one
   always @(dut.frame_start_toggle) begin
     realtime started;
     if (host.render_frame_start != 0.0)
       host.render_frame_period = $realtime - host.render_frame_start;
+    else
+      host.render_frame_period = LINES_TOTAL * LINE_NS;
     host.render_frame_start = $realtime;
     started = $realtime;
     repeat (5) @(posedge clk_render);
@@ -681,7 +950,7 @@ module tb_top #(
     passed = panel.frames_passed + host.reads_passed;
     skipped = panel.frames_skipped + host.reads_skipped;
     failed = panel.frames_failed + missing + host.reads_failed + host.checks_failed + extra_failures
-           + render_reset_missed()
+           + render_reset_missed() + ctl_reset_missed() + meeting_missed()
            + (panel.timing_errors > 0) + (panel.unknown_errors > 0) + (unknown_outputs > 0) + (violations > 0)
            + (underflow_errors > 0) + (contentions > 0) + (capture_errors > 0);
     $display("tb: frames %0d matched, %0d differ, %0d not finished, %0d undefined",
