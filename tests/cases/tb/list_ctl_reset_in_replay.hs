@@ -25,3 +25,4 @@ frames 1
 reg_read 0100
 reg_read 0180
 reg_read 01FF
+reg_read 0009

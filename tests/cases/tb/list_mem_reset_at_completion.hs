@@ -1,0 +1,27 @@
+# A clk_mem reset reaches clk_ctl in the cycle in which the list completes: the list completes and swaps, and ERROR
+# bit 6 is not set for it
+# plusargs: +meeting=mem_reset_complete
+sync
+tex_data 000100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100
+list_start
+reg_write 0100 0000001F 000003E0 00007C00 00007FFF
+list_data 04000000 024EFE0C 000003E8 00000000 04000000 024E01F4 040003E8 00000000 04000000 01EA0000 020003E8 00000300 04000000 0230FC7C 000003E8 00000000 04000000 01D6FED4 000003E8 00000000 04000000 01D6FC7C 000003E8 00000000
+list_data 05000002 00000100 07000000 00004001 05000000 00000000 07000003 0000A004
+list_end
+wait_complete
+sync
+
+# Geometry stores the triangles of the last burst while the reset is sent. The reset is placed so that clk_ctl sees it
+# one cycle after the one in which the list completes when no reset is sent, the nearest that a 40 ns step of the
+# reset controller reaches.
+list_start
+list_data 04000000 024EFE0C 000003E8 00000000 04000000 024E01F4 040003E8 00000000 04000000 01EA0000 020003E8 00000300 04000000 0230FC7C 000003E8 00000000 04000000 01D6FED4 000003E8 00000000 04000000 01D6FC7C 000003E8 00000000
+place_before 1F4
+list_data 05000002 00000100 07000000 00004001 05000000 00000000 07000003 0000A004
+list_end
+place_before C6
+reset_domain 2
+sync
+reg_read 0002
+reg_read 0001
+reg_read 0009

@@ -1,0 +1,23 @@
+# A watchdog expiry keeps the texture burst committed just before it, which is written to memory and drawn
+# plusargs: +meeting=watchdog_texture
+sync
+reg_write 000A 00000001
+
+# The texture of the list, padded to a whole burst, committed a few cycles before the frame start that expires the
+# watchdog
+place_before 8
+tex_data 000100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0302010003020100 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0
+sync
+reg_write 000A 00000008
+reg_read 0002
+
+list_start
+reg_write 0100 0000001F 000003E0 00007C00 00007FFF
+list_data 04000000 024EFE0C 000003E8 00000000 04000000 024E01F4 040003E8 00000000 04000000 01EA0000 020003E8 00000300 04000000 0230FC7C 000003E8 00000000 04000000 01D6FED4 000003E8 00000000 04000000 01D6FC7C 000003E8 00000000
+list_data 05000002 00000100 07000000 00004001 05000000 00000000 07000003 0000A004
+list_end
+wait_complete
+sync
+frames 1
+reg_read 0005
+reg_read 0009
