@@ -141,6 +141,13 @@ domain reset released                        2 cycles of the domain clock
 measured in ``reset_ctrl_tb``                71
 ===========================================  ============================
 
+Two state holders need a reset that soft resets leave alone, so the top
+level releases the pin and lock reset into their clocks as well:
+``rst_render_hard`` for the walker's front list and swap in progress, and
+``rst_ctl_hard`` for the host port's swap acknowledge and shadow replay.
+Both assert with the other domain resets and are released through a
+two-stage synchronizer in their own clock, without the settle count.
+
 The clk_mem reset enters ``clk_render`` through several ``sync_bit``
 cells rather than one, each placed beside the logic it holds: the memory
 unit's ``mem_render_sync`` for the walker's list port, a
@@ -260,6 +267,7 @@ Instance                                      Cell            From             T
 ``resets.pix_reset_sync``                     sync_bit        clk_osc          clk_pix     ``rst_pix`` release
 ``resets.g_soft[*].soft_sync``                pulse_sync      clk_ctl          clk_osc     ``soft_reset[3:0]`` pulses
 ``render_hard_sync``                          sync_bit        pin              clk_render  ``rst_render_hard`` release
+``ctl_hard_sync``                             sync_bit        pin              clk_ctl     ``rst_ctl_hard`` release
 ``mem_reset_sync``                            sync_bit        clk_mem          clk_ctl     ``rst_mem`` for the host port
 ``any_reset_sync``                            sync_bit        clk_mem,         clk_ctl     any neighbour reset, for RDY
                                                               clk_pix,

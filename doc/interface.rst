@@ -235,18 +235,25 @@ a complete list waiting               comes 34 ns or more before the
                                       comes less than 22.2 ns before it;
                                       in between the order is free. RDY
                                       stays low until a swap has finished
-clk_ctl reset and the replay after a  the replay stops and is not resumed,
-swap                                  so reads of the entries not yet
-                                      replayed return values from before
-                                      the swap until a later swap; an
-                                      acknowledge lost in the reset is not
-                                      counted in SWAPS (known weakness)
+clk_ctl reset and the replay after a  the replay runs on through the reset
+swap                                  at any entry, and RDY stays low until
+                                      it has ended, so every read of render
+                                      state after RDY rises returns the
+                                      displayed value
+clk_ctl reset and the swap            an acknowledge that clk_ctl has not
+acknowledge                           taken when the reset is asserted is
+                                      taken when the reset ends, so the swap
+                                      is counted once in SWAPS after the
+                                      reset and its log is replayed; one
+                                      taken before the reset is cleared
+                                      with SWAPS
 clk_render reset and the log          the swap finishes at the next frame
 application                           start with the whole log applied
                                       again; the frame of the reset is
                                       undefined
 clk_ctl reset and a swap in progress  the swap finishes; RDY stays low until
-                                      it has
+                                      it has and its log is replayed, and
+                                      SWAPS counts it as above
 TEX_DATA write and a texel read of    host error; texels of that frame are
 the same word                         undefined
 Two pipelines requesting texel words  the oldest pair is served first

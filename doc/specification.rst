@@ -552,7 +552,8 @@ is tied to its list, a write never races a frame start. A LIST_START while
 a list is building restarts the list and keeps its log, so render state
 written before the restart belongs to the restarted list. A read of render
 state returns the displayed value once the shadow replay of the last swap
-has ended (see the host port's pending-write log).
+has ended (see the host port's pending-write log). After a reset of clk_ctl
+RDY rises only once that replay has ended (see Resets).
 
 Lists, swap and watchdog
 ------------------------
@@ -600,7 +601,8 @@ bad list never becomes complete. A swap runs in the steps below.
    then does it flush the pipelines and draw line 0 of the new list.
 5. clk_ctl sees the toggle, returns the back half to idle, moves its log
    head past the applied writes and copies them into its shadow of the
-   displayed render state. SWAPS counts the swap here.
+   displayed render state. SWAPS counts the swap here, or when a clk_ctl
+   reset ends if the toggle arrived during it (see Resets).
 
 Because the walker decides once per frame and changes ``front_half`` only
 after the whole log is applied, every frame shows either the whole old list
@@ -1043,6 +1045,15 @@ Command                     Action
 ``reg_write A D...``        REG_WRITE of one or more words from address A
 ``reg_read A``              REG_READ; the testbench compares the value with
                             the model's
+``reg_read_replay A``       REG_READ of render state that may land in the
+                            shadow replay of the last swap; the model gives
+                            the value before that swap and the value after
+                            each entry of its log that writes A, and the
+                            read may return any of them
+``force_reg_read A``        REG_READ without waiting for RDY; after a
+                            ``reg_write`` of SOFT_RESET bit 0, with no other
+                            command between, the model expects the read not
+                            to be driven
 ``list_start``              poll CREDIT until the list FIFO is empty and
                             STATUS until the back list is neither draining
                             nor complete, then send LIST_START
@@ -1082,7 +1093,9 @@ CS_N low with SCLK stopped until the placed time. The render frame start is
 the clk_pix edge at which the panel position reaches ``v = LINES_TOTAL -
 32``, ``h = 0``. The next render frame start is the first one that comes at
 least 2 us after the placement command, and the placement counts from it
-in both directions. The model takes a placed transfer, like every other,
+in both directions. Until the testbench has seen two render frame starts it
+takes the second a nominal frame period (``LINES_TOTAL`` x 1,056 clocks of
+30 ns) after the first. The model takes a placed transfer, like every other,
 before the next frame start.
 
 ``place_before`` and ``place_after`` are therefore sweep commands. A
@@ -1107,8 +1120,11 @@ File                     Contents
 ``frame_NNNN.hex``       one 24-bit RGB pixel per line, 800 per panel line,
                          ``LINES`` lines, for every panel frame
 ``frame_NNNN.ppm``       the same frame as a binary PPM image
-``reads.txt``            the expected value of every ``reg_read``, one per
-                         line, or ``x`` where the value depends on timing
+``reads.txt``            the expected value of every read, one per line:
+                         a word, words joined by ``/`` of which the read
+                         may return any, ``z`` where the engine must not
+                         drive IO, or ``x`` where the value depends on
+                         timing
 ``ledger.txt``           per pair and span: start, end, deadline, drops;
                          per pair also ``W`` and ``I_j`` (``walker`` and
                          ``interference`` at the end of its line)
@@ -1153,11 +1169,12 @@ host_reset_n or PLL lock     everything; render state and front list     RDY low
                              are cleared after release
 clk_ctl                      registers in clk_ctl, error bits, FRAMES,   walker keeps the front list and a swap   front list, unchanged; a swap in
                              SWAPS, back list state (idle), pending      in progress; a waiting complete list is  progress is finished
-                             log, upload FIFOs, geometry                 discarded unless the walker has sampled
-                                                                         it (see below); memory drops queued
+                             log, upload FIFOs, geometry; the shadow     discarded unless the walker has sampled
+                             replay and the swap acknowledge survive     it (see below); memory drops queued
                                                                          list and texture writes; RDY stays low
                                                                          until the walker reports no swap in
-                                                                         progress
+                                                                         progress and the shadow replay has
+                                                                         ended
 clk_render                   walker, span queues, pipelines, caches,     memory drops pending texel requests;     the frame in progress is undefined; the
                              post-processing window; render state,       host port sees no swap until the next    next frame is drawn exactly, with a
                              front half, front list and a swap in        frame start                              sampled swap finished
@@ -1202,15 +1219,19 @@ less than 22.2 ns before S, or later, the first stage has already taken the
 high level, the list swaps with its whole log, and the three fields it
 reads are intact because they have no reset. In between the order is free.
 
-A clk_ctl reset during the shadow replay, which runs for up to 11.7 us
-after clk_ctl sees the swap, stops the replay, and nothing replays the rest
-afterwards. Until a later swap writes them, reads of the render state
-entries that were not yet replayed return their values from before the
-swap, although the display shows the new ones. A swap acknowledge that
-reaches clk_ctl while it is in reset, or in the three cycles after it in
-which the toggle receiver ignores edges, is lost for the host port. That
-swap then runs no replay and is not counted in SWAPS, while the panel
-shows it. Both are known weaknesses of the current design.
+The shadow replay and the receiver of the swap acknowledge are reset only
+with the pin and the PLL locks. A clk_ctl reset during the replay, which
+runs for up to 11.7 us after clk_ctl sees the swap, therefore neither stops
+it nor loses its place, whatever entry it has reached. A swap acknowledge
+that arrives while clk_ctl is in reset is kept and taken in the first cycle
+after the reset. That swap is then counted in SWAPS, which the reset has
+cleared, and its log is replayed into the shadow. Every swap is counted
+once, before the reset or after it. A swap that clk_ctl took before the
+reset is cleared from SWAPS with the rest, and one that it had not yet taken
+counts as 1 once RDY is high again. The port keeps RDY low after the reset
+until the walker reports no swap in progress and the replay has ended, so
+the first read of render state that you make after RDY rises returns the
+displayed value.
 
 .. include:: spec/units.rst
 

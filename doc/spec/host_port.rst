@@ -159,6 +159,14 @@ cycles (11.7 us) of the swap acknowledge. A read in that time can return
 the value from before the swap, a value of an earlier entry of the same
 log, or the displayed value.
 
+The replay position, its end, its two pipeline stages and the cycle that
+takes the applied fields run on ``rst_ctl_hard``, the pin and PLL reset of
+``clk_ctl``. A ``clk_ctl`` reset therefore lets the replay run on to its
+end, and the log entries it reads stay in place, because no host write can
+reach the log before RDY rises again. ``replay_busy`` is high from the swap
+event until the last shadow write, and the hold request after ``rst_ctl``
+waits for it to fall.
+
 List hand-off
 ~~~~~~~~~~~~~
 
@@ -172,10 +180,20 @@ acknowledge that returns a complete list to idle.
 
 After ``rst_ctl``, the port keeps the hold request raised until the
 synchronized ``swap_idle`` from the walker has been high with the hold
-counter at three. The walker keeps ``swap_idle`` low while a swap is
-sampled or pending and while it still sees ``list_complete`` high, so a
-swap that the walker took before the reset reached it is finished before
-the host can start a list in its half or write its log entries.
+counter at three and ``replay_busy`` is low. The walker keeps ``swap_idle``
+low while a swap is sampled or pending and while it still sees
+``list_complete`` high, so a swap that the walker took before the reset
+reached it is finished, and its log replayed into the shadow, before the
+host can start a list in its half, write its log entries or read render
+state. A replay of 512 entries adds at most 515 cycles (10.3 us) to the
+hold, because no host write competes for the port.
+
+The swap acknowledge is received on ``rst_ctl_hard`` as well, so its
+synchronizer and its last level survive ``rst_ctl``. A toggle that arrives
+while ``rst_ctl`` is asserted, or in the first cycle after it, sets
+``swap_owed``, and ``swap_event`` fires in the first cycle in which the
+control side runs again. The swap is then counted in SWAPS and replayed
+like any other.
 
 Host timing
 ~~~~~~~~~~~
@@ -241,7 +259,8 @@ with ``range_hit``,                                held for a frame
 ``complete_count``                                 high
 ``apply_base``,            clk_render  clk_ctl     quasi-static, sampled one    20 ns
 ``apply_count``                                    cycle after the swap event
-``front_valid_render``     clk_render  clk_ctl     ``sync_bit``, level          none
+``front_valid_render``     clk_render  clk_ctl     ``sync_bit`` of four         none
+                                                   stages, level
 list and texture RAM       qspi_sclk   clk_ctl     dual-clock EBR, read only    none
                                                    after the commit
 log RAM                    clk_ctl     clk_render  dual-clock EBR, entries      none
@@ -249,10 +268,21 @@ log RAM                    clk_ctl     clk_render  dual-clock EBR, entries      
                                                    completes
 =========================  ==========  ==========  ===========================  ==========================
 
-The receivers for the panel and render toggles ignore edges for three
-cycles after their own reset, because those senders keep their toggles
-through a ``clk_ctl`` reset. The serial side toggles are reset together with
-their receivers by the hold request, so they need no such guard.
+STATUS takes bit 3 from the port's own record of the swap acknowledge, set
+in the cycle in which the back list returns to idle, or from the walker's
+``front_valid``. The walker sets ``front_valid`` on the edge on which it
+flips ``list_swapped_toggle``, so its synchronizer has four stages. It then
+arrives at least one cycle after the acknowledge, even when the two
+synchronizers resolve a cycle apart, and a read never shows the front list
+while the back list still reads complete.
+
+The receivers of ``frame_start_toggle`` and ``frame_report_toggle`` ignore
+edges for three cycles after their own reset, because those senders keep
+their toggles through a ``clk_ctl`` reset. The receiver of
+``list_swapped_toggle`` is reset only with the pin and PLL locks, together
+with the walker that sends it, so it needs no such guard and loses no
+acknowledge. The serial side toggles are reset together with their
+receivers by the hold request.
 
 Resets
 ~~~~~~
@@ -273,16 +303,18 @@ Reset                  Effect on the host port
 =====================  ======================================================
 ``rst_ctl``            Clears the registers, the list state, both FIFOs, the
                        log pointers, FRAMES and SWAPS, and raises the hold
-                       request until the walker reports ``swap_idle``.
+                       request until the walker reports ``swap_idle`` and
+                       the shadow replay has ended.
                        ``complete_half``, ``complete_base`` and
                        ``complete_count`` keep their values. A shadow
-                       replay in progress stops and is not resumed, and a
-                       swap acknowledge during the reset or in the three
-                       cycles after it is lost (a known weakness, see the
-                       specification's Resets section).
+                       replay in progress runs on, and a swap acknowledge
+                       that arrives in the reset is counted in SWAPS and
+                       replayed after it.
                        The shadow keeps the displayed render state, and
                        STATUS bit 3 keeps the front list, which it takes
                        from the walker's ``front_valid``.
+``rst_ctl_hard``       Pin and PLL reset of ``clk_ctl``. Clears the shadow
+                       replay and the swap acknowledge receiver as well.
 SOFT_RESET bit 4       Raises the hold request, so a transfer in progress is
                        lost. A building list turns bad. Committed FIFO
                        contents are kept and delivered.
@@ -296,7 +328,8 @@ clk_pix reset          RDY is low through ``rst_any_ctl``.
 =====================  ======================================================
 
 The register file, the state machine and the FIFO read sides reset on
-``rst_ctl`` alone. Data paths and RAMs have no reset. The serial side
+``rst_ctl``, the shadow replay and the swap acknowledge receiver on
+``rst_ctl_hard`` alone. Data paths and RAMs have no reset. The serial side
 registers also start at their reset values at configuration, because CS_N
 is high from power-up and their reset shows no edge.
 
@@ -315,6 +348,12 @@ transfer, and a clk_ctl reset while the walker applies a swap, after which
 RDY must stay low until the swap has finished and the shadow must hold the
 swap's render state write, and a clk_ctl reset with a complete list
 waiting, which must leave the three ``list_complete`` fields unchanged.
+A clk_ctl reset lands at the first, the middle and the last entry of a
+replay of 512 entries, after which RDY must stay low until the replay has
+ended and the palette must read as displayed. The walker's acknowledge is
+then swept from ten cycles before the end of a clk_ctl reset to four cycles
+after it, and every swap must be counted once in SWAPS and held in the
+shadow.
 It also sweeps a W1C write of IRQ_STATUS and of ERROR across a frame start
 until the clear and the set meet in one cycle, reads FRAMES while it
 counts, reads at once after a framing reset, and lets a soft reset of
