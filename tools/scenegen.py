@@ -30,6 +30,7 @@ RECORD_WORDS = {OP_VIEW: 1, OP_MATRIX: 9, OP_LIGHT: 3, OP_VERTEX: 4, OP_TEXTURE:
                 OP_TRIANGLE: 2}
 
 REG_BG_COLOR = 0x10
+REG_SHADOW_LEVEL = 0x15
 REG_EDGE_COLOR = 0x18
 REG_TOON = 0x20
 REG_FOG_TABLE = 0x40
@@ -695,11 +696,11 @@ class DisplayList:
     def texture(self, texture):
         self.words += texture.record()
 
-    def material(self, toon=0, fog=0, edge=0, cull_back=0, cull_front=0, polygon_id=0):
+    def material(self, toon=0, fog=0, edge=0, cull_back=0, cull_front=0, polygon_id=0, shadow=0):
         if not 0 <= polygon_id < 1 << 11:
             raise ValueError("polygon ID %d does not fit 11 bits" % polygon_id)
         self.words.append((OP_MATERIAL << 24) | toon | (fog << 1) | (edge << 2) | (cull_back << 4) |
-                          (cull_front << 5) | (polygon_id << 6))
+                          (cull_front << 5) | (polygon_id << 6) | (shadow << 17))
 
     def vertex(self, position, uv=(0, 0), normal=(0, 0, 0)):
         if self.vertices >= MAX_VERTICES:
@@ -910,8 +911,12 @@ def figure_parts(textures, pose):
 
 
 def scene_characters(lines, lines_total):
-    scene = Scene("characters", lines, lines_total,
-                  "lit, textured low-poly figures over a floor, toon shading and edge marking on")
+    return characters_scene("characters", lines, lines_total,
+                            "lit, textured low-poly figures over a floor, toon shading and edge marking on")
+
+
+def characters_scene(name, lines, lines_total, purpose, fighter_shadow=None):
+    scene = Scene(name, lines, lines_total, purpose)
     host = scene.host
     # Set the render state
     state = RenderState()
@@ -963,6 +968,8 @@ def scene_characters(lines, lines_total):
     display.place(camera, grid_mesh(columns, rows, cell, 32), position=floor_origin)
 
     for n, (x, z, yaw) in enumerate(spots):
+        if fighter_shadow:
+            fighter_shadow(scene, display, camera, n, (x, 0, z))
         cloth = cloth_a if n % 2 == 0 else cloth_b
         figure = rotation(yaw=yaw)
         for mesh, texture, part_rotation, offset, hanging in figure_parts((skin, cloth, trousers, face), yaw * 3):
@@ -1841,6 +1848,302 @@ def scene_ledger_near_budget(lines, lines_total):
     return scene
 
 
+# Shadow scenes
+
+SHADOW_SUN = (-0.4, 0.8, -0.45)
+
+
+def shadow_level(red, green, blue):
+    return (red << 16) | (green << 8) | blue
+
+
+def texture_blob16(name, size, seed):
+    texels = []
+    for v in range(size):
+        row = []
+        for u in range(size):
+            radius = math.hypot(u + 0.5 - size / 2.0, v + 0.5 - size / 2.0) / (size / 2.0)
+
+            # Thin the rim out at random so that the alpha-tested edge looks soft
+            solid = radius < 0.6 or (radius < 1.0 and unit_random(u, v, seed) > (radius - 0.6) / 0.4)
+            row.append(rgb15(24, 24, 32) if solid else rgb15(0, 0, 0, alpha=0))
+        texels.append(row)
+    return Texture(name, 1, size, size, texels, alpha_test=1, clamp_u=1, clamp_v=1)
+
+
+# Lay a rectangle in a plane, centred on a point and turned to a direction in that plane
+def decal_mesh(centre, along, length, width, texels, normal=(0.0, 1.0, 0.0)):
+    along = normalize(along)
+    side = normalize(cross(normal, along))
+    half_l = tuple(c * length / 2.0 for c in along)
+    half_w = tuple(c * width / 2.0 for c in side)
+    corners = [add(add(centre, half_l), half_w), add(sub(centre, half_l), half_w),
+               sub(sub(centre, half_l), half_w), sub(add(centre, half_l), half_w)]
+    mesh = Mesh()
+    mesh.face(corners, normal, [(0, 0), (texels, 0), (texels, texels), (0, texels)])
+    return mesh
+
+
+def shadow_direction():
+    return normalize((-SHADOW_SUN[0], 0.0, -SHADOW_SUN[2]))
+
+
+def scene_shadow_fighters(lines, lines_total):
+    blob = texture_blob16("blob", 32, seed=160)
+
+    # Draw each fighter's blob after the floor and before the fighter, so that a later fighter's
+    # blob is listed after the fighters in front of it, as a game drawing object by object would
+    def fighter_shadow(scene, display, camera, n, foot):
+        if blob.base is None:
+            scene.textures(blob)
+            scene.host.state_write(REG_SHADOW_LEVEL, [shadow_level(14, 15, 20)])
+        centre = add(foot, tuple(90 * c for c in shadow_direction()))
+        display.texture(blob)
+        display.material(cull_back=1, polygon_id=1, shadow=1)
+        display.place(camera, decal_mesh(centre, shadow_direction(), 360, 200, 32))
+
+    return characters_scene("shadow_fighters", lines, lines_total,
+                            "the characters scene with an alpha-tested blob shadow under each fighter, bluish "
+                            "SHADOW_LEVEL", fighter_shadow)
+
+
+def yard_camera(lines):
+    if lines >= 240:
+        return Camera((0, 600, 0), pitch=-0.42)
+    return Camera((0, 520, -700), pitch=-math.atan(520 / 2000.0) + band_pitch(lines))
+
+
+def yard_floor(display, camera, floor, polygon_id=1):
+    display.texture(floor)
+    display.material(edge=1, cull_back=1, polygon_id=polygon_id)
+    display.place(camera, grid_mesh(10, 10, 260, 32), position=(0, 0, 100))
+
+
+def yard_scene(name, lines, lines_total, purpose, edge_control=0):
+    scene = Scene(name, lines, lines_total, purpose)
+    state = RenderState()
+    state.bg = (60, 80, 110)
+    state.edge_control = edge_control
+    state.edge_colors = [(16, 16, 24), (70, 60, 40), (40, 20, 10), (90, 20, 20)]
+    state.write(scene.host)
+    display = DisplayList()
+    display.view(FOCAL)
+    camera = yard_camera(lines)
+    display.light(70, 180, camera.view_direction(SHADOW_SUN))
+    return scene, display, camera
+
+
+def crowd_spots(count, seed):
+    return [(-900 + 1800 * unit_random(n, seed, 1), 1000 + 800 * unit_random(n, seed, 2),
+             2 * math.pi * unit_random(n, seed, 3)) for n in range(count)]
+
+
+def scene_shadow_only(lines, lines_total):
+    return shadow_only_scene("shadow_only", lines, lines_total,
+                             "shadow polygons only, blobs and long quads that overlap each other over an empty "
+                             "ground; the panel shows BG_COLOR", shadow=1)
+
+
+def scene_shadow_only_drawn(lines, lines_total):
+    return shadow_only_scene("shadow_only_drawn", lines, lines_total,
+                             "the shadow_only polygons without their shadow flag, which the background check rejects",
+                             shadow=0)
+
+
+def shadow_only_scene(name, lines, lines_total, purpose, shadow):
+    scene, display, camera = yard_scene(name, lines, lines_total, purpose)
+    scene.host.state_write(REG_SHADOW_LEVEL, [shadow_level(8, 16, 24)])
+    blob = texture_blob16("blob", 32, seed=162)
+    scene.textures(blob)
+    plain = texture_checker16("plain_shadow", 16, 4, (30, 30, 30), (40, 40, 40), seed=163)
+    scene.textures(plain)
+
+    # Overlap every blob with the next one and cross the long quads over the blobs
+    display.texture(blob)
+    display.material(cull_back=1, shadow=shadow)
+    for x, z, angle in crowd_spots(24, 164):
+        for step in (0, 1):
+            centre = (x + 70 * step, 0, z + 40 * step)
+            display.place(camera, decal_mesh(centre, (math.cos(angle), 0, math.sin(angle)), 300, 180, 32))
+    display.texture(plain)
+    display.material(cull_back=1, shadow=shadow)
+    for n in range(4):
+        angle = 0.3 + 0.5 * n
+        display.place(camera, decal_mesh((-300 + 200 * n, 0, 1400), (math.cos(angle), 0, math.sin(angle)),
+                                         1600, 120, 16))
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+def scene_shadow_under_opaque(lines, lines_total):
+    scene, display, camera = yard_scene("shadow_under_opaque", lines, lines_total,
+                                        "blob and long shadows on a floor under crates and a sunken block listed "
+                                        "after them, SHADOW_LEVEL changed between two frames", edge_control=3)
+    host = scene.host
+    floor = texture_checker16("yard", 64, 16, (170, 160, 140), (120, 110, 95), seed=161)
+    blob = texture_blob16("blob", 32, seed=165)
+    plain = texture_checker16("plain_shadow", 16, 4, (30, 30, 30), (40, 40, 40), seed=163)
+    crate = texture_bricks16("crate", 32, 32, (150, 110, 60), (90, 70, 40), seed=166)
+    scene.textures(floor, blob, plain, crate)
+    spots = crowd_spots(8, 167)
+
+    for frame, level in enumerate([shadow_level(20, 20, 26), shadow_level(6, 12, 31)]):
+        if frame > 0:
+            host.sync()
+            display = DisplayList()
+            display.view(FOCAL)
+            display.light(70, 180, camera.view_direction(SHADOW_SUN))
+        host.state_write(REG_SHADOW_LEVEL, [level])
+        shift = 120 * frame
+        yard_floor(display, camera, floor)
+
+        # Shade the floor with a blob under every spot and three long bars across them
+        display.texture(blob)
+        display.material(cull_back=1, shadow=1)
+        for x, z, angle in spots:
+            display.place(camera, decal_mesh((x + shift, 0, z), (math.cos(angle), 0, math.sin(angle)), 320, 220, 32))
+        display.texture(plain)
+        display.material(cull_back=1, shadow=1)
+        for n in range(3):
+            display.place(camera, decal_mesh((-500 + 450 * n + shift, 0, 1350), (0.3, 0, 1), 1100, 140, 16))
+
+        # Stand a crate on every other blob and sink a block halfway into the middle bar. The part of the
+        # block below the floor fails the depth test and leaves the shade on the floor.
+        display.texture(crate)
+        display.material(edge=2, cull_back=1, polygon_id=2)
+        for x, z, angle in spots[::2]:
+            display.place(camera, box_mesh((160, 160, 160), face_texels=(32, 32)), rotation(yaw=angle),
+                          (x + shift + 60, 80, z + 40))
+        display.material(edge=3, cull_back=1, polygon_id=3)
+        display.place(camera, box_mesh((260, 360, 260), face_texels=(32, 32)), rotation(yaw=0.5 + frame),
+                      (-50 + shift, 0, 1350))
+        host.send_list(display)
+        host.frames(1)
+        host.reg_read(REG_SHADOW_LEVEL)
+    host.sync()
+    host.status_reads()
+    return scene
+
+
+def coplanar_triangle(centre, size, seed):
+    corners = []
+    for k in range(3):
+        angle = 2 * math.pi * (k + 0.6 * unit_random(seed, k, 1)) / 3
+        reach = size * (0.5 + 0.5 * unit_random(seed, k, 2))
+        corners.append((centre[0] + reach * math.cos(angle), centre[1] + reach * math.sin(angle)))
+    return corners
+
+
+def scene_shadow_coplanar(lines, lines_total):
+    return coplanar_scene("shadow_coplanar", lines, lines_total,
+                          "shadow quads and small triangles drawn in the plane of a floor and of a slope, every "
+                          "footprint pixel shaded", behind=1.0)
+
+
+def scene_shadow_coplanar_behind(lines, lines_total):
+    return coplanar_scene("shadow_coplanar_behind", lines, lines_total,
+                          "the shadow_coplanar decals pushed 1.5 % farther along their view rays, which the "
+                          "footprint check rejects", behind=1.015)
+
+
+# The slope rises one unit for four along z from its foot, so a point on it with z a multiple of four
+# has whole coordinates and lies exactly in its plane
+SLOPE_X = (150, 1100)
+SLOPE_Z = (1000, 1800)
+
+
+def slope_height(z):
+    return (z - SLOPE_Z[0]) // 4
+
+
+def coplanar_scene(name, lines, lines_total, purpose, behind):
+    scene, display, camera = yard_scene(name, lines, lines_total, purpose)
+    scene.host.state_write(REG_SHADOW_LEVEL, [shadow_level(10, 12, 18)])
+    floor = texture_checker16("yard", 64, 16, (170, 160, 140), (120, 110, 95), seed=161)
+    ramp = texture_bricks16("ramp", 64, 64, (150, 90, 70), (200, 190, 170), seed=168)
+    plain = texture_checker16("plain_shadow", 16, 4, (30, 30, 30), (40, 40, 40), seed=163)
+    scene.textures(floor, ramp, plain)
+    yard_floor(display, camera, floor)
+
+    slope_normal = normalize((0.0, 4.0, -1.0))
+    slope = Mesh()
+    x0, x1 = SLOPE_X
+    z0, z1 = SLOPE_Z
+    slope.face([(x0, 0, z0), (x1, 0, z0), (x1, slope_height(z1), z1), (x0, slope_height(z1), z1)], slope_normal,
+               [(0, 0), (64, 0), (64, 64), (0, 64)])
+    display.texture(ramp)
+    display.material(edge=2, cull_back=1, polygon_id=2)
+    display.place(camera, slope)
+
+    # Put the decals on the floor left of the slope and on the slope itself
+    def on_floor(x, z):
+        return (round(x), 0, round(z))
+
+    def on_slope(x, z):
+        z = 4 * round(z / 4.0)
+        return (round(x), slope_height(z), z)
+
+    decals = Mesh()
+    for left, right, z_near, z_far, normal, point in ((-1200, -150, 950, 1850, (0.0, 1.0, 0.0), on_floor),
+                                                      (x0 + 50, x1 - 50, z0 + 50, z1 - 50, slope_normal, on_slope)):
+        width, depth = right - left, z_far - z_near
+        quads = [(left + 0.3 * width, z_near + 0.3 * depth, 0.25), (left + 0.7 * width, z_near + 0.65 * depth, 0.4)]
+        for cx, cz, size in quads:
+            half_x, half_z = size * width / 2, size * depth / 2
+            decals.face([point(cx - half_x, cz + half_z), point(cx + half_x, cz + half_z),
+                         point(cx + half_x, cz - half_z), point(cx - half_x, cz - half_z)], normal,
+                        [(0, 0), (16, 0), (16, 16), (0, 16)])
+        for n in range(50):
+            seed = 170 + n + (100 if point is on_slope else 0)
+            size = 15 + 70 * unit_random(seed, 0)
+            centre = (left + size + (width - 2 * size) * unit_random(seed, 1),
+                      z_near + size + (depth - 2 * size) * unit_random(seed, 2))
+            corners = [point(x, z) for x, z in coplanar_triangle(centre, size, seed)]
+            decals.face(corners, normal, [(0, 0), (8, 0), (4, 8)])
+
+    # Push the planted variant back along the view rays, which keeps its footprint on the screen
+    if behind != 1.0:
+        eye = camera.position
+        decals.vertices = [(add(eye, tuple(behind * c for c in sub(p, eye))), n, uv) for p, n, uv in decals.vertices]
+    display.texture(plain)
+    display.material(cull_back=1, shadow=1)
+    display.place(camera, decals)
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+def scene_shadow_rated_load(lines, lines_total):
+    scene, textures, display = layer_scene(
+        "shadow_rated_load", lines, lines_total,
+        "the twelve_line load with the hills and fence layers as shadows, two of six fragments per pixel and "
+        "four of twelve on the heavy line")
+    scene.host.state_write(REG_SHADOW_LEVEL, [shadow_level(20, 16, 24)])
+    h = heavy_line(lines)
+    shadows = (2, 4, 8, 10)
+
+    def layer(n, rows=None):
+        z = layer_depth(n)
+        screen_matrix(display, z)
+        display.texture(textures[n % 6])
+        display.material(edge=n % 4, shadow=1 if n in shadows else 0)
+        for top, bottom in rows or [(0, lines)]:
+            display.screen_quad(-8, top, WIDTH + 8, bottom, z, layer_uv(n))
+
+    for n in range(5):
+        layer(n)
+    layer(5, rows=[(0, h - 6), (h, h + 1), (h + 7, lines)])
+    for n in range(6, 12):
+        layer(n, rows=[(h, h + 1)])
+    scene.host.send_list(display)
+    scene.static_end()
+    return scene
+
+
+SHADOW_SCENES = ["shadow_fighters", "shadow_only", "shadow_under_opaque", "shadow_coplanar", "shadow_rated_load"]
+
+
 # Closed mesh with one polygon ID
 
 EDGE_MAGENTA = (255, 0, 255)
@@ -1953,6 +2256,17 @@ BUILDERS = {
     "closed_mesh_split": scene_closed_mesh_split,
 }
 
+SCENES += SHADOW_SCENES
+BUILDERS.update({
+    "shadow_fighters": scene_shadow_fighters,
+    "shadow_only": scene_shadow_only,
+    "shadow_only_drawn": scene_shadow_only_drawn,
+    "shadow_under_opaque": scene_shadow_under_opaque,
+    "shadow_coplanar": scene_shadow_coplanar,
+    "shadow_coplanar_behind": scene_shadow_coplanar_behind,
+    "shadow_rated_load": scene_shadow_rated_load,
+})
+
 
 # Script check
 
@@ -1963,7 +2277,7 @@ COMMANDS = {"reg_write": (2, None), "reg_read": (1, 1), "list_start": (0, 0), "l
 
 
 def render_state_address(address):
-    return 0x10 <= address <= 0x14 or 0x18 <= address <= 0x1B or 0x20 <= address <= 0x5F or \
+    return 0x10 <= address <= 0x15 or 0x18 <= address <= 0x1B or 0x20 <= address <= 0x5F or \
         0x100 <= address <= 0x1FF
 
 
@@ -2364,6 +2678,8 @@ RATED = ("six_per_pixel", "rot45_layers", "twelve_line", "load_p")
 LEDGER_SCENES = ("ledger_distinct_words", "ledger_large_texture", "ledger_short_spans", "ledger_alpha_cards",
                  "ledger_near_budget")
 FRAGMENTS_PER_WORD = 1.73
+
+RATED += ("shadow_rated_load",)
 
 
 def expectations(name, lines):
