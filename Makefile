@@ -151,7 +151,7 @@ ci-checks:
 	  check-netlist-crossings-bad
 	$(MAKE) cmodel tb-verilator
 	$(MAKE) -j $(JOBS) -k cmodel-test cmodel-test-harness cmodel-words cmodel-smoke unit-cdc unit-host unit-geom \
-	  unit-walker unit-pipe unit-mem unit-post tb-selftest scenes-selftest edge-check tb-ci mutants-ci
+	  unit-walker unit-pipe unit-mem unit-post tb-selftest scenes-selftest edge-check shadow-check tb-ci mutants-ci
 
 clean:
 	rm -rf $(BUILD)/*

@@ -150,3 +150,42 @@ edge-check:
 	else \
 	  cat $(EDGE_DIR)/split.log; echo "edge-check: FAIL split_rejected" >> $$results; fi; \
 	cat $$results; python3 scripts/known_misses.py $$results
+
+# Shadow footprint and background checks, in short frames unless SHADOW_SIZE is full. The
+# coplanar decals pushed back along their view rays and the shadow_only polygons drawn without
+# their shadow flag must be rejected.
+SHADOW_SIZE ?= short
+SHADOW_DIR := $(SCENE_DIR)/shadow/$(SHADOW_SIZE)
+SHADOW_LINES := $(if $(filter full,$(SHADOW_SIZE)),480,48)
+SHADOW_OPTIONS := $(if $(filter full,$(SHADOW_SIZE)),,$(SCENE_SHORT))
+SHADOW_CASES := shadow_coplanar shadow_coplanar_behind shadow_only shadow_only_drawn
+
+.PHONY: shadow-check
+
+shadow-check:
+	$(MAKE) --no-print-directory -f mk/cmodel.mk cmodel BUILD=$(BUILD)
+	@rm -rf $(SHADOW_DIR); mkdir -p $(SHADOW_DIR)
+	python3 $(SCENE_TOOL) $(SHADOW_OPTIONS) --out-dir $(SHADOW_DIR) $(SHADOW_CASES)
+	@set -e; for name in $(SHADOW_CASES); do \
+	  echo "shadow-check: model on $$name"; mkdir -p $(SHADOW_DIR)/run/$$name; \
+	  $(SCENE_MODEL) --script $(SHADOW_DIR)/$$name.hs --out $(SHADOW_DIR)/run/$$name --dump $(SHADOW_DIR)/run/$$name/dump \
+	    $(SHADOW_OPTIONS) > $(SHADOW_DIR)/run/$$name/model.log; \
+	done
+	@results=$(SHADOW_DIR)/results.txt; : > $$results; run=$(SHADOW_DIR)/run; \
+	check="python3 scripts/shadow_check.py --lines $(SHADOW_LINES) --captures 2"; \
+	if $$check $$run/shadow_coplanar; then echo "shadow-check: pass coplanar" >> $$results; \
+	else echo "shadow-check: FAIL coplanar" >> $$results; fi; \
+	if $$check --background $$run/shadow_only; then echo "shadow-check: pass shadow_only" >> $$results; \
+	else echo "shadow-check: FAIL shadow_only" >> $$results; fi; \
+	for case in "shadow_coplanar_behind::footprint pixels unshaded" \
+	            "shadow_only_drawn:--background:differ from BG_COLOR"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; option=$${rest%%:*}; expect=$${rest#*:}; \
+	  if $$check $$option $$run/$$name > $(SHADOW_DIR)/$$name.log; then \
+	    cat $(SHADOW_DIR)/$$name.log; echo "shadow-check: FAIL $${name}_rejected" >> $$results; \
+	  elif grep -qF "$$expect" $(SHADOW_DIR)/$$name.log; then \
+	    grep -F "$$expect" $(SHADOW_DIR)/$$name.log | head -2; echo "shadow-check: $$name is rejected"; \
+	    echo "shadow-check: pass $${name}_rejected" >> $$results; \
+	  else \
+	    cat $(SHADOW_DIR)/$$name.log; echo "shadow-check: FAIL $${name}_rejected" >> $$results; fi; \
+	done; \
+	cat $$results; python3 scripts/known_misses.py $$results
