@@ -22,9 +22,9 @@ which writes ``$(BUILD)/scenes/full/<scene>.hs`` (``LINES`` 480,
 ``LINES_TOTAL`` 93), runs the script check on both sets and compares the
 committed short scripts in ``tests/cases/scenes/short/`` with freshly
 generated ones. Only the short scripts below 64 KB are committed
-(``closed_mesh``, ``magnify_minify``, ``over128`` and ``ui_overlay``). The
-others carry hundreds of kilobytes of texels and are generated at build
-time.
+(``closed_mesh``, ``magnify_minify``, ``over128``, ``shadow_coplanar``,
+``shadow_only``, ``shadow_under_opaque`` and ``ui_overlay``). The others
+carry more texels and are generated at build time.
 
 The generator can also be called on its own:
 
@@ -307,6 +307,114 @@ the torus ID 3 and must be rejected for edge pixels inside one object.
 ``make edge-check`` runs both through the model in short frames, and CI
 runs it. With the ID taken from MATERIAL, closed_mesh passes. When the ID
 was the triangle number, 664 of its 822 edge pixels lay inside one object.
+
+Shadow scenes
+-------------
+
+Five scenes draw shadow polygons (MATERIAL bit 17), which set the stencil
+bit of the pixels they pass and leave color, depth and ID alone, so that
+post-processing shades those pixels by SHADOW_LEVEL. Each scene writes
+SHADOW_LEVEL with its own value per channel, and shadow_under_opaque
+writes a new one between its two frames. The rules are in the
+specification's Fragment section.
+
+===================  ====================================  =========================================
+Scene                Stands for                            Stresses
+===================  ====================================  =========================================
+shadow_fighters      the characters arena with a blob      alpha-tested 16-bit blob shadows on the
+                     shadow under each fighter             floor, each listed after the floor and
+                                                           just before its fighter, so later blobs
+                                                           follow earlier fighters
+shadow_only          a crowd's shadows over ground that    a list of shadow polygons only, 48 blobs
+                     is not drawn                          and 4 long quads that overlap each other
+shadow_under_opaque  crates standing in their shadows      ordinary polygons listed after the
+                                                           shadows clear the shade where they pass,
+                                                           the buried half of a sunken block fails
+                                                           and leaves it, and SHADOW_LEVEL changes
+                                                           between the two frames
+shadow_coplanar      decals on a floor and on a slope      shadows drawn in the plane of their
+                                                           surface, which pass only by the depth
+                                                           offset
+shadow_rated_load    twelve_line with four of its layers   shadow fragments inside the rated load
+                     as shadows
+===================  ====================================  =========================================
+
+shadow_rated_load is the load of twelve_line, with layers 2 and 4 (hills
+and fence) and the strips of layers 8 and 10 drawn as shadows. Two of the
+six fragments per pixel of an ordinary line and four of the twelve on line
+240 are shadow fragments, and the ledger charges them as any other. The
+other shadow scenes have no designed load. Every shadow scene is within the
+rating (six fragments per pixel over any 32 lines, twelve on one line and
+128 active polygons), so each must keep all of its work and is judged for
+no overflow of either kind. shadow_rated_load is also held to 1.73
+fragments per texel word like the other rated scenes.
+
+Footprint and background checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shadow_coplanar the floor and a slope that rises one unit in four are
+drawn first, and 4 shadow quads and 100 small triangles follow in their
+planes, with whole vertex coordinates that lie exactly in the plane. The
+shadows are interpolated from their own vertices, so many of their pixels
+lie a little below the surface and pass only by the offset of ``depth >>
+8``. Every footprint pixel must then be shaded.
+In shadow_only nothing is covered, so every pixel must show BG_COLOR.
+
+You run both checks in short frames with::
+
+    make shadow-check
+
+and at full size with ``make shadow-check SHADOW_SIZE=full``. The target
+runs the model with ``--dump`` and calls ``scripts/shadow_check.py`` on
+both captures. The footprint is the set of pixels of the kept shadow spans
+without alpha test in ``spans.hex``. The script fails when a footprint
+pixel is covered and has its stencil bit clear in ``lines.hex``, when it is
+uncovered, or when there is no footprint at all, and it reports how far
+below the stored depth the deepest shadow fragment lies. With
+``--background`` it fails when a frame pixel differs from BG_COLOR, when a
+pixel is covered or when no stencil bit is set. Two planted variants must
+be rejected: shadow_coplanar_behind, with the decals pushed 1.5 % farther
+along their view rays (the same footprint, beyond the offset), and
+shadow_only_drawn, with the shadow flag cleared. CI runs the short frames.
+
+================  ======================  ==================================  ==========================
+Size              Footprint pixels        Below the surface, deepest          Planted variants
+================  ======================  ==================================  ==========================
+full, 480 lines   15,107, 0 unshaded, 0   7,305, by 2.04 x 10^-3 of the       15,077 of 15,077
+                  uncovered               depth (offset 3.91 x 10^-3)         unshaded; 40,979 pixels
+                                                                              not BG_COLOR
+short, 48 lines   5,080, 0 unshaded, 0    3,694, by 1.26 x 10^-3              5,062 of 5,062 unshaded;
+                  uncovered                                                   11,567 pixels not BG_COLOR
+================  ======================  ==================================  ==========================
+
+Both rows are from commit f7fa5fb, the first from ``make shadow-check
+SHADOW_SIZE=full`` and the second from ``make shadow-check``, and both
+captures of each run gave the same counts. shadow_only shows BG_COLOR on every pixel at
+both sizes, with 40,979 and 11,567 pixels stencilled. The deepest error at
+full size is larger than the 1.3 x 10^-3 of the review table (case U2), so
+the offset leaves a margin of about 1.9 times there.
+
+Shadow scene results
+~~~~~~~~~~~~~~~~~~~~
+
+Results of ``make scene-stats`` at commit f7fa5fb, model only, with the
+columns of the model table below:
+
+===================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+Scene                frames  records  drawn  frag/px 32  frag/px line (y)  frag/px min  frag/word  active  dropped  slack  time overflow  range overflow
+===================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+shadow_fighters      2       567      5      1.00        1.00 (276)        0.00         19.636     108     0        26.54  none           none
+shadow_only          2       104      1      1.69        1.92 (234)        0.00         77.148     52      0        26.17  none           none
+shadow_under_opaque  2       226      4      1.90        1.99 (256)        0.00         37.522     53      0        26.14  none           none
+shadow_coplanar      2       284      3      1.52        1.57 (231)        0.00         36.760     43      0        26.50  none           none
+shadow_rated_load    2       28       1      6.00        12.00 (240)       5.00         2.657      24      0        21.57  none           none
+===================  ======  =======  =====  ==========  ================  ===========  =========  ======  =======  =====  =============  ==============
+
+Every shadow scene meets its expectation. shadow_rated_load gives the same
+figures as twelve_line, because a shadow span is walked, fetched and
+charged as an ordinary one. The shadow scenes have not been run at full
+length through the RTL, which does not yet set the stencil bit or shade by
+SHADOW_LEVEL.
 
 Short frames
 ------------

@@ -44,3 +44,49 @@ A tenth therefore allows each pipeline about 285 LUT4, 456 flip-flops, one
 EBR and no MULT18, and post-processing 205 LUT4, 256 flip-flops, one EBR and
 no MULT18. The line buffers do not grow, because bit 28 was reserved in
 their word.
+
+Directed scripts
+----------------
+
+Three short-frame scripts in ``tests/cases/tb`` drive shadow polygons
+through the top-level testbench, which compares every frame and every
+register read with the model. ``make_shadow_cases.py`` writes them with the
+scene generator's list builder, so you edit the generator and run it
+again rather than the scripts.
+
+==================  ==========================================================
+Script              Cases
+==================  ==========================================================
+``shadow_stencil``  one 100-pixel column per case of the specification's
+                    shadow table: a shadow quad and twelve small triangles in
+                    the plane of a leaning surface, a shadow listed before
+                    its surface, a nearer ordinary quad that clears the shade
+                    and a farther one that fails and keeps it, shadows over
+                    uncovered pixels with an ordinary quad over part of them,
+                    two overlapping shadows, an alpha-tested blob, shadows
+                    behind the surface by 0.2 % and by 1 %, and a shadow
+                    across a surface edge onto the background. SHADOW_LEVEL
+                    is read at reset and after the swap.
+``shadow_post``     edge marking and antialiasing where a shadow crosses an
+                    ID border and where a nearer polygon's edge lies inside a
+                    shadow, fog over four half-shaded surfaces from near to
+                    far, and a SHADOW_LEVEL write (0x3F0814, red above 32)
+                    made in a list under construction while a frame is drawn:
+                    that frame and a read of 0x0015 keep 0x0C1018, and the
+                    frame after the swap shows the new value
+``shadow_drops``    a kept shadow and three shadows refused beyond 128 active
+                    polygons (range-first-line 6), and shadows listed after
+                    40 layers on lines 24 to 47, dropped for time with the
+                    layers (time-first-line 27)
+==================  ==========================================================
+
+In the model the coplanar column of ``shadow_stencil`` has 1,742 footprint
+pixels, all shaded, of which 1,738 lie below the surface and pass only by
+the offset. On the current RTL, which ignores the shadow flag and has no
+SHADOW_LEVEL, all three scripts fail. In the run at commit f7fa5fb,
+``shadow_stencil`` differed in 17,138 pixels and in both reads of 0x0015
+(0 against 0x101010 and 0x0C1018), ``shadow_post`` in 14,473 pixels of each
+of its three frames and in its three reads of 0x0015, and ``shadow_drops``
+in 2,520 pixels, with its ERROR, RANGE_LINE and TIME_LINE reads matching.
+They are not listed misses, because they test the upgrade's RTL, which is
+not yet in place.
