@@ -443,7 +443,8 @@ post unit, the render registers and the pending-write log, the span vector
 and the work ledger. The review was done by reading and arithmetic, with
 runs of the bit-exact model at commit 7148353 and Yosys synthesis
 (``synth_ecp5 -nowidelut``) of stand-alone shade stages. No RTL of the
-upgrade exists yet, so every case is open.
+upgrade existed at the review. A case stays open until its covering test
+passes.
 
 Depths below are the line buffer's ``depth``, which grows toward the
 viewer, so a fragment whose depth is below the stored one fails the test.
@@ -488,7 +489,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        in both orders and with a shadow between two ordinary fragments,
        bit-exact against the model's line buffer dump. A planted fault that
        forwards the shadow's own depth must be caught.
-     - open
+     - met: the shadow window run of the pipeline unit test sees every
+       distance of both orders and passes bit-exact; faults that forward
+       only the depth or the shadow's own depth were caught (run 21)
    * - U2
      - A shadow drawn in the plane of the surface that it falls on almost
        never has that surface's depth, so the equal-depth case does not help
@@ -544,7 +547,11 @@ viewer, so a fragment whose depth is below the stored one fails the test.
      - Synthesis and out-of-context place and route of post at the commit
        before the upgrade and after it, with LUT4, flip-flops, EBR and
        MULT18 held against 1.1 times the first, in a run record.
-     - open
+     - built with two 16-entry tables per channel in distributed RAM
+       instead, because the copy needs three lookups a cycle and a block
+       RAM has two ports; post-processing 2,163 LUT4, 2,643 flip-flops, 12
+       EBR and 6 MULT18 against 2,052, 2,561, 12 and 6, and 137.74 MHz out
+       of context (run 22)
    * - U4
      - SHADOW_LEVEL cannot be read back as reset. Reads of render state come
        from the host port's copy of the displayed state, a RAM that is zero
@@ -565,7 +572,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
      - A directed script that reads 0x0011 and 0x0015 after ``reset_pin``
        at the start and again after a list that wrote both, against the
        model.
-     - open
+     - open: SHADOW_LEVEL is held exclusive-ORed in the copy and in post,
+       and reads 0x101010 after configuration (shadow_level_read, host unit
+       test); the copy is not cleared after a pin reset
    * - U5
      - The span vector does not place the shadow flag. The specification
        says that the span carries it among the material fields, while the
@@ -581,7 +590,8 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        Adopted as proposed.
      - The walker and pipeline unit tests on a scene with shadow polygons,
        bit-exact against the dumped spans.
-     - open
+     - met: the walker cases make every third material a shadow, and the
+       pipeline unit test replays the walker's basic case
    * - U6
      - Sections that the change touches still describe the release. The post
        unit lists the render state registers without SHADOW_LEVEL, says that
@@ -596,7 +606,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        table, and give the host port's copy another name, for example the
        displayed-state copy and its replay.
      - none
-     - open
+     - open: the post unit lists SHADOW_LEVEL with its reset value; the
+       reset table of the specification and the name of the host port's
+       copy are unchanged
 
 Confirmed without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -93,6 +93,16 @@ module pilcomayo_top #(
         .q   (rst_render_hard)
     );
 
+    // Keep the swap acknowledge and the shadow replay through a soft reset of clk_ctl
+    wire rst_ctl_hard;
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_hard_sync (
+        .clk (clk_ctl),
+        .rst (hard_reset),
+        .d   (1'b0),
+        .q   (rst_ctl_hard)
+    );
+
     // Bring neighbour resets into clk_ctl
     wire rst_mem_ctl, rst_any_ctl;
 
@@ -157,6 +167,7 @@ module pilcomayo_top #(
         .qspi_io_oe          (qspi_io_oe),
         .clk_ctl             (clk_ctl),
         .rst_ctl             (rst_ctl),
+        .rst_ctl_hard        (rst_ctl_hard),
         .clk_render          (clk_render),
         .rst_mem_ctl         (rst_mem_ctl),
         .rst_any_ctl         (rst_any_ctl),
@@ -236,7 +247,7 @@ module pilcomayo_top #(
     wire         lwd_valid;
     wire [35:0]  lwd_data;
     wire [3:0]   span_valid, span_ready, span_kind;
-    wire [4*451-1:0] span_data;
+    wire [4*452-1:0] span_data;
     wire         frame_flush;
 
     // The walker reads the head table of its front half by head_half itself
@@ -315,7 +326,7 @@ module pilcomayo_top #(
                 .span_valid   (span_valid[lane]),
                 .span_ready   (span_ready[lane]),
                 .span_kind    (span_kind[lane]),
-                .span_data    (span_data[451*lane +: 451]),
+                .span_data    (span_data[452*lane +: 452]),
                 .treq_valid   (treq_valid[lane]),
                 .treq_ready   (treq_ready[lane]),
                 .treq_addr    (treq_addr[19*lane +: 19]),
