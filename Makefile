@@ -131,11 +131,15 @@ full-frames: cmodel scenes
 
 # Every full-size result from committed files, outside CI. Every stage runs
 # whatever another gave, because a listed miss fails nothing and an unlisted
-# failure must still reach the summary, which fails at the end.
+# failure must still reach the summary, which fails at the end. What the
+# stages share is built first, in one make, so that stages running side by
+# side never build the same file at once.
 FULL_STAGES := scene-stats full-frames swap-sweep check-pins check-netlist-crossings release implementation
 full:
 	@mkdir -p $(BUILD)/full
 	@rm -f $(BUILD)/full/*.result
+	@echo "full: the model, the scenes, the short-frame testbench and the netlist that several stages share"
+	$(MAKE) --no-print-directory cmodel scenes tb-verilator synth
 	-$(MAKE) --no-print-directory -k $(FULL_STAGES:%=full-stage-%)
 	@cat $(FULL_STAGES:%=$(BUILD)/full/%.result) > $(BUILD)/full/summary.txt
 	@cat $(BUILD)/full/summary.txt
