@@ -140,7 +140,7 @@ full:
 	@rm -f $(BUILD)/full/*.result
 	@echo "full: the model, the scenes, the short-frame testbench and the netlist that several stages share"
 	$(MAKE) --no-print-directory cmodel scenes tb-verilator synth
-	-$(MAKE) --no-print-directory -k $(FULL_STAGES:%=full-stage-%)
+	-$(MAKE) --no-print-directory -k SCENES_BUILT=1 $(FULL_STAGES:%=full-stage-%)
 	@cat $(FULL_STAGES:%=$(BUILD)/full/%.result) > $(BUILD)/full/summary.txt
 	@cat $(BUILD)/full/summary.txt
 	@python3 scripts/known_misses.py $(BUILD)/full/summary.txt

@@ -20,7 +20,13 @@ SCENE_SUITE       := $(if $(filter revised,$(LEDGER)),scene-stats-revised,scene-
 
 .PHONY: scenes scene-stats scene-stats-short scenes-selftest
 
-# Generate and check both frame sizes, then compare the committed copies
+# Generate and check both frame sizes, then compare the committed copies.
+# make full generates them once before its stages, which then run side by
+# side and must not rewrite files that another stage reads.
+ifneq ($(SCENES_BUILT),)
+scenes:
+	@echo "scenes: generated before the stages of make full"
+else
 scenes:
 	@mkdir -p $(SCENE_DIR)
 	@echo "scenes: full size into $(SCENE_DIR)/full"
@@ -37,6 +43,7 @@ scenes:
 	@for script in $(SCENE_COMMITTED); do \
 	  cmp $$script $(SCENE_DIR)/short/$$(basename $$script) || exit 1; \
 	done
+endif
 
 # Run the model on every scene of one size. Remove lines.hex, which takes 12 MB per
 # full-size frame and which the table does not use.
