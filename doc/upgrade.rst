@@ -45,6 +45,32 @@ EBR and no MULT18, and post-processing 205 LUT4, 256 flip-flops, one EBR and
 no MULT18. The line buffers do not grow, because bit 28 was reserved in
 their word.
 
+Growth
+------
+
+The same check at commit 4c45204, which holds the upgrade's RTL, gives the
+figures below. Every unit is within a tenth of its baseline in all four
+measures, so the check passes (20 of 20).
+
+=================  ===============  ===============  =========  ======
+Unit               LUT4             FF               EBR        MULT18
+=================  ===============  ===============  =========  ======
+Span pipeline 0    3016 (+6.0 %)    4613 (+1.1 %)    18 (0)     6 (0)
+Span pipeline 1    3014 (+5.4 %)    4613 (+1.1 %)    18 (0)     6 (0)
+Span pipeline 2    3014 (+5.4 %)    4613 (+1.1 %)    18 (0)     6 (0)
+Span pipeline 3    3014 (+5.4 %)    4613 (+1.1 %)    18 (0)     6 (0)
+Post-processing    2181 (+6.3 %)    2643 (+3.2 %)    12 (0)     6 (0)
+=================  ===============  ===============  =========  ======
+
+In a pipeline the growth is the whole-word forwarding of the depth
+read-modify-write (review case U1), the depth offset of shadow fragments
+and one more bit through the attribute queue. In post it is the SHADOW_LEVEL
+register and six 16-entry shade tables in distributed RAM, which the copy
+adds as ``(high[L >> 4] + low[L & 15]) >> 1``. Run 21 and run 22 record the
+two units out of context: the span pipeline reaches 134.73, 144.45, 135.61
+and 150.31 MHz with seeds 1 to 4 against the aim of 120, and post 137.74 MHz
+with seed 1.
+
 Directed scripts
 ----------------
 
@@ -82,11 +108,6 @@ Script              Cases
 
 In the model the coplanar column of ``shadow_stencil`` has 1,742 footprint
 pixels, all shaded, of which 1,738 lie below the surface and pass only by
-the offset. On the current RTL, which ignores the shadow flag and has no
-SHADOW_LEVEL, all three scripts fail. In the run at commit f7fa5fb,
-``shadow_stencil`` differed in 17,138 pixels and in both reads of 0x0015
-(0 against 0x101010 and 0x0C1018), ``shadow_post`` in 14,473 pixels of each
-of its three frames and in its three reads of 0x0015, and ``shadow_drops``
-in 2,520 pixels, with its ERROR, RANGE_LINE and TIME_LINE reads matching.
-They are not listed misses, because they test the upgrade's RTL, which is
-not yet in place.
+the offset. The three scripts, and ``shadow_level_read``, which reads 0x0015
+after configuration and after a swap, pass on the RTL of the upgrade
+(``make tb-ci`` at commit 966b374, whose RTL is that of 4c45204).
