@@ -9,7 +9,7 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 
-MODELS := list_ownership texel_cache
+MODELS := list_ownership texel_cache ledger_order
 BROKEN := $(sort $(basename $(notdir $(wildcard $(MURPHI)/bad/*.patch))))
 
 MODEL_RESULTS := $(MODELS:%=$(MODEL_OUT)/%.result) $(BROKEN:%=$(MODEL_OUT)/bad/%.result)
@@ -35,7 +35,7 @@ $(MODEL_OUT)/%.c: $(MURPHI)/%.m | model-tools
 	@echo "model: rumur $<"
 	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $@ $<
 
-$(MODEL_OUT)/bad/%.m: $(MURPHI)/bad/%.patch $(MURPHI)/list_ownership.m $(MURPHI)/texel_cache.m | model-tools
+$(MODEL_OUT)/bad/%.m: $(MURPHI)/bad/%.patch $(MODELS:%=$(MURPHI)/%.m) | model-tools
 	@mkdir -p $(@D)
 	patch --silent --output=- $(MURPHI)/$(basename $*).m $< > $@.tmp
 	mv $@.tmp $@
