@@ -1,16 +1,18 @@
 Protocol models
 ---------------
 
-Two protocols of the engine are model-checked in Murphi with Rumur. The
+Three protocols of the engine are model-checked in Murphi with Rumur. The
 list-buffer ownership model follows the messages that the host port, the
 list writer, the walker and the list SRAM controller exchange across
 clk_ctl, clk_render and clk_mem. The texel cache model follows
 two span pipelines, their L1 caches, the arbiter and the texture SRAM cycle by
-cycle. The rules below are rules of the design. Where they are stricter than
-another section of this specification, the rule here is the one the models
-were checked against.
+cycle. The ledger order model follows the virtual clocks that the span
+pipelines keep in the revised work ledger, with the ledger sequencer and
+post, and was written before the RTL of that ledger. The rules below are
+rules of the design. Where they are stricter than another section of this
+specification, the rule here is the one the models were checked against.
 
-You run both models and their broken variants with::
+You run the three models and their broken variants with::
 
     make -f mk/model.mk model
 
@@ -243,6 +245,159 @@ sizes, the clk_render to clk_mem crossing (one clock is used), the early depth
 reject, the palette, the texture formats, resets, and the SRAM cycle that a
 host write takes. A host write is an atomic event between two cycles.
 
+Ledger order
+~~~~~~~~~~~~
+
+In the revised work ledger each span pipeline keeps a virtual clock, which
+it advances at its tag stage from the fragments and the counted misses of
+each span. The clock models the pipeline's entry, its miss FIFO and the one
+texel bus with worst-case latencies. The bus serves the oldest pair first,
+and the ledger accounts it per window of virtual time. A window has a fixed
+number of word slots, and a pair may use only the slots that the older
+pairs left in it. The model checks the order in which the clocks of the
+pipelines may advance, so that every pipeline reaches the decisions and
+finishes that an evaluation of the same spans in pair order gives.
+
+The model has three pipelines and the four pairs of a frame, pair ``j`` on
+pipeline ``j mod 3``. Time is counted in ticks of the model, one tick for
+each fragment that a pipeline takes in. Each pair has two spans, and each
+span is one of three kinds, drawn independently: one fragment that misses,
+three fragments that hit, or three fragments that all miss. A window is two
+ticks long and has two slots, so the bus carries one word a tick, and a
+word is charged at the end of the window that holds its slot. The deadline
+of pair ``j`` is ``4 + 4j`` ticks. Post releases a pair nine ticks after the later
+of the pair's finish and post's time for the pair before. Post is thus
+slower than the deadlines advance, so pair 3 can begin after the deadline
+of pair 2 while pairs 1 and 2 are still at work. The frame ends when post
+has released pair 3, and the next frame starts from an empty state.
+
+=================  ================================  ===========================
+Message            From, to                          Contents
+=================  ================================  ===========================
+published clock    each pipeline to the pipelines    pair, virtual clock and
+                   of younger pairs                  done flag, as one snapshot
+begin item         ledger sequencer to the span      pair, start bound (post's
+                   queue of the pair's pipeline      time of pair ``j - 3``)
+release            post to the ledger sequencer      pair, in order, with post's
+                                                     time
+=================  ================================  ===========================
+
+A reader may see any earlier snapshot of a published clock, as it can
+across the real handshake. The deadlines are a function of the pair in the
+model, so the begin item carries none.
+
+The model checked these rules:
+
+1. A pipeline moves its clock in three steps of each span. It decides the
+   span at its clock, takes slots for the span's misses in the window that
+   holds its clock, and closes the span. When the window has fewer free
+   slots than misses left, the pipeline takes the free ones, moves its clock
+   to the end of the window and goes on in the next window. The span closes
+   at the later of its start plus its fragments and the end of the last
+   window in which it took a slot.
+2. A pipeline takes slots in a window only when every older pair still in
+   flight has passed the end of the window, as its pipeline publishes it.
+   An older pair has passed time ``t`` when its pipeline shows a later pair,
+   shows the pair done, or shows a clock of at least ``t``. For an older
+   pair that its pipeline has not begun yet, the clock of that pipeline is
+   the bound, because a pipeline begins a pair at the later of its own clock
+   and the start bound, so its clock never decreases from one pair to the
+   next.
+3. Every older pair in flight is compared on its own. The clock of the next
+   older pair does not bound the pairs before it, because a pair can begin
+   at a late start bound, ahead of older pairs that are still at work.
+4. The pair, the clock and the done flag are published as one snapshot. The
+   snapshots of a pipeline only grow in the order of pair, done and clock,
+   so a stale one never shows more progress than was made. The pair must
+   never be published ahead of the clock and the done flag, because a
+   reader would then take the done flag of the pipeline's previous pair for
+   the new one.
+5. The acceptance test waits for nothing. A span of ``f`` fragments at clock
+   ``c`` is accepted when the later of ``c + f`` and the end of
+   ``ceil(f / 2)`` windows (two slots a window), counted from the first window boundary at or
+   after the later of ``c`` and the deadline of the pair before, is at or
+   before the pair's own deadline. No older pair takes a slot after its own
+   deadline, because its kept spans close by then.
+6. A dropped span and the rest of its pair are dropped at once, and the pair
+   finishes at the clock of the decision.
+7. Each pipeline reports its first drop of the frame. The time-first-line
+   register takes a report only when its (pair, span) is lower than the one
+   it holds.
+8. The ledger sequencer begins the pairs in pair order. It begins pair ``j``
+   only after post has released pair ``j - 3``, and it hands the pipeline
+   post's time of that pair as the start bound. The pipeline applies the
+   bound before it decides the first span of the pair.
+9. Post releases the pairs in order, each once its pipeline has finished
+   it. Post keeps its time for the last pair released on each pipeline, so
+   the sequencer can still take the time of pair ``j - 3`` after post has
+   moved on, and post never waits for the sequencer.
+
+The model also settled three points that the rules as first stated left
+open. The runs named here were made by hand on the model of the results
+below, each with the one change named, and are not part of ``make model``.
+First, a pipeline needs to wait only before it takes slots. A run
+without the wait before a span closes, in which the clock of a span without
+misses passes the older pairs at once, found no error in 1,853,777 states.
+The decisions and finishes of a pair depend only on its own clock and on
+windows that the older pairs have passed, so the RTL has to hold a span at
+the tag stage only while it has a miss to charge in a window that an older
+pair has not passed. Second, the older-deadline term of rule 5 changes no
+decision in the model, and a run without it found no error in the same
+1,278,570 states. With the deadlines evenly spaced, the term can change a
+decision only for a span whose worst case is longer than the time between
+two deadlines, and the test then never accepts such a span after pair 0.
+In the engine the deadlines are two line periods (285,120 ticks of 2/9 ns)
+apart, and the words of an 800-fragment span take at most 32,000 ticks at
+``BUS_TICKS`` and one window of 2,560 ticks for the rounding, so the term
+does not bind there either. It is kept, because the argument that an accepted
+span meets its deadline rests on it. Third, a pair never takes a slot in a
+window in which it took slots for an earlier span, because its clock moves
+to the end of every window in which it takes slots. A run that leaves the
+pair's own slots out of its count found no error in the same 1,278,570
+states. The model counts them anyway.
+
+Two sizes were decided by trial on earlier forms of the model. With three
+ticks between deadlines, a span of three fragments that miss needs two
+windows, which is more than the spacing, so no such span was accepted after
+pair 0, and the spacing was raised to four ticks. A walker time of zero or one tick drawn for each pair
+took the run past 300 s (more than 9.7 million states), and with five of
+the nine span pairs it still took 235 s, so the walker's time is left out.
+
+==================================================  ==========================
+Property                                            Where
+==================================================  ==========================
+every accept or drop equals the pair-order          every decision
+reference
+every virtual finish equals the reference           every span close and pair
+                                                    finish
+an accepted span finishes by its deadline           every span close
+no window's slots are over-used                     every slot taken
+a pipeline never takes slots in a window that an    every slot taken
+older pair has not passed
+the time-first-line register holds the lowest       every frame end
+dropped (pair, span)
+some rule stays enabled until the frame ends        every state (deadlock
+                                                    check)
+the frame always ends                               liveness
+==================================================  ==========================
+
+The reference evaluates each pair when the sequencer begins it, in pair
+order, with its own copy of the window slots, the clocks and post's times,
+and stores the decisions and finishes that the pipeline must reach. The
+check of slots against older pairs reads the pipelines' own state, not the
+published snapshots, so it shows that a stale snapshot can only delay a
+pipeline. No broken variant fails the liveness property first, because the
+deadlock check stops its search earlier. In a run by hand with deadlock
+detection off, ``done_ignored`` fails it (618,247 states).
+
+The model leaves out the real latencies and sizes (a fragment takes one
+tick, a word is charged at the end of its window and the miss FIFO has no
+depth limit), the register slices, the walker's own time, the panel's
+release of cache slots, the host's share of the bus, resets and flushes, the
+range overflow, spans beyond two a pair, and the line field of the
+time-first-line register, which it keeps as the (pair, span). With four
+pairs only pair 3 waits for post.
+
 Broken variants
 ~~~~~~~~~~~~~~~
 
@@ -276,57 +431,92 @@ texel_cache.hit_under_miss               a fragment leaves out of entry order
 texel_cache.no_flush                     a fragment got a value that was not in
                                          the SRAM at the frame start
 texel_cache.host_writes_live_word        host error
+ledger_order.no_wait                     a pipeline uses slots in a window that
+                                         an older pair has not passed
+ledger_order.nearest_older_only          a pipeline uses slots in a window that
+                                         an older pair has not passed
+ledger_order.unstarted_passed            a pipeline uses slots in a window that
+                                         an older pair has not passed
+ledger_order.pair_before_clock           a pipeline uses slots in a window that
+                                         an older pair has not passed
+ledger_order.whole_window                a window's slots are over-used
+ledger_order.second_line_deadline        an accepted span finishes after its
+                                         deadline
+ledger_order.decides_before_bound        a span decision differs from the
+                                         pair-order reference
+ledger_order.begins_before_release       a virtual finish or a span decision
+                                         differs from the pair-order reference
+ledger_order.first_in_real_order         the time-first-line register does not
+                                         hold the lowest dropped (pair, span)
+ledger_order.done_ignored                deadlock
 =======================================  =======================================
 
 Results
 ~~~~~~~
 
-The figures below are from ``make -f mk/model.mk model`` run on 2026-12-21
-with Rumur v2025.02.02-1, two verifier threads each, on the 15-core
-development machine shared with other jobs. The two models passed in a
-first invocation, and the broken variants were checked in a second one,
-after a patch was allowed more than one ``Expect:`` line. The broken
-variants stop at their first error, and both their counts and, for
-``complete_without_half``, the first error found change from run to run
-with the thread interleaving. That variant reaches either of its two
-expected failures at the same depth of the search.
+The figures below are from one invocation of ``make model`` on 2026-12-22
+at commit 9a69ac7, from an empty build folder, with Rumur v2025.02.02-1 and
+two verifier threads each, on the 15-core development machine shared with
+other jobs (load average about 21 to 25). The whole target took 10 min 28 s.
+All three models found no error, and all 23 broken variants were caught
+with a failure that their patch names. The broken variants stop at their
+first error, and both their counts and, for the variants with two
+``Expect:`` lines, the first error found change from run to run with the
+thread interleaving. Five further runs of each ledger variant's verifier
+gave the same failure every time for the variants with one line, and both
+failures for ``begins_before_release`` and ``decides_before_bound``.
 
-The list ownership model is the same as in the previous run, so its state
-count is unchanged. The RTL now follows rules 4, 6 and 8 as the model
-states them, and the two new variants show that breaking rule 6 or rule 8
-is caught.
+The list ownership and texel cache models are unchanged since the run of
+2026-12-21, and their state counts are the same. The RTL follows rules 4, 6
+and 8 of the list ownership model as the model states them.
 
 ===========================================  ===========  ============  ========
 Run                                          States       Rules fired   Time (s)
 ===========================================  ===========  ============  ========
-list_ownership                               8,433,548    60,847,874    95
-texel_cache                                  469,968      9,707,078     54
-list_ownership.complete_without_half         152,199      809,408       1
-list_ownership.drained_at_handoff            14,137       66,671        0
-list_ownership.front_before_log              393,885      2,280,549     3
-list_ownership.memory_reset_keeps_list       33,980       178,137       0
-list_ownership.overrun_tag_ignored           59,543       314,371       0
-list_ownership.port_reset_needs_sclk         7,687,176    55,829,762    196
-list_ownership.render_reset_drops_swap       199,699      1,135,623     1
-list_ownership.swap_with_reads_queued        169,357      1,007,679     1
-texel_cache.fill_on_arrival                  207,940      2,026,199     21
-texel_cache.hit_under_miss                   462          623           1
-texel_cache.host_writes_live_word            30,422       96,398        1
-texel_cache.no_flush                         265,079      3,608,273     57
-texel_cache.tag_at_head                      38,696       126,482       3
+list_ownership                               8,433,548    60,847,874    92
+texel_cache                                  469,968      9,707,078     58
+ledger_order                                 1,278,570    4,312,098     58
+list_ownership.complete_without_half         149,976      841,086       0
+list_ownership.drained_at_handoff            6,807        30,490        0
+list_ownership.front_before_log              209,274      1,171,756     1
+list_ownership.memory_reset_keeps_list       41,742       218,094       0
+list_ownership.overrun_tag_ignored           79,530       382,622       0
+list_ownership.port_reset_needs_sclk         7,687,176    55,829,762    161
+list_ownership.render_reset_drops_swap       329,907      1,698,805     1
+list_ownership.swap_with_reads_queued        164,209      972,061       1
+texel_cache.fill_on_arrival                  103,018      920,256       6
+texel_cache.hit_under_miss                   284          383           0
+texel_cache.host_writes_live_word            69,336       250,522       1
+texel_cache.no_flush                         470,747      9,063,491     44
+texel_cache.tag_at_head                      180,090      1,161,523     6
+ledger_order.begins_before_release           12,445       25,363        0
+ledger_order.decides_before_bound            120,552      314,509       2
+ledger_order.done_ignored                    57,042       148,100       0
+ledger_order.first_in_real_order             433,035      1,302,023     5
+ledger_order.nearest_older_only              310,097      876,874       3
+ledger_order.no_wait                         271          301           0
+ledger_order.pair_before_clock               578          840           0
+ledger_order.second_line_deadline            10,739       21,867        0
+ledger_order.unstarted_passed                354          390           0
+ledger_order.whole_window                    18,554       40,648        0
 ===========================================  ===========  ============  ========
 
-No run needed cutting to stay under five minutes. The longest,
-``port_reset_needs_sclk``, took 196 s of its 300 s limit.
+The list ownership and texel cache models needed no cutting to stay under
+five minutes. The ledger order model was cut to the sizes given in its
+section. The longest run, ``port_reset_needs_sclk``, took 161 s of its
+300 s limit.
 
 Test cases
 ~~~~~~~~~~
 
 The list ownership model found the counterexamples below while it was
 written, each against an earlier form of the rules above. Each one is a
-testbench case. The texel cache model found none against the rules above,
-so its cases come from the traces of its broken variants and check that the
-RTL does not make those faults. Host script commands are those of the
+testbench case. The texel cache model and the ledger order model found none
+against their rules, so their cases come from the traces of their broken
+variants and check that the RTL does not make those faults. The ledger
+cases are for the RTL of the revised ledger. Each of them compares every
+accept, drop and virtual finish with the model and reads the time-first-line
+register at the end of the frame. Host script commands are those of the
 specification section on host scripts.
 
 ``list_status_before_fifo_empty`` (rule 1)
@@ -443,3 +633,57 @@ specification section on host scripts.
    Write a texture word that the current frame reads. The model must list the
    write in its host error output, and the testbench must not compare the
    texels of the frames that the specification calls undefined.
+
+``ledger_begin_held`` (ledger rule 2)
+   Queue pairs 0 and 1, hold pipeline 0 before it begins pair 0, and let
+   pipeline 1 begin pair 1 with a first span that misses. Pipeline 1 must
+   charge no slot in the first window until pipeline 0 has begun pair 0 and
+   its clock has passed the end of that window. Repeat with pipeline 0
+   already begun and stalled in its first window.
+
+``ledger_late_pair_waits_for_oldest`` (ledger rule 3)
+   Give pair 1 a long span that misses on every fragment, give pair 2 one
+   short span, and load pair 0 so that post releases it late. Pair 3 then
+   begins at post's time while pair 2 is done and pair 1 is still charging
+   words in earlier windows. Pair 3 must wait for pair 1 although the
+   pipeline of pair 2 shows it done.
+
+``ledger_back_to_back_begins`` (ledger rule 4)
+   Begin pairs 0 and 1 in consecutive cycles, each with a first span that
+   misses, right after a frame start and again right after both pipelines
+   have finished the pairs before. Pair 1 must not take the done flag that
+   pipeline 0 showed for its previous pair as that of pair 0.
+
+``ledger_partial_window`` (ledger rule 1)
+   Let pair 0 take one slot of a window and let a span of pair 2 that
+   misses on every fragment start in the same window. Pair 2 may take only
+   the slots that pair 0 left, and the count of slots charged in the window
+   must never exceed its size.
+
+``ledger_second_line_deadline`` (ledger rule 5)
+   Give pair 0 a span that misses on every fragment and closes at the
+   pair's deadline, followed by a short span whose worst case ends after
+   the deadline of line 0 and before that of line 1. The second span must
+   be dropped.
+
+``ledger_bound_before_decision`` (ledger rule 8)
+   Let post release pair 0 long after pipeline 0 has finished it, so that
+   the start bound of pair 3 is far above the pipeline's clock, and make the
+   first span of pair 3 one that fits from the pipeline's clock but not
+   from the bound. The span must be dropped.
+
+``ledger_begin_before_release`` (ledger rule 8)
+   Fill the span queue of pipeline 0 with pair 3 while post is still busy
+   with pair 0 and pipeline 0 is idle. Pipeline 0 must not begin pair 3
+   before post has released pair 0, and pair 3 must start at post's time.
+
+``ledger_first_drop_order`` (ledger rule 7)
+   Make pair 1 drop its second span, and let pair 3 begin late at post's
+   time and drop its first span at once. Stall the misses of pipeline 1 so
+   that pair 3 drops first in real time. The time-first-line register must
+   hold the line of pair 1's dropped span.
+
+``ledger_last_pairs_done`` (ledger rule 2)
+   End a frame with pairs whose older pairs are done and whose pipelines
+   have no later pair to begin. The younger pairs must take the done flags
+   and finish, and the frame must end.
