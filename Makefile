@@ -34,11 +34,11 @@ synth:
 	flow/stage.sh $(BUILD)/synth $(RTL_FILES) flow/synth.tcl flow/ecp5_io_cells.v -- \
 	  env RTL_FILES="$(RTL_FILES)" OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
-# Place and route one seed; a missed clock fails the run. Placement is free
-# by default. FLOORPLAN=lanes places on the lane regions and FLOORPLAN=1 on
-# the regions of every unit, each into a folder of its own. The unit regions
-# miss clk_render and clk_mem by far (run 15).
-FLOORPLAN ?= 0
+# Place and route one seed; a missed clock fails the run. The lane regions
+# of the floorplan are the default (runs 19 and 25). FLOORPLAN=0 places
+# freely and FLOORPLAN=1 on the regions of every unit, each into a folder of
+# its own. The unit regions miss clk_render and clk_mem by far (run 15).
+FLOORPLAN ?= lanes
 PNR_ROOT = $(BUILD)/pnr$(if $(filter-out 0,$(FLOORPLAN)),/floorplan-$(FLOORPLAN))
 pnr: synth
 	flow/stage.sh $(PNR_ROOT)/seed$(SEED) $(BUILD)/synth/pilcomayo.json constraints/pilcomayo.lpf \
@@ -51,7 +51,7 @@ pnr-seeds: synth
 	@status=0; for seed in $(SEEDS); do \
 	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_ROOT)-seed$$seed.out 2>&1 & done; wait; \
 	for seed in $(SEEDS); do echo "pnr-seeds: seed $$seed"; cat $(PNR_ROOT)/seed$$seed/timing.txt || status=1; done; \
-	passed=$$(grep -l "check_timing: 7 passed, 0 failed" $(PNR_ROOT)/seed*/timing.txt | wc -l); \
+	passed=$$(for seed in $(SEEDS); do grep -l "check_timing: 7 passed, 0 failed" $(PNR_ROOT)/seed$$seed/timing.txt; done | wc -l); \
 	echo "pnr-seeds: $$passed of $(words $(SEEDS)) seeds meet every clock and hold"
 
 # Pass only if the floorplan script rejects the first floorplan's regions
@@ -76,7 +76,7 @@ check-floorplan-bad: synth
 	test $$failed -eq 0
 
 bit: pnr
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/pilcomayo.config $(BUILD)/pnr/seed$(SEED)/pilcomayo.bit
+	ecppack --compress $(PNR_ROOT)/seed$(SEED)/pilcomayo.config $(PNR_ROOT)/seed$(SEED)/pilcomayo.bit
 
 # Update and golden images in one 128 Mbit flash image: the update at the
 # start, where the device boots first, and the golden image at 8 MB, which
@@ -85,8 +85,8 @@ bit: pnr
 # image is given as the second input.
 flash: bit
 	@mkdir -p $(BUILD)/flash
-	ecpmulti --flashsize 128 --input $(BUILD)/pnr/seed$(SEED)/pilcomayo.bit \
-	  --input $(BUILD)/pnr/seed$(SEED)/pilcomayo.bit --address 0x800000 \
+	ecpmulti --flashsize 128 --input $(PNR_ROOT)/seed$(SEED)/pilcomayo.bit \
+	  --input $(PNR_ROOT)/seed$(SEED)/pilcomayo.bit --address 0x800000 \
 	  --output $(BUILD)/flash/pilcomayo_flash.bin
 	python3 scripts/check_flash.py $(BUILD)/flash/pilcomayo_flash.bin
 

@@ -5,16 +5,21 @@ The pins fix the side of each interface. The texel side of the memory unit
 sits against the left edge beside the texture data banks 6 and 7 and the
 address bank 0, the list side against the right edge beside banks 2 and 3,
 and post, with the color cache and the panel timing, along the bottom above
-banks 4 and 8. The release is placed freely (run 18), and the table of unit
+banks 4 and 8. Release 1.0 was placed freely (run 18), and the table of unit
 positions below records where the placer puts everything else.
 
-The candidate floorplan of the release constrains only the four span
-pipelines and their texel lanes, each to a region drawn around its place
-in that free placement, and leaves every other cell to the placer. It meets
-every clock with no hold violation on seeds 1 and 2 (run 19). ``make pnr``
-still places freely until the candidate is made the default. The six
-earlier attempts gave every unit a disjoint region and did not close (runs
-10 to 15). Those unit regions are described at the end.
+The floorplan of the release and of the stencil upgrade constrains only the
+four span pipelines and their texel lanes, each to a region drawn around
+its place in that free placement, and leaves every other cell to the
+placer. It met every clock with no hold violation on seeds 1 and 2 before
+the upgrade (run 19) and on seeds 1 to 4 with it (run 25), so it is the
+default of ``make pnr``. nextpnr leaves a few constrained cells outside their
+regions, between 1 and 12 of a region's 700 to 8,040 cells and at most 8
+tiles away, so the region check that ``flow/pnr.sh`` runs after routing
+fails on every seed of both runs. The check's result is reported and does
+not stop the run. The six earlier attempts gave every unit a disjoint
+region and did not close (runs 10 to 15). Those unit regions are described
+at the end.
 
 The regions are written in ``flow/floorplan.py``, which nextpnr runs after
 packing (``--pre-place``). The script is given after packing because the
@@ -25,14 +30,15 @@ would not keep a region given before it. You choose the floorplan with the
 =============  =============================  =====================================
 FLOORPLAN      Placement                      Folder of ``make pnr``
 =============  =============================  =====================================
-0              free, default of ``make pnr``  ``build/pnr/seed<N>``
-lanes          lane regions, the candidate    ``build/pnr/floorplan-lanes/seed<N>``
+0              free                           ``build/pnr/seed<N>``
+lanes          lane regions, default of       ``build/pnr/floorplan-lanes/seed<N>``
+               ``make pnr``
 1              unit regions, default of       ``build/pnr/floorplan-1/seed<N>``
                ``flow/pnr.sh``
 =============  =============================  =====================================
 
-For example, ``make pnr-seeds SEEDS="1 2" FLOORPLAN=lanes`` places seeds 1
-and 2 on the candidate side by side. After routing, ``flow/pnr.sh`` checks
+For example, ``make pnr-seeds SEEDS="1 2" FLOORPLAN=0`` places seeds 1 and
+2 freely side by side. After routing, ``flow/pnr.sh`` checks
 that every constrained cell lies in its region and writes the result to
 ``regions.txt`` in the output folder (``scripts/check_regions.py``).
 

@@ -50,7 +50,7 @@ check-pins-bad:
 # flop of the memory unit is left in the fabric
 check-pad-registers:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/check_pad_registers.py $(BUILD)/pnr/seed$(SEED)/placement.csv > $(CHECKS_DIR)/pad_registers.log 2>&1; \
+	python3 scripts/check_pad_registers.py $(PNR_ROOT)/seed$(SEED)/placement.csv > $(CHECKS_DIR)/pad_registers.log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/pad_registers.log; exit $$status
 
 # Pass only if the checker rejects every bad placement with the message the case expects
