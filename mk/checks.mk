@@ -80,7 +80,7 @@ check-netlist-crossings: synth
 
 # Pass only if the correct case passes and the check rejects every planted case
 # with the message the case expects
-CROSSING_CELL_FILES := rtl/common/sync_bit.sv rtl/common/async_fifo.sv
+CROSSING_CELL_FILES := rtl/common/sync_bit.sv rtl/common/gray_encode.sv rtl/common/gray_decode.sv rtl/common/async_fifo.sv
 
 check-netlist-crossings-bad:
 	@mkdir -p $(CHECKS_DIR)/crossings_bad
