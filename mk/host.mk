@@ -9,10 +9,13 @@ HOST_RTL := rtl/common/sync_bit.sv rtl/common/gray_encode.sv rtl/common/gray_dec
 	rtl/host/host_ctl.sv rtl/host/host_port.sv
 HOST_TB  := tb/unit/host_port_tb.sv
 
-# Testbench style warnings only, the design files are linted with -Wall alone
+# Testbench style warnings only, the design files are linted with -Wall alone.
+# Keep the generated C++ unsplit: Verilator 5.046 splits the testbench's long
+# initial block across functions and leaves a fork's join counter in another
+# one, which does not compile.
 HOST_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps -Wall \
 	-Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY -Wno-ZERODLY -Wno-SYNCASYNCNET \
-	-Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
+	-Wno-WIDTHEXPAND -Wno-WIDTHTRUNC --output-split 0 --output-split-cfuncs 0
 
 # Each run must end with the summary line; a run without one counts as a miss
 define host_result
