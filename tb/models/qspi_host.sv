@@ -471,10 +471,12 @@ module qspi_host (
       reads_skipped++;
       report($sformatf("read %0d of %h = %h, not compared", read_index, address, word));
     end else if (read_known[read_index] == 2) begin
-      if (engine_drove || !engine_drive_seen) begin
+      if (!engine_drive_seen) begin
         reads_failed++;
-        report($sformatf("FAIL read %0d of %h: expected no drive, %s", read_index, address,
-                         engine_drive_seen ? "the engine drove IO" : "the testbench cannot see the engine's drive"));
+        report($sformatf("FAIL read %0d of %h: expected no drive, which this testbench cannot see", read_index, address));
+      end else if (engine_drove) begin
+        reads_failed++;
+        report($sformatf("FAIL read %0d of %h: expected no drive, the engine drove IO", read_index, address));
       end else begin
         reads_passed++;
         report($sformatf("read %0d of %h not driven, as expected", read_index, address));
