@@ -152,9 +152,9 @@ HOST_MUTANT_SED_error_clear_wins     := s/error <= error_kept | error_set;/error
 HOST_MUTANT_FILE_range_line_kept     := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_range_line_kept      := s/if (report_event \&\& range_hit \&\& !error_kept\[4\])/if (report_event \&\& range_hit \&\& !error[4])/
 HOST_MUTANT_FILE_resync_ignored      := rtl/host/host_ctl.sv
-HOST_MUTANT_SED_resync_ignored       := s/if (hold_age == 2.d3 \&\& swap_idle_sync \&\& !replay_busy)/if (hold_age[1] || swap_idle_sync)/
+HOST_MUTANT_SED_resync_ignored       := s/if (hold_age == 2.d3 \&\& swap_idle_sync \&\& !replay_busy)/if ((hold_age[1] || swap_idle_sync) \&\& !replay_busy)/
 HOST_MUTANT_FILE_replay_on_ctl_reset := rtl/host/host_log_ctl.sv
-HOST_MUTANT_SED_replay_on_ctl_reset  := s/always_ff @(posedge clk or posedge rst_hard) begin/always_ff @(posedge clk or posedge rst) begin/;s/if (rst_hard) begin/if (rst) begin/
+HOST_MUTANT_SED_replay_on_ctl_reset  := s/always_ff @(posedge clk or posedge rst_hard) begin/always_ff @(posedge clk or posedge rst_hard or posedge rst) begin/;s/if (rst_hard) begin/if (rst_hard || rst) begin/
 HOST_MUTANT_FILE_acknowledge_on_ctl_reset := rtl/host/host_ctl.sv
 HOST_MUTANT_SED_acknowledge_on_ctl_reset  := s/.clk(clk_ctl), .rst(rst_ctl_hard), .toggle(list_swapped_toggle),/.clk(clk_ctl), .rst(rst_ctl), .toggle(list_swapped_toggle),/
 
