@@ -390,9 +390,9 @@ Run                                    Result                              Note
                                                                            PFD
 yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
 ``clock_gen``                          the table
-``make check-netlist-crossings``       91 crossing cells take 730 paths,   netlist synthesized from the RTL of the release
-                                       817 other paths match 18            commit named in the README, 6 s
-                                       exceptions, 109 passed, 0 failed
+``make check-netlist-crossings``       92 crossing cells take 732 paths,   netlist synthesized from the RTL of run 19, with
+                                       817 other paths match 18            ``ctl_hard_sync``; 333 s with the synthesis
+                                       exceptions, 110 passed, 0 failed
 ``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
                                                                            cases are rejected, 10 s
 =====================================  ==================================  ===============================================

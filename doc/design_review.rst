@@ -232,9 +232,14 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - A clk_ctl reset during the shadow replay of a swap leaves up to about 400 shadow entries stale, and
        a swap acknowledge that flips during the reset is not counted in SWAPS.
      - medium
-     - None yet: replay state that survives the reset is needed. The outcome is stated as a known weakness.
-     - Script list_ctl_reset_in_replay.
-     - open: listed miss, palette reads return stale values
+     - The shadow replay and the swap acknowledge receiver run on the pin and PLL reset of clk_ctl, so the
+       replay runs on and an acknowledge that arrives in the reset is counted after it; RDY stays low after
+       the reset until the replay has ended.
+     - Script list_ctl_reset_in_replay; scripts list_ctl_reset_replay_first, _middle and _last and
+       list_ctl_reset_acknowledge, whose reset the testbench places; the host unit test.
+     - met: the five scripts pass under Verilator (``make tb-ci`` at b0ff645) and under Icarus (``make tb-run
+       SIM=icarus``, run 19), and each fails on a copy of the previous RTL; ``make -f mk/host.mk unit-host``
+       passes with 485 checks
    * - H3
      - complete_half, complete_base and complete_count were cleared by a clk_ctl reset while the walker
        could still take the list, so a swap could apply no log or a mixed one.
@@ -262,14 +267,17 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
        in another.
      - medium
      - Every section keeps committed FIFO contents, as the RTL and the model do.
-     - Host unit check of CREDIT and of a committed texture burst after bit 4.
-     - met for bit 4; the watchdog variant has no test
+     - Host unit check of CREDIT and of a committed texture burst after bit 4; script
+       watchdog_committed_texture for the watchdog.
+     - met: the script passes under both simulators, and fails when the watchdog also resets the texture
+       FIFO (run 19)
    * - H7
      - LIST_START while a list is building or draining had contradictory or no outcomes.
      - medium
      - A restart keeps the log; LIST_START while draining is refused with bit 7.
-     - Script list_restart_with_log.
-     - partly: the draining refusal has no top-level test
+     - Scripts list_restart_with_log and list_start_refused_draining.
+     - met: both scripts pass; the refusal is seen with the list draining, and a copy that accepts the
+       start fails (run 19)
    * - H8
      - The swap window assumed a routed delay of the list_complete level that nothing bounded.
      - low
@@ -281,27 +289,34 @@ per pixel and the others 4, so any 32 consecutive lines average 6.
      - A render state read during the shadow replay can return an intermediate value.
      - low
      - Stated in the interface with the replay bound of 585 cycles.
-     - none
-     - documented only
+     - Script list_read_in_replay, whose reads the model gives as the set of allowed values.
+     - met: the three reads land at entries 45, 81 and 117 of a 512-entry replay and return allowed values,
+       under both simulators (run 19)
    * - H10
-     - Outcomes missing for a clk_ctl reset at the sample, the watchdog or a clk_mem reset meeting
-       completion, split STATUS bits, and data after a refused LIST_START.
+     - Outcomes missing for (a) a clk_ctl reset at the sample, (b) the watchdog or (c) a clk_mem reset
+       meeting completion, (d) split STATUS bits, and (e) data after a refused LIST_START.
      - low
      - Rows added to the interface from the RTL.
-     - Script list_data_after_refused_start for the last case.
-     - partly: the other cases have no sweep
+     - Scripts (a) list_ctl_reset_at_sample, (b) list_watchdog_at_completion, (c)
+       list_mem_reset_at_completion, (d) status_at_swap and (e) list_data_after_refused_start. The
+       testbench fails a run whose meeting it does not see.
+     - partly: (a), (b), (d) and (e) pass under both simulators, and (a), (b) and (d) fail on a planted
+       fault; (d) first failed on the RTL, whose front bit led the list state by a cycle, which is fixed;
+       (c) cannot occur and is a listed miss (README known issue 4)
    * - H11
      - A read during a clk_ctl reset was said to return zero, while IO is not driven.
      - low
      - Stated as undefined, IO not driven.
-     - none
-     - documented only
+     - Script read_in_ctl_reset, which checks that the engine does not drive IO.
+     - met: both reads are undriven under both simulators, and a copy whose serial side ignores the hold
+       drives them (run 19)
    * - H12
      - STATUS bit 5 can never be read as 1, yet a test description required it.
      - low
      - The test checks ERROR bit 3, and the interface says bit 5 reads 0.
-     - Description of list_sclk_stopped_watchdog.
-     - documented only
+     - Script status_held_bit, and the testbench host's check of bit 5 in every STATUS read.
+     - met: the reads after a framing reset, a clk_ctl reset and a watchdog expiry show bit 5 clear, and a
+       copy that reports CS_N low as bit 5 fails (run 19)
    * - L1
      - A pair that keeps no span was never checked against its deadline, and the walker's work per pair has
        no cap: a bucket of 2,042 records makes line 1 late by about 6 line periods while the ledger accepts

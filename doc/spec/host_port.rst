@@ -365,5 +365,5 @@ host budget and fails any read nibble that changes inside the host's setup
 and hold window. ``make -f mk/host.mk unit-host-bad``, which ``unit-host``
 runs first, rebuilds the testbench with the falling-edge launch of
 ``tests/cases/host/read_launch_falling.sed`` and passes only if that copy
-is rejected. ``make -f mk/host.mk unit-host-mutants`` plants thirteen faults
+is rejected. ``make -f mk/host.mk unit-host-mutants`` plants fifteen faults
 in copies of the RTL and fails unless the testbench catches every one.
