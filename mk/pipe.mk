@@ -143,8 +143,12 @@ pnr-pipe-seeds: synth-pipe
 	done; \
 	echo "pnr-pipe-seeds: $$(( $(words $(PIPE_SEEDS)) - failed )) passed, $$failed failed"
 
-# Mutants built and run side by side
+# Every mutant goes through the runs of unit-pipe, PIPE_MUTANTS_PARALLEL at a
+# time, each build on PIPE_MUTANTS_JOBS compile jobs
 PIPE_MUTANTS_PARALLEL ?= 1
+PIPE_MUTANTS_JOBS     ?= 2
 
-mutants-pipe:
-	python3 tb/unit/pipe_mutants.py --build $(PIPE_DIR)/mutants --parallel $(PIPE_MUTANTS_PARALLEL)
+mutants-pipe: $(PIPE_SCENE).dump/spans.hex $(PIPE_SHADOW)/lines.hex $(PIPE_SHADOW_SCENE).dump/spans.hex
+	python3 tb/unit/pipe_mutants.py --build $(PIPE_DIR)/mutants --parallel $(PIPE_MUTANTS_PARALLEL) \
+	  --jobs $(PIPE_MUTANTS_JOBS) --features $(PIPE_SCENE).dump --cache $(PIPE_SCENE).out/cache.txt \
+	  --shadow $(PIPE_SHADOW) --scene $(PIPE_SHADOW_SCENE).dump $(if $(PIPE_MUTANTS_ONLY),--only $(PIPE_MUTANTS_ONLY))

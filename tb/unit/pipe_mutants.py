@@ -1,8 +1,15 @@
 #!/usr/bin/env python3
-"""Planted faults for the span pipeline testbench."""
+"""Planted faults for the span pipeline testbench.
+
+Each mutant changes one place in a copy of rtl/pipe and runs every run of
+make unit-pipe on it, under Verilator and Icarus. A mutant with a reason in
+its fifth field has been shown to be equivalent. It stays listed and is run,
+and its survival is reported but not counted as a miss.
+"""
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
 import re
 import shutil
@@ -80,24 +87,79 @@ MUTANTS = [
 ]
 
 
+# Runs of make unit-pipe, each with its simulators and plusargs
+WINDOW = ["+gap=0", "+ready=100", "+latency=30", "+window"]
+
+
+def unit_runs(args):
+    runs = [("directed", ("verilator", "icarus"), [])]
+    if args.features:
+        runs.append(("model", ("verilator", "icarus"), [f"+dump={args.features}"]))
+    if args.shadow:
+        runs.append(("shadow", ("verilator", "icarus"), [f"+dump={args.shadow}"] + WINDOW))
+    if args.scene:
+        runs.append(("scene", ("verilator",), [f"+dump={args.scene}"]))
+    if args.features and args.cache:
+        for pipeline in range(4):
+            runs.append((f"pipeline{pipeline}", ("verilator",),
+                         [f"+dump={args.features}", f"+pipeline={pipeline}", f"+cache={args.cache}"]))
+    return [(f"{name}.{simulator}", simulator, plusargs)
+            for name, simulators, plusargs in runs for simulator in simulators]
+
+
 def failures(text):
-    """FAIL lines with their numbers masked, so that runs compare by check"""
-    return {re.sub(r"\d+", "#", line.strip()) for line in text.splitlines() if "FAIL" in line}
+    """FAIL and design check lines with their numbers masked, so that runs compare by check"""
+    return {re.sub(r"\d+", "#", line.strip()) for line in text.splitlines()
+            if "FAIL" in line or re.match(r"(ERROR|%Error)", line)}
 
 
-def build_and_run(work, sources, jobs):
-    built = subprocess.run(
+def summary(text):
+    lines = [line for line in text.splitlines() if re.fullmatch(r"\d+ passed, \d+ failed", line)]
+    return lines[-1] if lines else None
+
+
+def build(work, sources, jobs):
+    """Verilator and Icarus builds of the testbench; False if either fails"""
+    verilator = subprocess.run(
         ["verilator", "--binary", "--timing", "--top-module", "span_pipeline_tb",
          "-Mdir", str(work / "obj"), "-o", "sim", "-j", jobs] + sources,
         capture_output=True, text=True)
-    if built.returncode != 0:
-        return None, "build failed"
+    (work / "verilator.log").write_text(verilator.stdout + verilator.stderr)
+    icarus = subprocess.run(
+        ["iverilog", "-g2012", "-s", "span_pipeline_tb", "-o", str(work / "sim.vvp")] + sources,
+        capture_output=True, text=True)
+    (work / "icarus.log").write_text(icarus.stdout + icarus.stderr)
+    return verilator.returncode == 0 and icarus.returncode == 0
+
+
+def run_one(work, name, simulator, plusargs):
+    """Output and exit status of one run, or None and None on a time-out"""
+    if simulator == "verilator":
+        command, limit = [str(work / "obj" / "sim"), "+verilator+quiet"] + plusargs, 600
+    else:
+        command, limit = ["vvp", "-n", str(work / "sim.vvp")] + plusargs, 3600
     try:
-        run = subprocess.run([str(work / "obj" / "sim"), "+verilator+quiet"],
-                             capture_output=True, text=True, timeout=600)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=limit)
+        output, status = result.stdout + result.stderr, result.returncode
     except subprocess.TimeoutExpired:
-        return None, "time-out"
-    return run.stdout, None
+        output, status = None, None
+    (work / f"{name}.log").write_text(output if output is not None else "time-out\n")
+    return output, status
+
+
+def verdict(output, status, known):
+    """Why a run fails against the unmodified run, or None if it passes"""
+    if output is None:
+        return "time-out"
+    result = summary(output)
+    if result is None:
+        return "no summary line"
+    new = sorted(failures(output) - known)
+    if new:
+        return new[0]
+    if status != 0 and result.endswith(" 0 failed"):
+        return f"exited with {status}"
+    return None
 
 
 def main():
@@ -107,54 +169,73 @@ def main():
     parser.add_argument("--jobs", default="2", help="compile jobs per build")
     parser.add_argument("--parallel", type=int, default=1, help="mutants built and run at once")
     parser.add_argument("--only", type=int, nargs="+", help="numbers of the mutants to run")
+    parser.add_argument("--features", help="model dump of the features scene")
+    parser.add_argument("--cache", help="cache statistics of the features scene")
+    parser.add_argument("--shadow", help="shadow window spans and lines")
+    parser.add_argument("--scene", help="model dump of the walker's basic case")
     args = parser.parse_args()
     chosen = args.only if args.only else list(range(len(MUTANTS)))
 
     root = pathlib.Path(args.root).resolve()
-    build = pathlib.Path(args.build).resolve()
+    build_dir = pathlib.Path(args.build).resolve()
     testbench = root / "tb/unit/span_pipeline_tb.sv"
+    runs = unit_runs(args)
+    for option in ("features", "cache", "shadow", "scene"):
+        path = getattr(args, option)
+        if path and not os.path.exists(path):
+            print(f"pipe mutants: {path} not found", flush=True)
+            return 1
+    print(f"pipe mutants: {len(chosen)} mutants, runs {' '.join(name for name, _, _ in runs)}", flush=True)
 
     # Run the unmodified pipeline first. A check that fails there is a known
     # miss, so a mutant is caught only by a failure that this run lacks, a
     # time-out or a run without its summary line.
-    base = build / "unmodified"
+    base = build_dir / "unmodified"
     shutil.rmtree(base, ignore_errors=True)
     base.mkdir(parents=True)
     sources = [str(testbench)] + sorted(str(p) for p in (root / "rtl/pipe").glob("*.sv"))
-    output, problem = build_and_run(base, sources, args.jobs)
-    if output is None:
-        print(f"unmodified pipeline: {problem}", flush=True)
+    if not build(base, sources, args.jobs):
+        print("unmodified pipeline: does not build", flush=True)
         return 1
-    known = failures(output)
-    summary = [line for line in output.splitlines() if " passed, " in line]
-    print(f"unmodified pipeline: {summary[-1] if summary else 'no summary'}, "
-          f"{len(known)} known misses", flush=True)
-    for line in sorted(known):
-        print(f"  known miss: {line}", flush=True)
+    known = {}
+    for name, simulator, plusargs in runs:
+        output, status = run_one(base, name, simulator, plusargs)
+        result = summary(output) if output is not None else None
+        if result is None or (status != 0 and result.endswith(" 0 failed")):
+            print(f"unmodified pipeline, {name}: {result or 'no summary line'}, exit status {status}", flush=True)
+            return 1
+        known[name] = failures(output)
+        print(f"unmodified pipeline, {name}: {result}, {len(known[name])} known misses", flush=True)
+        for line in sorted(known[name]):
+            print(f"  known miss: {line}", flush=True)
 
     def run_mutant(number):
-        name, file_name, original, mutated = MUTANTS[number]
-        work = build / f"m{number:02d}"
+        name, file_name, original, mutated = MUTANTS[number][:4]
+        work = build_dir / f"m{number:02d}"
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(root / "rtl/pipe", work / "rtl")
         target = work / "rtl" / file_name
         text = target.read_text()
         if text.count(original) != 1:
-            return "broken", f"pattern found {text.count(original)} times"
+            return "broken", [], f"pattern found {text.count(original)} times"
         target.write_text(text.replace(original, mutated))
         sources = [str(testbench)] + sorted(str(p) for p in (work / "rtl").glob("*.sv"))
-        output, problem = build_and_run(work, sources, args.jobs)
-        if problem == "build failed":
-            return "broken", problem
-        if problem:
-            return "caught", problem
-        summary = [line for line in output.splitlines() if " passed, " in line]
-        if not summary:
-            return "caught", "no summary"
-        new = sorted(failures(output) - known)
-        if new:
-            return "caught", f"{summary[-1]}; first new failure: {new[0]}"
-        return "survived", summary[-1]
+        if not build(work, sources, args.jobs):
+            return "broken", [], "does not build"
+
+        # Every run is made, so that the table shows what each simulator catches
+        catching, first = [], None
+        for run_name, simulator, plusargs in runs:
+            output, status = run_one(work, run_name, simulator, plusargs)
+            reason = verdict(output, status, known[run_name])
+            if reason:
+                catching.append(run_name)
+                first = first or f"{run_name}: {reason}"
+        if catching:
+            return "caught", catching, first
+        if len(MUTANTS[number]) > 4:
+            return "equivalent", [], MUTANTS[number][4]
+        return "survived", [], "no run failed"
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool:
@@ -162,14 +243,21 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             number = futures[future]
             results[number] = future.result()
-            status, detail = results[number]
-            label = "SURVIVED" if status == "survived" else status
-            print(f"mutant {number:2d} {MUTANTS[number][0]}: {label} ({detail})", flush=True)
+            status, catching, detail = results[number]
+            label = {"survived": "SURVIVED", "equivalent": "survived, equivalent"}.get(status, status)
+            print(f"mutant {number:2d} {MUTANTS[number][0]}: {label}"
+                  f"{' by ' + ' '.join(catching) if catching else ''} ({detail})", flush=True)
 
-    # A mutant that survives or does not build fails the run
-    missed = [n for n, (status, _) in results.items() if status != "caught"]
-    print(f"{len(chosen) - len(missed)} passed, {len(missed)} failed")
-    return 1 if missed else 0
+    # Count per simulator, then overall
+    for simulator in ("verilator", "icarus"):
+        caught = sum(1 for _, catching, _ in results.values()
+                     if any(name.endswith("." + simulator) for name in catching))
+        print(f"pipe mutants: {caught} of {len(chosen)} caught by the {simulator} runs", flush=True)
+    counts = {status: sum(1 for value in results.values() if value[0] == status)
+              for status in ("caught", "equivalent", "survived", "broken")}
+    print(f"pipe mutants: {counts['caught']} caught, {counts['equivalent']} equivalent, "
+          f"{counts['survived']} survived, {counts['broken']} broken", flush=True)
+    return 0 if counts["survived"] == 0 and counts["broken"] == 0 else 1
 
 
 if __name__ == "__main__":
