@@ -99,10 +99,13 @@ $(POST_BUILD)/ooc/post.json: $(POST_RTL)
 	    -p "read_slang -DSYNTHESIS -DOUT_OF_CONTEXT --top post -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(POST_RTL)" \
 	    -p "synth_ecp5 -top post -nowidelut -json $@"
 
-# Planted faults, run outside CI (about eight minutes on two cores), with
-# POST_MUTANTS_PARALLEL mutants built and run side by side
+# Planted faults, run outside CI. Every mutant goes through the runs of
+# unit-post, POST_MUTANTS_PARALLEL at a time, each build on POST_MUTANTS_JOBS
+# compile jobs.
 POST_MUTANTS_PARALLEL ?= 1
+POST_MUTANTS_JOBS     ?= 2
 
 unit-post-mutants: post-model-cases
-	python3 tb/unit/post_mutants.py --build $(POST_BUILD)/mutants --jobs 2 --parallel $(POST_MUTANTS_PARALLEL) \
-	    --model $(POST_BUILD)/model/features/out $(POST_BUILD)/model/features/dump
+	python3 tb/unit/post_mutants.py --build $(POST_BUILD)/mutants --jobs $(POST_MUTANTS_JOBS) --parallel $(POST_MUTANTS_PARALLEL) \
+	    --seed $(POST_SEED) --model-root $(POST_BUILD)/model --cases $(POST_CASES) --icarus-cases features \
+	    $(if $(POST_MUTANTS_ONLY),--only $(POST_MUTANTS_ONLY))

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Post unit testbench against planted faults.
 
-Each mutant changes one place in a copy of rtl/post, and the unit testbench
-must fail on it, either on the hand-built cases or on the model cases given
-with --model. A mutant with a reason in its fifth field has been shown to be
-equivalent. It stays listed and is run, and its survival is reported but not
-counted as a miss. The script exits nonzero if any other mutant survives or
-any mutant cannot be built.
+Each mutant changes one place in a copy of rtl/post and goes through every
+run of make unit-post, under Verilator and Icarus. A mutant with a reason in
+its fifth field has been shown to be equivalent. It stays listed and is run,
+and its survival is reported but not counted as a miss. The script exits
+nonzero if any other mutant survives or any mutant cannot be built.
 """
 
 import argparse
@@ -73,109 +72,175 @@ MUTANTS = [
 ]
 
 
-def run(command, log):
-    with open(log, "w") as out:
-        return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+
+def unit_runs(args):
+    """Runs of make unit-post: name, simulator and plusargs"""
+    seed = [f"+seed={args.seed}"]
+    runs = [("hand-built.verilator", "verilator", seed)]
+    for name in args.cases:
+        model = [f"+model_out={args.model_root}/{name}/out", f"+model_dump={args.model_root}/{name}/dump"]
+        runs.append((f"{name}.verilator", "verilator", seed + model))
+    runs.append(("short.icarus", "icarus", seed + ["+short"]))
+    for name in args.icarus_cases:
+        model = [f"+model_out={args.model_root}/{name}/out", f"+model_dump={args.model_root}/{name}/dump"]
+        runs.append((f"{name}.icarus", "icarus", seed + model))
+    return runs
 
 
-def summary(log):
-    lines = [line.strip() for line in open(log) if "passed," in line]
-    return lines[-1] if lines else "no summary line"
+def summary(text):
+    lines = [line.strip() for line in text.splitlines() if re.fullmatch(r"\d+ passed, \d+ failed", line.strip())]
+    return lines[-1] if lines else None
 
 
-def failures(log):
-    """FAIL lines with their times and counts masked, so that runs compare by check"""
-    return {re.sub(r"\d+", "#", line.split("FAIL", 1)[1].strip()) for line in open(log) if "FAIL" in line}
+def failures(text):
+    """FAIL and fatal lines with their times and counts masked, so that runs compare by check"""
+    found = set()
+    for line in text.splitlines():
+        if "FAIL" in line:
+            found.add(re.sub(r"\d+", "#", "FAIL " + line.split("FAIL", 1)[1].strip()))
+        elif re.match(r"\s*(ERROR|%Error|FATAL|%Fatal)", line):
+            found.add(re.sub(r"\d+", "#", line.strip()))
+    return found
 
 
 def build(root, work, rtl, jobs):
+    """Verilator and Icarus builds of the testbench; False if either fails"""
     testbench = root / "tb/unit/post_tb.sv"
     common = [root / "rtl/common" / name for name in ("sync_bit.sv", "gray_encode.sv", "gray_decode.sv")]
     sources = [str(testbench)] + [str(p) for p in common] + sorted(str(p) for p in rtl.glob("*.sv"))
-    return run(["verilator", "--binary", "--timing", "-O2", "--timescale", "1ns/1ps",
-                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-INITIALDLY",
-                "--top-module", "post_tb", "-Mdir", str(work / "obj"), "-o", "sim",
-                "--build-jobs", jobs] + sources, work / "build.log")
+    verilator = subprocess.run(
+        ["verilator", "--binary", "--timing", "-O2", "-CFLAGS", "-O2", "--timescale", "1ns/1ps",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-INITIALDLY",
+         "--top-module", "post_tb", "-Mdir", str(work / "obj"), "-o", "sim",
+         "--build-jobs", jobs] + sources, capture_output=True, text=True)
+    (work / "verilator.log").write_text(verilator.stdout + verilator.stderr)
+    icarus = subprocess.run(
+        ["iverilog", "-g2012", "-Wno-sensitivity-entire-vector", "-s", "post_tb",
+         "-o", str(work / "sim.vvp")] + sources, capture_output=True, text=True)
+    (work / "icarus.log").write_text(icarus.stdout + icarus.stderr)
+    return verilator.returncode == 0 and icarus.returncode == 0
+
+
+def run_one(work, name, simulator, plusargs):
+    """Output and exit status of one run, or None and None on a time-out"""
+    if simulator == "verilator":
+        command, limit = [str(work / "obj" / "sim")] + plusargs, 600
+    else:
+        command, limit = ["vvp", "-n", str(work / "sim.vvp")] + plusargs, 3600
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=limit)
+        output, status = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired:
+        output, status = None, None
+    (work / f"{name}.log").write_text(output if output is not None else "time-out\n")
+    return output, status
+
+
+def verdict(output, status, known):
+    """Why a run fails against the unmodified run, or None if it passes"""
+    if output is None:
+        return "time-out"
+    result = summary(output)
+    if result is None:
+        return "no summary line"
+    # Name a failed check ahead of the simulator's stop line
+    new = sorted(failures(output) - known, key=lambda line: ("FAIL" not in line, line))
+    if new:
+        return new[0]
+    if status != 0 and result.endswith(" 0 failed"):
+        return f"exited with {status}"
+    return None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
     parser.add_argument("--build", default="build/post/mutants")
-    parser.add_argument("--jobs", default="2")
+    parser.add_argument("--jobs", default="2", help="compile jobs per build")
     parser.add_argument("--parallel", type=int, default=1, help="mutants built and run at once")
-    parser.add_argument("--model", nargs=2, metavar=("OUT", "DUMP"),
-                        help="model output and dump folders of one model case")
+    parser.add_argument("--only", type=int, nargs="+", help="numbers of the mutants to run")
+    parser.add_argument("--seed", default="1")
+    parser.add_argument("--model-root", help="folder of the model cases, each with out and dump")
+    parser.add_argument("--cases", nargs="*", default=[], help="model cases run under Verilator")
+    parser.add_argument("--icarus-cases", nargs="*", default=[], help="model cases run under Icarus")
     args = parser.parse_args()
+    chosen = args.only if args.only else list(range(len(MUTANTS)))
 
     root = pathlib.Path(args.root).resolve()
     build_dir = pathlib.Path(args.build).resolve()
-    model_args = [f"+model_out={args.model[0]}", f"+model_dump={args.model[1]}"] if args.model else []
+    runs = unit_runs(args)
+    for name in set(args.cases) | set(args.icarus_cases):
+        for part in ("out", "dump"):
+            if not (pathlib.Path(args.model_root or ".") / name / part).is_dir():
+                print(f"post mutants: model case {name} has no {part} folder", flush=True)
+                return 1
+    print(f"post mutants: {len(chosen)} mutants, runs {' '.join(name for name, _, _ in runs)}", flush=True)
 
     # Run the unmodified unit first. A check that fails there is a known miss,
-    # so a mutant is caught only by a failure that this run lacks or by a run
-    # without its summary line.
+    # so a mutant is caught only by a failure that this run lacks, a time-out
+    # or a run without its summary line.
     base = build_dir / "unmodified"
     shutil.rmtree(base, ignore_errors=True)
     base.mkdir(parents=True)
-    if build(root, base, root / "rtl/post", args.jobs) != 0:
+    if not build(root, base, root / "rtl/post", args.jobs):
         print("unmodified post: does not build", flush=True)
         return 1
-    run([str(base / "obj" / "sim")], base / "spec.log")
-    known_spec = failures(base / "spec.log")
-    print(f"unmodified post, hand-built: {summary(base / 'spec.log')}", flush=True)
-    known_model = set()
-    if args.model:
-        run([str(base / "obj" / "sim")] + model_args, base / "model.log")
-        known_model = failures(base / "model.log")
-        print(f"unmodified post, model: {summary(base / 'model.log')}", flush=True)
-    for line in sorted(known_spec | known_model):
-        print(f"  known miss: {line}", flush=True)
-
-    def caught_by(log, known):
-        if summary(log) == "no summary line":
-            return "no summary line"
-        new = sorted(failures(log) - known)
-        return f"first new failure: {new[0]}" if new else None
+    known = {}
+    for name, simulator, plusargs in runs:
+        output, status = run_one(base, name, simulator, plusargs)
+        result = summary(output) if output is not None else None
+        if result is None or (status != 0 and result.endswith(" 0 failed")):
+            print(f"unmodified post, {name}: {result or 'no summary line'}, exit status {status}", flush=True)
+            return 1
+        known[name] = failures(output)
+        print(f"unmodified post, {name}: {result}, {len(known[name])} known misses", flush=True)
+        for line in sorted(known[name]):
+            print(f"  known miss: {line}", flush=True)
 
     def run_mutant(number):
-        entry = MUTANTS[number]
-        name, file_name, original, mutated = entry[:4]
+        name, file_name, original, mutated = MUTANTS[number][:4]
         work = build_dir / f"m{number:02d}"
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(root / "rtl/post", work / "rtl")
         target = work / "rtl" / file_name
         text = target.read_text()
         if text.count(original) != 1:
-            return "broken", f"pattern found {text.count(original)} times"
+            return "broken", [], f"pattern found {text.count(original)} times"
         target.write_text(text.replace(original, mutated))
-        if build(root, work, work / "rtl", args.jobs) != 0:
-            return "broken", "does not build"
+        if not build(root, work, work / "rtl", args.jobs):
+            return "broken", [], "does not build"
 
-        run([str(work / "obj" / "sim")], work / "spec.log")
-        result = f"hand-built: {summary(work / 'spec.log')}"
-        reason = caught_by(work / "spec.log", known_spec)
-        if not reason and args.model:
-            run([str(work / "obj" / "sim")] + model_args, work / "model.log")
-            result += f"; model: {summary(work / 'model.log')}"
-            reason = caught_by(work / "model.log", known_model)
-        if reason:
-            return "caught", f"{result}; {reason}"
-        if len(entry) > 4:
-            return "equivalent", entry[4]
-        return "survived", result
+        # Every run is made, so that the table shows what each simulator catches
+        catching, first = [], None
+        for run_name, simulator, plusargs in runs:
+            output, status = run_one(work, run_name, simulator, plusargs)
+            reason = verdict(output, status, known[run_name])
+            if reason:
+                catching.append(run_name)
+                first = first or f"{run_name}: {reason}"
+        if catching:
+            return "caught", catching, first
+        if len(MUTANTS[number]) > 4:
+            return "equivalent", [], MUTANTS[number][4]
+        return "survived", [], "no run failed"
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool:
-        futures = {pool.submit(run_mutant, number): number for number in range(len(MUTANTS))}
+        futures = {pool.submit(run_mutant, number): number for number in chosen}
         for future in concurrent.futures.as_completed(futures):
             number = futures[future]
-            status, detail = future.result()
-            results[number] = status
+            results[number] = future.result()
+            status, catching, detail = results[number]
             label = {"survived": "SURVIVED", "equivalent": "survived, equivalent"}.get(status, status)
-            print(f"mutant {number:2d} {MUTANTS[number][0]}: {label}, {detail}", flush=True)
+            print(f"mutant {number:2d} {MUTANTS[number][0]}: {label}"
+                  f"{' by ' + ' '.join(catching) if catching else ''} ({detail})", flush=True)
 
-    counts = {status: sum(1 for value in results.values() if value == status)
+    # Count per simulator, then overall
+    for simulator in ("verilator", "icarus"):
+        caught = sum(1 for _, catching, _ in results.values()
+                     if any(name.endswith("." + simulator) for name in catching))
+        print(f"post mutants: {caught} of {len(chosen)} caught by the {simulator} runs", flush=True)
+    counts = {status: sum(1 for value in results.values() if value[0] == status)
               for status in ("caught", "equivalent", "survived", "broken")}
     print(f"post mutants: {counts['caught']} caught, {counts['equivalent']} equivalent, "
           f"{counts['survived']} survived, {counts['broken']} broken", flush=True)
