@@ -154,7 +154,8 @@ def verdict(output, status, known):
     result = summary(output)
     if result is None:
         return "no summary line"
-    new = sorted(failures(output) - known)
+    # Name a failed check ahead of the simulator's stop line
+    new = sorted(failures(output) - known, key=lambda line: ("FAIL" not in line, line))
     if new:
         return new[0]
     if status != 0 and result.endswith(" 0 failed"):
