@@ -268,6 +268,97 @@ inside and one step beyond their offset behind surfaces from 256 to
 model's dump of the walker's basic case, in which every third material is
 a shadow, so shadow spans are also checked as the model's walker emits them.
 
+Planted faults
+~~~~~~~~~~~~~~
+
+The table of planted faults is ``MUTANTS`` in ``tb/unit/pipe_mutants.py``.
+Each row names a fault, the file and the text that it replaces. You run it
+with::
+
+    make mutants-pipe PIPE_MUTANTS_PARALLEL=5 PIPE_MUTANTS_JOBS=1
+
+The script first runs the unmodified pipeline through every run of ``make
+unit-pipe`` and takes any check that fails there as a known miss. It then
+plants each row in its own copy of ``rtl/pipe``, builds the testbench under
+Verilator and Icarus and makes all eleven runs again. A row is caught by a
+run that fails a check the unmodified run passes, raises a design check of
+the RTL, ends without its summary line, exits with an error but no failed
+check, or runs past its time limit (600 s under Verilator, 3,600 s under
+Icarus). Every run is made for every row, so the result names each run
+that caught it.
+
+==========================  =========  ===============================================
+Variable                    Default    Meaning
+==========================  =========  ===============================================
+``PIPE_MUTANTS_PARALLEL``   1          rows built and run at once
+``PIPE_MUTANTS_JOBS``       2          compile jobs of each Verilator build
+``PIPE_MUTANTS_ONLY``       all rows   row numbers to run, for example ``"11 26"``
+==========================  =========  ===============================================
+
+A row follows its line. When the line is renamed, moved or rewritten, the
+row's text is changed so that the same fault lands on the new line. A row
+leaves the table only if it no longer builds or the logic that it changes
+is deleted, and new rows are only added. A row that is shown to be
+equivalent stays in the table with its reason as a fifth field, is still
+run, and is reported as equivalent rather than missed. Another row is then
+drawn for it with the operators of the CI fault table
+(``scripts/mutate.py``). The target fails if any other row survives or if
+a row does not build.
+
+The results below are from run 24 at commit 2096db5, whose RTL is that of
+966b374. Cache words stands for the four runs that compare the words
+fetched by each pipeline with the model's cache statistics.
+
+===  ========================================  ===========================================  ========================
+Row  Fault                                     Verilator runs that fail                     Icarus runs that fail
+===  ========================================  ===========================================  ========================
+0    depth test strict                         directed, model, cache words of pipeline 3   directed, model
+1    no depth forward from one ahead           directed, shadow                             directed, shadow
+2    no depth forward from three ahead         directed, shadow                             directed, shadow
+3    no tag forward from one ahead             directed, model, scene, cache words          directed, model
+4    no tag forward from two ahead             directed, model, scene, cache words          directed, model
+5    no tag forward from three ahead           directed, model, scene, cache words          directed, model
+6    flush never sweeps                        directed, scene                              directed
+7    no clear after readout                    all eight                                    all three
+8    fill written at lookup order              directed, model, cache words                 directed, model
+9    wrap without mask                         directed, model, scene, cache words          directed, model
+10   clamp below to the top                    directed, model, scene, cache words          directed, model
+11   reciprocal error term rounding            directed                                     directed
+12   alpha test inverted                       directed, scene                              directed
+13   4-bit block row                           directed, model, scene, cache words          directed, model
+14   q clamped to 2                            directed                                     directed
+15   palette bank dropped                      directed                                     directed
+16   tag sweep covers half the lines           directed, scene                              directed, model
+17   tag read on nine index bits               directed, model, scene, cache words          directed, model
+18   tag top bit ignored                       directed, scene                              directed
+19   flush does not drop the pair              directed                                     directed
+20   dropped pair not swept                    directed                                     directed
+21   span register kept at a flush             directed                                     directed
+22   span generation not stopped by a flush    directed                                     directed
+23   sweep starts with fragments in flight     directed                                     directed
+24   shown pair without spans not swept        directed                                     directed
+25   registered issue ignores the credits      all eight                                    all three
+26   registered span load ignores the last     all eight                                    all three
+     pixel
+27   shadow without its depth offset           directed, shadow, scene                      directed, shadow
+28   shadow writes its own fields              directed, shadow, scene                      directed, shadow
+29   ordinary write keeps the stencil          directed, shadow, scene                      directed, shadow
+===  ========================================  ===========================================  ========================
+
+Every row is caught under both simulators, and no row is equivalent. Rows
+11, 14, 15 and 19 to 24 are caught by the directed run alone. The model
+runs flush only at the frame start, with the pipeline idle, so the flush
+rules rest on directed tests 11 to 16. Rows 25 and 26 are caught first by
+the RTL's check that ``load_span`` and ``step`` equal ``take_span`` and
+``issue``, which ends a Verilator run. Icarus carries on after the check,
+and there row 25 also fails the pixel and word checks. Row 26 keeps the
+directed and model runs under Icarus from finishing until the testbench's
+50 ms time-out and fails the pixel checks of the shadow run. Row 16 also
+differs between the simulators. Icarus starts the tag lines that the half
+sweep never clears as unknown, so its directed and model runs hang, and
+Verilator starts them at zero, so its directed run fails only once a
+second flush leaves stale tags (test 6).
+
 Results
 ~~~~~~~
 
