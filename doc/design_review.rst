@@ -533,7 +533,10 @@ viewer, so a fragment whose depth is below the stored one fails the test.
      - A scene of coplanar shadows on a floor and on a slope, in the model
        with a count of footprint pixels left unshaded (zero expected), and
        at full length through the RTL.
-     - open
+     - met: the shadow_coplanar scene leaves 0 of 15,107 footprint pixels
+       unshaded in the model (``make shadow-check``, which fails on decals
+       moved 1.5 % back) and matches the model at 480 lines through the RTL
+       (run 26); its deepest decal is 2.04 x 10^-3 below the surface
    * - U3
      - The shade of step 1 does not fit post's growth limit as written.
        Written as a product, ``(L * s) >> 5`` on three channels is mapped by
@@ -621,9 +624,9 @@ viewer, so a fragment whose depth is below the stored one fails the test.
        table, and give the host port's copy another name, for example the
        displayed-state copy and its replay.
      - none
-     - open: the post unit lists SHADOW_LEVEL with its reset value; the
-       reset table of the specification and the name of the host port's
-       copy are unchanged
+     - open: the post unit and the specification's reset table give
+       SHADOW_LEVEL and its reset value; the host port's copy is still called
+       the shadow copy
 
 Confirmed without a fault
 ~~~~~~~~~~~~~~~~~~~~~~~~~
