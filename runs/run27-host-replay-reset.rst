@@ -71,6 +71,12 @@ Command                                                 Before                  
                                                                                 listed miss, 2 to 2,616 s each
 ``make check-netlist-crossings``                        109 passed (run 18)     110 passed, 0 failed; 92
                                                                                 cells with ``ctl_hard_sync``
+``make release-four-state``                             passed, 1,733 s         passed, 1,270 s, 0 unknown
+                                                        (run 18)                control outputs
+``make netlist-smoke``                                  passed (7340b74)        passed, 2 frames and 11
+                                                                                reads, 2,466 s
+``make tb-selftest``                                    10 passed               10 passed, 0 failed
+``make tb-host-poll-bad``                               rejected (run 17)       rejected as expected
 ``make cmodel-test``                                    71 passed               71 passed, 0 failed
 ``make lint``, ``tb-lint``, ``check-docs``              passed                  passed
 ======================================================  ======================  ==========================
@@ -140,7 +146,6 @@ made by the testbench on ``rst_ctl`` and are invisible to the model, which
 is why those scripts read only registers that such a reset does not change,
 or SWAPS on the first swap of the run.
 
-Not run here: the release runs (coverage, four-state, netlist smoke), the
-place-and-route runs and the routed crossing bounds, ``make model``, the
-swap sweep and the full-length scenes. The host port's out-of-context
-timing was not repeated.
+Not run here: the coverage run, the place-and-route runs and the routed
+crossing bounds, ``make model``, the swap sweep and the full-length scenes.
+The host port's out-of-context timing was not repeated.

@@ -197,8 +197,10 @@ low while a swap is sampled or pending and while it still sees
 ``list_complete`` high, so a swap that the walker took before the reset
 reached it is finished, and its log replayed into the shadow, before the
 host can start a list in its half, write its log entries or read render
-state. A replay of 512 entries adds at most 515 cycles (10.3 us) to the
-hold, because no host write competes for the port.
+state. While the port is held no host write competes for the log, so a
+replay of 512 entries that starts in the hold ends at most 515 cycles
+(10.3 us) after clk_ctl takes the acknowledge, and one that started before
+the reset ends within the 585 cycles above.
 
 The swap acknowledge is received on ``rst_ctl_hard`` as well, so its
 synchronizer and its last level survive ``rst_ctl``. A toggle that arrives
