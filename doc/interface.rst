@@ -57,6 +57,9 @@ CS_N high between transfers            100 ns    minimum; the SCLK side is
 CS_N falling to the first SCLK edge    10 ns     minimum; the SCLK side
                                                  leaves reset at CS_N fall
 Last SCLK edge to CS_N rising          10 ns     minimum
+CS_N rising to RDY showing that burst  120 ns    maximum, plus the RDY
+                                                 output delay; six clk_ctl
+                                                 cycles
 =====================================  ========  ==========================
 
 The derivation of each limit is in the host port section of the
@@ -121,7 +124,9 @@ Address        Name          Type  Contents
                                    texture FIFO words
 0x0006         IRQ_STATUS    W1C   [0] render frame start
 0x0007         IRQ_ENABLE    RW    [0] render frame start, reset value 1
-0x0008         FRAMES        RO    render frame starts since reset, 32 bits
+0x0008         FRAMES        RO    render frame starts since reset, 32
+                                   bits, the render frame start at once
+                                   after a pin reset included
 0x0009         SWAPS         RO    swaps since reset, 32 bits
 0x000A         WATCHDOG      RW    [7:0] frames, reset value 8, 0 disables
 0x000B         SOFT_RESET    WO    [0] clk_ctl, [1] clk_render, [2] clk_mem,
@@ -151,7 +156,7 @@ rising and a read needs 100 ns of CS_N high before it. Use RDY, and ERROR
 bit 3 after a watchdog expiry, instead.
 
 SOFT_RESET bit 4 and a watchdog expiry lose a burst that has not been
-committed. Bursts that were committed before are kept, delivered and
+committed, and set no error bit for it. Bursts that were committed before are kept, delivered and
 counted in CREDIT as usual.
 
 The status registers that change during rendering (ERROR bits 4 and 5,

@@ -69,7 +69,8 @@ rising edge of SCLK. The host drives its nibbles after the falling edge,
 and the engine drives each read nibble from the rising edge before the one
 at which the host samples it. Every phase uses all four IO lines, most
 significant nibble first. A transfer begins when CS_N falls and ends when
-it rises. SCLK may run at any rate up to 50 MHz and may stop while CS_N is
+it rises. A CS_N pulse without an SCLK rising edge is not a transfer and is
+ignored. SCLK may run at any rate up to 50 MHz and may stop while CS_N is
 low.
 
 ==========  ===============  ================================================
@@ -105,7 +106,9 @@ marked bad. The list FIFO holds 1,024 words and the texture FIFO 128 words.
 RDY is high when every domain is out of reset, the port is not holding its
 SCLK side in reset, and both FIFOs have room for a maximum burst (64 list
 words and 32 texture words). The host must see RDY high before it starts a
-LIST_DATA or TEX_DATA transfer. The CREDIT register gives the free space
+LIST_DATA or TEX_DATA transfer, sampled no earlier than the time that the
+interface's host timing table gives after the CS_N rise of its previous
+burst. The CREDIT register gives the free space
 when the host wants to send more than one burst per check.
 
 IRQ_N is low while any enabled bit of IRQ_STATUS is set. Bit 0 is set at
@@ -155,7 +158,7 @@ both run from 8 to 1,024 texels.
 
 LIST_START resets the list state to focal length 400, the identity matrix
 (m00 = m11 = m22 = 4,096, everything else 0), ambient 255 and diffuse 0,
-texture format 0 and material 0, so the polygon ID is 0 until the first
+every TEXTURE field 0 and material 0, so the polygon ID is 0 until the first
 MATERIAL record. Vertices are numbered from 0 in the order they arrive and
 polygons in the order of their TRIANGLE records.
 
@@ -624,7 +627,10 @@ State       Meaning
 idle        no list under construction; LIST_START is accepted
 building    between an accepted LIST_START and LIST_END
 bad         an overrun, framing error, parse error, clk_mem reset or
-            watchdog discard hit the list; data is ignored until LIST_START
+            watchdog discard hit the list; data is ignored until
+            LIST_START, and a whole LIST_DATA burst or a LIST_END then sets
+            no error bit (a framing error still sets bit 2 and an overrun
+            bit 0)
 draining    LIST_END received, the writer is still storing records
 complete    every record is stored and every list write has been performed
             in the list SRAM; waits for the render frame start

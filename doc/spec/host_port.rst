@@ -219,6 +219,8 @@ SCLK frequency                       50 MHz max   read response time
 CS_N high between transfers          100 ns min   end record and commit
 CS_N falling edge to first SCLK      10 ns min    framing reset release
 rising edge
+CS_N rising edge to RDY showing      120 ns max   commit and RDY register
+the burst
 ===================================  ===========  =========================
 
 The control side samples the end record and updates the committed FIFO
@@ -229,6 +231,12 @@ at its first SCLK edge and copies the positions at its second, so a CS_N
 high time of 100 ns leaves at least 10 ns in hand. The unit testbench runs
 at 100 ns. At 30 ns it fails, because transfers then merge or lose their
 end.
+
+RDY is registered from the committed positions one cycle later, so it
+shows the burst at most six ``clk_ctl`` cycles (120 ns) after CS_N rises,
+plus the delay from the RDY flop to the pin. A host that samples RDY
+earlier can still see the room that the burst has just taken and overrun
+the list FIFO with its next burst.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
