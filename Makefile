@@ -45,14 +45,23 @@ pnr: synth
 	  flow/pnr.sh flow/floorplan.py flow/lane_regions.txt flow/lane_anchors.csv flow/dump_placement.py -- \
 	  env FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(BUILD)/synth/pilcomayo.json $(PNR_ROOT)/seed$(SEED) $(SEED)
 
-# Run the committed seed and three others side by side
+# Run the committed seed and three others side by side, then judge them.
+# A seed whose make fails without a fresh nextpnr status failed before
+# nextpnr ran, and its folder may hold an older run's reports.
 pnr-seeds: synth
 	@mkdir -p $(PNR_ROOT)
-	@status=0; for seed in $(SEEDS); do \
-	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_ROOT)-seed$$seed.out 2>&1 & done; wait; \
-	for seed in $(SEEDS); do echo "pnr-seeds: seed $$seed"; cat $(PNR_ROOT)/seed$$seed/timing.txt || status=1; done; \
-	passed=$$(for seed in $(SEEDS); do grep -l "check_timing: 7 passed, 0 failed" $(PNR_ROOT)/seed$$seed/timing.txt; done | wc -l); \
-	echo "pnr-seeds: $$passed of $(words $(SEEDS)) seeds meet every clock and hold"
+	@touch $(PNR_ROOT)/seeds.start
+	@jobs=""; for seed in $(SEEDS); do \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed > $(PNR_ROOT)-seed$$seed.out 2>&1 & jobs="$$jobs $$seed:$$!"; done; \
+	status=0; for job in $$jobs; do \
+	  seed=$${job%%:*}; code=0; wait $${job#*:} || code=$$?; \
+	  echo "pnr-seeds: seed $$seed, make pnr exit $$code"; \
+	  if [ $$code -ne 0 ] && [ ! $(PNR_ROOT)/seed$$seed/nextpnr.status -nt $(PNR_ROOT)/seeds.start ]; then \
+	    tail -5 $(PNR_ROOT)-seed$$seed.out; echo "pnr-seeds: FAIL seed $$seed stopped before nextpnr ran"; status=1; fi; \
+	done; \
+	for seed in $(SEEDS); do echo "pnr-seeds: seed $$seed"; cat $(PNR_ROOT)/seed$$seed/timing.txt || true; done; \
+	python3 scripts/check_seeds.py $(PNR_ROOT) $(SEEDS) || status=1; \
+	exit $$status
 
 # Pass only if the floorplan script rejects the first floorplan's regions
 # before placement, and the region check rejects a placement with a cell

@@ -63,12 +63,65 @@ unit-host-bad`` rebuilds the unit testbench with the falling-edge launch and
 passes only if the window check rejects it, and ``make unit-host-bad-top``
 does the same with the top-level testbench on the smoke script.
 
-The CS_N limits of the interface document (100 ns high between transfers,
-10 ns from CS_N falling to the first SCLK edge) follow from the SCLK-side
-reset: CS_N falling releases it asynchronously, and the release must reach
-every shift register before the first rising edge, which the routed
-crossing report bounds (``qspi_cs_n`` to ``qspi_sclk`` paths below 5 ns in
-the runs of the runs folder).
+CS_N release
+~~~~~~~~~~~~
+
+The SCLK-side registers of the port are held in reset by the framing reset
+(``frame_rst = qspi_cs_n | hold_at_cs``), which drives their asynchronous
+reset inputs (LSR). ``hold_at_cs`` is clocked by the falling edge of CS_N,
+so CS_N falling releases the reset along two legs: through the clock pin and
+output of ``hold_at_cs``, and directly through the CS_N net into the OR. The
+later of the two decides. The host may give the first SCLK edge 10 ns after
+CS_N falls at the pin (interface document, Host timing), so the release must
+reach the reset input of every register that the framing reset clears within
+10 ns less the recovery time of that input.
+
+The figure runs from the CS_N pin to each reset input:
+
+=================================================  ==========  ===========  ==================================
+Term                                               Symbol      Max (ns)     Source
+=================================================  ==========  ===========  ==================================
+CS_N input buffer                                  tIB         2.0          assumed
+CS_N net to the clock pin of ``hold_at_cs``        tCSC        routed       SDF of the run
+``hold_at_cs`` clock to Q                          tCQ         0.395        nextpnr speed-8 data
+CS_N net to the OR, direct leg                     tCSD        routed       SDF of the run
+``hold_at_cs`` to the OR                           tHO         routed       SDF of the run
+OR, any input to output                            tLUT        0.180        nextpnr speed-8 data
+Framing reset net to each LSR                      tRST        routed       SDF of the run
+Recovery of the LSR input                          tREC        0.287        nextpnr speed-8 data, assumed
+                                                                            to stand for recovery
+=================================================  ==========  ===========  ==================================
+
+For each register the release arrives at
+``tIB + max(tCSC + tCQ + tHO, tCSD) + tLUT + tRST``, and it must not exceed
+``10 - tREC = 9.71`` ns. The routed terms are the largest of the three
+figures of each net and sink in the SDF that nextpnr writes after routing.
+If synthesis places more logic between CS_N and a reset input, the check
+follows every cell with its own delays, so the formula above is the present
+netlist's case.
+
+Two figures are not read from nextpnr. nextpnr gives the input cell of a pad
+no delay, so tIB is assumed at 2.0 ns. nextpnr's data has one setup time for
+the LSR input of a slice flip-flop (``SETUPHOLD`` on LSR in the SDF) and no
+recovery time. That setup time is taken as tREC, and this is an
+assumption. The SCLK clock's own delay from its pin to the registers is not
+credited, so it adds margin.
+
+``scripts/check_crossings.py`` makes this check on every placed seed, from
+the routed SDF and report that ``flow/pnr.sh`` has nextpnr write. It prints
+the worst register, its path term by term and the two legs, and fails if any
+register is late. It also fails if the SDF has a line it cannot read, a cell
+on the path without a delay arc, no reset input in reach, or a shorter
+figure than the report's own critical path from ``hold_at_cs`` to the SCLK
+side. The seed gate of ``make pnr-seeds`` counts a seed whose release is late
+as a seed that misses. ``make check-crossings-release-bad`` runs the check
+on a planted report and SDF and on seven planted faults (a slow CS_N route
+to ``hold_at_cs``, a slow direct leg, a long recovery time, a missing delay
+arc, an unreadable line, no CS_N pad and a report path longer than the SDF),
+and passes only if the base case passes and every fault is rejected.
+
+No routed figure of this release is recorded yet. The figure of every seed
+will be taken from the release run and quoted here with that run.
 
 Panel
 -----

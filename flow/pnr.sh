@@ -35,14 +35,26 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     "${options[@]}" \
     --seed "$seed" \
     --report "$out/report.json" \
+    --detailed-timing-report \
+    --sdf "$out/pilcomayo.sdf" \
     --textcfg "$out/pilcomayo.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || status=$?
 
+# Record how nextpnr ended, for the seed gate. A run that misses a clock
+# exits 1 but still finishes and writes every report.
+finish="did not finish"
+if grep -q "^Info: Program finished normally" "$out/nextpnr.log" 2>/dev/null; then
+    finish="finished normally"
+fi
+printf 'nextpnr: exit %s\nnextpnr: %s\n' "$status" "$finish" > "$out/nextpnr.status"
+cat "$out/nextpnr.status"
+
 # Summarize what the run gives, whether or not it met timing
 grep "^floorplan:" "$out/nextpnr.out" || true
-python3 scripts/check_timing.py "$out/nextpnr.log" | tee "$out/timing.txt" || true
-python3 scripts/check_crossings.py "$out/report.json" > "$out/crossings.txt" 2>&1 || true
-tail -1 "$out/crossings.txt"
+python3 scripts/check_timing.py "$out/nextpnr.log" > "$out/timing.txt" 2>&1 || true
+cat "$out/timing.txt"
+python3 scripts/check_crossings.py "$out/report.json" --sdf "$out/pilcomayo.sdf" > "$out/crossings.txt" 2>&1 || true
+grep -E "release|passed" "$out/crossings.txt" || true
 if [ -f "$out/placement.csv" ]; then
     python3 scripts/placement_png.py "$out/placement.csv" "$out/placement.png"
 fi

@@ -5,7 +5,7 @@ BUILD ?= build
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers check-pad-registers-bad \
-        check-netlist-crossings check-netlist-crossings-bad
+        check-netlist-crossings check-netlist-crossings-bad check-seeds-bad check-crossings-release-bad
 
 check-clock-plan:
 	@mkdir -p $(CHECKS_DIR)
@@ -103,4 +103,67 @@ check-netlist-crossings-bad:
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "check-netlist-crossings-bad: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 1
+
+# Pass only if the seed gate accepts the good planted sets and rejects every
+# other planted set with the message the case expects, and the timing check
+# does the same on a planted routed section. Each seed case holds only the
+# files that differ from the good set, and may remove some. The planted
+# figures come from no run.
+SEED_CASES := tests/cases/seeds
+ACCEPTED_SEED_CASES := good one_other
+
+check-seeds-bad:
+	@mkdir -p $(CHECKS_DIR)/seeds_bad
+	@passed=0; failed=0; \
+	for case in $(SEED_CASES)/*/case.txt; do \
+	  name=$$(basename $$(dirname $$case)); folder=$(CHECKS_DIR)/seeds_bad/$$name; log=$$folder.log; \
+	  echo "check-seeds-bad: $$name"; \
+	  rm -rf $$folder && cp -r $(SEED_CASES)/good $$folder && cp -r $(SEED_CASES)/$$name/. $$folder/; \
+	  for file in $$(sed -n 's|^# remove: ||p' $$case); do rm $$folder/$$file; done; \
+	  if echo " $(ACCEPTED_SEED_CASES) " | grep -q " $$name "; then \
+	    expect=$$(sed -n 's|^# expect: ||p' $$case); \
+	    if python3 scripts/check_seeds.py $$folder 1 2 3 4 > $$log 2>&1 && grep -qF -- "$$expect" $$log; then \
+	      echo "  accepted"; passed=$$((passed + 1)); \
+	    else cat $$log; echo "  the good set is rejected"; failed=$$((failed + 1)); fi; \
+	  elif scripts/expect_reject.sh $$case $$log -- python3 scripts/check_seeds.py $$folder 1 2 3 4; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-seeds-bad: timing/routed"; \
+	if python3 scripts/check_timing.py $(SEED_CASES)/timing/routed.txt > $(CHECKS_DIR)/seeds_bad/timing.log 2>&1; \
+	then echo "  accepted"; passed=$$((passed + 1)); \
+	else cat $(CHECKS_DIR)/seeds_bad/timing.log; echo "  the good excerpt is rejected"; failed=$$((failed + 1)); fi; \
+	for case in $(SEED_CASES)/timing/*.sed; do \
+	  name=$$(basename $$case .sed); text=$(CHECKS_DIR)/seeds_bad/timing_$$name.txt; \
+	  echo "check-seeds-bad: timing/$$name"; \
+	  sed -f $$case $(SEED_CASES)/timing/routed.txt > $$text; \
+	  if cmp -s $$text $(SEED_CASES)/timing/routed.txt; then echo "  the case changed nothing"; failed=$$((failed + 1)); \
+	  elif scripts/expect_reject.sh $$case $(CHECKS_DIR)/seeds_bad/timing_$$name.log -- python3 scripts/check_timing.py $$text; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-seeds-bad: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 2
+
+# Pass only if the CS_N release check accepts the base report and SDF, which
+# are planted with delays of the speed-8 data, and rejects every case with
+# the message the case expects. A case edits either file.
+RELEASE_CASES := tests/cases/crossings/release
+
+check-crossings-release-bad:
+	@mkdir -p $(CHECKS_DIR)/release_bad
+	@passed=0; failed=0; \
+	echo "check-crossings-release-bad: base"; \
+	if python3 scripts/check_crossings.py $(RELEASE_CASES)/base_report.json --sdf $(RELEASE_CASES)/base.sdf \
+	  > $(CHECKS_DIR)/release_bad/base.log 2>&1; then echo "  accepted"; passed=$$((passed + 1)); \
+	else cat $(CHECKS_DIR)/release_bad/base.log; echo "  the base case is rejected"; failed=$$((failed + 1)); fi; \
+	for case in $(RELEASE_CASES)/*.sed; do \
+	  name=$$(basename $$case .sed); stem=$(CHECKS_DIR)/release_bad/$$name; \
+	  echo "check-crossings-release-bad: $$name"; \
+	  sed -f $$case $(RELEASE_CASES)/base.sdf > $$stem.sdf; sed -f $$case $(RELEASE_CASES)/base_report.json > $$stem.json; \
+	  if cmp -s $$stem.sdf $(RELEASE_CASES)/base.sdf && cmp -s $$stem.json $(RELEASE_CASES)/base_report.json; then \
+	    echo "  the case changed nothing"; failed=$$((failed + 1)); \
+	  elif scripts/expect_reject.sh $$case $$stem.log -- python3 scripts/check_crossings.py $$stem.json --sdf $$stem.sdf; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-crossings-release-bad: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 1

@@ -257,7 +257,9 @@ Signal                     From        To          Method                       
 ``hold``                   clk_ctl     qspi_sclk   asynchronous reset,          none
                                                    released at a CS_N falling
                                                    edge through ``hold_at_cs``
-``hold_at_cs``             CS_N edge   qspi_sclk   asynchronous reset release   10 ns with recovery
+``hold_at_cs`` and         CS_N pin    qspi_sclk   asynchronous reset release   10 ns less recovery, from
+``qspi_cs_n`` into                                 through ``hold_at_cs`` and   the pin to every reset
+``frame_rst``                                      the direct CS_N net          input
 ``frame_start_toggle``     clk_pix     clk_ctl     toggle, ``sync_bit``, edge   none
 ``frame_report_toggle``    clk_render  clk_ctl     toggle, quasi-static values  20 ns on the values
 with ``range_hit``,                                held for a frame
