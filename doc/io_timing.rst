@@ -100,25 +100,43 @@ If synthesis places more logic between CS_N and a reset input, the check
 follows every cell with its own delays, so the formula above is the present
 netlist's case.
 
+The framing reset also reaches other clocked inputs of the SCLK side through
+logic, such as the clock enables of ``transfer_toggle`` and the write
+registers. These must have settled when the first SCLK edge samples them, so
+each is held to 10 ns less its own setup time in nextpnr's data (0 ns for
+the data and clock enable of a slice flip-flop).
+
+The write ports of the list and texture upload RAMs are reported but not
+judged. Their write enables are ``active & list_write`` and
+``active & (tex_write | slot_write)``, and the release leaves the port in
+the command phase, in which all three write terms are 0. Both enables are
+therefore low at the first SCLK edge whether or not the release has reached
+them, and the RAM ignores its address and data. This rests on reading
+``host_qspi.sv`` and has no testbench assertion of its own, so a change to
+the write terms must revisit it.
+
 Two figures are not read from nextpnr. nextpnr gives the input cell of a pad
 no delay, so tIB is assumed at 2.0 ns. nextpnr's data has one setup time for
 the LSR input of a slice flip-flop (``SETUPHOLD`` on LSR in the SDF) and no
 recovery time. That setup time is taken as tREC, and this is an
-assumption. The SCLK clock's own delay from its pin to the registers is not
-credited, so it adds margin.
+assumption. No delay of SCLK from its pin to the registers is credited,
+which leaves the insertion delay of its global network as margin.
 
 ``scripts/check_crossings.py`` makes this check on every placed seed, from
 the routed SDF and report that ``flow/pnr.sh`` has nextpnr write. It prints
-the worst register, its path term by term and the two legs, and fails if any
-register is late. It also fails if the SDF has a line it cannot read, a cell
-on the path without a delay arc, no reset input in reach, or a shorter
+the worst reset input and the worst other input, each with its path term by
+term and its two legs, and the worst RAM write port as a note. It fails if
+a reset input or another judged input is late. It also fails if the
+SDF has a line it cannot read, a cell on the path without a delay arc, no
+reset input in reach, a reset input of another clock in reach, or a shorter
 figure than the report's own critical path from ``hold_at_cs`` to the SCLK
 side. The seed gate of ``make pnr-seeds`` counts a seed whose release is late
 as a seed that misses. ``make check-crossings-release-bad`` runs the check
-on a planted report and SDF and on seven planted faults (a slow CS_N route
-to ``hold_at_cs``, a slow direct leg, a long recovery time, a missing delay
-arc, an unreadable line, no CS_N pad and a report path longer than the SDF),
-and passes only if the base case passes and every fault is rejected.
+on a planted report and SDF and on eight planted faults (a slow CS_N route
+to ``hold_at_cs``, a slow direct leg, a late clock enable, a long recovery
+time, a missing delay arc, an unreadable line, no CS_N pad and a report path
+longer than the SDF), and passes only if the base case passes and every
+fault is rejected.
 
 No routed figure of this release is recorded yet. The figure of every seed
 will be taken from the release run and quoted here with that run.

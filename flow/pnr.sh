@@ -21,6 +21,10 @@ esac
 # Take extra nextpnr options from PNR_OPTIONS; CI uses them for a faster router
 read -r -a options <<< "${PNR_OPTIONS:-}"
 
+# Remove the last run's reports, so that a run that stops early leaves none
+# for the seed gate to read
+rm -f "$out/nextpnr.status" "$out/timing.txt" "$out/crossings.txt" "$out/report.json" "$out/pilcomayo.sdf"
+
 # Place and route the full device; a missed clock fails the run
 echo "pnr: seed $seed into $out"
 status=0

@@ -20,7 +20,8 @@ PERIODS = {
 
 # CS_N release of the SCLK side. The host may start SCLK this long after
 # CS_N falls at the pin, and the release must reach every reset input
-# before that, less the input's recovery time.
+# before that, less the input's recovery time. Every other SCLK input that
+# it reaches must settle by then, less its setup time.
 RELEASE_PIN = "qspi_cs_n"
 RELEASE_CLOCK = "qspi_sclk"
 RELEASE_LIMIT = 10.0
@@ -30,6 +31,7 @@ RELEASE_LIMIT = 10.0
 INPUT_BUFFER = 2.0
 
 RESET_PINS = {"LSR"}
+RAM_CELLS = {"DP16KD"}
 TRIPLE = r"\(([-0-9.]+):([-0-9.]+):([-0-9.]+)\)"
 SDF_INTERCONNECT = re.compile(r"^\(INTERCONNECT (\S+) (\S+) " + TRIPLE + r"(?: " + TRIPLE + r")?\)$")
 SDF_IOPATH = re.compile(r"^\(IOPATH (\S+|\((?:posedge|negedge) \S+\)) (\S+) " + TRIPLE + r"(?: " + TRIPLE + r")?\)$")
@@ -73,7 +75,7 @@ def worst(*groups):
 def read_sdf(path):
     types = {}
     arcs = defaultdict(list)
-    recovery = defaultdict(float)
+    checked = defaultdict(dict)
     fanout = defaultdict(list)
     driver = {}
     instance = None
@@ -107,15 +109,16 @@ def read_sdf(path):
                 continue
             match = SDF_SETUPHOLD.match(line)
             if match:
-                if match.group(1) in RESET_PINS:
-                    recovery[instance] = max(recovery[instance], worst(match.groups()[2:5]))
+                pin, clock = match.group(1), match.group(2)
+                setup = max(worst(match.groups()[2:5]), checked[instance].get(pin, (clock, 0.0))[1])
+                checked[instance][pin] = (clock, setup)
                 continue
             if SDF_HEADER.match(line):
                 continue
             raise SdfError(f"line {number}: unparsed: {line[:120]}")
     if not fanout:
         raise SdfError("no interconnect")
-    return types, arcs, recovery, fanout, driver
+    return types, arcs, checked, fanout, driver
 
 
 def pad_instance(types, port):
@@ -126,24 +129,24 @@ def pad_instance(types, port):
     return pads[0]
 
 
-def clock_root(types, driver, instance):
-    # Follow the clock input back through any buffer cell to its pad
+def clock_root(sdf, instance, pin, inputs):
+    # Follow a clock input back through any buffer cell to its pad
+    types, _, _, _, driver = sdf
     seen = set()
-    pin = (instance, "CLK")
-    while pin in driver and pin[0] not in seen:
-        seen.add(pin[0])
-        source = driver[pin][0]
+    node = (instance, pin)
+    while node in driver and node[0] not in seen:
+        seen.add(node[0])
+        source = driver[node][0]
         if types.get(source) == "TRELLIS_IO":
             return source
-        inputs = [sink for sink in driver if sink[0] == source]
-        if len(inputs) != 1:
+        if len(inputs[source]) != 1:
             return source
-        pin = inputs[0]
+        node = (source, inputs[source][0])
     return None
 
 
 def release_arrivals(sdf, pad, through_registers):
-    types, arcs, recovery, fanout, driver = sdf
+    types, arcs, checked, fanout, driver = sdf
     arrival = {}
     previous = {}
     work = []
@@ -170,12 +173,13 @@ def release_arrivals(sdf, pad, through_registers):
             kind = types.get(instance)
             if kind is None:
                 raise SdfError(f"no cell entry for {instance}")
-            if kind == "TRELLIS_FF":
-                if pin != "CLK" or not through_registers:
-                    continue
-                outputs = [(end, delay) for start, end, delay in arcs[instance] if start == "CLK"]
-            else:
-                outputs = [(end, delay) for start, end, delay in arcs[instance] if start == pin]
+            # Stop at a clocked input, and pass a register only from its clock
+            if pin in checked[instance]:
+                continue
+            clocks = {clock for clock, _ in checked[instance].values()} or {"CLK"}
+            if pin in clocks and not through_registers:
+                continue
+            outputs = [(end, delay) for start, end, delay in arcs[instance] if start == pin]
             if not outputs:
                 raise SdfError(f"no delay arc from {instance}/{pin} ({kind})")
             for end, cell_delay in outputs:
@@ -190,11 +194,29 @@ def release_arrivals(sdf, pad, through_registers):
     return arrival, previous
 
 
+def print_path(arrival, previous, instance, pin, setup, direct):
+    chain = []
+    node = (instance, pin)
+    while node is not None:
+        chain.append(node)
+        node = previous[node]
+    chain.reverse()
+    print(f"check_crossings:   path {INPUT_BUFFER:5.2f} ns input buffer of {chain[0][0]} (assumed)")
+    for before, after in zip(chain, chain[1:]):
+        kind = "cell" if before[0] == after[0] else "route"
+        print(f"check_crossings:   path {arrival[after] - arrival[before]:5.2f} ns {kind} "
+              f"{before[0]}/{before[1]} -> {after[0]}/{after[1]}")
+    print(f"check_crossings:   path {setup:5.2f} ns {'recovery' if pin in RESET_PINS else 'setup'} of "
+          f"{instance}/{pin}")
+    print(f"check_crossings:   legs {arrival[(instance, pin)]:5.2f} ns latest, "
+          f"{direct.get((instance, pin), float('nan')):5.2f} ns on the direct CS_N net")
+
+
 def check_release(report, sdf_path):
     """Return the number of problems that the CS_N release check found."""
     try:
         sdf = read_sdf(sdf_path)
-        types, arcs, recovery, fanout, driver = sdf
+        types, arcs, checked, fanout, driver = sdf
         pad = pad_instance(types, RELEASE_PIN)
         clock_pad = pad_instance(types, RELEASE_CLOCK)
         arrival, previous = release_arrivals(sdf, pad, True)
@@ -203,24 +225,35 @@ def check_release(report, sdf_path):
         print(f"check_crossings: FAIL release {RELEASE_PIN}: cannot judge {sdf_path}: {error}")
         return 1
 
-    # Judge every reset input that the CS_N cone reaches
+    # Sort every clocked input that the CS_N cone reaches by its clock. The
+    # reset inputs of the SCLK side are the release; its other clocked inputs
+    # must also settle before the first SCLK edge.
+    inputs = defaultdict(list)
+    for instance, pin in driver:
+        inputs[instance].append(pin)
     failures = 0
-    endpoints = []
+    resets = []
+    others = []
+    ram_ports = []
     for (instance, pin), time in arrival.items():
-        if types.get(instance) != "TRELLIS_FF" or pin not in RESET_PINS:
+        if pin not in checked[instance]:
             continue
-        root = clock_root(types, driver, instance)
+        clock, setup = checked[instance][pin]
+        root = clock_root(sdf, instance, clock, inputs)
         if root != clock_pad:
-            print(f"check_crossings: FAIL release {RELEASE_PIN} reaches the reset of {instance}, "
-                  f"clocked from {root}")
-            failures += 1
+            if pin in RESET_PINS:
+                print(f"check_crossings: FAIL release {RELEASE_PIN} reaches the reset of {instance}, "
+                      f"clocked from {root}")
+                failures += 1
             continue
-        if instance not in recovery:
-            print(f"check_crossings: FAIL release {RELEASE_PIN}: no recovery figure for {instance}")
-            failures += 1
-            continue
-        endpoints.append((RELEASE_LIMIT - recovery[instance] - time, time, instance, pin))
-    if not endpoints:
+        entry = (RELEASE_LIMIT - setup - time, time, instance, pin, setup)
+        if pin in RESET_PINS:
+            resets.append(entry)
+        elif types[instance] in RAM_CELLS:
+            ram_ports.append(entry)
+        else:
+            others.append(entry)
+    if not resets:
         print(f"check_crossings: FAIL release {RELEASE_PIN}: no {RELEASE_CLOCK} reset input in its cone")
         return failures + 1
 
@@ -246,29 +279,30 @@ def check_release(report, sdf_path):
                   f"SDF against {reported:.3f} ns in the report from {start[0]} to {end[0]}")
             failures += 1
 
-    # Print the worst register with its path
-    endpoints.sort()
-    slack, time, instance, pin = endpoints[0]
-    bound = RELEASE_LIMIT - recovery[instance]
-    late = [entry for entry in endpoints if entry[0] < 0]
-    verdict = "FAIL" if late else "ok"
-    failures += len(late) > 0
-    print(f"check_crossings: {verdict} release {RELEASE_PIN} pin -> {RELEASE_CLOCK} resets "
-          f"{time:6.2f} ns of {bound:6.2f} ns at {instance} ({len(endpoints)} registers, {len(late)} late)")
-    chain = []
-    node = (instance, pin)
-    while node is not None:
-        chain.append(node)
-        node = previous[node]
-    chain.reverse()
-    print(f"check_crossings:   path {INPUT_BUFFER:5.2f} ns input buffer of {chain[0][0]} (assumed)")
-    for before, after in zip(chain, chain[1:]):
-        kind = "cell" if before[0] == after[0] else "route"
-        print(f"check_crossings:   path {arrival[after] - arrival[before]:5.2f} ns {kind} "
-              f"{before[0]}/{before[1]} -> {after[0]}/{after[1]}")
-    print(f"check_crossings:   path {recovery[instance]:5.2f} ns recovery of {instance}/{pin}")
-    print(f"check_crossings:   legs {arrival[(instance, pin)]:5.2f} ns latest, "
-          f"{direct.get((instance, pin), float('nan')):5.2f} ns on the direct CS_N net")
+    # Print the worst reset input with its path, then the worst other input
+    for kind, entries, unit in (("resets", resets, "registers"), ("inputs", others, "inputs")):
+        if not entries:
+            print(f"check_crossings: ok release {RELEASE_PIN} pin -> {RELEASE_CLOCK} {kind} none in the cone")
+            continue
+        entries.sort()
+        slack, time, instance, pin, setup = entries[0]
+        late = [entry for entry in entries if entry[0] < 0]
+        failures += len(late) > 0
+        print(f"check_crossings: {'FAIL' if late else 'ok'} release {RELEASE_PIN} pin -> {RELEASE_CLOCK} {kind} "
+              f"{time:6.2f} ns of {RELEASE_LIMIT - setup:6.2f} ns at {instance}/{pin} "
+              f"({len(entries)} {unit}, {len(late)} late)")
+        print_path(arrival, previous, instance, pin, setup, direct)
+
+    # Report the upload RAM write ports without judging them. Their write
+    # enables come from the command phase, which writes nothing, so the
+    # first SCLK edge finds them low whether or not the release has arrived.
+    if ram_ports:
+        ram_ports.sort()
+        slack, time, instance, pin, setup = ram_ports[0]
+        late = sum(1 for entry in ram_ports if entry[0] < 0)
+        print(f"check_crossings: note release {RELEASE_PIN} pin -> {RELEASE_CLOCK} RAM write ports "
+              f"{time:6.2f} ns of {RELEASE_LIMIT - setup:6.2f} ns at {instance}/{pin} "
+              f"({len(ram_ports)} inputs, {late} late), not judged")
     return failures
 
 

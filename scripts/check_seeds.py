@@ -17,8 +17,11 @@ TIMING_HOLD = re.compile(r"^check_timing: (?:hold: no violation reported|FAIL ho
 TIMING_SUMMARY = re.compile(r"^check_timing: (\d+) passed, (\d+) failed$")
 
 CROSSING_PAIR = re.compile(r"^check_crossings: (ok|FAIL) +(\S+) -> (\S+) +([0-9.]+) ns of +([0-9.]+) ns  \S+ -> \S+$")
-CROSSING_RELEASE = re.compile(r"^check_crossings: (ok|FAIL) release (\S+) pin -> (\S+) resets +([0-9.]+) ns of "
-                              r"+([0-9.]+) ns at (\S+) \((\d+) registers, (\d+) late\)$")
+CROSSING_RELEASE = re.compile(r"^check_crossings: (ok|FAIL) release (\S+) pin -> (\S+) (resets|inputs) +([0-9.]+) ns of "
+                              r"+([0-9.]+) ns at (\S+) \((\d+) (?:registers|inputs), (\d+) late\)$")
+CROSSING_NONE = re.compile(r"^check_crossings: ok release \S+ pin -> \S+ inputs none in the cone$")
+CROSSING_NOTE = re.compile(r"^check_crossings: note release \S+ pin -> \S+ RAM write ports +[0-9.]+ ns of +[0-9.]+ ns "
+                           r"at \S+ \(\d+ inputs, \d+ late\), not judged$")
 CROSSING_DETAIL = re.compile(r"^check_crossings:   (path|legs) +[0-9.]+ ns .+$")
 CROSSING_PROBLEM = re.compile(r"^check_crossings: FAIL (?:release \S+|unknown clock) .+$")
 CROSSING_SUMMARY = re.compile(r"^check_crossings: (\d+) passed, (\d+) failed$")
@@ -102,7 +105,8 @@ def read_crossings(folder, problems):
         return None
     misses = []
     pairs = 0
-    release = None
+    release = {}
+    notes = []
     summary = None
     for index, line in enumerate(lines):
         match = CROSSING_PAIR.match(line)
@@ -112,10 +116,17 @@ def read_crossings(folder, problems):
                 misses.append(f"{match.group(2)} -> {match.group(3)} {match.group(4)} ns of {match.group(5)} ns")
             continue
         match = CROSSING_RELEASE.match(line)
-        if match and release is None:
-            release = line.split(" release ", 1)[1]
+        if match and match.group(4) not in release:
+            release[match.group(4)] = line.split(" release ", 1)[1]
             if match.group(1) == "FAIL":
-                misses.append(f"CS_N release {match.group(4)} ns of {match.group(5)} ns at {match.group(6)}")
+                misses.append(f"CS_N release {match.group(4)} {match.group(5)} ns of {match.group(6)} ns "
+                              f"at {match.group(7)}")
+            continue
+        if CROSSING_NONE.match(line) and "inputs" not in release:
+            release["inputs"] = "none"
+            continue
+        if CROSSING_NOTE.match(line):
+            notes.append(line.split(" release ", 1)[1])
             continue
         if CROSSING_DETAIL.match(line):
             continue
@@ -130,14 +141,14 @@ def read_crossings(folder, problems):
         return None
 
     # The release figure and the summary must be there and agree
-    if release is None or summary is None or pairs == 0:
-        problems.append(f"crossings.txt is incomplete ({pairs} clock pairs, release "
-                        f"{'found' if release else 'missing'}, summary {'found' if summary else 'missing'})")
+    if sorted(release) != ["inputs", "resets"] or summary is None or pairs == 0:
+        problems.append(f"crossings.txt is incomplete ({pairs} clock pairs, release lines "
+                        f"{' '.join(sorted(release)) or 'none'}, summary {'found' if summary else 'missing'})")
         return None
     if sum(summary) != pairs + 1 or (summary[1] == 0) != (not misses):
         problems.append(f"crossings.txt: summary {summary[0]} passed, {summary[1]} failed does not match its lines")
         return None
-    return misses, release
+    return misses, release, notes
 
 
 def main():
@@ -172,7 +183,10 @@ def main():
             meets[seed] = False
             continue
         misses = timing + crossings[0]
-        print(f"check_seeds:   CS_N release {crossings[1]}")
+        for kind in ("resets", "inputs"):
+            print(f"check_seeds:   CS_N release {kind}: {crossings[1][kind]}")
+        for note in crossings[2]:
+            print(f"check_seeds:   CS_N release note: {note}")
         if misses:
             print(f"check_seeds:   seed {seed} misses: {'; '.join(misses)}")
         else:

@@ -21,6 +21,8 @@
         (INTERCONNECT host.qspi.hold_at_cs_TRELLIS_FF_Q/Q host.qspi.frame_rst_LUT4_Z/C (278:321:364) (278:321:364))
         (INTERCONNECT host.qspi.frame_rst_LUT4_Z/F host.qspi.phase_TRELLIS_FF_Q/LSR (386:409:433) (386:409:433))
         (INTERCONNECT host.qspi.frame_rst_LUT4_Z/F host.qspi.count_TRELLIS_FF_Q_2/LSR (143:136:129) (143:136:129))
+        (INTERCONNECT host.qspi.frame_rst_LUT4_Z/F host.qspi.words_TRELLIS_FF_Q_3/CE (1500:1700:1900) (1500:1700:1900))
+        (INTERCONNECT qspi_sclk\$tr_io/O host.qspi.words_TRELLIS_FF_Q_3/CLK (1997:2120:2244) (1997:2120:2244))
       )
     )
   )
@@ -93,11 +95,28 @@
     )
   (CELL
     (CELLTYPE "TRELLIS_FF")
+    (INSTANCE host.qspi.words_TRELLIS_FF_Q_3)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (329:362:395) (329:362:395))
+      )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge CE) (posedge CLK) (0:0:0) (113:114:116))
+      (SETUPHOLD (negedge CE) (posedge CLK) (0:0:0) (113:114:116))
+    )
+    )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
     (INSTANCE host.ctl.cs_sync.stage_TRELLIS_FF_Q)
     (DELAY
       (ABSOLUTE
         (IOPATH CLK Q (329:362:395) (329:362:395))
       )
+    )
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+      (SETUPHOLD (negedge DI) (posedge CLK) (0:0:0) (213:222:232))
     )
     )
   (CELL
