@@ -175,7 +175,7 @@ ci:
 
 ci-checks:
 	$(MAKE) lint check-docs check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers-bad \
-	  check-netlist-crossings-bad
+	  check-netlist-crossings-bad check-seeds-bad check-crossings-release-bad
 	$(MAKE) cmodel tb-verilator
 	$(MAKE) -j $(JOBS) -k cmodel-test cmodel-test-harness cmodel-words cmodel-ledger-probe cmodel-smoke unit-cdc \
 	  unit-host unit-geom unit-walker unit-pipe unit-mem unit-post tb-selftest scenes-selftest edge-check \

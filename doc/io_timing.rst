@@ -111,9 +111,9 @@ judged. Their write enables are ``active & list_write`` and
 ``active & (tex_write | slot_write)``, and the release leaves the port in
 the command phase, in which all three write terms are 0. Both enables are
 therefore low at the first SCLK edge whether or not the release has reached
-them, and the RAM ignores its address and data. This rests on reading
-``host_qspi.sv`` and has no testbench assertion of its own, so a change to
-the write terms must revisit it.
+them, and the RAM ignores its address and data. An assertion in the host
+port's SCLK side stops any simulation in which a write term is 1 at the
+first SCLK edge of a transfer.
 
 Two figures are not read from nextpnr. nextpnr gives the input cell of a pad
 no delay, so tIB is assumed at 2.0 ns. nextpnr's data has one setup time for

@@ -306,6 +306,14 @@ module host_qspi (
   assign tex_waddr = slot_write ? {1'b1, slot_base} : {1'b0, tex_position[6:0]};
   assign tex_wdata = slot_write ? {46'd0, assembled[18:0]} : {words == 7'd0, assembled};
 
+  // The CS_N release bound leaves the RAM write ports out because no write
+  // can fall on the first SCLK edge of a transfer. Stop if one does.
+`ifndef SYNTHESIS
+  always @(posedge qspi_sclk)
+    if (!started && (list_write || tex_write || slot_write))
+      $error("host_qspi: upload RAM write at the first SCLK edge of a transfer");
+`endif
+
   // Record events and the outcome so far
   always_ff @(posedge qspi_sclk or posedge hold) begin
     if (hold) begin
