@@ -777,7 +777,8 @@ module tb_top #(
   // Requests that a script makes meet in one clk_ctl cycle, or in one state.
   // +meeting=NAME fails the run unless the meeting was seen at least once.
   localparam int MEET_WATCHDOG_TEXTURE = 1, MEET_START_REFUSED = 2, MEET_WATCHDOG_COMPLETE = 3,
-                 MEET_MEM_RESET_COMPLETE = 4, MEET_STATUS_SWAP = 5;
+                 MEET_MEM_RESET_COMPLETE = 4, MEET_STATUS_SWAP = 5, MEET_WATCHDOG_LOG_WRITE = 6,
+                 MEET_PARSE_ERROR_LOG_WRITE = 7;
 
   string meeting = "";
   int    meeting_code = 0;
@@ -793,6 +794,8 @@ module tb_top #(
       else if (meeting == "watchdog_complete")      meeting_code = MEET_WATCHDOG_COMPLETE;
       else if (meeting == "mem_reset_complete")     meeting_code = MEET_MEM_RESET_COMPLETE;
       else if (meeting == "status_swap")            meeting_code = MEET_STATUS_SWAP;
+      else if (meeting == "watchdog_log_write")     meeting_code = MEET_WATCHDOG_LOG_WRITE;
+      else if (meeting == "parse_error_log_write")  meeting_code = MEET_PARSE_ERROR_LOG_WRITE;
       else
         $fatal(1, "tb: +meeting=%s is not a meeting the testbench knows", meeting);
       $display("tb: waiting for the meeting %0s", meeting);
@@ -803,10 +806,35 @@ module tb_top #(
     if (meeting_code == MEET_STATUS_SWAP && dut.host.ctl.read_stage2 === 1'b1 && dut.host.ctl.read_address_q == 16'h0001)
       $display("%t tb: STATUS read taken", $realtime);
 
+  // Show how near each discard comes to the staged render state writes
+  always @(posedge clk_ctl) begin
+    string cause;
+    if ((meeting_code == MEET_WATCHDOG_LOG_WRITE || meeting_code == MEET_PARSE_ERROR_LOG_WRITE) &&
+        dut.rst_ctl === 1'b0) begin
+      if (dut.host.ctl.write_render === 1'b1)
+        $display("%t tb: render state write of %h staged, list state %0d", $realtime,
+                 dut.host.ctl.write_address_q, dut.host.ctl.list_state);
+      if (dut.host.ctl.log_discard === 1'b1) begin
+        cause = "log discarded";
+        if (dut.host.ctl.watchdog_expire === 1'b1)
+          cause = {cause, " at a watchdog expiry"};
+        if (dut.host.ctl.geom_parse_error === 1'b1)
+          cause = {cause, " at a parse error"};
+        $display("%t tb: %s", $realtime, cause);
+      end
+    end
+  end
+
   task automatic meeting_seen(input string what);
     meetings++;
     $display("%t tb: meeting %0s: %0s", $realtime, meeting, what);
   endtask
+
+  // A render state write staged while the list still reads building, in the cycle that discards the list
+  function automatic bit discard_meets_write();
+    return dut.host.ctl.log_discard === 1'b1 && dut.host.ctl.write_render === 1'b1 &&
+           dut.host.ctl.list_state === 3'd1;
+  endfunction
 
   always @(posedge clk_ctl) begin
     if (dut.rst_ctl === 1'b0) begin
@@ -835,6 +863,14 @@ module tb_top #(
               (dut.host.ctl.swap_event === 1'b1 || swap_seen_late))
             meeting_seen($sformatf("STATUS read taken in the %0s cycle of a swap",
                                    dut.host.ctl.swap_event === 1'b1 ? "first" : "second"));
+        MEET_WATCHDOG_LOG_WRITE:
+          if (dut.host.ctl.watchdog_expire === 1'b1 && discard_meets_write())
+            meeting_seen($sformatf("render state write of %h staged in the clk_ctl cycle of the watchdog discard",
+                                   dut.host.ctl.write_address_q));
+        MEET_PARSE_ERROR_LOG_WRITE:
+          if (dut.host.ctl.geom_parse_error === 1'b1 && discard_meets_write())
+            meeting_seen($sformatf("render state write of %h staged in the clk_ctl cycle of the parse error discard",
+                                   dut.host.ctl.write_address_q));
         default: ;
       endcase
     end
@@ -844,7 +880,8 @@ module tb_top #(
 
   function automatic int meeting_missed();
     if (meeting_code == MEET_WATCHDOG_TEXTURE || meeting_code == MEET_WATCHDOG_COMPLETE ||
-        meeting_code == MEET_MEM_RESET_COMPLETE || meeting_code == MEET_STATUS_SWAP) begin
+        meeting_code == MEET_MEM_RESET_COMPLETE || meeting_code == MEET_STATUS_SWAP ||
+        meeting_code == MEET_WATCHDOG_LOG_WRITE || meeting_code == MEET_PARSE_ERROR_LOG_WRITE) begin
       if (meetings == 0) begin
         $display("tb: FAIL the meeting %0s of +meeting was never seen", meeting);
         return 1;
