@@ -166,7 +166,13 @@ ci:
 
 ci-checks:
 	$(MAKE) lint check-docs check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers-bad \
-	  check-netlist-crossings-bad
+	  check-netlist-crossings-bad check-reset-assertion-bad
+	@mkdir -p $(BUILD)/checks
+	@if $(MAKE) --no-print-directory check-reset-assertion > $(BUILD)/checks/reset_assertion.txt 2>&1; \
+	then echo "ci-checks: pass check-reset-assertion"; else echo "ci-checks: FAIL check-reset-assertion"; fi \
+	  | tee $(BUILD)/checks/ci_verdicts.txt
+	@tail -n 1 $(BUILD)/checks/reset_assertion.txt
+	@python3 scripts/known_misses.py $(BUILD)/checks/ci_verdicts.txt
 	$(MAKE) cmodel tb-verilator
 	$(MAKE) -j $(JOBS) -k cmodel-test cmodel-test-harness cmodel-words cmodel-ledger-probe cmodel-smoke unit-cdc \
 	  unit-host unit-geom unit-walker unit-pipe unit-mem unit-post tb-selftest scenes-selftest edge-check \

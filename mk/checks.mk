@@ -5,7 +5,7 @@ BUILD ?= build
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: check-clock-plan check-clock-plan-bad check-pins check-pins-bad check-pad-registers check-pad-registers-bad \
-        check-netlist-crossings check-netlist-crossings-bad
+        check-netlist-crossings check-netlist-crossings-bad check-reset-assertion check-reset-assertion-bad
 
 check-clock-plan:
 	@mkdir -p $(CHECKS_DIR)
@@ -103,4 +103,42 @@ check-netlist-crossings-bad:
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "check-netlist-crossings-bad: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 1
+
+# Every asynchronous reset or set is asserted by a register of the flop's own
+# clock or by a hard reset source, from a flat generic netlist of the RTL
+RESET_CHECK_DIR := $(CHECKS_DIR)/reset_assertion
+
+check-reset-assertion:
+	@mkdir -p $(RESET_CHECK_DIR)
+	@echo "check-reset-assertion: netlist of $(words $(RTL_FILES)) files"
+	@env RTL_FILES="$(RTL_FILES)" OUT=$(RESET_CHECK_DIR) yosys -q -l $(RESET_CHECK_DIR)/yosys.log -c flow/synth_reset.tcl
+	@python3 scripts/check_reset_assertion.py $(RESET_CHECK_DIR)/pilcomayo_top.json > $(RESET_CHECK_DIR)/check.log 2>&1; \
+	status=$$?; cat $(RESET_CHECK_DIR)/check.log; exit $$status
+
+# Pass only if the correct case passes and the check rejects every planted case
+# with the message the case expects
+RESET_CASE_FILES := rtl/common/sync_bit.sv rtl/top/clock_gen.sv
+
+check-reset-assertion-bad:
+	@mkdir -p $(RESET_CHECK_DIR)/bad
+	@passed=0; failed=0; \
+	for case in tests/cases/reset_assertion/base.sv tests/cases/reset_assertion/*.sed; do \
+	  name=$$(basename $$case | sed 's/\.[a-z]*$$//'); folder=$(RESET_CHECK_DIR)/bad/$$name; \
+	  design=$$folder/reset_case.sv; log=$$folder/check.log; mkdir -p $$folder; \
+	  echo "check-reset-assertion-bad: $$name"; \
+	  if [ $$name = base ]; then cp $$case $$design; else sed -f $$case tests/cases/reset_assertion/base.sv > $$design; fi; \
+	  if [ $$name != base ] && cmp -s $$design tests/cases/reset_assertion/base.sv; then \
+	    echo "  the case changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  if ! env TOP=reset_case OUT=$$folder RTL_FILES="$(RESET_CASE_FILES) $$design" \
+	       yosys -q -l $$folder/yosys.log -c flow/synth_reset.tcl > /dev/null 2>&1; then \
+	    echo "  synthesis failed"; failed=$$((failed + 1)); continue; fi; \
+	  check="python3 scripts/check_reset_assertion.py $$folder/reset_case.json"; \
+	  if [ $$name = base ]; then \
+	    if $$check > $$log 2>&1; then echo "  accepted"; passed=$$((passed + 1)); \
+	    else cat $$log; echo "  the correct case is rejected"; failed=$$((failed + 1)); fi; \
+	  elif scripts/expect_reject.sh $$case $$log -- $$check; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "check-reset-assertion-bad: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 1
