@@ -171,7 +171,7 @@ ci-checks:
 	@if $(MAKE) --no-print-directory check-reset-assertion > $(BUILD)/checks/reset_assertion.txt 2>&1; \
 	then echo "ci-checks: pass check-reset-assertion"; else echo "ci-checks: FAIL check-reset-assertion"; fi \
 	  | tee $(BUILD)/checks/ci_verdicts.txt
-	@tail -n 1 $(BUILD)/checks/reset_assertion.txt
+	@grep -h "^check-reset-assertion: [0-9]* passed" $(BUILD)/checks/reset_assertion.txt || tail -n 3 $(BUILD)/checks/reset_assertion.txt
 	@python3 scripts/known_misses.py $(BUILD)/checks/ci_verdicts.txt
 	$(MAKE) cmodel tb-verilator
 	$(MAKE) -j $(JOBS) -k cmodel-test cmodel-test-harness cmodel-words cmodel-ledger-probe cmodel-smoke unit-cdc \

@@ -122,26 +122,113 @@ files is written to ``$(BUILD)/release/coverage.txt``. A run that fails ends
 with ``$fatal`` and writes no coverage data, so it is listed as failed in
 ``$(BUILD)/release/coverage/runs.txt`` and adds no lines.
 
+Reset assertion
+---------------
+
+Every asynchronous reset must reach its flops at an edge of their own clock,
+or come from the pin or a PLL lock. A soft reset that arrives at any point
+of a running clock cycle can clear one register of a domain while a register
+that survives the reset still takes that cycle's data from it. This check
+is part of CI rather than of ``make release``. You run it with::
+
+    make check-reset-assertion
+
+The target reads the RTL as the lint target does (``read_slang`` with
+``-DSYNTHESIS``, the ECP5 cell library and ``flow/ecp5_io_cells.v``).
+``flow/synth_reset.tcl`` then runs ``proc``, ``flatten`` and ``opt_clean``
+only, so every flop is still one generic cell (``$aldff``, ``$adff``,
+``$dffsr`` or ``$dff``) or an I/O register. ``scripts/check_reset_assertion.py``
+names the clock of every flop by following its clock net through inverters
+and clock buffers to a ``clock_gen`` output or a port. It then follows every
+asynchronous reset, set or load input back through combinational cells. Where
+it meets a flop, it goes on through that flop's own asynchronous inputs,
+because they change its output without a clock edge. A flop passes when
+every source found is one of these:
+
+=========================  =====================================================
+Source                     Condition
+=========================  =====================================================
+register                   clocked by the same clock as the flop, on either edge
+``host_reset_n``           the port
+PLL lock                   the ``LOCK`` output of an ``EHXPLLL``
+hard reset register        ``resets.osc_reset_sync``, ``resets.lock_sync`` and
+                           ``resets.ctl_base_hold``, which can assert only
+                           asynchronously from the pin or the locks. The check
+                           confirms that each one exists, runs on ``clk_osc``
+                           and is reset from hard sources only
+exception                  a row of the table below
+=========================  =====================================================
+
+The QSPI port is the by-design exception, because SCLK does not run while
+CS_N is high, so CS_N is its frame reset.
+
+================================  ===========================================  ================================
+Flop clock                        Source                                       Reason
+================================  ===========================================  ================================
+``qspi_sclk``                     port ``qspi_cs_n``                           frame reset while CS_N is high
+``qspi_sclk``                     ``host.qspi.hold_at_cs``                     holds the frame reset until the
+                                                                               next CS_N falling edge
+``qspi_sclk``                     ``host.ctl.hold``, and registers of          the framing hold, which SCLK
+                                  ``clk_ctl`` that reach the SCLK logic        cannot release
+                                  through it
+``qspi_cs_n``, falling edge       ``host.ctl.hold``, as above                  ``hold_at_cs`` takes the hold
+                                                                               on the CS_N edge that ends it
+================================  ===========================================  ================================
+
+Anything that the check cannot classify fails: a clock that leads to
+neither a ``clock_gen`` output nor a port, a cell type that it does not
+know, a latch, and a listed hard reset register that is missing, runs on
+another clock or is reset from a soft source. It prints one line for each
+failing register, grouped by RTL name. The registers that take a reset from
+another clock or a soft source directly come first, followed by those that
+take it through a reset register of their own clock. The last line gives the
+passed and failed register groups.
+
+``make check-reset-assertion-bad`` builds ``tests/cases/reset_assertion/base.sv``,
+a small reset controller that carries its soft render hold into
+``clk_render`` as data, and four planted variants of it: a ``clk_ctl``
+register cleared by ``rst_render``, the render reset asserted from the
+``clk_osc`` hold through the synchronizer's asynchronous reset (as
+``reset_ctrl`` does), a register clocked by a divided clock, and a listed
+hard reset register that a soft request also sets. It passes
+only if the base case passes and each variant is rejected with its expected
+message. Both targets are part of ``ci-checks``. The failure on the current
+RTL is the listed miss ``ci-checks/check-reset-assertion``.
+
+The check reads structure only. It does not show that a reset release meets
+recovery and removal, it ignores the clock edge outside the QSPI exception,
+and the hard reset registers rest on the written argument in the script
+rather than on a proof that they assert only asynchronously. It demands
+synchronous assertion, so a design that kept asynchronous assertion and
+made every surviving register independent of the registers that the reset
+clears would still fail it.
+
 Results
 -------
 
-==================  ===========================  =========  ===========================================
-Check               Command                      Commit     Result
-==================  ===========================  =========  ===========================================
-Four-state run      ``make release-four-state``  33a6958    passed in 1,733 s: 6 passed, 0 failed, 0
-                                                            unknown control outputs and 0 unknown
-                                                            panel values after reset (run 18)
-Coverage            ``make release-coverage``    33a6958    96.5 % of 3,796 RTL lines hit (3,663), 41
-                                                            of 42 runs passed, the failure being the
-                                                            listed miss list_ctl_reset_in_replay
-                                                            (run 18)
-Netlist synthesis   ``make netlist-smoke``,      7340b74    25,782 LUT4, 41,085 TRELLIS_FF, 186
-                    first step                              DP16KD, 47 MULT18X18D
-Netlist smoke run   ``make netlist-smoke``       7340b74    passed: 13 passed, 0 failed, 2 frames and
-                                                            11 reads matched, simulation 2,067 s
-Netlist smoke run   ``make netlist-smoke``       52de5f9    passed: 13 passed, 0 failed, 2 frames and
-                                                            11 reads matched, simulation 2,573 s
-==================  ===========================  =========  ===========================================
+==================  ==================================  =========  ===========================================
+Check               Command                             Commit     Result
+==================  ==================================  =========  ===========================================
+Four-state run      ``make release-four-state``         33a6958    passed in 1,733 s: 6 passed, 0 failed, 0
+                                                                   unknown control outputs and 0 unknown
+                                                                   panel values after reset (run 18)
+Coverage            ``make release-coverage``           33a6958    96.5 % of 3,796 RTL lines hit (3,663), 41
+                                                                   of 42 runs passed, the failure being the
+                                                                   listed miss list_ctl_reset_in_replay
+                                                                   (run 18)
+Netlist synthesis   ``make netlist-smoke``,             7340b74    25,782 LUT4, 41,085 TRELLIS_FF, 186
+                    first step                                     DP16KD, 47 MULT18X18D
+Netlist smoke run   ``make netlist-smoke``              7340b74    passed: 13 passed, 0 failed, 2 frames and
+                                                                   11 reads matched, simulation 2,067 s
+Netlist smoke run   ``make netlist-smoke``              52de5f9    passed: 13 passed, 0 failed, 2 frames and
+                                                                   11 reads matched, simulation 2,573 s
+Reset assertion     ``make check-reset-assertion``      67c3a20    failed, as listed: 1,392 passed, 1,184
+                                                                   failed, 53 of them taking a reset from
+                                                                   another clock or a soft source directly,
+                                                                   6.8 s (run 28)
+Reset assertion,    ``make check-reset-assertion-bad``  COMMIT     passed: 5 passed, 0 failed, 1.1 s
+planted cases                                                      (run 28)
+==================  ==================================  =========  ===========================================
 
 In run 18 the netlist smoke test did not build at 33a6958, because the
 testbench's swap timing report named two internal signals that the netlist
