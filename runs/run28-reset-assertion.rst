@@ -15,9 +15,9 @@ reset, set or load can change without an edge of the flop's own clock, other
 than from the pin, the PLL locks, three listed ``clk_osc`` registers and the
 QSPI exceptions.
 
-The run used the RTL of d17b043, which the check's commits leave unchanged. The check names the four domain synchronizers of ``reset_ctrl`` as
-the cause and every register that they clear through a reset of its own
-clock:
+The run used the RTL of d17b043, with the check at 0c11199, which changes no
+RTL. The check names the four domain synchronizers of ``reset_ctrl`` as the
+cause and every register that they clear through a reset of its own clock:
 
 .. code-block:: text
 
