@@ -184,6 +184,13 @@ another clock or a soft source directly come first, followed by those that
 take it through a reset register of their own clock. The last line gives the
 passed and failed register groups.
 
+After the failures the check lists the registers in which such a reset does
+harm. Each is a register with a reset of its own that keeps its state
+through an offending reset and takes data, through combinational logic, from
+a register of its clock that the same reset clears (for example
+``walk.front_half``, which takes data from ``walk.state``). The list does not
+change the verdict, and it leaves out registers that have no reset at all.
+
 ``make check-reset-assertion-bad`` builds ``tests/cases/reset_assertion/base.sv``,
 a small reset controller that carries its soft render hold into
 ``clk_render`` as data, and four planted variants of it: a ``clk_ctl``

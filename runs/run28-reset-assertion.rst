@@ -45,19 +45,47 @@ another clock directly:
   two assert only on a hard reset. They still fail, because the rule admits
   hard-only registers in ``clk_osc`` alone.
 
+The check also lists 98 registers (186 pairs of register and source) that
+keep their state through one of these resets and take data from a register
+that it clears. They include the cases that the walker's swap depends on:
+
+.. code-block:: text
+
+    check-reset-assertion: walk.front_half (clk_render) takes data from walk.state, which resets.g_hold[1].hold clears asynchronously
+    check-reset-assertion: walk.list_swapped_toggle (clk_render) takes data from walk.state, which resets.g_hold[1].hold clears asynchronously
+    check-reset-assertion: host.ctl.swap_owed (clk_ctl) takes data from host.ctl.ctl_running, which resets.g_hold[0].hold clears asynchronously
+    check-reset-assertion: mem.core.texture.cmd_write (clk_mem) takes data from mem.core.write_valid, which resets.ctl_reset_sync.chain clears asynchronously
+
 The QSPI registers fail only through ``resets.g_hold[0].hold`` by way of
 ``host.ctl.hold``. Their CS_N frame reset and the framing hold are the
 listed exceptions.
 
-========================================  ==============================  ==============================
-Check                                     RTL of d17b043                  Fixed RTL
-========================================  ==============================  ==============================
-``make check-reset-assertion``            1,392 passed, 1,184 failed      not run
-                                          (6.8 s)
-``make check-reset-assertion-bad``        5 passed, 0 failed (1.1 s)      not run
-========================================  ==============================  ==============================
+To see what the domain synchronizers leave, the check was also run on a
+copy of the RTL, not committed, in which the four synchronizers of
+``reset_ctrl`` take their hold as data (``.rst(hard_reset |
+ctl_base_hold), .d(domain_hold[...])``) and nothing else is changed.
 
-The failure is listed as ``ci-checks/check-reset-assertion`` until the
-domain resets are asserted in their own clocks. The check was not run on
-any fixed RTL. It sees structure only, so the recovery and removal timing
-of the reset releases is not checked here.
+==============================  ======================  ======================
+Result                          RTL of d17b043          Copy with the hold as
+                                                        data
+==============================  ======================  ======================
+register groups passed          1,392                   2,073
+register groups failed          1,184                   503
+failing directly                53                      49
+registers that keep their       98 (186 pairs)          76 (86 pairs)
+state and take cleared data
+QSPI groups under exceptions    0                       36
+run time                        6.8 s                   not timed
+==============================  ======================  ======================
+
+In the copy the walker's swap registers and ``host.ctl.swap_owed`` are no
+longer listed. What remains comes from the neighbour resets that the
+crossing FIFOs, the memory unit and the span pipelines assert into their own
+clocks at once, among them ``mem.core.texture.cmd_write``, which takes data
+from ``mem.core.write_valid`` that a ``clk_ctl`` reset clears through
+``mem.core.ctl_reset_sync``. The two hard-only registers above also remain.
+
+``make check-reset-assertion-bad`` passed, 5 passed and 0 failed, in 1.1 s.
+The failure on the RTL of d17b043 is listed as
+``ci-checks/check-reset-assertion``. The check sees structure only, so the
+recovery and removal timing of the reset releases is not checked here.

@@ -273,6 +273,71 @@ def trace_sources(netlist, by_output, start_bits):
     return leaves, unknown
 
 
+def find_survivors(netlist, flops, by_output, cell_offences, origins_of):
+    """Registers with a reset that keep their state through an offending
+    reset and take data from a register that it clears."""
+    data_pins = {}
+    consumers = defaultdict(list)
+    for name, cell in netlist.cells.items():
+        kind = cell["type"]
+        directions = cell.get("port_directions", {})
+        if name in flops:
+            clock_port = GENERIC_FLOPS.get(kind, PAD_FLOPS.get(kind, ("CLK",)))[0]
+            async_ports = set(GENERIC_FLOPS[kind][2] if kind in GENERIC_FLOPS
+                              else PAD_FLOPS[kind][1] if kind in PAD_FLOPS else ["ARST"])
+            for port, bits in cell["connections"].items():
+                if directions.get(port) == "input" and port != clock_port and port not in async_ports:
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            consumers[bit].append((name, None, None))
+            continue
+        if kind in BITWISE or kind in WORDWISE:
+            outputs = [port for port, direction in directions.items() if direction == "output"]
+            for port, bits in cell["connections"].items():
+                if directions.get(port) != "input":
+                    continue
+                for index, bit in enumerate(bits):
+                    if isinstance(bit, int):
+                        per_bit = kind in BITWISE and not (port == "S" and len(bits) == 1)
+                        consumers[bit].append((name, outputs, index if per_bit else None))
+
+    found = set()
+    sources_by_origin = defaultdict(list)
+    for name, origins in cell_offences.items():
+        for origin in origins:
+            sources_by_origin[origin].append(name)
+    for origin, sources in sources_by_origin.items():
+        origin_label = origin if origin.startswith("port ") else flops[origin].name
+        start = {}
+        for name in sources:
+            cell = netlist.cells[name]
+            for bit in cell["connections"].get("Q", cell["connections"].get("DATA", [])):
+                if isinstance(bit, int):
+                    start.setdefault(bit, name)
+        seen = dict(start)
+        stack = list(start)
+        while stack:
+            bit = stack.pop()
+            source = seen[bit]
+            for consumer, outputs, index in consumers.get(bit, ()):
+                if outputs is None:
+                    target = flops[consumer]
+                    if (target.clock == flops[source].clock and target.async_bits
+                            and origin not in {item for item, _ in origins_of(consumer)}):
+                        found.add(f"{target.name} ({target.clock}) takes data from {flops[source].name}, "
+                                  f"which {origin_label} clears asynchronously")
+                    continue
+                connections = netlist.cells[consumer]["connections"]
+                for port in outputs:
+                    bits = connections[port]
+                    picked = bits if index is None else bits[index:index + 1]
+                    for out in picked:
+                        if isinstance(out, int) and out not in seen and out not in by_output:
+                            seen[out] = source
+                            stack.append(out)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flat generic netlist in yosys JSON")
@@ -368,6 +433,7 @@ def main():
         return None
 
     # Judge every flop group
+    cell_offences = defaultdict(set)
     groups = defaultdict(lambda: {"bits": 0, "clock": None, "offences": set(), "excused": set()})
     for name, flop in flops.items():
         if flop.clock is None:
@@ -388,6 +454,11 @@ def main():
                 group["excused"].add(entry)
             else:
                 group["offences"].add(entry)
+                cell_offences[name].add(origin)
+
+    # Find registers that keep their state through a reset and take data
+    # from a register that the same reset clears without a clock edge
+    survivors = find_survivors(netlist, flops, by_output, cell_offences, origins_of)
 
     # Report
     passed = failed = 0
@@ -422,6 +493,12 @@ def main():
         print(f"{PREFIX}: {len(inherited)} groups take it through a reset register of their own clock")
         for line in inherited:
             print(line)
+    if survivors:
+        kept = {line.split(" (", 1)[0] for line in survivors}
+        print(f"{PREFIX}: {len(kept)} registers with a reset of their own keep their state through an "
+              f"asynchronous reset and take data from a register that it clears ({len(survivors)} pairs)")
+        for line in sorted(survivors):
+            print(f"{PREFIX}: {line}")
     print(f"{PREFIX}: {excused} groups pass under a listed exception, "
           f"{len(hard_cells)} hard reset register cells")
     print(f"{PREFIX}: {passed} passed, {failed} failed")
