@@ -177,8 +177,9 @@ Flop clock                        Source                                       R
 
 Anything that the check cannot classify fails: a clock that leads to
 neither a ``clock_gen`` output nor a port, a cell type that it does not
-know, a latch, and a listed hard reset register that is missing, runs on
-another clock or is reset from a soft source. It prints one line for each
+know anywhere in the netlist (a latch, for example), and a listed hard reset
+register that is missing, runs on another clock or is reset from a soft
+source. It prints one line for each
 failing register, grouped by RTL name. The registers that take a reset from
 another clock or a soft source directly come first, followed by those that
 take it through a reset register of their own clock. The last line gives the
@@ -193,11 +194,11 @@ change the verdict, and it leaves out registers that have no reset at all.
 
 ``make check-reset-assertion-bad`` builds ``tests/cases/reset_assertion/base.sv``,
 a small reset controller that carries its soft render hold into
-``clk_render`` as data, and four planted variants of it: a ``clk_ctl``
+``clk_render`` as data, and five planted variants of it: a ``clk_ctl``
 register cleared by ``rst_render``, the render reset asserted from the
 ``clk_osc`` hold through the synchronizer's asynchronous reset (as
-``reset_ctrl`` does), a register clocked by a divided clock, and a listed
-hard reset register that a soft request also sets. It passes
+``reset_ctrl`` does), a register clocked by a divided clock, a listed hard
+reset register that a soft request also sets, and a latch. It passes
 only if the base case passes and each variant is rejected with its expected
 message. Both targets are part of ``ci-checks``. The failure on the current
 RTL is the listed miss ``ci-checks/check-reset-assertion``.
@@ -233,7 +234,7 @@ Reset assertion     ``make check-reset-assertion``      0c11199    failed, as li
                                                                    failed, 53 of them taking a reset from
                                                                    another clock or a soft source directly,
                                                                    6.8 s (run 28)
-Reset assertion,    ``make check-reset-assertion-bad``  0c11199    passed: 5 passed, 0 failed, 1.1 s
+Reset assertion,    ``make check-reset-assertion-bad``  0c11199    passed: 6 passed, 0 failed, 1.3 s
 planted cases                                                      (run 28)
 ==================  ==================================  =========  ===========================================
 

@@ -85,7 +85,7 @@ clocks at once, among them ``mem.core.texture.cmd_write``, which takes data
 from ``mem.core.write_valid`` that a ``clk_ctl`` reset clears through
 ``mem.core.ctl_reset_sync``. The two hard-only registers above also remain.
 
-``make check-reset-assertion-bad`` passed, 5 passed and 0 failed, in 1.1 s.
+``make check-reset-assertion-bad`` passed, 6 passed and 0 failed, in 1.3 s.
 The failure on the RTL of d17b043 is listed as
 ``ci-checks/check-reset-assertion``. The check sees structure only, so the
 recovery and removal timing of the reset releases is not checked here.

@@ -65,8 +65,9 @@ PAD_FLOPS = {
 PAD_OUTPUTS = {"OFS1P3DX": ["Q"], "OFS1P3BX": ["Q"], "IFS1P3DX": ["Q"], "IFS1P3BX": ["Q"],
                "ODDRX1F": ["Q"], "IDDRX1F": ["Q0", "Q1"]}
 CLOCK_BUFFERS = {"DCCA": ("CLKI", "CLKO"), "DCSC": ("CLK0", "DCSOUT")}
-IGNORED = {"$scopeinfo", "$meminit", "$meminit_v2", "$memwr", "$memwr_v2", "$check", "$print",
-           "$assert", "$assume", "$cover"}
+PLACED = {"BB", "EHXPLLL", "$memrd_v2"}
+IGNORED = {"$scopeinfo", "$meminit", "$meminit_v2", "$memwr_v2", "$check", "$print", "$assert",
+           "$assume", "$cover"}
 
 
 def matches(name, pattern):
@@ -89,6 +90,7 @@ class Flop:
         self.async_bits = async_bits
         self.width = width
         self.clock = None
+        self.edge = None
 
 
 class Netlist:
@@ -157,6 +159,7 @@ def parse_clock_outputs(path):
 def collect_flops(netlist, problems):
     flops = {}
     by_output = {}
+    unknown_types = defaultdict(int)
     for name, cell in netlist.cells.items():
         kind = cell["type"]
         connections = cell["connections"]
@@ -172,11 +175,10 @@ def collect_flops(netlist, problems):
             clock_port, async_ports = "CLK", ["ARST"]
             polarity = int(str(cell["parameters"].get("CLK_POLARITY", "1")), 2) & 1
             outputs = connections["DATA"]
-        elif kind in ("$sr", "$ff", "$dlatch", "$adlatch", "$dlatchsr", "$_SR_NN_", "$_DLATCH_P_",
-                      "$_DLATCH_N_") or kind.startswith("$_DLATCH") or kind.startswith("$_SR_"):
-            problems.append(f"{name}: {kind} is a latch or an unclocked flop, which the check cannot classify")
+        elif kind in BITWISE or kind in WORDWISE or kind in PLACED or kind in IGNORED or kind in CLOCK_BUFFERS:
             continue
         else:
+            unknown_types[kind] += 1
             continue
         clock_bits = connections.get(clock_port, [])
         if len(clock_bits) != 1:
@@ -190,6 +192,10 @@ def collect_flops(netlist, problems):
         for bit in outputs:
             if isinstance(bit, int):
                 by_output[bit] = flop
+
+    # Refuse any cell that may hold state or pass a reset unseen, latches too
+    for kind, count in sorted(unknown_types.items()):
+        problems.append(f"{count} cells of type {kind}, which the check cannot classify")
     return flops, by_output
 
 
