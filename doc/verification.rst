@@ -230,11 +230,11 @@ Netlist smoke run   ``make netlist-smoke``              7340b74    passed: 13 pa
                                                                    11 reads matched, simulation 2,067 s
 Netlist smoke run   ``make netlist-smoke``              52de5f9    passed: 13 passed, 0 failed, 2 frames and
                                                                    11 reads matched, simulation 2,573 s
-Reset assertion     ``make check-reset-assertion``      0c11199    failed, as listed: 1,392 passed, 1,184
+Reset assertion     ``make check-reset-assertion``      2a8b78d    failed, as listed: 1,392 passed, 1,184
                                                                    failed, 53 of them taking a reset from
                                                                    another clock or a soft source directly,
-                                                                   6.8 s (run 28)
-Reset assertion,    ``make check-reset-assertion-bad``  0c11199    passed: 6 passed, 0 failed, 1.3 s
+                                                                   7.2 s (run 28)
+Reset assertion,    ``make check-reset-assertion-bad``  2a8b78d    passed: 6 passed, 0 failed, 1.5 s
 planted cases                                                      (run 28)
 ==================  ==================================  =========  ===========================================
 

@@ -15,7 +15,7 @@ reset, set or load can change without an edge of the flop's own clock, other
 than from the pin, the PLL locks, three listed ``clk_osc`` registers and the
 QSPI exceptions.
 
-The run used the RTL of d17b043, with the check at 0c11199, which changes no
+The run used the RTL of d17b043, with the check at 2a8b78d, which changes no
 RTL. The check names the four domain synchronizers of ``reset_ctrl`` as the
 cause and every register that they clear through a reset of its own clock:
 
@@ -75,7 +75,7 @@ failing directly                53                      49
 registers that keep their       98 (186 pairs)          76 (86 pairs)
 state and take cleared data
 QSPI groups under exceptions    0                       36
-run time                        6.8 s                   not timed
+run time                        7.2 s                   not timed
 ==============================  ======================  ======================
 
 In the copy the walker's swap registers and ``host.ctl.swap_owed`` are no
@@ -85,7 +85,7 @@ clocks at once, among them ``mem.core.texture.cmd_write``, which takes data
 from ``mem.core.write_valid`` that a ``clk_ctl`` reset clears through
 ``mem.core.ctl_reset_sync``. The two hard-only registers above also remain.
 
-``make check-reset-assertion-bad`` passed, 6 passed and 0 failed, in 1.3 s.
+``make check-reset-assertion-bad`` passed, 6 passed and 0 failed, in 1.5 s.
 The failure on the RTL of d17b043 is listed as
 ``ci-checks/check-reset-assertion``. The check sees structure only, so the
 recovery and removal timing of the reset releases is not checked here.
