@@ -175,18 +175,17 @@ Flop clock                        Source                                       R
                                                                                on the CS_N edge that ends it
 ================================  ===========================================  ================================
 
-Anything that the check cannot classify fails: a clock that leads to
-neither a ``clock_gen`` output nor a port, a cell type that it does not
-know anywhere in the netlist (a latch, for example), and a listed hard reset
+Anything that the check cannot classify fails: a clock that leads to neither
+a ``clock_gen`` output nor a port, a cell type that it does not know
+anywhere in the netlist (a latch, for example), and a listed hard reset
 register that is missing, runs on another clock or is reset from a soft
-source. It prints one line for each
-failing register, grouped by RTL name. The registers that take a reset from
-another clock or a soft source directly come first, followed by those that
-take it through a reset register of their own clock. The last line gives the
-passed and failed register groups.
+source. It prints one line for each failing register, grouped by RTL name.
+The registers that take a reset from another clock or a soft source directly
+come first, followed by those that take it through a reset register of their
+own clock. The last line gives the passed and failed register groups.
 
-After the failures the check lists the registers in which such a reset does
-harm. Each is a register with a reset of its own that keeps its state
+After the failures the check lists the registers in which such a reset can
+do harm. Each is a register with a reset of its own that keeps its state
 through an offending reset and takes data, through combinational logic, from
 a register of its clock that the same reset clears (for example
 ``walk.front_half``, which takes data from ``walk.state``). The list does not
@@ -209,7 +208,13 @@ and the hard reset registers rest on the written argument in the script
 rather than on a proof that they assert only asynchronously. It demands
 synchronous assertion, so a design that kept asynchronous assertion and
 made every surviving register independent of the registers that the reset
-clears would still fail it.
+clears would still fail it. A register that asserts only on a hard reset
+passes as a source only if it is one of the three listed ``clk_osc``
+registers, so ``render_hard_sync`` and ``ctl_base_sync`` fail where they
+reset a register of another clock. The list of surviving registers follows
+word-level cells from every input bit to every output bit, so it can name a
+register that does not really depend on the cleared one, and it does not
+look through memories.
 
 Results
 -------

@@ -10,7 +10,8 @@ set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 read_slang -DSYNTHESIS --top $top -v $primitives -v flow/ecp5_io_cells.v {*}$::env(RTL_FILES)
 
 # Flatten to generic cells and stop before any mapping, so every flop is still
-# one $adff, $dffsr or $aldff cell with its asynchronous pins named
+# one $adff, $dffsr or $aldff cell with its asynchronous pins named. The
+# yosys proc command is called by name, because Tcl has a proc of its own.
 hierarchy -top $top
 yosys proc
 flatten
