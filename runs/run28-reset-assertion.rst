@@ -63,20 +63,23 @@ listed exceptions.
 To see what the domain synchronizers leave, the check was also run on a
 copy of the RTL, not committed, in which the four synchronizers of
 ``reset_ctrl`` take their hold as data (``.rst(hard_reset |
-ctl_base_hold), .d(domain_hold[...])``) and nothing else is changed.
+ctl_base_hold), .d(domain_hold[...])``) and nothing else is changed. It was
+then run on the RTL of a25cdf7, where every soft reset and every
+neighbour's hold reaches a domain as data through a synchronizer of its
+clock.
 
-==============================  ======================  ======================
-Result                          RTL of d17b043          Copy with the hold as
-                                                        data
-==============================  ======================  ======================
-register groups passed          1,392                   2,073
-register groups failed          1,184                   503
-failing directly                53                      49
-registers that keep their       98 (186 pairs)          76 (86 pairs)
+==============================  ==============  ==============  ==============
+Result                          RTL of d17b043  Copy with the   RTL of a25cdf7
+                                                hold as data
+==============================  ==============  ==============  ==============
+register groups passed          1,392           2,073           2,637
+register groups failed          1,184           503             0
+failing directly                53              49              0
+registers that keep their       98 (186 pairs)  76 (86 pairs)   0
 state and take cleared data
-QSPI groups under exceptions    0                       36
-run time                        7.2 s                   not timed
-==============================  ======================  ======================
+QSPI groups under exceptions    0               36              36
+run time                        7.2 s           not timed       6.5 s
+==============================  ==============  ==============  ==============
 
 In the copy the walker's swap registers and ``host.ctl.swap_owed`` are no
 longer listed. What remains comes from the neighbour resets that the
@@ -86,6 +89,7 @@ from ``mem.core.write_valid`` that a ``clk_ctl`` reset clears through
 ``mem.core.ctl_reset_sync``. The two hard-only registers above also remain.
 
 ``make check-reset-assertion-bad`` passed, 6 passed and 0 failed, in 1.5 s.
-The failure on the RTL of d17b043 is listed as
-``ci-checks/check-reset-assertion``. The check sees structure only, so the
-recovery and removal timing of the reset releases is not checked here.
+The failure on the RTL of d17b043 is listed as ``ci-checks/check-reset-
+assertion``, and the entry must go once the RTL of a25cdf7 is in, because
+the listed check then passes. The check sees structure only, so the recovery
+and removal timing of the reset releases is not checked here.
