@@ -89,7 +89,8 @@ from ``mem.core.write_valid`` that a ``clk_ctl`` reset clears through
 ``mem.core.ctl_reset_sync``. The two hard-only registers above also remain.
 
 ``make check-reset-assertion-bad`` passed, 6 passed and 0 failed, in 1.5 s.
-The failure on the RTL of d17b043 is listed as ``ci-checks/check-reset-
-assertion``, and the entry must go once the RTL of a25cdf7 is in, because
-the listed check then passes. The check sees structure only, so the recovery
-and removal timing of the reset releases is not checked here.
+The failure on the RTL of d17b043 is listed as
+``ci-checks/check-reset-assertion``, and the entry must go once the RTL of
+a25cdf7 is in, because the listed check then passes. The check sees
+structure only, so the recovery and removal timing of the reset releases is
+not checked here.
