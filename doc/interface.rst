@@ -194,6 +194,10 @@ Two host writes to one render state   applied in arrival order at the swap
 Render state write and a swap         the write belongs to the list under
                                       construction; outside a list it is
                                       refused
+Render state write and a discard of   the write is discarded with the log of
+its list in one clk_ctl cycle         the list and ERROR bit 8 is not set
+LIST_DATA burst and a discard of its  the burst is discarded with the list
+list in one clk_ctl cycle             and never reaches geometry
 LIST_END and the render frame start   the list swaps at this frame start if
                                       it was complete two or more clk_ctl
                                       cycles before the walker sampled it,

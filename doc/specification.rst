@@ -602,7 +602,9 @@ its LIST_END goes into the pending-write log of 512 entries and does not
 change what is displayed. At the swap of that list the log is applied in
 order, before the first line of the new list is drawn, and cleared. When
 the list is discarded (bad list, watchdog, reset) the log is cleared with
-it. An entry the host did not write therefore keeps its displayed value. A
+it, together with a write that the port takes in the clk_ctl cycle of the
+discard. An entry the host did not write therefore keeps its displayed
+value. A
 render state write outside a list under construction, or beyond 512
 pending entries, is dropped and sets the log-refused bit. Because the log
 is tied to its list, a write never races a frame start. A LIST_START while

@@ -104,7 +104,8 @@ LIST_START and LIST_END are not stored in the FIFO. The control side keeps
 the FIFO position of the accepted start and end of the current list, and
 the reader sends the start item, the data words and the end item in that
 order. When the list turns bad, the reader sends a discard item at once
-and then skips every word committed so far at one word per cycle. A
+and then skips every word committed so far at one word per cycle, counting
+a burst committed in the cycle in which the list turns bad. A
 LIST_START while a list is building restarts the list, which sends a
 discard item before the new start item. The log is kept on a restart.
 
@@ -127,7 +128,9 @@ head and a tail in ``clk_ctl``. A write of a listed render state register
 is masked to its listed bits and appended at the tail while the back list
 is building and fewer than 512 entries are pending. Otherwise the write is
 refused and sets ERROR bit 8. Unlisted addresses in the render state range
-are ignored. A discard moves the head to the tail.
+are ignored. A discard moves the head to the tail, past a write appended in
+the same cycle, so that write is discarded with its list and sets no error
+bit.
 
 When the back list becomes complete, ``clk_ctl`` freezes the head as
 ``complete_base`` and the number of pending entries as ``complete_count``
@@ -356,8 +359,9 @@ the QSPI pins, models geometry, texture memory, the walker and post, and
 checks register access, list and texture bursts, overruns, framing errors,
 a cut transfer, restarts and refused starts, the log with its overflow,
 render state writes refused outside a building list, SHADOW_LEVEL read at
-its reset value before any swap and masked as displayed after one, the
-frame report, the
+its reset value before any swap and masked as displayed after one, a
+render state write and a LIST_DATA burst taken in the ``clk_ctl`` cycle in
+which their list is discarded, the frame report, the
 watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first
 transfer, and a clk_ctl reset while the walker applies a swap, after which

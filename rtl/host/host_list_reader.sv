@@ -57,7 +57,8 @@ module host_list_reader (
   wire send_end     = output_free & ~read_busy & ~discard_pending & ~flushing &
                       ~start_pending & ~have_data & end_pending & (read == end_position);
 
-  wire [10:0] read_next = read + {10'd0, issue_read | (flushing & (read != flush_end))};
+  wire [10:0] commit_next = commit + (commit_valid ? {4'd0, commit_words} : 11'd0);
+  wire [10:0] read_next   = read + {10'd0, issue_read | (flushing & (read != flush_end))};
   wire [10:0] read_gray_next;
 
   gray_encode #(.WIDTH(11)) read_encode (.binary(read_next), .gray(read_gray_next));
@@ -82,8 +83,7 @@ module host_list_reader (
       read_gray <= read_gray_next;
       read_busy <= issue_read;
 
-      if (commit_valid)
-        commit <= commit + {4'd0, commit_words};
+      commit <= commit_next;
 
       if (flushing && read == flush_end)
         flushing <= 1'b0;
@@ -108,7 +108,9 @@ module host_list_reader (
         end_pending <= 1'b0;
       end
 
-      // Take list control from the state machine, a drop before a begin
+      // Take list control from the state machine, a drop before a begin.
+      // A drop flushes a burst committed in its own cycle too, because the
+      // burst belongs to the list being dropped.
       if (end_list) begin
         end_position <= commit;
         end_pending  <= 1'b1;
@@ -116,7 +118,7 @@ module host_list_reader (
       if (drop_list) begin
         discard_pending <= 1'b1;
         flushing        <= 1'b1;
-        flush_end       <= commit;
+        flush_end       <= commit_next;
         start_pending   <= 1'b0;
         end_pending     <= 1'b0;
       end

@@ -59,23 +59,25 @@ module host_log_ctl (
     end
 
   // Move the log pointers, which a clk_ctl reset clears
+  wire [10:0] tail_next = (swap_late ? applied_end : tail) + {10'd0, accept};
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tail <= 11'd0;
       head <= 11'd0;
     end else begin
-      tail <= tail + {10'd0, accept};
+      tail <= tail_next;
 
       // Take the walker's applied entries one cycle after the swap event.
       // No list is open then, so head and tail both move past the entries,
       // which also holds after a clk_ctl reset that lost the pointers.
-      if (swap_late) begin
+      if (swap_late)
         head <= applied_end;
-        tail <= applied_end;
-      end
 
+      // Move the head past a write accepted in the cycle of a discard too,
+      // because that write belongs to the list being discarded
       if (discard)
-        head <= swap_late ? applied_end : tail;
+        head <= tail_next;
     end
   end
 

@@ -335,6 +335,31 @@ module host_port_tb;
       arrival_after_reset = rst_ctl ? -1 : ctl_cycles_since_reset;
   end
 
+  // Raise a geometry parse error in the clk_ctl cycle in which the next
+  // staged register write or the next transfer end is acted on
+  reg     discard_on_write = 1'b0;
+  reg     discard_on_end = 1'b0;
+  integer write_discard_meets = 0;
+  integer commit_discard_meets = 0;
+
+  always @(negedge clk_ctl)
+    if ((discard_on_write && dut.ctl.write_event === 1'b1) ||
+        (discard_on_end && dut.ctl.transfer_end === 1'b1)) begin
+      discard_on_write = 1'b0;
+      discard_on_end = 1'b0;
+      @(posedge clk_ctl);
+      #1 geom_parse_error = 1'b1;
+      @(posedge clk_ctl);
+      #1 geom_parse_error = 1'b0;
+    end
+
+  always @(negedge clk_ctl) begin
+    if (dut.ctl.log_write_valid === 1'b1 && dut.ctl.log_discard === 1'b1)
+      write_discard_meets = write_discard_meets + 1;
+    if (dut.ctl.list_commit_valid === 1'b1 && dut.ctl.list_drop === 1'b1)
+      commit_discard_meets = commit_discard_meets + 1;
+  end
+
   // Soft reset pulses seen at the port
   integer soft_pulses [0:4];
   integer soft_index;
@@ -1033,6 +1058,45 @@ module host_port_tb;
     check("512 entries applied", applied_entries == entries_before + 512);
     check("last entry wins", displayed[9'h0F0 + 9'd255] == 24'd511 && displayed[9'h0F0] == 24'd256);
     expect_read("palette 255 after the replay", REG_PALETTE + 16'd255, 32'd511);
+    clear_errors();
+
+    $display("-- render state write in the cycle of a discard");
+    list_start();
+    fill_burst(32'h75000, 1);
+    list_data("burst before the discarded write", 1, 1'b0);
+    ctl_cycles(20);
+    discard_on_write = 1'b1;
+    reg_write(REG_PALETTE + 16'd7, 32'h1007);
+    ctl_cycles(5);
+    check("write and discard met in one cycle", write_discard_meets == 1);
+    check("write discarded with the log", log_pending == 11'd0);
+    expect_read("discard without the log-refused bit", REG_ERROR, 32'h004);
+    clear_errors();
+    good_list("list after the discarded write", 32'h76000, 2);
+    frame_start();
+    check("post keeps palette 7", displayed[9'h0F7] == 24'd263);
+    expect_read("palette 7 keeps its displayed value", REG_PALETTE + 16'd7, 32'd263);
+
+    $display("-- list burst committed in the cycle of a discard");
+    mark = geom_count;
+    list_start();
+    fill_burst(32'h77000, 2);
+    list_data("burst before the discarded burst", 2, 1'b0);
+    ctl_cycles(20);
+    fill_burst(32'h78000, 4);
+    discard_on_end = 1'b1;
+    list_data("burst committed with the discard", 4, 1'b0);
+    ctl_cycles(20);
+    check("commit and discard met in one cycle", commit_discard_meets == 1);
+    check("burst of the discard cycle never reaches geometry",
+          !has_word(mark, 32'h78000) && !has_word(mark, 32'h78003));
+    clear_errors();
+    mark = geom_count;
+    good_list("list after the discarded burst", 32'h79000, 2);
+    check("next list reaches geometry whole",
+          count_kind(mark, 2'd1) == 1 && has_word(mark, 32'h79001) && count_kind(mark, 2'd2) == 1);
+    frame_start();
+    expect_read("CREDIT after the discarded burst", REG_CREDIT, {8'd0, 8'd128, 5'd0, 11'd1024});
     clear_errors();
 
     // ---------------------------------------------------------------------
