@@ -144,7 +144,8 @@ measured in ``reset_ctrl_tb``                71
 Two state holders need a reset that soft resets leave alone, so the top
 level releases the pin and lock reset into their clocks as well:
 ``rst_render_hard`` for the walker's front list and swap in progress, and
-``rst_ctl_hard`` for the host port's swap acknowledge and shadow replay.
+``rst_ctl_hard`` for the host port's swap acknowledge, shadow replay and
+the clear of the shadow to the reset values of render state.
 Both assert with the other domain resets and are released through a
 two-stage synchronizer in their own clock, without the settle count.
 

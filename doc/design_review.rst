@@ -590,9 +590,11 @@ viewer, so a fragment whose depth is below the stored one fails the test.
      - A directed script that reads 0x0011 and 0x0015 after ``reset_pin``
        at the start and again after a list that wrote both, against the
        model.
-     - open: SHADOW_LEVEL is held exclusive-ORed in the copy and in post,
-       and reads 0x101010 after configuration (shadow_level_read, host unit
-       test); the copy is not cleared after a pin reset
+     - fixed: SHADOW_LEVEL is held exclusive-ORed in the copy and in post,
+       and the copy is cleared by 512 writes after every pin or PLL reset
+       while RDY is low (host unit test, power-up and pin reset with render
+       state displayed); no directed top-level script reads render state
+       after ``reset_pin`` yet
    * - U5
      - The span vector does not place the shadow flag. The specification
        says that the span carries it among the material fields, while the

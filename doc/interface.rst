@@ -143,7 +143,9 @@ Address        Name          Type  Contents
 
 Type R is render state: written through the pending-write log, read back as
 displayed once the replay after a swap has ended (see the table below).
-Every render state value but SHADOW_LEVEL is zero after reset.
+Every render state value but SHADOW_LEVEL is zero after a pin or PLL-lock
+reset, and your reads return these values from the moment RDY rises. A soft
+reset of any domain keeps render state as displayed.
 
 STATUS bit 5 is 1 while the host port holds its SCLK side in reset. Your
 own reads cannot see it as 1, because the hold ends within 80 ns of CS_N

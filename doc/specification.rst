@@ -1231,10 +1231,10 @@ so the host reads undefined data.
 ===========================  ==========================================  =======================================  ==========================================
 Reset                        Clears                                      Neighbours see                           Panel shows
 ===========================  ==========================================  =======================================  ==========================================
-host_reset_n or PLL lock     everything; render state returns to its     RDY low until every domain is released;  background from the next frame
-                             reset values (SHADOW_LEVEL 0x101010, the    render state reads return the values
-                             rest zero) and the front list is cleared    displayed before the reset until a swap
-                             after release                               writes them (known weakness)
+host_reset_n or PLL lock     everything; render state returns to its     RDY low until every domain is released   background from the next frame
+                             reset values (SHADOW_LEVEL 0x101010, the    and the host port has returned its copy
+                             rest zero) and the front list is cleared    of render state to the reset values,
+                             after release                               which reads then return
 clk_ctl                      registers in clk_ctl, error bits, FRAMES,   walker keeps the front list and a swap   front list, unchanged; a swap in
                              SWAPS, back list state (idle), pending      in progress; a waiting complete list is  progress is finished
                              log, upload FIFOs, geometry; the shadow     discarded unless the walker has sampled

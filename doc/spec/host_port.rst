@@ -171,16 +171,22 @@ event until the last shadow write, and the hold request after ``rst_ctl``
 waits for it to fall.
 
 SHADOW_LEVEL (0x0015) is the one render state register whose reset value
-is not zero. The shadow RAM is zero at configuration and has no reset, so
-the register is stored there exclusive-ORed with 0x101010. The replay
-writes ``value ^ 0x101010`` at entry 0x005, and a read of 0x0015 returns
-the stored word exclusive-ORed with 0x101010 again, masked to 0x3F3F3F.
-Until a swap writes the register, a read therefore returns 0x101010. The
+is not zero. It is stored in the shadow exclusive-ORed with 0x101010, so
+the zero RAM of configuration reads as the reset value. The replay writes
+``value ^ 0x101010`` at entry 0x005, and a read of 0x0015 returns the
+stored word exclusive-ORed with 0x101010 again, masked to 0x3F3F3F. The
 log carries the plain value, and post keeps its own register
-exclusive-ORed in the same way. The shadow is not cleared by a pin reset,
-which holds for every render state register, so after a pin reset a read
-returns the value displayed before it until a swap writes the register,
-while post has returned to the reset values (review table, case U4).
+exclusive-ORed in the same way.
+
+The shadow returns to the reset values with post after every pin or PLL
+reset. When ``rst_ctl_hard`` is released, ``host_log_ctl`` writes the reset
+value of each of the 512 entries in turn, one per cycle, which stores zero
+everywhere. ``replay_busy`` is high for the first 513 cycles after the
+release, and a replay waits until the clear has ended. The hold request
+therefore keeps RDY low for at least 516 ``clk_ctl`` cycles (10.3 us) after
+the release, and the unit testbench measures both figures. That is later
+than the reset controller releases ``rst_ctl`` (2.84 us after RESET_N
+rises). A reset of ``clk_ctl`` alone does not clear the shadow.
 
 List hand-off
 ~~~~~~~~~~~~~
@@ -331,7 +337,8 @@ Reset                  Effect on the host port
                        STATUS bit 3 keeps the front list, which it takes
                        from the walker's ``front_valid``.
 ``rst_ctl_hard``       Pin and PLL reset of ``clk_ctl``. Clears the shadow
-                       replay and the swap acknowledge receiver as well.
+                       replay and the swap acknowledge receiver as well,
+                       and then the shadow, while RDY is low.
 SOFT_RESET bit 4       Raises the hold request, so a transfer in progress is
                        lost. A building list turns bad. Committed FIFO
                        contents are kept and delivered.
@@ -359,8 +366,10 @@ the QSPI pins, models geometry, texture memory, the walker and post, and
 checks register access, list and texture bursts, overruns, framing errors,
 a cut transfer, restarts and refused starts, the log with its overflow,
 render state writes refused outside a building list, SHADOW_LEVEL read at
-its reset value before any swap and masked as displayed after one, a
-render state write and a LIST_DATA burst taken in the ``clk_ctl`` cycle in
+its reset value before any swap and masked as displayed after one, the
+shadow clear after power-up and after a pin reset with render state
+displayed and a list building, with RDY low until the 512 writes have ended,
+a render state write and a LIST_DATA burst taken in the ``clk_ctl`` cycle in
 which their list is discarded, the frame report, the
 watchdog with CS_N held low in a burst, in a read and with SCLK stopped,
 and each domain reset alone in traffic followed by an access in the first

@@ -41,8 +41,19 @@ module host_log_ctl (
 
   assign overflow    = write_valid & ~accept;
 
-  // Host writes take the port, the replay reads in the free cycles
-  wire replay_read = ~accept & (replay_position != replay_end);
+  // Clear the shadow to the reset values after a pin or PLL reset
+  reg [9:0] clear_count;
+
+  wire clearing = ~clear_count[9];
+
+  always_ff @(posedge clk or posedge rst_hard)
+    if (rst_hard)
+      clear_count <= 10'd0;
+    else if (clearing)
+      clear_count <= clear_count + 10'd1;
+
+  // Host writes take the port, the replay reads in the free cycles after the clear
+  wire replay_read = ~accept & ~clearing & (replay_position != replay_end);
 
   assign ram_we    = accept;
   assign ram_addr  = accept ? tail[9:0] : replay_position[9:0];
@@ -101,16 +112,22 @@ module host_log_ctl (
         replay_end      <= applied_end;
       end
 
-      shadow_we <= replay_valid;
+      shadow_we <= replay_valid | clearing;
     end
   end
 
-  assign replay_busy = swap_event | swap_late | (replay_position != replay_end) |
+  assign replay_busy = clearing | swap_event | swap_late | (replay_position != replay_end) |
                        replay_valid | shadow_we;
 
+  // Write the reset value of each entry during the clear, SHADOW_LEVEL 0x101010
   always_ff @(posedge clk) begin
-    shadow_waddr <= ram_rdata[32:24];
-    shadow_wdata <= ram_rdata[23:0];
+    if (clearing) begin
+      shadow_waddr <= clear_count[8:0];
+      shadow_wdata <= (clear_count[8:0] == 9'h005) ? 24'h101010 : 24'd0;
+    end else begin
+      shadow_waddr <= ram_rdata[32:24];
+      shadow_wdata <= ram_rdata[23:0];
+    end
   end
 
 endmodule

@@ -335,6 +335,30 @@ module host_port_tb;
       arrival_after_reset = rst_ctl ? -1 : ctl_cycles_since_reset;
   end
 
+  // Count clk_ctl cycles from the end of the pin reset to the end of the
+  // shadow clear and to RDY
+  integer hard_cycles = 0;
+  integer clear_cycles = -1;
+  integer clear_writes = 0;
+  integer rdy_cycles = -1;
+
+  always @(posedge clk_ctl) begin
+    if (rst_ctl_hard) begin
+      hard_cycles  = 0;
+      clear_cycles = -1;
+      clear_writes = 0;
+      rdy_cycles   = -1;
+    end else begin
+      hard_cycles = hard_cycles + 1;
+      if (dut.log_ctl.replay_busy === 1'b0 && clear_cycles < 0)
+        clear_cycles = hard_cycles - 1;
+      if (clear_cycles < 0 && dut.shadow_we === 1'b1)
+        clear_writes = clear_writes + 1;
+      if (host_rdy === 1'b1 && rdy_cycles < 0)
+        rdy_cycles = hard_cycles - 1;
+    end
+  end
+
   // Raise a geometry parse error in the clk_ctl cycle in which the next
   // staged register write or the next transfer end is acted on
   reg     discard_on_write = 1'b0;
@@ -719,6 +743,12 @@ module host_port_tb;
     #200;
     release_all();
     #400;
+    check("RDY low while the shadow is cleared", host_rdy === 1'b0);
+    wait_ready("power-up");
+    ctl_cycles(1);
+    $display("  shadow clear of %0d writes ended %0d clk_ctl cycles after the pin reset, RDY after %0d",
+             clear_writes, clear_cycles, rdy_cycles);
+    check("shadow clear writes every entry once", clear_writes == 512 && clear_cycles == 513);
     check("RDY after power-up", host_rdy === 1'b1);
     check("IRQ_N high after power-up", host_irq_n === 1'b1);
 
@@ -738,7 +768,7 @@ module host_port_tb;
     reg_write(REG_ID, 32'h12345678);
     expect_read("ID ignores writes", REG_ID, 32'h50494C31);
     expect_read("unlisted register reads zero", 16'h0016, 32'd0);
-    expect_read("SHADOW_LEVEL reset value from the zero copy", 16'h0015, 32'h0010_1010);
+    expect_read("SHADOW_LEVEL reset value after the clear", 16'h0015, 32'h0010_1010);
 
     // Refuse render state outside a list
     reg_write(REG_BG_COLOR, 32'h00AB_CDEF);
@@ -1473,6 +1503,51 @@ module host_port_tb;
     check("all three words kept", has_word(0, 32'hC0000001) && has_word(0, 32'hC0000003));
     frame_start();
     expect_status("first transfer after a pixel reset", IDLE, 1'b1);
+
+    // ---------------------------------------------------------------------
+    $display("-- pin reset with render state displayed and a list building");
+    list_start();
+    reg_write(16'h0015, 32'h1F0203);
+    reg_write(16'h0013, 32'h123456);
+    reg_write(REG_BG_COLOR, 32'h405060);
+    reg_write(REG_PALETTE + 16'd9, 32'h4321);
+    finish_list("list before the pin reset", 32'hD0000, 2);
+    frame_start();
+    expect_read("SHADOW_LEVEL displayed before the pin reset", 16'h0015, 32'h1F0203);
+    list_start();
+    reg_write(REG_FOG_COLOR, 32'h0A0B0C);
+    hard_reset = 1'b1;
+    ctl_reset = 1'b1;
+    render_reset = 1'b1;
+    mem_reset = 1'b1;
+    pix_reset = 1'b1;
+    #1000;
+    // Reset the walker and post model with the engine
+    list_swapped_toggle = 1'b0;
+    walker_front = 1'b0;
+    walker_front_valid = 1'b0;
+    swap_pending = 1'b0;
+    for (int i = 0; i < 512; i++)
+      displayed[i] = (i == 5) ? 24'h101010 : 24'd0;
+    release_all();
+    #400;
+    check("RDY low while the shadow is cleared after the pin reset", host_rdy === 1'b0);
+    wait_ready("pin reset");
+    ctl_cycles(1);
+    $display("  shadow clear of %0d writes ended %0d clk_ctl cycles after the pin reset, RDY after %0d",
+             clear_writes, clear_cycles, rdy_cycles);
+    check("shadow clear after the pin reset writes every entry once",
+          clear_writes == 512 && clear_cycles == 513);
+    expect_read("SHADOW_LEVEL reset value after the pin reset", 16'h0015, 32'h101010);
+    expect_read("FOG_START zero after the pin reset", 16'h0013, 32'd0);
+    expect_read("BG_COLOR zero after the pin reset", REG_BG_COLOR, 32'd0);
+    expect_read("palette zero after the pin reset", REG_PALETTE + 16'd9, 32'd0);
+    expect_status("list discarded by the pin reset", IDLE, 1'b0);
+    good_list("list after the pin reset", 32'hD1000, 2);
+    frame_start();
+    expect_read("SHADOW_LEVEL reset value after a swap", 16'h0015, 32'h101010);
+    expect_read("BG_COLOR zero after a swap", REG_BG_COLOR, 32'd0);
+    expect_read("FOG_COLOR write of the lost list not displayed", REG_FOG_COLOR, 32'd0);
 
     // ---------------------------------------------------------------------
     $display("-- slow SCLK with stalls in the dummy clocks");
