@@ -148,7 +148,9 @@ Address        Name          Type  Contents
 
 Type R is render state: written through the pending-write log, read back as
 displayed once the replay after a swap has ended (see the table below).
-Every render state value but SHADOW_LEVEL is zero after reset.
+Every render state value but SHADOW_LEVEL is zero after a pin or PLL-lock
+reset, and your reads return these values from the moment RDY rises. A soft
+reset of any domain keeps render state as displayed.
 
 STATUS bit 5 is 1 while the host port holds its SCLK side in reset. Your
 own reads cannot see it as 1, because the hold ends within 80 ns of CS_N
@@ -199,6 +201,10 @@ Two host writes to one render state   applied in arrival order at the swap
 Render state write and a swap         the write belongs to the list under
                                       construction; outside a list it is
                                       refused
+Render state write and a discard of   the write is discarded with the log of
+its list in one clk_ctl cycle         the list and ERROR bit 8 is not set
+LIST_DATA burst and a discard of its  the burst is discarded with the list
+list in one clk_ctl cycle             and never reaches geometry
 LIST_END and the render frame start   the list swaps at this frame start if
                                       it was complete two or more clk_ctl
                                       cycles before the walker sampled it,

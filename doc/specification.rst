@@ -605,7 +605,9 @@ its LIST_END goes into the pending-write log of 512 entries and does not
 change what is displayed. At the swap of that list the log is applied in
 order, before the first line of the new list is drawn, and cleared. When
 the list is discarded (bad list, watchdog, reset) the log is cleared with
-it. An entry the host did not write therefore keeps its displayed value. A
+it, together with a write that the port takes in the clk_ctl cycle of the
+discard. An entry the host did not write therefore keeps its displayed
+value. A
 render state write outside a list under construction, or beyond 512
 pending entries, is dropped and sets the log-refused bit. Because the log
 is tied to its list, a write never races a frame start. A LIST_START while
@@ -1235,10 +1237,10 @@ so the host reads undefined data.
 ===========================  ==========================================  =======================================  ==========================================
 Reset                        Clears                                      Neighbours see                           Panel shows
 ===========================  ==========================================  =======================================  ==========================================
-host_reset_n or PLL lock     everything; render state returns to its     RDY low until every domain is released;  background from the next frame
-                             reset values (SHADOW_LEVEL 0x101010, the    render state reads return the values
-                             rest zero) and the front list is cleared    displayed before the reset until a swap
-                             after release                               writes them (known weakness)
+host_reset_n or PLL lock     everything; render state returns to its     RDY low until every domain is released   background from the next frame
+                             reset values (SHADOW_LEVEL 0x101010, the    and the host port has returned its copy
+                             rest zero) and the front list is cleared    of render state to the reset values,
+                             after release                               which reads then return
 clk_ctl                      registers in clk_ctl, error bits, FRAMES,   walker keeps the front list and a swap   front list, unchanged; a swap in
                              SWAPS, back list state (idle), pending      in progress; a waiting complete list is  progress is finished
                              log, upload FIFOs, geometry; the shadow     discarded unless the walker has sampled
