@@ -6,8 +6,9 @@ clocks, PLL B makes the render clock, and the host brings its own serial
 clock. The two PLLs share the oscillator but are treated as unrelated, so
 every signal that passes between two clocks goes through one of the crossing
 cells described below, or is one of the listed exceptions. Every domain has
-its own active-high reset, asserted asynchronously and released synchronously
-in its own clock.
+its own active-high reset, released synchronously in its own clock. The pin
+reset and the PLL locks assert it asynchronously, and a soft reset asserts it
+synchronously, on an edge of the domain clock.
 
 Clocks
 ------
@@ -152,9 +153,10 @@ The clk_mem reset enters ``clk_render`` through several ``sync_bit``
 cells rather than one, each placed beside the logic it holds: the memory
 unit's ``mem_render_sync`` for the walker's list port, a
 ``request_reset_sync`` and a ``return_reset_sync`` for each texel lane, and
-each span pipeline's ``reset_sync``, which also takes ``rst_render``. They
-all assert at once with ``rst_mem`` and release within one ``clk_render``
-cycle of each other, so no reset net crosses the die in one cycle.
+each span pipeline's ``reset_sync``, which is also reset by ``rst_render``.
+Each takes ``rst_mem`` as data, so they assert and release within one
+``clk_render`` cycle of each other, two to three cycles after ``rst_mem``
+changes, and no reset net crosses the die in one cycle.
 
 Soft resets
 ~~~~~~~~~~~
@@ -162,9 +164,27 @@ Soft resets
 The register bus pulses ``soft_reset[3:0]`` for one ``clk_ctl`` cycle, with bit
 0 for ``clk_ctl``, 1 for ``clk_render``, 2 for ``clk_mem`` and 3 for
 ``clk_pix``. Each bit crosses into ``clk_osc`` through a ``pulse_sync``, and
-the controller then holds the chosen domain reset for 32 ``clk_osc`` cycles
-(1.28 us) before the domain releases it in its own clock. A second pulse
-during the hold restarts the count.
+the controller then raises the hold register of the chosen domain for
+``SOFT_HOLD_CYCLES`` plus one ``clk_osc`` cycles. The hold enters the domain
+synchronizer as data, so the domain reset asserts and releases on edges of
+the domain clock, two to three cycles after the hold changes. Sampling at
+both ends can shorten the hold by up to one domain cycle, and every domain
+clock is faster than ``clk_osc``, so the extra cycle keeps every domain reset
+at least 32 ``clk_osc`` cycles (1.28 us) long. A second pulse during the
+hold restarts the count.
+
+A soft reset leaves some registers running, and several of them take data
+from registers that the reset clears: the walker's ``front_half``,
+``front_valid``, ``list_swapped_toggle`` and ``swap_pending`` from ``alive``
+and ``state``, the host port's ``swap_owed`` from ``ctl_running``, and the
+neighbour sides of the crossing FIFOs from their pointers. A reset that
+arrived between clock edges could reach the cleared registers in time for
+one edge and the survivors' inputs only after it, so the two groups would
+disagree. Asserted on a clock edge, the reset clears its registers early in
+the cycle, and the reset net is a timed path from the synchronizer flop, so
+every survivor samples the cleared state at the next edge. The pin and the
+locks are still asserted asynchronously, because a lost lock can stop the
+clock, and they clear every register that a soft reset keeps.
 
 The ``clk_ctl`` side of these crossings runs on a reset that soft resets leave
 alone. A soft reset of ``clk_ctl`` is therefore captured in ``clk_osc`` before
@@ -183,16 +203,31 @@ Crossing FIFOs
 ~~~~~~~~~~~~~~
 
 An ``async_fifo`` holds both of its sides while either ``wr_rst`` or
-``rd_rst`` is asserted. The other side's reset is asserted into each side at
-once and released through a two-stage synchronizer in the local clock, so both
-pointer pairs restart from zero together and the side released first sees an
-empty FIFO. A side's own reset acts directly, so a writer whose reset ends
-alone can write in the first cycle after it. While a side is held,
-``wr_full`` is high and ``wr_free`` is zero, or ``rd_empty`` is high and
-``rd_count`` is zero, so no port accepts a transfer while the logic behind it
-is in reset. Words in the FIFO when either reset asserts are discarded.
-``pulse_sync`` follows the same rule, so a reset of one side alone never fires
-a false pulse.
+``rd_rst`` is asserted. A side's own reset holds it at once, and the other
+side's reset reaches it as data through a two-stage synchronizer, so that
+side is held within three of its own clock cycles and released the same way.
+While a side is held, ``wr_full`` is high and ``wr_free`` is zero, or
+``rd_empty`` is high and ``rd_count`` is zero, so no port accepts a transfer
+while the logic behind it is in reset. A writer whose reset ends alone can
+write in the first cycle after it.
+
+Each side clears its pointers and its copy of the other side's pointer only
+while it is held and sees, through a second synchronizer, that the other
+side is held too. A pointer that jumped back to zero earlier would reach a
+side that is still running as words that were never written, or as free
+space that is not free. Until both sides are held, the side that is not reset
+goes on moving words in order. The words left when both sides are held are
+discarded, both pointer pairs restart from zero, and the side released first
+sees an empty FIFO.
+
+The handshake needs each reset to last longer than three cycles of each of
+the two clocks. Every domain reset lasts at least 32 ``clk_osc`` cycles. In
+simulation the FIFO reports an error when a side is released before its
+pointers were cleared.
+
+``pulse_sync`` follows the same rule. The toggle is cleared only when the
+destination is seen held, and a pulse is dropped while the source is held,
+so a reset of one side alone never fires a false pulse.
 
 The SCLK domain
 ~~~~~~~~~~~~~~~
@@ -205,24 +240,48 @@ release in the design. It is timed against the host's CS_N-to-SCLK setup
 time, which must exceed the reset recovery time of the SCLK registers plus the
 skew of the CS_N net to them. The host interface budget carries those figures.
 
+Asynchronous reset pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The asynchronous reset or set pin of every register is driven, through logic
+only, by registers of its own clock or by the pin and the locks. A reset from
+another clock always enters as data through a ``sync_bit`` whose own reset is
+local, the pin and locks, or absent. The SCLK domain is the exception by
+design, because ``qspi_sclk`` does not run between transfers and cannot clock
+a hold in:
+
+=======================================  ===================  ===============================================
+Driven pin                               Driver               Reason
+=======================================  ===================  ===============================================
+``hold_at_cs`` set                       ``host.ctl.hold``    the hold request must reach the CS_N register
+                                         (``clk_ctl``)        with no SCLK running
+SCLK registers of ``host.qspi``          ``host.ctl.hold``    as above, the hold clears the SCLK side at once
+                                         (``clk_ctl``)
+SCLK registers of ``host.qspi``          ``hold_at_cs`` and   frame reset while CS_N is high, released by
+                                         CS_N                 the falling edge of CS_N
+=======================================  ===================  ===============================================
+
 Crossing cells
 --------------
 
 ==============  ============================  =====================================  ====================================
 Cell            Carries                       Rule                                   Routed delay to bound
 ==============  ============================  =====================================  ====================================
-``sync_bit``    a level, or a reset release   source is a register, level held for   source register to first stage
+``sync_bit``    a level, a reset release      source is a register, level held for   source register to first stage
                 (``RESET_VALUE`` 1, ``d`` 0)  at least 2 destination cycles,         (metastability settling only)
-                                              ``STAGES`` 2 or more
+                or a reset as data            ``STAGES`` 2 or more
 ``pulse_sync``  single pulses                 pulses at least 4 destination cycles   toggle register to first stage
                                               apart, both sides held while either
-                                              reset is asserted
+                                              reset is asserted, toggle cleared
+                                              only with both sides held
 ``async_fifo``  data words, first-word        Gray pointers through two stages,      every Gray pointer bit within one
                 fall-through                  both sides held while either reset is  destination period, storage write to
-                                              asserted, ``wr_free`` and              the read-ahead register within one
-                                              ``rd_count`` never overstate           read period
-``reset_ctrl``  RESET_N, locks, soft resets   asynchronous assertion, two-stage      none beyond recovery and removal of
-                                              release per domain                     the synchronizer registers
+                                              asserted, pointers cleared only with   the read-ahead register within one
+                                              both sides held, ``wr_free`` and       read period
+                                              ``rd_count`` never overstate
+``reset_ctrl``  RESET_N, locks, soft resets   pin and locks asserted                 none beyond recovery and removal of
+                                              asynchronously, soft holds carried     the synchronizer registers
+                                              as data, two stages per domain
 ==============  ============================  =====================================  ====================================
 
 The FIFO reads ahead at the next read pointer on every clock. A word becomes
@@ -261,10 +320,10 @@ Instance                                      Cell            From             T
 ``resets.osc_reset_sync``                     sync_bit        pin              clk_osc     RESET_N release
 ``resets.lock_sync``                          sync_bit        pin              clk_osc     both PLL locks
 ``resets.ctl_base_sync``                      sync_bit        clk_osc          clk_ctl     base reset of the soft-reset sources
-``resets.ctl_reset_sync``                     sync_bit        clk_osc          clk_ctl     ``rst_ctl`` release
-``resets.render_reset_sync``                  sync_bit        clk_osc          clk_render  ``rst_render`` release
-``resets.mem_reset_sync``                     sync_bit        clk_osc          clk_mem     ``rst_mem`` release
-``resets.pix_reset_sync``                     sync_bit        clk_osc          clk_pix     ``rst_pix`` release
+``resets.ctl_reset_sync``                     sync_bit        clk_osc          clk_ctl     ``rst_ctl`` hold, as data
+``resets.render_reset_sync``                  sync_bit        clk_osc          clk_render  ``rst_render`` hold, as data
+``resets.mem_reset_sync``                     sync_bit        clk_osc          clk_mem     ``rst_mem`` hold, as data
+``resets.pix_reset_sync``                     sync_bit        clk_osc          clk_pix     ``rst_pix`` hold, as data
 ``resets.g_soft[*].soft_sync``                pulse_sync      clk_ctl          clk_osc     ``soft_reset[3:0]`` pulses
 ``render_hard_sync``                          sync_bit        pin              clk_render  ``rst_render_hard`` release
 ``ctl_hard_sync``                             sync_bit        pin              clk_ctl     ``rst_ctl_hard`` release
@@ -294,7 +353,7 @@ Instance                                      Cell            From             T
 ``mem.core.g_lane[*].request_reset_sync``     sync_bit        clk_mem          clk_render  ``rst_mem`` beside a lane's request slice
 ``mem.core.g_lane[*].return_reset_sync``      sync_bit        clk_mem          clk_render  ``rst_mem`` beside a lane's return slice
 ``mem.core.g_performed[*].performed_sync``    sync_bit        clk_mem          clk_ctl     performed list writes, Gray, one per bit
-``pipe[*].reset_sync``                        sync_bit        clk_mem          clk_render  ``rst_render`` or ``rst_mem``, beside the pipeline
+``pipe[*].reset_sync``                        sync_bit        clk_mem          clk_render  ``rst_mem`` as data, beside the pipeline
 ``mem.core.g_lane[*].request_fifo``           async_fifo      clk_render       clk_mem     texel requests
 ``mem.core.g_lane[*].return_fifo``            async_fifo      clk_mem          clk_render  texel returns
 ``mem.core.texw_fifo``                        async_fifo      clk_ctl          clk_mem     texture writes
@@ -390,8 +449,8 @@ Run                                    Result                              Note
                                                                            PFD
 yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
 ``clock_gen``                          the table
-``make check-netlist-crossings``       92 crossing cells take 732 paths,   netlist synthesized from the RTL of run 27, with
-                                       817 other paths match 18            ``ctl_hard_sync``; 333 s with the synthesis
+``make check-netlist-crossings``       92 crossing cells take 706 paths,   netlist synthesized from the RTL of run 28, with
+                                       817 other paths match 18            every soft reset asserted on a clock edge
                                        exceptions, 110 passed, 0 failed
 ``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
                                                                            cases are rejected, 10 s
@@ -401,15 +460,28 @@ yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read 
 periods drift on separate ramps (ratios from about 1:7 to 7:1 and crossing
 each other), resets each side alone 40 times in mid-traffic and both sides
 overlapping 20 times, checks every word against a scoreboard and checks that
-``wr_free`` and ``rd_count`` never overstate. It also checks that a write is
-taken in the first cycle after a write-side reset ends. ``reset_ctrl_tb``
-drifts all four domain clocks and checks asynchronous assertion with a
-stopped clock, release on the own clock edge, each soft reset alone and
+``wr_free`` and ``rd_count`` never overstate. Each reset lasts 12 to 15
+cycles of its own clock. The scoreboard drops its words only once both sides
+are held, so the words that the other side moves meanwhile are checked in
+order. It also checks that a write is taken in the first cycle after a
+write-side reset ends, that a side held by the other side's reset is held
+from a clock edge of its own and within three of them, and that the side in
+reset is held at once. ``reset_ctrl_tb`` drifts all four domain clocks and
+checks asynchronous assertion by the pin and a lock with a stopped clock,
+soft assertion and release on the own clock edge, each soft reset alone and
 together, the hold length, a lock glitch and the absence of unknown outputs.
 
-Seeded faults in copies of ``async_fifo`` and ``reset_ctrl`` were caught by
-these testbenches, except a change to ``rd_empty`` that is equivalent and the
-``clk_ctl`` soft-reset race described above.
+The two new edge checks fail on the RTL before run 28, ``async_fifo_tb``
+with "read side held away from a read clock edge" and
+``reset_ctrl_tb`` with "soft reset asserted away from its own clock edge" in
+each soft reset case. With every write-side reset cut to one cycle, the
+FIFO's own release check reports "write side released before its pointers
+were cleared" 40 times and four checks of ``async_fifo_tb`` fail.
+
+Before run 28, seeded faults in copies of ``async_fifo`` and ``reset_ctrl``
+were caught by these testbenches, except a change to ``rd_empty`` that is
+equivalent and the ``clk_ctl`` soft-reset race described above. They have not
+been seeded again in the RTL of run 28.
 
 Not covered
 -----------

@@ -212,8 +212,9 @@ budget, and clk_mem_fwd lags clk_mem by 4.5 ns.
 Ports added to the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``mem_rst_render`` (clk_render, level) is high while a clk_mem reset holds the
-walker port, and for two clk_render cycles after it. Every texel and walker
+``mem_rst_render`` (clk_render, level) follows ``rst_mem`` two to three
+clk_render cycles late, and is high while a clk_mem reset holds the walker
+port. Every texel and walker
 read outstanding when a clk_mem reset starts is lost, and no return follows
 for it. The render side must treat the rising edge as a frame abort.
 
@@ -251,8 +252,8 @@ performed list writes             clk_mem     clk_ctl     Gray count of six    w
 ``rst_mem``                       clk_mem     clk_ctl     ``sync_bit``         source to first stage, settling only
 ================================  ==========  ==========  ===================  ==========================================
 
-The reset synchronizers assert at once and release through two stages of the
-receiving clock. clk_mem and clk_mem_fwd come from one PLL, and only the
+The reset synchronizers take each reset as data, so it asserts and releases
+in the receiving clock two to three cycles after it changes. clk_mem and clk_mem_fwd come from one PLL, and only the
 clock-forwarding cells use clk_mem_fwd, so no signal crosses between them.
 
 Resets
@@ -270,8 +271,10 @@ clk_ctl        The texture write and geometry FIFOs are held on both sides,
                ``mem_texw_lost`` does not pulse.
 clk_mem        Everything on clk_mem restarts, the pads release the buses
                and deselect the SRAMs, and every FIFO is held on both sides.
-               ``mem_rst_render`` is high, and ``treq_ready``, ``lwr_ready``,
-               ``lsw_ready`` and ``texw_ready`` are low. If any accepted
+               Within three cycles of their own clock ``mem_rst_render`` is
+               high, and ``treq_ready``, ``lwr_ready``, ``lsw_ready`` and
+               ``texw_ready`` are low. A transfer taken before then is
+               discarded with its FIFO. If any accepted
                texture word had not been taken by its SRAM, ``mem_texw_lost``
                pulses once in clk_ctl. A word whose write was loaded into the
                SRAM but not yet given its data can be left with any value.

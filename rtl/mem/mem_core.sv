@@ -61,22 +61,23 @@ module mem_core #(
   // The crossing FIFOs leave the counts and flags they do not need open
   /* verilator lint_off PINCONNECTEMPTY */
 
-  // Neighbour resets in each clock
+  // Neighbour resets in each clock, carried as data so that each asserts on
+  // a local clock edge
   wire render_rst_mem;
   wire ctl_rst_mem;
   wire mem_rst_ctl;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) render_reset_sync (
-    .clk(clk_mem), .rst(rst_render), .d(1'b0), .q(render_rst_mem));
+    .clk(clk_mem), .rst(1'b0), .d(rst_render), .q(render_rst_mem));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_reset_sync (
-    .clk(clk_mem), .rst(rst_ctl), .d(1'b0), .q(ctl_rst_mem));
+    .clk(clk_mem), .rst(1'b0), .d(rst_ctl), .q(ctl_rst_mem));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_render_sync (
-    .clk(clk_render), .rst(rst_mem), .d(1'b0), .q(mem_rst_render));
+    .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(mem_rst_render));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_ctl_sync (
-    .clk(clk_ctl), .rst(rst_mem), .d(1'b0), .q(mem_rst_ctl));
+    .clk(clk_ctl), .rst(1'b0), .d(rst_mem), .q(mem_rst_ctl));
 
   // Requests of a held neighbour are dropped on the clk_mem side, and the
   // render side of the unit is flushed while clk_mem is in reset
@@ -112,10 +113,10 @@ module mem_core #(
       wire return_mem_rst;
 
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) request_reset_sync (
-        .clk(clk_render), .rst(rst_mem), .d(1'b0), .q(request_mem_rst));
+        .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(request_mem_rst));
 
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) return_reset_sync (
-        .clk(clk_render), .rst(rst_mem), .d(1'b0), .q(return_mem_rst));
+        .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(return_mem_rst));
 
       // Close the port on the clk_mem reset alone. A render reset holds the
       // pipeline too, which then raises no request, and keeping rst_render

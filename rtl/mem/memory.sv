@@ -10,11 +10,14 @@ module memory #(
 ) (
   input  wire           clk_mem,
   input  wire           clk_mem_fwd,
+  // Each domain reset also enters the other clocks' synchronizers as data
+  /* verilator lint_off SYNCASYNCNET */
   input  wire           rst_mem,
   input  wire           clk_render,
   input  wire           rst_render,
   input  wire           clk_ctl,
   input  wire           rst_ctl,
+  /* verilator lint_on SYNCASYNCNET */
 
   output wire [18:0]    tex_addr,
   output wire [1:0]     tex_clk,

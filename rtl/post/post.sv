@@ -6,7 +6,10 @@ module post #(
 ) (
   input  wire              clk_render,
   input  wire              rst_render,
+  // The hard reset also enters clk_pix as data
+  /* verilator lint_off SYNCASYNCNET */
   input  wire              rst_render_hard,
+  /* verilator lint_on SYNCASYNCNET */
   input  wire              clk_pix,
   input  wire              rst_pix,
 

@@ -38,11 +38,13 @@ module post_panel #(
   // Bring the hard reset across. The frame start toggle and the underflow
   // record keep their value through a reset of clk_pix alone, so the
   // receivers neither lose a frame start nor see one that did not happen.
+  // The reset arrives as data, two clk_pix cycles after rst_pix, which
+  // already holds both registers still.
   logic rst_hard;
   logic rst_timing;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) hard_reset_sync (
-    .clk(clk_pix), .rst(rst_render_hard), .d(1'b0), .q(rst_hard));
+    .clk(clk_pix), .rst(1'b0), .d(rst_render_hard), .q(rst_hard));
 
   assign rst_timing = rst_pix | rst_hard;
 

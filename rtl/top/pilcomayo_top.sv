@@ -56,7 +56,7 @@ module pilcomayo_top #(
     );
 
     // Resets
-    // rst_mem also feeds a synchronizer into clk_ctl as data
+    // Every domain reset also feeds synchronizers in other clocks as data
     /* verilator lint_off SYNCASYNCNET */
     wire rst_ctl, rst_render, rst_mem, rst_pix;
     /* verilator lint_on SYNCASYNCNET */
@@ -84,7 +84,9 @@ module pilcomayo_top #(
 
     // Keep render state and the front list through a soft render reset
     wire hard_reset = !host_reset_n || !pll_a_locked || !pll_b_locked;
+    /* verilator lint_off SYNCASYNCNET */
     wire rst_render_hard;
+    /* verilator lint_on SYNCASYNCNET */
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) render_hard_sync (
         .clk (clk_render),
@@ -315,8 +317,8 @@ module pilcomayo_top #(
 
             sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) reset_sync (
                 .clk (clk_render),
-                .rst (rst_render | rst_mem),
-                .d   (1'b0),
+                .rst (rst_render),
+                .d   (rst_mem),
                 .q   (rst_pipeline)
             );
 

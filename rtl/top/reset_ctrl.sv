@@ -75,7 +75,7 @@ module reset_ctrl #(
   end
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_base_sync (
-    .clk(clk_ctl), .rst(hard_reset | ctl_base_hold), .d(1'b0), .q(ctl_base_rst));
+    .clk(clk_ctl), .rst(hard_reset), .d(ctl_base_hold), .q(ctl_base_rst));
 
   wire [3:0] soft_at_osc;
 
@@ -102,13 +102,17 @@ module reset_ctrl #(
           (hold_count != {HOLD_BITS{1'b0}}) ? hold_count - 1'b1 :
                                              {HOLD_BITS{1'b0}};
 
+      // Keep the hold one cycle longer than the count. A domain samples it
+      // on its own clock at both ends, which can shorten what it sees by up
+      // to one of its cycles, and every domain clock is faster than clk_osc.
       always @(posedge clk_osc or posedge settle_rst) begin
         if (settle_rst) begin
           hold_count <= {HOLD_BITS{1'b0}};
           hold       <= 1'b1;
         end else begin
           hold_count <= hold_next;
-          hold       <= ~plls_settled | (hold_next != {HOLD_BITS{1'b0}});
+          hold       <= ~plls_settled | (hold_next != {HOLD_BITS{1'b0}}) |
+                        (hold_count != {HOLD_BITS{1'b0}});
         end
       end
 
@@ -116,17 +120,19 @@ module reset_ctrl #(
     end
   endgenerate
 
-  // Release each domain in its own clock
+  // Assert and release each domain in its own clock. Only the pin and the
+  // locks reach the synchronizer reset, so a soft reset starts on a clock
+  // edge of its domain and never lands inside one of its cycles.
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_reset_sync (
-    .clk(clk_ctl), .rst(hard_reset | domain_hold[CTL]), .d(1'b0), .q(rst_ctl));
+    .clk(clk_ctl), .rst(hard_reset), .d(domain_hold[CTL]), .q(rst_ctl));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) render_reset_sync (
-    .clk(clk_render), .rst(hard_reset | domain_hold[RENDER]), .d(1'b0), .q(rst_render));
+    .clk(clk_render), .rst(hard_reset), .d(domain_hold[RENDER]), .q(rst_render));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_reset_sync (
-    .clk(clk_mem), .rst(hard_reset | domain_hold[MEM]), .d(1'b0), .q(rst_mem));
+    .clk(clk_mem), .rst(hard_reset), .d(domain_hold[MEM]), .q(rst_mem));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) pix_reset_sync (
-    .clk(clk_pix), .rst(hard_reset | domain_hold[PIX]), .d(1'b0), .q(rst_pix));
+    .clk(clk_pix), .rst(hard_reset), .d(domain_hold[PIX]), .q(rst_pix));
 
 endmodule

@@ -103,11 +103,13 @@ module async_fifo_tb;
   integer first_writes = 0;
   integer first_write_misses = 0;
 
+  integer rd_rst_age_at_wr = 0;
+
   always @(posedge wr_clk) begin
-    if (wr_rst || rd_rst) begin
+    if (wr_rst || rd_rst_age_at_wr >= 3) begin
       if (!wr_full)
         fail("write side not full while a reset is asserted");
-    end else begin
+    end else if (!rd_rst) begin
       if (wr_full != (wr_free == 0))
         fail("wr_full disagrees with wr_free");
       if (int'(wr_free) > DEPTH - expected.size())
@@ -121,6 +123,7 @@ module async_fifo_tb;
         first_writes = first_writes + 1;
     end
     wr_rst_last <= wr_rst;
+    rd_rst_age_at_wr = rd_rst ? rd_rst_age_at_wr + 1 : 0;
 
     if (wr_en && !wr_full) begin
       expected.push_back(wr_data);
@@ -137,11 +140,13 @@ module async_fifo_tb;
   // Read side
   integer first_reads = 0;
 
+  integer wr_rst_age_at_rd = 0;
+
   always @(posedge rd_clk) begin
-    if (wr_rst || rd_rst) begin
+    if (rd_rst || wr_rst_age_at_rd >= 3) begin
       if (!rd_empty)
         fail("read side not empty while a reset is asserted");
-    end else begin
+    end else if (!wr_rst) begin
       if (rd_empty != (rd_count == 0))
         fail("rd_empty disagrees with rd_count");
       if (int'(rd_count) > expected.size())
@@ -166,7 +171,38 @@ module async_fifo_tb;
     end
 
     rd_en <= force_read > 0 || ($urandom % 100) < read_percent;
+    wr_rst_age_at_rd = wr_rst ? wr_rst_age_at_rd + 1 : 0;
   end
+
+  // Discard the scoreboard once both sides are held. Until then the side that
+  // is not reset still moves words, and they are checked in order. The check
+  // runs off the clock grid, so it never shares a time step with a transfer.
+  initial begin
+    #2;
+    forever begin
+      if (dut.wr_side_rst && dut.rd_side_rst)
+        expected.delete();
+      #3;
+    end
+  end
+
+  // Check that a hold caused by the other side starts on a local clock edge
+  time wr_edge = 0;
+  time rd_edge = 0;
+
+  always @(posedge wr_clk)
+    wr_edge = $time;
+
+  always @(posedge rd_clk)
+    rd_edge = $time;
+
+  always @(posedge dut.wr_side_rst)
+    if (!wr_rst && wr_edge != $time)
+      fail("write side held away from a write clock edge");
+
+  always @(posedge dut.rd_side_rst)
+    if (!rd_rst && rd_edge != $time)
+      fail("read side held away from a read clock edge");
 
   // Reset tasks. The assertion is asynchronous and one picosecond off the
   // clock grid. The release comes one picosecond after an edge of the own
@@ -178,7 +214,6 @@ module async_fifo_tb;
       @(negedge wr_clk);
       #1;
       wr_rst = 1'b1;
-      expected.delete();
       force_write = 1;
       repeat (cycles) @(posedge wr_clk);
       #1;
@@ -193,7 +228,6 @@ module async_fifo_tb;
       @(negedge rd_clk);
       #1;
       rd_rst = 1'b1;
-      expected.delete();
       force_read = 1;
       repeat (cycles) @(posedge rd_clk);
       #1;
@@ -277,7 +311,7 @@ module async_fifo_tb;
     start_first = first_writes;
     for (round = 0; round < 40; round = round + 1) begin
       repeat (3 + ($urandom % 20)) @(posedge wr_clk);
-      reset_write_side(1 + round % 4);
+      reset_write_side(12 + round % 4);
     end
     $display("  write reset: %0d rounds, %0d first-cycle writes, %0d missed", 40,
              first_writes - start_first, first_write_misses);
@@ -290,7 +324,7 @@ module async_fifo_tb;
     start_first_reads = first_reads;
     for (round = 0; round < 40; round = round + 1) begin
       repeat (3 + ($urandom % 20)) @(posedge rd_clk);
-      reset_read_side(1 + round % 4);
+      reset_read_side(12 + round % 4);
     end
     $display("  read reset: %0d rounds, %0d reads in the first cycles after release", 40,
              first_reads - start_first_reads);
@@ -300,10 +334,10 @@ module async_fifo_tb;
     start_errors = errors;
     for (round = 0; round < 20; round = round + 1) begin
       fork
-        reset_write_side(2 + round % 3);
+        reset_write_side(12 + round % 3);
         begin
           repeat (round % 5) @(posedge rd_clk);
-          reset_read_side(1 + round % 4);
+          reset_read_side(12 + round % 4);
         end
       join
       repeat (10 + ($urandom % 10)) @(posedge wr_clk);

@@ -359,12 +359,19 @@ module mem_tb;
   int          texw_queue_index [0:QUEUE-1];
   logic [63:0] texw_queue_data  [0:QUEUE-1];
   bit          kick_ctl = 1'b0;
+  bit          texw_taken_in_reset = 1'b0;
 
+  // A word taken after clk_mem has entered reset, before the reset has
+  // crossed into clk_ctl, is discarded with the FIFO and reported lost
   always @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
       texw_valid <= 1'b0;
     end else begin
-      if (texw_valid && texw_ready) begin
+      if (texw_valid && texw_ready && rst_mem) begin
+        texw_accepted++;
+        texw_taken_in_reset = 1'b1;
+        tex_known[(32'(texw_addr) - 32'h40000) / 7] = 1'b0;
+      end else if (texw_valid && texw_ready) begin
         texw_accepted++;
         texw_queue_index[texw_tail % QUEUE] = (32'(texw_addr) - 32'h40000) / 7;
         texw_queue_data[texw_tail % QUEUE]  = texw_data;
@@ -587,12 +594,9 @@ module mem_tb;
     end
   end
 
-  always @(posedge clk_ctl or posedge rst_mem) begin
-    if (rst_mem)
-      mem_rst_ctl_sync <= 2'b11;
-    else
-      mem_rst_ctl_sync <= {mem_rst_ctl_sync[0], 1'b0};
-  end
+  // Follow the memory unit, which takes rst_mem into clk_ctl as data
+  always @(posedge clk_ctl)
+    mem_rst_ctl_sync <= {mem_rst_ctl_sync[0], rst_mem};
 
   always @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
@@ -602,7 +606,10 @@ module mem_tb;
       if (mem_rst_ctl_sync[1] && !ctl_seen_mem_reset)
         geom_read_head = geom_read_tail;
       ctl_seen_mem_reset = mem_rst_ctl_sync[1];
-      if (lsw_valid && lsw_ready) begin
+      if (lsw_valid && lsw_ready && rst_mem) begin
+        if (lsw_write)
+          geom_known[lsw_addr / 5] = 1'b0;
+      end else if (lsw_valid && lsw_ready) begin
         if (lsw_write) begin
           geom_writes++;
           geom_expect[32'(lsw_addr) / 5] = lsw_wdata;
@@ -701,15 +708,21 @@ module mem_tb;
     end
   end
 
-  // No port takes a transfer while clk_mem is in reset
+  // No port takes a transfer once the clk_mem reset has had three cycles of
+  // the port clock to cross
+  int mem_rst_render_age = 0;
+  int mem_rst_ctl_age = 0;
+
   always @(posedge clk_render) begin
-    if (rst_mem && (|(treq_valid & treq_ready) || (lwr_valid && lwr_ready)))
+    if (mem_rst_render_age >= 3 && (|(treq_valid & treq_ready) || (lwr_valid && lwr_ready)))
       fail("render port accepted a transfer while clk_mem is in reset");
+    mem_rst_render_age = rst_mem ? mem_rst_render_age + 1 : 0;
   end
 
   always @(posedge clk_ctl) begin
-    if (rst_mem && ((texw_valid && texw_ready) || (lsw_valid && lsw_ready)))
+    if (mem_rst_ctl_age >= 3 && ((texw_valid && texw_ready) || (lsw_valid && lsw_ready)))
       fail("control port accepted a transfer while clk_mem is in reset");
+    mem_rst_ctl_age = rst_mem ? mem_rst_ctl_age + 1 : 0;
   end
 
   // Report list writes done only once the SRAM has taken every one of them.
@@ -779,13 +792,22 @@ module mem_tb;
   endtask
 
   // Reset one domain at a random point and request in the first cycle after.
-  // Short resets leave work in the head buffers, long ones let it drain.
+  // Short resets leave work in the head buffers, long ones let it drain. No
+  // reset is shorter than RESET_MIN, because a crossing FIFO needs three
+  // cycles of each of its clocks to hand a reset over, and the reset
+  // controller holds every domain for at least 1.28 us.
+  localparam realtime RESET_MIN = 120.0;
+
   int reset_cycles;
 
   task automatic reset_render();
+    realtime asserted;
     #(below(11000) / 1000.0);
+    asserted = $realtime;
     rst_render = 1'b1;
     repeat (reset_cycles) @(posedge clk_render);
+    while ($realtime - asserted < RESET_MIN)
+      @(posedge clk_render);
     #0.1 rst_render = 1'b0;
     treq_valid[0]      = 1'b1;
     treq_addr[18:0]    = 19'(below(32'h40000));
@@ -818,6 +840,8 @@ module mem_tb;
       geom_known[geom_write_index[i % QUEUE]] = 1'b0;
     geom_write_head = geom_write_tail;
     repeat (reset_cycles) @(posedge clk_ctl);
+    while ($realtime - asserted < RESET_MIN)
+      @(posedge clk_ctl);
     #0.1 rst_ctl = 1'b0;
     index      = below(TEX_AREA);
     texw_valid = 1'b1;
@@ -845,6 +869,7 @@ module mem_tb;
     lost_before = lost_pulses;
     must_report = texw_head != texw_tail;
     may_report  = must_report || $realtime - last_texw_commit < 200.0;
+    texw_taken_in_reset = 1'b0;
     sram_check = 1'b0;
     rst_mem = 1'b1;
     tex_orphans = 1'b1;
@@ -856,6 +881,8 @@ module mem_tb;
       geom_known[geom_write_index[i % QUEUE]] = 1'b0;
     geom_write_head = geom_write_tail;
     repeat (reset_cycles) @(posedge clk_mem);
+    while ($realtime - asserted < RESET_MIN)
+      @(posedge clk_mem);
     #0.1 rst_mem = 1'b0;
     tex_last_write_edge = -1000;
     kick_render = 1'b1;
@@ -870,7 +897,7 @@ module mem_tb;
     repeat (12) @(posedge clk_ctl);
     if (must_report && lost_pulses == lost_before)
       fail("texture words lost to the clk_mem reset were not reported");
-    if (!may_report && lost_pulses != lost_before)
+    if (!may_report && !texw_taken_in_reset && lost_pulses != lost_before)
       fail("mem_texw_lost pulsed with no texture word at risk");
     if (lost_pulses > lost_before + 1)
       fail("mem_texw_lost pulsed more than once for one reset");

@@ -132,8 +132,13 @@ module reset_ctrl_tb;
       always @(posedge domain_clks[domain])
         last_rise[domain] = $time;
 
-      always @(posedge domain_rst[domain])
+      // Check that a soft reset asserts on an edge of the own clock. Only the
+      // pin and the locks may assert a domain reset between edges.
+      always @(posedge domain_rst[domain]) begin
         rst_rise[domain] = $time;
+        if (host_reset_n && pll_a_locked && pll_b_locked && last_rise[domain] != $time)
+          fail("soft reset asserted away from its own clock edge");
+      end
 
       // Check that every release lands on an edge of the own clock
       always @(negedge domain_rst[domain]) begin
@@ -337,7 +342,7 @@ module reset_ctrl_tb;
     check("no soft reset replayed after a lock loss",
           errors == start_errors && domain_rst == 4'b0 && rst_rise[1] < cause);
 
-    check("no release away from the own clock and no unknown output", errors == 0);
+    check("no soft assertion or release away from the own clock and no unknown output", errors == 0);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
