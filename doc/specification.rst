@@ -1225,10 +1225,12 @@ edge of the domain clock, and every domain reset is released synchronously
 in its own clock. A crossing FIFO is held on both sides while either side's
 domain is in reset. The side in reset is held at once and the other side
 within three cycles of its own clock, and the pointers restart from zero
-only when both sides are held. No port accepts a transfer while the logic
-behind it is in reset: RDY is low, and a REG_WRITE or REG_READ that
-arrives while clk_ctl is in reset is lost. The engine does not drive IO
-for such a read, so the host reads undefined data.
+only when both sides are held. A port on the other side can take a transfer
+in those cycles, and that transfer is discarded with the FIFO (a texture
+word among them is reported by ``mem_texw_lost``). Otherwise no port accepts
+a transfer while the logic behind it is in reset: RDY is low, and a
+REG_WRITE or REG_READ that arrives while clk_ctl is in reset is lost. The
+engine does not drive IO for such a read, so the host reads undefined data.
 
 ===========================  ==========================================  =======================================  ==========================================
 Reset                        Clears                                      Neighbours see                           Panel shows
