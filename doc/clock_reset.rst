@@ -450,7 +450,7 @@ Run                                    Result                              Note
                                                                            PFD
 yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
 ``clock_gen``                          the table
-``make check-netlist-crossings``       92 crossing cells take 706 paths,   netlist synthesized from the RTL of run 28, with
+``make check-netlist-crossings``       92 crossing cells take 706 paths,   netlist synthesized from the RTL of run 29, with
                                        817 other paths match 18            every soft reset asserted on a clock edge
                                        exceptions, 110 passed, 0 failed
 ``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
@@ -472,17 +472,17 @@ checks asynchronous assertion by the pin and a lock with a stopped clock,
 soft assertion and release on the own clock edge, each soft reset alone and
 together, the hold length, a lock glitch and the absence of unknown outputs.
 
-The two new edge checks fail on the RTL before run 28, ``async_fifo_tb``
+The two new edge checks fail on the RTL before run 29, ``async_fifo_tb``
 with "read side held away from a read clock edge" and
 ``reset_ctrl_tb`` with "soft reset asserted away from its own clock edge" in
 each soft reset case. With every write-side reset cut to one cycle, the
 FIFO's own release check reports "write side released before its pointers
 were cleared" 40 times and four checks of ``async_fifo_tb`` fail.
 
-Before run 28, seeded faults in copies of ``async_fifo`` and ``reset_ctrl``
+Before run 29, seeded faults in copies of ``async_fifo`` and ``reset_ctrl``
 were caught by these testbenches, except a change to ``rd_empty`` that is
 equivalent and the ``clk_ctl`` soft-reset race described above. They have not
-been seeded again in the RTL of run 28.
+been seeded again in the RTL of run 29.
 
 Not covered
 -----------

@@ -1,4 +1,4 @@
-Run 28: soft resets asserted on a clock edge of their domain
+Run 29: soft resets asserted on a clock edge of their domain
 ============================================================
 
 The reset controller asserted every domain reset through the asynchronous
