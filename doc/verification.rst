@@ -196,11 +196,12 @@ a small reset controller that carries its soft render hold into
 ``clk_render`` as data, and five planted variants of it: a ``clk_ctl``
 register cleared by ``rst_render``, the render reset asserted from the
 ``clk_osc`` hold through the synchronizer's asynchronous reset (as
-``reset_ctrl`` does), a register clocked by a divided clock, a listed hard
+``reset_ctrl`` did before run 29), a register clocked by a divided clock, a listed hard
 reset register that a soft request also sets, and a latch. It passes
 only if the base case passes and each variant is rejected with its expected
-message. Both targets are part of ``ci-checks``. The failure on the current
-RTL is the listed miss ``ci-checks/check-reset-assertion``.
+message. Both targets are part of ``ci-checks``, and both pass on the
+current RTL. The check failed on the RTL before every soft reset was carried
+into its domain as data (run 28).
 
 The check reads structure only. It does not show that a reset release meets
 recovery and removal, it ignores the clock edge outside the QSPI exception,
@@ -241,6 +242,9 @@ Reset assertion     ``make check-reset-assertion``      2a8b78d    failed, as li
                                                                    7.2 s (run 28)
 Reset assertion,    ``make check-reset-assertion-bad``  2a8b78d    passed: 6 passed, 0 failed, 1.5 s
 planted cases                                                      (run 28)
+Reset assertion     ``make check-reset-assertion``      4992362    passed: 2,638 passed, 0 failed, 36
+                                                                   groups under the QSPI exceptions
+                                                                   (``make ci`` at that commit)
 ==================  ==================================  =========  ===========================================
 
 In run 18 the netlist smoke test did not build at 33a6958, because the
