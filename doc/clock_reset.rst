@@ -489,11 +489,12 @@ Not covered
 
 * The routed delays of the crossings are bounded by
   ``scripts/check_crossings.py``, which ``flow/pnr.sh`` runs on the routed
-  report of every seed (27 of 27 paths within the faster clock's period on
-  every seed of run 18). It sees only the worst path that nextpnr reports for each pair of
-  clocks, not every path of the crossing list, and ``flow/pnr.sh`` records
-  its result without failing the run. nextpnr takes no max-delay constraint
-  from the LPF.
+  report of every seed, and the seed gate of ``make pnr-seeds`` fails a
+  seed whose crossing check fails. For a pair of clocks it sees only the
+  worst path that nextpnr reports, not every path of the crossing list. The
+  CS_N release alone is bounded from the pin to every reset input that it
+  releases (host and panel timing document). nextpnr takes no max-delay
+  constraint from the LPF.
 * The netlist crossing check knows the timing arcs of the cells that
   ``synth_ecp5`` produces here and fails on any other cell type. It finds a
   crossing cell instance by the names of its ports and registers in the

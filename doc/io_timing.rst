@@ -138,8 +138,26 @@ time, a missing delay arc, an unreadable line, no CS_N pad and a report path
 longer than the SDF), and passes only if the base case passes and every
 fault is rejected.
 
-No routed figure of this release is recorded yet. The figure of every seed
-will be taken from the release run and quoted here with that run.
+The figures of run 30 (lane floorplan, RTL of commit 4992362) are below,
+with the latest leg and, in parentheses, the direct CS_N leg. The RAM write
+ports are the note that is not judged.
+
+====  =====================  =====================  =====================  ==========
+Seed  Reset inputs (ns)      Other inputs (ns)      RAM write ports (ns)   Verdict
+      bound 9.71             bound 10.00            9.80
+====  =====================  =====================  =====================  ==========
+1     6.87 (5.98)            8.84 (7.95)            8.76                   met
+2     6.64                   8.10                   8.40                   met
+3     9.80 (7.48)            11.56 (9.25)           11.15                  late
+4     6.34                   8.81                   9.44                   met
+====  =====================  =====================  =====================  ==========
+
+On seed 3 one reset input (``qspi_io_out``) and 43 of the 71 other inputs
+are late, all through the leg that passes ``hold_at_cs``, so that seed
+fails the seed gate although it meets every clock. The CS_N route to the
+clock pin of ``hold_at_cs`` takes 4.05 ns there against 2.11 ns on seed 1.
+The floorplan has no region that keeps ``hold_at_cs`` and the SCLK-side
+registers near the host pins.
 
 Panel
 -----
