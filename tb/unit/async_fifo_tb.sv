@@ -103,13 +103,11 @@ module async_fifo_tb;
   integer first_writes = 0;
   integer first_write_misses = 0;
 
-  integer rd_rst_age_at_wr = 0;
-
   always @(posedge wr_clk) begin
-    if (wr_rst || rd_rst_age_at_wr >= 3) begin
+    if (wr_rst || rd_rst) begin
       if (!wr_full)
         fail("write side not full while a reset is asserted");
-    end else if (!rd_rst) begin
+    end else begin
       if (wr_full != (wr_free == 0))
         fail("wr_full disagrees with wr_free");
       if (int'(wr_free) > DEPTH - expected.size())
@@ -123,7 +121,6 @@ module async_fifo_tb;
         first_writes = first_writes + 1;
     end
     wr_rst_last <= wr_rst;
-    rd_rst_age_at_wr = rd_rst ? rd_rst_age_at_wr + 1 : 0;
 
     if (wr_en && !wr_full) begin
       expected.push_back(wr_data);
@@ -140,13 +137,11 @@ module async_fifo_tb;
   // Read side
   integer first_reads = 0;
 
-  integer wr_rst_age_at_rd = 0;
-
   always @(posedge rd_clk) begin
-    if (rd_rst || wr_rst_age_at_rd >= 3) begin
+    if (rd_rst || wr_rst) begin
       if (!rd_empty)
         fail("read side not empty while a reset is asserted");
-    end else if (!wr_rst) begin
+    end else begin
       if (rd_empty != (rd_count == 0))
         fail("rd_empty disagrees with rd_count");
       if (int'(rd_count) > expected.size())
@@ -171,7 +166,6 @@ module async_fifo_tb;
     end
 
     rd_en <= force_read > 0 || ($urandom % 100) < read_percent;
-    wr_rst_age_at_rd = wr_rst ? wr_rst_age_at_rd + 1 : 0;
   end
 
   // Discard the scoreboard once both sides are held. Until then the side that

@@ -359,19 +359,12 @@ module mem_tb;
   int          texw_queue_index [0:QUEUE-1];
   logic [63:0] texw_queue_data  [0:QUEUE-1];
   bit          kick_ctl = 1'b0;
-  bit          texw_taken_in_reset = 1'b0;
 
-  // A word taken after clk_mem has entered reset, before the reset has
-  // crossed into clk_ctl, is discarded with the FIFO and reported lost
   always @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
       texw_valid <= 1'b0;
     end else begin
-      if (texw_valid && texw_ready && rst_mem) begin
-        texw_accepted++;
-        texw_taken_in_reset = 1'b1;
-        tex_known[(32'(texw_addr) - 32'h40000) / 7] = 1'b0;
-      end else if (texw_valid && texw_ready) begin
+      if (texw_valid && texw_ready) begin
         texw_accepted++;
         texw_queue_index[texw_tail % QUEUE] = (32'(texw_addr) - 32'h40000) / 7;
         texw_queue_data[texw_tail % QUEUE]  = texw_data;
@@ -606,10 +599,7 @@ module mem_tb;
       if (mem_rst_ctl_sync[1] && !ctl_seen_mem_reset)
         geom_read_head = geom_read_tail;
       ctl_seen_mem_reset = mem_rst_ctl_sync[1];
-      if (lsw_valid && lsw_ready && rst_mem) begin
-        if (lsw_write)
-          geom_known[lsw_addr / 5] = 1'b0;
-      end else if (lsw_valid && lsw_ready) begin
+      if (lsw_valid && lsw_ready) begin
         if (lsw_write) begin
           geom_writes++;
           geom_expect[32'(lsw_addr) / 5] = lsw_wdata;
@@ -708,21 +698,58 @@ module mem_tb;
     end
   end
 
-  // No port takes a transfer once the clk_mem reset has had three cycles of
-  // the port clock to cross
-  int mem_rst_render_age = 0;
-  int mem_rst_ctl_age = 0;
-
+  // Check that no port takes a transfer while the logic behind it is in reset
   always @(posedge clk_render) begin
-    if (mem_rst_render_age >= 3 && (|(treq_valid & treq_ready) || (lwr_valid && lwr_ready)))
+    if (rst_mem && (|(treq_valid & treq_ready) || (lwr_valid && lwr_ready)))
       fail("render port accepted a transfer while clk_mem is in reset");
-    mem_rst_render_age = rst_mem ? mem_rst_render_age + 1 : 0;
   end
 
   always @(posedge clk_ctl) begin
-    if (mem_rst_ctl_age >= 3 && ((texw_valid && texw_ready) || (lsw_valid && lsw_ready)))
+    if (rst_mem && ((texw_valid && texw_ready) || (lsw_valid && lsw_ready)))
       fail("control port accepted a transfer while clk_mem is in reset");
-    mem_rst_ctl_age = rst_mem ? mem_rst_ctl_age + 1 : 0;
+  end
+
+  // Check the same at every crossing FIFO inside the unit, on both sides
+  task automatic check_fifo_side(input string name, input bit taken, input bit far_reset);
+    if (taken && far_reset)
+      fail($sformatf("%s took a word while the other side is in reset", name));
+  endtask
+
+  for (genvar l = 0; l < LANES; l++) begin : g_fifo_check
+    always @(posedge clk_render) begin
+      check_fifo_side($sformatf("request FIFO %0d write side", l),
+                      dut.core.g_lane[l].request_fifo.wr_accept, rst_mem);
+      check_fifo_side($sformatf("return FIFO %0d read side", l),
+                      dut.core.g_lane[l].return_fifo.rd_accept, rst_mem);
+    end
+
+    always @(posedge clk_mem) begin
+      check_fifo_side($sformatf("request FIFO %0d read side", l),
+                      dut.core.g_lane[l].request_fifo.rd_accept, rst_render);
+      check_fifo_side($sformatf("return FIFO %0d write side", l),
+                      dut.core.g_lane[l].return_fifo.wr_accept, rst_render);
+    end
+  end
+
+  always @(posedge clk_render) begin
+    check_fifo_side("walker request FIFO write side", dut.core.walk_fifo.wr_accept, rst_mem);
+    check_fifo_side("walker return FIFO read side", dut.core.walk_return_fifo.rd_accept, rst_mem);
+  end
+
+  always @(posedge clk_ctl) begin
+    check_fifo_side("texture write FIFO write side", dut.core.texw_fifo.wr_accept, rst_mem);
+    check_fifo_side("texture done FIFO read side", dut.core.texw_done_fifo.rd_accept, rst_mem);
+    check_fifo_side("geometry request FIFO write side", dut.core.geom_fifo.wr_accept, rst_mem);
+    check_fifo_side("geometry return FIFO read side", dut.core.geom_return_fifo.rd_accept, rst_mem);
+  end
+
+  always @(posedge clk_mem) begin
+    check_fifo_side("walker request FIFO read side", dut.core.walk_fifo.rd_accept, rst_render);
+    check_fifo_side("walker return FIFO write side", dut.core.walk_return_fifo.wr_accept, rst_render);
+    check_fifo_side("texture write FIFO read side", dut.core.texw_fifo.rd_accept, rst_ctl);
+    check_fifo_side("texture done FIFO write side", dut.core.texw_done_fifo.wr_accept, rst_ctl);
+    check_fifo_side("geometry request FIFO read side", dut.core.geom_fifo.rd_accept, rst_ctl);
+    check_fifo_side("geometry return FIFO write side", dut.core.geom_return_fifo.wr_accept, rst_ctl);
   end
 
   // Report list writes done only once the SRAM has taken every one of them.
@@ -869,7 +896,6 @@ module mem_tb;
     lost_before = lost_pulses;
     must_report = texw_head != texw_tail;
     may_report  = must_report || $realtime - last_texw_commit < 200.0;
-    texw_taken_in_reset = 1'b0;
     sram_check = 1'b0;
     rst_mem = 1'b1;
     tex_orphans = 1'b1;
@@ -897,7 +923,7 @@ module mem_tb;
     repeat (12) @(posedge clk_ctl);
     if (must_report && lost_pulses == lost_before)
       fail("texture words lost to the clk_mem reset were not reported");
-    if (!may_report && !texw_taken_in_reset && lost_pulses != lost_before)
+    if (!may_report && lost_pulses != lost_before)
       fail("mem_texw_lost pulsed with no texture word at risk");
     if (lost_pulses > lost_before + 1)
       fail("mem_texw_lost pulsed more than once for one reset");
