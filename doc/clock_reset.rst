@@ -7,8 +7,9 @@ clock. The two PLLs share the oscillator but are treated as unrelated, so
 every signal that passes between two clocks goes through one of the crossing
 cells described below, or is one of the listed exceptions. Every domain has
 its own active-high reset, released synchronously in its own clock. The pin
-reset and the PLL locks assert it asynchronously, and a soft reset asserts it
-synchronously, on an edge of the domain clock.
+reset and the PLL locks assert it asynchronously. A soft reset is announced
+to the neighbour domains first and then asserts synchronously, on an edge of
+the domain clock.
 
 Clocks
 ------
@@ -157,7 +158,8 @@ unit's ``mem_render_sync`` for the walker's list port, a
 each span pipeline's ``reset_sync``, which is also reset by ``rst_render``.
 Each takes ``rst_mem`` as data, so they assert and release within one
 ``clk_render`` cycle of each other, two to three cycles after ``rst_mem``
-changes, and no reset net crosses the die in one cycle.
+changes, and no reset net crosses the die in one cycle. Each of them has a
+twin for ``announce_mem`` beside it (next section).
 
 Soft resets
 ~~~~~~~~~~~
@@ -165,14 +167,53 @@ Soft resets
 The register bus pulses ``soft_reset[3:0]`` for one ``clk_ctl`` cycle, with bit
 0 for ``clk_ctl``, 1 for ``clk_render``, 2 for ``clk_mem`` and 3 for
 ``clk_pix``. Each bit crosses into ``clk_osc`` through a ``pulse_sync``, and
-the controller then raises the hold register of the chosen domain for
+the controller then raises the announce of the chosen domain and, 8
+``clk_osc`` cycles later, its hold register, which stays up for
 ``SOFT_HOLD_CYCLES`` plus one ``clk_osc`` cycles. The hold enters the domain
 synchronizer as data, so the domain reset asserts and releases on edges of
 the domain clock, two to three cycles after the hold changes. Sampling at
 both ends can shorten the hold by up to one domain cycle, and every domain
 clock is faster than ``clk_osc``, so the extra cycle keeps every domain reset
 at least 32 ``clk_osc`` cycles (1.28 us) long. A second pulse during the
-hold restarts the count.
+announce or the hold restarts the count, and a hold that is already up
+stays up.
+
+Each domain also has an announce, a second ``clk_osc`` register that the
+controller sets on the soft request and that ``reset_ctrl`` drives out as
+``announce_ctl``, ``announce_render``, ``announce_mem`` and ``announce_pix``.
+The hold itself rises ``ANNOUNCE_CYCLES`` (8) ``clk_osc`` cycles after the
+announce, and both fall on the same edge. The count runs for
+``SOFT_HOLD_CYCLES`` plus ``ANNOUNCE_CYCLES`` plus one cycles, so the hold
+keeps its length. A neighbour sees the domain in reset from the announce
+until the domain reset has ended. It synchronizes the announce and the
+domain reset apart, each through its own ``sync_bit`` in the neighbour
+clock, and ORs the two outputs. Signals of two clocks are never combined
+ahead of a synchronizer.
+
+The lead must cover a neighbour that takes three of its own cycles to see
+the announce and close its ports, and then the synchronizer that can add
+up to three more. The slowest neighbour with a port into another domain is
+``clk_ctl`` (20 ns), whose RDY and memory ports close on the announces of
+``clk_render``, ``clk_mem`` and ``clk_pix``. ``clk_pix`` has no port that
+closes on a neighbour reset.
+
+==========================================  =========
+Step                                        Time
+==========================================  =========
+neighbour sees the announce, 3 cycles       60 ns
+synchronizer uncertainty, 3 cycles          60 ns
+required lead                               120 ns
+lead given, 8 ``clk_osc`` cycles            320 ns
+margin                                      200 ns
+==========================================  =========
+
+The domain reset itself adds two to three cycles of the domain clock after
+the hold rises, which the table does not count. At release the domain leaves
+reset two to three of its own cycles after the hold falls, and a neighbour
+opens only two to three of its own cycles after that. A soft reset therefore
+lands 320 ns later than it would without the announce. The pin and the
+locks set every announce and every hold at once, as they assert every
+domain reset.
 
 A soft reset leaves some registers running, and several of them take data
 from registers that the reset clears: the walker's ``front_half``,
@@ -204,13 +245,16 @@ Crossing FIFOs
 ~~~~~~~~~~~~~~
 
 An ``async_fifo`` holds both of its sides while either ``wr_rst`` or
-``rd_rst`` is asserted. A side's own reset holds it at once, and the other
-side's reset reaches it as data through a two-stage synchronizer, so that
-side is held within three of its own clock cycles and released the same way.
-While a side is held, ``wr_full`` is high and ``wr_free`` is zero, or
-``rd_empty`` is high and ``rd_count`` is zero, so no port accepts a transfer
-while the logic behind it is in reset. A writer whose reset ends alone can
-write in the first cycle after it.
+``rd_rst`` is asserted, and also while ``wr_announce`` or ``rd_announce`` is
+high. A side's own reset holds it at once. The other side's reset and its
+announce reach it as data through two-stage synchronizers, so that side is
+held within three of its own clock cycles of the announce, before the other
+side's reset asserts, and it is released two to three cycles after that
+reset ends. While a side is held, ``wr_full`` is high and ``wr_free`` is
+zero, or ``rd_empty`` is high and ``rd_count`` is zero, so no port accepts a
+transfer while the logic behind it is in reset. A side's own announce does
+not hold it, and a writer whose reset ends alone can write in the first
+cycle after it.
 
 Each side clears its pointers and its copy of the other side's pointer only
 while it is held and sees, through a second synchronizer, that the other
@@ -228,7 +272,10 @@ pointers were cleared.
 
 ``pulse_sync`` follows the same rule. The toggle is cleared only when the
 destination is seen held, and a pulse is dropped while the source is held,
-so a reset of one side alone never fires a false pulse.
+so a reset of one side alone never fires a false pulse. It takes no
+announce, because its only users are the soft-reset crossings of
+``reset_ctrl``, whose resets (``ctl_base_rst`` and the oscillator domain
+reset) are never soft.
 
 The SCLK domain
 ~~~~~~~~~~~~~~~
@@ -282,7 +329,9 @@ Cell            Carries                       Rule                              
                                               ``rd_count`` never overstate
 ``reset_ctrl``  RESET_N, locks, soft resets   pin and locks asserted                 none beyond recovery and removal of
                                               asynchronously, soft holds carried     the synchronizer registers
-                                              as data, two stages per domain
+                                              as data, two stages per domain,
+                                              each announce synchronized by the
+                                              neighbour
 ==============  ============================  =====================================  ====================================
 
 The FIFO reads ahead at the next read pointer on every clock. A word becomes
@@ -329,9 +378,11 @@ Instance                                      Cell            From             T
 ``render_hard_sync``                          sync_bit        pin              clk_render  ``rst_render_hard`` release
 ``ctl_hard_sync``                             sync_bit        pin              clk_ctl     ``rst_ctl_hard`` release
 ``mem_reset_sync``                            sync_bit        clk_mem          clk_ctl     ``rst_mem`` for the host port
+``mem_announce_sync``                         sync_bit        clk_osc          clk_ctl     ``announce_mem`` for the host port
 ``any_reset_sync``                            sync_bit        clk_mem,         clk_ctl     any neighbour reset, for RDY
                                                               clk_pix,
                                                               clk_render
+``any_announce_sync``                         sync_bit        clk_osc          clk_ctl     any neighbour announce, for RDY
 ``host.ctl.cs_sync``                          sync_bit        pin              clk_ctl     CS_N level
 ``host.ctl.transfer_rx``                      host_toggle_rx  qspi_sclk        clk_ctl     ``transfer_toggle``
 ``host.ctl.write_rx``                         host_toggle_rx  qspi_sclk        clk_ctl     ``write_toggle``
@@ -348,13 +399,20 @@ Instance                                      Cell            From             T
 ``finish.g_released[*].released_sync``        sync_bit        clk_pix          clk_render  ``lines_released``, Gray, one per bit
 ``finish.panel.hard_reset_sync``              sync_bit        clk_render       clk_pix     ``rst_render_hard``
 ``mem.core.ctl_reset_sync``                   sync_bit        clk_ctl          clk_mem     ``rst_ctl``
+``mem.core.ctl_announce_sync``                sync_bit        clk_osc          clk_mem     ``announce_ctl``
 ``mem.core.render_reset_sync``                sync_bit        clk_render       clk_mem     ``rst_render``
+``mem.core.render_announce_sync``             sync_bit        clk_osc          clk_mem     ``announce_render``
 ``mem.core.mem_ctl_sync``                     sync_bit        clk_mem          clk_ctl     ``rst_mem``
+``mem.core.mem_ctl_announce_sync``            sync_bit        clk_osc          clk_ctl     ``announce_mem``
 ``mem.core.mem_render_sync``                  sync_bit        clk_mem          clk_render  ``rst_mem``
+``mem.core.mem_render_announce_sync``         sync_bit        clk_osc          clk_render  ``announce_mem``
 ``mem.core.g_lane[*].request_reset_sync``     sync_bit        clk_mem          clk_render  ``rst_mem`` beside a lane's request slice
+``mem.core.g_lane[*].request_announce_sync``  sync_bit        clk_osc          clk_render  ``announce_mem`` beside the same slice
 ``mem.core.g_lane[*].return_reset_sync``      sync_bit        clk_mem          clk_render  ``rst_mem`` beside a lane's return slice
+``mem.core.g_lane[*].return_announce_sync``   sync_bit        clk_osc          clk_render  ``announce_mem`` beside the same slice
 ``mem.core.g_performed[*].performed_sync``    sync_bit        clk_mem          clk_ctl     performed list writes, Gray, one per bit
 ``pipe[*].reset_sync``                        sync_bit        clk_mem          clk_render  ``rst_mem`` as data, beside the pipeline
+``pipe[*].announce_sync``                     sync_bit        clk_osc          clk_render  ``announce_mem``, beside the pipeline
 ``mem.core.g_lane[*].request_fifo``           async_fifo      clk_render       clk_mem     texel requests
 ``mem.core.g_lane[*].return_fifo``            async_fifo      clk_mem          clk_render  texel returns
 ``mem.core.texw_fifo``                        async_fifo      clk_ctl          clk_mem     texture writes
@@ -444,15 +502,15 @@ Run                                    Result                              Note
 =====================================  ==================================  ===============================================
 ``make unit-cdc``                      55 passed, 0 failed                 lint, then ``async_fifo_tb`` (11 checks) and
                                                                            ``reset_ctrl_tb`` (16 checks) under Verilator
-                                                                           5.046 and Icarus 13.0
+                                                                           5.046 and Icarus 13.0, RTL of run 31
 ``make check-clock-plan``              2 PLLs, 0 failures                  every output on its planned frequency
 ``make check-clock-plan-bad``          1 passed, 0 failed                  ``pfd_below_minimum.sv`` rejected for its 5 MHz
                                                                            PFD
 yosys ``synth_ecp5`` of                2 ``EHXPLLL`` with the dividers of  read with ``read_slang -v`` as above
 ``clock_gen``                          the table
-``make check-netlist-crossings``       92 crossing cells take 706 paths,   netlist synthesized from the RTL of run 29, with
-                                       817 other paths match 18            every soft reset asserted on a clock edge
-                                       exceptions, 110 passed, 0 failed
+``make check-netlist-crossings``       110 crossing cells take 752 paths,  netlist synthesized from the RTL of run 31, with
+                                       817 other paths match 18            every soft reset announced to the neighbours
+                                       exceptions, 128 passed, 0 failed
 ``make check-netlist-crossings-bad``   5 passed, 0 failed                  the correct case passes and the four planted
                                                                            cases are rejected, 10 s
 =====================================  ==================================  ===============================================
@@ -462,15 +520,26 @@ periods drift on separate ramps (ratios from about 1:7 to 7:1 and crossing
 each other), resets each side alone 40 times in mid-traffic and both sides
 overlapping 20 times, checks every word against a scoreboard and checks that
 ``wr_free`` and ``rd_count`` never overstate. Each reset lasts 12 to 15
-cycles of its own clock. The scoreboard drops its words only once both sides
+cycles of its own clock, and its announce leads it by four edges of the
+other clock and ends two own cycles before it. The scoreboard drops its words only once both sides
 are held, so the words that the other side moves meanwhile are checked in
 order. It also checks that a write is taken in the first cycle after a
-write-side reset ends, that a side held by the other side's reset is held
-from a clock edge of its own and within three of them, and that the side in
-reset is held at once. ``reset_ctrl_tb`` drifts all four domain clocks and
+write-side reset ends, that a side held by the other side's announce or
+reset is held from a clock edge of its own, that neither side takes a word
+while either reset is asserted, and that the side in reset is held at once. ``reset_ctrl_tb`` drifts all four domain clocks and
 checks asynchronous assertion by the pin and a lock with a stopped clock,
 soft assertion and release on the own clock edge, each soft reset alone and
-together, the hold length, a lock glitch and the absence of unknown outputs.
+together, the hold length, a lead of at least 8 ``clk_osc`` cycles from each
+announce to its reset, an announce that ends within the reset, a lock
+glitch and the absence of unknown outputs.
+
+In run 31 the rule of ``async_fifo_tb`` became strict. Before, a side was
+allowed three of its own cycles after the other side's reset asserted. On
+the RTL of run 30, which has no announce, the strict rule fails in the
+write-reset, read-reset, overlapping and drain cases ("read side not empty
+while a reset is asserted"). With ``ANNOUNCE_CYCLES`` set to 0 in the
+instance, ``reset_ctrl_tb`` fails every soft reset case with "soft reset
+asserted too soon after its announce".
 
 The two new edge checks fail on the RTL before run 29, ``async_fifo_tb``
 with "read side held away from a read clock edge" and

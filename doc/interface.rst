@@ -317,7 +317,7 @@ interrupts.
 
 SOFT_RESET bit 4 raises the hold request at most five clk_ctl cycles after
 the last SCLK edge of the write. Bit 0 resets clk_ctl through the reset
-controller on clk_osc, up to about 350 ns after that edge, and the reset
+controller on clk_osc, up to about 670 ns after that edge, and the reset
 also raises the hold. Either can land while the next transfer runs, so
 after a SOFT_RESET write you must wait until RDY has fallen and risen again
 before the next transfer.

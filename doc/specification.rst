@@ -1230,15 +1230,21 @@ Resets
 The pin reset (RESET_N) and the PLL locks assert every domain reset
 asynchronously. A soft reset asserts its domain reset synchronously, on an
 edge of the domain clock, and every domain reset is released synchronously
-in its own clock. A crossing FIFO is held on both sides while either side's
-domain is in reset. The side in reset is held at once and the other side
-within three cycles of its own clock, and the pointers restart from zero
-only when both sides are held. A port on the other side can take a transfer
-in those cycles, and that transfer is discarded with the FIFO (a texture
-word among them is reported by ``mem_texw_lost``). Otherwise no port accepts
-a transfer while the logic behind it is in reset: RDY is low, and a
-REG_WRITE or REG_READ that arrives while clk_ctl is in reset is lost. The
-engine does not drive IO for such a read, so the host reads undefined data.
+in its own clock. A soft reset is announced to the neighbour domains eight
+clk_osc cycles (320 ns) before it asserts, and the announce ends on the
+clk_osc edge that ends the hold. A neighbour closes every port into the
+domain within three of its own cycles of the announce and opens it again
+only once it has seen the domain reset released. A crossing FIFO is held on
+both sides from the announce of either side's domain until that domain has
+left reset, and the pointers restart from zero only when both sides are
+held. Words that the FIFO holds at that point are discarded, and a texture
+word among them is reported by ``mem_texw_lost``. The pin and the PLL locks
+assert every domain and every hold at once.
+
+No port accepts a transfer while the logic behind it is in reset. RDY is
+low, and a REG_WRITE or REG_READ that arrives while clk_ctl is in reset is
+lost. The engine does not drive IO for such a read, so the host reads
+undefined data.
 
 ===========================  ==========================================  =======================================  ==========================================
 Reset                        Clears                                      Neighbours see                           Panel shows

@@ -212,17 +212,24 @@ budget, and clk_mem_fwd lags clk_mem by 4.5 ns.
 Ports added to the interface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``mem_rst_render`` (clk_render, level) follows ``rst_mem`` two to three
-clk_render cycles late, and is high while a clk_mem reset holds the walker
-port. Every texel and walker
+``announce_mem``, ``announce_render`` and ``announce_ctl`` (clk_osc, level)
+are the reset controller's announces of the three domains. Each rises ahead
+of its domain reset by the lead that the Resets section gives and falls no
+later than the reset falls.
+
+``mem_rst_render`` (clk_render, level) rises two to three clk_render cycles
+after the announce of a clk_mem reset (``announce_mem``) and falls two to
+three cycles after ``rst_mem`` falls. It is high while a clk_mem reset holds
+the walker port. Every texel and walker
 read outstanding when a clk_mem reset starts is lost, and no return follows
 for it. The render side must treat the rising edge as a frame abort.
 
-Each texel lane has two synchronizers of its own for ``rst_mem``, one beside
-the request slice and port and one beside the return slice
-(``g_lane[k].request_reset_sync`` and ``g_lane[k].return_reset_sync``), and
-each span pipeline synchronizes ``rst_mem`` itself, so no reset net crosses
-the die in one clk_render cycle. ``treq_ready`` falls only with the lane's
+Each texel lane synchronizes ``rst_mem`` and ``announce_mem`` beside the
+request slice and port (``g_lane[k].request_reset_sync`` and
+``g_lane[k].request_announce_sync``) and again beside the return slice
+(``g_lane[k].return_reset_sync`` and ``g_lane[k].return_announce_sync``),
+and each span pipeline synchronizes both itself, so no reset net crosses the
+die in one clk_render cycle. ``treq_ready`` falls only with the lane's
 own clk_mem reset. It stays up through a clk_render reset alone, because the
 pipeline behind it is then in reset too and raises no request.
 
@@ -250,10 +257,18 @@ performed list writes             clk_mem     clk_ctl     Gray count of six    w
                                                           for the walker port
                                                           and two per lane
 ``rst_mem``                       clk_mem     clk_ctl     ``sync_bit``         source to first stage, settling only
+``announce_render``               clk_osc     clk_mem     ``sync_bit``         source to first stage, settling only
+``announce_ctl``                  clk_osc     clk_mem     ``sync_bit``         source to first stage, settling only
+``announce_mem``                  clk_osc     clk_render  ``sync_bit``, as     source to first stage, settling only
+                                                          ``rst_mem``
+``announce_mem``                  clk_osc     clk_ctl     ``sync_bit``         source to first stage, settling only
 ================================  ==========  ==========  ===================  ==========================================
 
 The reset synchronizers take each reset as data, so it asserts and releases
-in the receiving clock two to three cycles after it changes. clk_mem and clk_mem_fwd come from one PLL, and only the
+in the receiving clock two to three cycles after it changes. A neighbour
+reset is seen as the OR of its announce and its reset, each through its own
+synchronizer in the receiving clock. Every ``async_fifo`` also takes the
+announce of each side. clk_mem and clk_mem_fwd come from one PLL, and only the
 clock-forwarding cells use clk_mem_fwd, so no signal crosses between them.
 
 Resets
@@ -262,22 +277,25 @@ Resets
 =============  ==============================================================
 Reset          Effect in the memory unit
 =============  ==============================================================
-clk_render     The texel and walker FIFOs are held on both sides. The clk_mem
-               side drops the head buffers of those ports and the reads in the
-               SRAM pipeline. Texture and geometry traffic goes on.
-clk_ctl        The texture write and geometry FIFOs are held on both sides,
-               and their head buffers and geometry reads in flight are
-               dropped. A write already issued to an SRAM completes.
-               ``mem_texw_lost`` does not pulse.
-clk_mem        Everything on clk_mem restarts, the pads release the buses
-               and deselect the SRAMs, and every FIFO is held on both sides.
-               Within three cycles of their own clock ``mem_rst_render`` is
-               high, and ``treq_ready``, ``lwr_ready``, ``lsw_ready`` and
-               ``texw_ready`` are low. A transfer taken before then is
-               discarded with its FIFO. If any accepted
-               texture word had not been taken by its SRAM, ``mem_texw_lost``
-               pulses once in clk_ctl. A word whose write was loaded into the
-               SRAM but not yet given its data can be left with any value.
+clk_render     From the announce, the texel and walker FIFOs are held on both
+               sides. The clk_mem side drops the head buffers of those ports
+               and the reads in the SRAM pipeline. Texture and geometry
+               traffic goes on.
+clk_ctl        From the announce, the texture write and geometry FIFOs are
+               held on both sides, and their head buffers and geometry reads
+               in flight are dropped. A write already issued to an SRAM
+               completes. ``mem_texw_lost`` does not pulse.
+clk_mem        Within three cycles of their own clock after the announce,
+               ``mem_rst_render`` is high, ``treq_ready``, ``lwr_ready``,
+               ``lsw_ready`` and ``texw_ready`` are low and every FIFO is
+               held on both sides. ``rst_mem`` asserts later, so no port
+               takes a transfer while it is asserted. Everything on clk_mem
+               then restarts, and the pads release the buses and deselect
+               the SRAMs. If any accepted texture word had not been
+               acknowledged by clk_mem when clk_ctl saw the announce,
+               ``mem_texw_lost`` pulses once in clk_ctl. A word whose write
+               was loaded into the SRAM but not yet given its data can be
+               left with any value.
 =============  ==============================================================
 
 Every port accepts a transfer in the first cycle after the reset of its own
@@ -286,9 +304,9 @@ two or three cycles of their own clock after ``rst_mem`` falls.
 
 ``mem_texw_lost`` counts accepted texture words in clk_ctl until the clk_mem
 side reports that the SRAM has taken their data, two cycles after the data
-left the pads. The report can cross after the clk_mem reset has already begun,
-so a word that was written in the last few cycles before the reset can still
-be counted as lost. The pulse can therefore be a false alarm, but every lost
+left the pads. The count stops at the announce of a clk_mem reset, while
+clk_mem still runs, so a word that was written after the announce or in the
+last few cycles before it can still be counted as lost. The pulse can therefore be a false alarm, but every lost
 word is reported.
 
 Parameters

@@ -7,6 +7,7 @@ module async_fifo #(
 ) (
   input  wire                  wr_clk,
   input  wire                  wr_rst,
+  input  wire                  wr_announce,
   input  wire                  wr_en,
   input  wire [WIDTH-1:0]      wr_data,
   output wire                  wr_full,
@@ -14,6 +15,7 @@ module async_fifo #(
 
   input  wire                  rd_clk,
   input  wire                  rd_rst,
+  input  wire                  rd_announce,
   input  wire                  rd_en,
   output wire [WIDTH-1:0]      rd_data,
   output wire                  rd_empty,
@@ -26,8 +28,14 @@ module async_fifo #(
   // Hold both sides while either reset is asserted. A side's own reset holds
   // it at once, and the other side's reset reaches it as data through a
   // synchronizer, so every hold asserts on an edge of the local clock.
+  // The other side's announce comes from the reset controller ahead of its
+  // reset and ends with it, and is synchronized apart from the reset, so a
+  // side closes before the other side resets and stays closed until that
+  // reset has ended.
   wire rd_rst_at_wr;
   wire wr_rst_at_rd;
+  wire rd_announce_at_wr;
+  wire wr_announce_at_rd;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) rd_reset_sync (
     .clk(wr_clk), .rst(1'b0), .d(rd_rst), .q(rd_rst_at_wr));
@@ -35,10 +43,16 @@ module async_fifo #(
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) wr_reset_sync (
     .clk(rd_clk), .rst(1'b0), .d(wr_rst), .q(wr_rst_at_rd));
 
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) rd_announce_sync (
+    .clk(wr_clk), .rst(1'b0), .d(rd_announce), .q(rd_announce_at_wr));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) wr_announce_sync (
+    .clk(rd_clk), .rst(1'b0), .d(wr_announce), .q(wr_announce_at_rd));
+
   // The holds are also sampled by the release check below
   /* verilator lint_off SYNCASYNCNET */
-  wire wr_side_rst = wr_rst | rd_rst_at_wr;
-  wire rd_side_rst = rd_rst | wr_rst_at_rd;
+  wire wr_side_rst = wr_rst | rd_rst_at_wr | rd_announce_at_wr;
+  wire rd_side_rst = rd_rst | wr_rst_at_rd | wr_announce_at_rd;
   /* verilator lint_on SYNCASYNCNET */
 
   // Register each hold, set at once and cleared one clock after it ends

@@ -8,10 +8,13 @@ module mem_core #(
 ) (
   input  wire           clk_mem,
   input  wire           rst_mem,
+  input  wire           announce_mem,
   input  wire           clk_render,
   input  wire           rst_render,
+  input  wire           announce_render,
   input  wire           clk_ctl,
   input  wire           rst_ctl,
+  input  wire           announce_ctl,
 
   output wire [18:0]    tex_addr_next,
   output wire           tex_ce_n_next,
@@ -62,27 +65,50 @@ module mem_core #(
   /* verilator lint_off PINCONNECTEMPTY */
 
   // Neighbour resets in each clock, carried as data so that each asserts on
-  // a local clock edge
+  // a local clock edge. A neighbour is seen held from its announce, which
+  // leads its reset, until its reset has ended. The two are synchronized
+  // apart and combined in the local clock.
   wire render_rst_mem;
+  wire render_announce_mem;
   wire ctl_rst_mem;
-  wire mem_rst_ctl;
+  wire ctl_announce_mem;
+  wire mem_rst_at_render;
+  wire mem_announce_render;
+  wire mem_rst_at_ctl;
+  wire mem_announce_ctl;
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) render_reset_sync (
     .clk(clk_mem), .rst(1'b0), .d(rst_render), .q(render_rst_mem));
 
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) render_announce_sync (
+    .clk(clk_mem), .rst(1'b0), .d(announce_render), .q(render_announce_mem));
+
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_reset_sync (
     .clk(clk_mem), .rst(1'b0), .d(rst_ctl), .q(ctl_rst_mem));
 
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) ctl_announce_sync (
+    .clk(clk_mem), .rst(1'b0), .d(announce_ctl), .q(ctl_announce_mem));
+
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_render_sync (
-    .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(mem_rst_render));
+    .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(mem_rst_at_render));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_render_announce_sync (
+    .clk(clk_render), .rst(1'b0), .d(announce_mem), .q(mem_announce_render));
 
   sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_ctl_sync (
-    .clk(clk_ctl), .rst(1'b0), .d(rst_mem), .q(mem_rst_ctl));
+    .clk(clk_ctl), .rst(1'b0), .d(rst_mem), .q(mem_rst_at_ctl));
+
+  sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_ctl_announce_sync (
+    .clk(clk_ctl), .rst(1'b0), .d(announce_mem), .q(mem_announce_ctl));
+
+  assign mem_rst_render = mem_rst_at_render | mem_announce_render;
+
+  wire mem_rst_ctl = mem_rst_at_ctl | mem_announce_ctl;
 
   // Requests of a held neighbour are dropped on the clk_mem side, and the
   // render side of the unit is flushed while clk_mem is in reset
-  wire render_side_rst = rst_mem | render_rst_mem;
-  wire ctl_side_rst    = rst_mem | ctl_rst_mem;
+  wire render_side_rst = rst_mem | render_rst_mem | render_announce_mem;
+  wire ctl_side_rst    = rst_mem | ctl_rst_mem | ctl_announce_mem;
 
   // Texel request and return paths
   wire [3:0]      head_valid;
@@ -109,14 +135,25 @@ module mem_core #(
       // Hold each slice of the lane through a clk_mem reset from a
       // synchronizer of its own, placed with it, because one synchronizer
       // for every lane put a reset net across the die
-      wire request_mem_rst;
-      wire return_mem_rst;
+      wire request_mem_reset;
+      wire request_mem_announce;
+      wire return_mem_reset;
+      wire return_mem_announce;
 
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) request_reset_sync (
-        .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(request_mem_rst));
+        .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(request_mem_reset));
+
+      sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) request_announce_sync (
+        .clk(clk_render), .rst(1'b0), .d(announce_mem), .q(request_mem_announce));
 
       sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) return_reset_sync (
-        .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(return_mem_rst));
+        .clk(clk_render), .rst(1'b0), .d(rst_mem), .q(return_mem_reset));
+
+      sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) return_announce_sync (
+        .clk(clk_render), .rst(1'b0), .d(announce_mem), .q(return_mem_announce));
+
+      wire request_mem_rst = request_mem_reset | request_mem_announce;
+      wire return_mem_rst  = return_mem_reset | return_mem_announce;
 
       // Close the port on the clk_mem reset alone. A render reset holds the
       // pipeline too, which then raises no request, and keeping rst_render
@@ -135,10 +172,10 @@ module mem_core #(
       assign treq_ready[lane] = slice_ready && !render_port_rst;
 
       async_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) request_fifo (
-        .wr_clk(clk_render), .wr_rst(rst_render),
+        .wr_clk(clk_render), .wr_rst(rst_render), .wr_announce(announce_render),
         .wr_en(sliced_valid), .wr_data(sliced_request),
         .wr_full(request_full), .wr_free(),
-        .rd_clk(clk_mem), .rd_rst(rst_mem),
+        .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_announce(announce_mem),
         .rd_en(request_read), .rd_data(request_head),
         .rd_empty(request_empty), .rd_count());
 
@@ -151,10 +188,10 @@ module mem_core #(
 
       // Every request a pipeline may have outstanding fits in its return FIFO
       async_fifo #(.WIDTH(64), .DEPTH_LOG2(6), .LATE_FREE(1)) return_fifo (
-        .wr_clk(clk_mem), .wr_rst(rst_mem),
+        .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_announce(announce_mem),
         .wr_en(return_valid[lane]), .wr_data(return_data),
         .wr_full(return_full), .wr_free(),
-        .rd_clk(clk_render), .rd_rst(rst_render),
+        .rd_clk(clk_render), .rd_rst(rst_render), .rd_announce(announce_render),
         .rd_en(1'b1), .rd_data(return_head),
         .rd_empty(return_empty), .rd_count());
 
@@ -185,10 +222,10 @@ module mem_core #(
   assign texw_ready = !texw_full && !mem_rst_ctl;
 
   async_fifo #(.WIDTH(83), .DEPTH_LOG2(4)) texw_fifo (
-    .wr_clk(clk_ctl), .wr_rst(rst_ctl),
+    .wr_clk(clk_ctl), .wr_rst(rst_ctl), .wr_announce(announce_ctl),
     .wr_en(texw_valid && texw_ready), .wr_data({texw_addr, texw_data}),
     .wr_full(texw_full), .wr_free(),
-    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_announce(announce_mem),
     .rd_en(texw_read), .rd_data(texw_head),
     .rd_empty(texw_empty), .rd_count());
 
@@ -202,10 +239,10 @@ module mem_core #(
   wire ack_empty;
 
   async_fifo #(.WIDTH(1), .DEPTH_LOG2(5), .LATE_FREE(1)) texw_done_fifo (
-    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_announce(announce_mem),
     .wr_en(write_done), .wr_data(1'b0),
     .wr_full(), .wr_free(),
-    .rd_clk(clk_ctl), .rd_rst(rst_ctl),
+    .rd_clk(clk_ctl), .rd_rst(rst_ctl), .rd_announce(announce_ctl),
     .rd_en(1'b1), .rd_data(),
     .rd_empty(ack_empty), .rd_count());
 
@@ -255,10 +292,10 @@ module mem_core #(
   assign lsw_ready = !geom_full;
 
   async_fifo #(.WIDTH(56), .DEPTH_LOG2(4)) geom_fifo (
-    .wr_clk(clk_ctl), .wr_rst(rst_ctl),
+    .wr_clk(clk_ctl), .wr_rst(rst_ctl), .wr_announce(announce_ctl),
     .wr_en(lsw_valid && lsw_ready), .wr_data({lsw_write, lsw_addr, lsw_wdata}),
     .wr_full(geom_full), .wr_free(),
-    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_announce(announce_mem),
     .rd_en(geom_read), .rd_data(geom_head),
     .rd_empty(geom_empty), .rd_count());
 
@@ -282,10 +319,10 @@ module mem_core #(
   assign lwr_ready = !walk_full;
 
   async_fifo #(.WIDTH(19), .DEPTH_LOG2(4)) walk_fifo (
-    .wr_clk(clk_render), .wr_rst(rst_render),
+    .wr_clk(clk_render), .wr_rst(rst_render), .wr_announce(announce_render),
     .wr_en(lwr_valid && lwr_ready), .wr_data(lwr_addr),
     .wr_full(walk_full), .wr_free(),
-    .rd_clk(clk_mem), .rd_rst(rst_mem),
+    .rd_clk(clk_mem), .rd_rst(rst_mem), .rd_announce(announce_mem),
     .rd_en(walk_read), .rd_data(walk_head),
     .rd_empty(walk_empty), .rd_count());
 
@@ -359,20 +396,20 @@ module mem_core #(
 
   // List read data back to each requester
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(GEOM_RETURN_LOG2), .LATE_FREE(1)) geom_return_fifo (
-    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_announce(announce_mem),
     .wr_en(geom_return), .wr_data(list_return_data),
     .wr_full(), .wr_free(geom_free),
-    .rd_clk(clk_ctl), .rd_rst(rst_ctl),
+    .rd_clk(clk_ctl), .rd_rst(rst_ctl), .rd_announce(announce_ctl),
     .rd_en(1'b1), .rd_data(lsr_data),
     .rd_empty(geom_return_empty), .rd_count());
 
   assign lsr_valid = !geom_return_empty;
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(WALK_RETURN_LOG2), .LATE_FREE(1)) walk_return_fifo (
-    .wr_clk(clk_mem), .wr_rst(rst_mem),
+    .wr_clk(clk_mem), .wr_rst(rst_mem), .wr_announce(announce_mem),
     .wr_en(walk_return), .wr_data(list_return_data),
     .wr_full(), .wr_free(walk_free),
-    .rd_clk(clk_render), .rd_rst(rst_render),
+    .rd_clk(clk_render), .rd_rst(rst_render), .rd_announce(announce_render),
     .rd_en(1'b1), .rd_data(lwd_data),
     .rd_empty(walk_return_empty), .rd_count());
 

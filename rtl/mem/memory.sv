@@ -18,6 +18,9 @@ module memory #(
   input  wire           clk_ctl,
   input  wire           rst_ctl,
   /* verilator lint_on SYNCASYNCNET */
+  input  wire           announce_mem,
+  input  wire           announce_render,
+  input  wire           announce_ctl,
 
   output wire [18:0]    tex_addr,
   output wire [1:0]     tex_clk,
@@ -83,9 +86,9 @@ module memory #(
     .REQUEST_SLICES(REQUEST_SLICES), .RETURN_SLICES(RETURN_SLICES),
     .GEOM_RETURN_LOG2(GEOM_RETURN_LOG2), .WALK_RETURN_LOG2(WALK_RETURN_LOG2)
   ) core (
-    .clk_mem(clk_mem), .rst_mem(rst_mem),
-    .clk_render(clk_render), .rst_render(rst_render),
-    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl),
+    .clk_mem(clk_mem), .rst_mem(rst_mem), .announce_mem(announce_mem),
+    .clk_render(clk_render), .rst_render(rst_render), .announce_render(announce_render),
+    .clk_ctl(clk_ctl), .rst_ctl(rst_ctl), .announce_ctl(announce_ctl),
     .tex_addr_next(tex_addr_next), .tex_ce_n_next(tex_ce_n_next), .tex_we_n_next(tex_we_n_next),
     .tex_wdata_next(tex_wdata_next), .tex_tristate_next(tex_tristate_next), .tex_rdata(tex_rdata),
     .list_addr_next(list_addr_next), .list_ce_n_next(list_ce_n_next), .list_we_n_next(list_we_n_next),

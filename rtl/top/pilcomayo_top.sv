@@ -60,6 +60,7 @@ module pilcomayo_top #(
     /* verilator lint_off SYNCASYNCNET */
     wire rst_ctl, rst_render, rst_mem, rst_pix;
     /* verilator lint_on SYNCASYNCNET */
+    wire announce_ctl, announce_render, announce_mem, announce_pix;
 
     // SOFT_RESET bit 4 acts inside the host port only
     /* verilator lint_off UNUSEDSIGNAL */
@@ -79,7 +80,11 @@ module pilcomayo_top #(
         .rst_ctl      (rst_ctl),
         .rst_render   (rst_render),
         .rst_mem      (rst_mem),
-        .rst_pix      (rst_pix)
+        .rst_pix      (rst_pix),
+        .announce_ctl    (announce_ctl),
+        .announce_render (announce_render),
+        .announce_mem    (announce_mem),
+        .announce_pix    (announce_pix)
     );
 
     // Keep render state and the front list through a soft render reset
@@ -105,22 +110,40 @@ module pilcomayo_top #(
         .q   (rst_ctl_hard)
     );
 
-    // Bring neighbour resets into clk_ctl
-    wire rst_mem_ctl, rst_any_ctl;
+    // Bring neighbour resets into clk_ctl, each seen from its announce
+    // until the reset itself has ended
+    wire mem_reset_ctl, mem_announce_ctl, any_reset_ctl, any_announce_ctl;
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_reset_sync (
         .clk (clk_ctl),
         .rst (rst_ctl),
         .d   (rst_mem),
-        .q   (rst_mem_ctl)
+        .q   (mem_reset_ctl)
+    );
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) mem_announce_sync (
+        .clk (clk_ctl),
+        .rst (rst_ctl),
+        .d   (announce_mem),
+        .q   (mem_announce_ctl)
     );
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) any_reset_sync (
         .clk (clk_ctl),
         .rst (rst_ctl),
         .d   (rst_render | rst_mem | rst_pix),
-        .q   (rst_any_ctl)
+        .q   (any_reset_ctl)
     );
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) any_announce_sync (
+        .clk (clk_ctl),
+        .rst (rst_ctl),
+        .d   (announce_render | announce_mem | announce_pix),
+        .q   (any_announce_ctl)
+    );
+
+    wire rst_mem_ctl = mem_reset_ctl | mem_announce_ctl;
+    wire rst_any_ctl = any_reset_ctl | any_announce_ctl;
 
     // Host pads
     wire [3:0] qspi_io_in, qspi_io_out;
@@ -313,14 +336,31 @@ module pilcomayo_top #(
     genvar lane;
     generate
         for (lane = 0; lane < 4; lane++) begin : pipe
-            wire rst_pipeline;
+            wire mem_reset_render, mem_announce_render;
+            reg  rst_pipeline;
 
             sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) reset_sync (
                 .clk (clk_render),
                 .rst (rst_render),
                 .d   (rst_mem),
-                .q   (rst_pipeline)
+                .q   (mem_reset_render)
             );
+
+            sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) announce_sync (
+                .clk (clk_render),
+                .rst (rst_render),
+                .d   (announce_mem),
+                .q   (mem_announce_render)
+            );
+
+            // Register the combined reset, so a flop drives the pipeline's
+            // reset net as before. The cycle it adds is inside the announce lead.
+            always @(posedge clk_render or posedge rst_render) begin
+                if (rst_render)
+                    rst_pipeline <= 1'b1;
+                else
+                    rst_pipeline <= mem_reset_render | mem_announce_render;
+            end
 
             span_pipeline pipeline (
                 .clk_render   (clk_render),
@@ -356,6 +396,9 @@ module pilcomayo_top #(
         .rst_render    (rst_render),
         .clk_ctl       (clk_ctl),
         .rst_ctl       (rst_ctl),
+        .announce_mem    (announce_mem),
+        .announce_render (announce_render),
+        .announce_ctl    (announce_ctl),
         .mem_rst_render (mem_rst_render),
         .tex_addr      (tex_addr),
         .tex_clk       (tex_clk),

@@ -2,6 +2,7 @@
 
 module reset_ctrl #(
   parameter SOFT_HOLD_CYCLES   = 32,
+  parameter ANNOUNCE_CYCLES    = 8,
   parameter LOCK_SETTLE_CYCLES = 64
 ) (
   input  wire       clk_osc,
@@ -19,7 +20,12 @@ module reset_ctrl #(
   output wire       rst_ctl,
   output wire       rst_render,
   output wire       rst_mem,
-  output wire       rst_pix
+  output wire       rst_pix,
+
+  output wire       announce_ctl,
+  output wire       announce_render,
+  output wire       announce_mem,
+  output wire       announce_pix
 );
 
   localparam CTL    = 0;
@@ -88,37 +94,55 @@ module reset_ctrl #(
     end
   endgenerate
 
-  // Count each soft hold and register the hold request
-  localparam HOLD_BITS = $clog2(SOFT_HOLD_CYCLES + 1);
+  // Count each soft reset and register its announce and its hold
+  localparam COUNT_CYCLES = SOFT_HOLD_CYCLES + ANNOUNCE_CYCLES;
+  localparam HOLD_BITS    = $clog2(COUNT_CYCLES + 1);
 
+  wire [3:0] domain_announce;
   wire [3:0] domain_hold;
 
   generate
     for (domain = 0; domain < 4; domain = domain + 1) begin : g_hold
       reg  [HOLD_BITS-1:0] hold_count;
+      reg                  announce;
       reg                  hold;
       wire [HOLD_BITS-1:0] hold_next =
-          soft_at_osc[domain]              ? SOFT_HOLD_CYCLES[HOLD_BITS-1:0] :
+          soft_at_osc[domain]              ? COUNT_CYCLES[HOLD_BITS-1:0] :
           (hold_count != {HOLD_BITS{1'b0}}) ? hold_count - 1'b1 :
                                              {HOLD_BITS{1'b0}};
+      wire announce_next = ~plls_settled | (hold_next != {HOLD_BITS{1'b0}}) |
+                           (hold_count != {HOLD_BITS{1'b0}});
+      wire hold_due      = (hold_next != {HOLD_BITS{1'b0}}) &&
+                           (hold_next <= SOFT_HOLD_CYCLES[HOLD_BITS-1:0]);
 
-      // Keep the hold one cycle longer than the count. A domain samples it
+      // Keep both one cycle longer than the count. A domain samples them
       // on its own clock at both ends, which can shorten what it sees by up
       // to one of its cycles, and every domain clock is faster than clk_osc.
+      // The hold starts ANNOUNCE_CYCLES after the announce, so every
+      // neighbour has closed its ports into the domain before it resets, and
+      // both end on the same edge, so the domain leaves reset before any
+      // neighbour sees it released.
       always @(posedge clk_osc or posedge settle_rst) begin
         if (settle_rst) begin
           hold_count <= {HOLD_BITS{1'b0}};
+          announce   <= 1'b1;
           hold       <= 1'b1;
         end else begin
           hold_count <= hold_next;
-          hold       <= ~plls_settled | (hold_next != {HOLD_BITS{1'b0}}) |
-                        (hold_count != {HOLD_BITS{1'b0}});
+          announce   <= announce_next;
+          hold       <= ~plls_settled | (announce_next & (hold | hold_due));
         end
       end
 
-      assign domain_hold[domain] = hold;
+      assign domain_announce[domain] = announce;
+      assign domain_hold[domain]     = hold;
     end
   endgenerate
+
+  assign announce_ctl    = domain_announce[CTL];
+  assign announce_render = domain_announce[RENDER];
+  assign announce_mem    = domain_announce[MEM];
+  assign announce_pix    = domain_announce[PIX];
 
   // Assert and release each domain in its own clock. Only the pin and the
   // locks reach the synchronizer reset, so a soft reset starts on a clock

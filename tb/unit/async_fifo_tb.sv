@@ -61,6 +61,8 @@ module async_fifo_tb;
   // Device under test
   reg              wr_rst = 1'b1;
   reg              rd_rst = 1'b1;
+  reg              wr_announce = 1'b1;
+  reg              rd_announce = 1'b1;
   reg              wr_en = 1'b0;
   reg  [WIDTH-1:0] wr_data = {WIDTH{1'b0}};
   wire             wr_full;
@@ -71,9 +73,9 @@ module async_fifo_tb;
   wire [DEPTH_LOG2:0] rd_count;
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
-    .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_en(wr_en), .wr_data(wr_data),
+    .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_announce(wr_announce), .wr_en(wr_en), .wr_data(wr_data),
     .wr_full(wr_full), .wr_free(wr_free),
-    .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_en(rd_en), .rd_data(rd_data),
+    .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_announce(rd_announce), .rd_en(rd_en), .rd_data(rd_data),
     .rd_empty(rd_empty), .rd_count(rd_count));
 
   // Scoreboard and counters
@@ -198,18 +200,26 @@ module async_fifo_tb;
     if (!rd_rst && rd_edge != $time)
       fail("read side held away from a read clock edge");
 
-  // Reset tasks. The assertion is asynchronous and one picosecond off the
-  // clock grid. The release comes one picosecond after an edge of the own
-  // clock, like a synchronizer output. A nonblocking release from this task
-  // is avoided because Verilator can commit it before the design samples the
-  // same edge.
+  // Reset tasks. The announce rises off the clock grid and leads the reset
+  // by four edges of the other clock, the least that the reset controller
+  // gives. The reset assertion is asynchronous and one picosecond off the
+  // grid. The announce falls with the hold, and the release comes two own
+  // cycles later, one picosecond after an edge of the own clock, like a
+  // synchronizer output. A nonblocking release from this task is avoided
+  // because Verilator can commit it before the design samples the same edge.
   task automatic reset_write_side(input integer cycles);
     begin
+      #3;
+      wr_announce = 1'b1;
+      repeat (4) @(posedge rd_clk);
       @(negedge wr_clk);
       #1;
       wr_rst = 1'b1;
       force_write = 1;
       repeat (cycles) @(posedge wr_clk);
+      #1;
+      wr_announce = 1'b0;
+      repeat (2) @(posedge wr_clk);
       #1;
       wr_rst = 1'b0;
       repeat (4) @(posedge wr_clk);
@@ -219,11 +229,17 @@ module async_fifo_tb;
 
   task automatic reset_read_side(input integer cycles);
     begin
+      #3;
+      rd_announce = 1'b1;
+      repeat (4) @(posedge wr_clk);
       @(negedge rd_clk);
       #1;
       rd_rst = 1'b1;
       force_read = 1;
       repeat (cycles) @(posedge rd_clk);
+      #1;
+      rd_announce = 1'b0;
+      repeat (2) @(posedge rd_clk);
       #1;
       rd_rst = 1'b0;
       repeat (8) @(posedge rd_clk);
@@ -274,6 +290,8 @@ module async_fifo_tb;
     // Release both sides and check the idle flags
     repeat (3) @(posedge wr_clk);
     #1;
+    wr_announce = 1'b0;
+    rd_announce = 1'b0;
     wr_rst = 1'b0;
     repeat (3) @(posedge rd_clk);
     #1;

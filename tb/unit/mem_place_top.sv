@@ -29,6 +29,7 @@ module mem_place_top (
   wire clk_mem, clk_mem_fwd, clk_ctl, clk_pix, clk_render;
   wire pll_a_locked, pll_b_locked;
   wire rst_ctl, rst_render, rst_mem, rst_pix;
+  wire announce_ctl, announce_render, announce_mem;
 
   clock_gen #(.MEM_FWD_PHASE_STEPS(18)) clocks (
     .clk_osc(clk_osc), .clk_mem(clk_mem), .clk_mem_fwd(clk_mem_fwd), .clk_ctl(clk_ctl),
@@ -40,7 +41,9 @@ module mem_place_top (
     .pll_a_locked(pll_a_locked), .pll_b_locked(pll_b_locked),
     .clk_ctl(clk_ctl), .clk_render(clk_render), .clk_mem(clk_mem), .clk_pix(clk_pix),
     .soft_reset(4'b0000),
-    .rst_ctl(rst_ctl), .rst_render(rst_render), .rst_mem(rst_mem), .rst_pix(rst_pix));
+    .rst_ctl(rst_ctl), .rst_render(rst_render), .rst_mem(rst_mem), .rst_pix(rst_pix),
+    .announce_ctl(announce_ctl), .announce_render(announce_render), .announce_mem(announce_mem),
+    .announce_pix());
 
   // Pseudo-random traffic in the render and control clocks keeps every port live
   reg  [63:0] render_noise;
@@ -77,6 +80,7 @@ module mem_place_top (
     .clk_mem(clk_mem), .clk_mem_fwd(clk_mem_fwd), .rst_mem(rst_mem),
     .clk_render(clk_render), .rst_render(rst_render),
     .clk_ctl(clk_ctl), .rst_ctl(rst_ctl),
+    .announce_mem(announce_mem), .announce_render(announce_render), .announce_ctl(announce_ctl),
     .tex_addr(tex_addr), .tex_clk(tex_clk), .tex_ce_n(tex_ce_n), .tex_we_n(tex_we_n),
     .tex_adv_ld_n(tex_adv_ld_n), .tex_oe_n(tex_oe_n), .tex_data(tex_data),
     .list_addr(list_addr), .list_clk(list_clk), .list_ce_n(list_ce_n), .list_we_n(list_we_n),

@@ -107,6 +107,13 @@ module mem_tb;
   logic rst_render = 1'b1;
   logic rst_ctl    = 1'b1;
 
+  // Announces lead each reset by the reset controller's eight clk_osc cycles
+  localparam realtime ANNOUNCE_LEAD = 8 * 40.0;
+
+  logic announce_mem    = 1'b1;
+  logic announce_render = 1'b1;
+  logic announce_ctl    = 1'b1;
+
   // Ports
   wire  [18:0]     tex_addr;
   wire  [1:0]      tex_clk;
@@ -160,6 +167,7 @@ module mem_tb;
     .clk_mem(clk_mem), .clk_mem_fwd(clk_mem_fwd), .rst_mem(rst_mem),
     .clk_render(clk_render), .rst_render(rst_render),
     .clk_ctl(clk_ctl), .rst_ctl(rst_ctl),
+    .announce_mem(announce_mem), .announce_render(announce_render), .announce_ctl(announce_ctl),
     .tex_addr(tex_addr), .tex_clk(tex_clk), .tex_ce_n(tex_ce_n), .tex_we_n(tex_we_n),
     .tex_adv_ld_n(tex_adv_ld_n), .tex_oe_n(tex_oe_n), .tex_data(tex_data),
     .list_addr(list_addr), .list_clk(list_clk), .list_ce_n(list_ce_n), .list_we_n(list_we_n),
@@ -587,18 +595,23 @@ module mem_tb;
     end
   end
 
-  // Follow the memory unit, which takes rst_mem into clk_ctl as data
-  always @(posedge clk_ctl)
-    mem_rst_ctl_sync <= {mem_rst_ctl_sync[0], rst_mem};
+  // Follow the memory unit, which takes rst_mem and its announce into
+  // clk_ctl through two synchronizers
+  logic [1:0] mem_announce_ctl_sync = 2'b11;
+
+  always @(posedge clk_ctl) begin
+    mem_rst_ctl_sync      <= {mem_rst_ctl_sync[0], rst_mem};
+    mem_announce_ctl_sync <= {mem_announce_ctl_sync[0], announce_mem};
+  end
 
   always @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl) begin
       lsw_valid <= 1'b0;
       geom_read_head = geom_read_tail;
     end else begin
-      if (mem_rst_ctl_sync[1] && !ctl_seen_mem_reset)
+      if ((mem_rst_ctl_sync[1] || mem_announce_ctl_sync[1]) && !ctl_seen_mem_reset)
         geom_read_head = geom_read_tail;
-      ctl_seen_mem_reset = mem_rst_ctl_sync[1];
+      ctl_seen_mem_reset = mem_rst_ctl_sync[1] || mem_announce_ctl_sync[1];
       if (lsw_valid && lsw_ready) begin
         if (lsw_write) begin
           geom_writes++;
@@ -830,11 +843,15 @@ module mem_tb;
   task automatic reset_render();
     realtime asserted;
     #(below(11000) / 1000.0);
+    announce_render = 1'b1;
+    #(ANNOUNCE_LEAD);
     asserted = $realtime;
     rst_render = 1'b1;
     repeat (reset_cycles) @(posedge clk_render);
     while ($realtime - asserted < RESET_MIN)
       @(posedge clk_render);
+    #0.1 announce_render = 1'b0;
+    repeat (2) @(posedge clk_render);
     #0.1 rst_render = 1'b0;
     treq_valid[0]      = 1'b1;
     treq_addr[18:0]    = 19'(below(32'h40000));
@@ -856,10 +873,12 @@ module mem_tb;
     int index;
     realtime asserted;
     #(below(20000) / 1000.0);
-    asserted = $realtime;
-    rst_ctl = 1'b1;
+    announce_ctl = 1'b1;
     tex_orphans = 1'b1;
     list_orphans = 1'b1;
+    #(ANNOUNCE_LEAD);
+    asserted = $realtime;
+    rst_ctl = 1'b1;
     for (int i = texw_head; i < texw_tail; i++)
       tex_known[texw_queue_index[i % QUEUE]] = 1'b0;
     texw_head = texw_tail;
@@ -869,6 +888,8 @@ module mem_tb;
     repeat (reset_cycles) @(posedge clk_ctl);
     while ($realtime - asserted < RESET_MIN)
       @(posedge clk_ctl);
+    #0.1 announce_ctl = 1'b0;
+    repeat (2) @(posedge clk_ctl);
     #0.1 rst_ctl = 1'b0;
     index      = below(TEX_AREA);
     texw_valid = 1'b1;
@@ -891,11 +912,18 @@ module mem_tb;
     bit must_report;
     bit may_report;
     realtime asserted;
+    int tail_at_announce;
     #(below(8000) / 1000.0);
-    asserted = $realtime;
     lost_before = lost_pulses;
     must_report = texw_head != texw_tail;
     may_report  = must_report || $realtime - last_texw_commit < 200.0;
+    tail_at_announce = texw_tail;
+    announce_mem = 1'b1;
+    #(ANNOUNCE_LEAD);
+
+    // Words taken before the port closed are reported lost as well
+    may_report = may_report || texw_tail != tail_at_announce;
+    asserted = $realtime;
     sram_check = 1'b0;
     rst_mem = 1'b1;
     tex_orphans = 1'b1;
@@ -909,6 +937,8 @@ module mem_tb;
     repeat (reset_cycles) @(posedge clk_mem);
     while ($realtime - asserted < RESET_MIN)
       @(posedge clk_mem);
+    #0.1 announce_mem = 1'b0;
+    repeat (2) @(posedge clk_mem);
     #0.1 rst_mem = 1'b0;
     tex_last_write_edge = -1000;
     kick_render = 1'b1;
@@ -947,6 +977,9 @@ module mem_tb;
 
     // Release the resets in their own clocks
     #100;
+    announce_mem    = 1'b0;
+    announce_render = 1'b0;
+    announce_ctl    = 1'b0;
     @(posedge clk_mem) #0.1 rst_mem = 1'b0;
     @(posedge clk_render) #0.1 rst_render = 1'b0;
     @(posedge clk_ctl) #0.1 rst_ctl = 1'b0;

@@ -6,6 +6,7 @@ module reset_ctrl_tb;
 
   localparam OSC_HALF   = 20001;
   localparam HOLD       = 32;
+  localparam ANNOUNCE   = 8;
   localparam SETTLE     = 64;
 
   // Clocks on a 3 ps grid, asynchronous stimulus one picosecond off it
@@ -81,15 +82,22 @@ module reset_ctrl_tb;
   wire       rst_render;
   wire       rst_mem;
   wire       rst_pix;
+  wire       announce_ctl;
+  wire       announce_render;
+  wire       announce_mem;
+  wire       announce_pix;
 
-  reset_ctrl #(.SOFT_HOLD_CYCLES(HOLD), .LOCK_SETTLE_CYCLES(SETTLE)) dut (
+  reset_ctrl #(.SOFT_HOLD_CYCLES(HOLD), .ANNOUNCE_CYCLES(ANNOUNCE), .LOCK_SETTLE_CYCLES(SETTLE)) dut (
     .clk_osc(clk_osc), .host_reset_n(host_reset_n),
     .pll_a_locked(pll_a_locked), .pll_b_locked(pll_b_locked),
     .clk_ctl(clk_ctl), .clk_render(clk_render), .clk_mem(clk_mem), .clk_pix(clk_pix),
     .soft_reset(soft_reset),
-    .rst_ctl(rst_ctl), .rst_render(rst_render), .rst_mem(rst_mem), .rst_pix(rst_pix));
+    .rst_ctl(rst_ctl), .rst_render(rst_render), .rst_mem(rst_mem), .rst_pix(rst_pix),
+    .announce_ctl(announce_ctl), .announce_render(announce_render), .announce_mem(announce_mem),
+    .announce_pix(announce_pix));
 
   wire [3:0] domain_rst  = {rst_pix, rst_mem, rst_render, rst_ctl};
+  wire [3:0] announces   = {announce_pix, announce_mem, announce_render, announce_ctl};
   wire [3:0] domain_clks = {clk_pix, clk_mem, clk_render, clk_ctl};
 
   integer errors = 0;
@@ -120,6 +128,8 @@ module reset_ctrl_tb;
   time    last_rise [0:3];
   time    rst_rise  [0:3];
   time    rst_fall  [0:3];
+  time    announce_rise [0:3];
+  time    announce_fall [0:3];
   integer releases  [0:3];
 
   initial
@@ -140,6 +150,12 @@ module reset_ctrl_tb;
           fail("soft reset asserted away from its own clock edge");
       end
 
+      always @(posedge announces[domain])
+        announce_rise[domain] = $time;
+
+      always @(negedge announces[domain])
+        announce_fall[domain] = $time;
+
       // Check that every release lands on an edge of the own clock
       always @(negedge domain_rst[domain]) begin
         rst_fall[domain] = $time;
@@ -152,7 +168,7 @@ module reset_ctrl_tb;
 
   // Check for unknown reset outputs
   always @(clk_osc) begin
-    if ($time > 0 && ^{dut.rst_osc, domain_rst} === 1'bx)
+    if ($time > 0 && ^{dut.rst_osc, domain_rst, announces} === 1'bx)
       fail("unknown reset output");
   end
 
@@ -198,7 +214,7 @@ module reset_ctrl_tb;
       fork
         soft_pulse(bits);
         begin
-          repeat (HOLD + 12) begin
+          repeat (HOLD + ANNOUNCE + 12) begin
             @(posedge clk_osc);
             seen = seen | domain_rst;
           end
@@ -216,12 +232,17 @@ module reset_ctrl_tb;
             fail("soft reset held for fewer than 32 clk_osc cycles");
           if (held > HOLD + 2)
             fail("soft reset held too long");
+          if (announce_rise[index] < issued || rst_rise[index] - announce_rise[index] < ANNOUNCE * 2 * OSC_HALF)
+            fail("soft reset asserted too soon after its announce");
+          if (announce_fall[index] < rst_rise[index] || announce_fall[index] > rst_fall[index])
+            fail("announce ended after the soft reset");
         end
       end
       $display("  %0s: domains %b held", name, seen);
       for (index = 0; index < 4; index = index + 1)
         if (bits[index])
-          $display("    domain %0d held %0d ns", index, (rst_fall[index] - rst_rise[index]) / 1000);
+          $display("    domain %0d held %0d ns, announced %0d ns ahead", index,
+                   (rst_fall[index] - rst_rise[index]) / 1000, (rst_rise[index] - announce_rise[index]) / 1000);
       check(name, errors == start_errors);
     end
   endtask
@@ -275,7 +296,7 @@ module reset_ctrl_tb;
         soft_pulse(4'b0100);
       end
     join
-    wait_all_released(HOLD + 10);
+    wait_all_released(HOLD + ANNOUNCE + 10);
     $display("  repeated clk_mem soft reset held %0d ns", (rst_fall[2] - rst_rise[2]) / 1000);
     check("repeated soft reset extends the hold",
           errors == start_errors && rst_fall[2] - rst_rise[2] >= (HOLD + 10) * 2 * OSC_HALF);

@@ -26,8 +26,8 @@ module crossing_case (
   wire [4:0] free, count;
 
   async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) words (
-    .wr_clk(clk_a), .wr_rst(rst_a), .wr_en(write), .wr_data(data), .wr_full(full), .wr_free(free),
-    .rd_clk(clk_b), .rd_rst(rst_b), .rd_en(read), .rd_data(result), .rd_empty(empty), .rd_count(count));
+    .wr_clk(clk_a), .wr_rst(rst_a), .wr_announce(1'b0), .wr_en(write), .wr_data(data), .wr_full(full), .wr_free(free),
+    .rd_clk(clk_b), .rd_rst(rst_b), .rd_announce(1'b0), .rd_en(read), .rd_data(result), .rd_empty(empty), .rd_count(count));
 
   // Take a byte that stays still while the level is high
   reg [7:0] held_a;
