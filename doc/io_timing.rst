@@ -138,7 +138,7 @@ time, a missing delay arc, an unreadable line, no CS_N pad and a report path
 longer than the SDF), and passes only if the base case passes and every
 fault is rejected.
 
-The figures of run 30 (lane floorplan, RTL of commit 4992362) are below,
+The figures of run 32 (lane floorplan, RTL of commit a50cb18) are below,
 with the latest leg and, in parentheses, the direct CS_N leg. The RAM write
 ports are the note that is not judged.
 
@@ -146,17 +146,18 @@ ports are the note that is not judged.
 Seed  Reset inputs (ns)      Other inputs (ns)      RAM write ports (ns)   Verdict
       bound 9.71             bound 10.00            9.80
 ====  =====================  =====================  =====================  ==========
-1     6.87 (5.98)            8.84 (7.95)            8.76                   met
-2     6.64                   8.10                   8.40                   met
-3     9.80 (7.48)            11.56 (9.25)           11.15                  late
-4     6.34                   8.81                   9.44                   met
+1     8.31 (6.96)            9.58 (8.22)            10.14                  met
+2     7.33 (5.87)            8.21 (6.76)            9.82                   met
+3     7.22 (6.58)            8.32 (7.68)            9.58                   met
+4     7.71 (6.74)            8.24 (7.27)            9.96                   met
 ====  =====================  =====================  =====================  ==========
 
-On seed 3 one reset input (``qspi_io_out``) and 43 of the 71 other inputs
-are late, all through the leg that passes ``hold_at_cs``, so that seed
-fails the seed gate although it meets every clock. The CS_N route to the
-clock pin of ``hold_at_cs`` takes 4.05 ns there against 2.11 ns on seed 1.
-The floorplan has no region that keeps ``hold_at_cs`` and the SCLK-side
+On seeds 1, 2 and 4 the release reaches a RAM write port later than 9.80
+ns, which is harmless because the write enables are low at the first SCLK
+edge. The figure depends on where the seed places ``hold_at_cs``: in run 30
+seed 3 was late (9.80 ns at a reset input and 11.56 ns at another input),
+with a CS_N route of 4.05 ns to the clock pin of ``hold_at_cs``. The
+floorplan has no region that keeps ``hold_at_cs`` and the SCLK-side
 registers near the host pins.
 
 Panel

@@ -26,7 +26,7 @@ a ``clk_ctl`` neighbour, 320 ns given).
 Results
 -------
 
-"Before" is the RTL of run 30 (commit 7db741b). Its placement figures are
+"Before" is the RTL of run 30 (commit 4992362). Its placement figures are
 those of run 29, whose RTL is the same.
 
 ===========================================  ==========================  ==========================
