@@ -5,6 +5,7 @@ module geom_triangle #(
 ) (
   input  logic          clk,
   input  logic          rst,
+  input  logic          mem_reset,
 
   // Triangle job from the parser
   input  logic          job_valid,
@@ -84,6 +85,9 @@ module geom_triangle #(
   assign handoff   = fetch_state == F_FULL && state == T_IDLE;
   assign idle      = state == T_IDLE && fetch_state == F_IDLE;
 
+  // Abandon a fetch, and drop each job taken, while clk_ctl sees a clk_mem
+  // reset. The reset loses the reads in flight, so their returns never come,
+  // and no return seen until it ends belongs to a later fetch.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       fetch_state <= F_IDLE;
@@ -92,18 +96,20 @@ module geom_triangle #(
     end else begin
       case (fetch_state)
         F_IDLE:
-          if (job_valid) begin
+          if (job_valid && !mem_reset) begin
             fetch_state <= F_FETCH;
             issued      <= '0;
             received    <= '0;
           end
         F_FETCH: begin
+          if (mem_reset)
+            fetch_state <= F_IDLE;
+          else if (lsr_valid && received == 4'd11)
+            fetch_state <= F_FULL;
           if (rd_valid && rd_ready)
             issued <= issued + 1'b1;
           if (lsr_valid)
             received <= received + 1'b1;
-          if (lsr_valid && received == 4'd11)
-            fetch_state <= F_FULL;
         end
         default:
           if (handoff)
@@ -138,7 +144,7 @@ module geom_triangle #(
       read_index = fetch_index[1];
   end
 
-  assign rd_valid = fetch_state == F_FETCH && issued < 4'd12;
+  assign rd_valid = fetch_state == F_FETCH && issued < 4'd12 && !mem_reset;
   assign rd_addr  = {fetch_half, 3'b0, read_index, issued[1:0]};
 
   // Current job

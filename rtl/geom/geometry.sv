@@ -5,6 +5,7 @@ module geometry #(
 ) (
   input  logic         clk_ctl,
   input  logic         rst_ctl,
+  input  logic         mem_reset,
 
   input  logic         list_valid,
   output logic         list_ready,
@@ -347,6 +348,7 @@ module geometry #(
   geom_triangle #(.LINES(LINES)) triangle_unit (
     .clk            (clk_ctl),
     .rst            (rst_ctl),
+    .mem_reset      (mem_reset),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_index0     (job_index[0]),
@@ -399,11 +401,16 @@ module geometry #(
   assign rd_ready  = port_load && !vw_valid;
   assign wr_ready  = port_load && !vw_valid && !rd_valid;
 
+  // Drop a read that waits in the register through a clk_mem reset, which
+  // loses the reads ahead of it. Sent after the reset, its return would be
+  // taken as the first word of a later fetch. Writes wait and go out after it.
   always_ff @(posedge clk_ctl or posedge rst_ctl) begin
     if (rst_ctl)
       lsw_valid <= 1'b0;
     else if (port_load)
       lsw_valid <= vw_valid || rd_valid || wr_valid;
+    else if (mem_reset && !lsw_write)
+      lsw_valid <= 1'b0;
   end
 
   always_ff @(posedge clk_ctl) begin

@@ -244,6 +244,7 @@ module pilcomayo_top #(
     geometry #(.LINES(LINES)) geom (
         .clk_ctl          (clk_ctl),
         .rst_ctl          (rst_ctl),
+        .mem_reset        (rst_mem_ctl),
         .list_valid       (list_valid),
         .list_ready       (list_ready),
         .list_kind        (list_kind),

@@ -41,6 +41,7 @@ module geometry_tb;
   geometry #(.LINES(LINES)) dut (
     .clk_ctl          (clk_ctl),
     .rst_ctl          (rst_ctl),
+    .mem_reset        (1'b0),
     .list_valid       (list_valid),
     .list_ready       (list_ready),
     .list_kind        (list_kind),
