@@ -26,7 +26,8 @@ Block                Work
 
 The unit takes the parameter ``LINES`` (480 by default) for the line
 range of the setup. Its ports are those of the list stream, list SRAM and
-head table interfaces in the unit list, plus ``back_half``.
+head table interfaces in the unit list, plus ``back_half`` and
+``mem_reset``.
 
 Parsing and order
 ~~~~~~~~~~~~~~~~~
@@ -58,6 +59,22 @@ last write has left the output register. ``geom_drained`` pulses once after
 a list end, when the parser, every block and the output register are idle,
 the head table clear has finished and ``list_writes_done`` from the memory
 unit shows every list write performed in the list SRAM.
+
+A clk_mem reset loses every list SRAM read in flight, so a triangle job
+whose vertex words have not all returned cannot finish. The unit takes the
+clk_ctl view of that reset on ``mem_reset``, which the top level drives
+from ``rst_mem_ctl``. It rises two or three clk_ctl cycles after the
+announce of the clk_mem reset and falls two or three cycles after
+``rst_mem`` falls. While it is high, the triangle unit abandons such a job
+without a record, drops every job handed to it, issues no vertex read and
+counts no return, and a read waiting in the output register is dropped. A
+job whose 12 words had all returned is finished. Writes wait in the output
+register and go out after the reset. Every job and write concerned belongs
+to a list that the same reset has turned bad, because the host port sees
+``rst_mem_ctl`` in the same cycle. The first fetch after the reset counts
+only the returns of its own reads, because every read issued before it was
+dropped with the memory unit's FIFOs, head buffer and SRAM pipeline or in
+the output register.
 
 Vertex unit
 ~~~~~~~~~~~
