@@ -235,6 +235,10 @@ in one clk_ctl cycle                  ERROR bit 3 is set
 clk_mem reset and list completion in  the list completes and ERROR bit 6 is
 one clk_ctl cycle                     not set for it; a reset seen in an
                                       earlier cycle turns the list bad
+clk_mem reset while geometry reads    the list turns bad and ERROR bit 6 is
+a triangle's vertices                 set; the triangle is dropped, and the
+                                      next LIST_START is taken once RDY is
+                                      high again
 STATUS list state and bit 3 at a      both change in the same clk_ctl
 swap                                  cycle, so a read returns the state
                                       before or after the swap, never a mix

@@ -1267,7 +1267,9 @@ clk_render                   walker, span queues, pipelines, caches,     memory 
                              progress survive
 clk_mem                      both SRAM controllers, arbiter, crossing    a building or draining list turns bad    the frame in progress is undefined; the
                              FIFOs                                       and the memory-reset bit is set;         next frame is drawn exactly
-                                                                         render aborts its frame
+                                                                         render aborts its frame; geometry drops
+                                                                         the triangle jobs whose vertex reads
+                                                                         are lost
 clk_pix                      panel timing, color cache read side         an immediate render frame start; the     the current panel frame is cut short and
                                                                          frame in progress is aborted             a new frame begins
 host port framing (SOFT      SCLK side and an uncommitted burst          a building list turns bad                unchanged
