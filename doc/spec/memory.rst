@@ -220,9 +220,12 @@ later than the reset falls.
 ``mem_rst_render`` (clk_render, level) rises two to three clk_render cycles
 after the announce of a clk_mem reset (``announce_mem``) and falls two to
 three cycles after ``rst_mem`` falls. It is high while a clk_mem reset holds
-the walker port. Every texel and walker
+the walker port. Every texel, walker and geometry
 read outstanding when a clk_mem reset starts is lost, and no return follows
-for it. The render side must treat the rising edge as a frame abort.
+for it. The render side must treat the rising edge as a frame abort. In
+clk_ctl, geometry takes the reset from ``rst_mem_ctl`` of the top level and
+drops the triangle jobs whose vertex reads are lost (see Parsing and order
+in the geometry unit design).
 
 Each texel lane synchronizes ``rst_mem`` and ``announce_mem`` beside the
 request slice and port (``g_lane[k].request_reset_sync`` and
