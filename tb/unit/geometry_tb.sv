@@ -17,6 +17,11 @@ module geometry_tb;
   logic clk_render = 1'b0;
   logic rst_ctl = 1'b1;
 
+  // clk_mem reset as geometry sees it (mem_reset) and as the memory unit
+  // does (memory_reset), which can differ by a cycle at either end
+  logic mem_reset = 1'b0;
+  logic memory_reset = 1'b0;
+
   always #10.0 clk_ctl = !clk_ctl;
   always #5.55 clk_render = !clk_render;
 
@@ -41,7 +46,7 @@ module geometry_tb;
   geometry #(.LINES(LINES)) dut (
     .clk_ctl          (clk_ctl),
     .rst_ctl          (rst_ctl),
-    .mem_reset        (1'b0),
+    .mem_reset        (mem_reset),
     .list_valid       (list_valid),
     .list_ready       (list_ready),
     .list_kind        (list_kind),
@@ -108,20 +113,25 @@ module geometry_tb;
   int          vertex_limit = 0, record_limit = 0;
   bit          final_list = 1'b0;
 
+  logic ready_draw;
+
   always_ff @(posedge clk_ctl) begin
     cycle <= cycle + 1;
-    lsw_ready <= ready_random ? ($urandom_range(0, 3) != 0) : 1'b1;
+    ready_draw <= ready_random ? ($urandom_range(0, 3) != 0) : 1'b1;
   end
+
+  assign lsw_ready = ready_draw && !memory_reset;
 
   // Perform the accepted writes some cycles later, as the memory unit does
   int   writes_handed = 0;
   int   writes_performed = 0;
   int   early_drains = 0;
 
-  assign list_writes_done = writes_handed == writes_performed;
+  // A clk_mem reset loses the queued writes and restarts both counts
+  assign list_writes_done = writes_handed == writes_performed && !memory_reset;
 
   always @(posedge clk_ctl) begin
-    if (rst_ctl) begin
+    if (rst_ctl || memory_reset) begin
       writes_handed    = 0;
       writes_performed = 0;
     end else begin
@@ -164,19 +174,24 @@ module geometry_tb;
     end
   end
 
-  // A clk_ctl reset drops the reads in flight, as the memory unit does
+  // A clk_ctl or clk_mem reset drops the reads in flight, as the memory
+  // unit does. A return due in the first cycle of a clk_mem reset is lost too.
+  logic return_valid;
+
   always @(posedge clk_ctl) begin
-    lsr_valid <= 1'b0;
-    if (rst_ctl) begin
+    return_valid <= 1'b0;
+    if (rst_ctl || memory_reset) begin
       read_head   = read_tail;
       outstanding = 0;
     end else if (read_head != read_tail && read_due[read_head] <= cycle) begin
-      lsr_valid <= 1'b1;
-      lsr_data  <= read_data[read_head];
+      return_valid <= 1'b1;
+      lsr_data     <= read_data[read_head];
       read_head = (read_head + 1) % 256;
       outstanding--;
     end
   end
+
+  assign lsr_valid = return_valid && !memory_reset;
 
   // Count the pulses
   int parse_errors = 0;
