@@ -6,7 +6,9 @@ Writes, for every case, the list stream items the testbench feeds
 head table (CASE.head) and counts (CASE.info), and the host script that
 the bit-exact model runs on the same list (CASE.script). The expected
 values come from the geometry rules of the specification as coded below,
-which is a second reading of the text beside the C++ model.
+which is a second reading of the text beside the C++ model. A case can
+begin with a list that the testbench cuts with a clk_ctl or clk_mem reset,
+and its expected values are those of the list that follows.
 
 usage: geom_cases.py OUTDIR [--random N] [--seed S] [--lines N]
 """
@@ -686,10 +688,48 @@ def case_budget(lw):
     lw.end()
 
 
+# Lists that a clk_mem reset turns bad. Their triangles lie near the top of
+# the screen, so they are set up at 48 lines as well as at 480.
+
+def bad_point(k):
+    return (-40 + 37 * k % 80, 320 + 23 * k % 36, 560 + 11 * k % 40)
+
+
+def case_bad_mixed(lw):
+    """Each triangle is followed by the vertex of the next one."""
+    lw.start()
+    for k in range(3):
+        lw.vertex(*bad_point(k), u=64 * k, v=32 * k)
+    for k in range(48):
+        lw.triangle(k, k + 1, k + 2)
+        lw.vertex(*bad_point(k + 3), u=16 * k, v=8 * k)
+
+
+def case_bad_batched(lw):
+    """Identical triangles back to back, so every setup takes as long."""
+    lw.start()
+    lw.vertex(-40, 330, 600, u=0, v=0)
+    lw.vertex(40, 320, 600, u=0x400, v=0)
+    lw.vertex(0, 350, 600, u=0x200, v=0x400)
+    for k in range(32):
+        lw.triangle(0, 1, 2)
+
+
+# Placements of a clk_mem reset in the bad list, as numbered in the testbench.
+# A soft clk_mem reset holds its announce for 41 clk_osc cycles (1,640 ns).
+# clk_ctl sees it from two or three cycles after the announce until two or
+# three cycles after rst_mem falls, so mem_reset is high for 82 to 84 cycles.
+# The lead and lag give the cycles by which the memory unit's own view of
+# the reset starts before and ends after mem_reset, and hold keeps lsw_ready
+# low for that many cycles more.
+MEM_FETCH, MEM_REGISTER, MEM_WRITE, MEM_FULL, MEM_LATE, MEM_EDGE = range(1, 7)
+
+
 FRAME_CYCLES = 831600
 
 
-def run_case(outdir, name, build, back_half=0, stream=0, prefix=None, budget=0):
+def run_case(outdir, name, build, back_half=0, stream=0, prefix=None, budget=0,
+             bad=None, placement=0, length=0, lead=0, lag=0, hold=0):
     lw = ListWriter()
     build(lw)
     geometry = Geometry()
@@ -697,10 +737,16 @@ def run_case(outdir, name, build, back_half=0, stream=0, prefix=None, budget=0):
         geometry.item(kind, word)
     script_items = lw.items
     reset_at = 0
+    good_start = 0
     if prefix is not None:
         head = ListWriter()
         prefix(head)
         reset_at = len(head.items)
+        lw.items = head.items + lw.items
+    if bad is not None:
+        head = ListWriter()
+        bad(head)
+        good_start = len(head.items)
         lw.items = head.items + lw.items
     path = os.path.join(outdir, name)
     with open(path + ".stim", "w") as f:
@@ -719,8 +765,9 @@ def run_case(outdir, name, build, back_half=0, stream=0, prefix=None, budget=0):
         starts = sum(1 for kind, _ in lw.items if kind == KIND_START)
         for value in (len(lw.items), len(geometry.vertices), len(geometry.records),
                       geometry.parse_errors, geometry.drains, back_half, stream,
-                      starts, reset_at, budget):
-            f.write("%08x\n" % value)
+                      starts, reset_at, budget, placement, good_start, length,
+                      lead, lag, hold):
+            f.write("%08x\n" % (value & 0xFFFFFFFF))
     with open(path + ".script", "w") as f:
         f.write("# geometry case %s, written by geom_cases.py\n" % name)
         lw.items = script_items
@@ -755,6 +802,18 @@ def main():
         run_case(args.outdir, "limits", case_limits, back_half=1),
         run_case(args.outdir, "reset", case_reset, prefix=case_reset_prefix),
         run_case(args.outdir, "polygon_id", case_polygon_id, back_half=1),
+        run_case(args.outdir, "mem_fetch", case_bucket, back_half=1, bad=case_bad_mixed,
+                 placement=MEM_FETCH, length=83, lead=-1),
+        run_case(args.outdir, "mem_register", case_single, stream=1, bad=case_bad_mixed,
+                 placement=MEM_REGISTER, length=82, hold=40),
+        run_case(args.outdir, "mem_write", case_near_split, bad=case_bad_mixed,
+                 placement=MEM_WRITE, length=84, lead=1, lag=-1),
+        run_case(args.outdir, "mem_full", case_state, back_half=1, bad=case_bad_batched,
+                 placement=MEM_FULL, length=84, lead=-1, lag=1),
+        run_case(args.outdir, "mem_late", case_cull, stream=1, bad=case_bad_mixed,
+                 placement=MEM_LATE, length=83, lag=1),
+        run_case(args.outdir, "mem_edge", case_bucket, stream=1, bad=case_bad_batched,
+                 placement=MEM_EDGE, length=83),
     ]
     with open(os.path.join(args.outdir, "cases.txt"), "w") as f:
         f.write("\n".join(names) + "\n")
