@@ -778,7 +778,7 @@ module tb_top #(
   // +meeting=NAME fails the run unless the meeting was seen at least once.
   localparam int MEET_WATCHDOG_TEXTURE = 1, MEET_START_REFUSED = 2, MEET_WATCHDOG_COMPLETE = 3,
                  MEET_MEM_RESET_COMPLETE = 4, MEET_STATUS_SWAP = 5, MEET_WATCHDOG_LOG_WRITE = 6,
-                 MEET_PARSE_ERROR_LOG_WRITE = 7;
+                 MEET_PARSE_ERROR_LOG_WRITE = 7, MEET_MEM_RESET_FETCH = 8;
 
   string meeting = "";
   int    meeting_code = 0;
@@ -796,6 +796,7 @@ module tb_top #(
       else if (meeting == "status_swap")            meeting_code = MEET_STATUS_SWAP;
       else if (meeting == "watchdog_log_write")     meeting_code = MEET_WATCHDOG_LOG_WRITE;
       else if (meeting == "parse_error_log_write")  meeting_code = MEET_PARSE_ERROR_LOG_WRITE;
+      else if (meeting == "mem_reset_fetch")        meeting_code = MEET_MEM_RESET_FETCH;
       else
         $fatal(1, "tb: +meeting=%s is not a meeting the testbench knows", meeting);
       $display("tb: waiting for the meeting %0s", meeting);
@@ -824,6 +825,19 @@ module tb_top #(
       end
     end
   end
+
+  // Vertex fetch of the triangle unit
+  function automatic string vertex_fetch_state();
+    return $sformatf("triangle unit fetch state %0d, %0d of 12 vertex reads issued, %0d returned, %0s",
+                     dut.geom.triangle_unit.fetch_state, dut.geom.triangle_unit.issued,
+                     dut.geom.triangle_unit.received,
+                     dut.geom.lsw_valid === 1'b1 && dut.geom.lsw_write === 1'b0 ?
+                       "a read waits in the geometry output register" : "no read waits in the geometry output register");
+  endfunction
+
+  function automatic bit vertex_fetch_open();
+    return dut.geom.triangle_unit.fetch_state === 2'd1 && dut.geom.triangle_unit.received < 4'd12;
+  endfunction
 
   task automatic meeting_seen(input string what);
     meetings++;
@@ -858,6 +872,15 @@ module tb_top #(
         MEET_MEM_RESET_COMPLETE:
           if (dut.rst_mem_ctl === 1'b1 && !mem_reset_seen && dut.host.ctl.complete_load === 1'b1)
             meeting_seen("first clk_ctl cycle of a clk_mem reset and list completion in one cycle");
+        MEET_MEM_RESET_FETCH:
+          if (dut.rst_mem_ctl === 1'b1 && !mem_reset_seen) begin
+            if (vertex_fetch_open())
+              meeting_seen($sformatf("first clk_ctl cycle of a clk_mem reset during a vertex fetch, %0s",
+                                     vertex_fetch_state()));
+            else
+              $display("%t tb: first clk_ctl cycle of a clk_mem reset outside a vertex fetch, %0s", $realtime,
+                       vertex_fetch_state());
+          end
         MEET_STATUS_SWAP:
           if (dut.host.ctl.read_stage2 === 1'b1 && dut.host.ctl.read_address_q == 16'h0001 &&
               (dut.host.ctl.swap_event === 1'b1 || swap_seen_late))
@@ -881,7 +904,8 @@ module tb_top #(
   function automatic int meeting_missed();
     if (meeting_code == MEET_WATCHDOG_TEXTURE || meeting_code == MEET_WATCHDOG_COMPLETE ||
         meeting_code == MEET_MEM_RESET_COMPLETE || meeting_code == MEET_STATUS_SWAP ||
-        meeting_code == MEET_WATCHDOG_LOG_WRITE || meeting_code == MEET_PARSE_ERROR_LOG_WRITE) begin
+        meeting_code == MEET_WATCHDOG_LOG_WRITE || meeting_code == MEET_PARSE_ERROR_LOG_WRITE ||
+        meeting_code == MEET_MEM_RESET_FETCH) begin
       if (meetings == 0) begin
         $display("tb: FAIL the meeting %0s of +meeting was never seen", meeting);
         return 1;
