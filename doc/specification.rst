@@ -1143,6 +1143,13 @@ Command                     Action
                             decides the watchdog only when the stall is a
                             whole frame period past or short of its limit,
                             otherwise it stops with an error
+``pause N``                 send nothing until N microseconds after CS_N
+                            rose at the end of the last transfer; the
+                            model places the pause against the frame
+                            starts as it places a stall, and a pause
+                            straight after ``list_end`` holds the list
+                            draining (see "Script timing" under
+                            "Bit-exact model")
 ``reset_pin``               pulse host_reset_n
 ``reset_domain D``          REG_WRITE of SOFT_RESET bit D
 ``frames N``                capture N more panel frames, then stop

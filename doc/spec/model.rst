@@ -84,6 +84,16 @@ domain is out of reset (the host waits for RDY). The model also takes both
 upload FIFOs as drained before every burst, so it never sets an overrun
 bit, and a burst over its length limit is a framing error only.
 
+``pause N`` keeps the host silent until ``N`` microseconds after CS_N rose
+at the end of the last transfer. The model has no clock, so it cannot tell
+how long a list takes to drain after LIST_END. A pause straight after
+``list_end`` therefore holds the list draining through the pause and the
+``reset_domain`` commands that follow it, and a clk_mem reset among them
+turns the list bad and sets the memory-reset bit, as on the engine. Any
+other command leaves the list complete again. You must keep such a pause
+shorter than the drain of the list, and a STATUS read after the reset
+shows whether it was.
+
 ``cut_transfer N`` sends zero nibbles after the LIST_DATA command byte. It
 is a framing error unless the ``N - 2`` data nibbles are a whole number of
 1 to 64 words, in which case the words arrive as list data.
@@ -116,6 +126,11 @@ so does a second stall before the next frame start or ``frames`` command,
 because the first one leaves the script position unknown. A stall of a few
 microseconds therefore belongs after a ``sync``, where it spans no frame
 start, and a stall past the watchdog belongs after ``frames``.
+
+A pause is measured and placed by the same rules, including the watchdog.
+It leaves the script position unknown as a stall does, so a second pause
+or a stall before the next frame start or ``frames`` command also stops
+the model.
 
 Outputs
 ~~~~~~~

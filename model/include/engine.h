@@ -44,6 +44,7 @@ enum class CommandKind {
     reset_pin,
     reset_domain,
     frames,
+    pause,
 };
 
 struct Command {
@@ -163,6 +164,7 @@ private:
     void pin_reset();
     void watchdog_fire();
     bool stall_burst();
+    bool pass_silence(const char *command, uint64_t us, int line);
     void list_turns_bad();
     void list_complete();
     void flush_list_dump(const ListHalf &half);
@@ -225,6 +227,11 @@ private:
 
     // A SOFT_RESET write of clk_ctl that the host has not waited out
     bool ctl_reset_unseen_ = false;
+
+    // A list that the last command completed at LIST_END, and one that a
+    // pause straight after it holds draining
+    bool list_ended_ = false;
+    bool drain_held_ = false;
 
     std::vector<uint64_t> texture_;
     bool undefined_until_swap_ = false;

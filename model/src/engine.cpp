@@ -231,6 +231,13 @@ void Engine::execute(const Command &command)
     bool reset_unseen = ctl_reset_unseen_;
     ctl_reset_unseen_ = false;
 
+    // The model completes a list at LIST_END. A pause straight after it holds
+    // the list draining through the pause and the resets that follow, so that
+    // a clk_mem reset there turns it bad as on the engine.
+    bool held = drain_held_ || (list_ended_ && command.kind == CommandKind::pause);
+    drain_held_ = false;
+    list_ended_ = false;
+
     switch (command.kind) {
     case CommandKind::reg_write:
         for (size_t n = 1; n < args.size(); ++n) {
@@ -295,6 +302,7 @@ void Engine::execute(const Command &command)
         break;
     case CommandKind::list_end:
         list_end();
+        list_ended_ = back_state_ == BackState::complete;
         transfer_end();
         break;
     case CommandKind::tex_data:
@@ -322,9 +330,9 @@ void Engine::execute(const Command &command)
         break;
     case CommandKind::silent:
         if (watchdog_lost_line_ != 0 && watchdog_ != 0 && args[0] > 0)
-            throw ScriptError("line " + std::to_string(command.line) + ": silent follows the stall of line " +
+            throw ScriptError("line " + std::to_string(command.line) + ": silent follows the stall or pause of line " +
                               std::to_string(watchdog_lost_line_) +
-                              " without a transfer, and the watchdog count that the stall left is unknown");
+                              " without a transfer, and the watchdog count that it left is unknown");
         for (uint64_t n = 0; n < args[0]; ++n)
             frame_start();
         break;
@@ -343,12 +351,18 @@ void Engine::execute(const Command &command)
         pin_reset();
         break;
     case CommandKind::reset_domain:
+        drain_held_ = held;
         write_register(0x000B, 1u << args[0]);
+        drain_held_ = held && back_state_ == BackState::complete;
         transfer_end();
+        break;
+    case CommandKind::pause:
+        pass_silence("pause", args[0], command.line);
+        drain_held_ = held && back_state_ == BackState::complete;
         break;
     case CommandKind::frames:
         if (numbering_lost_line_ != 0 && args[0] > 0)
-            throw ScriptError("line " + std::to_string(command.line) + ": the stall of line " +
+            throw ScriptError("line " + std::to_string(command.line) + ": the stall or pause of line " +
                               std::to_string(numbering_lost_line_) +
                               " spans an unknown number of render frame starts, so the render frame of this capture "
                               "is unknown");
@@ -617,7 +631,13 @@ void Engine::domain_reset(uint32_t bits)
         job_->aborted = true;
     }
     if (bits & 4) {
-        if (back_state_ == BackState::building || back_state_ == BackState::draining) {
+        if (drain_held_ && back_state_ == BackState::complete) {
+            waiting_.reset();
+            waiting_live_.reset();
+            log_.clear();
+            back_state_ = BackState::bad;
+            error_ |= ERROR_MEMORY_RESET;
+        } else if (back_state_ == BackState::building || back_state_ == BackState::draining) {
             list_turns_bad();
             error_ |= ERROR_MEMORY_RESET;
         }
@@ -677,16 +697,30 @@ bool Engine::stall_burst()
     if (!stall_armed_)
         return false;
     stall_armed_ = false;
+    bool expires = pass_silence("stall_sclk", stall_us_, stall_line_);
 
-    // Measure the stall in frame periods of the run
+    // An expiry resets the serial side, so the burst is lost and its end
+    // is never seen as a transfer
+    if (expires) {
+        host_unsettled_ = true;
+        traffic_since_frame_start_ = true;
+    }
+    return expires;
+}
+
+// Run the frame starts that pass while the host is silent for us
+// microseconds, placed by the script position. Returns whether the
+// watchdog expires among them.
+bool Engine::pass_silence(const char *command, uint64_t us, int line)
+{
+    // Measure the silence in frame periods of the run
     const double period_us = LINE_US * options_.lines_total;
-    const double stall = static_cast<double>(stall_us_);
-    const double periods = stall / period_us;
+    const double silence = static_cast<double>(us);
+    const double periods = silence / period_us;
     char measure[128];
-    std::snprintf(measure, sizeof measure, "stall_sclk %llx (%llu us, %.3f frame periods of %.2f us)",
-                  static_cast<unsigned long long>(stall_us_), static_cast<unsigned long long>(stall_us_), periods,
-                  period_us);
-    std::string where = "line " + std::to_string(stall_line_) + ": " + measure;
+    std::snprintf(measure, sizeof measure, "%s %llx (%llu us, %.3f frame periods of %.2f us)", command,
+                  static_cast<unsigned long long>(us), static_cast<unsigned long long>(us), periods, period_us);
+    std::string where = "line " + std::to_string(line) + ": " + measure;
 
     // Decide the watchdog only with a whole frame period in hand
     bool expires = false;
@@ -714,11 +748,11 @@ bool Engine::stall_burst()
         first_max = (options_.lines_total - 32 - options_.lines + 1) * LINE_US;
         break;
     case Position::inside:
-        throw ScriptError(where + " follows an earlier stall before any frame start or frames command, so its "
-                                  "place in the frame is unknown");
+        throw ScriptError(where + " follows an earlier stall or pause before any frame start or frames command, "
+                                  "so its place in the frame is unknown");
     }
     auto starts = [&](double first) -> int64_t {
-        return stall <= first ? 0 : static_cast<int64_t>(std::ceil((stall - first) / period_us));
+        return silence <= first ? 0 : static_cast<int64_t>(std::ceil((silence - first) / period_us));
     };
     int64_t most = starts(first_min);
     int64_t least = starts(first_max);
@@ -733,21 +767,14 @@ bool Engine::stall_burst()
     position_ = Position::inside;
     if (most != least) {
         frames_known_ = false;
-        numbering_lost_line_ = stall_line_;
+        numbering_lost_line_ = line;
         if (expires)
-            watchdog_lost_line_ = stall_line_;
-        int burst_line = command_line_;
-        command_line_ = stall_line_;
+            watchdog_lost_line_ = line;
+        int command_line = command_line_;
+        command_line_ = line;
         warn(std::string(measure) + " spans " + std::to_string(least) + " or " + std::to_string(most) +
              " render frame starts: FRAMES reads x from here on");
-        command_line_ = burst_line;
-    }
-
-    // An expiry resets the serial side, so the burst is lost and its end
-    // is never seen as a transfer
-    if (expires) {
-        host_unsettled_ = true;
-        traffic_since_frame_start_ = true;
+        command_line_ = command_line;
     }
     return expires;
 }

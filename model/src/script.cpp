@@ -37,6 +37,7 @@ const std::map<std::string, Syntax> &syntax_table()
         {"reset_pin", {CommandKind::reset_pin, 0, 0}},
         {"reset_domain", {CommandKind::reset_domain, 1, 1}},
         {"frames", {CommandKind::frames, 1, 1}},
+        {"pause", {CommandKind::pause, 1, 1}},
     };
     return table;
 }

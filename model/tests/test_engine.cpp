@@ -463,6 +463,63 @@ MTEST(group, list_states)
     CHECK_EQ(read(engine, 0x09, "data outside a list"), 2u);
 }
 
+MTEST(group, pause_holds_drain)
+{
+    // A clk_mem reset after a pause straight after LIST_END finds the list draining
+    model::Engine held(engine_options("pause_held"));
+    execute(held, "sync\n" + list_script(plain_list()) + "pause 7\nreset_domain 2\nsync\n");
+    CHECK_EQ(static_cast<int>(held.back_state()), static_cast<int>(model::BackState::bad));
+    CHECK_EQ(read(held, 0x01, "held") & 0xFu, 2u);
+    CHECK_EQ(read(held, 0x02, "held"), 0x40u);
+    CHECK_EQ(read(held, 0x09, "held"), 0u);
+    CHECK(held.front_list() == nullptr, "the held list never swapped");
+
+    // A clk_render reset in the pause leaves the list to complete and swap
+    model::Engine render(engine_options("pause_render"));
+    execute(render, "sync\n" + list_script(plain_list()) + "pause 7\nreset_domain 1\nreset_domain 2\nsync\n");
+    CHECK_EQ(read(render, 0x02, "clk_render, then clk_mem reset"), 0x40u);
+    execute(render, "sync\n" + list_script(plain_list()) + "pause 7\nreset_domain 1\nsync\n");
+    CHECK_EQ(read(render, 0x09, "clk_render reset alone"), 1u);
+    CHECK_EQ(read(render, 0x01, "clk_render reset alone") & 0xFu, 8u);
+
+    // Without the pause, or with a command before it, the list is complete at the reset
+    for (const char *between : {"", "reg_read 1\npause 7\n", "wait_complete\npause 7\n"}) {
+        model::Engine complete(engine_options("pause_not_held"));
+        execute(complete, "sync\n" + list_script(plain_list()) + between + "reset_domain 2\nsync\n");
+        std::string context = std::string("reset after '") + between + "'";
+        CHECK_EQ(read(complete, 0x02, context), 0u);
+        CHECK_EQ(read(complete, 0x09, context), 1u);
+    }
+
+    // A pause in the lead that spans exactly one frame start runs it, so the next sync returns at once
+    model::Engine lead(engine_options("pause_lead"));
+    execute(lead, "sync\npause 1000\nsync\n");
+    CHECK_EQ(read(lead, 0x08, "pause of 4,096 us"), 2u);
+    CHECK_EQ(read(lead, 0x02, "pause of 4,096 us"), 0u);
+
+    // A pause of three frame periods expires a watchdog of two
+    model::Engine watchdog(engine_options("pause_watchdog"));
+    execute(watchdog, "sync\nreg_write a 2\npause 2300\nsync\n");
+    CHECK_EQ(read(watchdog, 0x02, "pause of 8,960 us") & 8u, 8u);
+    CHECK_EQ(read(watchdog, 0x08, "pause of 8,960 us"), 4u);
+}
+
+MTEST(group, pause_undecided)
+{
+    // In the tail the next frame start may come at once, and a second pause has no known place
+    const char *scripts[] = {"sync\nframes 1\npause 1\n", "sync\npause 1\npause 1\n",
+                             "sync\nreg_write a 2\nsync\npause 1000\n"};
+    for (const char *script : scripts) {
+        std::string path = output_dir() + "/pause_undecided.hs";
+        {
+            std::ofstream file(path);
+            file << script;
+        }
+        model::Options options = engine_options("pause_undecided");
+        CHECK_EQ_AT(model::run_model(options, path), 2, std::string("model exit code for '") + script + "'");
+    }
+}
+
 MTEST(group, missed_swap_redraws)
 {
     // Frames 0 and 1 show list A. List B is still building at the next frame start, so

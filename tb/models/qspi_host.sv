@@ -271,6 +271,9 @@ module qspi_host (
     transfers++;
   endtask
 
+  // CS_N rise of the last transfer, which pause counts from
+  realtime last_cs_rise = 0.0;
+
   task automatic end_transfer();
     #(cs_hold_ns);
 
@@ -284,9 +287,19 @@ module qspi_host (
                        $realtime, place_offset_ns, place_target - place_offset_ns));
     end
     cs_n = 1'b1;
+    last_cs_rise = $realtime;
     io_oe = 1'b0;
     stall_at = -1;
     #(cs_high_ns);
+  endtask
+
+  // Hold the next transfer until the given time after the last CS_N rise
+  task automatic pause_after_transfer(input int line, input real pause_us);
+    realtime resume_at;
+    resume_at = last_cs_rise + pause_us * 1000.0;
+    report($sformatf("line %0d pause of %0.1f us, next transfer from %0.3f ns", line, pause_us, resume_at));
+    if (resume_at > $realtime)
+      #(resume_at - $realtime);
   endtask
 
   // Command arguments of the current script line
@@ -813,6 +826,9 @@ module qspi_host (
       place_offset_ns = 20.0 * real'(args[0]) * (command_word == "place_before" ? -1.0 : 1.0);
       place_armed = 1'b1;
       report($sformatf("line %0d next transfer ends %0.1f ns from a render frame start", line, place_offset_ns));
+    end else if (command_word == "pause") begin
+      need_args(1, 1, "pause");
+      pause_after_transfer(line, real'(args[0]));
     end else if (command_word == "frames") begin
       need_args(1, 1, "frames");
       report($sformatf("line %0d frames %0d", line, args[0]));
