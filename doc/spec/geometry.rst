@@ -66,15 +66,16 @@ clk_ctl view of that reset on ``mem_reset``, which the top level drives
 from ``rst_mem_ctl``. It rises two or three clk_ctl cycles after the
 announce of the clk_mem reset and falls two or three cycles after
 ``rst_mem`` falls. While it is high, the triangle unit abandons such a job
-without a record, drops every job handed to it, issues no vertex read and
-counts no return, and a read waiting in the output register is dropped. A
-job whose 12 words had all returned is finished. Writes wait in the output
-register and go out after the reset. Every job and write concerned belongs
-to a list that the same reset has turned bad, because the host port sees
-``rst_mem_ctl`` in the same cycle. The first fetch after the reset counts
-only the returns of its own reads, because every read issued before it was
-dropped with the memory unit's FIFOs, head buffer and SRAM pipeline or in
-the output register.
+without a record, drops every job handed to it and issues no vertex read,
+and a read waiting in the output register is dropped. A job whose 12 words
+had all returned before the first cycle of the reset is finished, and one
+whose last word returns in that cycle is abandoned with the others. Writes
+wait in the output register and go out after the reset. Every job and write
+concerned belongs to a list that the same reset has turned bad, because the
+host port sees ``rst_mem_ctl`` in the same cycle. The first fetch after the
+reset counts only the returns of its own reads, because every read issued
+before it was dropped with the memory unit's FIFOs, head buffer and SRAM
+pipeline or in the output register.
 
 Vertex unit
 ~~~~~~~~~~~
