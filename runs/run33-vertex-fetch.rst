@@ -96,5 +96,6 @@ read issue, a path that the fix does not touch.
 The release run 34 placed the same netlist with the same seeds, and every
 seed's configuration came out bit for bit the same as here.
 
-Not run here: the top-level script under Icarus, which at about 3 us
-simulated a second would take hours for its 38 ms.
+The script also passed once under Icarus on the fixed RTL, with the same
+counts, the same four meetings and no unknown control output, in 48
+minutes 50 seconds. CI runs it under Verilator only.
