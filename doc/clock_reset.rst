@@ -377,8 +377,8 @@ Instance                                      Cell            From             T
 ``resets.g_soft[*].soft_sync``                pulse_sync      clk_ctl          clk_osc     ``soft_reset[3:0]`` pulses
 ``render_hard_sync``                          sync_bit        pin              clk_render  ``rst_render_hard`` release
 ``ctl_hard_sync``                             sync_bit        pin              clk_ctl     ``rst_ctl_hard`` release
-``mem_reset_sync``                            sync_bit        clk_mem          clk_ctl     ``rst_mem`` for the host port
-``mem_announce_sync``                         sync_bit        clk_osc          clk_ctl     ``announce_mem`` for the host port
+``mem_reset_sync``                            sync_bit        clk_mem          clk_ctl     ``rst_mem`` for the host port and geometry
+``mem_announce_sync``                         sync_bit        clk_osc          clk_ctl     ``announce_mem`` for the host port and geometry
 ``any_reset_sync``                            sync_bit        clk_mem,         clk_ctl     any neighbour reset, for RDY
                                                               clk_pix,
                                                               clk_render
