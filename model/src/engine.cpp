@@ -631,13 +631,12 @@ void Engine::domain_reset(uint32_t bits)
         job_->aborted = true;
     }
     if (bits & 4) {
-        if (drain_held_ && back_state_ == BackState::complete) {
-            waiting_.reset();
-            waiting_live_.reset();
-            log_.clear();
-            back_state_ = BackState::bad;
-            error_ |= ERROR_MEMORY_RESET;
-        } else if (back_state_ == BackState::building || back_state_ == BackState::draining) {
+        bool held_complete = drain_held_ && back_state_ == BackState::complete;
+        if (held_complete || back_state_ == BackState::building || back_state_ == BackState::draining) {
+            if (held_complete) {
+                waiting_.reset();
+                waiting_live_.reset();
+            }
             list_turns_bad();
             error_ |= ERROR_MEMORY_RESET;
         }
